@@ -111,7 +111,6 @@ package spray_pkg;
     logic [7:0]  rate_min;
     logic [7:0]  reorder_threshold;
     logic [15:0] entropy_base;
-    logic [15:0] lfsr_seed;
   } config_t;
 
   localparam int CONFIG_BITS = $bits(config_t);

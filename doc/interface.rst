@@ -1,0 +1,281 @@
+Multipath spray controller: interface
+======================================
+
+The controller sits between the NIC's two 800G port pipelines and its
+packet builder. Acknowledgments and transmit requests come in on the west
+edge, decisions and retransmit requests leave on the east edge, and a
+register port on its own clock configures it. This document gives what
+is seen at the ports. The internal rules that decide each result are in
+the specification.
+
+Ports
+-----
+
+=================  =====  ===========  =========================================
+Port               Width  Direction    Notes
+=================  =====  ===========  =========================================
+``clk``            1      in           Core clock, 850 MHz
+``rst_n``          1      in           Core reset, active low, asynchronous
+                                       assertion
+``reg_clk``        1      in           Register clock, 100 MHz, asynchronous to
+                                       ``clk``
+``reg_rst_n``      1      in           Register reset, active low, asynchronous
+                                       assertion
+``ack0_valid``     1      in           Acknowledgment port 0
+``ack0_ready``     1      out
+``ack0_data``      128    in
+``ack1_*``                             Acknowledgment port 1, as port 0
+``txreq0_valid``   1      in           Transmit-request port 0
+``txreq0_ready``   1      out
+``txreq0_data``    64     in
+``txreq1_*``                           Transmit-request port 1, as port 0
+``dec0_valid``     1      out          Decision port 0
+``dec0_ready``     1      in
+``dec0_data``      64     out
+``dec1_*``                             Decision port 1, as port 0
+``rtx0_valid``     1      out          Retransmit port 0
+``rtx0_ready``     1      in
+``rtx0_data``      64     out
+``rtx1_*``                             Retransmit port 1, as port 0
+``reg_req``        1      in           Register request (``reg_clk``)
+``reg_ack``        1      out          Register acknowledge
+``reg_write``      1      in           1 for a write
+``reg_addr``       16     in           Byte address
+``reg_wdata``      32     in           Write data
+``reg_rdata``      32     out          Read data, valid while ``reg_ack`` is high
+``scan_en``        1      in           Scan shift enable, 0 in functional mode
+``scan_in``        17     in           Scan chain inputs
+``scan_out``       17     out          Scan chain outputs
+=================  =====  ===========  =========================================
+
+Timing at the ports, as budgets of the outside logic from the clock's mean
+arrival at the port registers:
+
+=================================  ========  ==============================
+Ports                              Clock     Outside delay, in and out
+=================================  ========  ==============================
+``ack*``                           ``clk``   470 ps
+``txreq*``                         ``clk``   530 ps
+``dec*``, ``rtx*``                 ``clk``   590 ps
+``reg_*``                          reg_clk   4 ns
+``scan_in``, ``scan_out``          10 ns     4 ns (shift mode)
+=================================  ========  ==============================
+
+The budget of an interface applies in both directions, so the ``ready`` of
+a request port has the same budget as its data.
+
+Request and result handshake
+----------------------------
+
+Every request and result port is valid/ready. A word is transferred on a
+rising edge of ``clk`` where ``valid`` and ``ready`` are both high. A source
+must hold ``valid`` and the data until the transfer, and may not make
+``valid`` depend on ``ready``. The controller drives every ``ready`` and
+every ``valid`` from a register.
+
+The four request ports share one ready signal. It is low while the core is
+in reset, during the 128-cycle initialisation after the core reset, and
+whenever a slice might not have room for the requests that can still
+arrive. A request presented while ``ready`` is low is not taken and stays
+presented.
+
+The controller never waits for a request port to move a result. The
+packet builder and the port pipelines must do the same. Each result port
+must be drained without waiting for any request port to accept, and
+without waiting for another result port. The sender can, for example,
+mark a retransmit request on the packet that it still buffers and move
+on. A port pipeline that holds back transmit requests until a
+retransmit request is taken can deadlock the controller, because
+requests and results share the slice queues.
+
+Acknowledgment word
+~~~~~~~~~~~~~~~~~~~
+
+=========  =========  ======================================================
+Bits       Field      Meaning
+=========  =========  ======================================================
+9:0        flow       Flow number
+33:10      psn        PSN of the acknowledged packet
+57:34      cum_psn    Every packet below it was received
+61:58      path       Path index that the packet took
+93:62      send_ts    Send timestamp, echoed by the receiver
+125:94     ack_ts     Arrival timestamp, stamped by the port pipeline
+126        ecn        Congestion mark
+127        trimmed    The payload was cut in the fabric, the packet is lost
+=========  =========  ======================================================
+
+Transmit-request word
+~~~~~~~~~~~~~~~~~~~~~
+
+=========  ===========  ======================================================
+Bits       Field        Meaning
+=========  ===========  ======================================================
+9:0        flow         Flow number
+33:10      psn          PSN of the packet
+34         retx         The packet is a retransmission
+38:35      avoid_path   Path of the original, with ``retx``
+39         open         First packet of a new flow, which reinitialises it
+63:40      reserved     Ignored
+=========  ===========  ======================================================
+
+Decision word
+~~~~~~~~~~~~~
+
+=========  ===========  ======================================================
+Bits       Field        Meaning
+=========  ===========  ======================================================
+9:0        flow         As in the request
+33:10      psn          As in the request
+37:34      path         Chosen path index
+53:38      entropy      Entropy value of the outer UDP header
+61:54      rate         The flow's rate setting
+62         retx         As in the request
+63         congested    The flow sees congestion on most of its paths
+=========  ===========  ======================================================
+
+Retransmit word
+~~~~~~~~~~~~~~~
+
+=========  ===========  ======================================================
+Bits       Field        Meaning
+=========  ===========  ======================================================
+9:0        flow         Flow number
+33:10      psn          PSN to retransmit
+37:34      path         Path of the acknowledgment that exposed the hole
+39:38      reason       0: hole behind the reorder threshold, 1: trimmed packet
+63:40      reserved     Zero
+=========  ===========  ======================================================
+
+Reserved input bits are ignored and reserved output bits are zero.
+
+Order of results
+----------------
+
+A request on the ``ack0`` port yields at most one retransmit request, on
+``rtx0``. An ``ack1`` request likewise yields at most one on ``rtx1``.
+Every transmit request yields exactly one decision, on ``dec0`` for
+``txreq0`` and ``dec1`` for ``txreq1``.
+
+Requests accepted in one cycle are processed in port order ``ack0``,
+``ack1``, ``txreq0``, ``txreq1``, after all requests of earlier cycles.
+Two requests on one flow in one cycle, or back to back, are therefore
+processed in that order, and the second sees every effect of the first.
+On one result port, the results of one flow leave in the order of their
+requests. The order between different flows, and between different
+result ports, is free.
+
+Usage rules
+-----------
+
+The controller keeps no timer and a 256-packet window of received bits per
+flow. The port pipelines must keep these rules. The results for traffic
+that breaks them are undefined, but the controller never hangs or loses
+its ports.
+
+#. A flow is opened by a transmit request with ``open``, which carries its
+   first PSN. Before a flow number is opened again, the port pipeline
+   writes off the old flow's packets and drops any later acknowledgment of
+   the closed flow.
+#. New packets of a flow carry consecutive PSNs from the opening PSN. A
+   transmit request without ``retx`` never carries a PSN at or above the
+   highest ``cum_psn`` presented for the flow so far, plus 256.
+#. An acknowledgment is presented only after the transmit request of its
+   PSN.
+#. The ``psn`` and ``cum_psn`` of an acknowledgment, and the ``psn`` of a
+   retransmission, lie less than 2,048 below the highest ``cum_psn``
+   presented for the flow. In practice this bounds how late an
+   acknowledgment can be at seven windows of the flow.
+#. A retransmission carries ``retx`` and, in ``avoid_path``, the path that
+   the original took.
+#. A retransmission that is lost again, and a loss at the tail of a flow,
+   are the port pipeline's to recover by its retransmission timer, with a
+   transmit request with ``retx`` for the oldest unacknowledged PSN. The
+   controller requests each hole once, and a trimmed packet at most twice.
+
+Registers
+---------
+
+Registers are 32 bits wide at byte addresses that are multiples of 4. A
+read of an address not in the table returns 0, and a write to it is
+ignored. Reserved bits read as 0.
+
+========  ===============  ======  ==========  ==========================================
+Address   Name             Access  Reset       Fields
+========  ===============  ======  ==========  ==========================================
+0x0000    ID               RO      0x5350_0801 [31:16] 0x5350, [15:8] ``PATHS``, [7:0]
+                                               version 1
+0x0004    STATUS           RO      0           [0] every slice has finished its
+                                               initialisation
+0x0010    WEIGHT           RW      0x0100_0800 [11:0] ``weight_init``, [27:16]
+                                               ``weight_floor``
+0x0014    WEIGHT_STEP      RW      0x0501_0010 [11:0] ``weight_step``, [18:16]
+                                               ``weight_cut_shift``, [26:24]
+                                               ``inflight_shift``
+0x0018    RTT              RW      0x0010_0304 [3:0] ``rtt_shift``, [10:8] ``srtt_shift``,
+                                               [23:16] ``rise_threshold``
+0x001C    RATE             RW      0x0802_0180 [7:0] ``rate_init``, [15:8] ``rate_step``,
+                                               [18:16] ``rate_cut_shift``, [31:24]
+                                               ``rate_min``
+0x0020    REORDER          RW      0x0000_0020 [7:0] ``reorder_threshold``
+0x0024    ENTROPY          RW      0           [15:0] ``entropy_base``
+0x0040    ACK0_COUNT       RO/C    0           Acknowledgments accepted on ``ack0``
+0x0044    ACK1_COUNT       RO/C    0           Acknowledgments accepted on ``ack1``
+0x0048    TXREQ0_COUNT     RO/C    0           Transmit requests accepted on ``txreq0``
+0x004C    TXREQ1_COUNT     RO/C    0           Transmit requests accepted on ``txreq1``
+0x0050    DEC0_COUNT       RO/C    0           Decisions sent on ``dec0``
+0x0054    DEC1_COUNT       RO/C    0           Decisions sent on ``dec1``
+0x0058    RTX0_COUNT       RO/C    0           Retransmit requests sent on ``rtx0``
+0x005C    RTX1_COUNT       RO/C    0           Retransmit requests sent on ``rtx1``
+0x0060    CONGESTED_COUNT  RO/C    0           Decisions sent with ``congested`` set
+========  ===============  ======  ==========  ==========================================
+
+The counters count transfers at the ports, wrap at 2^32, and are cleared by
+a write of any value (RO/C). A transfer in the cycle of the clear may or
+may not be counted.
+
+Register access
+~~~~~~~~~~~~~~~
+
+An access is a four-phase handshake on ``reg_clk``. The master sets
+``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and
+holds them all until ``reg_ack`` is high. The controller raises ``reg_ack``
+when the access is done, with the read data on ``reg_rdata``. The master
+then lowers ``reg_req``, and the controller lowers ``reg_ack``. A new access
+may start once ``reg_ack`` is low. An access takes a few cycles of each
+clock for the synchronisers, about 5 ``reg_clk`` cycles in all.
+
+A configuration write takes effect for every request accepted at a
+request port after ``reg_ack`` of the write has risen. Requests accepted
+earlier, including those still in the slices, may see either value. A
+write and traffic never lose a request or a result. Two accesses never
+overlap, so register accesses have no order question among themselves.
+
+Resets
+------
+
+=====================  =====================================================
+Reset                  Effect
+=====================  =====================================================
+``rst_n`` alone        Every request and result in the controller is dropped.
+                       The request ports are not ready and the result ports
+                       not valid from the first ``clk`` edge of the reset
+                       until the initialisation after it has ended. Flow
+                       state, configuration and counters return to their
+                       reset values. A register access already acknowledged
+                       completes with its data. A new access waits, without
+                       acknowledge, until the core has left reset, and is
+                       then performed.
+``reg_rst_n`` alone    The register port returns to idle with ``reg_ack`` low
+                       and ``reg_rdata`` 0, and acknowledges nothing while the
+                       reset lasts. A write whose request was seen before the
+                       reset may or may not have taken effect. Traffic,
+                       flow state, configuration and counters are untouched.
+=====================  =====================================================
+
+No port accepts a transfer while the logic behind it is in reset. The
+first request after the initialisation is accepted in the first cycle in
+which ``ready`` is high, and the first register access after
+``reg_rst_n`` rises is taken like any other.
+
+After ``rst_n`` rises, ``ready`` rises about 132 ``clk`` cycles later. The
+STATUS register shows when the initialisation has ended.

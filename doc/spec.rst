@@ -1,0 +1,444 @@
+Multipath spray controller: specification
+==========================================
+
+The spray controller picks a fabric path for every packet that the NIC
+transmits and learns from every acknowledgment. A path is one of ``PATHS``
+entropy values of a flow, which the fabric's ECMP hashing turns into a
+route. The controller holds 1,024 flows in eight identical slices of 128
+flows. Slice ``k`` holds the flows whose number ends in ``k``, so
+``flow[2:0]`` selects the slice and ``flow[9:3]`` is the flow's address in
+it.
+
+The ideas come from the Scalable Reliable Datagram paper (sections
+"Multipath load balancing", "Out-of-order delivery" and "Congestion
+control"): a flow is sprayed over many paths, delivery is out of order, a
+retransmission leaves on another path than its original, and a rise of the
+round-trip time on most paths is congestion of the whole flow, which cuts
+its rate rather than its path weights.
+
+The port words, handshakes and usage rules are in the interface
+document. This document describes what happens inside, and what the
+testbench and the reference model must accept.
+
+Levels, clocks and resets
+-------------------------
+
+=================  ==============  =============================================
+Item               Name            Notes
+=================  ==============  =============================================
+Top level          ``spray_top``   Ingress, dispatch, return merge, registers
+Partition          ``spray_slice`` Hardened once, placed as ``u_slice0`` to
+                                   ``u_slice7``
+Core clock         ``clk``         1.176 ns (850 MHz) in ``func``, 10 ns in
+                                   ``shift``
+Register clock     ``reg_clk``     10 ns, asynchronous to ``clk``
+Core reset         ``rst_n``       Asynchronous assertion, synchronised to
+                                   ``clk``, used as a synchronous reset
+Register reset     ``reg_rst_n``   The same for ``reg_clk``
+Modes              ``func``,       ``shift`` holds ``scan_en`` at 1 and runs both
+                   ``shift``       clocks at 100 MHz
+=================  ==============  =============================================
+
+ASAP7 scan flip-flops have no asynchronous reset, so every register is
+reset synchronously behind its domain's two-stage reset synchroniser.
+Synchronisers, clock gates and SRAMs sit behind wrapper modules
+(``spray_sync``, ``spray_clock_gate``, ``spray_sram``). ``PATHS`` is a
+parameter of ``spray_pkg``. It is 8, and the RTL also builds with 6 and 10.
+A path index is four bits wide so that 10 paths fit.
+
+Event order and latency
+-----------------------
+
+Each cycle the top accepts up to four requests, one a port. Requests
+accepted in one cycle are processed in the port order ``ack0``, ``ack1``,
+``txreq0``, ``txreq1``, and requests of earlier cycles go first. The order
+of events on one flow is therefore fixed by what is seen at the ports,
+and every rule below is stated in that order. A decision leaves on the
+decision port with the number of the transmit-request port that caused it,
+and a retransmit request on the retransmit port with the number of the
+acknowledgment port.
+
+The crossbar dispatches all requests accepted in one cycle together and
+never stalls one port alone. A transmit request on an idle controller
+moves as follows. Cycle 0 is the cycle after the clock edge that accepts
+it.
+
+=====  ===========================================================
+Cycle  Where the transmit request is
+=====  ===========================================================
+0      Top input register on the west edge
+1      Dispatch register at the west end of the spine (compression,
+       RTT sample, slice select)
+2      Slice input register. With the queue empty it falls through,
+       and the macros take the flow address at the end of the cycle
+3      Macro read data, with the bypass, into the read register
+4      Selection, first stage
+5      Selection, second stage
+6      Update. The decision is taken into the slice result register
+7      Column merge register in the spine
+8      East merge, into the top output register
+9      ``dec*_valid`` is high
+=====  ===========================================================
+
+The limit is 12 cycles, so up to three repeater stages can be added where
+a hop turns out too long for one cycle. Acknowledgments take the same
+path to cycle 6 and then two scan stages, so a retransmit request reaches
+the top result register in cycle 8 of the slice and ``rtx*_valid`` rises
+in cycle 11.
+
+Slice
+-----
+
+A slice holds 128 flows. Its state is in three places.
+
+==================  ========================================  ================
+State               Content                                   Where
+==================  ========================================  ================
+Scoreboard          One 32-bit entry per path and flow        ``PATHS/2``
+                                                              macros
+Bitmap              256 bits per flow, bit ``psn mod 256``    Four macros
+Flow registers      ``rate`` (8), ``base_rtt`` (8), ``floor``  Flip-flops
+                    (12), ``cursor`` (12), ``limit`` (12)
+==================  ========================================  ================
+
+Every macro is a ``fakeregfile_128x64`` (one 128x64 array, one read and one
+write port on the same clock), addressed by ``flow[9:3]``. Scoreboard macro
+``m`` holds paths ``2m`` (bits 31:0) and ``2m+1`` (bits 63:32). Bitmap macro
+``m`` holds bits ``64m`` to ``64m+63``. The write mask is tied to all ones,
+so every write is a whole word.
+
+A path entry holds:
+
+==================  =====  =============================================
+Field               Bits   Meaning
+==================  =====  =============================================
+``entropy_offset``  5:0    Selects the route (the decision's entropy)
+``weight``          17:6   Preference, 0 to 4095
+``srtt``            25:18  Smoothed RTT in sample units, 0 means no sample
+``inflight``        31:26  Packets sent on the path and not yet
+                           acknowledged, saturating at 0 and 63
+==================  =====  =============================================
+
+``floor``, ``cursor`` and ``limit`` are PSNs modulo 4096. ``floor`` is the
+highest ``cum_psn`` seen. Positions are compared by their distance above
+``floor``: a value ``x`` is at or above ``floor`` when
+``(x - floor) mod 4096`` is below 2048, and "the later of" two values is
+the one with the greater such distance. The interface rules keep every
+PSN that the controller sees within that range.
+
+Pipeline
+~~~~~~~~
+
+Every event takes the same pipeline. There is no stall after issue.
+
+======  ==========  ===========================================================
+Stage   Cycle       Work
+======  ==========  ===========================================================
+Issue   2           Oldest event of the input register and queue; macro read
+                    address; flow registers read
+Read    3           Macro data, then the read bypass, into the read register
+Select  4, 5        Scores, exclusions, best path with a rotating tie-break
+Update  6           Update bypass, path updater, bitmap update, decision
+Write   7           Write-back register writes the macros; scan stage 1
+Scan    8           Scan stage 2, retransmit request, cursor write
+======  ==========  ===========================================================
+
+A macro word is written five cycles after it was read. An event ``E`` is
+read at the end of cycle 2. The events ahead of it, ``E-1`` to ``E-5``, have
+not all written their words by then, so two bypasses make ``E`` see every
+earlier update on its flow:
+
+* The read register takes, for a matching flow address, the update output
+  (``E-3``), the write-back register (``E-4``) or the last completed write
+  (``E-5``), the youngest match first, in place of the macro data. The
+  macro's own data is undefined when ``E-5`` writes the same word on the
+  edge that ``E`` reads it, so this bypass is required, not an
+  optimisation.
+* The update stage takes, for a matching address, the write-back register
+  (``E-1``) or the last completed write (``E-2``), the youngest first, in
+  place of the read register.
+
+The flow registers are read at issue and bypassed the same way. The update
+of weights, ``srtt``, ``inflight``, rate and the bitmap is a one-cycle loop:
+the flow compare, the bypass select and the 12-bit weight update. Whatever
+else the update needs (the count of risen paths, the count of active paths,
+the offsets in use) is computed from each bypass source in parallel and
+taken by the same select.
+
+Weights, RTTs, in-flight counts, rate, offsets, bitmap, ``floor``, ``limit``
+and ``cursor`` are exact: each event sees every earlier event on its flow.
+Only the selection sees older state, as described next.
+
+Selection
+~~~~~~~~~
+
+Selection runs on the read register, which lacks exactly the same-flow
+events that are in the two selection stages ahead. For a transmit request
+``E`` a path ``p`` is eligible when
+
+* ``p < PATHS``,
+* ``p`` is active in the selection state (``weight >= weight_floor``),
+* ``p`` is not ``avoid_path`` when ``retx`` is set, and
+* ``p`` was not chosen by a transmit request on the same flow that is one
+  or two stages ahead of ``E``.
+
+The score of a path is ``weight - (inflight << inflight_shift)``, a signed
+number. The selector takes the eligible path with the highest score. Ties
+go to the first tied path at or after a rotating pointer, which advances
+after every decision of the slice. If no path is eligible, which the
+active-path rule below prevents, the last two exclusions are dropped.
+
+For an ``open`` request the selection state is the initial state of the
+flow (all paths active, equal weights, no packets in flight), and only the
+``avoid_path`` exclusion applies.
+
+The reference model cannot see the spacing of events inside the slice, so
+it accepts a path when, for some ``k`` of 0, 1 or 2, the path is a best
+eligible path in the flow's state without its last ``k`` events, with the
+paths chosen by the transmit requests among those ``k`` events excluded.
+It then applies the update with the chosen path, exactly.
+
+Transmit request update
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For a transmit request with PSN ``P`` on path ``c``:
+
+#. For ``open``, the flow state first becomes the initial state at ``P``
+   (see Reset and open).
+#. When ``retx`` is set and ``avoid_path < PATHS``, ``inflight[avoid_path]``
+   falls by one, saturating at 0. The count is an estimate, because a
+   packet lost without a trace is never acknowledged on its path, and this
+   keeps it from growing without limit.
+#. ``inflight[c]`` rises by one, saturating at 63.
+#. When ``P`` is at or above ``floor``, bitmap bit ``P mod 256`` is cleared
+   (the packet is outstanding). Otherwise the bitmap is left alone.
+#. The drain rule below is applied to ``avoid_path``.
+
+The decision carries ``flow``, ``psn`` and ``retx`` of the request, the
+path ``c``, ``entropy = entropy_base ^ {flow, entropy_offset[c]}`` with the
+offset after the update, the flow's ``rate`` and ``congested``, which is set
+when more than ``PATHS/2`` of the active paths have risen (see below) in
+the state after the update.
+
+Acknowledgment update
+~~~~~~~~~~~~~~~~~~~~~
+
+An acknowledgment carries ``psn`` (P), ``cum_psn`` (C), ``path`` (p), the RTT
+sample (r, from the top) and the ``ecn`` and ``trimmed`` marks. Its update
+runs in this order.
+
+#. ``floor`` becomes the later of ``floor`` and ``C``.
+#. ``base_rtt`` becomes the smaller of ``base_rtt`` and ``r``.
+#. When ``p < PATHS`` and path ``p`` is active, the path updater runs (next
+   section).
+#. ``inflight[p]`` falls by one, saturating at 0, when ``p < PATHS``.
+#. The drain rule is applied to ``p``.
+#. The bitmap and the scanner run (see Bitmap and scanner).
+
+Path updater
+~~~~~~~~~~~~
+
+``srtt[p]`` takes the sample: it becomes ``r`` when it was 0, and otherwise
+``srtt + ((r - srtt) >>> srtt_shift)`` with a signed difference and an
+arithmetic shift.
+
+A path has risen when it is active and its ``srtt`` exceeds ``base_rtt``
+by more than ``rise_threshold``. The count uses the new ``srtt[p]`` and the
+new ``base_rtt``. When more than ``PATHS/2`` paths have risen, the
+congestion is flow-wide: the rate is cut to
+``max(rate_min, rate - (rate >> rate_cut_shift))`` and no weight changes.
+
+Otherwise ``ecn``, ``trimmed`` or a rise of path ``p`` cuts its weight to
+``weight - (weight >> weight_cut_shift)``, and a clean acknowledgment
+raises it by ``weight_step`` (saturating at 4095) and the rate by
+``rate_step`` (saturating at 255).
+
+A weight below ``weight_floor`` makes its path draining: it is no longer
+selected, and acknowledgments on it change only its in-flight count,
+because they describe the old route. A cut never leaves the flow with
+fewer than four active paths. When it would, the weight stops at
+``weight_floor`` instead.
+
+Drain rule
+~~~~~~~~~~
+
+When, after an update, the path that the event touched (the
+acknowledgment's ``path``, or the transmit request's ``avoid_path``) is
+draining and has no packets in flight, it is rerouted. It gets a new
+``entropy_offset``, ``weight_init`` and ``srtt`` 0. The new offset is the
+first of eight candidates from the slice's LFSR that no path of the flow
+uses, its own old one included. If all eight are in use the old offset
+stays. So the flow's offsets stay distinct, and a retransmission that
+avoids its original path never leaves on the same route.
+
+The LFSR is 16 bits wide, runs every cycle from reset, and candidate
+``k`` is bits ``k+5:k`` of its state. The reference model accepts any new
+offset that differs from the flow's other offsets and follows the one
+that the next decision on that path shows.
+
+Bitmap and scanner
+~~~~~~~~~~~~~~~~~~
+
+Bit ``x mod 256`` of the bitmap is 1 when packet ``x`` was received, or is
+not sent yet. The scanner looks for holes between the scan start, the
+later of ``floor`` and ``cursor``, and ``limit``, never further than 256
+above ``floor``. An acknowledgment whose ``psn`` is below the new ``floor``
+is stale: it acknowledges a packet that is already counted in ``cum_psn``,
+and its bit may already stand for a newer packet. It changes nothing in
+the bitmap, the limit or the cursor.
+
+For an acknowledgment that is not stale:
+
+#. Without ``trimmed``, bit ``P mod 256`` is set.
+#. ``limit`` becomes the latest of ``limit``, ``P - reorder_threshold`` and
+   ``floor``.
+#. With ``trimmed``, the packet is requested at once (reason ``trimmed``),
+   and the cursor does not move. The request does not wait behind older
+   holes, and older packets are not requested early. If the packet is
+   still missing when ``limit`` passes it, the scanner requests it once
+   more.
+#. Without ``trimmed``, the scanner requests the first 0 bit from the scan
+   start up to ``limit`` (reason ``hole``), at most one a acknowledgment, and
+   moves ``cursor`` just past it. Holes are therefore requested in PSN
+   order, each once.
+
+The retransmit request carries the flow, the full PSN of the hole (the
+hole lies within 256 of ``P``, which gives its upper bits) and the ``path``
+of the acknowledgment that exposed it. After every acknowledgment,
+``cursor`` and ``limit`` are at least ``floor``.
+
+A retransmission that is lost again is not requested a second time by
+the scanner, since its cursor has passed it. It is recovered by the port
+pipeline's retransmission timer, which sends a transmit request with
+``retx`` for the oldest unacknowledged PSN. The same timer covers a loss at
+the tail of a flow, where no later acknowledgment arrives to raise
+``limit``.
+
+The cursor is a second same-flow loop, two stages long. Scan stage 1 finds
+the first two holes in the range. Scan stage 2 drops the first when the
+acknowledgment on the same flow one stage ahead has just requested it.
+
+Reset and open
+~~~~~~~~~~~~~~
+
+The initial state of a flow at PSN ``P`` is: every path with
+``entropy_offset = p``, ``weight_init``, ``srtt`` 0 and ``inflight`` 0;
+``rate_init``; ``base_rtt`` 255; ``floor``, ``cursor`` and ``limit`` at ``P``;
+every bitmap bit 1. An ``open`` request then clears bit ``P mod 256`` as
+its own packet.
+
+After the core reset, each slice writes the initial state at PSN 0 to all
+128 addresses, one a cycle, and then raises ``init_done``. The top holds
+every request port not ready until all eight slices have done so. Events
+on a flow that has not been opened since reset act on this state.
+
+Slice queue and results
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The input register takes up to four events a cycle, one per lane, and the
+queue behind it holds 20 events. Events are issued oldest first, lane
+order within a cycle, one a cycle. Each issue is returned to the top as a
+queue credit.
+
+A slice issues an event only when its result FIFO can take that event's
+result behind all events still in the pipeline, so the pipeline itself
+never stalls. Decisions and retransmit requests have separate FIFOs and
+separate result lanes to the top. A lane sends a result only against a
+credit from the top, and the top returns the credit when the result has
+left the slice's buffer in the column merge.
+
+Top
+---
+
+Ingress
+~~~~~~~
+
+Each request port has an input register, loaded on ``valid && ready``. The
+next cycle the request is compressed into a slice event in the dispatch
+register: ``flow[2:0]`` selects the slice, ``flow[9:3]`` is the address, and
+for an acknowledgment the two timestamps become one RTT sample,
+``min(255, (ack_ts - send_ts) >> rtt_shift)``, with a 32-bit modular
+difference. Reserved input bits are dropped.
+
+Dispatch and ready
+~~~~~~~~~~~~~~~~~~
+
+The four lanes of the dispatch register are broadcast along the spine to
+all eight slices, each with its slice number. The top keeps a count of free
+queue slots for each slice. It is debited as events enter the dispatch
+register and credited by the slice's queue credits. Between a count and
+the acceptances that its registered ``ready`` gates lie three cycles of up to
+four requests each, so ``ready`` of all four ports is high only when every
+slice has at least 12 free slots. The ready of the four ports is one
+signal. It is low during the core reset and until every slice has raised
+``init_done``.
+
+Return merge
+~~~~~~~~~~~~
+
+Each column of two slices has a column merge unit in the spine. It holds,
+for each slice and lane, a small FIFO that returns credits to the slice,
+and it puts the two slices onto one decision lane and one retransmit lane
+by round-robin. The east merge holds a FIFO for each column and lane and
+sends each result to the port that its port bit names, round-robin over
+the columns. Each result port has an output register and a skid register,
+so that its ``ready`` input only reaches a flip-flop. Every FIFO falls
+through when empty, so an uncontended result takes one cycle a stage.
+
+Registers
+~~~~~~~~~
+
+The register block in the ``clk`` domain holds the configuration, which is
+broadcast statically to the slices, and the statistics counters. Its map
+is in the interface document.
+
+The register port logic in the ``reg_clk`` domain forwards an access
+through a four-phase request and acknowledge handshake with two-stage
+synchronisers. Address, write flag and write data are taken into
+``reg_clk`` registers with the request and stay stable while the
+synchronised request is high, and the core takes them only then. The read
+data is held stable in a core register while the acknowledge is high.
+
+An acknowledge already inside a synchroniser cannot be withdrawn. The core
+side of the handshake (request synchroniser, acknowledge and read-data
+register) is therefore reset by ``reg_rst_n`` through its own ``clk``
+synchroniser, not by ``rst_n``. A core reset only stops a new access from
+starting, and an access already acknowledged completes with its data.
+
+Floorplan
+---------
+
+The slices stand in two banks of four along a horizontal spine that holds
+the crossbar and the merge. The north bank is placed R0 with its pin edge
+south, the south bank MX with its pin edge north, so the short pin edge of
+every slice faces the spine and one abstract serves all eight. Slice ``2c``
+is in column ``c`` of the north bank and slice ``2c+1`` below it. The
+channels between the slices of a bank are at most 12 um wide and carry
+only routing and power. Requests enter the west edge at the spine's height,
+results leave the east edge, and the register and scan ports sit on the
+south edge.
+
+In the slice the pins lie on the south edge (in R0): event inputs, then
+clock, reset, configuration and scan in the middle, then results. The
+scoreboard macros stand in a column on the west edge and the bitmap
+macros in a column on the east edge, both mirrored so that their pins face
+inward. The slice height is the larger of the area figure and the macro
+column with its halos, which the floorplan script derives from ``PATHS``.
+
+Clocking and power
+------------------
+
+The clock insertion limit of 595 ps from ``clk`` to every flop and macro
+clock pin is split as at most 300 ps from the port to a slice's clock pin
+and at most 220 ps inside a slice, which leaves 75 ps. All eight slice
+clock pins face the spine, which keeps the trunk short. Skew is held
+within 100 ps over both levels.
+
+Full scan uses two chains per slice, continued at the top through nearby
+top flip-flops into ``scan_in[15:0]`` and ``scan_out[15:0]``, and one chain
+for the ``reg_clk`` flip-flops on index 16. No chain mixes clocks or ends on
+a synchroniser's first stage. Clock gates have their test enable on
+``scan_en``.
+
+The static IR-drop limit of 3% is split as 0.7% in the slice and 2.3% in the
+top, since the top's mesh carries the whole die's current over thin M9.
