@@ -16,11 +16,11 @@ Port               Width  Direction    Notes
 =================  =====  ===========  =========================================
 ``clk``            1      in           Core clock, 850 MHz
 ``rst_n``          1      in           Core reset, active low, asynchronous
-                                       assertion
+                                       to ``clk``
 ``reg_clk``        1      in           Register clock, 100 MHz, asynchronous to
                                        ``clk``
 ``reg_rst_n``      1      in           Register reset, active low, asynchronous
-                                       assertion
+                                       to ``reg_clk``
 ``ack0_valid``     1      in           Acknowledgment port 0
 ``ack0_ready``     1      out
 ``ack0_data``      128    in
@@ -272,7 +272,9 @@ Reset                  Effect
                        flow state, configuration and counters are untouched.
 =====================  =====================================================
 
-No port accepts a transfer while the logic behind it is in reset. The
+Each reset is taken through a two-stage synchroniser of its own clock,
+so it acts two cycles after it falls and needs its clock running. No port
+accepts a transfer while the logic behind it is in reset. The
 first request after the initialisation is accepted in the first cycle in
 which ``ready`` is high, and the first register access after
 ``reg_rst_n`` rises is taken like any other.
