@@ -1,0 +1,199 @@
+Design review
+=============
+
+The architecture was reviewed before design work by reviewers who had no
+part in it and saw only the requirements and the plan. Each finding below
+came with a concrete failing case. A second set of cases was later
+worked against the plan and the requirements alone, without a run. The
+fixes are part of the specification and the interface document. The last
+column names the testbench run or flow run that covers the case; the
+verification document maps runs to rules.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A transmit request for flow f issues at T, two other flows follow,
+       and an acknowledgment for f issues at T+3. Without a bypass its read
+       misses the request's write (landing at T+5), so its own write erases
+       the in-flight increment and the bitmap clear. A second request at
+       T+5 reads the word on the edge that writes it and gets undefined
+       data.
+     - serious
+     - Read bypass from the update output, the write-back register and the
+       last completed write, and update bypass from the write-back register
+       and the last completed write. Selection lacks exactly the two events
+       in the select stages, and excludes the paths they chose.
+     - Pipeline model; testbench same-flow pairs at spacings 1 to 7 for
+       every pair of event types; SRAM model that corrupts a colliding read
+   * - 2
+     - Acknowledgments for PSN 30 and 31, both with ``cum_psn`` 10 and PSNs
+       10 and 12 lost, are accepted in one cycle. The second reads the cursor
+       before the first has written it, so PSN 10 is requested twice and 12
+       never.
+     - serious
+     - The cursor is a second same-flow loop. Scan stage 1 finds two holes,
+       stage 2 drops the first when the acknowledgment one stage ahead took
+       it, and the event two ahead is bypassed.
+     - Pipeline model; testbench bursts of acknowledgments over several
+       holes
+   * - 3
+     - With an 8-bit cursor, PSN 200 is requested, ``cum_psn`` later passes
+       351 and PSN 360 is lost. Read modulo 256 the cursor looks ahead of
+       360, which is never requested.
+     - serious
+     - ``floor``, ``cursor`` and ``limit`` are 12-bit positions, and every
+       acknowledgment raises the cursor and the limit to at least ``floor``.
+     - Message model; testbench run that moves ``cum_psn`` far past the
+       cursor and then loses a packet
+   * - 4
+     - PSN 3 is lost and PSN 5 trimmed, and the trimmed acknowledgment
+       arrives first. Requesting 5 through the cursor skips 3 for good, and
+       leaving the cursor requests 5 twice.
+     - serious
+     - A trimmed packet is requested directly without moving the cursor
+       (see second review, case 4). Holes are requested in PSN order, each
+       once.
+     - Message model with trimming; testbench trimmed packet behind an
+       older loss, with and without a later acknowledgment
+   * - 5
+     - With one absolute RTT threshold, a flow with a long base RTT is
+       always in flow-wide congestion while a short one can double its RTT
+       unseen.
+     - serious
+     - Each flow keeps ``base_rtt`` (least sample since ``open``), and a path
+       has risen when its ``srtt`` exceeds it by the threshold.
+     - Testbench flows with different base RTTs, rise on most paths against
+       a rise on one
+   * - 6
+     - A silently lost packet never lowers ``inflight``, which wraps at 64,
+       and an old acknowledgment after a reopen takes 0 to 63.
+     - serious
+     - Counts saturate at 0 and 63, a retransmission lowers the count of its
+       original path, and the port pipeline writes off a flow before
+       reopening it (usage rule 1).
+     - Testbench silent loss and retransmission, counts at both limits
+   * - 7
+     - With results blocked and ready computed from counts three cycles
+       old, four ports can deliver 12 events into 8 free slots.
+     - serious
+     - Slice queues of 20 events and ready only when every slice has 12
+       free slots.
+     - Testbench run with all ports on one slice and results blocked, queue
+       overflow assertion; workload figure
+   * - 8
+     - The core acknowledges a register read and then ``rst_n`` falls. The
+       acknowledge is already in the synchroniser, so ``reg_ack`` rises after
+       the read data was cleared.
+     - serious
+     - The core side of the handshake is reset by ``reg_rst_n`` through its
+       own ``clk`` synchroniser, and a core reset only stops new accesses.
+     - Testbench core reset at each step of a read and a write, register
+       reset in mid-access
+   * - 9
+     - A path is rerouted to an offset that another path of the flow already
+       uses, so a retransmission that avoids that path can take the
+       original's route.
+     - serious
+     - The new offset is the first of eight LFSR candidates that no path of
+       the flow uses.
+     - Testbench repeated rerouting of one flow
+   * - 10
+     - At the planned power, one feed point per 50 um bump gives about 4.7%
+       static drop in the top's mesh, over its share.
+     - serious
+     - Bumps are modelled as 16 um pads on the M9 straps, and the drop limit
+       is split as 2.3% top and 0.7% slice.
+     - Sign-off drop check at both levels
+   * - 11
+     - A spine sized at its middle carries, near the east end, six slices'
+       return lanes beside the broadcast, about 880 wires against 1,450
+       tracks.
+     - serious
+     - Each column merge puts its two slices onto one decision and one
+       retransmit lane, and the spine is sized at its busiest cross-section
+       with wires on at most half the tracks.
+     - Top placement and global route, congestion map in the run record
+   * - 12
+     - At ``PATHS = 10`` five scoreboard macros stack to 168 um against a
+       148 um slice.
+     - serious
+     - The slice height is the larger of the area figure and the macro
+       column with halos, derived from ``PATHS`` by the floorplan script.
+     - Floorplan check in CI
+   * - 13
+     - Hold repair of every live SRAM input at five buffers an input would
+       add about 46,000 cells to the die.
+     - minor
+     - One delay cell per live input is counted in the slice area before the
+       outline is fixed, and the write mask is tied.
+     - First slice run through hold repair
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Nothing keeps a flow inside the 256-packet bitmap. With about 490
+       packets outstanding, PSN 300 clears bit 44, is lost, and the late
+       acknowledgment of PSN 44 sets the bit again. PSN 300 looks received
+       and the flow hangs.
+     - serious
+     - Usage rule 2: no new PSN at or above the highest ``cum_psn`` plus 256.
+       The slice asserts it in simulation.
+     - Testbench window boundary run; slice assertion
+   * - 2
+     - A resent PSN 10 is acknowledged after PSN 266, which reuses bit 10,
+       was sent and lost. Setting bit 10 marks 266 received and the flow
+       hangs.
+     - serious
+     - Each flow keeps ``floor``, its highest ``cum_psn``. An acknowledgment
+       below it is stale and changes neither bitmap, limit nor cursor, and a
+       retransmission below it leaves the bitmap alone.
+     - Message model; testbench late duplicate acknowledgment
+   * - 3
+     - The sender holds ``rtx0_ready`` low until it can send transmit
+       requests, which wait for ``ready``, which waits for the slice whose
+       retransmit FIFO is full. The controller hangs.
+     - serious
+     - The interface requires every result port to drain without waiting for
+       a request port or another result port, and the controller keeps the
+       same rule.
+     - Testbench run with request ports idle while results are blocked and
+       released
+   * - 4
+     - PSNs 100 to 131 are in flight and only 131 is trimmed. Raising the
+       scan limit to 132 requests 100, which is not lost, and then every
+       later packet in turn: 31 needless retransmissions.
+     - serious
+     - A trimmed packet is requested at once without moving the cursor, and
+       the limit rises only to ``psn`` minus the reorder threshold. The
+       scanner requests it once more if it is still missing when the limit
+       passes it.
+     - Testbench trimmed acknowledgment ahead of in-flight packets
+   * - 5
+     - A path falls below its weight floor with 20 marked packets in flight.
+       It gets a new offset, and the old route's marks drive the new weight
+       below the floor five more times before the new route is measured.
+     - serious
+     - A path below its floor drains: it is not selected, acknowledgments
+       change only its in-flight count, and it is rerouted when that count
+       reaches 0. A cut never leaves fewer than four active paths.
+     - Testbench acknowledgments from a rerouted path's old route
