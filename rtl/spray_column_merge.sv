@@ -1,0 +1,109 @@
+// Return merge of one column (slices 2c and 2c+1) in the spine
+//
+// Each slice has a decision and a retransmit FIFO here, sized to the
+// slice's result credits, and every entry that leaves returns one credit
+// to its slice. Per lane, a round-robin picks one of the two slices into
+// the lane register, which launches only while the east merge has granted
+// a credit. Empty FIFOs fall through, so an uncontended result spends a
+// single cycle in this unit.
+module spray_column_merge
+  import spray_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst,
+
+  input  logic [1:0]                 slice_dec_valid,
+  input  logic [2*RESULT_BITS-1:0]   slice_dec_result,
+  output logic [1:0]                 slice_dec_credit,
+  input  logic [1:0]                 slice_rtx_valid,
+  input  logic [2*RESULT_BITS-1:0]   slice_rtx_result,
+  output logic [1:0]                 slice_rtx_credit,
+
+  output logic                       dec_valid,
+  output logic [RESULT_BITS-1:0]     dec_result,
+  input  logic                       dec_credit,
+  output logic                       rtx_valid,
+  output logic [RESULT_BITS-1:0]     rtx_result,
+  input  logic                       rtx_credit
+);
+
+  localparam int CREDIT_BITS = $clog2(RESULT_CREDITS + 1);
+
+  logic [1:0] in_valid [2];
+  logic [2*RESULT_BITS-1:0] in_result [2];
+  logic [1:0] slice_credit [2];
+  logic out_valid [2];
+  logic [RESULT_BITS-1:0] out_result [2];
+  logic out_credit [2];
+
+  // Lane 0 carries decisions, lane 1 retransmit requests
+  assign in_valid[0] = slice_dec_valid;
+  assign in_result[0] = slice_dec_result;
+  assign in_valid[1] = slice_rtx_valid;
+  assign in_result[1] = slice_rtx_result;
+  assign out_credit[0] = dec_credit;
+  assign out_credit[1] = rtx_credit;
+
+  assign slice_dec_credit = slice_credit[0];
+  assign slice_rtx_credit = slice_credit[1];
+  assign dec_valid = out_valid[0];
+  assign dec_result = out_result[0];
+  assign rtx_valid = out_valid[1];
+  assign rtx_result = out_result[1];
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic [1:0] head_valid;
+    logic [RESULT_BITS-1:0] head_data [2];
+    logic [1:0] grant;
+    logic second_first;
+    logic [CREDIT_BITS-1:0] credits;
+    logic launch;
+
+    // Slice FIFOs
+    for (genvar side = 0; side < 2; side++) begin : g_side
+      spray_merge_fifo #(
+        .DEPTH(RESULT_CREDITS),
+        .WIDTH(RESULT_BITS)
+      ) u_fifo (
+        .clk(clk),
+        .rst(rst),
+        .push(in_valid[lane][side]),
+        .push_data(in_result[lane][side*RESULT_BITS+:RESULT_BITS]),
+        .pop(grant[side]),
+        .head_valid(head_valid[side]),
+        .head_data(head_data[side])
+      );
+    end
+
+    // Round-robin against east merge credits
+    assign launch = (|head_valid) & (credits != '0);
+    assign grant[0] = launch & head_valid[0] & (~head_valid[1] | ~second_first);
+    assign grant[1] = launch & head_valid[1] & (~head_valid[0] | second_first);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        second_first <= 1'b0;
+        credits <= CREDIT_BITS'(RESULT_CREDITS);
+        out_valid[lane] <= 1'b0;
+        slice_credit[lane] <= '0;
+      end else begin
+        if (launch) begin
+          second_first <= grant[0];
+        end
+        credits <= credits - CREDIT_BITS'(launch) + CREDIT_BITS'(out_credit[lane]);
+        out_valid[lane] <= launch;
+        slice_credit[lane] <= grant;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (launch) begin
+        out_result[lane] <= grant[1] ? head_data[1] : head_data[0];
+      end
+    end
+
+    credit_limit : assert property (@(posedge clk) disable iff (rst)
+      credits <= CREDIT_BITS'(RESULT_CREDITS));
+  end
+
+endmodule

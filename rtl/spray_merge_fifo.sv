@@ -1,0 +1,60 @@
+// Return-path FIFO that falls through when empty
+module spray_merge_fifo #(
+  parameter int DEPTH = 4,
+  parameter int WIDTH = 65
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_data
+);
+
+  localparam int POINTER_BITS = $clog2(DEPTH);
+
+  logic [WIDTH-1:0] entry [DEPTH];
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS:0] used;
+  logic empty;
+  logic store;
+  logic take;
+
+  assign empty = used == '0;
+  assign head_valid = ~empty | push;
+  assign head_data = empty ? push_data : entry[read_pointer];
+
+  // A push into an empty FIFO that is popped at once is never stored
+  assign store = push & ~(empty & pop);
+  assign take = pop & ~empty;
+
+  always_ff @(posedge clk) begin
+    if (store) begin
+      entry[write_pointer] <= push_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pointer <= '0;
+      write_pointer <= '0;
+      used <= '0;
+    end else begin
+      if (store) begin
+        write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+      end
+      if (take) begin
+        read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+      end
+      used <= used + (POINTER_BITS + 1)'(store) - (POINTER_BITS + 1)'(take);
+    end
+  end
+
+  no_overflow : assert property (@(posedge clk) disable iff (rst)
+    push |-> used < (POINTER_BITS + 1)'(DEPTH));
+  no_underflow : assert property (@(posedge clk) disable iff (rst)
+    pop |-> head_valid);
+
+endmodule
