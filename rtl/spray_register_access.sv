@@ -1,0 +1,49 @@
+// Register port, core side of the four-phase handshake
+//
+// This side is reset by reg_rst_n through its own clk synchroniser, not by
+// the core reset, because an acknowledge already in flight to reg_clk cannot
+// be withdrawn. The core reset only keeps a new access from starting, so an
+// access that arrives during it waits and is performed afterwards.
+module spray_register_access (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        core_rst,
+
+  input  logic        request,
+  output logic        ack,
+  output logic [31:0] ack_data,
+
+  output logic        access,
+  input  logic [31:0] read_data
+);
+
+  logic requested;
+
+  spray_sync u_request_sync (
+    .clk(clk),
+    .rst(rst),
+    .d(request),
+    .q(requested)
+  );
+
+  assign access = requested & ~ack & ~core_rst;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ack <= 1'b0;
+    end else if (access) begin
+      ack <= 1'b1;
+    end else if (~requested) begin
+      ack <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ack_data <= '0;
+    end else if (access) begin
+      ack_data <= read_data;
+    end
+  end
+
+endmodule
