@@ -19,19 +19,15 @@ module spray_merge_fifo #(
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS:0] used;
   logic empty;
-  logic store;
-  logic take;
 
   assign empty = used == '0;
   assign head_valid = ~empty | push;
   assign head_data = empty ? push_data : entry[read_pointer];
 
-  // A push into an empty FIFO that is popped at once is never stored
-  assign store = push & ~(empty & pop);
-  assign take = pop & ~empty;
-
+  // Every push is written, also one that falls through, so that the write
+  // enables do not wait for the merge's grant.
   always_ff @(posedge clk) begin
-    if (store) begin
+    if (push) begin
       entry[write_pointer] <= push_data;
     end
   end
@@ -42,13 +38,13 @@ module spray_merge_fifo #(
       write_pointer <= '0;
       used <= '0;
     end else begin
-      if (store) begin
+      if (push) begin
         write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
-      if (take) begin
+      if (pop) begin
         read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
-      used <= used + (POINTER_BITS + 1)'(store) - (POINTER_BITS + 1)'(take);
+      used <= used + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(pop);
     end
   end
 
