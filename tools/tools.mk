@@ -19,7 +19,7 @@ SYNTH_TIE_LOW = TIELOx1_ASAP7_75t_L L
 synthesize = $(SYNTH) tools/synth.tcl top $(1) out $(2) sdc $(3) threads $(SYNTH_THREADS) \
 	libs "$(SLOW_LIBS) $(MACRO_LIB)" lefs "$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF)" \
 	dont_use "$(SYNTH_DONT_USE)" tie_high "$(SYNTH_TIE_HIGH)" tie_low "$(SYNTH_TIE_LOW)" \
-	blackbox "$(5)" -- $(4) > $(2)/synth.log 2>&1
+	blackbox "$(5)" -- $(4) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
 
 # Place and route: $(call place_and_route,SCRIPT,LOG)
-place_and_route = $(PNR) -exit -no_splash -threads $(PNR_THREADS) $(1) > $(2) 2>&1
+place_and_route = $(PNR) -exit -no_splash -threads $(PNR_THREADS) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
