@@ -1,0 +1,66 @@
+# spray controller: synthesis and layout
+
+include tools/tools.mk
+
+# Kit
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+VT_FLAVOURS = LVT SLVT
+kit_libs = $(foreach vt,$(VT_FLAVOURS),\
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+export PLATFORM_DIR
+export SLOW_LIBS = $(call kit_libs,SS)
+export FAST_LIBS = $(call kit_libs,FF)
+export TYPICAL_LIBS = $(call kit_libs,TT)
+export MACRO_LIB = $(LIB_DIR)/fakeregfile_128x64.lib
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS = $(foreach vt,$(patsubst %VT,%,$(VT_FLAVOURS)),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+# Sources
+PACKAGE = rtl/spray_pkg.sv
+RTL = $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
+
+# Slice
+export SLICE_BUILD ?= build/spray_slice
+SLICE_RTL ?= $(RTL)
+SLICE_SDC = constraints/spray_slice.func.sdc
+SLICE_FLOW = flow/slice/settings.tcl flow/slice/load.tcl
+
+synth-slice: $(SLICE_BUILD)/synth.v
+floorplan-slice: $(SLICE_BUILD)/floorplan.odb
+place-slice: $(SLICE_BUILD)/place.odb
+
+$(SLICE_BUILD)/synth.v: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl
+	mkdir -p $(SLICE_BUILD)
+	$(call synthesize,spray_slice,$(SLICE_BUILD),$(SLICE_SDC),$(SLICE_RTL),)
+
+$(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/synth.v flow/slice/floorplan.tcl flow/slice/scan.tcl $(SLICE_FLOW) $(SLICE_SDC) $(PACKAGE)
+	mkdir -p $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports
+	$(call place_and_route,flow/slice/floorplan.tcl,$(SLICE_BUILD)/logs/floorplan.log)
+
+$(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/floorplan.odb flow/slice/place.tcl flow/slice/scan.tcl $(SLICE_FLOW) $(SLICE_SDC)
+	$(call place_and_route,flow/slice/place.tcl,$(SLICE_BUILD)/logs/place.log)
+
+# Top, with the slice as a black box
+export TOP_BUILD ?= build/spray_top
+TOP_SDC = constraints/spray_top.func.sdc
+
+synth-top: $(TOP_BUILD)/synth.v
+
+$(TOP_BUILD)/synth.v: $(RTL) $(TOP_SDC) tools/synth.tcl
+	mkdir -p $(TOP_BUILD)
+	$(call synthesize,spray_top,$(TOP_BUILD),$(TOP_SDC),$(RTL),spray_slice)
+
+# Cell counts
+count:
+	@for file in $(SLICE_BUILD)/reports/synth_count.txt $(TOP_BUILD)/reports/synth_count.txt \
+	             $(SLICE_BUILD)/reports/floorplan_count.txt $(SLICE_BUILD)/reports/place_count.txt; do \
+	    if [ -f $$file ]; then echo "$$file"; cat $$file; echo; fi; \
+	done
+
+.PHONY: synth-slice floorplan-slice place-slice synth-top count

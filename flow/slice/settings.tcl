@@ -1,0 +1,72 @@
+# Slice flow settings, by stage
+
+# Design
+set design spray_slice
+set build $::env(SLICE_BUILD)
+set reports $build/reports
+set package rtl/spray_pkg.sv
+set func_sdc constraints/spray_slice.func.sdc
+set shift_sdc constraints/spray_slice.shift.sdc
+
+# Kit
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set macro_master fakeregfile_128x64
+set signal_layers M2-M5
+set clock_layers M4-M5
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG* SDF*}
+# The crowded small drives stay barred, but for the delay cells that hold repair needs
+set hold_cells {HB*xp67_ASAP7*}
+
+# Floorplan
+# The outline holds the synthesized cells with their scan twins, one hold cell for each live
+# register-file input and the taps, with the macros, at this share of the core.
+set utilisation 0.54
+set aspect 2.0
+set hold_cell HB4xp67_ASAP7_75t_L
+set tap_distance 25
+set macro_halo 2.0
+# Macro rows sit on multiples of 2.16 um, which puts the M4 pins on tracks and the edges on rows.
+set macro_grid 2.16
+set scoreboard_macros {*g_scoreboard*}
+set bitmap_macros {*g_bitmap*}
+
+# Pins, west to east along the south edge
+set pin_layer M5
+set pin_pitch 0.096
+set pin_group_gap 1.0
+set pin_groups {
+    events  {req_valid* req_slice* req_event* queue_credit}
+    clock   {clk}
+    reset   {rst}
+    config  {slice_id* cfg* init_done}
+    scan    {scan_en scan_in* scan_out*}
+    results {dec_valid dec_result* dec_credit rtx_valid rtx_result* rtx_credit}
+}
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.3
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.513
+
+# Scan
+set scan_chains 2
+set scan_enable scan_en
+set scan_in scan_in
+set scan_out scan_out
+# Register names of synchronizer first stages, which no chain may end on
+set sync_first_stages {}
+
+# Placement
+set place_density 0.62
+# Clock wires are estimated as M5 wires, where the tree runs, and not by the kit's mean figure.
+set clock_wire_layer M5
+set setup_margin 20
+set hold_margin 10
