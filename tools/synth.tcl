@@ -43,11 +43,12 @@ report_cell_usage -flat > $reports/synth_cells.txt
 write_register_record $option(out)/synth_registers.tsv
 
 # Cell count by flavour and kind
-array set count {all 0 L 0 R 0 SL 0 other 0 flops 0 macros 0 gates 0}
+array set count {all 0 L 0 R 0 SL 0 other 0 flops 0 macros 0 gates 0 boxes 0}
 array set area {all 0.0 L 0.0 R 0.0 SL 0.0 other 0.0}
 foreach cell [get_cells *] {
     set name [get_property $cell ref_name]
     set size [get_property $cell area]
+    if {$size eq ""} { set size 0.0 }
     incr count(all)
     set area(all) [expr {$area(all) + $size}]
     if {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> flavour]} {
@@ -60,6 +61,7 @@ foreach cell [get_cells *] {
     if {[string match DFF* $name] || [string match SDF* $name]} { incr count(flops) }
     if {[string match ICG* $name]} { incr count(gates) }
     if {[get_property $cell is_macro]} { incr count(macros) }
+    if {[get_property $cell liberty_cell] eq ""} { incr count(boxes) }
 }
 set file [open $reports/synth_count.txt w]
 puts $file [format "%-10s %8s %10s %6s" kind cells area_um2 share]
@@ -67,5 +69,5 @@ foreach kind {all L R SL other} {
     set share [expr {$count(all) ? 100.0 * $count($kind) / $count(all) : 0}]
     puts $file [format "%-10s %8d %10.1f %5.1f%%" $kind $count($kind) $area($kind) $share]
 }
-foreach kind {flops gates macros} { puts $file [format "%-10s %8d" $kind $count($kind)] }
+foreach kind {flops gates macros boxes} { puts $file [format "%-10s %8d" $kind $count($kind)] }
 close $file
