@@ -1,0 +1,218 @@
+// Scoreboard and bitmap macros, the read bypass and the registers that carry a flow's state
+//
+// An event reads its flow's words at issue and writes them back five cycles later from the
+// write-back register. In the read cycle the macro data is replaced by the youngest of the update
+// output, the write-back register and the last write when one of them holds the same address. The
+// result goes into the read register for the selector and is then held two more cycles for the
+// update stage. The flow registers are read in the same cycle and bypassed alike.
+module spray_scoreboard
+  import spray_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst,
+  input  logic [11:0]                weight_init,
+
+  input  logic                       read_enable,
+  input  logic [6:0]                 read_addr,
+
+  input  logic [6:0]                 read_stage_addr,
+  input  logic [7:0]                 flow_rate,
+  input  logic [7:0]                 flow_base_rtt,
+  input  logic [11:0]                flow_floor,
+  input  logic [11:0]                flow_limit,
+
+  input  logic                       sweep_write,
+  input  logic [6:0]                 sweep_addr,
+
+  input  logic                       update_valid,
+  input  logic [6:0]                 update_addr,
+  input  path_entry_t [PATHS-1:0]    update_entries,
+  input  logic [BITMAP_BITS-1:0]     update_bitmap,
+  input  logic [7:0]                 update_rate,
+  input  logic [7:0]                 update_base_rtt,
+  input  logic [11:0]                update_floor,
+  input  logic [11:0]                update_limit,
+
+  output path_entry_t [PATHS-1:0]    read_entries,
+
+  output path_entry_t [PATHS-1:0]    held_entries,
+  output logic [BITMAP_BITS-1:0]     held_bitmap,
+  output logic [7:0]                 held_rate,
+  output logic [7:0]                 held_base_rtt,
+  output logic [11:0]                held_floor,
+  output logic [11:0]                held_limit,
+
+  output logic                       wb_valid,
+  output logic [6:0]                 wb_addr,
+  output path_entry_t [PATHS-1:0]    wb_entries,
+  output logic [BITMAP_BITS-1:0]     wb_bitmap,
+  output logic [7:0]                 wb_rate,
+  output logic [7:0]                 wb_base_rtt,
+  output logic [11:0]                wb_floor,
+  output logic [11:0]                wb_limit,
+
+  output logic                       last_valid,
+  output logic [6:0]                 last_addr,
+  output path_entry_t [PATHS-1:0]    last_entries,
+  output logic [BITMAP_BITS-1:0]     last_bitmap,
+  output logic [7:0]                 last_rate,
+  output logic [7:0]                 last_base_rtt,
+  output logic [11:0]                last_floor,
+  output logic [11:0]                last_limit
+);
+
+  localparam int WORD_BITS = 64;
+  localparam int ENTRY_BITS = $bits(path_entry_t);
+
+  path_entry_t [PATHS-1:0] macro_entries;
+  logic [BITMAP_BITS-1:0] macro_bitmap;
+  path_entry_t [PATHS-1:0] init_entries;
+  path_entry_t [PATHS-1:0] write_entries;
+  logic [BITMAP_BITS-1:0] write_bitmap;
+  logic write_enable;
+  logic [6:0] write_addr;
+
+  logic update_hit;
+  logic wb_hit;
+  logic last_hit;
+
+  logic [BITMAP_BITS-1:0] read_bitmap;
+  logic [7:0] read_rate;
+  logic [7:0] read_base_rtt;
+  logic [11:0] read_floor;
+  logic [11:0] read_limit;
+
+  path_entry_t [PATHS-1:0] carry_entries;
+  logic [BITMAP_BITS-1:0] carry_bitmap;
+  logic [7:0] carry_rate;
+  logic [7:0] carry_base_rtt;
+  logic [11:0] carry_floor;
+  logic [11:0] carry_limit;
+
+  // Write port, from the write-back register or the sweep
+  for (genvar path = 0; path < PATHS; path++) begin : g_init
+    assign init_entries[path].inflight = '0;
+    assign init_entries[path].srtt = '0;
+    assign init_entries[path].weight = weight_init;
+    assign init_entries[path].entropy_offset = 6'(path);
+  end
+
+  assign write_enable = wb_valid | sweep_write;
+  assign write_addr = sweep_write ? sweep_addr : wb_addr;
+  assign write_entries = sweep_write ? init_entries : wb_entries;
+  assign write_bitmap = sweep_write ? '1 : wb_bitmap;
+
+  // Macros
+  for (genvar macro = 0; macro < SCOREBOARD_MACROS; macro++) begin : g_scoreboard
+    logic [WORD_BITS-1:0] data;
+
+    spray_sram u_sram (
+      .clk(clk),
+      .read_enable(read_enable),
+      .read_addr(read_addr),
+      .read_data(data),
+      .write_enable(write_enable),
+      .write_addr(write_addr),
+      .write_data({write_entries[2 * macro + 1], write_entries[2 * macro]})
+    );
+
+    assign macro_entries[2 * macro] = data[ENTRY_BITS-1:0];
+    assign macro_entries[2 * macro + 1] = data[2 * ENTRY_BITS - 1:ENTRY_BITS];
+  end
+
+  for (genvar macro = 0; macro < BITMAP_MACROS; macro++) begin : g_bitmap
+    spray_sram u_sram (
+      .clk(clk),
+      .read_enable(read_enable),
+      .read_addr(read_addr),
+      .read_data(macro_bitmap[WORD_BITS * macro +: WORD_BITS]),
+      .write_enable(write_enable),
+      .write_addr(write_addr),
+      .write_data(write_bitmap[WORD_BITS * macro +: WORD_BITS])
+    );
+  end
+
+  // Read bypass
+  // The macro's own data is undefined when the last write hit the word on the read edge, so the
+  // last-write leg is needed for correctness and not only for speed.
+  assign update_hit = update_valid && update_addr == read_stage_addr;
+  assign wb_hit = wb_valid && wb_addr == read_stage_addr;
+  assign last_hit = last_valid && last_addr == read_stage_addr;
+
+  always_ff @(posedge clk) begin
+    if (update_hit) begin
+      read_entries <= update_entries;
+      read_bitmap <= update_bitmap;
+      read_rate <= update_rate;
+      read_base_rtt <= update_base_rtt;
+      read_floor <= update_floor;
+      read_limit <= update_limit;
+    end else if (wb_hit) begin
+      read_entries <= wb_entries;
+      read_bitmap <= wb_bitmap;
+      read_rate <= wb_rate;
+      read_base_rtt <= wb_base_rtt;
+      read_floor <= wb_floor;
+      read_limit <= wb_limit;
+    end else if (last_hit) begin
+      read_entries <= last_entries;
+      read_bitmap <= last_bitmap;
+      read_rate <= last_rate;
+      read_base_rtt <= last_base_rtt;
+      read_floor <= last_floor;
+      read_limit <= last_limit;
+    end else begin
+      read_entries <= macro_entries;
+      read_bitmap <= macro_bitmap;
+      read_rate <= flow_rate;
+      read_base_rtt <= flow_base_rtt;
+      read_floor <= flow_floor;
+      read_limit <= flow_limit;
+    end
+  end
+
+  // Held through the two selection stages
+  always_ff @(posedge clk) begin
+    carry_entries <= read_entries;
+    carry_bitmap <= read_bitmap;
+    carry_rate <= read_rate;
+    carry_base_rtt <= read_base_rtt;
+    carry_floor <= read_floor;
+    carry_limit <= read_limit;
+    held_entries <= carry_entries;
+    held_bitmap <= carry_bitmap;
+    held_rate <= carry_rate;
+    held_base_rtt <= carry_base_rtt;
+    held_floor <= carry_floor;
+    held_limit <= carry_limit;
+  end
+
+  // Write-back and last write
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wb_valid <= 1'b0;
+      last_valid <= 1'b0;
+    end else begin
+      wb_valid <= update_valid;
+      last_valid <= wb_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wb_addr <= update_addr;
+    wb_entries <= update_entries;
+    wb_bitmap <= update_bitmap;
+    wb_rate <= update_rate;
+    wb_base_rtt <= update_base_rtt;
+    wb_floor <= update_floor;
+    wb_limit <= update_limit;
+    last_addr <= wb_addr;
+    last_entries <= wb_entries;
+    last_bitmap <= wb_bitmap;
+    last_rate <= wb_rate;
+    last_base_rtt <= wb_base_rtt;
+    last_floor <= wb_floor;
+    last_limit <= wb_limit;
+  end
+
+endmodule

@@ -1,0 +1,153 @@
+// What the update needs from one candidate source of a flow's state, ahead of the bypass select
+//
+// The update stage takes its flow state from the write-back register, the last write or the held
+// read data. Everything here is computed from each of them in parallel and picked afterwards by the
+// same select, so that only the select and the path updater sit in the one-cycle loop: the risen
+// count without the acknowledged path, the active count, the first free reroute candidate, and the
+// new floor and limit with the stale check.
+module spray_update_source
+  import spray_pkg::*;
+(
+  input  logic [11:0]             weight_floor,
+  input  logic [7:0]              rise_threshold,
+  input  logic [7:0]              reorder_threshold,
+  input  logic [15:0]             lfsr_state,
+
+  input  logic                    is_ack,
+  input  logic [PATH_BITS-1:0]    path,
+  input  logic [11:0]             psn,
+  input  logic [11:0]             cum_psn,
+  input  logic [7:0]              rtt,
+
+  input  path_entry_t [PATHS-1:0] entries,
+  input  logic [7:0]              base_rtt,
+  input  logic [11:0]             floor,
+  input  logic [11:0]             limit,
+
+  output logic                    risen_above_half,
+  output logic                    risen_half,
+  output logic                    few_active,
+  output logic [5:0]              reroute_offset,
+  output logic                    reroute_found,
+  output logic [11:0]             floor_new,
+  output logic [11:0]             limit_new,
+  output logic                    stale,
+  output logic                    psn_current
+);
+
+  localparam int CANDIDATES = 8;
+  localparam int COUNT_BITS = $clog2(PATHS + 1);
+
+  logic [8:0] base_mark;
+  logic [8:0] sample_mark;
+  logic [PATHS-1:0] active;
+  logic [PATHS-1:0] risen;
+  logic [COUNT_BITS-1:0] risen_count;
+  logic [COUNT_BITS-1:0] active_count;
+  logic [CANDIDATES-1:0] in_use;
+
+  logic [11:0] cum_from_floor;
+  logic cum_later;
+  logic [11:0] psn_from_floor;
+  logic [11:0] psn_from_cum;
+  logic [11:0] reorder_point;
+  logic [11:0] limit_from_floor;
+  logic [11:0] limit_from_cum;
+  logic [11:0] reorder_from_floor;
+  logic [11:0] reorder_from_cum;
+  logic signed [11:0] limit_distance;
+  logic signed [11:0] reorder_distance;
+  logic reorder_later;
+  logic below_floor;
+  logic unused_bits;
+
+  // Risen paths
+  // A path has risen when its srtt exceeds min(base_rtt, rtt) + rise_threshold, and we compare
+  // against both sums at once rather than take the minimum first.
+  assign base_mark = 9'(base_rtt) + 9'(rise_threshold);
+  assign sample_mark = 9'(rtt) + 9'(rise_threshold);
+
+  for (genvar other = 0; other < PATHS; other++) begin : g_path
+    logic over_base;
+    logic over_sample;
+    logic counted;
+
+    assign active[other] = entries[other].weight >= weight_floor;
+    assign over_base = 9'(entries[other].srtt) > base_mark;
+    assign over_sample = is_ack & (9'(entries[other].srtt) > sample_mark);
+    assign counted = ~(is_ack & path == PATH_BITS'(other));
+    assign risen[other] = active[other] & counted & (over_base | over_sample);
+  end
+
+  always_comb begin
+    risen_count = '0;
+    active_count = '0;
+    for (int other = 0; other < PATHS; other++) begin
+      risen_count = risen_count + COUNT_BITS'(risen[other]);
+      active_count = active_count + COUNT_BITS'(active[other]);
+    end
+  end
+
+  assign risen_above_half = risen_count > COUNT_BITS'(PATHS / 2);
+  assign risen_half = risen_count == COUNT_BITS'(PATHS / 2);
+  assign few_active = active_count <= COUNT_BITS'(4);
+
+  // Reroute candidates
+  for (genvar candidate = 0; candidate < CANDIDATES; candidate++) begin : g_candidate
+    always_comb begin
+      in_use[candidate] = 1'b0;
+      for (int other = 0; other < PATHS; other++) begin
+        in_use[candidate] = in_use[candidate]
+                            | (entries[other].entropy_offset == lfsr_state[candidate +: 6]);
+      end
+    end
+  end
+
+  always_comb begin
+    reroute_offset = lfsr_state[5:0];
+    reroute_found = 1'b0;
+    for (int candidate = CANDIDATES - 1; candidate >= 0; candidate--) begin
+      if (!in_use[candidate]) begin
+        reroute_offset = lfsr_state[candidate +: 6];
+        reroute_found = 1'b1;
+      end
+    end
+  end
+
+  // Floor and stale check
+  // Distances are taken from both the old floor and cum_psn, so the choice of the new floor does not
+  // sit in front of the subtractions.
+  assign cum_from_floor = cum_psn - floor;
+  assign cum_later = is_ack & ~cum_from_floor[11];
+  assign floor_new = cum_later ? cum_psn : floor;
+
+  assign psn_from_floor = psn - floor;
+  assign psn_from_cum = psn - cum_psn;
+  assign stale = cum_later ? psn_from_cum[11] : psn_from_floor[11];
+  assign psn_current = ~psn_from_floor[11];
+  assign unused_bits = ^{cum_from_floor[10:0], psn_from_floor[10:0], psn_from_cum[10:0]};
+
+  // Limit
+  assign reorder_point = psn - 12'(reorder_threshold);
+  assign limit_from_floor = limit - floor;
+  assign limit_from_cum = limit - cum_psn;
+  assign reorder_from_floor = reorder_point - floor;
+  assign reorder_from_cum = reorder_point - cum_psn;
+  assign limit_distance = cum_later ? limit_from_cum : limit_from_floor;
+  assign reorder_distance = cum_later ? reorder_from_cum : reorder_from_floor;
+  assign reorder_later = ~stale & (reorder_distance > limit_distance);
+  assign below_floor = reorder_later ? reorder_distance[11] : limit_distance[11];
+
+  always_comb begin
+    if (!is_ack) begin
+      limit_new = limit;
+    end else if (below_floor) begin
+      limit_new = floor_new;
+    end else if (reorder_later) begin
+      limit_new = reorder_point;
+    end else begin
+      limit_new = limit;
+    end
+  end
+
+endmodule
