@@ -1,0 +1,90 @@
+# Top flow settings, by stage
+
+# Design
+set design spray_top
+set build $::env(TOP_BUILD)
+set reports $build/reports
+set func_sdc constraints/spray_top.func.sdc
+set shift_sdc constraints/spray_top.shift.sdc
+set slice_build $::env(SLICE_BUILD)
+set slice_lef $slice_build/spray_slice.lef
+set slice_libs [list slow $slice_build/spray_slice_slow.lib fast $slice_build/spray_slice_fast.lib]
+foreach {name variable} {SLICE_LEF slice_lef} {
+    if {[info exists ::env($name)]} { set $variable $::env($name) }
+}
+foreach corner {slow fast} {
+    set name SLICE_[string toupper $corner]_LIB
+    if {[info exists ::env($name)]} { dict set slice_libs $corner $::env($name) }
+}
+set slice_master spray_slice
+# Slice k is found as [format $slice_name $k]
+set slice_name {g_slice[%d].u_slice}
+
+# Kit
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_layers {M8 M9}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG* SDF*}
+
+# Floorplan
+set columns 4
+set channel_limit 12.0
+set edge_margin 4.0
+# Rows keep this far from the slices' pin edges, to leave the pins' vias room.
+set spine_halo 0.54
+set spine_layers {M4 M6}
+set spine_share 0.5
+set tap_distance 25
+
+# Pins
+set west_ports {clk rst_n ack* txreq*}
+set east_ports {dec* rtx*}
+set south_ports {reg_* scan_*}
+set edge_layers {M4 M6}
+set south_layers {M3 M5}
+# South ports enter the spine through the channel after this column
+set south_channel 1
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 2.16
+set m5_offset 0.3
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 10.8
+set m6_offset 1.2
+set m7_width 0.544
+set m7_spacing 0.48
+set m7_pitch 5.4
+set m7_offset 0.6
+set mesh_width 1.6
+set mesh_spacing 1.6
+set mesh_pitch 6.4
+set mesh_offset 0.8
+set m67_cut_pitch 0.078
+set m89_cut_pitch 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+set bump_pitch 50.0
+set bump_pad 16.0
+# Slice power for the drop estimate (W): eight register files at 3 mW and about as much logic again
+set slice_power 0.040
+set slow_supply 0.63
+
+# Scan
+set scan_enable scan_en
+set scan_in scan_in
+set scan_out scan_out
+set register_chain 16
+set sync_first_stages {*stage1*}
+
+# Placement
+set place_density 0.55
+set clock_wire_layer M5
+set setup_margin 20
+set hold_margin 10
