@@ -50,13 +50,11 @@ module spray_register_port (
   end
 
   // These hold while the request is up, which is all the core needs to
-  // sample them without a synchroniser of their own.
+  // sample them without a synchroniser of their own. They have no reset, so
+  // a register reset cannot change them under an access that the core is
+  // still performing.
   always_ff @(posedge reg_clk) begin
-    if (reg_rst) begin
-      request_write <= 1'b0;
-      request_address <= '0;
-      request_data <= '0;
-    end else if (start) begin
+    if (start) begin
       request_write <= reg_write;
       request_address <= reg_addr;
       request_data <= reg_wdata;
