@@ -16,8 +16,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 unset_case_analysis [get_ports $scan_enable]
 
 # First placement, then the chains by location
-# No regions: the ports and the slice pins pull the ingress west, each column merge to its column
-# and the east merge east, which the unit report below confirms.
+# No regions: the ports and the slice pins pull the ingress west and each column merge to its
+# column, and the east merge settles between the columns and the result ports. The unit report
+# below shows where each went.
 global_placement -density $place_density
 puts "Scan chains: [scan_stitch]"
 
