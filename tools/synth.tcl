@@ -60,8 +60,11 @@ foreach cell [get_cells *] {
     }
     if {[string match DFF* $name] || [string match SDF* $name]} { incr count(flops) }
     if {[string match ICG* $name]} { incr count(gates) }
-    if {[get_property $cell is_macro]} { incr count(macros) }
-    if {[get_property $cell liberty_cell] eq ""} { incr count(boxes) }
+    if {[get_property $cell liberty_cell] eq ""} {
+        incr count(boxes)
+    } elseif {[get_property $cell is_macro]} {
+        incr count(macros)
+    }
 }
 set file [open $reports/synth_count.txt w]
 puts $file [format "%-10s %8s %10s %6s" kind cells area_um2 share]
