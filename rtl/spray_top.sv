@@ -184,28 +184,173 @@ module spray_top
     slice_rst <= {SLICES{core_rst}};
   end
 
-  for (genvar k = 0; k < SLICES; k++) begin : g_slice
-    spray_slice u_slice (
-      .clk(clk),
-      .rst(slice_rst[k]),
-      .scan_en(scan_en),
-      .scan_in(scan_in[2*k+:2]),
-      .scan_out(scan_out[2*k+:2]),
-      .slice_id(3'(k)),
-      .cfg(cfg),
-      .req_valid(req_valid),
-      .req_slice(req_slice),
-      .req_event(req_event),
-      .queue_credit(queue_credit[k]),
-      .init_done(init_done[k]),
-      .dec_valid(slice_dec_valid[k]),
-      .dec_result(slice_dec_result[k*RESULT_BITS+:RESULT_BITS]),
-      .dec_credit(slice_dec_credit[k]),
-      .rtx_valid(slice_rtx_valid[k]),
-      .rtx_result(slice_rtx_result[k*RESULT_BITS+:RESULT_BITS]),
-      .rtx_credit(slice_rtx_credit[k])
-    );
-  end
+  spray_slice u_slice0 (
+    .clk(clk),
+    .rst(slice_rst[0]),
+    .scan_en(scan_en),
+    .scan_in(scan_in[1:0]),
+    .scan_out(scan_out[1:0]),
+    .slice_id(3'd0),
+    .cfg(cfg),
+    .req_valid(req_valid),
+    .req_slice(req_slice),
+    .req_event(req_event),
+    .queue_credit(queue_credit[0]),
+    .init_done(init_done[0]),
+    .dec_valid(slice_dec_valid[0]),
+    .dec_result(slice_dec_result[0*RESULT_BITS+:RESULT_BITS]),
+    .dec_credit(slice_dec_credit[0]),
+    .rtx_valid(slice_rtx_valid[0]),
+    .rtx_result(slice_rtx_result[0*RESULT_BITS+:RESULT_BITS]),
+    .rtx_credit(slice_rtx_credit[0])
+  );
+
+  spray_slice u_slice1 (
+    .clk(clk),
+    .rst(slice_rst[1]),
+    .scan_en(scan_en),
+    .scan_in(scan_in[3:2]),
+    .scan_out(scan_out[3:2]),
+    .slice_id(3'd1),
+    .cfg(cfg),
+    .req_valid(req_valid),
+    .req_slice(req_slice),
+    .req_event(req_event),
+    .queue_credit(queue_credit[1]),
+    .init_done(init_done[1]),
+    .dec_valid(slice_dec_valid[1]),
+    .dec_result(slice_dec_result[1*RESULT_BITS+:RESULT_BITS]),
+    .dec_credit(slice_dec_credit[1]),
+    .rtx_valid(slice_rtx_valid[1]),
+    .rtx_result(slice_rtx_result[1*RESULT_BITS+:RESULT_BITS]),
+    .rtx_credit(slice_rtx_credit[1])
+  );
+
+  spray_slice u_slice2 (
+    .clk(clk),
+    .rst(slice_rst[2]),
+    .scan_en(scan_en),
+    .scan_in(scan_in[5:4]),
+    .scan_out(scan_out[5:4]),
+    .slice_id(3'd2),
+    .cfg(cfg),
+    .req_valid(req_valid),
+    .req_slice(req_slice),
+    .req_event(req_event),
+    .queue_credit(queue_credit[2]),
+    .init_done(init_done[2]),
+    .dec_valid(slice_dec_valid[2]),
+    .dec_result(slice_dec_result[2*RESULT_BITS+:RESULT_BITS]),
+    .dec_credit(slice_dec_credit[2]),
+    .rtx_valid(slice_rtx_valid[2]),
+    .rtx_result(slice_rtx_result[2*RESULT_BITS+:RESULT_BITS]),
+    .rtx_credit(slice_rtx_credit[2])
+  );
+
+  spray_slice u_slice3 (
+    .clk(clk),
+    .rst(slice_rst[3]),
+    .scan_en(scan_en),
+    .scan_in(scan_in[7:6]),
+    .scan_out(scan_out[7:6]),
+    .slice_id(3'd3),
+    .cfg(cfg),
+    .req_valid(req_valid),
+    .req_slice(req_slice),
+    .req_event(req_event),
+    .queue_credit(queue_credit[3]),
+    .init_done(init_done[3]),
+    .dec_valid(slice_dec_valid[3]),
+    .dec_result(slice_dec_result[3*RESULT_BITS+:RESULT_BITS]),
+    .dec_credit(slice_dec_credit[3]),
+    .rtx_valid(slice_rtx_valid[3]),
+    .rtx_result(slice_rtx_result[3*RESULT_BITS+:RESULT_BITS]),
+    .rtx_credit(slice_rtx_credit[3])
+  );
+
+  spray_slice u_slice4 (
+    .clk(clk),
+    .rst(slice_rst[4]),
+    .scan_en(scan_en),
+    .scan_in(scan_in[9:8]),
+    .scan_out(scan_out[9:8]),
+    .slice_id(3'd4),
+    .cfg(cfg),
+    .req_valid(req_valid),
+    .req_slice(req_slice),
+    .req_event(req_event),
+    .queue_credit(queue_credit[4]),
+    .init_done(init_done[4]),
+    .dec_valid(slice_dec_valid[4]),
+    .dec_result(slice_dec_result[4*RESULT_BITS+:RESULT_BITS]),
+    .dec_credit(slice_dec_credit[4]),
+    .rtx_valid(slice_rtx_valid[4]),
+    .rtx_result(slice_rtx_result[4*RESULT_BITS+:RESULT_BITS]),
+    .rtx_credit(slice_rtx_credit[4])
+  );
+
+  spray_slice u_slice5 (
+    .clk(clk),
+    .rst(slice_rst[5]),
+    .scan_en(scan_en),
+    .scan_in(scan_in[11:10]),
+    .scan_out(scan_out[11:10]),
+    .slice_id(3'd5),
+    .cfg(cfg),
+    .req_valid(req_valid),
+    .req_slice(req_slice),
+    .req_event(req_event),
+    .queue_credit(queue_credit[5]),
+    .init_done(init_done[5]),
+    .dec_valid(slice_dec_valid[5]),
+    .dec_result(slice_dec_result[5*RESULT_BITS+:RESULT_BITS]),
+    .dec_credit(slice_dec_credit[5]),
+    .rtx_valid(slice_rtx_valid[5]),
+    .rtx_result(slice_rtx_result[5*RESULT_BITS+:RESULT_BITS]),
+    .rtx_credit(slice_rtx_credit[5])
+  );
+
+  spray_slice u_slice6 (
+    .clk(clk),
+    .rst(slice_rst[6]),
+    .scan_en(scan_en),
+    .scan_in(scan_in[13:12]),
+    .scan_out(scan_out[13:12]),
+    .slice_id(3'd6),
+    .cfg(cfg),
+    .req_valid(req_valid),
+    .req_slice(req_slice),
+    .req_event(req_event),
+    .queue_credit(queue_credit[6]),
+    .init_done(init_done[6]),
+    .dec_valid(slice_dec_valid[6]),
+    .dec_result(slice_dec_result[6*RESULT_BITS+:RESULT_BITS]),
+    .dec_credit(slice_dec_credit[6]),
+    .rtx_valid(slice_rtx_valid[6]),
+    .rtx_result(slice_rtx_result[6*RESULT_BITS+:RESULT_BITS]),
+    .rtx_credit(slice_rtx_credit[6])
+  );
+
+  spray_slice u_slice7 (
+    .clk(clk),
+    .rst(slice_rst[7]),
+    .scan_en(scan_en),
+    .scan_in(scan_in[15:14]),
+    .scan_out(scan_out[15:14]),
+    .slice_id(3'd7),
+    .cfg(cfg),
+    .req_valid(req_valid),
+    .req_slice(req_slice),
+    .req_event(req_event),
+    .queue_credit(queue_credit[7]),
+    .init_done(init_done[7]),
+    .dec_valid(slice_dec_valid[7]),
+    .dec_result(slice_dec_result[7*RESULT_BITS+:RESULT_BITS]),
+    .dec_credit(slice_dec_credit[7]),
+    .rtx_valid(slice_rtx_valid[7]),
+    .rtx_result(slice_rtx_result[7*RESULT_BITS+:RESULT_BITS]),
+    .rtx_credit(slice_rtx_credit[7])
+  );
 
   // The reg_clk chain is stitched in layout
   logic unused_scan_in;
