@@ -153,6 +153,23 @@ define_pdn_grid -name macros -macro -cells $macro_master -halo $macro_halo
 add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
 
+# The rails end on the die edge, where the grid also pins them; only the M6 straps are to be pins.
+set supply_layer [[$db getTech] findLayer M6]
+foreach net {VDD VSS} {
+    foreach bterm [[$block findNet $net] getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set shapes [lmap box [$bpin getBoxes] {
+                if {[$box getTechLayer] ne $supply_layer} continue
+                list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }]
+            odb::dbBPin_destroy $bpin
+            set bpin [odb::dbBPin_create $bterm]
+            foreach shape $shapes { odb::dbBox_create $bpin $supply_layer {*}$shape }
+            $bpin setPlacementStatus FIRM
+        }
+    }
+}
+
 # Pins
 # Groups go west to east on the south edge, on every other M5 track clear of the supply straps.
 set layer [[$db getTech] findLayer $pin_layer]
