@@ -18,7 +18,7 @@ foreach corner {slow fast} {
 }
 set slice_master spray_slice
 # Slice k is found as [format $slice_name $k]
-set slice_name {g_slice[%d].u_slice}
+set slice_name {u_slice%d}
 
 # Kit
 set site asap7sc7p5t
