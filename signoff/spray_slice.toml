@@ -1,0 +1,44 @@
+include = "signoff/spray_slice.limits.toml"
+design = "designs/spray_slice.json"
+
+[files]
+synth = "build/spray_slice/synth.v"
+def = "build/spray_slice/final.def"
+gds = "build/spray_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/spray_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/spray_slice.shift.sdc"]
+
+# The kit's register-file model has other ports than its LEF
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# Port budgets: the slice's 40% of each boundary path, the top's 60% outside
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.7056]
+output_ns = [0.0, 0.7056]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
