@@ -202,7 +202,7 @@ ignored. Reserved bits read as 0.
 ========  ===============  ======  ==========  ==========================================
 Address   Name             Access  Reset       Fields
 ========  ===============  ======  ==========  ==========================================
-0x0000    ID               RO      0x5350_0801 [31:16] 0x5350, [15:8] ``PATHS``, [7:0]
+0x0000    ID               RO      0x5350_0601 [31:16] 0x5350, [15:8] ``PATHS``, [7:0]
                                                version 1
 0x0004    STATUS           RO      0           [0] every slice has finished its
                                                initialisation

@@ -43,7 +43,8 @@ ASAP7 scan flip-flops have no asynchronous reset, so every register is
 reset synchronously behind its domain's two-stage reset synchroniser.
 Synchronisers, clock gates and SRAMs sit behind wrapper modules
 (``spray_sync``, ``spray_clock_gate``, ``spray_sram``). ``PATHS`` is a
-parameter of ``spray_pkg``. It is 8, and the RTL also builds with 6 and 10.
+parameter of ``spray_pkg``. It is 6, chosen by trial synthesis at 6, 8 and
+10 (see Sizes), and the RTL also builds with 8 and 10.
 A path index is four bits wide so that 10 paths fit.
 
 Event order and latency

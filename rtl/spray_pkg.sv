@@ -2,7 +2,7 @@
 package spray_pkg;
 
   // Sizes
-  localparam int PATHS = 8;
+  localparam int PATHS = 6;
   localparam int PATH_BITS = 4;
   localparam int SLICES = 8;
   localparam int FLOW_BITS = 10;
