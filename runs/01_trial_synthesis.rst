@@ -2,8 +2,8 @@ Trial synthesis and the choice of PATHS
 =======================================
 
 Run: slow-corner synthesis of ``spray_slice`` at ``PATHS`` 6, 8 and 10 from
-one snapshot of the RTL (commit 5f0c1e7's parents, with the slice pipeline
-as it stood), 2 threads, LVT and SLVT, and of ``spray_top`` with the slices
+one snapshot of the RTL (commit 07743a3 with the slice pipeline edits then
+in the working tree), 2 threads, LVT and SLVT, and of ``spray_top`` with the slices
 as black boxes. The tool's own estimate met 1,176 ps in every case.
 
 =========  ===========  =========  =======  ====================  ===========
