@@ -96,6 +96,7 @@ module spray_path_update
   logic last_hit;
 
   path_entry_t [PATHS-1:0] init_entries;
+  logic [5:0] init_offset [CANDIDATES];
   logic [CANDIDATES-1:0] init_in_use;
   logic [5:0] init_reroute_offset;
   logic init_reroute_found;
@@ -201,15 +202,16 @@ module spray_path_update
   end
 
   for (genvar candidate = 0; candidate < CANDIDATES; candidate++) begin : g_init_candidate
-    assign init_in_use[candidate] = lfsr_state[candidate +: 6] < 6'(PATHS);
+    assign init_offset[candidate] = lfsr_state[candidate +: 6];
+    assign init_in_use[candidate] = init_offset[candidate] < 6'(PATHS);
   end
 
   always_comb begin
-    init_reroute_offset = lfsr_state[5:0];
+    init_reroute_offset = init_offset[0];
     init_reroute_found = 1'b0;
     for (int candidate = CANDIDATES - 1; candidate >= 0; candidate--) begin
       if (!init_in_use[candidate]) begin
-        init_reroute_offset = lfsr_state[candidate +: 6];
+        init_reroute_offset = init_offset[candidate];
         init_reroute_found = 1'b1;
       end
     end
@@ -371,18 +373,8 @@ module spray_path_update
     assign new_entries[other].entropy_offset = (reroute && reroute_found) ? reroute_offset
                                                                           : entries[other].entropy_offset;
 
-    always_comb begin
-      if (reroute) begin
-        new_entries[other].weight = cfg.weight_init;
-        new_entries[other].srtt = '0;
-      end else if (updated) begin
-        new_entries[other].weight = weight_new;
-        new_entries[other].srtt = srtt_new;
-      end else begin
-        new_entries[other].weight = entries[other].weight;
-        new_entries[other].srtt = entries[other].srtt;
-      end
-    end
+    assign new_entries[other].weight = reroute ? cfg.weight_init : updated ? weight_new : entries[other].weight;
+    assign new_entries[other].srtt = reroute ? '0 : updated ? srtt_new : entries[other].srtt;
   end
 
   // Bitmap

@@ -24,6 +24,7 @@ module spray_selector
 
   localparam int SCORE_BITS = 14;
   localparam int PAIRS = PATHS * (PATHS - 1) / 2;
+  localparam logic [PATHS-1:0] LAST_PATH = 1 << (PATHS - 1);
 
   // Position of the pair (first, second), first below second, in the pair vectors
   function automatic int pair(input int first, input int second);
@@ -74,12 +75,10 @@ module spray_selector
     assign allowed[path] = active & ~(score_event.retx & score_event.path == PATH_BITS'(path));
   end
 
-  always_comb begin
-    for (int first = 0; first < PATHS; first++) begin
-      for (int second = first + 1; second < PATHS; second++) begin
-        greater[pair(first, second)] = score[first] > score[second];
-        equal[pair(first, second)] = score[first] == score[second];
-      end
+  for (genvar first = 0; first < PATHS; first++) begin : g_compare
+    for (genvar second = first + 1; second < PATHS; second++) begin : g_against
+      assign greater[pair(first, second)] = score[first] > score[second];
+      assign equal[pair(first, second)] = score[first] == score[second];
     end
   end
 
@@ -118,14 +117,15 @@ module spray_selector
   assign preferred = choose_allowed & ~excluded;
   assign candidates = (preferred != '0) ? preferred : (choose_allowed != '0) ? choose_allowed : '1;
 
-  always_comb begin
-    for (int first = 0; first < PATHS; first++) begin
-      beats[first][first] = 1'b1;
-      for (int second = first + 1; second < PATHS; second++) begin
-        beats[first][second] = choose_greater[pair(first, second)]
-                               | (choose_equal[pair(first, second)] & (from_pointer[first] | ~from_pointer[second]));
-        beats[second][first] = ~beats[first][second];
-      end
+  for (genvar first = 0; first < PATHS; first++) begin : g_beats
+    assign beats[first][first] = 1'b1;
+    for (genvar second = first + 1; second < PATHS; second++) begin : g_against
+      logic first_wins;
+
+      assign first_wins = choose_greater[pair(first, second)]
+                          | (choose_equal[pair(first, second)] & (from_pointer[first] | ~from_pointer[second]));
+      assign beats[first][second] = first_wins;
+      assign beats[second][first] = ~first_wins;
     end
   end
 
@@ -152,7 +152,7 @@ module spray_selector
     if (rst) begin
       from_pointer <= '1;
     end else if (choose_valid & ~choose_event.is_ack) begin
-      from_pointer <= from_pointer[PATHS-1] ? '1 : from_pointer << 1;
+      from_pointer <= (from_pointer == LAST_PATH) ? '1 : from_pointer << 1;
     end
   end
 

@@ -1,10 +1,8 @@
-// What the update needs from one candidate source of a flow's state, ahead of the bypass select
+// Flow-wide figures for the update stage, from one candidate source of the flow's state
 //
-// The update stage takes its flow state from the write-back register, the last write or the held
-// read data. Everything here is computed from each of them in parallel and picked afterwards by the
-// same select, so that only the select and the path updater sit in the one-cycle loop: the risen
-// count without the acknowledged path, the active count, the first free reroute candidate, and the
-// new floor and limit with the stale check.
+// The update stage takes the flow's state from the write-back register, the last write or the held
+// read data. We compute these figures from each source in parallel and pick them with the same
+// select, which keeps them out of the one-cycle loop through the write-back register.
 module spray_update_source
   import spray_pkg::*;
 (
@@ -44,6 +42,7 @@ module spray_update_source
   logic [PATHS-1:0] risen;
   logic [COUNT_BITS-1:0] risen_count;
   logic [COUNT_BITS-1:0] active_count;
+  logic [5:0] offset [CANDIDATES];
   logic [CANDIDATES-1:0] in_use;
 
   logic [11:0] cum_from_floor;
@@ -94,21 +93,23 @@ module spray_update_source
 
   // Reroute candidates
   for (genvar candidate = 0; candidate < CANDIDATES; candidate++) begin : g_candidate
-    always_comb begin
-      in_use[candidate] = 1'b0;
-      for (int other = 0; other < PATHS; other++) begin
-        in_use[candidate] = in_use[candidate]
-                            | (entries[other].entropy_offset == lfsr_state[candidate +: 6]);
-      end
+    logic [PATHS-1:0] match;
+
+    assign offset[candidate] = lfsr_state[candidate +: 6];
+
+    for (genvar other = 0; other < PATHS; other++) begin : g_path
+      assign match[other] = entries[other].entropy_offset == offset[candidate];
     end
+
+    assign in_use[candidate] = match != '0;
   end
 
   always_comb begin
-    reroute_offset = lfsr_state[5:0];
+    reroute_offset = offset[0];
     reroute_found = 1'b0;
     for (int candidate = CANDIDATES - 1; candidate >= 0; candidate--) begin
       if (!in_use[candidate]) begin
-        reroute_offset = lfsr_state[candidate +: 6];
+        reroute_offset = offset[candidate];
         reroute_found = 1'b1;
       end
     end
@@ -125,9 +126,11 @@ module spray_update_source
   assign psn_from_cum = psn - cum_psn;
   assign stale = cum_later ? psn_from_cum[11] : psn_from_floor[11];
   assign psn_current = ~psn_from_floor[11];
-  assign unused_bits = ^{cum_from_floor[10:0], psn_from_floor[10:0], psn_from_cum[10:0]};
+  assign unused_bits = ^{cum_from_floor[10:0], psn_from_floor[10:0], psn_from_cum[10:0], lfsr_state[15:13]};
 
   // Limit
+  // A stale acknowledgment leaves the limit alone unless the floor has passed it, and then the
+  // limit moves up to the floor, so the scan range never starts above its end.
   assign reorder_point = psn - 12'(reorder_threshold);
   assign limit_from_floor = limit - floor;
   assign limit_from_cum = limit - cum_psn;
