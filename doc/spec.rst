@@ -83,9 +83,10 @@ Cycle  Where the transmit request is
 
 The limit is 12 cycles, so up to three repeater stages can be added where
 a hop turns out too long for one cycle. Acknowledgments take the same
-path to cycle 6 and then two scan stages, so a retransmit request reaches
-the top result register in cycle 8 of the slice and ``rtx*_valid`` rises
-in cycle 11.
+path to cycle 6 and then two scan stages whose result is registered, so a
+retransmit request is pushed into the slice's retransmit FIFO in cycle 9
+and ``rtx*_valid`` rises in cycle 12. Retransmit requests have no latency
+limit of their own.
 
 Slice
 -----
@@ -213,7 +214,8 @@ For a transmit request with PSN ``P`` on path ``c``:
 #. ``inflight[c]`` rises by one, saturating at 63.
 #. When ``P`` is at or above ``floor``, bitmap bit ``P mod 256`` is cleared
    (the packet is outstanding). Otherwise the bitmap is left alone.
-#. The drain rule below is applied to ``avoid_path``.
+#. The drain rule below is applied to ``avoid_path`` when it is below
+   ``PATHS``, with or without ``retx``.
 
 The decision carries ``flow``, ``psn`` and ``retx`` of the request, the
 path ``c``, ``entropy = entropy_base ^ {flow, entropy_offset[c]}`` with the
@@ -285,8 +287,8 @@ not sent yet. The scanner looks for holes between the scan start, the
 later of ``floor`` and ``cursor``, and ``limit``, never further than 256
 above ``floor``. An acknowledgment whose ``psn`` is below the new ``floor``
 is stale: it acknowledges a packet that is already counted in ``cum_psn``,
-and its bit may already stand for a newer packet. It changes nothing in
-the bitmap, the limit or the cursor.
+and its bit may already stand for a newer packet. It sets no bit and
+requests nothing, and its limit and cursor only follow the floor.
 
 For an acknowledgment that is not stale:
 

@@ -412,6 +412,11 @@ module spray_path_update
   end
 
   assign dec_push = update_valid & ~is_ack;
+
+  // A new packet must lie in the 256-packet window above the floor, or its bitmap bit aliases an outstanding one
+  new_packet_in_window: assert property (@(posedge clk) disable iff (rst)
+      update_valid && !is_ack && !update_event.retx && !open_request |-> 12'(psn - new_floor) < 12'd256)
+    else $error("transmit request outside the 256-packet window of its flow");
   assign dec_result.port = update_event.port;
   assign dec_result.data = decision;
 
