@@ -1,0 +1,3 @@
+tb/spray_model.sv
+tb/spray_traffic.sv
+tb/spray_tb.sv

@@ -1,0 +1,1511 @@
+`timescale 1ns/1ps
+// Self-checking testbench of spray_top
+module spray_tb;
+  import spray_pkg::*;
+  import spray_model_pkg::*;
+  import spray_traffic_pkg::*;
+
+  localparam int REQUEST_PORTS = 4;
+  localparam int RESULT_PORTS = 4;
+  localparam int QUIET_CYCLES = 24;
+  localparam int RESET_ACT_EDGES = 3;
+  localparam int INIT_MIN_CYCLES = 128;
+  localparam int INIT_MAX_CYCLES = 170;
+  localparam int LATENCY_LIMIT = 12;
+  localparam real EVENTS_PER_CYCLE_MIN = 3.6;
+
+  // Clocks and resets
+  real period_ns = 1.176;
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #0.371;
+    forever #5.0 reg_clk = ~reg_clk;
+  end
+
+  // Design
+  logic [REQUEST_PORTS-1:0] req_valid = '0;
+  logic [127:0] req_data[REQUEST_PORTS];
+  wire [REQUEST_PORTS-1:0] req_ready;
+  logic [RESULT_PORTS-1:0] res_ready = '1;
+  wire [RESULT_PORTS-1:0] res_valid;
+  wire [63:0] res_data[RESULT_PORTS];
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+  wire [16:0] scan_out;
+
+  initial for (int i = 0; i < REQUEST_PORTS; i++) req_data[i] = '0;
+
+  spray_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .ack0_valid(req_valid[0]),
+    .ack0_ready(req_ready[0]),
+    .ack0_data(req_data[0]),
+    .ack1_valid(req_valid[1]),
+    .ack1_ready(req_ready[1]),
+    .ack1_data(req_data[1]),
+    .txreq0_valid(req_valid[2]),
+    .txreq0_ready(req_ready[2]),
+    .txreq0_data(req_data[2][63:0]),
+    .txreq1_valid(req_valid[3]),
+    .txreq1_ready(req_ready[3]),
+    .txreq1_data(req_data[3][63:0]),
+    .dec0_valid(res_valid[0]),
+    .dec0_ready(res_ready[0]),
+    .dec0_data(res_data[0]),
+    .dec1_valid(res_valid[1]),
+    .dec1_ready(res_ready[1]),
+    .dec1_data(res_data[1]),
+    .rtx0_valid(res_valid[2]),
+    .rtx0_ready(res_ready[2]),
+    .rtx0_data(res_data[2]),
+    .rtx1_valid(res_valid[3]),
+    .rtx1_ready(res_ready[3]),
+    .rtx1_data(res_data[3]),
+    .reg_req(reg_req),
+    .reg_ack(reg_ack),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(reg_rdata),
+    .scan_en(1'b0),
+    .scan_in(17'd0),
+    .scan_out(scan_out)
+  );
+
+  // Bench state
+  spray_model model;
+  spray_traffic traffic;
+  spray_random random;
+  string test_name = "";
+  int seed = 1;
+  longint cycle = 0;
+  longint max_cycles = 200000;
+  longint seq = 0;
+  longint last_accept = 0;
+
+  bit [127:0] queue_data[REQUEST_PORTS][$];
+  longint queue_at[REQUEST_PORTS][$];
+  bit [127:0] current_data[REQUEST_PORTS];
+  bit current_generated[REQUEST_PORTS];
+  bit traffic_on = 0;
+  bit accepting = 1;
+
+  // Result readiness
+  int ready_per_mille = 1000;
+  bit [RESULT_PORTS-1:0] results_blocked = '0;
+  longint stall_until[RESULT_PORTS];
+  int stall_per_mille = 0;
+  bit was_held[RESULT_PORTS];
+  bit [63:0] held_data[RESULT_PORTS];
+
+  // Completion of events, for the selection lookback
+  longint tx_waiting[2][FLOWS][$];
+  longint recent_seq[FLOWS][2];
+  longint done_seq[SLICES];
+
+  // Decisions seen, by flow and PSN
+  int decision_path[longint];
+  int decision_count[longint];
+  longint accept_cycle[longint];
+  longint last_result[RESULT_PORTS];
+  int latency_max = 0;
+  bit measure_latency = 0;
+
+  // Transfer counts since the last core reset or clear
+  longint counts[COUNTERS];
+
+  // Configuration seen by requests
+  settings_t cfg_now;
+  settings_t cfg_next;
+  bit cfg_pending = 0;
+  bit [31:0] reg_shadow[bit [15:0]];
+
+  // Reset tracking
+  int reset_edges = 0;
+  bit waiting_init = 1;
+  int init_edges = 0;
+  longint ready_cycle = 0;
+  bit outputs_checked = 0;
+  int reg_reset_edges = 0;
+  bit reg_idle_checked = 0;
+  bit reg_ack_before = 0;
+  bit reg_req_before = 0;
+
+  // Workload measurement
+  bit measuring = 0;
+  longint measure_events = 0;
+  longint measure_cycles = 0;
+
+  function automatic longint key(int flow, longint psn);
+    return (longint'(flow) << 24) | (psn & 64'hFF_FFFF);
+  endfunction
+
+  function automatic void fail(string what);
+    model.fail($sformatf("%s (cycle %0d)", what, cycle));
+  endfunction
+
+  // Core reset seen: the design drops everything
+  function automatic void core_reset_seen();
+    model.reset(reset_settings());
+    traffic.reset();
+    traffic_on = 0;
+    for (int f = 0; f < FLOWS; f++) begin
+      tx_waiting[0][f].delete();
+      tx_waiting[1][f].delete();
+      recent_seq[f] = '{-1, -1};
+    end
+    for (int s = 0; s < SLICES; s++) done_seq[s] = -1;
+    for (int c = 0; c < COUNTERS; c++) counts[c] = 0;
+    for (int i = 0; i < REQUEST_PORTS; i++) begin
+      queue_data[i].delete();
+      queue_at[i].delete();
+    end
+    cfg_now = reset_settings();
+    cfg_pending = 0;
+    reg_shadow[ADDR_WEIGHT] = RESET_WEIGHT;
+    reg_shadow[ADDR_WEIGHT_STEP] = RESET_WEIGHT_STEP;
+    reg_shadow[ADDR_RTT] = RESET_RTT;
+    reg_shadow[ADDR_RATE] = RESET_RATE;
+    reg_shadow[ADDR_REORDER] = RESET_REORDER;
+    reg_shadow[ADDR_ENTROPY] = RESET_ENTROPY;
+  endfunction
+
+  function automatic void result_seen(int r, bit [63:0] data);
+    int flow = int'(data[9:0]);
+    last_result[r] = cycle;
+    if (r < 2) begin
+      decision_word_t word = data;
+      longint k = key(flow, longint'(word.psn));
+      counts[4 + r]++;
+      if (word.congested) counts[8]++;
+      if (tx_waiting[r][flow].size() > 0) begin
+        longint done = tx_waiting[r][flow].pop_front();
+        if (done > done_seq[flow % SLICES]) done_seq[flow % SLICES] = done;
+      end
+      decision_path[k] = int'(word.path);
+      decision_count[k] = decision_count.exists(k) ? decision_count[k] + 1 : 1;
+      if (measure_latency && accept_cycle.exists(k)) begin
+        int latency = int'(cycle - accept_cycle[k] - 1);
+        if (latency > latency_max) latency_max = latency;
+        accept_cycle.delete(k);
+      end
+      traffic.on_decision(r, data);
+      model.observe_decision(r, data, cycle);
+    end else begin
+      counts[6 + r - 2]++;
+      traffic.on_retransmit(data);
+      model.observe_retransmit(r - 2, data, cycle);
+    end
+  endfunction
+
+  function automatic void request_accepted(int i, bit [127:0] data, bit generated);
+    spray_event e = new();
+    int flow = int'(data[9:0]);
+    int slice = flow % SLICES;
+    e.is_ack = i < 2;
+    e.port = i % 2;
+    e.flow = flow;
+    e.seq = ++seq;
+    e.cycle = cycle;
+    e.lookback = 0;
+    if (recent_seq[flow][0] > done_seq[slice]) e.lookback++;
+    if (recent_seq[flow][1] > done_seq[slice]) e.lookback++;
+    recent_seq[flow][1] = recent_seq[flow][0];
+    recent_seq[flow][0] = e.seq;
+    e.cfg = cfg_now;
+    e.other_base_valid = cfg_pending;
+    e.other_base = cfg_next.entropy_base;
+    counts[i]++;
+    last_accept = cycle;
+    if (measuring) measure_events++;
+    if (e.is_ack) begin
+      ack_word_t word = data;
+      e.psn = word.psn;
+      e.cum_psn = word.cum_psn;
+      e.path = int'(word.path);
+      e.send_ts = word.send_ts;
+      e.ack_ts = word.ack_ts;
+      e.ecn = word.ecn;
+      e.trimmed = word.trimmed;
+      if (generated) traffic.ack_accepted(data);
+    end else begin
+      txreq_word_t word = data[63:0];
+      e.psn = word.psn;
+      e.retx = word.retx;
+      e.avoid_path = int'(word.avoid_path);
+      e.open = word.open;
+      tx_waiting[e.port][flow].push_back(e.seq);
+      if (measure_latency) accept_cycle[key(flow, longint'(word.psn))] = cycle;
+      if (generated) traffic.tx_accepted(e.port, data[63:0]);
+    end
+    model.accept(e);
+  endfunction
+
+  // Clock edge: results, then requests, then what is driven next
+  always @(posedge clk) begin : edge_step
+    bit ready_now;
+    bit hold;
+    bit ready_hold;
+    bit count_transfers;
+    cycle = cycle + 1;
+    if (measuring) measure_cycles++;
+
+    if (rst_n !== 1'b1) begin
+      reset_edges++;
+      if (reset_edges == 1) core_reset_seen();
+      waiting_init = 1;
+      init_edges = 0;
+    end else begin
+      if (reset_edges > 0) reset_edges = 0;
+      if (waiting_init) init_edges++;
+    end
+    if (reset_edges > RESET_ACT_EDGES) outputs_checked = 1;
+    hold = reset_edges > RESET_ACT_EDGES || (outputs_checked && reset_edges == 0 && waiting_init);
+    ready_hold = reset_edges > RESET_ACT_EDGES;
+    count_transfers = reset_edges == 0 && !waiting_init;
+
+    // Result ports
+    for (int r = 0; r < RESULT_PORTS; r++) begin
+      bit valid;
+      valid = res_valid[r] === 1'b1;
+      if (outputs_checked) begin
+        if ($isunknown(res_valid[r])) fail($sformatf("result port %0d valid unknown", r));
+        if (hold && valid) fail($sformatf("result port %0d valid during reset or initialisation", r));
+        if (count_transfers && was_held[r] && (!valid || res_data[r] !== held_data[r]))
+          fail($sformatf("result port %0d dropped or changed a word before it was taken", r));
+        if (valid && $isunknown(res_data[r])) fail($sformatf("result port %0d data unknown", r));
+      end
+      if (valid && res_ready[r] && count_transfers) result_seen(r, res_data[r]);
+      was_held[r] = valid && !res_ready[r];
+      held_data[r] = res_data[r];
+    end
+
+    // Request ports
+    ready_now = req_ready[0] === 1'b1;
+    if (outputs_checked) begin
+      if ($isunknown(req_ready)) fail("request ready unknown");
+      else if (req_ready != {REQUEST_PORTS{req_ready[0]}})
+        fail($sformatf("request ready differs between ports: %b", req_ready));
+      if (ready_hold && ready_now) fail("request port ready during reset");
+    end
+    if (waiting_init && ready_now && reset_edges == 0 && outputs_checked) begin
+      if (init_edges < INIT_MIN_CYCLES || init_edges > INIT_MAX_CYCLES)
+        fail($sformatf("ready rose %0d cycles after the core reset ended", init_edges));
+      waiting_init = 0;
+      ready_cycle = cycle;
+      count_transfers = 1;
+    end
+    if (cfg_pending && reg_ack === 1'b1) begin
+      cfg_now = cfg_next;
+      cfg_pending = 0;
+    end
+    for (int i = 0; i < REQUEST_PORTS; i++)
+      if (req_valid[i] && ready_now) begin
+        if (count_transfers) request_accepted(i, current_data[i], current_generated[i]);
+        req_valid[i] <= 1'b0;
+      end
+
+    // Next requests
+    if (traffic_on) traffic.tick(cycle);
+    for (int i = 0; i < REQUEST_PORTS; i++) begin
+      if (req_valid[i] && !ready_now) continue;
+      if (queue_data[i].size() > 0 && queue_at[i][0] <= cycle) begin
+        current_data[i] = queue_data[i].pop_front();
+        void'(queue_at[i].pop_front());
+        current_generated[i] = 0;
+        req_valid[i] <= 1'b1;
+        req_data[i] <= current_data[i];
+      end else if (traffic_on && accepting) begin
+        bit [127:0] word;
+        bit [63:0] tx;
+        bit made;
+        word = '0;
+        tx = '0;
+        if (i < 2) made = traffic.make_ack(word);
+        else begin
+          made = traffic.make_tx(i - 2, tx);
+          word = {64'd0, tx};
+        end
+        if (made) begin
+          current_data[i] = word;
+          current_generated[i] = 1;
+          req_valid[i] <= 1'b1;
+          req_data[i] <= word;
+        end
+      end
+    end
+
+    // Result readiness for the next cycle
+    for (int r = 0; r < RESULT_PORTS; r++) begin
+      bit ready;
+      ready = !results_blocked[r];
+      if (stall_per_mille > 0 && stall_until[r] < cycle && random.chance(stall_per_mille))
+        stall_until[r] = cycle + random.between(10, 120);
+      if (stall_until[r] >= cycle) ready = 0;
+      if (ready_per_mille < 1000 && !random.chance(ready_per_mille)) ready = 0;
+      res_ready[r] <= ready;
+    end
+
+    if (cycle > max_cycles) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", max_cycles));
+      conclude();
+    end
+  end
+
+  // Register port checks
+  always @(posedge reg_clk) begin : register_edge
+    if (reg_rst_n !== 1'b1) begin
+      reg_reset_edges++;
+      if (reg_reset_edges > RESET_ACT_EDGES) begin
+        reg_idle_checked = 1;
+        if (reg_ack !== 1'b0 || reg_rdata !== 32'd0)
+          fail($sformatf("register port not idle in its reset: ack %b rdata %h", reg_ack, reg_rdata));
+      end
+    end else begin
+      if (reg_reset_edges > 0 && reg_idle_checked && reg_ack === 1'b1 && !reg_req_before)
+        fail("reg_ack rose after the register reset without a request");
+      if (reg_reset_edges == 0 && reg_idle_checked) begin
+        if ($isunknown(reg_ack)) fail("reg_ack unknown");
+        if (reg_ack === 1'b1 && !reg_ack_before && !reg_req_before)
+          fail("reg_ack rose without a request");
+        if (reg_ack === 1'b0 && reg_ack_before && reg_req_before)
+          fail("reg_ack fell while the request was still high");
+      end
+      reg_reset_edges = 0;
+    end
+    reg_ack_before = reg_ack === 1'b1;
+    reg_req_before = reg_req;
+  end
+
+  // Stimulus helpers
+  task automatic tick(int n = 1);
+    repeat (n) @(negedge clk);
+  endtask
+
+  task automatic put(int port, bit [127:0] word, longint at = 0);
+    queue_data[port].push_back(word);
+    queue_at[port].push_back(at);
+  endtask
+
+  function automatic bit [127:0] tx_word(int flow, longint psn, bit retx = 0, int avoid_path = 15,
+                                         bit open = 0);
+    txreq_word_t word = '0;
+    word.flow = flow[9:0];
+    word.psn = psn[23:0];
+    word.retx = retx;
+    word.avoid_path = retx ? avoid_path[3:0] : 4'hF;
+    word.open = open;
+    return {64'd0, word};
+  endfunction
+
+  function automatic bit [127:0] ack_word(int flow, longint psn, longint cum_psn, int path,
+                                          int rtt = 20, bit ecn = 0, bit trimmed = 0);
+    ack_word_t word = '0;
+    bit [31:0] send = random.next();
+    word.flow = flow[9:0];
+    word.psn = psn[23:0];
+    word.cum_psn = cum_psn[23:0];
+    word.path = path[3:0];
+    word.send_ts = send;
+    word.ack_ts = send + (32'(rtt) << cfg_now.rtt_shift);
+    word.ecn = ecn;
+    word.trimmed = trimmed;
+    return word;
+  endfunction
+
+  task automatic send_tx(int port, int flow, longint psn, bit retx = 0, int avoid_path = 15,
+                         bit open = 0, longint at = 0);
+    put(2 + port, tx_word(flow, psn, retx, avoid_path, open), at);
+  endtask
+
+  task automatic send_ack(int port, int flow, longint psn, longint cum_psn, int path,
+                          int rtt = 20, bit ecn = 0, bit trimmed = 0, longint at = 0);
+    put(port, ack_word(flow, psn, cum_psn, path, rtt, ecn, trimmed), at);
+  endtask
+
+  function automatic bit ports_empty();
+    for (int i = 0; i < REQUEST_PORTS; i++)
+      if (queue_data[i].size() > 0 || req_valid[i]) return 0;
+    return 1;
+  endfunction
+
+  // Wait until every request is taken and every result is accounted for
+  task automatic settle(int limit = 6000);
+    longint start = cycle;
+    forever begin
+      tick();
+      if (ports_empty() && model.backlog() == 0 && (!traffic_on || traffic.idle()) &&
+          cycle - last_accept >= QUIET_CYCLES)
+        break;
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: results still owed after %0d cycles", test_name, limit));
+        model.report_backlog();
+        break;
+      end
+    end
+  endtask
+
+  function automatic int path_of(int flow, longint psn);
+    longint k = key(flow, psn);
+    if (!decision_path.exists(k)) begin
+      fail($sformatf("no decision for flow %0d psn %0d", flow, psn));
+      return 0;
+    end
+    return decision_path[k];
+  endfunction
+
+  // One transmit request, waiting for its decision
+  task automatic tx_and_wait(int port, int flow, longint psn, bit retx = 0, int avoid_path = 15,
+                             bit open = 0);
+    longint k = key(flow, psn);
+    int previous = decision_count.exists(k) ? decision_count[k] : 0;
+    longint start = cycle;
+    send_tx(port, flow, psn, retx, avoid_path, open);
+    forever begin
+      tick();
+      if (decision_count.exists(k) && decision_count[k] > previous) break;
+      if (cycle - start > 400) begin
+        fail($sformatf("no decision for flow %0d psn %0d", flow, psn));
+        break;
+      end
+    end
+  endtask
+
+  // Register master on reg_clk
+  task automatic reg_access(bit write, bit [15:0] addr, bit [31:0] wdata, output bit [31:0] rdata,
+                            input int limit = 400);
+    int waited = 0;
+    @(posedge reg_clk);
+    reg_write <= write;
+    reg_addr <= addr;
+    reg_wdata <= wdata;
+    reg_req <= 1'b1;
+    if (write && addr >= ADDR_WEIGHT && addr <= ADDR_ENTROPY) begin
+      bit [31:0] value = wdata & register_mask(addr);
+      reg_shadow[addr] = value;
+      cfg_next = decode_settings(reg_shadow[ADDR_WEIGHT], reg_shadow[ADDR_WEIGHT_STEP],
+                                 reg_shadow[ADDR_RTT], reg_shadow[ADDR_RATE],
+                                 reg_shadow[ADDR_REORDER], reg_shadow[ADDR_ENTROPY]);
+      cfg_pending = 1;
+      model.mark_other_base(cfg_next.entropy_base);
+    end
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < limit);
+    if (reg_ack !== 1'b1) fail($sformatf("register access to %h not acknowledged", addr));
+    rdata = reg_rdata;
+    reg_req <= 1'b0;
+    if (write && addr >= ADDR_COUNTERS && addr < ADDR_COUNTERS + 4 * COUNTERS)
+      counts[(addr - ADDR_COUNTERS) / 4] = 0;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b0 && waited < limit);
+    if (reg_ack !== 1'b0) fail($sformatf("reg_ack stuck high after access to %h", addr));
+  endtask
+
+  task automatic reg_write_word(bit [15:0] addr, bit [31:0] value);
+    bit [31:0] unused;
+    reg_access(1'b1, addr, value, unused);
+  endtask
+
+  task automatic reg_read_expect(bit [15:0] addr, bit [31:0] expected, string what = "");
+    bit [31:0] value;
+    reg_access(1'b0, addr, 32'd0, value);
+    if (value !== expected)
+      fail($sformatf("register %h%s reads %h, expected %h", addr, what, value, expected));
+  endtask
+
+  task automatic check_counters(string when);
+    for (int c = 0; c < COUNTERS; c++)
+      reg_read_expect(ADDR_COUNTERS + 16'(4 * c), counts[c][31:0], $sformatf(" (counter %0d, %s)", c, when));
+  endtask
+
+  // Startup: both resets, then the initialisation
+  task automatic power_up();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #63.3;
+    reg_rst_n = 1'b1;
+    #2.1;
+    rst_n = 1'b1;
+    wait_ready();
+  endtask
+
+  task automatic wait_ready(int limit = 400);
+    longint start = cycle;
+    forever begin
+      tick();
+      if (!waiting_init) break;
+      if (cycle - start > limit) begin
+        fail("request ports never became ready");
+        conclude();
+      end
+    end
+  endtask
+
+  task automatic start_traffic(longint run_seed);
+    traffic = new(run_seed);
+    traffic.rtt_shift = cfg_now.rtt_shift;
+  endtask
+
+  // Runs
+  // Receiver view of directed flows: acknowledged PSNs
+  bit received[longint];
+
+  function automatic longint cum_of(int flow, longint from);
+    while (received.exists(key(flow, from))) from++;
+    return from;
+  endfunction
+
+  task automatic ack_psn(int port, int flow, longint psn, longint start, int rtt = 20, bit ecn = 0,
+                         longint at = 0);
+    received[key(flow, psn)] = 1;
+    send_ack(port, flow, psn, cum_of(flow, start), path_of(flow, psn), rtt, ecn, 0, at);
+  endtask
+
+  task automatic send_run(int flow, longint first, int count);
+    for (int j = 0; j < count; j++) send_tx(j % 2, flow, first + j);
+  endtask
+
+  task automatic open_flow(int flow, longint start, int count);
+    send_tx(0, flow, start, 0, 15, 1);
+    send_run(flow, start + 1, count - 1);
+    settle();
+  endtask
+
+  // Latency and each request port alone
+  task automatic run_latency();
+    int rtx_latency_max = 0;
+    max_cycles = 30000;
+    tick(20);
+    measure_latency = 1;
+    for (int f = 0; f < 2 * SLICES; f++) tx_and_wait(f % 2, f, 1000 * f + 4090, 0, 15, 1);
+    for (int f = 0; f < 2 * SLICES; f++) tx_and_wait(1 - f % 2, f, 1000 * f + 4091);
+    for (int f = 0; f < 2 * SLICES; f++) tx_and_wait(0, f, 1000 * f + 4092);
+    for (int f = 0; f < 2 * SLICES; f++) tx_and_wait(1, f, 1000 * f + 4093);
+    measure_latency = 0;
+    $display("FIGURE tx_latency_max_cycles %0d", latency_max);
+    if (latency_max > LATENCY_LIMIT)
+      fail($sformatf("transmit request latency %0d cycles, limit %0d", latency_max, LATENCY_LIMIT));
+
+    // Trimmed and clean acknowledgments, one port at a time
+    for (int f = 0; f < 2 * SLICES; f++) begin
+      longint start = 1000 * f + 4090;
+      int port = f % 2;
+      longint previous = counts[6 + port];
+      longint sent_at;
+      send_ack(port, f, start + 3, start, path_of(f, start + 3), 20, 0, 1);
+      while (counts[6 + port] == previous && cycle < max_cycles) tick();
+      sent_at = last_accept;
+      if (int'(last_result[2 + port] - sent_at - 1) > rtx_latency_max)
+        rtx_latency_max = int'(last_result[2 + port] - sent_at - 1);
+      settle();
+      for (int j = 0; j < 3; j++) begin
+        ack_psn(1 - port, f, start + j, start);
+        settle();
+      end
+    end
+    $display("retransmit request latency %0d cycles", rtx_latency_max);
+    settle();
+  endtask
+
+  // Same-flow pairs at every spacing
+  task automatic pair_setup(int flow, longint base);
+    open_flow(flow, base, 48);
+    for (int j = 0; j <= 30; j++) begin
+      int path;
+      if (j == 3 || j == 5 || j == 9 || j == 10) continue;
+      path = path_of(flow, base + j);
+      ack_psn(j % 2, flow, base + j, base, 20 + 3 * path, j % 11 == 0);
+    end
+    settle();
+  endtask
+
+  task automatic pair_case(int flow, longint base, string kinds, int spacing);
+    longint current = base;
+    longint next_new = base + 48;
+    int next_ack = 40;
+    int next_hole = 0;
+    longint holes[4] = '{3, 5, 9, 10};
+    bit reopened = 0;
+    bit [127:0] words[2];
+    int ports[2];
+    bit is_tx[2];
+    longint at;
+
+    pair_setup(flow, base);
+    for (int j = 0; j < 2; j++) begin
+      byte kind = kinds[j];
+      is_tx[j] = kind != "A";
+      case (kind)
+        "T": begin
+          words[j] = tx_word(flow, next_new);
+          next_new++;
+        end
+        "R": begin
+          longint psn = base + holes[next_hole];
+          words[j] = tx_word(flow, psn, 1, path_of(flow, psn));
+          next_hole++;
+        end
+        "O": begin
+          current = current + (reopened ? 300 : 700);
+          reopened = 1;
+          next_new = current + 1;
+          words[j] = tx_word(flow, current, 0, 15, 1);
+        end
+        default: begin
+          if (reopened && !(spacing == 0 && j == 1)) begin
+            // The open's path is not out yet, so the acknowledgment names path 0
+            received[key(flow, current)] = 1;
+            words[j] = ack_word(flow, current, current + 1, 0, 25);
+          end else begin
+            longint psn = base + next_ack;
+            received[key(flow, psn)] = 1;
+            words[j] = ack_word(flow, psn, cum_of(flow, base), path_of(flow, psn), 30 + 9 * j,
+                                j == 0);
+            next_ack++;
+          end
+        end
+      endcase
+    end
+    if (spacing == 0 && is_tx[0] == is_tx[1]) begin
+      ports[0] = 0;
+      ports[1] = 1;
+    end else begin
+      ports[0] = spacing % 2;
+      ports[1] = (spacing / 2) % 2;
+    end
+    at = cycle + 4;
+    put((is_tx[0] ? 2 : 0) + ports[0], words[0], at);
+    put((is_tx[1] ? 2 : 0) + ports[1], words[1], at + spacing);
+    settle();
+
+    // Probes: spaced decisions, then the rest of the flow acknowledged
+    for (int j = 0; j < 4; j++) begin
+      tx_and_wait(j % 2, flow, next_new);
+      next_new++;
+    end
+    for (longint psn = current; psn < next_new; psn++) begin
+      if (received.exists(key(flow, psn))) continue;
+      if (!reopened && (psn - base == 9 || psn - base == 10)) continue;
+      ack_psn(int'(psn % 2), flow, psn, current, 20 + int'(psn % 5));
+    end
+    settle();
+    if (!reopened) begin
+      tx_and_wait(0, flow, base + 9, 1, path_of(flow, base + 9));
+      tx_and_wait(1, flow, base + 10, 1, path_of(flow, base + 10));
+      ack_psn(0, flow, base + 10, base);
+      ack_psn(1, flow, base + 9, base);
+      settle();
+    end
+  endtask
+
+  task automatic run_pairs();
+    string kinds[$] = '{"TT", "TA", "AT", "AA", "RT", "TR", "RA", "AR", "RR", "OT", "TO", "OA",
+                        "AO", "OO"};
+    int flow = 64;
+    int index = 0;
+    max_cycles = 120000;
+    foreach (kinds[n])
+      for (int spacing = 0; spacing <= 7; spacing++) begin
+        longint base = longint'(index) * 65536 + 4070;
+        if (index == 50) base = 24'hFF_FFEC;
+        pair_case(flow, base, kinds[n], spacing);
+        flow = (flow + 9) % FLOWS;
+        index++;
+      end
+  endtask
+
+  // Loss recovery cases
+  task automatic ack_all_but(int flow, longint first, longint last, longint start,
+                             longint skip[$], int spacing = 0);
+    int port = 0;
+    for (longint psn = first; psn <= last; psn++) begin
+      bit skipped = 0;
+      foreach (skip[j]) if (skip[j] == psn) skipped = 1;
+      if (skipped || received.exists(key(flow, psn))) continue;
+      ack_psn(port, flow, psn, start, 20, 0, spacing == 0 ? 0 : cycle + 2 + spacing * (psn - first));
+      port = 1 - port;
+    end
+  endtask
+
+  task automatic retransmit(int port, int flow, longint psn);
+    tx_and_wait(port, flow, psn, 1, path_of(flow, psn));
+  endtask
+
+  task automatic run_recovery();
+    longint none[$];
+    max_cycles = 60000;
+
+    // Bursts over several holes, both ports and then spaced
+    for (int spacing = 0; spacing < 3; spacing++) begin
+      int flow = 40 + spacing;
+      longint start = 1000 + 4096 * spacing;
+      longint lost[$] = '{start + 3, start + 7, start + 8, start + 20, start + 33};
+      open_flow(flow, start, 64);
+      ack_all_but(flow, start, start + 63, start, lost, spacing);
+      settle();
+      foreach (lost[j]) retransmit(j % 2, flow, lost[j]);
+      foreach (lost[j]) ack_psn(j % 2, flow, lost[j], start);
+      settle();
+    end
+
+    // cum_psn far past the cursor, then a loss
+    begin
+      int flow = 43;
+      longint start = 3990;
+      open_flow(flow, start, 60);
+      ack_all_but(flow, start, start + 59, start, '{start + 10});
+      settle();
+      retransmit(0, flow, start + 10);
+      ack_psn(1, flow, start + 10, start);
+      settle();
+      for (longint first = start + 60; first < start + 420; first += 60) begin
+        send_run(flow, first, 60);
+        settle();
+        if (first + 59 >= start + 370)
+          ack_all_but(flow, first, first + 59, start, '{start + 370});
+        else
+          ack_all_but(flow, first, first + 59, start, none);
+        settle();
+      end
+      retransmit(1, flow, start + 370);
+      ack_psn(0, flow, start + 370, start);
+      settle();
+    end
+
+    // Trimmed packet behind an older loss, without and with a later acknowledgment
+    for (int variant = 0; variant < 3; variant++) begin
+      int flow = 44 + variant;
+      longint start = 2000;
+      open_flow(flow, start, 41);
+      send_ack(variant % 2, flow, start + 5, start, path_of(flow, start + 5), 20, 0, 1);
+      settle();
+      if (variant == 1) begin
+        retransmit(0, flow, start + 5);
+        ack_psn(0, flow, start + 5, start);
+        settle();
+      end
+      if (variant < 2) begin
+        ack_all_but(flow, start, start + 40, start, '{start + 3, start + 5});
+        settle();
+      end
+      retransmit(1, flow, start + 3);
+      ack_psn(1, flow, start + 3, start);
+      settle();
+    end
+
+    // A late duplicate below the highest cum_psn, and a retransmission below floor
+    begin
+      int flow = 47;
+      longint start = 300;
+      open_flow(flow, start, 100);
+      ack_all_but(flow, start, start + 99, start, none);
+      settle();
+      send_run(flow, start + 100, 201);
+      settle();
+      ack_all_but(flow, start + 100, start + 265, start, '{start + 266});
+      settle();
+      send_ack(0, flow, start + 10, start + 11, path_of(flow, start + 10), 20);
+      settle();
+      ack_all_but(flow, start + 267, start + 300, start, none);
+      settle();
+      tx_and_wait(1, flow, start + 20, 1, path_of(flow, start + 20));
+      send_run(flow, start + 301, 40);
+      settle();
+      ack_all_but(flow, start + 301, start + 340, start, none);
+      settle();
+      retransmit(0, flow, start + 266);
+      ack_psn(1, flow, start + 266, start);
+      settle();
+    end
+
+    // cum_psn more than half the position range past a cursor that stood still
+    begin
+      int flow = 50;
+      longint start = 20000;
+      open_flow(flow, start, 40);
+      ack_all_but(flow, start, start + 39, start, '{start + 2});
+      settle();
+      retransmit(0, flow, start + 2);
+      ack_psn(1, flow, start + 2, start);
+      settle();
+      for (longint first = start + 40; first < start + 2240; first += 200) begin
+        send_run(flow, first, 200);
+        settle();
+        if (first + 199 >= start + 2200) ack_all_but(flow, first, first + 199, start, '{start + 2210});
+        else ack_all_but(flow, first, first + 199, start, none);
+        settle();
+      end
+      send_run(flow, start + 2240, 40);
+      settle();
+      ack_all_but(flow, start + 2240, start + 2279, start, none);
+      settle();
+    end
+
+    // A trimmed acknowledgment ahead of packets in flight
+    begin
+      int flow = 48;
+      longint start = 100;
+      open_flow(flow, start, 32);
+      send_ack(1, flow, start + 31, start, path_of(flow, start + 31), 20, 0, 1);
+      settle();
+      ack_all_but(flow, start, start + 30, start, none);
+      settle();
+      retransmit(0, flow, start + 31);
+      ack_psn(0, flow, start + 31, start);
+      settle();
+    end
+
+    // The window edge: the last PSN allowed, reusing bits of acknowledged packets
+    begin
+      int flow = 49;
+      longint start = 16777000;
+      open_flow(flow, start, 256);
+      ack_all_but(flow, start, start + 255, start, '{start + 1});
+      settle();
+      retransmit(0, flow, start + 1);
+      ack_psn(0, flow, start + 1, start);
+      settle();
+      send_run(flow, start + 256, 256);
+      settle();
+      ack_all_but(flow, start + 256, start + 511, start, '{start + 300});
+      settle();
+    end
+  endtask
+
+  // Paths, RTTs, in-flight counts and rerouting
+  task automatic ack_by_path(int flow, longint first, longint last, longint start, int base_rtt,
+                             int rise_mask, int rise, bit ecn = 0);
+    int port = 0;
+    for (longint psn = first; psn <= last; psn++) begin
+      int path = path_of(flow, psn);
+      if (received.exists(key(flow, psn))) continue;
+      ack_psn(port, flow, psn, start, base_rtt + (rise_mask[path] ? rise : 0), ecn);
+      port = 1 - port;
+    end
+  endtask
+
+  task automatic run_paths();
+    longint none[$];
+    max_cycles = 80000;
+
+    // Two base RTTs under one configuration, one path rising, then most paths
+    for (int variant = 0; variant < 2; variant++) begin
+      int flow = 56 + variant;
+      int base_rtt = variant == 0 ? 10 : 100;
+      longint start = 5000;
+      open_flow(flow, start, 64);
+      ack_by_path(flow, start, start + 63, start, base_rtt, 0, 0);
+      settle();
+      send_run(flow, start + 64, 96);
+      settle();
+      ack_by_path(flow, start + 64, start + 159, start, base_rtt, 8'b0000_0100, 30);
+      settle();
+      send_run(flow, start + 160, 96);
+      settle();
+      ack_by_path(flow, start + 160, start + 255, start, base_rtt, 8'b1011_0101, 30);
+      settle();
+      for (int j = 0; j < 6; j++) tx_and_wait(j % 2, flow, start + 256 + j);
+      ack_by_path(flow, start + 256, start + 261, start, base_rtt, 8'b1011_0101, 30, 1);
+      settle();
+      send_run(flow, start + 262, 40);
+      settle();
+      ack_by_path(flow, start + 262, start + 301, start, base_rtt, 0, 0);
+      settle();
+    end
+
+    // Silent loss, retransmission and its loss again, acknowledgments on no path
+    begin
+      int flow = 58;
+      longint start = 700;
+      open_flow(flow, start, 40);
+      ack_all_but(flow, start, start + 39, start, '{start + 5});
+      settle();
+      retransmit(1, flow, start + 5);
+      retransmit(0, flow, start + 5);
+      tx_and_wait(1, flow, start + 40, 1, 12);
+      send_ack(0, flow, start + 40, start + 5, PATHS + 1, 7);
+      received[key(flow, start + 40)] = 1;
+      ack_psn(1, flow, start + 5, start, 40);
+      settle();
+      send_run(flow, start + 41, 8);
+      settle();
+      ack_all_but(flow, start + 41, start + 48, start, none);
+      settle();
+    end
+
+    inflight_limits(59);
+    four_active(62);
+    reroute_repeatedly(60);
+    old_route(61);
+  endtask
+
+  task automatic set_config(bit [15:0] addr, bit [31:0] value);
+    reg_write_word(addr, value);
+    tick(4);
+  endtask
+
+  // In-flight counts at 63 and 0: saturation shows in the selection and the drain
+  task automatic inflight_limits(int flow);
+    longint start = 9000;
+    longint psn;
+    int favourite;
+    set_config(ADDR_WEIGHT_STEP, 32'h0001_0FFF);
+    tx_and_wait(0, flow, start, 0, 15, 1);
+    favourite = path_of(flow, start);
+    ack_psn(0, flow, start, start);
+    settle();
+    for (psn = start + 1; psn <= start + 70; psn++) tx_and_wait(int'(psn % 2), flow, psn);
+    for (longint j = start + 1; j <= start + 70; j++)
+      if (path_of(flow, j) != favourite)
+        fail($sformatf("flow %0d psn %0d left the favourite path %0d", flow, j, favourite));
+    for (int j = 1; j <= 5; j++) ack_psn(j % 2, flow, start + j, start, 20, 1);
+    settle();
+    for (int j = 0; j < PATHS - 1; j++) begin
+      tx_and_wait(j % 2, flow, psn);
+      psn++;
+    end
+    for (int j = 6; j <= 62; j++) ack_psn(j % 2, flow, start + j, start);
+    settle();
+    tx_and_wait(0, flow, psn);
+    psn++;
+    ack_psn(1, flow, start + 63, start);
+    settle();
+    tx_and_wait(1, flow, psn);
+    psn++;
+    set_config(ADDR_WEIGHT_STEP, 32'h0601_0FFF);
+    for (int j = 64; j <= 70; j++) ack_psn(j % 2, flow, start + j, start);
+    settle();
+    for (int j = 0; j < 4; j++) begin
+      tx_and_wait(j % 2, flow, psn);
+      psn++;
+    end
+    set_config(ADDR_WEIGHT_STEP, RESET_WEIGHT_STEP);
+  endtask
+
+  // A cut that would leave three active paths stops at the floor
+  task automatic four_active(int flow);
+    longint start = 18000;
+    int first_packet[PATHS];
+    int second_packet[PATHS];
+    int cut[$];
+    set_config(ADDR_WEIGHT, 32'h07D0_0800);
+    set_config(ADDR_WEIGHT_STEP, 32'h0001_0FFF);
+    for (int p = 0; p < PATHS; p++) begin
+      first_packet[p] = -1;
+      second_packet[p] = -1;
+    end
+    open_flow(flow, start, 2 * PATHS + 1);
+    for (int j = 1; j <= 2 * PATHS; j++) begin
+      int p = path_of(flow, start + j);
+      if (first_packet[p] < 0) first_packet[p] = j;
+      else if (second_packet[p] < 0) second_packet[p] = j;
+    end
+    for (int p = 0; p < PATHS && cut.size() < 5; p++)
+      if (first_packet[p] >= 0 && second_packet[p] >= 0) cut.push_back(p);
+    if (cut.size() < 5) fail($sformatf("flow %0d: packets spread over too few paths", flow));
+    foreach (cut[j]) ack_psn(j % 2, flow, start + first_packet[cut[j]], start, 20, 1);
+    settle();
+    ack_psn(0, flow, start + second_packet[cut[4]], start, 20, 0);
+    settle();
+    tx_and_wait(1, flow, start + 2 * PATHS + 1);
+    tx_and_wait(0, flow, start + 2 * PATHS + 2);
+    set_config(ADDR_WEIGHT, RESET_WEIGHT);
+    set_config(ADDR_WEIGHT_STEP, RESET_WEIGHT_STEP);
+  endtask
+
+  // One flow rerouted again and again: offsets stay distinct
+  task automatic reroute_repeatedly(int flow);
+    longint start = 12000;
+    longint psn = start;
+    set_config(ADDR_WEIGHT, 32'h07D0_0800);
+    open_flow(flow, start, 1);
+    for (int round = 0; round < 40; round++) begin
+      for (int j = 0; j < 4; j++) begin
+        tx_and_wait(j % 2, flow, psn + 1 + j);
+      end
+      for (int j = 0; j < 4; j++) ack_psn(j % 2, flow, psn + 1 + j, start, 20, (round + j) % 3 != 0);
+      settle();
+      psn += 4;
+      if (!model.offsets_distinct(flow)) fail($sformatf("flow %0d offsets not distinct", flow));
+    end
+    set_config(ADDR_WEIGHT, RESET_WEIGHT);
+  endtask
+
+  // Acknowledgments from a path's old route after it drained and was rerouted
+  task automatic old_route(int flow);
+    longint start = 15000;
+    longint on_path[$];
+    int target;
+    open_flow(flow, start, 48);
+    ack_psn(0, flow, start, start);
+    settle();
+    target = path_of(flow, start + 1);
+    for (longint psn = start + 1; psn < start + 48; psn++)
+      if (path_of(flow, psn) == target) on_path.push_back(psn);
+    for (int j = 0; j < 4 && j < on_path.size(); j++) ack_psn(j % 2, flow, on_path[j], start, 20, 1);
+    settle();
+    for (int j = 4; j < on_path.size() - 2; j++) begin
+      tx_and_wait(j % 2, flow, on_path[j], 1, target);
+    end
+    for (int j = on_path.size() - 2; j < on_path.size(); j++) ack_psn(0, flow, on_path[j], start, 20, 1);
+    settle();
+    for (int j = 0; j < 4; j++) tx_and_wait(j % 2, flow, start + 48 + j);
+    for (int j = 4; j < on_path.size() - 2; j++) begin
+      received[key(flow, on_path[j])] = 1;
+      send_ack(j % 2, flow, on_path[j], cum_of(flow, start), target, 45, 1);
+    end
+    settle();
+    for (longint psn = start; psn < start + 52; psn++)
+      if (!received.exists(key(flow, psn))) ack_psn(int'(psn % 2), flow, psn, start);
+    settle();
+    for (int j = 0; j < 4; j++) tx_and_wait(j % 2, flow, start + 52 + j);
+  endtask
+
+  // All ports on one slice with the results blocked, then request ports idle
+  task automatic run_blocking();
+    max_cycles = 40000;
+    start_traffic(seed + 100);
+    traffic.use_flows(0, FLOWS, 0);
+    traffic.flow_list.delete();
+    for (int f = 3; f < FLOWS; f += SLICES) traffic.flow_list.push_back(f);
+    traffic.round_robin = 1;
+    traffic.delay_min = 150;
+    traffic.delay_max = 400;
+    traffic.loss_per_mille = 30;
+    traffic.trim_per_mille = 30;
+    traffic_on = 1;
+    tick(600);
+    results_blocked = '1;
+    tick(400);
+    if (req_ready[0] === 1'b1) fail("request ports still ready after 400 cycles of blocked results");
+    accepting = 0;
+    tick(200);
+    results_blocked = 4'b0011;
+    tick(100);
+    results_blocked = '0;
+    tick(300);
+    accepting = 1;
+    tick(600);
+    traffic_on = 0;
+    settle();
+
+    // A bounded burst into one slice, nothing offered while its results wait
+    results_blocked = '1;
+    for (int j = 0; j < 8; j++) send_tx(j % 2, 5 + SLICES * j, 77, 0, 15, 1);
+    tick(60);
+    if (!ports_empty()) fail("burst into one slice not taken while results were blocked");
+    tick(300);
+    if (counts[4] + counts[5] != 0 && model.backlog() == 0) fail("results moved while blocked");
+    results_blocked = '0;
+    settle();
+    for (int j = 0; j < 8; j++) ack_psn(j % 2, 5 + SLICES * j, 77, 77, 20, 0);
+    results_blocked = '1;
+    tick(200);
+    results_blocked = '0;
+    settle();
+  endtask
+
+  // Registers
+  task automatic run_registers();
+    bit [15:0] config_addresses[6] = '{ADDR_WEIGHT, ADDR_WEIGHT_STEP, ADDR_RTT, ADDR_RATE,
+                                       ADDR_REORDER, ADDR_ENTROPY};
+    bit [15:0] unmapped[$] = '{16'h0008, 16'h000C, 16'h0028, 16'h003C, 16'h0064, 16'h0080,
+                               16'h0100, 16'h1010, 16'h8000, 16'hFFFC, 16'h0011, 16'h0042};
+    max_cycles = 60000;
+    random = new(seed + 3);
+
+    // Reset values
+    reg_read_expect(ADDR_ID, ID_VALUE);
+    reg_read_expect(ADDR_STATUS, 32'd1);
+    foreach (config_addresses[j]) reg_read_expect(config_addresses[j], register_reset(config_addresses[j]));
+    check_counters("after reset");
+
+    // Write and read back, reserved bits
+    foreach (config_addresses[j]) begin
+      bit [15:0] addr = config_addresses[j];
+      bit [31:0] value = random.next();
+      reg_write_word(addr, 32'hFFFF_FFFF);
+      reg_read_expect(addr, register_mask(addr), " after all ones");
+      reg_write_word(addr, 32'h0);
+      reg_read_expect(addr, 32'h0, " after zero");
+      reg_write_word(addr, value);
+      reg_read_expect(addr, value & register_mask(addr));
+      reg_write_word(addr, register_reset(addr));
+    end
+    reg_write_word(ADDR_ID, 32'h1234_5678);
+    reg_read_expect(ADDR_ID, ID_VALUE, " after a write");
+    reg_write_word(ADDR_STATUS, 32'h0);
+    reg_read_expect(ADDR_STATUS, 32'd1, " after a write");
+
+    // Unmapped addresses
+    foreach (unmapped[j]) begin
+      reg_write_word(unmapped[j], 32'hFFFF_FFFF);
+      reg_read_expect(unmapped[j], 32'h0);
+    end
+    foreach (config_addresses[j]) reg_read_expect(config_addresses[j], register_reset(config_addresses[j]), " after unmapped writes");
+
+    // Traffic with configuration writes in its middle, then the counters
+    start_traffic(seed + 200);
+    traffic.use_flows(0, FLOWS, 16);
+    traffic.loss_per_mille = 0;
+    traffic.trim_per_mille = 20;
+    traffic.ecn_per_mille = 0;
+    traffic.hot_route_per_mille = 0;
+    traffic.episode_per_mille = 0;
+    traffic.duplicate_per_mille = 0;
+    traffic.timer_cycles = 0;
+    traffic_on = 1;
+    for (int j = 0; j < 6; j++) begin
+      tick(150);
+      reg_write_word(ADDR_ENTROPY, random.next());
+    end
+    tick(200);
+    traffic_on = 0;
+    settle();
+    check_counters("after traffic");
+    for (int c = 0; c < COUNTERS; c++) begin
+      reg_write_word(ADDR_COUNTERS + 16'(4 * c), random.next());
+      reg_read_expect(ADDR_COUNTERS + 16'(4 * c), 32'd0, " after clear");
+    end
+    check_counters("after clear");
+
+    // New settings reach the slices: a second traffic phase under them
+    reg_write_word(ADDR_WEIGHT, 32'h0200_0600);
+    reg_write_word(ADDR_WEIGHT_STEP, 32'h0302_0040);
+    reg_write_word(ADDR_RTT, 32'h0008_0203);
+    reg_write_word(ADDR_RATE, 32'h1003_0A40);
+    reg_write_word(ADDR_REORDER, 32'h0000_0008);
+    tick(4);
+    start_traffic(seed + 300);
+    traffic.use_flows(512, 64, 8);
+    traffic_on = 1;
+    tick(1500);
+    traffic_on = 0;
+    settle();
+    check_counters("after the second traffic phase");
+  endtask
+
+  // Resets in mid-traffic and in mid-access
+  task automatic random_traffic_phase(longint run_seed, int cycles);
+    start_traffic(run_seed);
+    traffic.use_flows(int'(run_seed % 512), 256, 16);
+    traffic_on = 1;
+    tick(cycles);
+  endtask
+
+  task automatic core_reset(int low_cycles);
+    #0.3;
+    rst_n = 1'b0;
+    tick(low_cycles);
+    #0.41;
+    rst_n = 1'b1;
+  endtask
+
+  task automatic run_resets();
+    bit [31:0] value;
+    max_cycles = 150000;
+    random = new(seed + 5);
+
+    // Core reset alone in mid-traffic, requests waiting on every port as it ends
+    reg_write_word(ADDR_RATE, 32'h0804_0140);
+    random_traffic_phase(seed + 400, 1500);
+    #0.3;
+    rst_n = 1'b0;
+    tick(30);
+    send_tx(0, 5, 100, 0, 15, 1);
+    send_tx(1, 6, 0);
+    tick(20);
+    #0.41;
+    rst_n = 1'b1;
+    tick(1);
+    wait_ready();
+    if (counts[2] != 1 || counts[3] != 1 || last_accept != ready_cycle)
+      fail("waiting requests not taken in the first ready cycle");
+    settle();
+    send_ack(0, 6, 0, 1, path_of(6, 0), 20);
+    received[key(5, 100)] = 1;
+    send_ack(1, 5, 100, 101, path_of(5, 100), 20);
+    settle();
+    reg_read_expect(ADDR_RATE, RESET_RATE, " after the core reset");
+    check_counters("after the core reset");
+    tx_and_wait(0, 6, 1);
+
+    // Register reset alone in mid-traffic, an access in its first cycle after
+    reg_write_word(ADDR_REORDER, 32'h0000_0010);
+    random_traffic_phase(seed + 500, 800);
+    @(posedge reg_clk);
+    #1.3;
+    reg_rst_n = 1'b0;
+    repeat (8) @(posedge reg_clk);
+    #1.1;
+    reg_rst_n = 1'b1;
+    reg_read_expect(ADDR_REORDER, 32'h0000_0010, " in the first access after the register reset");
+    tick(500);
+    traffic_on = 0;
+    settle();
+    check_counters("after the register reset");
+
+    // Core reset at each step of a read and a write
+    for (int write = 0; write < 2; write++)
+      for (int step = -2; step < 10; step++) core_reset_in_access(write, step);
+
+    // Register reset at each step of a read and a write
+    for (int write = 0; write < 2; write++)
+      for (int step = 0; step < 8; step++) register_reset_in_access(write, step);
+    tick(20);
+    tx_and_wait(1, 9, 0);
+  endtask
+
+  // An access on reg_clk with rst_n falling a given number of reg_clk cycles after the request
+  task automatic core_reset_in_access(bit write, int step);
+    bit [31:0] previous = 32'h0000_0033 + step;
+    bit [31:0] written = 32'h0000_0055 + step;
+    bit [31:0] value;
+    int waited = 0;
+    realtime reset_fall;
+    realtime reset_rise;
+    realtime ack_rise = 0;
+    realtime request_rise;
+    reg_write_word(ADDR_REORDER, previous);
+    tick(10);
+    if (step < 0) begin
+      #0.3;
+      rst_n = 1'b0;
+      reset_fall = $realtime;
+      repeat (-step) @(posedge reg_clk);
+    end
+    @(posedge reg_clk);
+    reg_write <= write;
+    reg_addr <= ADDR_REORDER;
+    reg_wdata <= written;
+    reg_req <= 1'b1;
+    request_rise = $realtime;
+    fork
+      begin
+        if (step >= 0) begin
+          repeat (step) @(posedge reg_clk);
+          #3.3;
+          rst_n = 1'b0;
+          reset_fall = $realtime;
+        end
+        repeat (40) @(negedge clk);
+        #0.41;
+        rst_n = 1'b1;
+        reset_rise = $realtime;
+      end
+      begin
+        do begin
+          @(posedge reg_clk);
+          waited++;
+        end while (reg_ack !== 1'b1 && waited < 400);
+        ack_rise = $realtime;
+        value = reg_rdata;
+        reg_req <= 1'b0;
+        do begin
+          @(posedge reg_clk);
+          waited++;
+        end while (reg_ack !== 1'b0 && waited < 800);
+      end
+    join
+    if (ack_rise == 0 || waited >= 400)
+      fail($sformatf("access (write %0d, step %0d) never completed around a core reset", write, step));
+    if (step < 0 && ack_rise < reset_rise)
+      fail($sformatf("access started in the core reset acknowledged before it ended (write %0d)", write));
+    wait_ready();
+    if (!write) begin
+      if (value !== previous && value !== RESET_REORDER)
+        fail($sformatf("read around a core reset (step %0d) returned %h", step, value));
+      if (ack_rise < reset_fall && value !== previous)
+        fail($sformatf("read acknowledged before the core reset (step %0d) returned %h", step, value));
+    end
+    reg_access(1'b0, ADDR_REORDER, 32'd0, value);
+    if (write) begin
+      if (value !== written && value !== RESET_REORDER)
+        fail($sformatf("write around a core reset (step %0d) left %h", step, value));
+      if (step < 0 && value !== written)
+        fail($sformatf("write started in the core reset was not performed after it (%h)", value));
+      if (ack_rise < reset_fall && value !== RESET_REORDER)
+        fail($sformatf("write done before the core reset (step %0d) survived it", step));
+    end else if (value !== RESET_REORDER) begin
+      fail($sformatf("REORDER reads %h after a core reset", value));
+    end
+    reg_shadow[ADDR_REORDER] = value;
+    cfg_now.reorder_threshold = int'(value[7:0]);
+    cfg_next = cfg_now;
+    tx_and_wait(step & 1, 16 + step + 2, 5, 0, 15, 1);
+  endtask
+
+  task automatic register_reset_in_access(bit write, int step);
+    bit [31:0] previous = 32'h0000_0021 + step;
+    bit [31:0] written = 32'h0000_0061 + step;
+    bit [31:0] value;
+    reg_write_word(ADDR_REORDER, previous);
+    @(posedge reg_clk);
+    reg_write <= write;
+    reg_addr <= ADDR_REORDER;
+    reg_wdata <= written;
+    reg_req <= 1'b1;
+    repeat (step) @(posedge reg_clk);
+    #2.7;
+    reg_rst_n = 1'b0;
+    @(posedge reg_clk);
+    reg_req <= 1'b0;
+    repeat (6) @(posedge reg_clk);
+    #1.9;
+    reg_rst_n = 1'b1;
+    reg_access(1'b0, ADDR_REORDER, 32'd0, value);
+    if (value !== previous && !(write && value === written))
+      fail($sformatf("register reset in an access (write %0d, step %0d) left %h", write, step, value));
+    reg_read_expect(ADDR_ID, ID_VALUE, " after a register reset in an access");
+    reg_shadow[ADDR_REORDER] = value;
+    cfg_now.reorder_threshold = int'(value[7:0]);
+    cfg_next = cfg_now;
+  endtask
+
+  // Sustained traffic over every flow
+  task automatic run_workload();
+    real rate;
+    max_cycles = 40000;
+    start_traffic(seed + 600);
+    traffic.use_flows(0, FLOWS, 0);
+    traffic.round_robin = 1;
+    traffic.loss_per_mille = 0;
+    traffic.trim_per_mille = 4;
+    traffic.ecn_per_mille = 20;
+    traffic.duplicate_per_mille = 0;
+    traffic.reopen_per_mille = 0;
+    traffic.ack_fifo = 1;
+    traffic.timer_cycles = 0;
+    traffic_on = 1;
+    tick(1200);
+    measuring = 1;
+    tick(8000);
+    measuring = 0;
+    rate = real'(measure_events) / real'(measure_cycles);
+    $display("FIGURE events_per_cycle %0.3f", rate);
+    if (rate < EVENTS_PER_CYCLE_MIN)
+      fail($sformatf("%0.3f events per cycle, at least %0.1f required", rate, EVENTS_PER_CYCLE_MIN));
+    traffic_on = 0;
+    settle();
+    check_counters("after the workload");
+  endtask
+
+  // Random traffic over all flows with back-pressure
+  task automatic run_random();
+    max_cycles = 60000;
+    random = new(seed * 31 + 7);
+    if (seed % 3 == 2) begin
+      reg_write_word(ADDR_WEIGHT, {4'd0, 12'(random.between(1100, 1900)), 4'd0, 12'd2048});
+      reg_write_word(ADDR_WEIGHT_STEP, {5'd0, 3'(random.below(8)), 5'd0, 3'(random.between(1, 3)), 4'd0,
+                                        12'(random.between(1, 200))});
+      reg_write_word(ADDR_RTT, {8'd0, 8'(random.between(2, 12)), 5'd0, 3'(random.below(5)), 4'd0,
+                                4'(random.below(16))});
+      reg_write_word(ADDR_RATE, {8'(random.below(40)), 5'd0, 3'(random.below(5)),
+                                 8'(random.below(10)), 8'(random.between(20, 250))});
+      reg_write_word(ADDR_REORDER, 32'(random.between(2, 12)));
+      reg_write_word(ADDR_ENTROPY, random.next());
+      tick(4);
+    end else if (seed % 3 == 0) begin
+      reg_write_word(ADDR_REORDER, 32'(random.between(0, 6)));
+      reg_write_word(ADDR_RTT, 32'h0004_0100);
+      tick(4);
+    end
+    start_traffic(seed + 700);
+    traffic.use_flows(0, FLOWS, 24);
+    traffic.loss_per_mille = 20 + 20 * (seed % 3);
+    traffic.trim_per_mille = 15;
+    traffic.reopen_per_mille = 2;
+    traffic.window = seed % 3 == 0 ? 64 : 256;
+    ready_per_mille = 800;
+    stall_per_mille = 3;
+    traffic_on = 1;
+    tick(4000);
+    // Narrow to a few flows so that holes and reroutes pile up
+    traffic.use_flows(int'(random.below(FLOWS)), 24, 6);
+    tick(12000);
+    traffic_on = 0;
+    ready_per_mille = 1000;
+    stall_per_mille = 0;
+    settle();
+    check_counters("after random traffic");
+  endtask
+
+  task automatic finish();
+    traffic_on = 0;
+    if (model.errors == 0) begin
+      settle();
+      if (model.backlog() != 0) model.report_backlog();
+    end
+    conclude();
+  endtask
+
+  function automatic void conclude();
+    $display("stats: %0d decisions and %0d retransmit requests checked, %0d reroutes, %0d offsets learned, %0d rate cuts, %0d weight cuts, %0d holes, %0d trims, %0d stale acks, lookback %0d/%0d/%0d, %0d cycles",
+             model.decisions_checked, model.retransmits_checked, model.reroutes, model.offsets_learned,
+             model.flow_cuts, model.weight_cuts, model.holes, model.trims, model.stale_acks,
+             model.lookback_used[0], model.lookback_used[1], model.lookback_used[2], cycle);
+    if (model.errors != 0) begin
+      $display("%0d mismatches in %s", model.errors, test_name);
+      $display("BENCH FAIL");
+      $error("%0d mismatches", model.errors);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endfunction
+
+  initial begin
+    model = new();
+    random = new(1);
+    traffic = new(1);
+    for (int r = 0; r < RESULT_PORTS; r++) begin
+      stall_until[r] = -1;
+      was_held[r] = 0;
+      held_data[r] = '0;
+      current_data[r] = '0;
+      current_generated[r] = 0;
+    end
+    for (int c = 0; c < COUNTERS; c++) counts[c] = 0;
+    cfg_now = reset_settings();
+    cfg_next = cfg_now;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "random";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random = new(seed * 7919 + 17);
+    $display("run %s seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    power_up();
+    case (test_name)
+      "latency": run_latency();
+      "pairs": run_pairs();
+      "recovery": run_recovery();
+      "paths": run_paths();
+      "blocking": run_blocking();
+      "registers": run_registers();
+      "resets": run_resets();
+      "workload": run_workload();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish();
+  end
+endmodule
