@@ -34,6 +34,7 @@ SLICE_FLOW = flow/slice/settings.tcl flow/slice/load.tcl
 synth-slice: $(SLICE_BUILD)/synth.v
 floorplan-slice: $(SLICE_BUILD)/floorplan.odb
 place-slice: $(SLICE_BUILD)/place.odb
+cts-slice: $(SLICE_BUILD)/cts.odb
 
 $(SLICE_BUILD)/synth.v: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl
 	mkdir -p $(SLICE_BUILD)
@@ -45,6 +46,9 @@ $(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/synth.v flow/slice/floorplan.tcl fl
 
 $(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/floorplan.odb flow/slice/place.tcl flow/slice/scan.tcl $(SLICE_FLOW) $(SLICE_SDC)
 	$(call place_and_route,flow/slice/place.tcl,$(SLICE_BUILD)/logs/place.log)
+
+$(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/place.odb flow/slice/cts.tcl flow/slice/reports.tcl flow/slice/scan.tcl $(SLICE_FLOW) $(SLICE_SDC)
+	$(call place_and_route,flow/slice/cts.tcl,$(SLICE_BUILD)/logs/cts.log)
 
 # Top, with the slice as a black box
 export TOP_BUILD ?= build/spray_top
@@ -63,4 +67,4 @@ count:
 	    if [ -f $$file ]; then echo "$$file"; cat $$file; echo; fi; \
 	done
 
-.PHONY: synth-slice floorplan-slice place-slice synth-top count
+.PHONY: synth-slice floorplan-slice place-slice cts-slice synth-top count

@@ -1,4 +1,4 @@
-# Scan insertion by odb: flops swapped for scan flops, then chains stitched by location
+# Scan insertion by odb: flops swapped for scan flops, chains stitched by location, and reordered along the clock tree
 
 # Each DFFHQNx<n> becomes the SDFHx<n> of its flavour under the same name, with SE on the scan enable.
 proc scan_swap {} {
@@ -102,4 +102,168 @@ proc scan_stitch {} {
         lappend lengths [llength $order]
     }
     return $lengths
+}
+
+# Cells with one signal input and one output, which a chain may pass: buffers, inverters, delay cells
+proc scan_is_repeater {inst} {
+    if {[[$inst getMaster] isBlock] || [string match SDF* [[$inst getMaster] getName]]} { return 0 }
+    set inputs 0
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { incr inputs }
+        if {[$iterm isOutputSignal]} { incr outputs }
+    }
+    expr {$inputs == 1 && $outputs == 1}
+}
+
+# Scan flops and scan output ports that a net reaches through repeaters
+proc scan_stops {net} {
+    set stops {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "OUTPUT" && [string match $::scan_out* [$bterm getName]]} { lappend stops $bterm }
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[string match SDFH* [[$inst getMaster] getName]]} {
+                    if {[[$iterm getMTerm] getName] eq "SI"} { lappend stops $inst }
+                } elseif {[scan_is_repeater $inst]} {
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return $stops
+}
+
+# Flops in the order of a walk down the clock tree from its port. At each net the walk takes the
+# nearest of its flops and branches next, so a branch's flops follow one another.
+proc scan_tree_walk {net x y} {
+    upvar #0 ::scan_walk walk ::scan_walked walked
+    if {[dict exists $walked [$net getName]]} { return [list $x $y] }
+    dict set walked [$net getName] 1
+    set items {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set centre [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend items [list flop $inst {*}$centre]
+            continue
+        }
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend items [list branch [$out getNet] {*}$centre] }
+        }
+    }
+    while {[llength $items]} {
+        set best 0
+        set best_distance Inf
+        set index 0
+        foreach item $items {
+            set distance [expr {abs([lindex $item 2] - $x) + abs([lindex $item 3] - $y)}]
+            if {$distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        lassign [lindex $items $best] kind object item_x item_y
+        set items [lreplace $items $best $best]
+        if {$kind eq "flop"} {
+            lappend walk $object
+            lassign [list $item_x $item_y] x y
+        } else {
+            lassign [scan_tree_walk $object $x $y] x y
+        }
+    }
+    list $x $y
+}
+
+# After the tree, each chain keeps its flops but takes them in the order of the tree walk, so that
+# most hops join flops of one leaf and need no hold cells against skew. Repeaters left without
+# loads go.
+proc scan_follow_tree {clock_port} {
+    set block [ord::get_db_block]
+
+    # Chains as they stand
+    set chain_of {}
+    for {set chain 0} {$chain < $::scan_chains} {incr chain} {
+        set net [[$block findBTerm $::scan_in\[$chain\]] getNet]
+        while 1 {
+            set stops [scan_stops $net]
+            if {[llength $stops] != 1} { error "chain $chain forks or stops after [$net getName]" }
+            set stop [lindex $stops 0]
+            if {[$stop getName] eq "$::scan_out\[$chain\]"} break
+            dict set chain_of [$stop getName] $chain
+            set net [[$stop findITerm QN] getNet]
+        }
+    }
+
+    set ::scan_walk {}
+    set ::scan_walked {}
+    set port [$block findBTerm $clock_port]
+    lassign [$port getFirstPinLocation] found x y
+    scan_tree_walk [$port getNet] $x $y
+    set orders [lrepeat $::scan_chains {}]
+    foreach inst $::scan_walk {
+        set name [$inst getName]
+        if {![dict exists $chain_of $name]} continue
+        set chain [dict get $chain_of $name]
+        lset orders $chain [concat [lindex $orders $chain] [list $inst]]
+        dict unset chain_of $name
+    }
+    if {[dict size $chain_of]} { error "[dict size $chain_of] chained flops are off the clock tree" }
+
+    set lengths {}
+    for {set chain 0} {$chain < $::scan_chains} {incr chain} {
+        set order [lindex $orders $chain]
+        set tail [lindex $order end]
+        foreach pattern $::sync_first_stages {
+            if {[string match $pattern [$tail getName]]} {
+                set order [lreplace $order end-1 end $tail [lindex $order end-1]]
+                break
+            }
+        }
+        set source [[$block findBTerm $::scan_in\[$chain\]] getNet]
+        foreach inst $order {
+            set pin [$inst findITerm SI]
+            $pin disconnect
+            $pin connect $source
+            set source [[$inst findITerm QN] getNet]
+        }
+        set port [$block findBTerm $::scan_out\[$chain\]]
+        $port disconnect
+        $port connect $source
+        lappend lengths [llength $order]
+    }
+
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![scan_is_repeater $inst] || [[$inst getMaster] getType] ne "CORE"} continue
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+                    odb::dbInst_destroy $inst
+                    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+                    incr removed
+                    set found 1
+                    break
+                }
+            }
+        }
+    }
+    list $lengths $removed
 }

@@ -1,0 +1,160 @@
+# Slice clock tree: register tree with the macros hung on it, chains along the tree, port budgets
+# from the built tree, repair
+
+source flow/slice/settings.tcl
+source flow/slice/load.tcl
+source flow/slice/scan.tcl
+source flow/slice/reports.tcl
+
+read_db $build/place.odb
+read_sdc $func_sdc
+set_dont_use $dont_use
+unset_dont_use [get_lib_cells $hold_cells]
+unset_dont_use [get_lib_cells $clock_gates]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+unset_case_analysis [get_ports $scan_enable]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_net [[$block findBTerm clk] getNet]
+
+# Macros off the clock
+# The tree builder would give the register files a tree of their own, clocked well apart from the
+# flops, so their clock pins come off here and go on the register tree below.
+set macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq $clock_net} {
+            lappend pins $iterm
+            $iterm disconnect
+        }
+    }
+    lappend macros $inst $pins
+}
+
+# Tree
+clock_tree_synthesis -max_skew $cts_max_skew -max_slew $cts_max_slew -buf_list $cts_buffers -root_buf $cts_root_buffer
+
+# Leaf buffers of the ungated tree: those below clk through buffers alone that drive flops
+set leaf_buffers {}
+set nets [list $clock_net]
+while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+        set flops 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set driver $inst
+                continue
+            }
+            if {[string match SDFH* [[$inst getMaster] getName]]} {
+                incr flops
+            } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend next [[$inst findITerm Y] getNet]
+            }
+        }
+        if {$flops && $driver ne ""} { lappend leaf_buffers $driver }
+    }
+    set nets $next
+}
+
+# Macros onto the register tree
+# Each macro gets a strong buffer of its own, fed from the same net as the nearest leaf buffer, so
+# that the macro is clocked about with the flops around it. The buffer stands halfway between that
+# leaf and the macro's clock pins: next to the macro it loads the shared feed net with a long wire,
+# and next to the leaf its own wire to the 50 fF of clock pins gets long.
+set macro_buffers {}
+set index 0
+foreach {inst pins} $macros {
+    lassign [[lindex $pins 0] getAvgXY] found x y
+    set nearest ""
+    set nearest_distance Inf
+    foreach leaf $leaf_buffers {
+        set box [$leaf getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$distance < $nearest_distance} {
+            set nearest $leaf
+            set nearest_distance $distance
+        }
+    }
+    set master [[ord::get_db] findMaster $macro_clock_buffer]
+    set buffer [odb::dbInst_create $block $master clkbuf_macro_$index]
+    set net [odb::dbNet_create $block clknet_macro_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins { $pin connect $net }
+    lassign [$nearest getLocation] leaf_x leaf_y
+    $buffer setLocation [expr {($leaf_x + $x) / 2}] [expr {($leaf_y + $y) / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend macro_buffers $buffer [lmap pin $pins { get_pins [$inst getName]/[[$pin getMTerm] getName] }]
+    incr index
+}
+
+# A macro far from its leaf comes late by its wire. Such a buffer is fed a level higher where
+# that brings the macro nearer the flops' mean arrival at the slow corner.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set target [lindex [clock_arrival [flop_clock_pins] slow] 2]
+foreach {buffer pins} $macro_buffers {
+    set arrival [lindex [clock_arrival $pins slow] 2]
+    set input [$buffer findITerm A]
+    set feed [$input getNet]
+    set upper ""
+    foreach iterm [$feed getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set upper [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
+    if {$arrival > $target && $upper ne ""} {
+        $input disconnect
+        $input connect $upper
+        estimate_parasitics -placement
+        set higher [lindex [clock_arrival $pins slow] 2]
+        if {abs($higher - $target) < abs($arrival - $target)} {
+            set feed $upper
+            set arrival $higher
+        } else {
+            $input disconnect
+            $input connect $feed
+        }
+    }
+    puts [format "%s: fed from %s, mean arrival %.1f ps at the slow corner against the flops' %.1f" \
+        [$buffer getName] [$feed getName] $arrival $target]
+}
+
+# Chains along the tree
+lassign [scan_follow_tree clk] lengths removed
+puts "Scan chains along the clock tree: $lengths flops, $removed repeaters left without loads removed"
+
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_tree cts_tree
+
+# Port budgets from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports $scan_enable]
+
+# Repair
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+report_clock_tree cts
+report_stage cts
+
+write_db $build/cts.odb
+write_def $build/cts.def
