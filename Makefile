@@ -35,6 +35,7 @@ synth-slice: $(SLICE_BUILD)/synth.v
 floorplan-slice: $(SLICE_BUILD)/floorplan.odb
 place-slice: $(SLICE_BUILD)/place.odb
 cts-slice: $(SLICE_BUILD)/cts.odb
+route-slice: $(SLICE_BUILD)/route.odb
 
 $(SLICE_BUILD)/synth.v: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl
 	mkdir -p $(SLICE_BUILD)
@@ -49,6 +50,9 @@ $(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/floorplan.odb flow/slice/place.tcl flow
 
 $(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/place.odb flow/slice/cts.tcl flow/slice/reports.tcl flow/slice/scan.tcl $(SLICE_FLOW) $(SLICE_SDC)
 	$(call place_and_route,flow/slice/cts.tcl,$(SLICE_BUILD)/logs/cts.log)
+
+$(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/cts.odb flow/slice/route.tcl flow/slice/reports.tcl $(SLICE_FLOW) $(SLICE_SDC)
+	$(call place_and_route,flow/slice/route.tcl,$(SLICE_BUILD)/logs/route.log)
 
 # Top, with the slice as a black box
 export TOP_BUILD ?= build/spray_top
@@ -67,4 +71,4 @@ count:
 	    if [ -f $$file ]; then echo "$$file"; cat $$file; echo; fi; \
 	done
 
-.PHONY: synth-slice floorplan-slice place-slice cts-slice synth-top count
+.PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice synth-top count

@@ -81,3 +81,10 @@ set clock_gates {ICGx2_ASAP7* ICGx3_ASAP7* ICGx4_ASAP7* ICGx5_ASAP7*}
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 set cts_max_skew 25
 set cts_max_slew 50
+
+# Routing
+set route_setup_margin 10
+set top_routing_layer M5
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set reroute_rounds 3
+set reroute_reach 1.0
