@@ -23,3 +23,21 @@ synthesize = $(SYNTH) tools/synth.tcl top $(1) out $(2) sdc $(3) threads $(SYNTH
 
 # Place and route: $(call place_and_route,SCRIPT,LOG)
 place_and_route = $(PNR) -exit -no_splash -threads $(PNR_THREADS) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+
+# Open tools: pictures, the GDS merge and the project's own checks
+OPENROAD = openroad
+STA = sta
+KLAYOUT = klayout
+PYTHON = python3
+CHECK_THREADS = 3
+
+# $(call open_check,SCRIPT) and $(call timing_check,SCRIPT) print to the terminal and pass the exit code on
+open_check = $(OPENROAD) -exit -no_splash -threads $(CHECK_THREADS) $(1)
+timing_check = $(STA) -exit -no_splash -threads $(CHECK_THREADS) $(1)
+python_check = $(PYTHON) $(1)
+
+# $(call open_road,SCRIPT,LOG) draws without a display
+open_road = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(CHECK_THREADS) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+
+# $(call layout_merge,SCRIPT,NAME=VALUE ...,LOG)
+layout_merge = $(KLAYOUT) -zz -r $(1) $(foreach pair,$(2),-rd $(pair)) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
