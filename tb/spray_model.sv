@@ -131,17 +131,17 @@ package spray_model_pkg;
     bit ecn;
     bit trimmed;
     settings_t cfg;
-    bit other_base_valid;
-    int other_base;
+    int other_bases[$];
 
     function string describe();
       if (is_ack)
         return $sformatf("ack%0d#%0d@%0d flow %0d psn %0d cum %0d path %0d ts %0d->%0d%s%s",
                          port, seq, cycle, flow, psn, cum_psn, path, send_ts, ack_ts,
                          ecn ? " ecn" : "", trimmed ? " trimmed" : "");
-      return $sformatf("txreq%0d#%0d@%0d flow %0d psn %0d%s%s lookback %0d", port, seq, cycle,
+      return $sformatf("txreq%0d#%0d@%0d flow %0d psn %0d%s%s lookback %0d%s", port, seq, cycle,
                        flow, psn, retx ? $sformatf(" retx avoid %0d", avoid_path) : "",
-                       open ? " open" : "", lookback);
+                       open ? " open" : "", lookback,
+                       other_bases.size() > 0 ? $sformatf(" entropy base %h or %p", cfg.entropy_base, other_bases) : "");
     endfunction
   endclass
 
@@ -418,7 +418,7 @@ package spray_model_pkg;
         s.inflight[e.avoid_path]--;
       if (s.inflight[chosen] < 63) s.inflight[chosen]++;
       if (above(position(e.psn), s.floor_position) >= 0) s.bitmap[e.psn[7:0]] = 1'b0;
-      if (e.retx) drain(s, e.avoid_path, e.cfg);
+      drain(s, e.avoid_path, e.cfg);
     endfunction
 
     function void apply_tx(spray_event e, bit [63:0] data, longint cycle);
@@ -447,10 +447,11 @@ package spray_model_pkg;
       offset_seen = int'(seen.entropy[5:0] ^ 6'(e.cfg.entropy_base));
       if (!s.offset_known[chosen]) begin
         bit fresh = seen.entropy[15:6] == (e.flow[9:0] ^ 10'(e.cfg.entropy_base >> 6));
-        if (e.other_base_valid && !fresh) begin
-          fresh = seen.entropy[15:6] == (e.flow[9:0] ^ 10'(e.other_base >> 6));
-          offset_seen = int'(seen.entropy[5:0] ^ 6'(e.other_base));
-        end
+        foreach (e.other_bases[j])
+          if (!fresh && seen.entropy[15:6] == (e.flow[9:0] ^ 10'(e.other_bases[j] >> 6))) begin
+            fresh = 1;
+            offset_seen = int'(seen.entropy[5:0] ^ 6'(e.other_bases[j]));
+          end
         foreach (s.offset_banned[chosen][j])
           if (s.offset_banned[chosen][j] == offset_seen) fresh = 0;
         for (int q = 0; q < PATHS; q++)
@@ -465,8 +466,9 @@ package spray_model_pkg;
       end
       entropy = 16'(e.cfg.entropy_base) ^ {e.flow[9:0], 6'(s.offset[chosen])};
       entropy_ok = seen.entropy == entropy;
-      if (e.other_base_valid && seen.entropy == (16'(e.other_base) ^ {e.flow[9:0], 6'(s.offset[chosen])}))
-        entropy_ok = 1;
+      foreach (e.other_bases[j])
+        if (seen.entropy == (16'(e.other_bases[j]) ^ {e.flow[9:0], 6'(s.offset[chosen])}))
+          entropy_ok = 1;
 
       congested = s.risen_count(e.cfg) > PATHS / 2;
 
@@ -633,13 +635,10 @@ package spray_model_pkg;
       return owed;
     endfunction
 
-    // A configuration write has started: unresolved events may see either entropy base
+    // A configuration write has started: unresolved events may see the new entropy base
     function void mark_other_base(int base);
       for (int f = 0; f < FLOWS; f++)
-        foreach (pending[f][j]) begin
-          pending[f][j].other_base_valid = 1;
-          pending[f][j].other_base = base;
-        end
+        foreach (pending[f][j]) pending[f][j].other_bases.push_back(base);
     endfunction
 
     function void report_backlog();

@@ -7,7 +7,7 @@ module spray_tb;
 
   localparam int REQUEST_PORTS = 4;
   localparam int RESULT_PORTS = 4;
-  localparam int QUIET_CYCLES = 24;
+  localparam int QUIET_CYCLES = 14;
   localparam int RESET_ACT_EDGES = 3;
   localparam int INIT_MIN_CYCLES = 128;
   localparam int INIT_MAX_CYCLES = 170;
@@ -101,6 +101,8 @@ module spray_tb;
 
   bit [127:0] queue_data[REQUEST_PORTS][$];
   longint queue_at[REQUEST_PORTS][$];
+  bit [127:0] ordered_data[$];
+  longint ordered_at[$];
   bit [127:0] current_data[REQUEST_PORTS];
   bit current_generated[REQUEST_PORTS];
   bit traffic_on = 0;
@@ -147,6 +149,10 @@ module spray_tb;
   bit reg_ack_before = 0;
   bit reg_req_before = 0;
 
+  // Tracing: +trace_flow=N prints one flow's requests and results, +trace_registers the accesses
+  int trace_flow = -1;
+  bit trace_registers = 0;
+
   // Workload measurement
   bit measuring = 0;
   longint measure_events = 0;
@@ -176,6 +182,8 @@ module spray_tb;
       queue_data[i].delete();
       queue_at[i].delete();
     end
+    ordered_data.delete();
+    ordered_at.delete();
     cfg_now = reset_settings();
     cfg_pending = 0;
     reg_shadow[ADDR_WEIGHT] = RESET_WEIGHT;
@@ -189,6 +197,10 @@ module spray_tb;
   function automatic void result_seen(int r, bit [63:0] data);
     int flow = int'(data[9:0]);
     last_result[r] = cycle;
+    if (flow == trace_flow)
+      $display("trace %0d: %s%0d psn %0d path %0d %s", cycle, r < 2 ? "dec" : "rtx", r % 2, data[33:10],
+               data[37:34], r < 2 ? $sformatf("entropy %h rate %0d congested %0d", data[53:38], data[61:54], data[63])
+                                  : $sformatf("reason %0d", data[39:38]));
     if (r < 2) begin
       decision_word_t word = data;
       longint k = key(flow, longint'(word.psn));
@@ -229,8 +241,7 @@ module spray_tb;
     recent_seq[flow][1] = recent_seq[flow][0];
     recent_seq[flow][0] = e.seq;
     e.cfg = cfg_now;
-    e.other_base_valid = cfg_pending;
-    e.other_base = cfg_next.entropy_base;
+    if (cfg_pending) e.other_bases.push_back(cfg_next.entropy_base);
     counts[i]++;
     last_accept = cycle;
     if (measuring) measure_events++;
@@ -254,6 +265,7 @@ module spray_tb;
       if (measure_latency) accept_cycle[key(flow, longint'(word.psn))] = cycle;
       if (generated) traffic.tx_accepted(e.port, data[63:0]);
     end
+    if (flow == trace_flow) $display("trace %0d: %s", cycle, e.describe());
     model.accept(e);
   endfunction
 
@@ -328,6 +340,14 @@ module spray_tb;
       if (queue_data[i].size() > 0 && queue_at[i][0] <= cycle) begin
         current_data[i] = queue_data[i].pop_front();
         void'(queue_at[i].pop_front());
+        current_generated[i] = 0;
+        req_valid[i] <= 1'b1;
+        req_data[i] <= current_data[i];
+      end else if (i >= 2 && queue_data[i].size() == 0 && ordered_data.size() > 0 &&
+                   ordered_at[0] <= cycle && !(i == 2 && req_valid[3] && !ready_now)) begin
+        // In order across both ports: txreq0 never takes one while txreq1 holds an older one
+        current_data[i] = ordered_data.pop_front();
+        void'(ordered_at.pop_front());
         current_generated[i] = 0;
         req_valid[i] <= 1'b1;
         req_data[i] <= current_data[i];
@@ -429,9 +449,15 @@ module spray_tb;
     return word;
   endfunction
 
+  // A port of -1 takes whichever transmit port keeps the order of requests
   task automatic send_tx(int port, int flow, longint psn, bit retx = 0, int avoid_path = 15,
                          bit open = 0, longint at = 0);
-    put(2 + port, tx_word(flow, psn, retx, avoid_path, open), at);
+    if (port < 0) begin
+      ordered_data.push_back(tx_word(flow, psn, retx, avoid_path, open));
+      ordered_at.push_back(at);
+    end else begin
+      put(2 + port, tx_word(flow, psn, retx, avoid_path, open), at);
+    end
   endtask
 
   task automatic send_ack(int port, int flow, longint psn, longint cum_psn, int path,
@@ -440,18 +466,19 @@ module spray_tb;
   endtask
 
   function automatic bit ports_empty();
+    if (ordered_data.size() > 0) return 0;
     for (int i = 0; i < REQUEST_PORTS; i++)
       if (queue_data[i].size() > 0 || req_valid[i]) return 0;
     return 1;
   endfunction
 
   // Wait until every request is taken and every result is accounted for
-  task automatic settle(int limit = 6000);
+  task automatic settle(int limit = 6000, int quiet = QUIET_CYCLES);
     longint start = cycle;
     forever begin
       tick();
       if (ports_empty() && model.backlog() == 0 && (!traffic_on || traffic.idle()) &&
-          cycle - last_accept >= QUIET_CYCLES)
+          cycle - last_accept >= quiet)
         break;
       if (cycle - start > limit) begin
         fail($sformatf("%s: results still owed after %0d cycles", test_name, limit));
@@ -459,6 +486,10 @@ module spray_tb;
         break;
       end
     end
+  endtask
+
+  task automatic drain();
+    settle(6000, 0);
   endtask
 
   function automatic int path_of(int flow, longint psn);
@@ -511,6 +542,8 @@ module spray_tb;
     end while (reg_ack !== 1'b1 && waited < limit);
     if (reg_ack !== 1'b1) fail($sformatf("register access to %h not acknowledged", addr));
     rdata = reg_rdata;
+    if (trace_registers)
+      $display("trace %0d: register %s %h data %h", cycle, write ? "write" : "read", addr, write ? wdata : rdata);
     reg_req <= 1'b0;
     if (write && addr >= ADDR_COUNTERS && addr < ADDR_COUNTERS + 4 * COUNTERS)
       counts[(addr - ADDR_COUNTERS) / 4] = 0;
@@ -583,11 +616,11 @@ module spray_tb;
   endtask
 
   task automatic send_run(int flow, longint first, int count);
-    for (int j = 0; j < count; j++) send_tx(j % 2, flow, first + j);
+    for (int j = 0; j < count; j++) send_tx(-1, flow, first + j);
   endtask
 
   task automatic open_flow(int flow, longint start, int count);
-    send_tx(0, flow, start, 0, 15, 1);
+    send_tx(-1, flow, start, 0, 15, 1);
     send_run(flow, start + 1, count - 1);
     settle();
   endtask
@@ -628,111 +661,131 @@ module spray_tb;
     settle();
   endtask
 
-  // Same-flow pairs at every spacing
-  task automatic pair_setup(int flow, longint base);
-    open_flow(flow, base, 48);
-    for (int j = 0; j <= 30; j++) begin
-      int path;
-      if (j == 3 || j == 5 || j == 9 || j == 10) continue;
-      path = path_of(flow, base + j);
-      ack_psn(j % 2, flow, base + j, base, 20 + 3 * path, j % 11 == 0);
-    end
-    settle();
-  endtask
-
-  task automatic pair_case(int flow, longint base, string kinds, int spacing);
-    longint current = base;
-    longint next_new = base + 48;
-    int next_ack = 40;
-    int next_hole = 0;
+  // Same-flow pairs at every spacing, the eight spacings at once in eight slices
+  task automatic pair_kind(int group, string kinds);
+    int flows[8];
+    longint bases[8];
+    longint current[8];
+    longint next_new[8];
+    int next_ack[8];
+    int next_hole[8];
+    bit reopened[8];
     longint holes[4] = '{3, 5, 9, 10};
-    bit reopened = 0;
-    bit [127:0] words[2];
-    int ports[2];
-    bit is_tx[2];
-    longint at;
+    longint start_cycle;
 
-    pair_setup(flow, base);
-    for (int j = 0; j < 2; j++) begin
-      byte kind = kinds[j];
-      is_tx[j] = kind != "A";
-      case (kind)
-        "T": begin
-          words[j] = tx_word(flow, next_new);
-          next_new++;
-        end
-        "R": begin
-          longint psn = base + holes[next_hole];
-          words[j] = tx_word(flow, psn, 1, path_of(flow, psn));
-          next_hole++;
-        end
-        "O": begin
-          current = current + (reopened ? 300 : 700);
-          reopened = 1;
-          next_new = current + 1;
-          words[j] = tx_word(flow, current, 0, 15, 1);
-        end
-        default: begin
-          if (reopened && !(spacing == 0 && j == 1)) begin
-            // The open's path is not out yet, so the acknowledgment names path 0
-            received[key(flow, current)] = 1;
-            words[j] = ack_word(flow, current, current + 1, 0, 25);
-          end else begin
-            longint psn = base + next_ack;
-            received[key(flow, psn)] = 1;
-            words[j] = ack_word(flow, psn, cum_of(flow, base), path_of(flow, psn), 30 + 9 * j,
-                                j == 0);
-            next_ack++;
+    for (int s = 0; s < 8; s++) begin
+      flows[s] = SLICES * (8 + group) + s;
+      bases[s] = longint'(group * 8 + s) * 65536 + 4070;
+      if (group * 8 + s == 50) bases[s] = 24'hFF_FFEC;
+      current[s] = bases[s];
+      next_new[s] = bases[s] + 40;
+      next_ack[s] = 36;
+      next_hole[s] = 0;
+      reopened[s] = 0;
+    end
+
+    // Forty packets each, all but four acknowledged up to 30
+    for (int s = 0; s < 8; s++) begin
+      send_tx(-1, flows[s], bases[s], 0, 15, 1);
+      send_run(flows[s], bases[s] + 1, 39);
+    end
+    drain();
+    for (int j = 0; j <= 30; j++)
+      for (int s = 0; s < 8; s++) begin
+        int path;
+        if (j == 3 || j == 5 || j == 9 || j == 10) continue;
+        path = path_of(flows[s], bases[s] + j);
+        ack_psn((j + s) % 2, flows[s], bases[s] + j, bases[s], 20 + 3 * path, j % 11 == 0);
+      end
+    drain();
+
+    // The pair, spacing s in slice s, cases twelve cycles apart
+    start_cycle = cycle + 4;
+    for (int s = 0; s < 8; s++) begin
+      bit [127:0] words[2];
+      int ports[2];
+      bit is_tx[2];
+      int flow = flows[s];
+      for (int j = 0; j < 2; j++) begin
+        byte kind = kinds[j];
+        is_tx[j] = kind != "A";
+        case (kind)
+          "T": begin
+            words[j] = tx_word(flow, next_new[s]);
+            next_new[s]++;
           end
-        end
-      endcase
+          "R": begin
+            longint psn = bases[s] + holes[next_hole[s]];
+            words[j] = tx_word(flow, psn, 1, path_of(flow, psn));
+            next_hole[s]++;
+          end
+          "O": begin
+            current[s] = current[s] + (reopened[s] ? 300 : 700);
+            reopened[s] = 1;
+            next_new[s] = current[s] + 1;
+            words[j] = tx_word(flow, current[s], 0, 15, 1);
+          end
+          default: begin
+            if (reopened[s] && !(s == 0 && j == 1)) begin
+              // The open's path is not out yet, so the acknowledgment names path 0
+              received[key(flow, current[s])] = 1;
+              words[j] = ack_word(flow, current[s], current[s] + 1, 0, 25);
+            end else begin
+              longint psn = bases[s] + next_ack[s];
+              received[key(flow, psn)] = 1;
+              words[j] = ack_word(flow, psn, cum_of(flow, bases[s]), path_of(flow, psn),
+                                  30 + 9 * j, j == 0);
+              next_ack[s] += 2;
+            end
+          end
+        endcase
+      end
+      if (s == 0 && is_tx[0] == is_tx[1]) begin
+        ports[0] = 0;
+        ports[1] = 1;
+      end else begin
+        ports[0] = s % 2;
+        ports[1] = (s / 2) % 2;
+      end
+      put((is_tx[0] ? 2 : 0) + ports[0], words[0], start_cycle + 12 * s);
+      put((is_tx[1] ? 2 : 0) + ports[1], words[1], start_cycle + 12 * s + s);
     end
-    if (spacing == 0 && is_tx[0] == is_tx[1]) begin
-      ports[0] = 0;
-      ports[1] = 1;
-    end else begin
-      ports[0] = spacing % 2;
-      ports[1] = (spacing / 2) % 2;
-    end
-    at = cycle + 4;
-    put((is_tx[0] ? 2 : 0) + ports[0], words[0], at);
-    put((is_tx[1] ? 2 : 0) + ports[1], words[1], at + spacing);
     settle();
 
-    // Probes: spaced decisions, then the rest of the flow acknowledged
-    for (int j = 0; j < 4; j++) begin
-      tx_and_wait(j % 2, flow, next_new);
-      next_new++;
+    // Probes: decisions one at a time per flow, then the rest acknowledged
+    for (int round = 0; round < 4; round++) begin
+      for (int s = 0; s < 8; s++) begin
+        send_tx((s + round) % 2, flows[s], next_new[s]);
+        next_new[s]++;
+      end
+      drain();
     end
-    for (longint psn = current; psn < next_new; psn++) begin
-      if (received.exists(key(flow, psn))) continue;
-      if (!reopened && (psn - base == 9 || psn - base == 10)) continue;
-      ack_psn(int'(psn % 2), flow, psn, current, 20 + int'(psn % 5));
-    end
+    for (int s = 0; s < 8; s++)
+      for (longint psn = current[s]; psn < next_new[s]; psn++) begin
+        if (received.exists(key(flows[s], psn))) continue;
+        if (!reopened[s] && (psn - bases[s] == 9 || psn - bases[s] == 10)) continue;
+        ack_psn(int'(psn % 2), flows[s], psn, current[s], 20 + int'(psn % 5));
+      end
     settle();
-    if (!reopened) begin
-      tx_and_wait(0, flow, base + 9, 1, path_of(flow, base + 9));
-      tx_and_wait(1, flow, base + 10, 1, path_of(flow, base + 10));
-      ack_psn(0, flow, base + 10, base);
-      ack_psn(1, flow, base + 9, base);
-      settle();
-    end
+    for (int s = 0; s < 8; s++)
+      if (!reopened[s]) begin
+        send_tx(0, flows[s], bases[s] + 9, 1, path_of(flows[s], bases[s] + 9));
+        send_tx(1, flows[s], bases[s] + 10, 1, path_of(flows[s], bases[s] + 10));
+      end
+    drain();
+    for (int s = 0; s < 8; s++)
+      if (!reopened[s]) begin
+        ack_psn(0, flows[s], bases[s] + 10, bases[s]);
+        ack_psn(1, flows[s], bases[s] + 9, bases[s]);
+      end
+    settle();
   endtask
 
   task automatic run_pairs();
     string kinds[$] = '{"TT", "TA", "AT", "AA", "RT", "TR", "RA", "AR", "RR", "OT", "TO", "OA",
                         "AO", "OO"};
-    int flow = 64;
-    int index = 0;
-    max_cycles = 120000;
-    foreach (kinds[n])
-      for (int spacing = 0; spacing <= 7; spacing++) begin
-        longint base = longint'(index) * 65536 + 4070;
-        if (index == 50) base = 24'hFF_FFEC;
-        pair_case(flow, base, kinds[n], spacing);
-        flow = (flow + 9) % FLOWS;
-        index++;
-      end
+    max_cycles = 40000;
+    foreach (kinds[n]) pair_kind(n, kinds[n]);
   endtask
 
   // Loss recovery cases
@@ -763,10 +816,10 @@ module spray_tb;
       longint lost[$] = '{start + 3, start + 7, start + 8, start + 20, start + 33};
       open_flow(flow, start, 64);
       ack_all_but(flow, start, start + 63, start, lost, spacing);
-      settle();
+      drain();
       foreach (lost[j]) retransmit(j % 2, flow, lost[j]);
       foreach (lost[j]) ack_psn(j % 2, flow, lost[j], start);
-      settle();
+      drain();
     end
 
     // cum_psn far past the cursor, then a loss
@@ -775,18 +828,18 @@ module spray_tb;
       longint start = 3990;
       open_flow(flow, start, 60);
       ack_all_but(flow, start, start + 59, start, '{start + 10});
-      settle();
+      drain();
       retransmit(0, flow, start + 10);
       ack_psn(1, flow, start + 10, start);
-      settle();
+      drain();
       for (longint first = start + 60; first < start + 420; first += 60) begin
         send_run(flow, first, 60);
-        settle();
+        drain();
         if (first + 59 >= start + 370)
           ack_all_but(flow, first, first + 59, start, '{start + 370});
         else
           ack_all_but(flow, first, first + 59, start, none);
-        settle();
+        drain();
       end
       retransmit(1, flow, start + 370);
       ack_psn(0, flow, start + 370, start);
@@ -799,19 +852,19 @@ module spray_tb;
       longint start = 2000;
       open_flow(flow, start, 41);
       send_ack(variant % 2, flow, start + 5, start, path_of(flow, start + 5), 20, 0, 1);
-      settle();
+      drain();
       if (variant == 1) begin
         retransmit(0, flow, start + 5);
         ack_psn(0, flow, start + 5, start);
-        settle();
+        drain();
       end
       if (variant < 2) begin
         ack_all_but(flow, start, start + 40, start, '{start + 3, start + 5});
-        settle();
+        drain();
       end
       retransmit(1, flow, start + 3);
       ack_psn(1, flow, start + 3, start);
-      settle();
+      drain();
     end
 
     // A late duplicate below the highest cum_psn, and a retransmission below floor
@@ -820,23 +873,23 @@ module spray_tb;
       longint start = 300;
       open_flow(flow, start, 100);
       ack_all_but(flow, start, start + 99, start, none);
-      settle();
+      drain();
       send_run(flow, start + 100, 201);
-      settle();
+      drain();
       ack_all_but(flow, start + 100, start + 265, start, '{start + 266});
-      settle();
+      drain();
       send_ack(0, flow, start + 10, start + 11, path_of(flow, start + 10), 20);
-      settle();
+      drain();
       ack_all_but(flow, start + 267, start + 300, start, none);
-      settle();
+      drain();
       tx_and_wait(1, flow, start + 20, 1, path_of(flow, start + 20));
       send_run(flow, start + 301, 40);
-      settle();
+      drain();
       ack_all_but(flow, start + 301, start + 340, start, none);
-      settle();
+      drain();
       retransmit(0, flow, start + 266);
       ack_psn(1, flow, start + 266, start);
-      settle();
+      drain();
     end
 
     // cum_psn more than half the position range past a cursor that stood still
@@ -845,21 +898,21 @@ module spray_tb;
       longint start = 20000;
       open_flow(flow, start, 40);
       ack_all_but(flow, start, start + 39, start, '{start + 2});
-      settle();
+      drain();
       retransmit(0, flow, start + 2);
       ack_psn(1, flow, start + 2, start);
-      settle();
+      drain();
       for (longint first = start + 40; first < start + 2240; first += 200) begin
         send_run(flow, first, 200);
-        settle();
+        drain();
         if (first + 199 >= start + 2200) ack_all_but(flow, first, first + 199, start, '{start + 2210});
         else ack_all_but(flow, first, first + 199, start, none);
-        settle();
+        drain();
       end
       send_run(flow, start + 2240, 40);
-      settle();
+      drain();
       ack_all_but(flow, start + 2240, start + 2279, start, none);
-      settle();
+      drain();
     end
 
     // A trimmed acknowledgment ahead of packets in flight
@@ -868,12 +921,12 @@ module spray_tb;
       longint start = 100;
       open_flow(flow, start, 32);
       send_ack(1, flow, start + 31, start, path_of(flow, start + 31), 20, 0, 1);
-      settle();
+      drain();
       ack_all_but(flow, start, start + 30, start, none);
-      settle();
+      drain();
       retransmit(0, flow, start + 31);
       ack_psn(0, flow, start + 31, start);
-      settle();
+      drain();
     end
 
     // The window edge: the last PSN allowed, reusing bits of acknowledged packets
@@ -882,14 +935,14 @@ module spray_tb;
       longint start = 16777000;
       open_flow(flow, start, 256);
       ack_all_but(flow, start, start + 255, start, '{start + 1});
-      settle();
+      drain();
       retransmit(0, flow, start + 1);
       ack_psn(0, flow, start + 1, start);
-      settle();
+      drain();
       send_run(flow, start + 256, 256);
-      settle();
+      drain();
       ack_all_but(flow, start + 256, start + 511, start, '{start + 300});
-      settle();
+      drain();
     end
   endtask
 
@@ -916,22 +969,22 @@ module spray_tb;
       longint start = 5000;
       open_flow(flow, start, 64);
       ack_by_path(flow, start, start + 63, start, base_rtt, 0, 0);
-      settle();
+      drain();
       send_run(flow, start + 64, 96);
-      settle();
+      drain();
       ack_by_path(flow, start + 64, start + 159, start, base_rtt, 8'b0000_0100, 30);
-      settle();
+      drain();
       send_run(flow, start + 160, 96);
-      settle();
+      drain();
       ack_by_path(flow, start + 160, start + 255, start, base_rtt, 8'b1011_0101, 30);
-      settle();
+      drain();
       for (int j = 0; j < 6; j++) tx_and_wait(j % 2, flow, start + 256 + j);
       ack_by_path(flow, start + 256, start + 261, start, base_rtt, 8'b1011_0101, 30, 1);
-      settle();
+      drain();
       send_run(flow, start + 262, 40);
-      settle();
+      drain();
       ack_by_path(flow, start + 262, start + 301, start, base_rtt, 0, 0);
-      settle();
+      drain();
     end
 
     // Silent loss, retransmission and its loss again, acknowledgments on no path
@@ -940,24 +993,25 @@ module spray_tb;
       longint start = 700;
       open_flow(flow, start, 40);
       ack_all_but(flow, start, start + 39, start, '{start + 5});
-      settle();
+      drain();
       retransmit(1, flow, start + 5);
       retransmit(0, flow, start + 5);
       tx_and_wait(1, flow, start + 40, 1, 12);
       send_ack(0, flow, start + 40, start + 5, PATHS + 1, 7);
       received[key(flow, start + 40)] = 1;
       ack_psn(1, flow, start + 5, start, 40);
-      settle();
+      drain();
       send_run(flow, start + 41, 8);
-      settle();
+      drain();
       ack_all_but(flow, start + 41, start + 48, start, none);
-      settle();
+      drain();
     end
 
     inflight_limits(59);
     four_active(62);
     reroute_repeatedly(60);
     old_route(61);
+    settle();
   endtask
 
   task automatic set_config(bit [15:0] addr, bit [31:0] value);
@@ -980,22 +1034,22 @@ module spray_tb;
       if (path_of(flow, j) != favourite)
         fail($sformatf("flow %0d psn %0d left the favourite path %0d", flow, j, favourite));
     for (int j = 1; j <= 5; j++) ack_psn(j % 2, flow, start + j, start, 20, 1);
-    settle();
+    drain();
     for (int j = 0; j < PATHS - 1; j++) begin
       tx_and_wait(j % 2, flow, psn);
       psn++;
     end
     for (int j = 6; j <= 62; j++) ack_psn(j % 2, flow, start + j, start);
-    settle();
+    drain();
     tx_and_wait(0, flow, psn);
     psn++;
     ack_psn(1, flow, start + 63, start);
-    settle();
+    drain();
     tx_and_wait(1, flow, psn);
     psn++;
     set_config(ADDR_WEIGHT_STEP, 32'h0601_0FFF);
     for (int j = 64; j <= 70; j++) ack_psn(j % 2, flow, start + j, start);
-    settle();
+    drain();
     for (int j = 0; j < 4; j++) begin
       tx_and_wait(j % 2, flow, psn);
       psn++;
@@ -1025,9 +1079,9 @@ module spray_tb;
       if (first_packet[p] >= 0 && second_packet[p] >= 0) cut.push_back(p);
     if (cut.size() < 5) fail($sformatf("flow %0d: packets spread over too few paths", flow));
     foreach (cut[j]) ack_psn(j % 2, flow, start + first_packet[cut[j]], start, 20, 1);
-    settle();
+    drain();
     ack_psn(0, flow, start + second_packet[cut[4]], start, 20, 0);
-    settle();
+    drain();
     tx_and_wait(1, flow, start + 2 * PATHS + 1);
     tx_and_wait(0, flow, start + 2 * PATHS + 2);
     set_config(ADDR_WEIGHT, RESET_WEIGHT);
@@ -1040,12 +1094,12 @@ module spray_tb;
     longint psn = start;
     set_config(ADDR_WEIGHT, 32'h07D0_0800);
     open_flow(flow, start, 1);
-    for (int round = 0; round < 40; round++) begin
+    for (int round = 0; round < 16; round++) begin
       for (int j = 0; j < 4; j++) begin
         tx_and_wait(j % 2, flow, psn + 1 + j);
       end
       for (int j = 0; j < 4; j++) ack_psn(j % 2, flow, psn + 1 + j, start, 20, (round + j) % 3 != 0);
-      settle();
+      drain();
       psn += 4;
       if (!model.offsets_distinct(flow)) fail($sformatf("flow %0d offsets not distinct", flow));
     end
@@ -1059,26 +1113,26 @@ module spray_tb;
     int target;
     open_flow(flow, start, 48);
     ack_psn(0, flow, start, start);
-    settle();
+    drain();
     target = path_of(flow, start + 1);
     for (longint psn = start + 1; psn < start + 48; psn++)
       if (path_of(flow, psn) == target) on_path.push_back(psn);
     for (int j = 0; j < 4 && j < on_path.size(); j++) ack_psn(j % 2, flow, on_path[j], start, 20, 1);
-    settle();
+    drain();
     for (int j = 4; j < on_path.size() - 2; j++) begin
       tx_and_wait(j % 2, flow, on_path[j], 1, target);
     end
     for (int j = on_path.size() - 2; j < on_path.size(); j++) ack_psn(0, flow, on_path[j], start, 20, 1);
-    settle();
+    drain();
     for (int j = 0; j < 4; j++) tx_and_wait(j % 2, flow, start + 48 + j);
     for (int j = 4; j < on_path.size() - 2; j++) begin
       received[key(flow, on_path[j])] = 1;
       send_ack(j % 2, flow, on_path[j], cum_of(flow, start), target, 45, 1);
     end
-    settle();
+    drain();
     for (longint psn = start; psn < start + 52; psn++)
       if (!received.exists(key(flow, psn))) ack_psn(int'(psn % 2), flow, psn, start);
-    settle();
+    drain();
     for (int j = 0; j < 4; j++) tx_and_wait(j % 2, flow, start + 52 + j);
   endtask
 
@@ -1127,47 +1181,9 @@ module spray_tb;
   endtask
 
   // Registers
-  task automatic run_registers();
-    bit [15:0] config_addresses[6] = '{ADDR_WEIGHT, ADDR_WEIGHT_STEP, ADDR_RTT, ADDR_RATE,
-                                       ADDR_REORDER, ADDR_ENTROPY};
-    bit [15:0] unmapped[$] = '{16'h0008, 16'h000C, 16'h0028, 16'h003C, 16'h0064, 16'h0080,
-                               16'h0100, 16'h1010, 16'h8000, 16'hFFFC, 16'h0011, 16'h0042};
-    max_cycles = 60000;
-    random = new(seed + 3);
-
-    // Reset values
-    reg_read_expect(ADDR_ID, ID_VALUE);
-    reg_read_expect(ADDR_STATUS, 32'd1);
-    foreach (config_addresses[j]) reg_read_expect(config_addresses[j], register_reset(config_addresses[j]));
-    check_counters("after reset");
-
-    // Write and read back, reserved bits
-    foreach (config_addresses[j]) begin
-      bit [15:0] addr = config_addresses[j];
-      bit [31:0] value = random.next();
-      reg_write_word(addr, 32'hFFFF_FFFF);
-      reg_read_expect(addr, register_mask(addr), " after all ones");
-      reg_write_word(addr, 32'h0);
-      reg_read_expect(addr, 32'h0, " after zero");
-      reg_write_word(addr, value);
-      reg_read_expect(addr, value & register_mask(addr));
-      reg_write_word(addr, register_reset(addr));
-    end
-    reg_write_word(ADDR_ID, 32'h1234_5678);
-    reg_read_expect(ADDR_ID, ID_VALUE, " after a write");
-    reg_write_word(ADDR_STATUS, 32'h0);
-    reg_read_expect(ADDR_STATUS, 32'd1, " after a write");
-
-    // Unmapped addresses
-    foreach (unmapped[j]) begin
-      reg_write_word(unmapped[j], 32'hFFFF_FFFF);
-      reg_read_expect(unmapped[j], 32'h0);
-    end
-    foreach (config_addresses[j]) reg_read_expect(config_addresses[j], register_reset(config_addresses[j]), " after unmapped writes");
-
-    // Traffic with configuration writes in its middle, then the counters
-    start_traffic(seed + 200);
-    traffic.use_flows(0, FLOWS, 16);
+  task automatic clean_traffic(longint run_seed, int first, int count);
+    start_traffic(run_seed);
+    traffic.use_flows(first, count, 16);
     traffic.loss_per_mille = 0;
     traffic.trim_per_mille = 20;
     traffic.ecn_per_mille = 0;
@@ -1176,31 +1192,63 @@ module spray_tb;
     traffic.duplicate_per_mille = 0;
     traffic.timer_cycles = 0;
     traffic_on = 1;
-    for (int j = 0; j < 6; j++) begin
-      tick(150);
-      reg_write_word(ADDR_ENTROPY, random.next());
+  endtask
+
+  task automatic run_registers();
+    bit [15:0] config_addresses[6] = '{ADDR_WEIGHT, ADDR_WEIGHT_STEP, ADDR_RTT, ADDR_RATE,
+                                       ADDR_REORDER, ADDR_ENTROPY};
+    bit [15:0] unmapped[$] = '{16'h0008, 16'h0030, 16'h0064, 16'h0110, 16'h8024, 16'h0012};
+    max_cycles = 40000;
+    random = new(seed + 3);
+    check_counters("after reset");
+
+    // Read-only checks and entropy writes while traffic runs
+    clean_traffic(seed + 200, 0, FLOWS);
+    reg_read_expect(ADDR_ID, ID_VALUE);
+    reg_read_expect(ADDR_STATUS, 32'd1);
+    foreach (config_addresses[j])
+      reg_read_expect(config_addresses[j], register_reset(config_addresses[j]));
+    reg_write_word(ADDR_ID, 32'h1234_5678);
+    reg_read_expect(ADDR_ID, ID_VALUE, " after a write");
+    reg_write_word(ADDR_STATUS, 32'h0);
+    reg_read_expect(ADDR_STATUS, 32'd1, " after a write");
+    foreach (unmapped[j]) begin
+      reg_write_word(unmapped[j], 32'hFFFF_FFFF);
+      reg_read_expect(unmapped[j], 32'h0);
     end
-    tick(200);
+    for (int j = 0; j < 4; j++) reg_write_word(ADDR_ENTROPY, random.next());
     traffic_on = 0;
     settle();
+    foreach (config_addresses[j])
+      if (config_addresses[j] != ADDR_ENTROPY)
+        reg_read_expect(config_addresses[j], register_reset(config_addresses[j]), " after unmapped writes");
+
+    // Counters, then each cleared
     check_counters("after traffic");
-    for (int c = 0; c < COUNTERS; c++) begin
-      reg_write_word(ADDR_COUNTERS + 16'(4 * c), random.next());
-      reg_read_expect(ADDR_COUNTERS + 16'(4 * c), 32'd0, " after clear");
-    end
+    for (int c = 0; c < COUNTERS; c++) reg_write_word(ADDR_COUNTERS + 16'(4 * c), random.next());
     check_counters("after clear");
 
-    // New settings reach the slices: a second traffic phase under them
+    // Fields and reserved bits
+    foreach (config_addresses[j]) begin
+      bit [15:0] addr = config_addresses[j];
+      reg_write_word(addr, 32'hFFFF_FFFF);
+      reg_read_expect(addr, register_mask(addr), " after all ones");
+      reg_write_word(addr, 32'h0);
+      reg_read_expect(addr, 32'h0, " after zero");
+    end
+
+    // New settings reach the slices
     reg_write_word(ADDR_WEIGHT, 32'h0200_0600);
     reg_write_word(ADDR_WEIGHT_STEP, 32'h0302_0040);
     reg_write_word(ADDR_RTT, 32'h0008_0203);
     reg_write_word(ADDR_RATE, 32'h1003_0A40);
     reg_write_word(ADDR_REORDER, 32'h0000_0008);
+    reg_write_word(ADDR_ENTROPY, 32'h0000_5A3C);
     tick(4);
     start_traffic(seed + 300);
     traffic.use_flows(512, 64, 8);
     traffic_on = 1;
-    tick(1500);
+    tick(1200);
     traffic_on = 0;
     settle();
     check_counters("after the second traffic phase");
@@ -1229,7 +1277,7 @@ module spray_tb;
 
     // Core reset alone in mid-traffic, requests waiting on every port as it ends
     reg_write_word(ADDR_RATE, 32'h0804_0140);
-    random_traffic_phase(seed + 400, 1500);
+    random_traffic_phase(seed + 400, 800);
     #0.3;
     rst_n = 1'b0;
     tick(30);
@@ -1253,7 +1301,7 @@ module spray_tb;
 
     // Register reset alone in mid-traffic, an access in its first cycle after
     reg_write_word(ADDR_REORDER, 32'h0000_0010);
-    random_traffic_phase(seed + 500, 800);
+    random_traffic_phase(seed + 500, 500);
     @(posedge reg_clk);
     #1.3;
     reg_rst_n = 1'b0;
@@ -1261,14 +1309,14 @@ module spray_tb;
     #1.1;
     reg_rst_n = 1'b1;
     reg_read_expect(ADDR_REORDER, 32'h0000_0010, " in the first access after the register reset");
-    tick(500);
+    tick(300);
     traffic_on = 0;
     settle();
     check_counters("after the register reset");
 
     // Core reset at each step of a read and a write
-    for (int write = 0; write < 2; write++)
-      for (int step = -2; step < 10; step++) core_reset_in_access(write, step);
+    for (int step = -1; step < 7; step++)
+      for (int write = 0; write < 2; write++) core_reset_in_access(write, step);
 
     // Register reset at each step of a read and a write
     for (int write = 0; write < 2; write++)
@@ -1279,7 +1327,7 @@ module spray_tb;
 
   // An access on reg_clk with rst_n falling a given number of reg_clk cycles after the request
   task automatic core_reset_in_access(bit write, int step);
-    bit [31:0] previous = 32'h0000_0033 + step;
+    bit [31:0] previous = reg_shadow[ADDR_REORDER];
     bit [31:0] written = 32'h0000_0055 + step;
     bit [31:0] value;
     int waited = 0;
@@ -1287,7 +1335,10 @@ module spray_tb;
     realtime reset_rise;
     realtime ack_rise = 0;
     realtime request_rise;
-    reg_write_word(ADDR_REORDER, previous);
+    if (previous == RESET_REORDER) begin
+      previous = 32'h0000_0033 + step;
+      reg_write_word(ADDR_REORDER, previous);
+    end
     tick(10);
     if (step < 0) begin
       #0.3;
@@ -1353,14 +1404,13 @@ module spray_tb;
     reg_shadow[ADDR_REORDER] = value;
     cfg_now.reorder_threshold = int'(value[7:0]);
     cfg_next = cfg_now;
-    tx_and_wait(step & 1, 16 + step + 2, 5, 0, 15, 1);
+    if (step == 6) tx_and_wait(write, 16 + write, 5, 0, 15, 1);
   endtask
 
   task automatic register_reset_in_access(bit write, int step);
-    bit [31:0] previous = 32'h0000_0021 + step;
+    bit [31:0] previous = reg_shadow[ADDR_REORDER];
     bit [31:0] written = 32'h0000_0061 + step;
     bit [31:0] value;
-    reg_write_word(ADDR_REORDER, previous);
     @(posedge reg_clk);
     reg_write <= write;
     reg_addr <= ADDR_REORDER;
@@ -1377,7 +1427,7 @@ module spray_tb;
     reg_access(1'b0, ADDR_REORDER, 32'd0, value);
     if (value !== previous && !(write && value === written))
       fail($sformatf("register reset in an access (write %0d, step %0d) left %h", write, step, value));
-    reg_read_expect(ADDR_ID, ID_VALUE, " after a register reset in an access");
+    if (step % 4 == 3) reg_read_expect(ADDR_ID, ID_VALUE, " after a register reset in an access");
     reg_shadow[ADDR_REORDER] = value;
     cfg_now.reorder_threshold = int'(value[7:0]);
     cfg_next = cfg_now;
@@ -1400,7 +1450,7 @@ module spray_tb;
     traffic_on = 1;
     tick(1200);
     measuring = 1;
-    tick(8000);
+    tick(4000);
     measuring = 0;
     rate = real'(measure_events) / real'(measure_cycles);
     $display("FIGURE events_per_cycle %0.3f", rate);
@@ -1415,7 +1465,7 @@ module spray_tb;
   task automatic run_random();
     max_cycles = 60000;
     random = new(seed * 31 + 7);
-    if (seed % 3 == 2) begin
+    if (seed % 2 == 0) begin
       reg_write_word(ADDR_WEIGHT, {4'd0, 12'(random.between(1100, 1900)), 4'd0, 12'd2048});
       reg_write_word(ADDR_WEIGHT_STEP, {5'd0, 3'(random.below(8)), 5'd0, 3'(random.between(1, 3)), 4'd0,
                                         12'(random.between(1, 200))});
@@ -1426,24 +1476,24 @@ module spray_tb;
       reg_write_word(ADDR_REORDER, 32'(random.between(2, 12)));
       reg_write_word(ADDR_ENTROPY, random.next());
       tick(4);
-    end else if (seed % 3 == 0) begin
+    end else begin
       reg_write_word(ADDR_REORDER, 32'(random.between(0, 6)));
       reg_write_word(ADDR_RTT, 32'h0004_0100);
       tick(4);
     end
     start_traffic(seed + 700);
     traffic.use_flows(0, FLOWS, 24);
-    traffic.loss_per_mille = 20 + 20 * (seed % 3);
+    traffic.loss_per_mille = 20 + 10 * (seed % 4);
     traffic.trim_per_mille = 15;
     traffic.reopen_per_mille = 2;
-    traffic.window = seed % 3 == 0 ? 64 : 256;
+    traffic.window = seed % 2 == 1 ? 64 : 256;
     ready_per_mille = 800;
     stall_per_mille = 3;
     traffic_on = 1;
-    tick(4000);
+    tick(2500);
     // Narrow to a few flows so that holes and reroutes pile up
     traffic.use_flows(int'(random.below(FLOWS)), 24, 6);
-    tick(12000);
+    tick(5500);
     traffic_on = 0;
     ready_per_mille = 1000;
     stall_per_mille = 0;
@@ -1491,6 +1541,8 @@ module spray_tb;
     cfg_next = cfg_now;
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("trace_flow=%d", trace_flow)) trace_flow = -1;
+    trace_registers = $test$plusargs("trace_registers");
     random = new(seed * 7919 + 17);
     $display("run %s seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     power_up();

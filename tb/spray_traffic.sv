@@ -257,7 +257,7 @@ package spray_traffic_pkg;
       word.flow = flow[9:0];
       word.psn = psn[23:0];
       word.retx = retx;
-      word.avoid_path = retx ? avoid_path[3:0] : 4'(random.between(PATHS, 15));
+      word.avoid_path = retx ? avoid_path[3:0] : 4'(random.below(16));
       word.open = open;
       word.reserved = 24'(random.next());
       return word;

@@ -1,0 +1,222 @@
+Verification
+============
+
+The testbench ``spray_tb`` (``tb/spray_tb.sv``) drives the four request
+ports of ``spray_top``, drains its four result ports and runs the register
+port on its own clock. A reference model written from the specification
+(``spray_model_pkg`` in ``tb/spray_model.sv``) checks every result. The
+model holds the exact state of all 1,024 flows (path entries, ``rate``,
+``base_rtt``, ``floor``, ``cursor``, ``limit`` and the bitmap) and takes
+requests in the order that the specification fixes, by acceptance cycle
+and then in the port order ``ack0``, ``ack1``, ``txreq0``, ``txreq1``. Each
+request carries the configuration that was in force when it was accepted.
+The bench uses no DPI, writes no files and does not look inside the
+design.
+
+Checking
+--------
+
+Results are compared per result port and flow, in request order. The
+order between flows and between ports is free.
+
+Everything in a decision except the path and a rerouted offset is
+predicted exactly: ``flow``, ``psn``, ``retx``, ``entropy``, ``rate`` and
+``congested``. So is every retransmit request (its ``psn``, ``path`` and
+``reason``) and whether an acknowledgment yields one at all. The model then
+applies each update with the path that the decision shows, so an error in
+a weight, RTT, in-flight count or bitmap bit shows up in a later result.
+
+A decision's path is accepted when, for some ``k`` of 0, 1 or 2, it is a
+best eligible path in the flow's state without its last ``k`` events, with
+the paths chosen by the transmit requests among those events excluded. Ties
+are free, since the rotating pointer is not modelled. The bench narrows
+``k`` where it can prove more. Events leave a slice's pipeline in issue
+order, so once a decision of some event in a slice has been seen, every
+event accepted before it in that slice has passed the update stage. Runs
+that wait for each decision before the next request therefore have their
+selection checked against the exact state.
+
+A rerouted path's new offset is learned from the next decision on that
+path. It must differ from the path's old offset and from every offset that
+the flow's other paths hold.
+
+The bench also checks, every cycle:
+
+* the four request ``ready`` outputs are equal, and no output is unknown
+  once the core reset has acted,
+* a result word that is valid and not taken stays, unchanged, until it is
+  taken,
+* reserved bits of retransmit words are 0,
+* no port is ready or valid from the fourth ``clk`` edge after ``rst_n``
+  falls, and ``ready`` rises 128 to 170 cycles after ``rst_n`` rises,
+* ``reg_ack`` rises only with a request and falls only after it, and from
+  the fourth ``reg_clk`` edge of ``reg_rst_n`` both ``reg_ack`` and
+  ``reg_rdata`` are 0.
+
+At the end of most runs the statistics counters are read and compared with
+the bench's own count of transfers. Every run has a watchdog on its cycle
+count and ends with ``BENCH PASS``, or with ``BENCH FAIL`` and an error.
+
+Stimulus
+--------
+
+Directed runs build their sequences from single requests and wait for the
+design where a later request needs an earlier decision, because an
+acknowledgment must name the path that its packet took.
+
+The random, workload, register and reset runs use a model of the port
+pipelines, the fabric and the receivers (``spray_traffic_pkg`` in
+``tb/spray_traffic.sv``). It keeps the usage rules: every flow is opened
+first, new PSNs are consecutive and stay below the highest accepted
+``cum_psn`` plus the window, acknowledgments follow their decision and
+name its path, and late ones are dropped before they fall 1,700 below the
+highest ``cum_psn``. The fabric loses, trims, marks and duplicates packets
+and reorders acknowledgments. A packet's RTT comes from a hash of its
+entropy, so a reroute changes it, and some routes and some flows run hot
+for a while. Retransmit requests are answered with a retransmission that
+avoids the original's path, and a timer resends the oldest unacknowledged
+packet after a quiet spell. Transmit requests without ``retx`` carry a
+random ``avoid_path``, which exercises the drain rule on every
+``avoid_path`` below ``PATHS``. Flows are reopened now and then.
+
+Runs
+----
+
+The sign-off command passes ``+period_ns`` last, and ``clk`` uses it.
+``reg_clk`` runs at 10 ns. Run times are for the Verilator build on this
+machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Run
+     - Cycles
+     - Seconds
+     - Covers
+   * - ``+test=latency``
+     - 2,600
+     - 1.5
+     - Each request port alone: opens and transmit requests to flows 0 to
+       15 (every slice, twice) one at a time, and a trimmed
+       acknowledgment on each acknowledgment port. Decisions and retransmit
+       requests leave on the port of the same number. Prints
+       ``FIGURE tx_latency_max_cycles`` and fails above 12.
+   * - ``+test=pairs``
+     - 7,700
+     -
+     - Two events on one flow at every spacing from 0 to 7 cycles, for the
+       pairs tx/tx, tx/ack, ack/tx, ack/ack, retx/tx, tx/retx, retx/ack,
+       ack/retx, retx/retx, open/tx, tx/open, open/ack, ack/open and
+       open/open, on varied ports. The flow has holes, so two
+       acknowledgments in a row each request the next hole (the cursor
+       loop). Spaced decisions and the remaining acknowledgments follow.
+       One flow crosses the 24-bit PSN wrap.
+   * - ``+test=recovery``
+     - 4,900
+     -
+     - Bursts of acknowledgments over five holes at spacings 0, 1 and 2,
+       each hole requested once and in order. ``cum_psn`` 370 past the
+       cursor and then a loss, and again 2,200 past a cursor that stood
+       still. A trimmed packet behind an older loss, without a later
+       acknowledgment, with one, and with its retransmission acknowledged
+       first. A late duplicate below the highest ``cum_psn`` whose bit
+       stands for a lost newer packet, and a retransmission below
+       ``floor``. A trimmed acknowledgment ahead of 31 packets in flight.
+       The last PSN inside the window and the reuse of its bits.
+   * - ``+test=paths``
+     - 3,400
+     -
+     - Two flows with base RTTs of 10 and 100 under one configuration, an
+       RTT rise on one path (weight cut) and on most paths (rate cut,
+       ``congested``). Silent loss, a retransmission lost again, an
+       acknowledgment on a path number of ``PATHS`` or more and a
+       ``retx`` request with such an ``avoid_path``. In-flight counts
+       driven to 63 and past it, and to 0 and past it, with the saturation
+       visible in the selection and the drain. A fifth cut that stops at
+       ``weight_floor``. One flow rerouted 16 times with a high weight
+       floor. Acknowledgments from a drained path's old route after the
+       reroute.
+   * - ``+test=blocking``
+     - 3,000
+     -
+     - All four request ports on the flows of slice 3 while the results are
+       blocked: ``ready`` must fall, and nothing is lost. The request
+       ports then offer nothing while the results are released, decision
+       ports first. A bounded burst into one slice is taken, waits behind
+       blocked results and drains when they are released, with the
+       request ports idle.
+   * - ``+test=registers``
+     - 8,800
+     -
+     - Reset values, ID and STATUS, writes to read-only and unmapped
+       addresses (including one that is not a multiple of 4), four
+       ENTROPY writes during traffic, every counter against the bench's
+       count, their clear, all-ones and zero in every field register, and
+       traffic under new settings.
+   * - ``+test=resets``
+     - 11,800
+     -
+     - ``rst_n`` alone in mid-traffic, with requests waiting on both
+       transmit ports, which must be taken in the first ready cycle, and
+       the flow state, configuration and counters back at their reset
+       values. ``reg_rst_n`` alone in mid-traffic, traffic checked
+       throughout and a read in the first ``reg_clk`` cycle after it.
+       ``rst_n`` falling before and at each of seven ``reg_clk`` steps of a
+       read and of a write. ``reg_rst_n`` at each of eight steps of a read
+       and of a write.
+   * - ``+test=workload``
+     - 5,200
+     -
+     - All four ports offered every cycle over all 1,024 flows in turn, the
+       results always ready. Prints ``FIGURE events_per_cycle`` over 4,000
+       cycles after the opens and fails below 3.6. This run gives the
+       activity for power.
+   * - ``+test=random +seed=1``, ``+seed=2``
+     - 8,000 each
+     -
+     - Random traffic on all flows, then on 24 of them so that holes and
+       reroutes pile up, with random back-pressure and stalls on every
+       result port. Odd seeds use a window of 64 packets, a reorder
+       threshold of at most 6 and a low rise threshold. Even seeds
+       randomise the whole configuration.
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves room, the model takes these readings.
+
+* A position is compared with ``floor`` by its distance modulo 4096, taken
+  as signed from -2048 to 2047. "The later of" and "the latest of" pick the
+  greatest such distance, so a value below ``floor`` never wins over it.
+* The scanner looks at positions from the scan start up to but not
+  including ``limit``. A hole at ``x`` is requested by the first
+  acknowledgment with ``psn`` above ``x + reorder_threshold``.
+* The cursor moves only when a hole is requested.
+* An acknowledgment whose path is 0 but whose packet took another path
+  (used in the open/ack pairs, where the open's path is not out yet) is
+  processed as if the packet had taken path 0.
+* A rerouted path keeps its old offset only when all eight LFSR candidates
+  are taken. The model does not allow that case.
+* A register address that is not a multiple of 4 is not in the table, so
+  it reads 0 and ignores writes.
+* A core reset acts by the third ``clk`` edge after ``rst_n`` falls.
+  Transfers on those edges are neither checked nor counted.
+* A register access around a core reset returns, or leaves, either the
+  value before the reset or the reset value. A read acknowledged before
+  ``rst_n`` falls must return the old value, and a write started while the
+  core is in reset must take effect after it.
+
+Not covered
+-----------
+
+* Scan. ``scan_en`` and ``scan_in`` are held at 0.
+* ``PATHS`` other than the package value. The model and the bench follow
+  the package, but no run builds with 8 or 10.
+* The order of the rotating tie-break and of the LFSR candidates, which
+  the model accepts in any order.
+* Configuration writes other than ENTROPY while requests are in flight.
+  The specification lets those requests see either value.
+* Traffic that breaks the usage rules.
+* The exact count of a transfer in the cycle of a counter clear.
+  Counters are compared only while the ports are idle.
