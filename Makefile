@@ -20,6 +20,7 @@ export MACRO_LIB = $(LIB_DIR)/fakeregfile_128x64.lib
 export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS = $(foreach vt,$(patsubst %VT,%,$(VT_FLAVOURS)),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export MACRO_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export CELL_GDS = $(foreach vt,$(patsubst %VT,%,$(VT_FLAVOURS)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # Sources
 PACKAGE = rtl/spray_pkg.sv
@@ -36,6 +37,8 @@ floorplan-slice: $(SLICE_BUILD)/floorplan.odb
 place-slice: $(SLICE_BUILD)/place.odb
 cts-slice: $(SLICE_BUILD)/cts.odb
 route-slice: $(SLICE_BUILD)/route.odb
+finish-slice: $(SLICE_BUILD)/final.gds
+views-slice: $(SLICE_BUILD)/views/spray_slice.lef
 
 $(SLICE_BUILD)/synth.v: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl
 	mkdir -p $(SLICE_BUILD)
@@ -54,6 +57,19 @@ $(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/place.odb flow/slice/cts.tcl flow/slice/r
 $(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/cts.odb flow/slice/route.tcl flow/slice/reports.tcl $(SLICE_FLOW) $(SLICE_SDC)
 	$(call place_and_route,flow/slice/route.tcl,$(SLICE_BUILD)/logs/route.log)
 
+$(SLICE_BUILD)/final.def: $(SLICE_BUILD)/route.odb flow/slice/finish.tcl $(SLICE_FLOW)
+	$(call place_and_route,flow/slice/finish.tcl,$(SLICE_BUILD)/logs/finish.log)
+
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.def scripts/merge_gds.py flow/slice/picture.tcl
+	$(call layout_merge,scripts/merge_gds.py,design=$(SLICE_BUILD)/final.def out=$(SLICE_BUILD)/final.gds,$(SLICE_BUILD)/logs/merge.log)
+	$(call open_road,flow/slice/picture.tcl,$(SLICE_BUILD)/logs/picture.log)
+
+# Each corner's timing model in a session of its own; the slow one also writes the abstract.
+$(SLICE_BUILD)/views/spray_slice.lef: $(SLICE_BUILD)/final.def flow/slice/views.tcl $(SLICE_FLOW) $(SLICE_SDC)
+	VIEW_CORNER=fast $(call place_and_route,flow/slice/views.tcl,$(SLICE_BUILD)/logs/views_fast.log)
+	VIEW_CORNER=typical $(call place_and_route,flow/slice/views.tcl,$(SLICE_BUILD)/logs/views_typical.log)
+	VIEW_CORNER=slow $(call place_and_route,flow/slice/views.tcl,$(SLICE_BUILD)/logs/views_slow.log)
+
 # Top, with the slice as a black box
 export TOP_BUILD ?= build/spray_top
 TOP_SDC = constraints/spray_top.func.sdc
@@ -71,4 +87,4 @@ count:
 	    if [ -f $$file ]; then echo "$$file"; cat $$file; echo; fi; \
 	done
 
-.PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice synth-top count
+.PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice finish-slice views-slice synth-top count
