@@ -452,7 +452,7 @@ package spray_model_pkg;
             fresh = 1;
             offset_seen = int'(seen.entropy[5:0] ^ 6'(e.other_bases[j]));
           end
-        foreach (s.offset_banned[chosen][j])
+        for (int j = 0; j < s.offset_banned[chosen].size(); j++)
           if (s.offset_banned[chosen][j] == offset_seen) fresh = 0;
         for (int q = 0; q < PATHS; q++)
           if (q != chosen && s.offset_known[q] && s.offset[q] == offset_seen) fresh = 0;
@@ -507,7 +507,7 @@ package spray_model_pkg;
             lfsr = ((lfsr << 1) | (((lfsr >> 15) ^ (lfsr >> 13) ^ (lfsr >> 12) ^ (lfsr >> 10)) & 1)) & 16'hFFFF;
             used = 0;
             for (int q = 0; q < PATHS; q++) if (s.offset_known[q] && s.offset[q] == (lfsr & 63)) used = 1;
-            foreach (s.offset_banned[p][j]) if (s.offset_banned[p][j] == (lfsr & 63)) used = 1;
+            for (int j = 0; j < s.offset_banned[p].size(); j++) if (s.offset_banned[p][j] == (lfsr & 63)) used = 1;
           end while (used);
           s.offset[p] = lfsr & 63;
           s.offset_known[p] = 1;
@@ -638,7 +638,7 @@ package spray_model_pkg;
     // A configuration write has started: unresolved events may see the new entropy base
     function void mark_other_base(int base);
       for (int f = 0; f < FLOWS; f++)
-        foreach (pending[f][j]) pending[f][j].other_bases.push_back(base);
+        for (int j = 0; j < pending[f].size(); j++) pending[f][j].other_bases.push_back(base);
     endfunction
 
     function void report_backlog();
@@ -650,21 +650,21 @@ package spray_model_pkg;
           shown++;
         end
         for (int port = 0; port < 2; port++) begin
-          foreach (want_rtx[port][f][j])
+          for (int j = 0; j < want_rtx[port][f].size(); j++)
             if (shown < 10) begin
               fail($sformatf("rtx%0d flow %0d psn %0d reason %0d never seen, from %s", port, f,
                              want_rtx[port][f][j].data[33:10], want_rtx[port][f][j].data[39:38],
                              want_rtx[port][f][j].cause.describe()));
               shown++;
             end
-          foreach (seen_rtx[port][f][j])
+          for (int j = 0; j < seen_rtx[port][f].size(); j++)
             if (shown < 10) begin
               fail($sformatf("rtx%0d@%0d flow %0d psn %0d path %0d reason %0d not expected", port,
                              seen_rtx_cycle[port][f][j], f, seen_rtx[port][f][j][33:10],
                              seen_rtx[port][f][j][37:34], seen_rtx[port][f][j][39:38]));
               shown++;
             end
-          foreach (seen_dec[port][f][j])
+          for (int j = 0; j < seen_dec[port][f].size(); j++)
             if (shown < 10) begin
               fail($sformatf("dec%0d@%0d flow %0d psn %0d without a transmit request", port,
                              seen_dec_cycle[port][f][j], f, seen_dec[port][f][j][33:10]));

@@ -116,6 +116,9 @@ module spray_tb;
   bit was_held[RESULT_PORTS];
   bit [63:0] held_data[RESULT_PORTS];
 
+  // Highest cum_psn taken per flow, to hold the bench to usage rule 2
+  bit [23:0] highest_cum[FLOWS];
+
   // Completion of events, for the selection lookback
   longint tx_waiting[2][FLOWS][$];
   longint recent_seq[FLOWS][2];
@@ -175,6 +178,7 @@ module spray_tb;
       tx_waiting[0][f].delete();
       tx_waiting[1][f].delete();
       recent_seq[f] = '{-1, -1};
+      highest_cum[f] = '0;
     end
     for (int s = 0; s < SLICES; s++) done_seq[s] = -1;
     for (int c = 0; c < COUNTERS; c++) counts[c] = 0;
@@ -254,6 +258,7 @@ module spray_tb;
       e.ack_ts = word.ack_ts;
       e.ecn = word.ecn;
       e.trimmed = word.trimmed;
+      if ((word.cum_psn - highest_cum[flow]) < 24'h80_0000) highest_cum[flow] = word.cum_psn;
       if (generated) traffic.ack_accepted(data);
     end else begin
       txreq_word_t word = data[63:0];
@@ -261,6 +266,11 @@ module spray_tb;
       e.retx = word.retx;
       e.avoid_path = int'(word.avoid_path);
       e.open = word.open;
+      if (word.open) highest_cum[flow] = word.psn;
+      else if (!word.retx && (word.psn - highest_cum[flow]) >= 24'd256 &&
+               (word.psn - highest_cum[flow]) < 24'h80_0000)
+        fail($sformatf("bench broke usage rule 2: %s above the highest cum_psn %0d", e.describe(),
+                       highest_cum[flow]));
       tx_waiting[e.port][flow].push_back(e.seq);
       if (measure_latency) accept_cycle[key(flow, longint'(word.psn))] = cycle;
       if (generated) traffic.tx_accepted(e.port, data[63:0]);

@@ -50,6 +50,7 @@ package spray_traffic_pkg;
     longint last_progress;
     int rtt_base;
     int presented;
+    int acks_presented;
     longint presented_cycle;
     packet packets[longint];
   endclass
@@ -161,6 +162,7 @@ package spray_traffic_pkg;
         flows[f].generation++;
         flows[f].packets.delete();
         flows[f].presented = 0;
+        flows[f].acks_presented = 0;
         flows[f].presented_cycle = -1;
         for (int port = 0; port < 2; port++) sent[port][f].delete();
       end
@@ -290,7 +292,7 @@ package spray_traffic_pkg;
       flow = pick_flow(port);
       if (flow < 0) return 0;
       t = flows[flow];
-      if (!t.opened || random.chance(reopen_per_mille)) begin
+      if (!t.opened || (t.acks_presented == 0 && random.chance(reopen_per_mille))) begin
         longint start = longint'(random.next() & 32'hFF_FFFF);
         if (random.chance(300)) start = 24'hFF_FFFF - random.below(300);
         else if (random.chance(300)) start = (start & ~64'hFFF) + 4096 - random.below(200);
@@ -415,6 +417,7 @@ package spray_traffic_pkg;
         w.ecn = a.ecn;
         w.trimmed = a.trimmed;
         word = w;
+        t.acks_presented++;
         return 1;
       end
       return 0;
@@ -425,6 +428,7 @@ package spray_traffic_pkg;
       flow_traffic t = flows[word.flow];
       longint psn;
       longint cum;
+      if (t.acks_presented > 0) t.acks_presented--;
       if (!t.opened) return;
       psn = wire_to_abs(t, word.psn);
       cum = wire_to_abs(t, word.cum_psn);
