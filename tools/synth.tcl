@@ -2,7 +2,7 @@
 
 set split [lsearch -exact $argv --]
 set sources [lrange $argv [expr {$split + 1}] end]
-array set option {blackbox {} dont_use {} lefs {} threads 1}
+array set option {blackbox {} dont_use {} lefs {} stages {} threads 1}
 array set option [lrange $argv 0 [expr {$split - 1}]]
 foreach key {top out sdc libs tie_high tie_low} {
     if {![info exists option($key)]} { error "synth.tcl: no value for $key" }
@@ -33,7 +33,13 @@ set_design_rules -same_polarity
 # Constraints
 read_sdc -read_dir /opt/signoff $option(sdc)
 
-synthesize -effort high
+# The stages lead the equivalence check from the RTL to this netlist and leave the netlist as it is.
+if {$option(stages) ne ""} {
+    file delete -force $option(stages)
+    synthesize -effort high -stages $option(stages)
+} else {
+    synthesize -effort high
+}
 
 # Results
 write_netlist $option(out)/synth.v

@@ -2,6 +2,7 @@
 
 SYNTH_THREADS = 4
 PNR_THREADS = 4
+EQUIV_THREADS = 4
 
 SYNTH = gatesyn
 PNR = laypnr
@@ -15,11 +16,18 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* D
 SYNTH_TIE_HIGH = TIEHIx1_ASAP7_75t_L H
 SYNTH_TIE_LOW = TIELOx1_ASAP7_75t_L L
 
-# $(call synthesize,TOP,OUT,SDC,RTL FILES,BLACK BOXES)
+# $(call synthesize,TOP,OUT,SDC,RTL FILES,BLACK BOXES,STAGES FOLDER)
 synthesize = $(SYNTH) tools/synth.tcl top $(1) out $(2) sdc $(3) threads $(SYNTH_THREADS) \
 	libs "$(SLOW_LIBS) $(MACRO_LIB)" lefs "$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF)" \
 	dont_use "$(SYNTH_DONT_USE)" tie_high "$(SYNTH_TIE_HIGH)" tie_low "$(SYNTH_TIE_LOW)" \
-	blackbox "$(5)" -- $(4) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+	blackbox "$(5)" stages "$(6)" -- $(4) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+
+# Equivalence of a netlist with the RTL, guided by the stages of its synthesis
+# $(call equivalence,TOP,BUILD,NETLIST,RTL FILES,CLOCKS,HELD INPUTS AND VALUES,OUTPUTS LEFT OUT)
+EQUIV_BUDGET = 900
+equivalence = tclsh tools/equiv.tcl top $(1) build $(2) netlist $(3) libs "$(SLOW_LIBS) $(MACRO_LIB)" \
+	clocks "$(5)" constants "$(6)" remove "$(7)" budget $(EQUIV_BUDGET) threads $(EQUIV_THREADS) \
+	synth $(SYNTH) equiv $(EQUIV) -- $(4)
 
 # Place and route: $(call place_and_route,SCRIPT,LOG)
 place_and_route = $(PNR) -exit -no_splash -threads $(PNR_THREADS) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
