@@ -42,7 +42,7 @@ views-slice: $(SLICE_BUILD)/views/spray_slice.lef
 
 $(SLICE_BUILD)/synth.v: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl
 	mkdir -p $(SLICE_BUILD)
-	$(call synthesize,spray_slice,$(SLICE_BUILD),$(SLICE_SDC),$(SLICE_RTL),)
+	$(call synthesize,spray_slice,$(SLICE_BUILD),$(SLICE_SDC),$(SLICE_RTL),,$(SLICE_BUILD)/stages)
 
 $(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/synth.v flow/slice/floorplan.tcl flow/slice/scan.tcl $(SLICE_FLOW) $(SLICE_SDC) $(PACKAGE)
 	mkdir -p $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports
@@ -69,6 +69,26 @@ $(SLICE_BUILD)/views/spray_slice.lef: $(SLICE_BUILD)/final.def flow/slice/views.
 	VIEW_CORNER=fast $(call place_and_route,flow/slice/views.tcl,$(SLICE_BUILD)/logs/views_fast.log)
 	VIEW_CORNER=typical $(call place_and_route,flow/slice/views.tcl,$(SLICE_BUILD)/logs/views_typical.log)
 	VIEW_CORNER=slow $(call place_and_route,flow/slice/views.tcl,$(SLICE_BUILD)/logs/views_slow.log)
+
+# Checks of the placed slice
+SLICE_SDCS = $(SLICE_SDC) constraints/spray_slice.shift.sdc
+SLICE_PLACED_NETLIST ?= $(SLICE_BUILD)/place.v
+
+$(SLICE_BUILD)/place.v: $(SLICE_BUILD)/place.odb scripts/placed_netlist.tcl
+	NETLIST_DEF=$(SLICE_BUILD)/place.def NETLIST_OUT=$@ \
+	    $(call open_road,scripts/placed_netlist.tcl,$(SLICE_BUILD)/logs/place_netlist.log)
+
+check-placed-slice: $(SLICE_BUILD)/place.odb
+	CHECK_DEF=$(SLICE_BUILD)/place.def CHECK_SDCS="$(SLICE_SDCS)" \
+	    $(call open_check,scripts/check_placed.tcl) > $(SLICE_BUILD)/logs/check_placed.log 2>&1; \
+	status=$$?; grep -E '^(ok|FAIL| ) |^[0-9]+ passed' $(SLICE_BUILD)/logs/check_placed.log; \
+	grep -Eq '^[0-9]+ passed' $(SLICE_BUILD)/logs/check_placed.log || tail -20 $(SLICE_BUILD)/logs/check_placed.log; \
+	exit $$status
+
+equiv-slice: $(SLICE_PLACED_NETLIST) $(SLICE_BUILD)/synth.v
+	$(call equivalence,spray_slice,$(SLICE_BUILD),$(SLICE_PLACED_NETLIST),$(SLICE_RTL),clk,scan_en 0,scan_out)
+
+.PHONY: check-placed-slice equiv-slice
 
 # Top, with the slice as a black box
 export TOP_BUILD ?= build/spray_top
