@@ -7,8 +7,10 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
-# scan_en is held at 1 while the chains shift.
-set_case_analysis 1 [get_ports scan_en]
+# Scan flops shift while scan_en is high. The case sits on their SE pins rather than on the port:
+# held at the port it also reaches the clock gates' SE, and the timer then passes no rising edge
+# through them, which would leave every register behind a gate untimed in this mode.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
 
 # Port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -244,6 +244,9 @@ puts "Pins: [llength $claimed] on $pin_layer, every $step tracks"
 # Scan flops
 puts "Scan flops: [scan_swap]"
 
+# Supplies of the new scan flops
+global_connect
+
 # Results
 set placed_area 0.0
 set cells 0
