@@ -51,7 +51,7 @@ module spray_ingress
       lane_event.port = PORT;
       lane_event.addr = ack.flow[9:3];
       lane_event.psn = ack.psn;
-      lane_event.cum_psn = ack.cum_psn;
+      lane_event.cum_psn = ack.cum_psn[11:0];
       lane_event.path = ack.path;
       lane_event.rtt = (scaled > 32'd255) ? 8'd255 : scaled[7:0];
       lane_event.ecn = ack.ecn;

@@ -148,7 +148,7 @@ module spray_path_update
   assign is_ack = update_event.is_ack;
   assign open_request = ~update_event.is_ack & update_event.open;
   assign psn = update_event.psn[11:0];
-  assign cum_psn = update_event.cum_psn[11:0];
+  assign cum_psn = update_event.cum_psn;
   assign path = update_event.path;
   assign rtt = update_event.rtt;
 

@@ -69,7 +69,7 @@ package spray_pkg;
     logic        port;
     logic [6:0]  addr;
     logic [23:0] psn;
-    logic [23:0] cum_psn;
+    logic [11:0] cum_psn;    // modulo 4096, as the slice keeps its positions
     logic [3:0]  path;
     logic [7:0]  rtt;
     logic        ecn;
