@@ -77,14 +77,18 @@ for a while. Retransmit requests are answered with a retransmission that
 avoids the original's path, and a timer resends the oldest unacknowledged
 packet after a quiet spell. Transmit requests without ``retx`` carry a
 random ``avoid_path``, which exercises the drain rule on every
-``avoid_path`` below ``PATHS``. Flows are reopened now and then.
+``avoid_path`` below ``PATHS``. Flows are reopened now and then, but
+never while one of their acknowledgments waits on a port. The bench fails
+when a transmit request it sends breaks usage rule 2, so that a fault of
+the bench is not taken for one of the design.
 
 Runs
 ----
 
 The sign-off command passes ``+period_ns`` last, and ``clk`` uses it.
-``reg_clk`` runs at 10 ns. Run times are for the Verilator build on this
-machine.
+``reg_clk`` runs at 10 ns. Cycles are ``clk`` cycles from time 0, and
+times are for one run at a time of the Verilator build on this machine,
+33 s for the ten runs together.
 
 .. list-table::
    :header-rows: 1
@@ -95,16 +99,16 @@ machine.
      - Seconds
      - Covers
    * - ``+test=latency``
-     - 2,600
-     - 1.5
+     - 2,000
+     - 1.0
      - Each request port alone: opens and transmit requests to flows 0 to
        15 (every slice, twice) one at a time, and a trimmed
        acknowledgment on each acknowledgment port. Decisions and retransmit
        requests leave on the port of the same number. Prints
        ``FIGURE tx_latency_max_cycles`` and fails above 12.
    * - ``+test=pairs``
-     - 7,700
-     -
+     - 9,900
+     - 4.6
      - Two events on one flow at every spacing from 0 to 7 cycles, for the
        pairs tx/tx, tx/ack, ack/tx, ack/ack, retx/tx, tx/retx, retx/ack,
        ack/retx, retx/retx, open/tx, tx/open, open/ack, ack/open and
@@ -113,8 +117,8 @@ machine.
        loop). Spaced decisions and the remaining acknowledgments follow.
        One flow crosses the 24-bit PSN wrap.
    * - ``+test=recovery``
-     - 4,900
-     -
+     - 8,800
+     - 3.8
      - Bursts of acknowledgments over five holes at spacings 0, 1 and 2,
        each hole requested once and in order. ``cum_psn`` 370 past the
        cursor and then a loss, and again 2,200 past a cursor that stood
@@ -125,8 +129,8 @@ machine.
        ``floor``. A trimmed acknowledgment ahead of 31 packets in flight.
        The last PSN inside the window and the reuse of its bits.
    * - ``+test=paths``
-     - 3,400
-     -
+     - 4,600
+     - 2.0
      - Two flows with base RTTs of 10 and 100 under one configuration, an
        RTT rise on one path (weight cut) and on most paths (rate cut,
        ``congested``). Silent loss, a retransmission lost again, an
@@ -134,12 +138,13 @@ machine.
        ``retx`` request with such an ``avoid_path``. In-flight counts
        driven to 63 and past it, and to 0 and past it, with the saturation
        visible in the selection and the drain. A fifth cut that stops at
-       ``weight_floor``. One flow rerouted 16 times with a high weight
-       floor. Acknowledgments from a drained path's old route after the
+       ``weight_floor``. Sixteen rounds of marked acknowledgments on one
+       flow under a high weight floor, which reroute its paths again and
+       again. Acknowledgments from a drained path's old route after the
        reroute.
    * - ``+test=blocking``
      - 3,000
-     -
+     - 1.3
      - All four request ports on the flows of slice 3 while the results are
        blocked: ``ready`` must fall, and nothing is lost. The request
        ports then offer nothing while the results are released, decision
@@ -147,16 +152,16 @@ machine.
        blocked results and drains when they are released, with the
        request ports idle.
    * - ``+test=registers``
-     - 8,800
-     -
+     - 7,900
+     - 3.6
      - Reset values, ID and STATUS, writes to read-only and unmapped
        addresses (including one that is not a multiple of 4), four
        ENTROPY writes during traffic, every counter against the bench's
        count, their clear, all-ones and zero in every field register, and
        traffic under new settings.
    * - ``+test=resets``
-     - 11,800
-     -
+     - 11,500
+     - 5.0
      - ``rst_n`` alone in mid-traffic, with requests waiting on both
        transmit ports, which must be taken in the first ready cycle, and
        the flow state, configuration and counters back at their reset
@@ -166,20 +171,39 @@ machine.
        read and of a write. ``reg_rst_n`` at each of eight steps of a read
        and of a write.
    * - ``+test=workload``
-     - 5,200
-     -
+     - 6,000
+     - 3.0
      - All four ports offered every cycle over all 1,024 flows in turn, the
        results always ready. Prints ``FIGURE events_per_cycle`` over 4,000
        cycles after the opens and fails below 3.6. This run gives the
        activity for power.
    * - ``+test=random +seed=1``, ``+seed=2``
-     - 8,000 each
-     -
+     - 8,900 and 9,100
+     - 4.2 and 4.5
      - Random traffic on all flows, then on 24 of them so that holes and
        reroutes pile up, with random back-pressure and stalls on every
        result port. Odd seeds use a window of 64 packets, a reorder
        threshold of at most 6 and a low rise threshold. Even seeds
        randomise the whole configuration.
+
+Running the bench
+-----------------
+
+The design's files, then ``tb/spray_tb.f``, are built with
+``verilator --binary --timing --top spray_tb`` together with the
+register-file and clock-gate models in ``rtl/models``. A run takes
+``+test=NAME``, ``+seed=N`` for the random runs and ``+period_ns``. Two
+more options help to read a failure: ``+trace_flow=N`` prints every
+request and result of flow ``N`` with its cycle, and
+``+trace_registers`` prints every register access. A mismatch names the
+result port and cycle, the request that caused the result with its
+acceptance cycle and sequence number, and the expected and seen fields.
+For a path that is not accepted it lists, for each ``k`` tried, the
+weight and in-flight count of every path.
+
+The latency run is short enough for the four-state simulator, where the
+bench also checks that no valid or ready output is unknown after the
+reset has acted.
 
 Readings of the specification
 -----------------------------

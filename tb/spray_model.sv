@@ -114,22 +114,22 @@ package spray_model_pkg;
 
   // One accepted request
   class spray_event;
-    bit is_ack;
-    int port;
-    int flow;
-    longint seq;
-    longint cycle;
-    int lookback;
-    bit [23:0] psn;
-    bit retx;
-    int avoid_path;
-    bit open;
-    bit [23:0] cum_psn;
-    int path;
-    bit [31:0] send_ts;
-    bit [31:0] ack_ts;
-    bit ecn;
-    bit trimmed;
+    bit is_ack = 0;
+    int port = 0;
+    int flow = 0;
+    longint seq = 0;
+    longint cycle = 0;
+    int lookback = 0;
+    bit [23:0] psn = '0;
+    bit retx = 0;
+    int avoid_path = 15;
+    bit open = 0;
+    bit [23:0] cum_psn = '0;
+    int path = 0;
+    bit [31:0] send_ts = '0;
+    bit [31:0] ack_ts = '0;
+    bit ecn = 0;
+    bit trimmed = 0;
     settings_t cfg;
     int other_bases[$];
 
@@ -167,6 +167,9 @@ package spray_model_pkg;
 
     function new();
       init(0, reset_settings());
+      past_weight = '{default: '{default: 0}};
+      past_inflight = '{default: '{default: 0}};
+      past_path = '{-1, -1};
       past_count = 0;
     endfunction
 
@@ -215,7 +218,7 @@ package spray_model_pkg;
   endclass
 
   class rtx_expect;
-    bit [63:0] data;
+    bit [63:0] data = '0;
     spray_event cause;
   endclass
 

@@ -1539,7 +1539,13 @@ module spray_tb;
     model = new();
     random = new(1);
     traffic = new(1);
+    for (int f = 0; f < FLOWS; f++) begin
+      recent_seq[f] = '{-1, -1};
+      highest_cum[f] = '0;
+    end
+    for (int s = 0; s < SLICES; s++) done_seq[s] = -1;
     for (int r = 0; r < RESULT_PORTS; r++) begin
+      last_result[r] = 0;
       stall_until[r] = -1;
       was_held[r] = 0;
       held_data[r] = '0;

@@ -34,48 +34,48 @@ package spray_traffic_pkg;
   endclass
 
   class packet;
-    int path;
-    bit busy;
-    bit acked;
-    bit received;
-    longint sent_cycle;
+    int path = 0;
+    bit busy = 0;
+    bit acked = 0;
+    bit received = 0;
+    longint sent_cycle = 0;
   endclass
 
   class flow_traffic;
-    bit opened;
-    int generation;
-    longint next_psn;
-    longint highest_cum;
-    longint receiver_cum;
-    longint last_progress;
-    int rtt_base;
-    int presented;
-    int acks_presented;
-    longint presented_cycle;
+    bit opened = 0;
+    int generation = 0;
+    longint next_psn = 0;
+    longint highest_cum = 0;
+    longint receiver_cum = 0;
+    longint last_progress = 0;
+    int rtt_base = 20;
+    int presented = 0;
+    int acks_presented = 0;
+    longint presented_cycle = -1;
     packet packets[longint];
   endclass
 
   class ack_note;
-    int flow;
-    int generation;
-    longint psn;
-    longint cum_psn;
-    int path;
-    bit [31:0] send_ts;
-    bit [31:0] ack_ts;
-    bit ecn;
-    bit trimmed;
+    int flow = 0;
+    int generation = 0;
+    longint psn = 0;
+    longint cum_psn = 0;
+    int path = 0;
+    bit [31:0] send_ts = '0;
+    bit [31:0] ack_ts = '0;
+    bit ecn = 0;
+    bit trimmed = 0;
   endclass
 
   class sent_note;
-    int generation;
-    longint psn;
+    int generation = 0;
+    longint psn = 0;
   endclass
 
   class retx_note;
-    int flow;
-    int generation;
-    longint psn;
+    int flow = 0;
+    int generation = 0;
+    longint psn = 0;
   endclass
 
   class spray_traffic;
