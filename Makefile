@@ -100,6 +100,46 @@ $(TOP_BUILD)/synth.v: $(RTL) $(TOP_SDC) tools/synth.tcl
 	mkdir -p $(TOP_BUILD)
 	$(call synthesize,spray_top,$(TOP_BUILD),$(TOP_SDC),$(RTL),spray_slice)
 
+# Top layout, around the slice's views
+TOP_FLOW = flow/top/settings.tcl flow/top/load.tcl
+TOP_SDCS = constraints/spray_top.func.sdc constraints/spray_top.shift.sdc
+SLICE_VIEWS = $(SLICE_BUILD)/views
+export SLICE_LEF ?= $(SLICE_VIEWS)/spray_slice.lef
+export SLICE_SLOW_LIB ?= $(SLICE_VIEWS)/spray_slice_slow.lib
+export SLICE_FAST_LIB ?= $(SLICE_VIEWS)/spray_slice_fast.lib
+export SLICE_NETLIST ?= $(SLICE_BUILD)/final.v
+export SLICE_GDS ?= $(SLICE_BUILD)/final.gds
+SLICE_VIEW_FILES = $(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB)
+
+floorplan-top: $(TOP_BUILD)/floorplan.odb
+place-top: $(TOP_BUILD)/place.odb
+cts-top: $(TOP_BUILD)/cts.odb
+route-top: $(TOP_BUILD)/route.odb
+finish-top: $(TOP_BUILD)/final.gds
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v flow/top/floorplan.tcl flow/top/pdn.tcl flow/slice/scan.tcl $(TOP_FLOW) $(TOP_SDC) $(SLICE_VIEW_FILES)
+	mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	$(call place_and_route,flow/top/floorplan.tcl,$(TOP_BUILD)/logs/floorplan.log)
+
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/floorplan.odb flow/top/place.tcl flow/top/scan.tcl flow/top/bumps.tcl $(TOP_FLOW) $(TOP_SDC)
+	$(call place_and_route,flow/top/place.tcl,$(TOP_BUILD)/logs/place.log)
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb flow/top/cts.tcl flow/top/reports.tcl $(TOP_FLOW) $(TOP_SDC)
+	$(call place_and_route,flow/top/cts.tcl,$(TOP_BUILD)/logs/cts.log)
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb flow/top/route.tcl flow/top/reports.tcl $(TOP_FLOW) $(TOP_SDC)
+	$(call place_and_route,flow/top/route.tcl,$(TOP_BUILD)/logs/route.log)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/route.odb flow/top/finish.tcl flow/top/reports.tcl scripts/merge_gds.py scripts/layout_picture.tcl $(TOP_FLOW) $(TOP_SDCS) $(SLICE_GDS)
+	$(call place_and_route,flow/top/finish.tcl,$(TOP_BUILD)/logs/finish.log)
+	$(call layout_merge,scripts/merge_gds.py,design=$(TOP_BUILD)/final.def out=$(TOP_BUILD)/final.gds lefs=$(SLICE_LEF) gds=$(SLICE_GDS),$(TOP_BUILD)/logs/merge.log)
+	$(call open_road,scripts/layout_picture.tcl,$(TOP_BUILD)/logs/picture.log)
+
+bump-sources: $(TOP_BUILD)/floorplan.odb
+	$(call place_and_route,scripts/bump_sources.tcl,$(TOP_BUILD)/logs/bump_sources.log)
+
+.PHONY: floorplan-top place-top cts-top route-top finish-top bump-sources
+
 # Cell counts
 count:
 	@for file in $(SLICE_BUILD)/reports/synth_count.txt $(TOP_BUILD)/reports/synth_count.txt \

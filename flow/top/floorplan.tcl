@@ -109,6 +109,21 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# South bank offset
+# The router enters the slice pins from the M6 tracks. In the mirrored bank the track nearest the
+# inner end of each pin sat 16 nm from it, and the via there broke the M5 end-of-line rule against
+# the slice's own blockage. We move that bank up by under an M6 pitch (it can't leave the core), so
+# that its pin edge lies on the M6 tracks as the north bank's does, mirrored.
+set m6_grid [$block findTrackGrid [$tech findLayer M6]]
+set m6_tracks [$m6_grid getGridY]
+set m6_origin [lindex $m6_tracks 0]
+set m6_pitch [expr {[lindex $m6_tracks 1] - $m6_origin}]
+set north_edge [expr {round($north_bank * $dbu)}]
+set south_edge [expr {round(($south_bank + $slice_height) * $dbu)}]
+set south_shift [microns [expr {(2 * $m6_origin - $north_edge - $south_edge) % $m6_pitch}]]
+set spine_low [expr {$spine_low + $south_shift}]
+puts [format "South bank moved by %.3f um" $south_shift]
+
 # Slices
 # Slice 2c stands in column c of the north bank as drawn, slice 2c+1 below it mirrored in x, so
 # both pin edges face the spine.
@@ -120,7 +135,7 @@ for {set k 0} {$k < 2 * $columns} {incr k} {
         set y $north_bank
         set orientation R0
     } else {
-        set y $south_bank
+        set y [expr {$south_bank + $south_shift}]
         set orientation MX
     }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation

@@ -7,8 +7,8 @@ set reports $build/reports
 set func_sdc constraints/spray_top.func.sdc
 set shift_sdc constraints/spray_top.shift.sdc
 set slice_build $::env(SLICE_BUILD)
-set slice_lef $slice_build/spray_slice.lef
-set slice_libs [list slow $slice_build/spray_slice_slow.lib fast $slice_build/spray_slice_fast.lib]
+set slice_lef $slice_build/views/spray_slice.lef
+set slice_libs [list slow $slice_build/views/spray_slice_slow.lib fast $slice_build/views/spray_slice_fast.lib]
 foreach {name variable} {SLICE_LEF slice_lef} {
     if {[info exists ::env($name)]} { set $variable $::env($name) }
 }
@@ -88,3 +88,18 @@ set place_density 0.55
 set clock_wire_layer M5
 set setup_margin 20
 set hold_margin 10
+
+# Clock tree
+# The trunk and the top's leaves share the slice's SLVT clock buffers.
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set cts_root_buffer BUFx24_ASAP7_75t_SL
+set cts_max_skew 30
+set cts_max_slew 50
+# The delay cells that hold repair needs, barred elsewhere like every crowded small drive
+set hold_cells {HB*xp67_ASAP7*}
+
+# Routing and extraction
+set fill_cells {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_SL}
+set top_routing_layer M7
+set route_setup_margin 10
+set rc_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
