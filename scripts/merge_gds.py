@@ -11,6 +11,8 @@ environ = os.environ
 given = globals()
 lef_files = [environ["TECH_LEF"]] + environ["CELL_LEFS"].split() + [environ["MACRO_LEF"]]
 lef_files += [path for path in given.get("lefs", "").split(",") if path]
+# The reader takes relative LEF paths from the DEF's folder.
+lef_files = [os.path.abspath(path) for path in lef_files]
 sources = environ["CELL_GDS"].split() + [path for path in given.get("gds", "").split(",") if path]
 # The register files have no layout in the kit.
 allowed_empty = re.compile(r"fakeregfile_.*")
@@ -20,7 +22,6 @@ for path in [design] + lef_files + sources:
         sys.exit(f"merge: no file {path}")
 
 # DEF with the kit's layer map
-# LEF paths are given in full, because the technology file's own count from the DEF's folder.
 technology = pya.Technology()
 technology.load(os.path.join(environ["PLATFORM_DIR"], "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
@@ -39,9 +40,9 @@ for cell in layout.each_cell():
         leaves.add(cell.name)
 
 # Sources in turn
-# A leaf that an earlier source filled is emptied in the later one, so that its shapes are not
-# drawn twice. Any other cell whose name the top already uses (a via) is renamed, so that two
-# different vias of one name can't add up.
+# A cell that an earlier source drew (a kit cell inside a block) is emptied in the later one, so that
+# its shapes are not drawn twice. Any other cell whose name the top already uses (a via) is renamed,
+# so that two different vias of one name can't add up.
 filled = set()
 for path in sources:
     source = pya.Layout()
@@ -53,11 +54,12 @@ for path in sources:
         elif cell.name not in leaves and layout.has_cell(cell.name):
             cell.name = f"{cell.name}_{os.path.splitext(os.path.basename(path))[0]}"
             renamed += 1
+    drawn = [cell.name for cell in source.each_cell() if not cell.is_empty()]
     staged = out + ".part.gds"
     source.write(staged)
     layout.read(staged)
     os.remove(staged)
-    filled.update(cell.name for cell in source.each_cell() if cell.name in leaves and not cell.is_empty())
+    filled.update(drawn)
     print(f"merge: {path} read, {renamed} cells renamed")
 
 # Only the top's tree goes out
