@@ -445,3 +445,48 @@ a synchroniser's first stage. Clock gates have their test enable on
 
 The static IR-drop limit of 3% is split as 0.7% in the slice and 2.3% in the
 top, since the top's mesh carries the whole die's current over thin M9.
+
+Sizes and margins
+-----------------
+
+The figures below come from the runs named with them (see ``runs/``).
+
+Cells. The plan estimated 24,000 cells a slice and 16,000 at the top.
+Trial synthesis (run 01) gave 37,940 a slice at ``PATHS = 6`` and 29,649
+at the top, about 333,000 in all. Flip-flops dominate: each slice holds
+12,556, of which 6,656 are the flow registers (52 bits for each of 128
+flows), and the top holds 8,765, most of them in the merge FIFOs.
+
+Slice outline. The floorplan takes the synthesised cell area with every
+flip-flop counted as its scan twin, one delay cell for each of the 80 live
+inputs of each macro (560 cells), the taps and the macros, and sets the
+core to 54% utilisation with a height of twice the width. For the routed
+slice of run 02 that is 7,413 um2 of cells and 1,966 um2 of macros in a
+93.69 by 187.65 um outline. The taller macro column, the four bitmap
+macros with their halos, is 141.3 um high, under the area's height, so
+area sets the outline.
+
+Spine. Every long wire along the spine is counted at once: four request
+lanes of 65 bits (valid, slice number and a 61-bit event), 104
+configuration bits, reset and scan enable, four columns of two 66-bit
+result lanes and two credits, and each slice's queue credit and
+``init_done``, 918 wires in all. At half the M4 and M6 tracks, 18.2 wires
+fit in a micron of spine height, so the spine needs 50.4 um and is 52.1 um
+after snapping to the row grid. The channels between slices are 11.7 um.
+The die is 419.9 by 436.3 um (run 03).
+
+Latency. A transmit request on an idle controller is decided in 9
+cycles, against the limit of 12 (table above), which leaves three cycles
+for repeater stages.
+
+Clock insertion. The 595 ps from ``clk`` to any clock pin are split as at
+most 300 ps to a slice's clock pin and at most 220 ps inside the slice,
+which leaves 75 ps for corners and the flat assembly.
+
+Port budgets. A path across the slice edge gets 60% of the period in the
+top and 40% in the slice. Every slice port is registered next to its pin,
+so the slice's constraints give each port 0.6 x 1,176 = 706 ps outside,
+counted from the mean clock arrival at the port registers.
+
+IR drop. The 3% limit is split as 2.3% for the top's mesh, which carries
+the whole die's current from the bumps, and 0.7% inside a slice.
