@@ -74,8 +74,11 @@ module spray_slice_queue
     end
   end
 
-  function automatic logic [POINTER_BITS-1:0] advance(logic [POINTER_BITS-1:0] pointer, int steps);
-    return POINTER_BITS'((int'(pointer) + steps) % QUEUE_DEPTH);
+  // Ring pointer plus up to four steps, wrapped by one subtraction
+  function automatic logic [POINTER_BITS-1:0] advance(logic [POINTER_BITS-1:0] pointer, logic [RANK_BITS:0] steps);
+    logic [POINTER_BITS:0] sum;
+    sum = (POINTER_BITS + 1)'(pointer) + (POINTER_BITS + 1)'(steps);
+    return (sum >= (POINTER_BITS + 1)'(QUEUE_DEPTH)) ? POINTER_BITS'(sum - (POINTER_BITS + 1)'(QUEUE_DEPTH)) : POINTER_BITS'(sum);
   endfunction
 
   // Ring write
@@ -102,7 +105,7 @@ module spray_slice_queue
     slot_write = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-        if (arrival[lane] && (int'(write_q) + int'(rank[lane])) % QUEUE_DEPTH == slot) begin
+        if (arrival[lane] && advance(write_q, (RANK_BITS + 1)'(rank[lane])) == POINTER_BITS'(slot)) begin
           slot_write[slot] = 1'b1;
         end
       end
@@ -127,7 +130,7 @@ module spray_slice_queue
   always_comb begin
     after_head = ring_q[0];
     for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-      if (advance(read_q, 1) == POINTER_BITS'(slot)) begin
+      if (advance(read_q, (RANK_BITS + 1)'(1)) == POINTER_BITS'(slot)) begin
         after_head = ring_q[slot];
       end
     end
@@ -168,8 +171,8 @@ module spray_slice_queue
       count_q <= '0;
       queue_credit <= 1'b0;
     end else begin
-      read_q <= advance(read_q, int'(issue));
-      write_q <= advance(write_q, int'(arrivals));
+      read_q <= advance(read_q, (RANK_BITS + 1)'(issue));
+      write_q <= advance(write_q, arrivals);
       count_q <= COUNT_BITS'(fill);
       queue_credit <= issue;
     end
