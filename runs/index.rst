@@ -1,0 +1,14 @@
+Runs
+====
+
+Every run that decided something has a record here. Timing is in
+picoseconds at the slow corner for setup and the worse corner for hold,
+from the flow's own extraction unless the record says sign-off.
+
+===  ==============================  ==============  =========  ====  ========  ========  ===  ==============
+Run  What                            Stage reached   Setup WNS  TNS   Hold WNS  Overflow  DRC  Cell area
+===  ==============================  ==============  =========  ====  ========  ========  ===  ==============
+01   Trial synthesis, PATHS 6/8/10   synthesis       met        0                              8,342 um2
+02   Slice, PATHS 6                  GDS and views   +35.2      0     +9.7      0         0    7,896 um2
+03   Top around run 02's views       GDS             +118.8     0     +8.4      0         0    6,272 um2
+===  ==============================  ==============  =========  ====  ========  ========  ===  ==============
