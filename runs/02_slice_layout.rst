@@ -30,8 +30,7 @@ figure is over the plan's 220 ps share for the slice by 13 ps, which the
 flat check of the 595 ps limit must absorb.
 
 The worst setup endpoints are the scanner's hole registers
-(``u_scanner.s2_holes_q``, +35 ps), fed from its stage-1 register. The
-worst hold endpoints are scan inputs, 30 ps clear.
+(``u_scanner.s2_holes_q``, +35 ps), fed from its stage-1 register.
 
 Before this run the event carried the full 24-bit ``cum_psn``. The sign-off
 structure check found its upper 12 bits unread on all four lanes (48

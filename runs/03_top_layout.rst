@@ -27,5 +27,6 @@ pins) and 381 ps at the slow corner. Flat insertion and skew, from the
 port to every flop of both levels, are measured by the project's own
 flat check, which this run did not include.
 
-Global routing repair added 5,263 cells, most of them hold buffers on the
-paths from the slices' registered outputs into the column merges.
+Repair after global routing added 5,263 cells: 3,926 hold buffers and
+1,337 buffers for slew and capacitance. Which paths took the hold buffers
+was not examined in this run.
