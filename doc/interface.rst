@@ -190,7 +190,8 @@ its ports.
 #. A retransmission that is lost again, and a loss at the tail of a flow,
    are the port pipeline's to recover by its retransmission timer, with a
    transmit request with ``retx`` for the oldest unacknowledged PSN. The
-   controller requests each hole once, and a trimmed packet at most twice.
+   controller requests each hole once from its scan, and a trimmed packet
+   once for each trimmed acknowledgment and at most once more from the scan.
 
 Registers
 ---------

@@ -122,11 +122,14 @@ Field               Bits   Meaning
 ==================  =====  =============================================
 
 ``floor``, ``cursor`` and ``limit`` are PSNs modulo 4096. ``floor`` is the
-highest ``cum_psn`` seen. Positions are compared by their distance above
-``floor``: a value ``x`` is at or above ``floor`` when
-``(x - floor) mod 4096`` is below 2048, and "the later of" two values is
-the one with the greater such distance. The interface rules keep every
-PSN that the controller sees within that range.
+highest ``cum_psn`` seen. Positions are compared by their signed distance
+from ``floor``, ``(x - floor) mod 4096`` read as a 12-bit two's-complement
+number. A value is at or above ``floor`` when that distance is not
+negative, and "the later of" two values is the one with the greater signed
+distance, so a value below ``floor`` is never later than ``floor`` itself.
+When ``floor`` itself moves, the distances are taken from the old
+``floor``. The interface rules keep every PSN that the controller sees
+within 2,048 of ``floor``.
 
 Pipeline
 ~~~~~~~~
@@ -160,7 +163,9 @@ earlier update on its flow:
   (``E-1``) or the last completed write (``E-2``), the youngest first, in
   place of the read register.
 
-The flow registers are read at issue and bypassed the same way. The update
+The flow registers other than the cursor are read at issue and bypassed
+the same way. The cursor is read at the update stage (see the cursor loop
+below). The update
 of weights, ``srtt``, ``inflight``, rate and the bitmap is a one-cycle loop:
 the flow compare, the bypass select and the 12-bit weight update. Whatever
 else the update needs (the count of risen paths, the count of active paths,
@@ -317,9 +322,19 @@ pipeline's retransmission timer, which sends a transmit request with
 the tail of a flow, where no later acknowledgment arrives to raise
 ``limit``.
 
-The cursor is a second same-flow loop, two stages long. Scan stage 1 finds
-the first two holes in the range. Scan stage 2 drops the first when the
-acknowledgment on the same flow one stage ahead has just requested it.
+The cursor is a second same-flow loop, two stages long. It is read at the
+update stage, so it lacks the two same-flow events ahead, and the scanner
+makes up for each:
+
+* In scan stage 1 the cursor in effect is the one that the same-flow event
+  two ahead has just written, and the ``floor`` of a same-flow ``open`` one
+  ahead, since the open replaces the old flow's cursor.
+* Scan stage 1 finds the first two holes in the range. Scan stage 2 drops
+  the first when the acknowledgment on the same flow one stage ahead has
+  just requested it.
+* An acknowledgment that requests no hole (stale, trimmed, or none found)
+  writes the later of its own scan start and the cursor that the same-flow
+  acknowledgment one ahead has written, so the cursor never moves back.
 
 Reset and open
 ~~~~~~~~~~~~~~
