@@ -148,3 +148,29 @@ count:
 	done
 
 .PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice finish-slice views-slice synth-top count
+
+# Protocol models, run outside CI
+model:
+	$(MAKE) -C model
+
+# Continuous integration: the bench with its mutants at both levels, the slice
+# through placement with its own checks and the equivalence proof, and the early
+# sign-off of both levels
+CI_OUT = build/ci
+
+ci: ci-function ci-slice ci-early
+
+ci-function:
+	signoff run signoff/spray_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/slice_function
+	signoff run signoff/spray_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top_function
+
+ci-slice: $(SLICE_BUILD)/place.odb
+	$(MAKE) check-placed-slice
+	$(MAKE) equiv-slice
+	CHECK_LEVEL=slice CHECK_DEF=$(SLICE_BUILD)/place.def $(call open_check,scripts/check_floorplan.tcl)
+
+ci-early: $(SLICE_BUILD)/place.odb $(TOP_BUILD)/synth.v
+	signoff run signoff/spray_slice.toml --early $(SLICE_BUILD)/place.def --out $(CI_OUT)/slice_early
+	signoff run signoff/spray_top.toml --early $(TOP_BUILD)/synth.v --out $(CI_OUT)/top_early
+
+.PHONY: model ci ci-function ci-slice ci-early
