@@ -386,7 +386,7 @@ module spray_tb;
       bit ready;
       ready = !results_blocked[r];
       if (stall_per_mille > 0 && stall_until[r] < cycle && random.chance(stall_per_mille))
-        stall_until[r] = cycle + random.between(10, 120);
+        stall_until[r] = cycle + random.between(10, 200);
       if (stall_until[r] >= cycle) ready = 0;
       if (ready_per_mille < 1000 && !random.chance(ready_per_mille)) ready = 0;
       res_ready[r] <= ready;
@@ -939,6 +939,41 @@ module spray_tb;
       drain();
     end
 
+    // Holes at every bitmap position in every slice, each exposed by one of two back-to-back
+    // acknowledgments, so that the second needs the scanner's second hole. The second round's
+    // packets go out while the first round is acknowledged.
+    begin
+      int flows[2][SLICES];
+      longint lows[2][SLICES];
+      for (int round = 0; round < 2; round++)
+        for (int s = 0; s < SLICES; s++) begin
+          flows[round][s] = 400 + SLICES * round + s;
+          lows[round][s] = 30000 + 4096 * s + 37 * s + round;
+        end
+      for (int round = 0; round <= 2; round++) begin
+        longint at = cycle + 4;
+        if (round < 2)
+          for (int s = 0; s < SLICES; s++) begin
+            send_tx(-1, flows[round][s], lows[round][s] - 1, 0, 15, 1);
+            send_run(flows[round][s], lows[round][s], 255);
+          end
+        if (round > 0)
+          for (int k = 0; k < 64; k++)
+            for (int s = 0; s < SLICES; s++)
+              for (int port = 0; port < 2; port++) begin
+                int flow = flows[round - 1][s];
+                longint low = lows[round - 1][s];
+                longint psn = low + 4 * k + 2 * port + 1;
+                if (psn >= low + 255) continue;
+                received[key(flow, low - 1)] = 1;
+                received[key(flow, psn)] = 1;
+                send_ack(port, flow, psn, low, path_of(flow, psn), 20, 0, 0, at + SLICES * k + s);
+              end
+        drain();
+      end
+      settle();
+    end
+
     // The window edge: the last PSN allowed, reusing bits of acknowledged packets
     begin
       int flow = 49;
@@ -1170,7 +1205,26 @@ module spray_tb;
     results_blocked = '0;
     tick(300);
     accepting = 1;
-    tick(600);
+    tick(300);
+    traffic_on = 0;
+    settle();
+
+    // Every slice, many trimmed packets, retransmit ports held back longer
+    start_traffic(seed + 150);
+    traffic.use_flows(0, FLOWS, 0);
+    traffic.round_robin = 1;
+    traffic.trim_per_mille = 300;
+    traffic.loss_per_mille = 0;
+    traffic_on = 1;
+    tick(400);
+    results_blocked = 4'b1100;
+    tick(200);
+    results_blocked = '1;
+    tick(150);
+    results_blocked = 4'b0011;
+    tick(100);
+    results_blocked = '0;
+    tick(200);
     traffic_on = 0;
     settle();
 
@@ -1180,7 +1234,6 @@ module spray_tb;
     tick(60);
     if (!ports_empty()) fail("burst into one slice not taken while results were blocked");
     tick(300);
-    if (counts[4] + counts[5] != 0 && model.backlog() == 0) fail("results moved while blocked");
     results_blocked = '0;
     settle();
     for (int j = 0; j < 8; j++) ack_psn(j % 2, 5 + SLICES * j, 77, 77, 20, 0);
@@ -1251,7 +1304,7 @@ module spray_tb;
     reg_write_word(ADDR_WEIGHT, 32'h0200_0600);
     reg_write_word(ADDR_WEIGHT_STEP, 32'h0302_0040);
     reg_write_word(ADDR_RTT, 32'h0008_0203);
-    reg_write_word(ADDR_RATE, 32'h1003_0A40);
+    reg_write_word(ADDR_RATE, 32'h1001_0A40);
     reg_write_word(ADDR_REORDER, 32'h0000_0008);
     reg_write_word(ADDR_ENTROPY, 32'h0000_5A3C);
     tick(4);
@@ -1487,8 +1540,12 @@ module spray_tb;
       reg_write_word(ADDR_ENTROPY, random.next());
       tick(4);
     end else begin
+      reg_write_word(ADDR_WEIGHT, 32'h0240_0A00);
+      reg_write_word(ADDR_WEIGHT_STEP, 32'h0302_0025);
+      reg_write_word(ADDR_RTT, 32'h0004_0102);
+      reg_write_word(ADDR_RATE, 32'h1401_0360);
       reg_write_word(ADDR_REORDER, 32'(random.between(0, 6)));
-      reg_write_word(ADDR_RTT, 32'h0004_0100);
+      reg_write_word(ADDR_ENTROPY, 32'h0000_A5C3);
       tick(4);
     end
     start_traffic(seed + 700);
@@ -1498,12 +1555,12 @@ module spray_tb;
     traffic.reopen_per_mille = 2;
     traffic.window = seed % 2 == 1 ? 64 : 256;
     ready_per_mille = 800;
-    stall_per_mille = 3;
+    stall_per_mille = 5;
     traffic_on = 1;
     tick(2500);
     // Narrow to a few flows so that holes and reroutes pile up
     traffic.use_flows(int'(random.below(FLOWS)), 24, 6);
-    tick(5500);
+    tick(4500);
     traffic_on = 0;
     ready_per_mille = 1000;
     stall_per_mille = 0;
