@@ -88,7 +88,7 @@ Runs
 The sign-off command passes ``+period_ns`` last, and ``clk`` uses it.
 ``reg_clk`` runs at 10 ns. Cycles are ``clk`` cycles from time 0, and
 times are for one run at a time of the Verilator build on this machine,
-33 s for the ten runs together.
+34 s for the ten runs together.
 
 .. list-table::
    :header-rows: 1
@@ -117,8 +117,8 @@ times are for one run at a time of the Verilator build on this machine,
        loop). Spaced decisions and the remaining acknowledgments follow.
        One flow crosses the 24-bit PSN wrap.
    * - ``+test=recovery``
-     - 8,800
-     - 3.8
+     - 13,600
+     - 5.2
      - Bursts of acknowledgments over five holes at spacings 0, 1 and 2,
        each hole requested once and in order. ``cum_psn`` 370 past the
        cursor and then a loss, and again 2,200 past a cursor that stood
@@ -127,7 +127,10 @@ times are for one run at a time of the Verilator build on this machine,
        first. A late duplicate below the highest ``cum_psn`` whose bit
        stands for a lost newer packet, and a retransmission below
        ``floor``. A trimmed acknowledgment ahead of 31 packets in flight.
-       The last PSN inside the window and the reuse of its bits.
+       The last PSN inside the window and the reuse of its bits. In every
+       slice, holes at every bitmap position, each exposed by one of two
+       acknowledgments taken in the same cycle, so that the second relies
+       on the scanner's second hole.
    * - ``+test=paths``
      - 4,600
      - 2.0
@@ -143,14 +146,16 @@ times are for one run at a time of the Verilator build on this machine,
        again. Acknowledgments from a drained path's old route after the
        reroute.
    * - ``+test=blocking``
-     - 3,000
-     - 1.3
-     - All four request ports on the flows of slice 3 while the results are
-       blocked: ``ready`` must fall, and nothing is lost. The request
-       ports then offer nothing while the results are released, decision
-       ports first. A bounded burst into one slice is taken, waits behind
-       blocked results and drains when they are released, with the
-       request ports idle.
+     - 3,800
+     - 1.8
+     - All four request ports on the flows of slice 3 while the results
+       are blocked. ``ready`` must fall and nothing may be lost. The
+       request ports then offer nothing while the results are released,
+       retransmit ports first. Next comes traffic over every slice with
+       many trimmed packets while the retransmit ports, and then all
+       result ports, are blocked. Last, a bounded burst into one slice is
+       taken, waits behind blocked results and drains when they are
+       released, with the request ports idle.
    * - ``+test=registers``
      - 7,900
      - 3.6
@@ -178,13 +183,13 @@ times are for one run at a time of the Verilator build on this machine,
        cycles after the opens and fails below 3.6. This run gives the
        activity for power.
    * - ``+test=random +seed=1``, ``+seed=2``
-     - 8,900 and 9,100
-     - 4.2 and 4.5
+     - 8,200 and 8,300
+     - 3.7 each
      - Random traffic on all flows, then on 24 of them so that holes and
        reroutes pile up, with random back-pressure and stalls on every
        result port. Odd seeds use a window of 64 packets, a reorder
-       threshold of at most 6 and a low rise threshold. Even seeds
-       randomise the whole configuration.
+       threshold of at most 6 and every other field away from its reset
+       value. Even seeds randomise the whole configuration.
 
 Running the bench
 -----------------
@@ -244,3 +249,6 @@ Not covered
 * Traffic that breaks the usage rules.
 * The exact count of a transfer in the cycle of a counter clear.
   Counters are compared only while the ports are idle.
+* Fairness of the round-robin merges and the time a register access
+  takes. Neither has a bound in the specification, so a fixed priority or
+  a slower handshake that still delivers every result passes.
