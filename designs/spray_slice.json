@@ -14,7 +14,8 @@
     "rtl/spray_lfsr.sv",
     "rtl/spray_scanner.sv",
     "rtl/spray_result_fifo.sv",
-    "rtl/spray_clock_gate.sv"
+    "rtl/spray_clock_gate.sv",
+    "rtl/spray_reset_seen.sv"
   ],
   "inc": [],
   "clocks": [

@@ -26,7 +26,8 @@
     "rtl/spray_result_port.sv",
     "rtl/spray_registers.sv",
     "rtl/spray_register_access.sv",
-    "rtl/spray_register_port.sv"
+    "rtl/spray_register_port.sv",
+    "rtl/spray_reset_seen.sv"
   ],
   "inc": [],
   "clocks": [

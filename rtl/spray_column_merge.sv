@@ -51,6 +51,15 @@ module spray_column_merge
   assign rtx_valid = out_valid[1];
   assign rtx_result = out_result[1];
 
+  // Assertions wait for the reset
+  logic reset_seen;
+
+  spray_reset_seen u_reset_seen (
+    .clk(clk),
+    .rst(rst),
+    .seen(reset_seen)
+  );
+
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic [1:0] head_valid;
     logic [RESULT_BITS-1:0] head_data [2];
@@ -102,7 +111,7 @@ module spray_column_merge
       end
     end
 
-    credit_limit : assert property (@(posedge clk) disable iff (rst)
+    credit_limit : assert property (@(posedge clk) disable iff (rst || !reset_seen)
       credits <= CREDIT_BITS'(RESULT_CREDITS));
   end
 

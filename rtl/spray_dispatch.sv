@@ -64,6 +64,15 @@ module spray_dispatch
   assign all_init_done = &init_seen;
 
   // Free slot counts
+  // Assertions wait for the reset
+  logic reset_seen;
+
+  spray_reset_seen u_reset_seen (
+    .clk(clk),
+    .rst(rst),
+    .seen(reset_seen)
+  );
+
   for (genvar s = 0; s < SLICES; s++) begin : g_count
     logic [2:0] debit;
 
@@ -87,9 +96,9 @@ module spray_dispatch
       end
     end
 
-    overdraw : assert property (@(posedge clk) disable iff (rst)
+    overdraw : assert property (@(posedge clk) disable iff (rst || !reset_seen)
       {1'b0, count[s]} + {1'b0, COUNT_BITS'(credit[s])} >= {1'b0, COUNT_BITS'(debit)});
-    overflow : assert property (@(posedge clk) disable iff (rst)
+    overflow : assert property (@(posedge clk) disable iff (rst || !reset_seen)
       count_next[s] <= COUNT_BITS'(QUEUE_DEPTH));
   end
 

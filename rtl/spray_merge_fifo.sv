@@ -48,9 +48,18 @@ module spray_merge_fifo #(
     end
   end
 
-  no_overflow : assert property (@(posedge clk) disable iff (rst)
+  // Assertions wait for the reset
+  logic reset_seen;
+
+  spray_reset_seen u_reset_seen (
+    .clk(clk),
+    .rst(rst),
+    .seen(reset_seen)
+  );
+
+  no_overflow : assert property (@(posedge clk) disable iff (rst || !reset_seen)
     push |-> used < (POINTER_BITS + 1)'(DEPTH));
-  no_underflow : assert property (@(posedge clk) disable iff (rst)
+  no_underflow : assert property (@(posedge clk) disable iff (rst || !reset_seen)
     pop |-> head_valid);
 
 endmodule

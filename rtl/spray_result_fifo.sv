@@ -101,9 +101,18 @@ module spray_result_fifo
     end
   end
 
+  // Assertions wait for the reset
+  logic reset_seen;
+
+  spray_reset_seen u_reset_seen (
+    .clk(clk),
+    .rst(rst),
+    .seen(reset_seen)
+  );
+
   // The slice reserves a place before it issues, and the top returns no more
   // credits than it was given
-  assert property (@(posedge clk) disable iff (rst) !(push_valid && count_q == COUNT_BITS'(DEPTH)));
-  assert property (@(posedge clk) disable iff (rst) int'(credits_q) + int'(credit_q) <= CREDITS + int'(send));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(push_valid && count_q == COUNT_BITS'(DEPTH)));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) int'(credits_q) + int'(credit_q) <= CREDITS + int'(send));
 
 endmodule

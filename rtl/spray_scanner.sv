@@ -306,8 +306,17 @@ module spray_scanner
     out_cursor_value_q <= cursor_value;
   end
 
+  // Assertions wait for the reset
+  logic reset_seen;
+
+  spray_reset_seen u_reset_seen (
+    .clk(clk),
+    .rst(rst),
+    .seen(reset_seen)
+  );
+
   // Event kinds are exclusive, and a hole requested one ahead is never passed
-  assert property (@(posedge clk) disable iff (rst) s1_valid |-> $onehot0({s1_open, s1_scan, s1_trimmed}));
-  assert property (@(posedge clk) disable iff (rst) s2_valid_q && s2_scan_q && hole_one_ahead && s2_holes_q.first_found |-> !ahead_distance[SEQ_BITS-1]);
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) s1_valid |-> $onehot0({s1_open, s1_scan, s1_trimmed}));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) s2_valid_q && s2_scan_q && hole_one_ahead && s2_holes_q.first_found |-> !ahead_distance[SEQ_BITS-1]);
 
 endmodule

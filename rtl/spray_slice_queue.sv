@@ -178,9 +178,18 @@ module spray_slice_queue
     end
   end
 
+  // Assertions wait for the reset
+  logic reset_seen;
+
+  spray_reset_seen u_reset_seen (
+    .clk(clk),
+    .rst(rst),
+    .seen(reset_seen)
+  );
+
   // The top's slot count keeps the queue from overflowing
-  assert property (@(posedge clk) disable iff (rst) fill <= FILL_BITS'(QUEUE_DEPTH));
-  assert property (@(posedge clk) disable iff (rst) issue |-> head_valid);
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) fill <= FILL_BITS'(QUEUE_DEPTH));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) issue |-> head_valid);
   assert property (@(posedge clk) QUEUE_DEPTH % BANKS == 0);
 
 endmodule
