@@ -957,6 +957,7 @@ module spray_tb;
             send_tx(-1, flows[round][s], lows[round][s] - 1, 0, 15, 1);
             send_run(flows[round][s], lows[round][s], 255);
           end
+        // First round: a flow's pairs eight cycles apart; second round: four pairs in a row
         if (round > 0)
           for (int k = 0; k < 64; k++)
             for (int s = 0; s < SLICES; s++)
@@ -964,10 +965,11 @@ module spray_tb;
                 int flow = flows[round - 1][s];
                 longint low = lows[round - 1][s];
                 longint psn = low + 4 * k + 2 * port + 1;
+                longint slot = round == 1 ? SLICES * k + s : SLICES * 4 * (k / 4) + 4 * s + k % 4;
                 if (psn >= low + 255) continue;
                 received[key(flow, low - 1)] = 1;
                 received[key(flow, psn)] = 1;
-                send_ack(port, flow, psn, low, path_of(flow, psn), 20, 0, 0, at + SLICES * k + s);
+                send_ack(port, flow, psn, low, path_of(flow, psn), 20, 0, 0, at + slot);
               end
         drain();
       end
@@ -1519,6 +1521,10 @@ module spray_tb;
     $display("FIGURE events_per_cycle %0.3f", rate);
     if (rate < EVENTS_PER_CYCLE_MIN)
       fail($sformatf("%0.3f events per cycle, at least %0.1f required", rate, EVENTS_PER_CYCLE_MIN));
+
+    // Four packets a flow in a row, so that acknowledgments meet packets still in flight
+    traffic.burst = 4;
+    tick(1200);
     traffic_on = 0;
     settle();
     check_counters("after the workload");

@@ -92,6 +92,8 @@ package spray_traffic_pkg;
 
     // Knobs
     bit round_robin;
+    int burst;
+    int burst_count;
     int window;
     int hot_per_mille;
     int loss_per_mille;
@@ -126,6 +128,8 @@ package spray_traffic_pkg;
         flows[f].generation = 0;
       end
       round_robin = 0;
+      burst = 1;
+      burst_count = 0;
       window = 256;
       hot_per_mille = 300;
       loss_per_mille = 20;
@@ -238,7 +242,11 @@ package spray_traffic_pkg;
         flow_traffic t;
         if (round_robin) begin
           flow = flow_list[rr_index];
-          rr_index = (rr_index + 1) % flow_list.size();
+          burst_count++;
+          if (burst_count >= burst || attempt > 0) begin
+            rr_index = (rr_index + 1) % flow_list.size();
+            burst_count = 0;
+          end
         end else if (hot_list.size() > 0 && random.chance(hot_per_mille)) begin
           flow = hot_list[random.below(hot_list.size())];
         end else begin
