@@ -6,8 +6,8 @@ part in it and saw only the requirements and the plan. Each finding below
 came with a concrete failing case. A second set of cases was later
 worked against the plan and the requirements alone, without a run. The
 fixes are part of the specification and the interface document. The last
-column names the testbench run or flow run that covers the case; the
-verification document maps runs to rules.
+column names the testbench run (``+test=NAME``) or the layout run (see
+``runs/``) that covers the case.
 
 First review
 ------------
@@ -33,8 +33,8 @@ First review
        last completed write, and update bypass from the write-back register
        and the last completed write. Selection lacks exactly the two events
        in the select stages, and excludes the paths they chose.
-     - Pipeline model; testbench same-flow pairs at spacings 1 to 7 for
-       every pair of event types; SRAM model that corrupts a colliding read
+     - Pipeline model; run ``pairs`` (spacings 0 to 7, every pair of event
+       types); the register-file model corrupts a colliding read
    * - 2
      - Acknowledgments for PSN 30 and 31, both with ``cum_psn`` 10 and PSNs
        10 and 12 lost, are accepted in one cycle. The second reads the cursor
@@ -44,8 +44,8 @@ First review
      - The cursor is a second same-flow loop. Scan stage 1 finds two holes,
        stage 2 drops the first when the acknowledgment one stage ahead took
        it, and the event two ahead is bypassed.
-     - Pipeline model; testbench bursts of acknowledgments over several
-       holes
+     - Pipeline model; run ``recovery`` (bursts over five holes, and holes
+       at every bitmap position taken by acknowledgment pairs)
    * - 3
      - With an 8-bit cursor, PSN 200 is requested, ``cum_psn`` later passes
        351 and PSN 360 is lost. Read modulo 256 the cursor looks ahead of
@@ -53,8 +53,8 @@ First review
      - serious
      - ``floor``, ``cursor`` and ``limit`` are 12-bit positions, and every
        acknowledgment raises the cursor and the limit to at least ``floor``.
-     - Message model; testbench run that moves ``cum_psn`` far past the
-       cursor and then loses a packet
+     - Message model; run ``recovery`` (``cum_psn`` 370 and 2,200 past the
+       cursor, then a loss)
    * - 4
      - PSN 3 is lost and PSN 5 trimmed, and the trimmed acknowledgment
        arrives first. Requesting 5 through the cursor skips 3 for good, and
@@ -63,8 +63,8 @@ First review
      - A trimmed packet is requested directly without moving the cursor
        (see second review, case 4). Holes are requested in PSN order, each
        once.
-     - Message model with trimming; testbench trimmed packet behind an
-       older loss, with and without a later acknowledgment
+     - Message model with trimming; run ``recovery`` (with and without a
+       later acknowledgment)
    * - 5
      - With one absolute RTT threshold, a flow with a long base RTT is
        always in flow-wide congestion while a short one can double its RTT
@@ -72,8 +72,8 @@ First review
      - serious
      - Each flow keeps ``base_rtt`` (least sample since ``open``), and a path
        has risen when its ``srtt`` exceeds it by the threshold.
-     - Testbench flows with different base RTTs, rise on most paths against
-       a rise on one
+     - Run ``paths`` (base RTTs of 10 and 100, a rise on one path and on
+       most paths)
    * - 6
      - A silently lost packet never lowers ``inflight``, which wraps at 64,
        and an old acknowledgment after a reopen takes 0 to 63.
@@ -81,15 +81,15 @@ First review
      - Counts saturate at 0 and 63, a retransmission lowers the count of its
        original path, and the port pipeline writes off a flow before
        reopening it (usage rule 1).
-     - Testbench silent loss and retransmission, counts at both limits
+     - Run ``paths`` (silent loss, counts driven past 63 and 0)
    * - 7
      - With results blocked and ready computed from counts three cycles
        old, four ports can deliver 12 events into 8 free slots.
      - serious
      - Slice queues of 20 events and ready only when every slice has 12
        free slots.
-     - Testbench run with all ports on one slice and results blocked, queue
-       overflow assertion; workload figure
+     - Run ``blocking`` with the queue and slot-count assertions; run
+       ``workload`` (3.907 events a cycle)
    * - 8
      - The core acknowledges a register read and then ``rst_n`` falls. The
        acknowledge is already in the synchroniser, so ``reg_ack`` rises after
@@ -97,8 +97,8 @@ First review
      - serious
      - The core side of the handshake is reset by ``reg_rst_n`` through its
        own ``clk`` synchroniser, and a core reset only stops new accesses.
-     - Testbench core reset at each step of a read and a write, register
-       reset in mid-access
+     - Run ``resets`` (core reset at each step of a read and a write,
+       register reset at each step)
    * - 9
      - A path is rerouted to an offset that another path of the flow already
        uses, so a retransmission that avoids that path can take the
@@ -106,14 +106,14 @@ First review
      - serious
      - The new offset is the first of eight LFSR candidates that no path of
        the flow uses.
-     - Testbench repeated rerouting of one flow
+     - Run ``paths`` (sixteen rounds of rerouting on one flow)
    * - 10
      - At the planned power, one feed point per 50 um bump gives about 4.7%
        static drop in the top's mesh, over its share.
      - serious
      - Bumps are modelled as 16 um pads on the M9 straps, and the drop limit
        is split as 2.3% top and 0.7% slice.
-     - Sign-off drop check at both levels
+     - Sign-off drop check at both levels (slice 0.65% in its sign-off run)
    * - 11
      - A spine sized at its middle carries, near the east end, six slices'
        return lanes beside the broadcast, about 880 wires against 1,450
@@ -122,21 +122,21 @@ First review
      - Each column merge puts its two slices onto one decision and one
        retransmit lane, and the spine is sized at its busiest cross-section
        with wires on at most half the tracks.
-     - Top placement and global route, congestion map in the run record
+     - Run 03 (spine rows 31.9% used, no overflow after global route)
    * - 12
      - At ``PATHS = 10`` five scoreboard macros stack to 168 um against a
        148 um slice.
      - serious
      - The slice height is the larger of the area figure and the macro
        column with halos, derived from ``PATHS`` by the floorplan script.
-     - Floorplan check in CI
+     - Floorplan check in CI (height against the macro column)
    * - 13
      - Hold repair of every live SRAM input at five buffers an input would
        add about 46,000 cells to the die.
      - minor
      - One delay cell per live input is counted in the slice area before the
        outline is fixed, and the write mask is tied.
-     - First slice run through hold repair
+     - Run 02 (560 delay cells counted in the outline)
 
 Second review
 -------------
@@ -158,7 +158,7 @@ Second review
      - serious
      - Usage rule 2: no new PSN at or above the highest ``cum_psn`` plus 256.
        The slice asserts it in simulation.
-     - Testbench window boundary run; slice assertion
+     - Run ``recovery`` (the last PSN inside the window); slice assertion
    * - 2
      - A resent PSN 10 is acknowledged after PSN 266, which reuses bit 10,
        was sent and lost. Setting bit 10 marks 266 received and the flow
@@ -167,7 +167,7 @@ Second review
      - Each flow keeps ``floor``, its highest ``cum_psn``. An acknowledgment
        below it is stale and changes neither bitmap, limit nor cursor, and a
        retransmission below it leaves the bitmap alone.
-     - Message model; testbench late duplicate acknowledgment
+     - Message model; run ``recovery`` (late duplicate below ``floor``)
    * - 3
      - The sender holds ``rtx0_ready`` low until it can send transmit
        requests, which wait for ``ready``, which waits for the slice whose
@@ -176,8 +176,7 @@ Second review
      - The interface requires every result port to drain without waiting for
        a request port or another result port, and the controller keeps the
        same rule.
-     - Testbench run with request ports idle while results are blocked and
-       released
+     - Run ``blocking`` (request ports idle while results are released)
    * - 4
      - PSNs 100 to 131 are in flight and only 131 is trimmed. Raising the
        scan limit to 132 requests 100, which is not lost, and then every
@@ -187,7 +186,7 @@ Second review
        the limit rises only to ``psn`` minus the reorder threshold. The
        scanner requests it once more if it is still missing when the limit
        passes it.
-     - Testbench trimmed acknowledgment ahead of in-flight packets
+     - Run ``recovery`` (trimmed acknowledgment ahead of 31 packets)
    * - 5
      - A path falls below its weight floor with 20 marked packets in flight.
        It gets a new offset, and the old route's marks drive the new weight
@@ -196,4 +195,4 @@ Second review
      - A path below its floor drains: it is not selected, acknowledgments
        change only its in-flight count, and it is rerouted when that count
        reaches 0. A cut never leaves fewer than four active paths.
-     - Testbench acknowledgments from a rerouted path's old route
+     - Run ``paths`` (acknowledgments from a drained path's old route)
