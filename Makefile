@@ -140,6 +140,53 @@ bump-sources: $(TOP_BUILD)/floorplan.odb
 
 .PHONY: floorplan-top place-top cts-top route-top finish-top bump-sources
 
+# Own checks on the final netlists
+KIT_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+MACRO_MODEL = rtl/models/fakeregfile_128x64.sv
+FINAL_SLICE_NETLIST ?= $(SLICE_BUILD)/final.v
+FINAL_TOP_NETLIST ?= $(TOP_BUILD)/final.v
+FINAL_NETLISTS = $(FINAL_SLICE_NETLIST) $(FINAL_TOP_NETLIST)
+SCAN_BUILD ?= build/scan_flush
+SCAN_LEVELS ?= slice top
+
+scan-flush:
+	mkdir -p $(SCAN_BUILD)
+	$(call python_check,scripts/cell_models.py) --kit $(KIT_CELL_MODELS) --out $(SCAN_BUILD)/cells.v $(FINAL_NETLISTS)
+	status=0; \
+	for level in $(SCAN_LEVELS); do \
+	    $(call python_check,scripts/scan_flush.py) prepare --level $$level --build $(SCAN_BUILD)/$$level \
+	        --slice-netlist $(FINAL_SLICE_NETLIST) --top-netlist $(FINAL_TOP_NETLIST) --cells $(SCAN_BUILD)/cells.v \
+	        --macro-model $(MACRO_MODEL) --testbench tests/scan/scan_flush_tb.sv || { status=1; continue; }; \
+	    $(call simulate,$(SCAN_BUILD)/$$level/run.f,scan_flush_tb,$(SCAN_BUILD)/$$level/simulation.log,$(SIM_NETLIST)) \
+	        || { status=1; tail -20 $(SCAN_BUILD)/$$level/simulation.log; }; \
+	    $(call python_check,scripts/scan_flush.py) compare --build $(SCAN_BUILD)/$$level || status=1; \
+	done; \
+	exit $$status
+
+# Four-state runs from X, of the RTL and of the flat top netlist with its slices
+XCHECK_BUILD ?= build/xcheck
+XCHECK_RTL ?= $(RTL) $(wildcard rtl/models/*.sv)
+XCHECK_BENCH = tests/xcheck/xcheck_tb.sv
+
+xcheck:
+	mkdir -p $(XCHECK_BUILD)
+	$(call python_check,scripts/cell_models.py) --kit $(KIT_CELL_MODELS) --out $(XCHECK_BUILD)/cells.v $(FINAL_NETLISTS)
+	printf '%s\n' $(XCHECK_RTL) $(XCHECK_BENCH) > $(XCHECK_BUILD)/rtl.f
+	printf '%s\n' $(XCHECK_BUILD)/cells.v $(PACKAGE) $(MACRO_MODEL) $(FINAL_NETLISTS) $(XCHECK_BENCH) > $(XCHECK_BUILD)/netlist.f
+	status=0; \
+	for run in rtl netlist; do \
+	    options=; [ $$run = netlist ] && options="$(SIM_NETLIST)"; \
+	    start=$$(date +%s); \
+	    $(call simulate,$(XCHECK_BUILD)/$$run.f,xcheck_tb,$(XCHECK_BUILD)/$$run.log,$$options) || status=1; \
+	    grep -q '^XCHECK PASS' $(XCHECK_BUILD)/$$run.log || status=1; \
+	    grep -E 'ERROR|Error|error:' $(XCHECK_BUILD)/$$run.log | head -20; \
+	    echo "$$run: $$(grep -E '^xcheck:' $(XCHECK_BUILD)/$$run.log || echo 'no result'), $$(( $$(date +%s) - start )) s"; \
+	done; \
+	[ $$status = 0 ] && echo "xcheck PASS" || echo "xcheck FAIL"; \
+	exit $$status
+
+.PHONY: scan-flush xcheck
+
 # Cell counts
 count:
 	@for file in $(SLICE_BUILD)/reports/synth_count.txt $(TOP_BUILD)/reports/synth_count.txt \
