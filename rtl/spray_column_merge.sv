@@ -51,7 +51,7 @@ module spray_column_merge
   assign rtx_valid = out_valid[1];
   assign rtx_result = out_result[1];
 
-  // Assertions wait for the reset
+  // Assertions wait for the reset, also while it is still unknown
   logic reset_seen;
 
   spray_reset_seen u_reset_seen (
@@ -111,7 +111,7 @@ module spray_column_merge
       end
     end
 
-    credit_limit : assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    credit_limit : assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
       credits <= CREDIT_BITS'(RESULT_CREDITS));
   end
 

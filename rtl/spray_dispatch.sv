@@ -64,7 +64,7 @@ module spray_dispatch
   assign all_init_done = &init_seen;
 
   // Free slot counts
-  // Assertions wait for the reset
+  // Assertions wait for the reset, also while it is still unknown
   logic reset_seen;
 
   spray_reset_seen u_reset_seen (
@@ -96,9 +96,9 @@ module spray_dispatch
       end
     end
 
-    overdraw : assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    overdraw : assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
       {1'b0, count[s]} + {1'b0, COUNT_BITS'(credit[s])} >= {1'b0, COUNT_BITS'(debit)});
-    overflow : assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
       count_next[s] <= COUNT_BITS'(QUEUE_DEPTH));
   end
 

@@ -48,7 +48,7 @@ module spray_merge_fifo #(
     end
   end
 
-  // Assertions wait for the reset
+  // Assertions wait for the reset, also while it is still unknown
   logic reset_seen;
 
   spray_reset_seen u_reset_seen (
@@ -57,9 +57,9 @@ module spray_merge_fifo #(
     .seen(reset_seen)
   );
 
-  no_overflow : assert property (@(posedge clk) disable iff (rst || !reset_seen)
+  no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
     push |-> used < (POINTER_BITS + 1)'(DEPTH));
-  no_underflow : assert property (@(posedge clk) disable iff (rst || !reset_seen)
+  no_underflow : assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
     pop |-> head_valid);
 
 endmodule

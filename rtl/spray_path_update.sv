@@ -413,7 +413,7 @@ module spray_path_update
 
   assign dec_push = update_valid & ~is_ack;
 
-  // Assertions wait for the reset
+  // Assertions wait for the reset, also while it is still unknown
   logic reset_seen;
 
   spray_reset_seen u_reset_seen (
@@ -423,7 +423,7 @@ module spray_path_update
   );
 
   // A new packet must lie in the 256-packet window above the floor, or its bitmap bit aliases an outstanding one
-  new_packet_in_window: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+  new_packet_in_window: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
       update_valid && !is_ack && !update_event.retx && !open_request |-> 12'(psn - new_floor) < 12'd256)
     else $error("transmit request outside the 256-packet window of its flow");
   assign dec_result.port = update_event.port;

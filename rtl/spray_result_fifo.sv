@@ -101,7 +101,7 @@ module spray_result_fifo
     end
   end
 
-  // Assertions wait for the reset
+  // Assertions wait for the reset, also while it is still unknown
   logic reset_seen;
 
   spray_reset_seen u_reset_seen (
@@ -112,7 +112,7 @@ module spray_result_fifo
 
   // The slice reserves a place before it issues, and the top returns no more
   // credits than it was given
-  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(push_valid && count_q == COUNT_BITS'(DEPTH)));
-  assert property (@(posedge clk) disable iff (rst || !reset_seen) int'(credits_q) + int'(credit_q) <= CREDITS + int'(send));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1) !(push_valid && count_q == COUNT_BITS'(DEPTH)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1) int'(credits_q) + int'(credit_q) <= CREDITS + int'(send));
 
 endmodule

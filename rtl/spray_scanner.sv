@@ -306,7 +306,7 @@ module spray_scanner
     out_cursor_value_q <= cursor_value;
   end
 
-  // Assertions wait for the reset
+  // Assertions wait for the reset, also while it is still unknown
   logic reset_seen;
 
   spray_reset_seen u_reset_seen (
@@ -316,7 +316,7 @@ module spray_scanner
   );
 
   // Event kinds are exclusive, and a hole requested one ahead is never passed
-  assert property (@(posedge clk) disable iff (rst || !reset_seen) s1_valid |-> $onehot0({s1_open, s1_scan, s1_trimmed}));
-  assert property (@(posedge clk) disable iff (rst || !reset_seen) s2_valid_q && s2_scan_q && hole_one_ahead && s2_holes_q.first_found |-> !ahead_distance[SEQ_BITS-1]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1) s1_valid |-> $onehot0({s1_open, s1_scan, s1_trimmed}));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1) s2_valid_q && s2_scan_q && hole_one_ahead && s2_holes_q.first_found |-> !ahead_distance[SEQ_BITS-1]);
 
 endmodule

@@ -178,7 +178,7 @@ module spray_slice_queue
     end
   end
 
-  // Assertions wait for the reset
+  // Assertions wait for the reset, also while it is still unknown
   logic reset_seen;
 
   spray_reset_seen u_reset_seen (
@@ -188,8 +188,8 @@ module spray_slice_queue
   );
 
   // The top's slot count keeps the queue from overflowing
-  assert property (@(posedge clk) disable iff (rst || !reset_seen) fill <= FILL_BITS'(QUEUE_DEPTH));
-  assert property (@(posedge clk) disable iff (rst || !reset_seen) issue |-> head_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1) fill <= FILL_BITS'(QUEUE_DEPTH));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1) issue |-> head_valid);
   assert property (@(posedge clk) QUEUE_DEPTH % BANKS == 0);
 
 endmodule
