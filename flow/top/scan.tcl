@@ -115,6 +115,9 @@ proc scan_stitch {} {
         set pin [$slice findITerm "$::scan_out\[[expr {$chain % 2}]\]"]
         set source [$pin getNet]
         if {$source eq "NULL"} { error "[$slice getName] has no net on its scan output" }
+        # That net was the port's and still has its name, which a netlist written later would
+        # join to the port again.
+        $source rename "scan_slice_$chain"
         set first [expr {$chain * [llength $core] / $chains}]
         set last [expr {($chain + 1) * [llength $core] / $chains - 1}]
         set order [scan_order [lrange $core $first $last] [scan_centre [$pin getBBox]]]
