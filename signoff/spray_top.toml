@@ -88,3 +88,25 @@ reason = "reserved bits of the transmit-request word, ignored on input"
 what = "unread_input"
 names = ["ack0_data[46]", "ack0_data[47]", "ack0_data[48]", "ack0_data[49]", "ack0_data[50]", "ack0_data[51]", "ack0_data[52]", "ack0_data[53]", "ack0_data[54]", "ack0_data[55]", "ack0_data[56]", "ack0_data[57]", "ack1_data[46]", "ack1_data[47]", "ack1_data[48]", "ack1_data[49]", "ack1_data[50]", "ack1_data[51]", "ack1_data[52]", "ack1_data[53]", "ack1_data[54]", "ack1_data[55]", "ack1_data[56]", "ack1_data[57]"]
 reason = "upper 12 bits of cum_psn: the controller keeps PSN positions modulo 4096, and the usage rules keep every PSN within 2,048 of the flow's floor"
+
+# Register port handshake between reg_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_access.ack", "u_register_port.request"]
+reason = "four-phase request and acknowledge, each taken through a two-stage synchroniser of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.request_data", "u_register_port.request_write", "u_register_port.request_address"]
+reason = "the access fields stand in reg_clk registers while the request is up, and the core takes them only once it sees the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_access.ack_data"]
+reason = "the read data stands in a core register while the acknowledge is up, and the reg_clk side takes it only once it sees the synchronised acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan inputs reach only the scan flops' SI pins, which functional mode does not select"
