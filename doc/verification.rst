@@ -176,12 +176,14 @@ times are for one run at a time of the Verilator build on this machine,
        read and of a write. ``reg_rst_n`` at each of eight steps of a read
        and of a write.
    * - ``+test=workload``
-     - 6,000
-     - 3.0
+     - 7,200
+     - 3.5
      - All four ports offered every cycle over all 1,024 flows in turn, the
        results always ready. Prints ``FIGURE events_per_cycle`` over 4,000
        cycles after the opens and fails below 3.6. This run gives the
-       activity for power.
+       activity for power. Afterwards each flow in turn gets four packets
+       in a row, so that its acknowledgments meet packets still in flight,
+       which shows a wrong ``limit`` or cursor in any flow's registers.
    * - ``+test=random +seed=1``, ``+seed=2``
      - 8,200 and 8,300
      - 3.7 each

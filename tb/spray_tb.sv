@@ -1506,6 +1506,7 @@ module spray_tb;
     traffic.use_flows(0, FLOWS, 0);
     traffic.round_robin = 1;
     traffic.loss_per_mille = 0;
+    traffic.slow_per_mille = 0;
     traffic.trim_per_mille = 4;
     traffic.ecn_per_mille = 20;
     traffic.duplicate_per_mille = 0;
@@ -1522,8 +1523,10 @@ module spray_tb;
     if (rate < EVENTS_PER_CYCLE_MIN)
       fail($sformatf("%0.3f events per cycle, at least %0.1f required", rate, EVENTS_PER_CYCLE_MIN));
 
-    // Four packets a flow in a row, so that acknowledgments meet packets still in flight
+    // Four packets a flow in a row, some of them slow, so that acknowledgments meet packets
+    // still in flight
     traffic.burst = 4;
+    traffic.slow_per_mille = 250;
     tick(1200);
     traffic_on = 0;
     settle();

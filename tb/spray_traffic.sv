@@ -65,6 +65,7 @@ package spray_traffic_pkg;
     bit [31:0] ack_ts = '0;
     bit ecn = 0;
     bit trimmed = 0;
+    bit [15:0] entropy = '0;
   endclass
 
   class sent_note;
@@ -84,6 +85,7 @@ package spray_traffic_pkg;
     sent_note sent[2][FLOWS][$];
     retx_note retx_queue[$];
     ack_note wheel[1024][$];
+    ack_note arrivals[64][$];
     ack_note ready_acks[$];
     int flow_list[$];
     int hot_list[$];
@@ -104,6 +106,7 @@ package spray_traffic_pkg;
     int delay_min;
     int delay_max;
     int late_per_mille;
+    int slow_per_mille;
     int ack_fifo;
     int hot_route_per_mille;
     int episode_per_mille;
@@ -140,6 +143,7 @@ package spray_traffic_pkg;
       delay_min = 2;
       delay_max = 60;
       late_per_mille = 5;
+      slow_per_mille = 40;
       ack_fifo = 0;
       hot_route_per_mille = 150;
       episode_per_mille = 100;
@@ -173,6 +177,7 @@ package spray_traffic_pkg;
       retx_queue.delete();
       ready_acks.delete();
       for (int slot = 0; slot < 1024; slot++) wheel[slot].delete();
+      for (int slot = 0; slot < 64; slot++) arrivals[slot].delete();
     endfunction
 
     function void use_flows(int first, int count, int hot);
@@ -207,6 +212,11 @@ package spray_traffic_pkg;
       now = cycle;
       slot = int'(cycle & 1023);
       while (wheel[slot].size() > 0) ready_acks.push_back(wheel[slot].pop_front());
+      while (arrivals[slot & 63].size() > 0) begin
+        ack_note late = arrivals[slot & 63].pop_front();
+        if (late.generation == flows[late.flow].generation && flows[late.flow].packets.exists(late.psn))
+          arrive(late.flow, late.psn, late.path, late.entropy);
+      end
       if (flow_list.size() > 0) begin
         int index = int'(cycle % longint'(flow_list.size()));
         int flow = flow_list[index];
@@ -356,22 +366,36 @@ package spray_traffic_pkg;
       deliver(flow, s.psn, word);
     endfunction
 
-    // Fabric and receiver
+    // Fabric and receiver: a slow packet reaches the receiver after later ones
     function void deliver(int flow, longint psn, decision_word_t word);
-      flow_traffic t = flows[flow];
-      ack_note a;
-      int rtt;
-      bit [31:0] spread;
       if (random.chance(loss_per_mille)) begin
         losses++;
         return;
       end
+      if (random.chance(slow_per_mille)) begin
+        ack_note late = new();
+        late.flow = flow;
+        late.generation = flows[flow].generation;
+        late.psn = psn;
+        late.path = int'(word.path);
+        late.entropy = word.entropy;
+        arrivals[(now + random.between(4, 60)) & 63].push_back(late);
+        return;
+      end
+      arrive(flow, psn, int'(word.path), word.entropy);
+    endfunction
+
+    function void arrive(int flow, longint psn, int path, bit [15:0] entropy);
+      flow_traffic t = flows[flow];
+      ack_note a;
+      int rtt;
+      bit [31:0] spread;
       a = new();
       a.flow = flow;
       a.generation = t.generation;
       a.psn = psn;
-      a.path = int'(word.path);
-      rtt = route_rtt(flow, word.entropy);
+      a.path = path;
+      rtt = route_rtt(flow, entropy);
       if (random.chance(5)) rtt = 300;
       spread = rtt_shift == 0 ? 0 : random.next() & ((32'd1 << rtt_shift) - 1);
       a.send_ts = random.next();
