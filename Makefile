@@ -208,8 +208,8 @@ CI_OUT = build/ci
 ci: ci-function ci-slice ci-early
 
 ci-function:
-	signoff run signoff/spray_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/slice_function
-	signoff run signoff/spray_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top_function
+	signoff run signoff/spray_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_function
+	signoff run signoff/spray_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
 
 ci-slice: $(SLICE_BUILD)/place.odb
 	$(MAKE) check-placed-slice
@@ -221,3 +221,23 @@ ci-early: $(SLICE_BUILD)/place.odb $(TOP_BUILD)/synth.v
 	signoff run signoff/spray_top.toml --early $(TOP_BUILD)/synth.v --out $(CI_OUT)/top_early
 
 .PHONY: model ci ci-function ci-slice ci-early
+
+# Hand-off views of both levels
+HANDOFF = build/handoff
+
+handoff: views-slice finish-top
+	mkdir -p $(HANDOFF)/spray_slice $(HANDOFF)/spray_top
+	cp $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/final.v $(SLICE_BUILD)/final_slow.spef $(SLICE_BUILD)/final_fast.spef \
+	    $(SLICE_VIEWS)/spray_slice.lef $(SLICE_VIEWS)/spray_slice_slow.lib $(SLICE_VIEWS)/spray_slice_typical.lib \
+	    $(SLICE_VIEWS)/spray_slice_fast.lib constraints/spray_slice.func.sdc constraints/spray_slice.shift.sdc \
+	    $(HANDOFF)/spray_slice/
+	cp $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/final_slow.spef $(TOP_BUILD)/final_fast.spef \
+	    constraints/spray_top.func.sdc constraints/spray_top.shift.sdc $(HANDOFF)/spray_top/
+
+# Sign-off of every level from its sources, then the own checks
+signoff: handoff
+	signoff run signoff/spray_slice.toml
+	signoff run signoff/spray_top.toml
+	$(MAKE) check-floorplan flat-timing clock-insertion spine-tracks slvt-share scan-flush xcheck
+
+.PHONY: handoff signoff
