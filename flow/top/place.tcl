@@ -15,17 +15,19 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The flow times scan_en as a signal, so that repair also sees the shift paths through the scan flops.
 unset_case_analysis [get_ports $scan_enable]
 
-# Port buffers
-# Every port gets its own buffer, so that a port's load and slew are the buffer's and not those
-# of the flops and gates behind it.
-buffer_ports -inputs -outputs
-
 # First placement, then the chains by location
 # No regions: the ports and the slice pins pull the ingress west and each column merge to its
 # column, and the east merge settles between the columns and the result ports. The unit report
 # below shows where each went.
 global_placement -density $place_density
 puts "Scan chains: [scan_stitch]"
+
+# Port buffers
+# Every port gets its own buffer, so that a port's load and slew are the buffer's and not those
+# of the flops and gates behind it. They come after the chains, which move the scan outputs and
+# give scan_in[16] and scan_out[16] their first cells, since a second call would buffer every
+# output again.
+buffer_ports -inputs -outputs
 
 # Timing-driven placement and repair
 global_placement -timing_driven -incremental -density $place_density
