@@ -138,7 +138,43 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/route.odb flow/top/finish.tcl flow/top/repo
 bump-sources: $(TOP_BUILD)/floorplan.odb
 	$(call place_and_route,scripts/bump_sources.tcl,$(TOP_BUILD)/logs/bump_sources.log)
 
-.PHONY: floorplan-top place-top cts-top route-top finish-top bump-sources
+# Own checks on the layouts
+check-floorplan:
+	CHECK_LEVEL=slice $(call open_check,scripts/check_floorplan.tcl)
+	CHECK_LEVEL=top $(call open_check,scripts/check_floorplan.tcl)
+
+flat-timing:
+	mkdir -p $(TOP_BUILD)/reports
+	status=0; \
+	for corner in slow fast; do \
+	    pids=; \
+	    for mode in func shift; do \
+	        MODE=$$mode CORNER=$$corner $(call timing_check,scripts/flat_timing.tcl) \
+	            > $(TOP_BUILD)/reports/flat_timing_$${mode}_$$corner.txt 2>&1 & pids="$$pids $$!"; \
+	    done; \
+	    for pid in $$pids; do wait $$pid || status=1; done; \
+	    for mode in func shift; do sed -n '/^flat timing/,$$p' $(TOP_BUILD)/reports/flat_timing_$${mode}_$$corner.txt; done; \
+	done; \
+	exit $$status
+
+clock-insertion:
+	mkdir -p $(TOP_BUILD)/reports
+	status=0; \
+	for corner in slow typical fast; do \
+	    CORNER=$$corner $(call timing_check,scripts/clock_insertion.tcl) \
+	        > $(TOP_BUILD)/reports/clock_insertion_$$corner.txt 2>&1 || status=1; \
+	    sed -n '/^clock insertion/,/^skew/p;/^PASS/p;/^FAIL/p' $(TOP_BUILD)/reports/clock_insertion_$$corner.txt; \
+	done; \
+	exit $$status
+
+spine-tracks:
+	$(call python_check,scripts/spine_tracks.py) $(TOP_BUILD)/final.def $(SLICE_LEF)
+
+slvt-share:
+	$(call open_check,scripts/slvt_share.tcl)
+
+.PHONY: floorplan-top place-top cts-top route-top finish-top bump-sources \
+	check-floorplan flat-timing clock-insertion spine-tracks slvt-share
 
 # Own checks on the final netlists
 KIT_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
