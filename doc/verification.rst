@@ -71,7 +71,10 @@ first, new PSNs are consecutive and stay below the highest accepted
 ``cum_psn`` plus the window, acknowledgments follow their decision and
 name its path, and late ones are dropped before they fall 1,700 below the
 highest ``cum_psn``. The fabric loses, trims, marks and duplicates packets
-and reorders acknowledgments. A packet's RTT comes from a hash of its
+and reorders acknowledgments. It also delivers some packets late, so that
+later packets are acknowledged with an older ``cum_psn`` and reach the
+scanner. An acknowledgment in order is always stale, since its own
+``cum_psn`` passes its PSN. A packet's RTT comes from a hash of its
 entropy, so a reroute changes it, and some routes and some flows run hot
 for a while. Retransmit requests are answered with a retransmission that
 avoids the original's path, and a timer resends the oldest unacknowledged
@@ -88,7 +91,7 @@ Runs
 The sign-off command passes ``+period_ns`` last, and ``clk`` uses it.
 ``reg_clk`` runs at 10 ns. Cycles are ``clk`` cycles from time 0, and
 times are for one run at a time of the Verilator build on this machine,
-34 s for the ten runs together.
+28 s for the ten runs together (up to 35 s while the machine is busy).
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +103,7 @@ times are for one run at a time of the Verilator build on this machine,
      - Covers
    * - ``+test=latency``
      - 2,000
-     - 1.0
+     - 0.9
      - Each request port alone: opens and transmit requests to flows 0 to
        15 (every slice, twice) one at a time, and a trimmed
        acknowledgment on each acknowledgment port. Decisions and retransmit
@@ -108,7 +111,7 @@ times are for one run at a time of the Verilator build on this machine,
        ``FIGURE tx_latency_max_cycles`` and fails above 12.
    * - ``+test=pairs``
      - 9,900
-     - 4.6
+     - 3.9
      - Two events on one flow at every spacing from 0 to 7 cycles, for the
        pairs tx/tx, tx/ack, ack/tx, ack/ack, retx/tx, tx/retx, retx/ack,
        ack/retx, retx/retx, open/tx, tx/open, open/ack, ack/open and
@@ -147,7 +150,7 @@ times are for one run at a time of the Verilator build on this machine,
        reroute.
    * - ``+test=blocking``
      - 3,800
-     - 1.8
+     - 1.2
      - All four request ports on the flows of slice 3 while the results
        are blocked. ``ready`` must fall and nothing may be lost. The
        request ports then offer nothing while the results are released,
@@ -158,7 +161,7 @@ times are for one run at a time of the Verilator build on this machine,
        released, with the request ports idle.
    * - ``+test=registers``
      - 7,900
-     - 3.6
+     - 2.4
      - Reset values, ID and STATUS, writes to read-only and unmapped
        addresses (including one that is not a multiple of 4), four
        ENTROPY writes during traffic, every counter against the bench's
@@ -166,7 +169,7 @@ times are for one run at a time of the Verilator build on this machine,
        traffic under new settings.
    * - ``+test=resets``
      - 11,500
-     - 5.0
+     - 3.5
      - ``rst_n`` alone in mid-traffic, with requests waiting on both
        transmit ports, which must be taken in the first ready cycle, and
        the flow state, configuration and counters back at their reset
@@ -176,17 +179,18 @@ times are for one run at a time of the Verilator build on this machine,
        read and of a write. ``reg_rst_n`` at each of eight steps of a read
        and of a write.
    * - ``+test=workload``
-     - 7,200
-     - 3.5
+     - 8,200
+     - 3.3
      - All four ports offered every cycle over all 1,024 flows in turn, the
        results always ready. Prints ``FIGURE events_per_cycle`` over 4,000
        cycles after the opens and fails below 3.6. This run gives the
        activity for power. Afterwards each flow in turn gets four packets
-       in a row, so that its acknowledgments meet packets still in flight,
-       which shows a wrong ``limit`` or cursor in any flow's registers.
+       in a row, two in five of them delivered late, so that its
+       acknowledgments meet packets still in flight. This shows a wrong
+       ``limit`` or cursor in any flow's registers.
    * - ``+test=random +seed=1``, ``+seed=2``
      - 8,200 and 8,300
-     - 3.7 each
+     - 3.2 and 2.5
      - Random traffic on all flows, then on 24 of them so that holes and
        reroutes pile up, with random back-pressure and stalls on every
        result port. Odd seeds use a window of 64 packets, a reorder

@@ -1526,8 +1526,8 @@ module spray_tb;
     // Four packets a flow in a row, some of them slow, so that acknowledgments meet packets
     // still in flight
     traffic.burst = 4;
-    traffic.slow_per_mille = 250;
-    tick(1200);
+    traffic.slow_per_mille = 400;
+    tick(2200);
     traffic_on = 0;
     settle();
     check_counters("after the workload");
@@ -1563,6 +1563,7 @@ module spray_tb;
     traffic.trim_per_mille = 15;
     traffic.reopen_per_mille = 2;
     traffic.window = seed % 2 == 1 ? 64 : 256;
+    traffic.episode_per_mille = seed % 2 == 1 ? 300 : 100;
     ready_per_mille = 800;
     stall_per_mille = 5;
     traffic_on = 1;
