@@ -91,7 +91,8 @@ Runs
 The sign-off command passes ``+period_ns`` last, and ``clk`` uses it.
 ``reg_clk`` runs at 10 ns. Cycles are ``clk`` cycles from time 0, and
 times are for one run at a time of the Verilator build on this machine,
-28 s for the ten runs together (up to 35 s while the machine is busy).
+about 29 s for the ten runs together, and up to 40 s while other jobs
+load the machine.
 
 .. list-table::
    :header-rows: 1
@@ -135,13 +136,15 @@ times are for one run at a time of the Verilator build on this machine,
        acknowledgments taken in the same cycle, so that the second relies
        on the scanner's second hole.
    * - ``+test=paths``
-     - 4,600
+     - 5,400
      - 2.0
-     - Two flows with base RTTs of 10 and 100 under one configuration, an
-       RTT rise on one path (weight cut) and on most paths (rate cut,
-       ``congested``). Silent loss, a retransmission lost again, an
-       acknowledgment on a path number of ``PATHS`` or more and a
-       ``retx`` request with such an ``avoid_path``. In-flight counts
+     - One flow in every slice, with base RTTs of 10 and 100 under one
+       configuration, an RTT rise on one path (weight cut) and then on
+       most paths (rate cut, ``congested``), with a rate cut shift whose
+       bits all differ from the reset value. Silent loss, a
+       retransmission lost again, an acknowledgment on a path number of
+       ``PATHS`` or more and a ``retx`` request with such an
+       ``avoid_path``. In-flight counts
        driven to 63 and past it, and to 0 and past it, with the saturation
        visible in the selection and the drain. A fifth cut that stops at
        ``weight_floor``. Sixteen rounds of marked acknowledgments on one
@@ -179,8 +182,8 @@ times are for one run at a time of the Verilator build on this machine,
        read and of a write. ``reg_rst_n`` at each of eight steps of a read
        and of a write.
    * - ``+test=workload``
-     - 8,200
-     - 3.3
+     - 8,300
+     - 3.0
      - All four ports offered every cycle over all 1,024 flows in turn, the
        results always ready. Prints ``FIGURE events_per_cycle`` over 4,000
        cycles after the opens and fails below 3.6. This run gives the

@@ -1009,29 +1009,43 @@ module spray_tb;
     longint none[$];
     max_cycles = 80000;
 
-    // Two base RTTs under one configuration, one path rising, then most paths
-    for (int variant = 0; variant < 2; variant++) begin
-      int flow = 56 + variant;
-      int base_rtt = variant == 0 ? 10 : 100;
+    // Two base RTTs under one configuration, one path rising, then most paths, in every slice.
+    // A quick srtt lets most paths rise before their weight cuts drain them, and the rate cut
+    // shift has every bit off its reset value.
+    begin
+      int flows[SLICES];
       longint start = 5000;
-      open_flow(flow, start, 64);
-      ack_by_path(flow, start, start + 63, start, base_rtt, 0, 0);
+      set_config(ADDR_RATE, 32'h0805_0180);
+      set_config(ADDR_RTT, 32'h0010_0104);
+      for (int s = 0; s < SLICES; s++) begin
+        flows[s] = 56 * SLICES + s;
+        send_tx(-1, flows[s], start, 0, 15, 1);
+        send_run(flows[s], start + 1, 31);
+      end
       drain();
-      send_run(flow, start + 64, 96);
+      for (int s = 0; s < SLICES; s++) ack_by_path(flows[s], start, start + 31, start, s % 2 ? 100 : 10, 0, 0);
       drain();
-      ack_by_path(flow, start + 64, start + 159, start, base_rtt, 8'b0000_0100, 30);
+      for (int s = 0; s < SLICES; s++) send_run(flows[s], start + 32, 48);
       drain();
-      send_run(flow, start + 160, 96);
+      for (int s = 0; s < SLICES; s++)
+        ack_by_path(flows[s], start + 32, start + 79, start, s % 2 ? 100 : 10, 8'b0000_0100, 30);
       drain();
-      ack_by_path(flow, start + 160, start + 255, start, base_rtt, 8'b1011_0101, 30);
+      for (int s = 0; s < SLICES; s++) send_run(flows[s], start + 80, 48);
       drain();
-      for (int j = 0; j < 6; j++) tx_and_wait(j % 2, flow, start + 256 + j);
-      ack_by_path(flow, start + 256, start + 261, start, base_rtt, 8'b1011_0101, 30, 1);
+      for (int s = 0; s < SLICES; s++)
+        ack_by_path(flows[s], start + 80, start + 127, start, s % 2 ? 100 : 10, 8'b0011_1011, 30);
       drain();
-      send_run(flow, start + 262, 40);
+      for (int j = 0; j < 4; j++) begin
+        for (int s = 0; s < SLICES; s++) send_tx(j % 2, flows[s], start + 128 + j);
+        drain();
+      end
+      for (int s = 0; s < SLICES; s++)
+        ack_by_path(flows[s], start + 128, start + 131, start, s % 2 ? 100 : 10, 8'b0011_1011, 30, 1);
       drain();
-      ack_by_path(flow, start + 262, start + 301, start, base_rtt, 0, 0);
+      for (int s = 0; s < SLICES; s++) send_tx(s % 2, flows[s], start + 132);
       drain();
+      set_config(ADDR_RATE, RESET_RATE);
+      set_config(ADDR_RTT, RESET_RTT);
     end
 
     // Silent loss, retransmission and its loss again, acknowledgments on no path
@@ -1528,6 +1542,8 @@ module spray_tb;
     traffic.burst = 4;
     traffic.slow_per_mille = 400;
     tick(2200);
+    traffic.sends_new = 0;
+    tick(200);
     traffic_on = 0;
     settle();
     check_counters("after the workload");
