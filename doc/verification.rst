@@ -144,10 +144,10 @@ load the machine.
        bits all differ from the reset value. Silent loss, a
        retransmission lost again, an acknowledgment on a path number of
        ``PATHS`` or more and a ``retx`` request with such an
-       ``avoid_path``. In-flight counts
-       driven to 63 and past it, and to 0 and past it, with the saturation
-       visible in the selection and the drain. A fifth cut that stops at
-       ``weight_floor``. Sixteen rounds of marked acknowledgments on one
+       ``avoid_path``. In-flight counts driven to 63 and past it, and to
+       0 and past it, with the saturation visible in the selection and
+       the drain. A cut that would leave three active paths, which stops
+       at ``weight_floor``. Sixteen rounds of marked acknowledgments on one
        flow under a high weight floor, which reroute its paths again and
        again. Acknowledgments from a drained path's old route after the
        reroute.
