@@ -56,7 +56,8 @@ set m5_pitch 2.16
 set m5_offset 0.3
 set m6_width 0.288
 set m6_spacing 0.096
-set m6_pitch 10.8
+# floorplan.tcl keeps the M6 track pitch (in database units) in m6_pitch, so the strap pitch needs a name of its own.
+set m6_strap_pitch 10.8
 set m6_offset 1.2
 set m7_width 0.544
 set m7_spacing 0.48
