@@ -1,0 +1,79 @@
+# Multipath spray controller
+
+The spray controller of a 1.6 Tb/s AI-fabric NIC picks a fabric path for
+every packet that the NIC transmits and learns from every acknowledgment.
+It holds 1,024 flows in eight identical slices (`spray_slice`) around a
+crossbar in the top (`spray_top`), sprays each flow over six paths, cuts a
+path's weight on marks and RTT rises, cuts the flow's rate when most paths
+rise, and requests retransmissions from a 256-packet window of
+acknowledgment bits. It is built in ASAP7 at 850 MHz, from RTL to GDS.
+
+<img src="runs/pictures/03_top.png" width="300" alt="spray_top layout: eight slices in two banks along the spine">
+
+**Not signed off.** The open items are listed in `signoff/pending` and
+below.
+
+## Targets and results
+
+Figures come from the runs named beside them (`runs/index.rst`). "Flat"
+means both levels with extracted parasitics, all eight slices in place.
+
+| Target | Limit | Measured | Where |
+|---|---|---|---|
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns | flat +42.5 ps; slice sign-off +52.2 ps | `make flat-timing` at 55f1927; slice sign-off at 4d61dbe |
+| Hold at FF (and SS) | 0 ps | flat +8.3 ps; slice sign-off +9.3 ps | same |
+| Transmit request to decision, farthest slice | 12 cycles | 9 cycles | bench `latency`, 4d61dbe |
+| Sustained events per cycle, flows spread evenly | 3.6 | 3.917 | bench `workload`, 4d61dbe |
+| Clock insertion, `clk` to every flop and macro | 595 ps | 383.4 ps (slow corner) | `make clock-insertion` at 55f1927 |
+| Clock skew over both levels | 100 ps | 37.1 ps (slow), 45.6 ps (fast) | same |
+| SLVT share | 25% | slice 8.3%, top 3.0%, flat 7.8% | `make slvt-share` at 55f1927 |
+| Slice utilisation | 54% | 53.3% at floorplan, 56.1% routed | run 02 |
+| Channels between slices | 12 um | 11.7 um | run 03 |
+| Spine wires on M4 and M6 | half the tracks | 46.6% | `make spine-tracks` at 55f1927 |
+| Static IR drop | slice 0.7%, top 2.3% | slice 0.65%; top 2.54% (open) | sign-off runs |
+| Slice routing layers | M1 to M5 | signals M2 to M5, supply pins M6 | run 02 |
+| Top routing layers | M1 to M7, M8/M9 power | as planned | run 03 |
+| Cells | about 208,000 (estimate) | about 333,000 | run 01 |
+
+## RTL freeze
+
+The RTL is frozen at commit 6b1596a. After it, an RTL change needs a
+reason from a report, a review or a failing test, written in its commit
+message.
+
+## Building
+
+`make` targets build each level in stages, each restarting from the last
+stage's database in `build/`:
+
+* slice: `synth-slice floorplan-slice place-slice cts-slice route-slice
+  finish-slice views-slice`
+* top: `synth-top floorplan-top place-top cts-top route-top finish-top`
+  (needs the slice's views)
+* own checks: `check-placed-slice equiv-slice check-floorplan flat-timing
+  clock-insertion spine-tracks slvt-share scan-flush xcheck`
+* `model` runs the protocol models (outside CI, needs the `rumur` package).
+
+The test command is `bash .ci/run`, which installs what it needs and runs
+`make ci`: the bench with its mutants at both levels, the slice through
+placement with its own checks and the equivalence proof, and the early
+sign-off of both levels.
+
+## Tools
+
+* `signoff`, the machine's sign-off command, is required. Its
+  configuration is in `signoff/`, and only SIGNOFF PASS is signed off.
+* Synthesis, place and route, simulation and equivalence run on the tools
+  that `tools/README.rst` names, with their versions and the step each one
+  runs. Only `tools/` names them.
+* Open tools: OpenROAD (`openroad`, `sta`) for the own checks and
+  pictures, KLayout for the GDS merge, Verilator for the bench, and rumur
+  for the models.
+
+## Documents
+
+* `doc/spec.rst`: the specification, with its floorplan, clocking and the
+  derivation of the main sizes.
+* `doc/interface.rst`: ports, words, registers, resets and usage rules.
+* `doc/design_review.rst`, `doc/models.rst`, `doc/verification.rst`.
+* `runs/index.rst`: the table of runs and their records.
