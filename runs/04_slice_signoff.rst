@@ -28,20 +28,25 @@ on the synthesized and the final netlist pass from three random starts and
 from all ones. The rtl check proves all but 27 of 38,824 compare points
 and covers those with 20,000 random cycles.
 
-The first whole run of this layout, started at commit ee8ea86, failed three more
-checks, each fixed before this run:
+Two earlier whole runs failed more checks, each fixed before this run.
+The first ran on the layout before run 02, the second on run 02's layout
+from commit ee8ea86.
 
-* rtl: the sign-off's RTL reader was killed for memory while expanding the
-  queue's 32-bit modulo into eighty dividers. The queue now wraps its
-  pointers by one subtraction (commit 2fef9d4).
-* gatesim: every gate run stopped at its first edge on a credit assertion
-  in the column merge, because the run starts from random state and the
-  assertion does not wait for the reset. Assertions now wait until their
-  module has seen eight reset cycles in a row (commits 963416c, 7e280f4,
-  6b1596a).
-* structure: 48 unread slice inputs, the upper bits of ``cum_psn`` on
-  every lane. The event now carries ``cum_psn`` modulo 4096 (commit
-  ee8ea86).
+* structure (first run): 48 unread slice inputs, the upper bits of
+  ``cum_psn`` on every lane. The event now carries ``cum_psn`` modulo 4096
+  (commit ee8ea86, which run 02 includes).
+* rtl (both runs): the sign-off's RTL reader was killed for memory while
+  expanding the queue's 32-bit modulo into eighty dividers. The queue now
+  wraps its pointers by one subtraction (commit 2fef9d4).
+* gatesim (second run): every gate run stopped at its first edge on a
+  credit assertion in the column merge, because the run starts from random
+  state and the assertion did not wait for the reset. Assertions now wait
+  until their module has seen eight reset cycles in a row (commits
+  963416c, 7e280f4 and 6b1596a).
+
+The RTL changes after run 02 touch only the queue's pointer arithmetic and
+the assertions, so the layout was kept, and the rtl and equiv checks
+compare it with the RTL as it now stands.
 
 The 7 surviving mutants are listed in ``signoff/pending``. They sit in the
 LFSR taps, the scanner's second hole in the wrapped part of the bitmap,
