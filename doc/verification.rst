@@ -248,7 +248,14 @@ Where the specification leaves room, the model takes these readings.
 Not covered
 -----------
 
-* Scan. ``scan_en`` and ``scan_in`` are held at 0.
+* Scan in the bench. ``scan_en`` and ``scan_in`` are held at 0. Shifting
+  through every chain of the final netlists is the own check
+  ``make scan-flush``, and ``make xcheck`` runs the RTL and the flat top
+  netlist from unknown state in the four-state simulator.
+* The counterexample sequences of the protocol models (``doc/models.rst``)
+  are not yet bench cases of their own. The ``pairs`` and ``recovery`` runs
+  cover the same situations, but the sequences were not checked one by one
+  against them.
 * ``PATHS`` other than the package value. The model and the bench follow
   the package, but no run builds with 8 or 10.
 * The order of the rotating tie-break and of the LFSR candidates, which
