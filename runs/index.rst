@@ -12,4 +12,5 @@ Run  What                            Stage reached   Setup WNS  TNS   Hold WNS  
 02   Slice, PATHS 6                  GDS and views   +35.2      0     +9.7      0         0    7,896 um2
 03   Top around run 02's views       GDS             +118.8     0     +8.4      0         0    6,272 um2
 04   Slice sign-off, whole           sign-off        +52.2      0     +9.3      0         0    7,831 um2
+05   Top with the full grid          GDS, sign-off   +150.2     0     +9.3      0         0    6,421 um2
 ===  ==============================  ==============  =========  ====  ========  ========  ===  ==============
