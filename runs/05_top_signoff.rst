@@ -31,15 +31,16 @@ slice's scan output on a net with its port's name, which the written
 netlist joined to the port with a second driver. Both were fixed in the
 flow before this layout (commits 424b29f and 4db82dd).
 
-Sign-off, as far as the run had come when this record was written: lock,
-placement, size, structure, design, grid, equiv, crossings, parasitics,
-electrical, slack, corners, rtl, macros, lvs, coverage, power, bench,
-exceptions, clocks, constrained, sdc and ir pass. gatesim, routing, drc,
-mutants, levels and record were still running. The same layout's routing
-check, run alone before, found 16 end-of-line markers on M5
-(Lef58EolKeepOut) where top wires end at the pin edges of the slices in
-column 0, which the router's own check does not report. They are listed
-in ``signoff/pending``.
+Sign-off, as far as the run had come after 55 minutes: lock, placement,
+size, structure, design, grid, equiv, crossings, parasitics, electrical,
+slack, corners, rtl, macros, lvs, coverage, power, bench, exceptions,
+clocks, constrained, sdc, ir and gatesim pass. Routing fails with 16
+end-of-line markers on M5 (Lef58EolKeepOut) where top wires end at the pin
+edges of the slices in column 0, which the router's own check does not
+report. drc (a fifth of the die's 10 um windows) and mutants were still
+running, so levels and record were not reached and the run wrote no
+figures. The top's mutants (24 of 30 in CI's draw), the routing markers
+and levels stand in ``signoff/pending``. drc of this layout is unchecked.
 
 Own checks on this layout:
 
