@@ -10,9 +10,14 @@ acknowledgment bits. It is built in ASAP7 at 850 MHz, from RTL to GDS.
 
 <img src="runs/pictures/05_top.png" width="300" alt="spray_top layout: eight slices in two banks along the spine">
 
-**Not signed off.** The slice's whole sign-off fails only on mutants (23
-of 30 caught, 85% required), and the top's depends on the slice. Every
-open item stands in `signoff/pending`.
+**Not signed off.** Closed: both levels reach GDS with their views, the
+slice's whole sign-off passes every check but mutants (run 04, commit
+4d61dbe), and the top's run passes 24 checks including IR drop and the
+gate-level runs (run 05, commit 5df8bd6). Open, each in `signoff/pending`
+with its figure: mutants at both levels (23 and 24 of 30 caught, 85%
+required), 16 M5 end-of-line markers at the top where wires meet the
+column-0 slices' pin edges, and the top's `levels` check. The top's DRC
+and mutant checks had not finished in run 05, so top DRC is unchecked.
 
 ## Targets and results
 
@@ -21,20 +26,20 @@ means both levels with extracted parasitics, all eight slices in place.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns | flat +42.5 ps; slice sign-off +52.2 ps; top sign-off: see run 05 | `make flat-timing` on run 05's layout; run 04 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns | flat +42.5 ps; slice sign-off +52.2 ps; top alone +150.2 ps (flow extraction) | `make flat-timing` on run 05's layout (5df8bd6); run 04 (4d61dbe) |
 | Hold at FF (and SS) | 0 ps | flat +9.3 ps; slice sign-off +9.3 ps | same |
 | Transmit request to decision, farthest slice | 12 cycles | 9 cycles | bench `latency`, commit 4d61dbe |
 | Sustained events per cycle, flows spread evenly | 3.6 | 3.917 | bench `workload`, commit 4d61dbe |
-| Clock insertion, `clk` to every flop and macro | 595 ps | 392.9 ps (SS), 313.5 ps (TT), 276.4 ps (FF) | `make clock-insertion` on run 05's layout |
+| Clock insertion, `clk` to every flop and macro | 595 ps | 392.9 ps (SS), 313.5 ps (TT), 276.4 ps (FF) | `make clock-insertion` on run 05's layout, commit 5df8bd6 |
 | Clock skew over both levels | 100 ps | 38.5 ps (SS), 29.5 ps (TT), 30.6 ps (FF) | same |
-| SLVT share | 25% | slice 9.9%, top 2.5%, flat 9.1% | `make slvt-share` on run 05's layout |
-| Slice utilisation | 54% | 53.3% at floorplan, 56.1% routed | run 02 |
-| Channels between slices | 12 um | 11.7 um | run 03 |
-| Spine wires on M4 and M6 | half the tracks | 47.8% (M6 alone 49.9%) | `make spine-tracks` on run 05's layout |
-| Static IR drop | slice 0.7%, top 2.3% | slice 0.65%, top: see run 05 | runs 04 and 05 |
-| Slice routing layers | M1 to M5 | signals M2 to M5, supply pins M6 | run 02 |
-| Top routing layers | M1 to M7, M8/M9 power | as planned | run 05 |
-| Cells | about 208,000 (estimate) | 385,000 placed flat (333,000 synthesized) | `make slvt-share`; run 01 |
+| SLVT share | 25% | slice 9.9%, top 2.5%, flat 9.1% | `make slvt-share` on run 05's layout, commit 5df8bd6 |
+| Slice utilisation | 54% | 53.3% at floorplan, 56.1% routed | run 02, commit ee8ea86 |
+| Channels between slices | 12 um | 11.7 um | run 03, commit ee8ea86 |
+| Spine wires on M4 and M6 | half the tracks | 47.8% (M6 alone 49.9%) | `make spine-tracks` on run 05's layout, commit 5df8bd6 |
+| Static IR drop | slice 0.7%, top 2.3% | slice 0.65%, top 0.22% (VDD), 0.24% (VSS) | run 04 (4d61dbe), run 05 (5df8bd6) |
+| Slice routing layers | M1 to M5 | signals M2 to M5, supply pins M6 | run 02, commit ee8ea86 |
+| Top routing layers | M1 to M7, M8/M9 power | as planned | run 05, commit 5df8bd6 |
+| Cells | about 208,000 (estimate) | 385,000 placed flat (333,000 synthesized) | `make slvt-share` at 5df8bd6; run 01 (07743a3) |
 
 ## RTL freeze
 
