@@ -16,6 +16,17 @@ set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
 unset_case_analysis [get_ports $scan_enable]
 
+# No vias onto the register files' pins. Their M4 pins sit 24 nm from the supply rails inside the
+# outline, and a via at a pin's inner end shorts to the rail, so the pins are reached on M4 from outside.
+set block [ord::get_db_block]
+set pin_cut [[[ord::get_db] getTech] findLayer $macro_pin_cut]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        odb::dbObstruction_create $block $pin_cut [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+}
+
 # Global route
 global_route -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing

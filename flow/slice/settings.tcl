@@ -84,6 +84,7 @@ set cts_max_slew 50
 
 # Routing
 set route_setup_margin 10
+set macro_pin_cut V4
 set top_routing_layer M5
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set reroute_rounds 3
@@ -92,4 +93,5 @@ set reroute_reach 1.0
 # Results
 set physical_cells {TAPCELL* FILLER*}
 set abstract_edge 1.0
+set abstract_pin_reach 0.048
 set abstract_open_layers {M6}
