@@ -73,6 +73,8 @@
       "+test=registers",
       "+test=resets",
       "+test=workload",
+      "+test=cases",
+      "+test=flows",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -241,6 +241,18 @@ SPEC_CURSOR             No cursor of the acknowledgment one    Cursor differs fr
 SPEC_OPEN               No open one ahead                      Cursor differs from the sequential model
 ======================  =====================================  ==============================================
 
+The testbench plays every case in its ``cases`` run (see the verification
+plan), each on a flow of its own rather than flow 5, and checks the
+retransmit requests that the case names by PSN, reason and causing
+acknowledgment, next to the reference model's checks. Events back to back
+are presented on one port in consecutive cycles while the slice has
+nothing else to do. Two cases cannot be played exactly as written, because
+part of them belongs to the port pipeline. In A5 the late acknowledgment
+of the closed flow is never presented, since the pipeline must drop it,
+so the bench instead sends two more packets of the reopened flow and
+acknowledges them. In A3 and A9 the bench resends the oldest packet
+itself after a quiet spell, as the pipeline's timer would.
+
 The testbench cases, in the order of the table, are the following.
 
 A1

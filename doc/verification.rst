@@ -28,8 +28,11 @@ a weight, RTT, in-flight count or bitmap bit shows up in a later result.
 
 A decision's path is accepted when, for some ``k`` of 0, 1 or 2, it is a
 best eligible path in the flow's state without its last ``k`` events, with
-the paths chosen by the transmit requests among those events excluded. Ties
-are free, since the rotating pointer is not modelled. The bench narrows
+the paths chosen by the transmit requests among those events excluded. The
+model does not follow the rotating pointer, so ties are free, with one
+exception. An ``open`` without ``retx`` ties every path, so when the transmit
+request before it in the same slice was such an open too, its path must be
+the next one after that open's path, modulo ``PATHS``. The bench narrows
 ``k`` where it can prove more. Events leave a slice's pipeline in issue
 order, so once a decision of some event in a slice has been seen, every
 event accepted before it in that slice has passed the update stage. Runs
@@ -90,9 +93,9 @@ Runs
 
 The sign-off command passes ``+period_ns`` last, and ``clk`` uses it.
 ``reg_clk`` runs at 10 ns. Cycles are ``clk`` cycles from time 0, and
-times are for one run at a time of the Verilator build on this machine,
-about 29 s for the ten runs together, and up to 40 s while other jobs
-load the machine.
+times are for the Verilator build on this machine with four runs at a
+time, about 31 s for the twelve runs together. Other jobs on the machine
+can add a sixth to that, which still stays under the limit of 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -121,12 +124,11 @@ load the machine.
        loop). Spaced decisions and the remaining acknowledgments follow.
        One flow crosses the 24-bit PSN wrap.
    * - ``+test=recovery``
-     - 13,600
-     - 5.2
+     - 9,700
+     - 3.1
      - Bursts of acknowledgments over five holes at spacings 0, 1 and 2,
        each hole requested once and in order. ``cum_psn`` 370 past the
-       cursor and then a loss, and again 2,200 past a cursor that stood
-       still. A trimmed packet behind an older loss, without a later
+       cursor and then a loss. A trimmed packet behind an older loss, without a later
        acknowledgment, with one, and with its retransmission acknowledged
        first. A late duplicate below the highest ``cum_psn`` whose bit
        stands for a lost newer packet, and a retransmission below
@@ -134,7 +136,8 @@ load the machine.
        The last PSN inside the window and the reuse of its bits. In every
        slice, holes at every bitmap position, each exposed by one of two
        acknowledgments taken in the same cycle, so that the second relies
-       on the scanner's second hole.
+       on the scanner's second hole. A ``cum_psn`` 2,100 past a cursor that
+       stood still is case A7 of the ``cases`` run.
    * - ``+test=paths``
      - 5,400
      - 2.0
@@ -191,6 +194,36 @@ load the machine.
        in a row, two in five of them delivered late, so that its
        acknowledgments meet packets still in flight. This shows a wrong
        ``limit`` or cursor in any flow's registers.
+   * - ``+test=cases``
+     - 5,100
+     - 2.1
+     - The cases A1 to A9 and P1 to P7 of the protocol models (models
+       document, "Faults and testbench cases"), at the reset
+       configuration, each on a flow of its own. Besides the model's checks, each case ends with a check
+       of the number of retransmit requests of its flow, with the PSN,
+       reason and causing acknowledgment of each, as the case states.
+       Case A7, with 2,100 packets acknowledged in order, runs alongside
+       the others on the second port of each kind.
+   * - ``+test=flows``
+     - 6,100
+     - 2.5
+     - Every flow in turn: an open at a PSN whose position is 0, two
+       packets, a trimmed acknowledgment and a clean one, which must give
+       exactly the trimmed request. A floor or limit bit held at 1 in any
+       row of any slice shows as a lost or an extra request, and the 128
+       opens in a row in each slice check the tie-break rotation. Then, in
+       every slice and with the deciding acknowledgment right behind
+       another event of its flow, two behind it or further back: a fourth
+       path rising after three (flow-wide congestion exactly at its
+       boundary), and a ``cum_psn`` that raises the floor while the
+       reorder point lands 6 above or 4 below the old limit with a hole
+       between (reorder threshold 8). Next, with the scan range wrapped
+       past bitmap index 255 and no hole above the cursor, two
+       acknowledgments back to back take the first two holes below it,
+       at index pairs 3/4, 9/10, 69/70, 98/104, 116/117 and 197/203, so
+       that the pairs meet at several levels of the scanner's search, in
+       every slice. Last, a weight step of 1,024, whose raise must show
+       in the next selections.
    * - ``+test=random +seed=1``, ``+seed=2``
      - 8,200 and 8,300
      - 3.2 and 2.5
@@ -252,14 +285,11 @@ Not covered
   through every chain of the final netlists is the own check
   ``make scan-flush``, and ``make xcheck`` runs the RTL and the flat top
   netlist from unknown state in the four-state simulator.
-* The counterexample sequences of the protocol models (``doc/models.rst``)
-  are not yet bench cases of their own. The ``pairs`` and ``recovery`` runs
-  cover the same situations, but the sequences were not checked one by one
-  against them.
 * ``PATHS`` other than the package value. The model and the bench follow
   the package, but no run builds with 8 or 10.
-* The order of the rotating tie-break and of the LFSR candidates, which
-  the model accepts in any order.
+* The rotating tie-break outside runs of opens, and the LFSR's sequence,
+  which the specification leaves to the design. A rerouted offset is
+  only checked to be new.
 * Configuration writes other than ENTROPY while requests are in flight.
   The specification lets those requests see either value.
 * Traffic that breaks the usage rules.

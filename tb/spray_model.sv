@@ -132,6 +132,7 @@ package spray_model_pkg;
     bit trimmed = 0;
     settings_t cfg;
     int other_bases[$];
+    longint tie_after = -1;
 
     function string describe();
       if (is_ack)
@@ -243,6 +244,17 @@ package spray_model_pkg;
     longint trims;
     longint stale_acks;
     longint lookback_used[3];
+    longint rotations_checked;
+
+    // Retransmit requests matched, per flow: the word and the PSN of the acknowledgment behind it
+    bit [63:0] rtx_log[FLOWS][$];
+    bit [23:0] rtx_cause[FLOWS][$];
+
+    // Tie-break rotation: the last transmit request of each slice, and paths by sequence number
+    longint last_tx_seq[SLICES];
+    bit last_tx_tied[SLICES];
+    int path_by_seq[longint];
+    longint tie_before[longint];
 
     function new();
       for (int f = 0; f < FLOWS; f++) flows[f] = new();
@@ -259,6 +271,11 @@ package spray_model_pkg;
       trims = 0;
       stale_acks = 0;
       lookback_used = '{0, 0, 0};
+      rotations_checked = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        last_tx_seq[s] = -1;
+        last_tx_tied[s] = 0;
+      end
     endfunction
 
     function void fail(string what);
@@ -280,10 +297,29 @@ package spray_model_pkg;
           seen_rtx_cycle[port][f].delete();
           want_rtx[port][f].delete();
         end
+        rtx_log[f].delete();
+        rtx_cause[f].delete();
       end
+      for (int s = 0; s < SLICES; s++) begin
+        last_tx_seq[s] = -1;
+        last_tx_tied[s] = 0;
+      end
+      path_by_seq.delete();
+      tie_before.delete();
     endfunction
 
     function void accept(spray_event e);
+      // An open ties every path, so two opens in a row in one slice take consecutive paths
+      if (!e.is_ack) begin
+        int slice = e.flow % SLICES;
+        bit tied = e.open && !(e.retx && e.avoid_path < PATHS);
+        if (tied && last_tx_tied[slice]) begin
+          e.tie_after = last_tx_seq[slice];
+          tie_before[last_tx_seq[slice]] = e.seq;
+        end
+        last_tx_seq[slice] = e.seq;
+        last_tx_tied[slice] = tied;
+      end
       pending[e.flow].push_back(e);
       owed++;
       settle(e.flow);
@@ -333,6 +369,8 @@ package spray_model_pkg;
         longint cycle = seen_rtx_cycle[port][flow].pop_front();
         owed -= 2;
         retransmits_checked++;
+        rtx_log[flow].push_back(seen);
+        rtx_cause[flow].push_back(want.cause.psn);
         if (seen != want.data)
           fail($sformatf("rtx%0d@%0d flow %0d: seen psn %0d path %0d reason %0d, expected psn %0d path %0d reason %0d from %s",
                          port, cycle, flow, seen[33:10], seen[37:34], seen[39:38], want.data[33:10],
@@ -399,6 +437,16 @@ package spray_model_pkg;
       return 0;
     endfunction
 
+    function void check_rotation(longint first, longint second, string where);
+      rotations_checked++;
+      if (path_by_seq[second] != (path_by_seq[first] + 1) % PATHS)
+        fail($sformatf("%s: open #%0d took path %0d right after open #%0d on path %0d in its slice, expected path %0d",
+                       where, second, path_by_seq[second], first, path_by_seq[first],
+                       (path_by_seq[first] + 1) % PATHS));
+      path_by_seq.delete(first);
+      tie_before.delete(first);
+    endfunction
+
     // Drain rule
     function void drain(flow_state s, int p, settings_t cfg);
       if (p >= PATHS) return;
@@ -440,6 +488,11 @@ package spray_model_pkg;
 
       if (!selection_ok(s, e, chosen, note))
         fail($sformatf("%s: path %0d is not a best eligible path%s", where, chosen, note));
+      if (e.open) path_by_seq[e.seq] = chosen;
+      if (e.tie_after >= 0 && path_by_seq.exists(e.tie_after))
+        check_rotation(e.tie_after, e.seq, where);
+      if (tie_before.exists(e.seq) && path_by_seq.exists(tie_before[e.seq]))
+        check_rotation(e.seq, tie_before[e.seq], where);
       if (chosen >= PATHS) begin
         s.remember(-1);
         return;

@@ -511,6 +511,14 @@ module spray_tb;
     return decision_path[k];
   endfunction
 
+  // An acknowledgment once the decision of its packet is out, so that acknowledgments follow a
+  // stream of transmit requests
+  task automatic ack_decided(int port, int flow, longint psn, longint cum, bit trimmed = 0);
+    longint start = cycle;
+    while (!decision_path.exists(key(flow, psn)) && cycle - start < 2000) tick();
+    send_ack(port, flow, psn, cum, path_of(flow, psn), 20, 0, trimmed);
+  endtask
+
   // One transmit request, waiting for its decision
   task automatic tx_and_wait(int port, int flow, longint psn, bit retx = 0, int avoid_path = 15,
                              bit open = 0);
@@ -899,29 +907,6 @@ module spray_tb;
       drain();
       retransmit(0, flow, start + 266);
       ack_psn(1, flow, start + 266, start);
-      drain();
-    end
-
-    // cum_psn more than half the position range past a cursor that stood still
-    begin
-      int flow = 50;
-      longint start = 20000;
-      open_flow(flow, start, 40);
-      ack_all_but(flow, start, start + 39, start, '{start + 2});
-      drain();
-      retransmit(0, flow, start + 2);
-      ack_psn(1, flow, start + 2, start);
-      drain();
-      for (longint first = start + 40; first < start + 2240; first += 200) begin
-        send_run(flow, first, 200);
-        drain();
-        if (first + 199 >= start + 2200) ack_all_but(flow, first, first + 199, start, '{start + 2210});
-        else ack_all_but(flow, first, first + 199, start, none);
-        drain();
-      end
-      send_run(flow, start + 2240, 40);
-      drain();
-      ack_all_but(flow, start + 2240, start + 2279, start, none);
       drain();
     end
 
@@ -1512,6 +1497,475 @@ module spray_tb;
     cfg_next = cfg_now;
   endtask
 
+  // Protocol model cases
+  // Each case runs on a flow of its own and ends with a check of the retransmit requests that it
+  // must give: PSN, reason and the PSN of the acknowledgment behind each. The long in-order case
+  // runs alongside the others on the second port of each kind, so a case waits only for its flow.
+  function automatic bit flow_quiet(int flow, int port);
+    if (queue_data[port].size() > 0 || queue_data[2 + port].size() > 0 || req_valid[port] || req_valid[2 + port])
+      return 0;
+    if (model.pending[flow].size() > 0) return 0;
+    for (int p = 0; p < 2; p++)
+      if (model.want_rtx[p][flow].size() > 0 || model.seen_rtx[p][flow].size() > 0 ||
+          model.seen_dec[p][flow].size() > 0)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_flow(int flow, int port, int quiet = 0);
+    longint start = cycle;
+    longint calm = 0;
+    forever begin
+      tick();
+      if (flow_quiet(flow, port)) calm++;
+      else calm = 0;
+      if (calm > quiet) break;
+      if (cycle - start > 6000) begin
+        fail($sformatf("%s: flow %0d still owes results after 6000 cycles", test_name, flow));
+        model.report_backlog();
+        break;
+      end
+    end
+  endtask
+
+  task automatic case_end(string name, int flow, int port, longint psns[$], int reasons[$], longint causes[$]);
+    bit [63:0] seen[$];
+    bit [23:0] cause[$];
+    wait_flow(flow, port, QUIET_CYCLES);
+    seen = model.rtx_log[flow];
+    cause = model.rtx_cause[flow];
+    model.rtx_log[flow].delete();
+    model.rtx_cause[flow].delete();
+    if (seen.size() != psns.size())
+      fail($sformatf("case %s: %0d retransmit requests, expected %0d", name, seen.size(), psns.size()));
+    foreach (psns[j]) begin
+      int found = -1;
+      foreach (seen[n])
+        if (found < 0 && seen[n][33:10] == psns[j][23:0] && seen[n][39:38] == reasons[j][1:0] &&
+            cause[n] == causes[j][23:0])
+          found = n;
+      if (found < 0) begin
+        fail($sformatf("case %s: no retransmit request of %0d (reason %0d) at the acknowledgment of %0d",
+                       name, psns[j], reasons[j], causes[j]));
+      end else begin
+        seen.delete(found);
+        cause.delete(found);
+      end
+    end
+  endtask
+
+  // Requests of one flow on one port of each kind
+  task automatic tx_run(int port, int flow, longint first, int count, longint at = 0);
+    for (int j = 0; j < count; j++) send_tx(port, flow, first + j, 0, 15, 0, at);
+  endtask
+
+  task automatic acks_in_order(int port, int flow, longint first, longint last, longint cum,
+                               bit cum_follows = 0);
+    for (longint psn = first; psn <= last; psn++)
+      send_ack(port, flow, psn, cum_follows ? psn + 1 : cum, path_of(flow, psn));
+  endtask
+
+  task automatic tx_wait(int port, int flow, longint psn, bit retx = 0, int avoid_path = 15, bit open = 0);
+    send_tx(port, flow, psn, retx, avoid_path, open);
+    wait_flow(flow, port);
+  endtask
+
+  // Packets first to last sent and acknowledged in order, in batches inside the window
+  task automatic in_order(int port, int flow, longint first, longint last);
+    for (longint batch = first; batch <= last; batch += 200) begin
+      longint stop = batch + 199 > last ? last : batch + 199;
+      tx_run(port, flow, batch, int'(stop - batch + 1));
+      wait_flow(flow, port);
+      acks_in_order(port, flow, batch, stop, 0, 1);
+      wait_flow(flow, port);
+    end
+  endtask
+
+  task automatic run_cases();
+    max_cycles = 30000;
+    fork
+      case_seven();
+      cases_one_by_one();
+    join
+  endtask
+
+  // A7: more than half the position range acknowledged in order, then a loss
+  task automatic case_seven();
+    int flow = 27;
+    tx_wait(1, flow, 0, 0, 15, 1);
+    send_ack(1, flow, 0, 1, path_of(flow, 0));
+    in_order(1, flow, 1, 2100);
+    tx_run(1, flow, 2101, 40);
+    wait_flow(flow, 1);
+    acks_in_order(1, flow, 2102, 2140, 2101);
+    case_end("A7", flow, 1, '{2101}, '{REASON_HOLE}, '{2134});
+  endtask
+
+  task automatic cases_one_by_one();
+    longint none[$];
+    int no_reason[$];
+
+    // A1: a stale acknowledgment whose bit stands for a newer packet
+    begin
+      int flow = 21;
+      tx_wait(0, flow, 0, 0, 15, 1);
+      tx_wait(0, flow, 1);
+      send_ack(0, flow, 1, 2, path_of(flow, 1));
+      wait_flow(flow, 0);
+      tx_run(0, flow, 2, 255);
+      wait_flow(flow, 0);
+      send_ack(0, flow, 0, 1, path_of(flow, 0));
+      acks_in_order(0, flow, 2, 255, 0, 1);
+      wait_flow(flow, 0);
+      tx_run(0, flow, 257, 33);
+      wait_flow(flow, 0);
+      acks_in_order(0, flow, 257, 289, 256);
+      case_end("A1", flow, 0, '{256}, '{REASON_HOLE}, '{289});
+    end
+
+    // A2: the last packet inside the window
+    begin
+      int flow = 22;
+      tx_wait(0, flow, 0, 0, 15, 1);
+      tx_run(0, flow, 1, 255);
+      wait_flow(flow, 0);
+      send_ack(0, flow, 0, 1, path_of(flow, 0));
+      wait_flow(flow, 0);
+      tx_wait(0, flow, 256);
+      send_ack(0, flow, 256, 1, path_of(flow, 256));
+      case_end("A2", flow, 0, '{1}, '{REASON_HOLE}, '{256});
+    end
+
+    // A3: every packet lost, the timer resends the oldest
+    begin
+      int flow = 23;
+      tx_wait(0, flow, 0, 0, 15, 1);
+      tx_run(0, flow, 1, 3);
+      wait_flow(flow, 0);
+      tick(200);
+      tx_wait(0, flow, 0, 1, path_of(flow, 0));
+      send_ack(0, flow, 0, 1, path_of(flow, 0));
+      case_end("A3", flow, 0, none, no_reason, none);
+    end
+
+    // A4: one hole, two acknowledgments past it
+    begin
+      int flow = 24;
+      tx_wait(0, flow, 0, 0, 15, 1);
+      tx_run(0, flow, 1, 40);
+      wait_flow(flow, 0);
+      send_ack(0, flow, 33, 0, path_of(flow, 33));
+      wait_flow(flow, 0, QUIET_CYCLES);
+      send_ack(0, flow, 32, 0, path_of(flow, 32));
+      case_end("A4", flow, 0, '{0}, '{REASON_HOLE}, '{33});
+    end
+
+    // A5: a flow opened again, the closed flow's late acknowledgment dropped by the port pipeline
+    begin
+      int flow = 25;
+      tx_wait(0, flow, 0, 0, 15, 1);
+      tx_wait(0, flow, 1);
+      send_ack(0, flow, 1, 2, path_of(flow, 1));
+      tx_wait(0, flow, 100, 0, 15, 1);
+      tx_run(0, flow, 101, 2);
+      wait_flow(flow, 0);
+      acks_in_order(0, flow, 100, 102, 0, 1);
+      case_end("A5", flow, 0, none, no_reason, none);
+    end
+
+    // A6: an acknowledgment below floor, and a late one after the floor has moved
+    begin
+      int flow = 26;
+      tx_wait(0, flow, 0, 0, 15, 1);
+      tx_run(0, flow, 1, 3);
+      wait_flow(flow, 0);
+      send_ack(0, flow, 2, 0, path_of(flow, 2));
+      case_end("A6, first part", flow, 0, none, no_reason, none);
+      tx_wait(0, flow, 0, 0, 15, 1);
+      tx_wait(0, flow, 1);
+      send_ack(0, flow, 1, 2, path_of(flow, 1));
+      send_ack(0, flow, 0, 1, path_of(flow, 0));
+      wait_flow(flow, 0);
+      tx_run(0, flow, 2, 256);
+      wait_flow(flow, 0);
+      send_ack(0, flow, 1, 1, path_of(flow, 1));
+      acks_in_order(0, flow, 2, 256, 0, 1);
+      wait_flow(flow, 0);
+      tx_run(0, flow, 258, 33);
+      wait_flow(flow, 0);
+      acks_in_order(0, flow, 258, 290, 257);
+      case_end("A6", flow, 0, '{257}, '{REASON_HOLE}, '{290});
+    end
+
+    // A8: one packet trimmed three times
+    begin
+      int flow = 28;
+      tx_wait(0, flow, 0, 0, 15, 1);
+      for (int round = 0; round < 3; round++) begin
+        send_ack(0, flow, 0, 0, path_of(flow, 0), 20, 0, 1);
+        wait_flow(flow, 0);
+        tx_wait(0, flow, 0, 1, path_of(flow, 0));
+      end
+      send_ack(0, flow, 0, 1, path_of(flow, 0));
+      case_end("A8", flow, 0, '{0, 0, 0}, '{REASON_TRIMMED, REASON_TRIMMED, REASON_TRIMMED}, '{0, 0, 0});
+    end
+
+    // A9: a retransmission lost again, recovered by the timer
+    begin
+      int flow = 29;
+      tx_wait(0, flow, 0, 0, 15, 1);
+      tx_run(0, flow, 1, 40);
+      wait_flow(flow, 0);
+      acks_in_order(0, flow, 1, 40, 0);
+      wait_flow(flow, 0);
+      tx_wait(0, flow, 0, 1, path_of(flow, 0));
+      tick(200);
+      tx_wait(0, flow, 0, 1, path_of(flow, 0));
+      send_ack(0, flow, 0, 41, path_of(flow, 0));
+      case_end("A9", flow, 0, '{0}, '{REASON_HOLE}, '{33});
+    end
+
+    // P1: a transmit request 1 to 6 cycles behind a clean acknowledgment
+    for (int k = 1; k <= 6; k++) begin
+      int flow = 37 + 8 * k;
+      longint at;
+      tx_wait(0, flow, 0, 0, 15, 1);
+      at = cycle + 4;
+      send_ack(0, flow, 0, 1, path_of(flow, 0), 20, 0, 0, at);
+      send_tx(0, flow, 1, 0, 15, 0, at + k);
+      wait_flow(flow, 0);
+      if (model.rate_of(flow) != 8'h81)
+        fail($sformatf("case P1, spacing %0d: rate %0d, expected %0d", k, model.rate_of(flow), 8'h81));
+      case_end("P1", flow, 0, none, no_reason, none);
+    end
+
+    // P2: three transmit requests back to back avoid each other's paths
+    begin
+      int flow = 37;
+      longint at = cycle + 4;
+      for (int psn = 0; psn < 3; psn++) send_tx(0, flow, psn, 0, 15, psn == 0, at + psn);
+      wait_flow(flow, 0);
+      if (path_of(flow, 0) == path_of(flow, 1) || path_of(flow, 0) == path_of(flow, 2) ||
+          path_of(flow, 1) == path_of(flow, 2))
+        fail($sformatf("case P2: paths %0d, %0d and %0d are not distinct", path_of(flow, 0),
+                       path_of(flow, 1), path_of(flow, 2)));
+      case_end("P2", flow, 0, none, no_reason, none);
+    end
+
+    // P3 and P7: an acknowledgment two and one events behind a reopen below the old cursor
+    for (int variant = 0; variant < 2; variant++) begin
+      int flow = variant == 0 ? 5 : 21;
+      longint at;
+      tx_wait(0, flow, 0, 0, 15, 1);
+      send_ack(0, flow, 0, 1, path_of(flow, 0));
+      in_order(0, flow, 1, 300);
+      if (variant == 0) tx_wait(0, flow + 8, 0, 0, 15, 1);
+      at = cycle + 4;
+      send_tx(0, flow, 200, 0, 15, 1, at);
+      if (variant == 0) send_tx(0, flow + 8, 1, 0, 15, 0, at + 1);
+      // The open's path is not out yet, so the acknowledgment names path 0
+      send_ack(0, flow, 200, 201, 0, 20, 0, 0, at + 2 - variant);
+      wait_flow(flow, 0);
+      tx_run(0, flow, 201, 60);
+      wait_flow(flow, 0);
+      acks_in_order(0, flow, 211, 260, 210);
+      case_end(variant == 0 ? "P3" : "P7", flow, 0, '{210}, '{REASON_HOLE}, '{243});
+    end
+
+    // P4 to P6: acknowledgments back to back over one hole
+    for (int variant = 0; variant < 3; variant++) begin
+      int flow = 30 + 8 * variant;
+      longint at;
+      tx_wait(0, flow, 0, 0, 15, 1);
+      tx_run(0, flow, 1, 40);
+      wait_flow(flow, 0);
+      acks_in_order(0, flow, 1, 32, 0);
+      wait_flow(flow, 0, QUIET_CYCLES);
+      at = cycle + 4;
+      case (variant)
+        0: begin
+          send_ack(0, flow, 33, 0, path_of(flow, 33), 20, 0, 0, at);
+          send_ack(0, flow, 34, 0, path_of(flow, 34), 20, 0, 0, at + 1);
+          case_end("P4", flow, 0, '{0}, '{REASON_HOLE}, '{33});
+        end
+        1: begin
+          send_ack(0, flow, 0, 0, path_of(flow, 0), 20, 0, 1, at);
+          send_ack(0, flow, 33, 0, path_of(flow, 33), 20, 0, 0, at + 1);
+          case_end("P5", flow, 0, '{0, 0}, '{REASON_TRIMMED, REASON_HOLE}, '{0, 33});
+        end
+        default: begin
+          send_ack(0, flow, 33, 0, path_of(flow, 33), 20, 0, 0, at);
+          send_ack(0, flow, 34, 0, path_of(flow, 34), 20, 0, 1, at + 1);
+          send_ack(0, flow, 35, 0, path_of(flow, 35), 20, 0, 0, at + 2);
+          case_end("P6", flow, 0, '{0, 34}, '{REASON_HOLE, REASON_TRIMMED}, '{33, 34});
+        end
+      endcase
+    end
+  endtask
+  // Every flow in turn
+  // Opens of all flows, which in each slice take the paths in turn, then in every flow a trimmed
+  // acknowledgment and a clean one that must leave the open packet unrequested. The PSNs start at
+  // position 0, so floor and limit bits held at 1 in any row show as a lost or an extra request.
+  task automatic run_flows();
+    max_cycles = 40000;
+    for (int f = 0; f < FLOWS; f++) send_tx(-1, f, 4096 * f, 0, 15, 1);
+    drain();
+    for (int f = 0; f < FLOWS; f++) send_run(f, 4096 * f + 1, 2);
+    for (int f = 0; f < FLOWS; f++) begin
+      ack_decided(0, f, 4096 * f + 1, 4096 * f, 1);
+      ack_decided(1, f, 4096 * f + 2, 4096 * f);
+    end
+    drain();
+
+    bypass_boundaries();
+    wrapped_scans();
+    weight_step_high();
+  endtask
+
+  // Acknowledgments that decide something at a boundary, right behind another event of their flow,
+  // two behind it and further back, in every slice. The next event of the flow shows the outcome.
+  // In the first kind three paths have risen and the acknowledged path rises too, which makes the
+  // congestion flow-wide. In the other two, under a reorder threshold of 8, cum_psn raises the floor
+  // to 10 or 2 while the reorder point lands 6 above or 4 below the old limit, with a hole between.
+  task automatic bypass_boundaries();
+    int base = 700;
+    longint at;
+    set_config(ADDR_REORDER, 8);
+    for (int kind = 0; kind < 3; kind++) begin
+      int flows[3][SLICES];
+      int others[SLICES];
+      longint behind[3][SLICES];
+      longint late[3][SLICES];
+      longint late_cum[3][SLICES];
+      int rtts[3][SLICES];
+
+      // Setup, spacing g in flow base + 3 * kind + g of each slice
+      for (int g = 0; g < 3; g++)
+        for (int s = 0; s < SLICES; s++) flows[g][s] = SLICES * (base / SLICES + 9 * kind + g) + s;
+      for (int s = 0; s < SLICES; s++) begin
+        others[s] = SLICES * (base / SLICES + 9 * kind + 3) + s;
+        send_tx(-1, others[s], 0, 0, 15, 1);
+      end
+      for (int psn = 0; psn <= (kind == 0 ? 11 : (kind == 1 ? 30 : 18)); psn++)
+        for (int g = 0; g < 3; g++)
+          for (int s = 0; s < SLICES; s++) send_tx(-1, flows[g][s], psn, 0, 15, psn == 0);
+      drain();
+      for (int g = 0; g < 3; g++)
+        for (int s = 0; s < SLICES; s++) begin
+          int flow = flows[g][s];
+          if (kind == 0) begin
+            int packet[PATHS];
+            int order[5] = '{4, 0, 1, 3, 5};
+            foreach (packet[p]) packet[p] = -1;
+            for (int psn = 11; psn >= 0; psn--) packet[path_of(flow, psn)] = psn;
+            foreach (packet[p])
+              if (packet[p] < 0) fail($sformatf("flow %0d: no packet on path %0d", flow, p));
+            foreach (order[j])
+              if (j < 4) send_ack(j % 2, flow, packet[order[j]], 0, order[j], order[j] == 4 ? 10 : 100);
+            behind[g][s] = packet[5];
+            late[g][s] = packet[2];
+            late_cum[g][s] = 0;
+            rtts[g][s] = 100;
+          end else begin
+            behind[g][s] = kind == 1 ? 24 : 18;
+            late[g][s] = kind == 1 ? 30 : 14;
+            late_cum[g][s] = kind == 1 ? 10 : 2;
+            rtts[g][s] = 20;
+          end
+        end
+      if (kind > 0)
+        for (int psn = 1; psn <= (kind == 1 ? 17 : 7); psn++)
+          for (int g = 0; g < 3; g++)
+            for (int s = 0; s < SLICES; s++) send_ack(s % 2, flows[g][s], psn, 0, path_of(flows[g][s], psn));
+      drain();
+
+      // The event ahead, then the boundary event zero, one or two events of another flow behind it
+      at = cycle + 4;
+      for (int s = 0; s < SLICES; s++)
+        for (int g = 0; g < 3; g++) begin
+          int flow = flows[g][s];
+          longint slot = at + 4 * (3 * s + g);
+          bit [127:0] ahead = ack_word(flow, behind[g][s], 0, path_of(flow, behind[g][s]), kind == 0 ? 10 : 20);
+          bit [127:0] decisive = ack_word(flow, late[g][s], late_cum[g][s], path_of(flow, late[g][s]), rtts[g][s]);
+          bit [127:0] filler = ack_word(others[s], 0, 1, path_of(others[s], 0));
+          put(0, ahead, slot);
+          if (g == 0) begin
+            put(1, decisive, slot);
+          end else if (g == 1) begin
+            put(1, filler, slot);
+            put(0, decisive, slot + 1);
+          end else begin
+            put(1, filler, slot);
+            put(0, filler, slot + 1);
+            put(1, decisive, slot + 1);
+          end
+        end
+      drain();
+      for (int g = 0; g < 3; g++)
+        for (int s = 0; s < SLICES; s++) send_tx(g % 2, flows[g][s], kind == 0 ? 12 : (kind == 1 ? 31 : 19));
+      drain();
+    end
+    set_config(ADDR_REORDER, RESET_REORDER);
+  endtask
+
+  // The scan range wraps past bitmap index 255 with no hole above the cursor, so the first two
+  // holes come from the search over the low indexes. Two acknowledgments back to back take the
+  // first and, through the drop rule, the second. The pairs meet at several levels of the search
+  // tree, and each runs in every slice. The floor packet sits at index 254 and is requested first.
+  task automatic wrapped_scans();
+    int firsts[$] = '{3, 9, 69, 98, 116, 197};
+    int seconds[$] = '{4, 10, 70, 104, 117, 203};
+    int threshold = 8;
+    int port = 0;
+    longint at;
+    set_config(ADDR_REORDER, threshold);
+    for (int offset = 0; offset <= seconds[seconds.size() - 1] + threshold + 3; offset++)
+      foreach (firsts[j])
+        for (int s = 0; s < SLICES; s++)
+          if (offset <= seconds[j] + threshold + 3)
+            send_tx(-1, SLICES * (75 + j) + s, 1024 * j + 254 + offset, 0, 15, offset == 0);
+    for (int offset = 1; offset <= firsts[firsts.size() - 1] + threshold + 2; offset++)
+      foreach (firsts[j])
+        for (int s = 0; s < SLICES; s++) begin
+          int flow = SLICES * (75 + j) + s;
+          longint psn = 1024 * j + 254 + offset;
+          if (offset > firsts[j] + threshold + 2 || offset == firsts[j] + 2 || offset == seconds[j] + 2) continue;
+          ack_decided(port, flow, psn, 1024 * j + 254);
+          port = 1 - port;
+        end
+    drain();
+    at = cycle + 4;
+    foreach (firsts[j])
+      for (int s = 0; s < SLICES; s++) begin
+        int flow = SLICES * (75 + j) + s;
+        longint start = 1024 * j + 254;
+        longint first_ack = start + 3 + firsts[j] + threshold;
+        longint second_ack = start + 3 + seconds[j] + threshold;
+        send_ack(0, flow, first_ack, start, path_of(flow, first_ack), 20, 0, 0, at + 2 * j);
+        send_ack(1, flow, second_ack, start, path_of(flow, second_ack), 20, 0, 0, at + 2 * j);
+      end
+    drain();
+    set_config(ADDR_REORDER, RESET_REORDER);
+  endtask
+
+
+  // A weight step with its upper bits set, below saturation
+  task automatic weight_step_high();
+    int flow = 1000;
+    int favourite;
+    set_config(ADDR_WEIGHT_STEP, 32'h0001_0400);
+    tx_and_wait(0, flow, 0, 0, 15, 1);
+    favourite = path_of(flow, 0);
+    send_ack(0, flow, 0, 1, favourite);
+    settle();
+    for (int j = 1; j <= 3; j++) begin
+      tx_and_wait(j % 2, flow, j);
+      if (path_of(flow, j) != favourite)
+        fail($sformatf("flow %0d psn %0d left path %0d after its weight step", flow, j, favourite));
+    end
+    set_config(ADDR_WEIGHT_STEP, RESET_WEIGHT_STEP);
+  endtask
+
   // Sustained traffic over every flow
   task automatic run_workload();
     real rate;
@@ -1604,10 +2058,11 @@ module spray_tb;
   endtask
 
   function automatic void conclude();
-    $display("stats: %0d decisions and %0d retransmit requests checked, %0d reroutes, %0d offsets learned, %0d rate cuts, %0d weight cuts, %0d holes, %0d trims, %0d stale acks, lookback %0d/%0d/%0d, %0d cycles",
+    $display("stats: %0d decisions and %0d retransmit requests checked, %0d reroutes, %0d offsets learned, %0d rate cuts, %0d weight cuts, %0d holes, %0d trims, %0d stale acks, lookback %0d/%0d/%0d, %0d rotations, %0d cycles",
              model.decisions_checked, model.retransmits_checked, model.reroutes, model.offsets_learned,
              model.flow_cuts, model.weight_cuts, model.holes, model.trims, model.stale_acks,
-             model.lookback_used[0], model.lookback_used[1], model.lookback_used[2], cycle);
+             model.lookback_used[0], model.lookback_used[1], model.lookback_used[2], model.rotations_checked,
+             cycle);
     if (model.errors != 0) begin
       $display("%0d mismatches in %s", model.errors, test_name);
       $display("BENCH FAIL");
@@ -1654,6 +2109,8 @@ module spray_tb;
       "registers": run_registers();
       "resets": run_resets();
       "workload": run_workload();
+      "cases": run_cases();
+      "flows": run_flows();
       "random": run_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
