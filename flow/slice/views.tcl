@@ -72,14 +72,23 @@ if {$corner eq "slow"} {
             set spacing [expr {double([[$tech findLayer $layer] getSpacing]) / $dbu}]
             dict lappend holes $layer [list [expr {$x1 - $spacing}] [expr {$y1 - $spacing}] [expr {$x2 + $spacing}] [expr {$y2 + $spacing}]]
 
-            # A pin's inner end faces no obstruction within the end-of-line keep-out, or the top's
-            # wire on the pin reads as a line end against a sliver of it.
+            # An edge pin's inner end faces no obstruction within the end-of-line keep-out, or the
+            # top's wire on the pin reads as a line end against it. The clearing is as wide as the
+            # pin's own, so that neighbouring pins leave no sliver between them.
             set reach [expr {$spacing + $abstract_pin_reach}]
             lassign $outline left bottom right top
-            if {$y1 <= $bottom} { dict lappend holes $layer [list $x1 $y2 $x2 [expr {$y2 + $reach}]] }
-            if {$y2 >= $top} { dict lappend holes $layer [list $x1 [expr {$y1 - $reach}] $x2 $y1] }
-            if {$x1 <= $left} { dict lappend holes $layer [list $x2 $y1 [expr {$x2 + $reach}] $y2] }
-            if {$x2 >= $right} { dict lappend holes $layer [list [expr {$x1 - $reach}] $y1 $x1 $y2] }
+            if {$y1 <= $bottom} {
+                dict lappend holes $layer [list [expr {$x1 - $spacing}] $y2 [expr {$x2 + $spacing}] [expr {$y2 + $reach}]]
+            }
+            if {$y2 >= $top} {
+                dict lappend holes $layer [list [expr {$x1 - $spacing}] [expr {$y1 - $reach}] [expr {$x2 + $spacing}] $y1]
+            }
+            if {$x1 <= $left} {
+                dict lappend holes $layer [list $x2 [expr {$y1 - $spacing}] [expr {$x2 + $reach}] [expr {$y2 + $spacing}]]
+            }
+            if {$x2 >= $right} {
+                dict lappend holes $layer [list [expr {$x1 - $reach}] [expr {$y1 - $spacing}] $x1 [expr {$y2 + $spacing}]]
+            }
         }
     }
 
