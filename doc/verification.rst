@@ -93,9 +93,9 @@ Runs
 
 The sign-off command passes ``+period_ns`` last, and ``clk`` uses it.
 ``reg_clk`` runs at 10 ns. Cycles are ``clk`` cycles from time 0, and
-times are for the Verilator build on this machine with four runs at a
-time, about 31 s for the twelve runs together. Other jobs on the machine
-can add a sixth to that, which still stays under the limit of 40 s.
+times are for single runs of the Verilator build on this machine, about
+30 s for the twelve runs together. Other jobs on the machine
+can add a fifth to that, which still stays under the limit of 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -124,8 +124,8 @@ can add a sixth to that, which still stays under the limit of 40 s.
        loop). Spaced decisions and the remaining acknowledgments follow.
        One flow crosses the 24-bit PSN wrap.
    * - ``+test=recovery``
-     - 9,700
-     - 3.1
+     - 8,900
+     - 2.5
      - Bursts of acknowledgments over five holes at spacings 0, 1 and 2,
        each hole requested once and in order. ``cum_psn`` 370 past the
        cursor and then a loss. A trimmed packet behind an older loss, without a later
@@ -206,7 +206,7 @@ can add a sixth to that, which still stays under the limit of 40 s.
        the others on the second port of each kind.
    * - ``+test=flows``
      - 6,100
-     - 2.5
+     - 2.8
      - Every flow in turn: an open at a PSN whose position is 0, two
        packets, a trimmed acknowledgment and a clean one, which must give
        exactly the trimmed request. A floor or limit bit held at 1 in any

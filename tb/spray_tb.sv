@@ -1502,7 +1502,8 @@ module spray_tb;
   // must give: PSN, reason and the PSN of the acknowledgment behind each. The long in-order case
   // runs alongside the others on the second port of each kind, so a case waits only for its flow.
   function automatic bit flow_quiet(int flow, int port);
-    if (queue_data[port].size() > 0 || queue_data[2 + port].size() > 0 || req_valid[port] || req_valid[2 + port])
+    if (queue_data[port].size() > 0 || queue_data[2 + port].size() > 0 || req_valid[port] ||
+        req_valid[2 + port])
       return 0;
     if (model.pending[flow].size() > 0) return 0;
     for (int p = 0; p < 2; p++)
