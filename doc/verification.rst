@@ -298,3 +298,66 @@ Not covered
 * Fairness of the round-robin merges and the time a register access
   takes. Neither has a bound in the specification, so a fixed priority or
   a slower handshake that still delivers every result passes.
+
+Mutants that survive
+--------------------
+
+The sign-off's mutant check draws 30 mutants over all modules and 20 in
+control logic at each level. With the runs above the bench catches 27 of
+30 and 17 of 20 at the slice, and 27 of 30 and 18 of 20 at the top, from
+``signoff run ... --only lock,design,bench,coverage,mutants`` at commit
+1382e2f. The survivors and what each changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Level
+     - Mutant
+     - Why no run fails
+   * - slice
+     - ``transmit_stages`` reset constant, bit 0 inverted
+     - The wrong value shifts out within four cycles while the reset sweep
+       still holds every port idle, so no result changes.
+   * - slice
+     - LFSR ``state[1]`` stuck at 0
+     - Only the candidate offsets of a reroute change. The specification
+       fixes neither taps nor seed, and the bench checks only that a new
+       offset is unused.
+   * - slice
+     - ``in_use[2]`` inverted in the source two events ahead
+     - Shows only when candidates 0 and 1 are both taken during a reroute
+       from that source, about one reroute in a thousand. The LFSR cannot
+       be steered from the ports, so no run is known to reach it.
+   * - slice
+     - ``open_request`` taken on acknowledgments
+     - Ingress never passes ``open`` on an acknowledgment, so no port
+       input reaches the changed term.
+   * - slice
+     - Queue fall-through off
+     - The decision latency grows from 9 to 10 cycles. The bench checks
+       the specified limit of 12.
+   * - slice
+     - ``out_cursor_write_q`` stuck at 1
+     - A transmit request then writes its own scan start, which already
+       equals the cursor in effect. No sequence was found that changes a
+       result.
+   * - top
+     - Column merge ``second_first`` stuck at 0
+     - The round-robin becomes a fixed priority, which the interface
+       allows (see Not covered).
+   * - top
+     - Register port request held for one ``reg_clk`` cycle
+     - The core repeats the access until it is acknowledged, which shows
+       only as time. The interface sets no bound on it.
+   * - top
+     - LFSR feedback term inverted
+     - Another offset sequence, which the specification does not fix.
+   * - top
+     - Scanner lower-half leaves 220 and 234
+     - Catching them needs wrapped hole pairs at those indexes with a
+       reorder threshold of 17 or below, about 0.7 s more bench time,
+       which the 40 s budget does not leave.
+
+The last row and the ``in_use[2]`` row are gaps of the bench. The others
+change nothing that the specification fixes.
