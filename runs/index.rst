@@ -3,7 +3,8 @@ Runs
 
 Every run that decided something has a record here. Timing is in
 picoseconds at the slow corner for setup and the worse corner for hold,
-from the flow's own extraction unless the record says sign-off.
+from the flow's own extraction unless the record says sign-off. Run 06's
+rows are the sign-off's figures.
 
 ===  ==============================  ==============  =========  ====  ========  ========  ===  ==============
 Run  What                            Stage reached   Setup WNS  TNS   Hold WNS  Overflow  DRC  Cell area
@@ -13,4 +14,15 @@ Run  What                            Stage reached   Setup WNS  TNS   Hold WNS  
 03   Top around run 02's views       GDS             +118.8     0     +8.4      0         0    6,272 um2
 04   Slice sign-off, whole           sign-off        +52.2      0     +9.3      0         0    7,831 um2
 05   Top with the full grid          GDS, sign-off   +150.2     0     +9.3      0         0    6,421 um2
+06   Slice rebuilt, no V4 rule       route                                              3    not kept
+06   Top, narrow pin clearing        route, routing                                     8    not kept
+06   Slice from the frozen RTL       SIGNOFF PASS    +64.0      0     +9.1      0         0    7,845 um2
+06   Top around it                   SIGNOFF PASS    +183.5     0     +7.7      0         0    6,151 um2
 ===  ==============================  ==============  =========  ====  ========  ========  ===  ==============
+
+Run 06's first two rows are the tries that its record describes: the
+slice built again from the frozen RTL before the V4 rule (three router
+markers at a register-file pin), and the top around the first abstract
+fix (eight end-of-line markers in the sign-off's routing check). Their
+databases were overwritten by the next build, so only the counts are
+kept.
