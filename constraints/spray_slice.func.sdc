@@ -25,14 +25,16 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # Boundary budgets
-# A path across the slice edge gets 40% of the period inside the slice and 60% in the top,
-# so every port sees 0.6 * 1176 = 705.6 ps outside, counted from the mean clock arrival.
+# The top takes 70% of the period before a slice input and 80% after a slice output, as the
+# flat timing of the assembled die needs, so inputs see 823.2 ps and outputs 940.8 ps outside,
+# counted from the mean clock arrival.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set budget [expr {0.6 * $period}]
+set input_budget [expr {0.7 * $period}]
+set output_budget [expr {0.8 * $period}]
 set inputs [delete_from_list [all_inputs] [get_ports clk]]
 
-set_input_delay {*}$outside -max $budget $inputs
+set_input_delay {*}$outside -max $input_budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max $budget [all_outputs]
+set_output_delay {*}$outside -max $output_budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -498,10 +498,15 @@ Clock insertion. The 595 ps from ``clk`` to any clock pin are split as at
 most 300 ps to a slice's clock pin and at most 220 ps inside the slice,
 which leaves 75 ps for corners and the flat assembly.
 
-Port budgets. A path across the slice edge gets 60% of the period in the
-top and 40% in the slice. Every slice port is registered next to its pin,
-so the slice's constraints give each port 0.6 x 1,176 = 706 ps outside,
-counted from the mean clock arrival at the port registers.
+Port budgets. Every slice port is registered next to its pin, so a path
+across the slice edge spends most of its time in the top. The slice's
+constraints give the top 70% of the period before a slice input (823 ps)
+and 80% after a slice output (941 ps), counted from the mean clock arrival
+at the port registers. The flat timing of run 06 set these shares: the
+request lanes reach the east column's slices 749 ps (64%) after the mean
+arrival, and no slice takes more than 171 ps (15%) before its outputs, so
+each side keeps at least 64 ps of its share. The first plan of 60% in the
+top either way was short on inputs.
 
 IR drop. The 3% limit is split as 2.3% for the top's mesh, which carries
 the whole die's current from the bumps, and 0.7% inside a slice.

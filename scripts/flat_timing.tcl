@@ -13,8 +13,9 @@ set slice_netlist $slice_build/final.v
 if {[info exists ::env(SLICE_NETLIST)]} { set slice_netlist $::env(SLICE_NETLIST) }
 set slices 8
 set period 1176.0
-# The slice's ports are budgeted at this share of the period inside the slice, the rest outside.
-set slice_share 0.4
+# The slice's constraints give the top these shares of the period before an input and after an output.
+set input_share 0.7
+set output_share 0.8
 
 set libraries [dict get {slow SLOW_LIBS fast FAST_LIBS typical TYPICAL_LIBS} $corner]
 set sdc constraints/spray_top.$mode.sdc
@@ -114,9 +115,9 @@ if {$mode eq "func"} {
         }
     }
     lappend lines [format "top before the slice inputs at most %.1f ps (%.1f%%, budget %.1f%%)" \
-        $worst_in [expr {100 * $worst_in / $period}] [expr {100 * (1 - $slice_share)}]]
+        $worst_in [expr {100 * $worst_in / $period}] [expr {100 * $input_share}]]
     lappend lines [format "slice before its outputs at most %.1f ps (%.1f%%, budget %.1f%%)" \
-        $worst_out [expr {100 * $worst_out / $period}] [expr {100 * $slice_share}]]
+        $worst_out [expr {100 * $worst_out / $period}] [expr {100 * (1 - $output_share)}]]
     set boundary $lines
 }
 

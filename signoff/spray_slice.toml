@@ -25,7 +25,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
 
-# Port budgets: the slice's 40% of each boundary path, the top's 60% outside
+# Port budgets: the top's 70% before an input and 80% after an output, as in the constraints
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
@@ -34,8 +34,8 @@ load_ff = 10
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.7056]
-output_ns = [0.0, 0.7056]
+input_ns = [0.0, 0.8232]
+output_ns = [0.0, 0.9408]
 
 [[timing.port]]
 name = "*"
