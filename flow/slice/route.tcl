@@ -17,13 +17,16 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 unset_case_analysis [get_ports $scan_enable]
 
 # No vias onto the register files' pins. Their M4 pins sit 24 nm from the supply rails inside the
-# outline, and a via at a pin's inner end shorts to the rail, so the pins are reached on M4 from outside.
+# outline, and a via at a pin's inner end shorts to the rail. The obstruction stands half a cut
+# and the cut spacing inside the outline, so vias centred on the pin edge or outside it still fit.
 set block [ord::get_db_block]
 set pin_cut [[[ord::get_db] getTech] findLayer $macro_pin_cut]
+set inset [expr {round($macro_pin_cut_inset * [$block getDbUnitsPerMicron])}]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
-        odb::dbObstruction_create $block $pin_cut [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        odb::dbObstruction_create $block $pin_cut [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+            [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]
     }
 }
 

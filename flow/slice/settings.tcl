@@ -85,6 +85,7 @@ set cts_max_slew 50
 # Routing
 set route_setup_margin 10
 set macro_pin_cut V4
+set macro_pin_cut_inset 0.046
 set top_routing_layer M5
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set reroute_rounds 3
