@@ -476,8 +476,8 @@ Slice outline. The floorplan takes the synthesised cell area with every
 flip-flop counted as its scan twin, one delay cell for each of the 80 live
 inputs of each macro (560 cells), the taps and the macros, and sets the
 core to 54% utilisation with a height of twice the width. For the slice
-of run 06 that is 7,423 um2 of cells and 1,966 um2 of macros in a
-93.80 by 187.65 um outline. The taller macro column, the four bitmap
+of run 07 that is 7,425 um2 of cells and 1,966 um2 of macros in a
+93.85 by 187.65 um outline. The taller macro column, the four bitmap
 macros with their halos, is 141.3 um high, under the area's height, so
 area sets the outline.
 
@@ -488,7 +488,7 @@ result lanes and two credits, and each slice's queue credit and
 ``init_done``, 918 wires in all. At half the M4 and M6 tracks, 18.2 wires
 fit in a micron of spine height, so the spine needs 50.4 um and is 52.1 um
 after snapping to the row grid. The channels between slices are 11.6 um.
-The die is 419.9 by 436.3 um (run 06).
+The die is 419.9 by 436.3 um (run 07).
 
 Latency. A transmit request on an idle controller is decided in 9
 cycles, against the limit of 12 (table above), which leaves three cycles

@@ -3,8 +3,8 @@ Runs
 
 Every run that decided something has a record here. Timing is in
 picoseconds at the slow corner for setup and the worse corner for hold,
-from the flow's own extraction unless the record says sign-off. Run 06's
-rows are the sign-off's figures.
+from the flow's own extraction unless the record says sign-off. The
+SIGNOFF PASS rows are the sign-off's figures.
 
 ===  ==============================  ==============  =========  ====  ========  ========  ===  ==============
 Run  What                            Stage reached   Setup WNS  TNS   Hold WNS  Overflow  DRC  Cell area
@@ -18,6 +18,10 @@ Run  What                            Stage reached   Setup WNS  TNS   Hold WNS  
 06   Top, narrow pin clearing        route, routing                                     8    not kept
 06   Slice from the frozen RTL       SIGNOFF PASS    +64.0      0     +9.1      0         0    7,845 um2
 06   Top around it                   SIGNOFF PASS    +183.5     0     +7.7      0         0    6,151 um2
+07   Slice, budgets 70/80            route                                              2    not kept
+07   Slice, V4 inset half a cut      route                                              2    not kept
+07   Slice, V4 inset 46 nm           SIGNOFF PASS    +36.2      0     +9.2      0         0    7,904 um2
+07   Top around it                   SIGNOFF PASS    +138.0     0     +8.6      0         0    6,079 um2
 ===  ==============================  ==============  =========  ====  ========  ========  ===  ==============
 
 Run 06's first two rows are the tries that its record describes: the
@@ -26,3 +30,8 @@ markers at a register-file pin), and the top around the first abstract
 fix (eight end-of-line markers in the sign-off's routing check). Their
 databases were overwritten by the next build, so only the counts are
 kept.
+
+Run 07's first two rows are the slice with the new port budgets, whose
+placement moved so that the full-outline V4 obstruction blocked two legal
+vias at scoreboard pins, and the same with the obstruction inset by half
+a cut, which still broke the cut spacing to them.

@@ -8,39 +8,40 @@ path's weight on marks and RTT rises, cuts the flow's rate when most paths
 rise, and requests retransmissions from a 256-packet window of
 acknowledgment bits. It is built in ASAP7 at 850 MHz, from RTL to GDS.
 
-<img src="runs/pictures/06_top.png" width="300" alt="spray_top layout: eight slices in two banks along the spine">
+<img src="runs/pictures/07_top.png" width="300" alt="spray_top layout: eight slices in two banks along the spine">
 
-**Signed off.** Both levels were built from the committed files and pass
+**Signed off.** Both levels are built from the committed files and pass
 the sign-off command whole: the slice (`SIGNOFF PASS spray_slice`, 27
-checks, run 06 from a clean clone at commit 760a29e) and then the top with
-its eight slices (`SIGNOFF PASS spray_top`, 29 checks, run 06 from a clean
-clone at commit aabac47). `signoff/pending` is empty. What the sign-off's
-checks leave out, and the weaknesses found, are listed below.
+checks) and then the top with its eight slices (`SIGNOFF PASS spray_top`,
+29 checks), each from a clean clone at commit d333f39 (run 07).
+`signoff/pending` is empty. What the sign-off's checks leave out, and the
+weaknesses found, are listed below.
 
 ## Targets and results
 
-Figures come from the runs named beside them (`runs/index.rst`). "Flat"
-means both levels with extracted parasitics, all eight slices in place.
-The own checks ran on run 06's layouts at commit aabac47.
+Figures come from run 07 (`runs/07_port_budgets.rst`) at commit d333f39,
+the sign-off runs and the own checks on the same layouts. "Flat" means
+both levels with extracted parasitics, all eight slices in place.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns | flat +55.9 ps; slice sign-off +64.0 ps; top sign-off +183.5 ps (slices by their views) | `make flat-timing`; run 06 sign-off |
-| Hold at FF (and SS) | 0 ps | flat +5.6 ps (top inputs); slice sign-off +9.1 ps; top sign-off +7.7 ps | same |
-| Transmit request to decision, farthest slice | 12 cycles | 9 cycles | bench `latency`, run 06 sign-off |
-| Sustained events per cycle, flows spread evenly | 3.6 | 3.917 | bench `workload`, run 06 sign-off |
-| Clock insertion, `clk` to every flop and macro | 595 ps | 382.7 ps (SS), 305.0 ps (TT), 268.1 ps (FF) | `make clock-insertion` |
-| Clock skew over both levels | 100 ps | 44.9 ps (SS), 35.1 ps (TT), 33.0 ps (FF) | same |
-| SLVT share | 25% | slice 11.7%, top 2.6%, flat 10.7% | `make slvt-share` |
-| Slice utilisation | 54% | 55.1% at floorplan, 56.1% routed | `make check-floorplan`; run 06 sign-off |
-| Channels between slices | 12 um | 11.6 um | run 06 (top floorplan) |
-| Spine wires on M4 and M6 | half the tracks | 47.0% (M6 alone 49.1%) | `make spine-tracks` |
-| Static IR drop | slice 0.7%, top 2.3% | slice 0.648%, top 0.52% (VDD), 0.83% (VSS) | run 06 sign-off |
-| Slice routing layers | M1 to M5 | signals M2 to M5, supply pins M6 | run 06 |
-| Top routing layers | M1 to M7, M8/M9 power | as planned | run 06 |
-| Mutants caught, all / control | 85% / 70% | slice 27 of 30 / 17 of 20, top 27 of 30 / 18 of 20 | run 06 sign-off |
-| Line and branch coverage | 90% | 100% / 99.5% (slice), 100% / 99.7% (top) | run 06 sign-off |
-| Cells | about 208,000 (estimate) | 384,348 placed flat (334,237 synthesized over both levels) | `make slvt-share`; run 06 sign-off |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns | flat +27.9 ps; slice sign-off +36.2 ps; top sign-off +138.0 ps (slices by their views) | `make flat-timing`; sign-off |
+| Hold at FF (and SS) | 0 ps | flat +9.1 ps; slice sign-off +9.2 ps; top sign-off +8.6 ps | same |
+| Transmit request to decision, farthest slice | 12 cycles | 9 cycles | bench `latency`, sign-off |
+| Sustained events per cycle, flows spread evenly | 3.6 | 3.917 | bench `workload`, sign-off |
+| Clock insertion, `clk` to every flop and macro | 595 ps | 372.3 ps (SS), 298.1 ps (TT), 260.7 ps (FF) | `make clock-insertion` |
+| Clock skew over both levels | 100 ps | 40.9 ps (SS), 32.1 ps (TT), 28.1 ps (FF) | same |
+| SLVT share | 25% | slice 9.4%, top 2.7%, flat 8.7% | `make slvt-share` |
+| Slice utilisation | 54% | 55.8% placed, 56.4% routed | `make check-floorplan`; sign-off |
+| Channels between slices | 12 um | 11.6 um | top floorplan |
+| Spine wires on M4 and M6 | half the tracks | 46.7% (M6 alone 49.4%) | `make spine-tracks` |
+| Slice port budgets (top's share) | inputs 70%, outputs 80% | top uses 63.3% before inputs; slices use 12.9% before outputs | `make flat-timing` |
+| Static IR drop | slice 0.7%, top 2.3% | slice 0.648%, top 0.52% (VDD), 0.83% (VSS) | sign-off |
+| Slice routing layers | M1 to M5 | signals M2 to M5, supply pins M6 | flow |
+| Top routing layers | M1 to M7, M8/M9 power | as planned | flow |
+| Mutants caught, all / control | 85% / 70% | slice 27 of 30 / 17 of 20, top 27 of 30 / 18 of 20 | sign-off |
+| Line and branch coverage | 90% | 100% / 99.5% (slice), 100% / 99.7% (top) | sign-off |
+| Cells | about 208,000 (estimate) | 387,640 placed flat | `make slvt-share` |
 
 ## Not checked, and weaknesses
 
@@ -49,11 +50,10 @@ The own checks ran on run 06's layouts at commit aabac47.
   cells' pins and extracts no devices, since the kit has no LVS deck.
 * The top is signed off with the slices' Liberty views. Flat timing is the
   own `make flat-timing`, which the command does not run.
-* Flat hold at the fast corner is 5.6 ps, on the top's own input
-  registers, and 7.7 to 9.1 ps in the sign-off at either level.
-* The east column's slices see 63.7% of the period used outside their
-  inputs, over the 60% port budget, with 221 ps of slack left. The budget
-  should be 65% outside on inputs at the next slice build (run 06 record).
+* Setup margin is thin: +27.9 ps flat and +36.2 ps in the slice's
+  sign-off, both on the scanner's hole registers. Hold is +8.6 to +9.2 ps
+  at the fast corner. The slice's static drop (0.648%) is close to its
+  0.7% share.
 * Two surviving mutants are gaps of the bench: the scanner's lower-half
   leaves 220 and 234 at the top, and a source's `in_use[2]` bit in the
   slice (`doc/verification.rst`).
@@ -86,6 +86,12 @@ stage's database in `build/`:
 * own checks: `check-placed-slice equiv-slice check-floorplan flat-timing
   clock-insertion spine-tracks slvt-share scan-flush xcheck`
 * `model` runs the protocol models (outside CI, needs the `rumur` package).
+
+`make finish-top` builds both levels from RTL to GDS, with the slice's
+views, in about 7 minutes on 4 threads. `make signoff` runs the sign-off
+command whole on the slice and then on the top, then the own checks. In
+run 07 the two sign-off runs took 33 and 58 minutes with `-j 8` and
+`-j 12`.
 
 The test command is `bash .ci/run`, which installs what it needs and runs
 `make ci`: the bench with its mutants at both levels, the slice through
