@@ -25,7 +25,6 @@ it. Built again from the frozen RTL, the slice did not close routing:
    violation type: Short
      srcs: net:_12813_ net:VSS
      bbox = (85.4760, 49.7280) - (85.5120, 49.7520) on Layer M4
-   Violations left: 1 Lef58SpacingEndOfLine on M4, 1 Metal Spacing on M4, 1 Short on M4.
 
 The router reached the bitmap register file's ``rdata_out[0]`` by a via at
 the pin's inner end. The kit's register-file pins are 24 nm squares at the
