@@ -103,3 +103,7 @@ min = 3.6
 [[goal]]
 figure = "bench_tx_latency_max_cycles"
 max = 12
+
+[[goal]]
+figure = "die_area_um2"
+max = 184100
