@@ -37,6 +37,7 @@ floorplan-slice: $(SLICE_BUILD)/floorplan.odb
 place-slice: $(SLICE_BUILD)/place.odb
 cts-slice: $(SLICE_BUILD)/cts.odb
 route-slice: $(SLICE_BUILD)/route.odb
+eco-slice: $(SLICE_BUILD)/eco.odb
 finish-slice: $(SLICE_BUILD)/final.gds
 views-slice: $(SLICE_BUILD)/views/spray_slice.lef
 
@@ -54,10 +55,13 @@ $(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/floorplan.odb flow/slice/place.tcl flow
 $(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/place.odb flow/slice/cts.tcl flow/slice/reports.tcl flow/slice/scan.tcl $(SLICE_FLOW) $(SLICE_SDC)
 	$(call place_and_route,flow/slice/cts.tcl,$(SLICE_BUILD)/logs/cts.log)
 
-$(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/cts.odb flow/slice/route.tcl flow/slice/reports.tcl $(SLICE_FLOW) $(SLICE_SDC)
+$(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/cts.odb flow/slice/route.tcl flow/routing.tcl flow/slice/reports.tcl $(SLICE_FLOW) $(SLICE_SDC)
 	$(call place_and_route,flow/slice/route.tcl,$(SLICE_BUILD)/logs/route.log)
 
-$(SLICE_BUILD)/final.def: $(SLICE_BUILD)/route.odb flow/slice/finish.tcl $(SLICE_FLOW)
+$(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/route.odb flow/eco.tcl flow/routing.tcl flow/slice/reports.tcl $(SLICE_FLOW) $(SLICE_SDC) constraints/spray_slice.shift.sdc
+	FLOW_LEVEL=slice $(call place_and_route,flow/eco.tcl,$(SLICE_BUILD)/logs/eco.log)
+
+$(SLICE_BUILD)/final.def: $(SLICE_BUILD)/eco.odb flow/slice/finish.tcl $(SLICE_FLOW)
 	$(call place_and_route,flow/slice/finish.tcl,$(SLICE_BUILD)/logs/finish.log)
 
 $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.def scripts/merge_gds.py flow/slice/picture.tcl
@@ -115,6 +119,7 @@ floorplan-top: $(TOP_BUILD)/floorplan.odb
 place-top: $(TOP_BUILD)/place.odb
 cts-top: $(TOP_BUILD)/cts.odb
 route-top: $(TOP_BUILD)/route.odb
+eco-top: $(TOP_BUILD)/eco.odb
 finish-top: $(TOP_BUILD)/final.gds
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v flow/top/floorplan.tcl flow/top/pdn.tcl flow/slice/scan.tcl $(TOP_FLOW) $(TOP_SDC) $(SLICE_VIEW_FILES)
@@ -130,7 +135,10 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb flow/top/cts.tcl flow/top/reports.t
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb flow/top/route.tcl flow/top/reports.tcl $(TOP_FLOW) $(TOP_SDC)
 	$(call place_and_route,flow/top/route.tcl,$(TOP_BUILD)/logs/route.log)
 
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/route.odb flow/top/finish.tcl flow/top/reports.tcl scripts/merge_gds.py scripts/layout_picture.tcl $(TOP_FLOW) $(TOP_SDCS) $(SLICE_GDS)
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/eco.tcl flow/routing.tcl flow/top/reports.tcl $(TOP_FLOW) $(TOP_SDCS)
+	FLOW_LEVEL=top $(call place_and_route,flow/eco.tcl,$(TOP_BUILD)/logs/eco.log)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/eco.odb flow/top/finish.tcl flow/top/reports.tcl scripts/merge_gds.py scripts/layout_picture.tcl $(TOP_FLOW) $(TOP_SDCS) $(SLICE_GDS)
 	$(call place_and_route,flow/top/finish.tcl,$(TOP_BUILD)/logs/finish.log)
 	$(call layout_merge,scripts/merge_gds.py,design=$(TOP_BUILD)/final.def out=$(TOP_BUILD)/final.gds lefs=$(SLICE_LEF) gds=$(SLICE_GDS),$(TOP_BUILD)/logs/merge.log)
 	$(call open_road,scripts/layout_picture.tcl,$(TOP_BUILD)/logs/picture.log)
@@ -173,7 +181,7 @@ spine-tracks:
 slvt-share:
 	$(call open_check,scripts/slvt_share.tcl)
 
-.PHONY: floorplan-top place-top cts-top route-top finish-top bump-sources \
+.PHONY: floorplan-top place-top cts-top route-top eco-top finish-top bump-sources \
 	check-floorplan flat-timing clock-insertion spine-tracks slvt-share
 
 # Own checks on the final netlists
@@ -230,7 +238,7 @@ count:
 	    if [ -f $$file ]; then echo "$$file"; cat $$file; echo; fi; \
 	done
 
-.PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice finish-slice views-slice synth-top count
+.PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice eco-slice finish-slice views-slice synth-top count
 
 # Protocol models, run outside CI
 model:

@@ -3,7 +3,7 @@
 source flow/slice/settings.tcl
 source flow/slice/load.tcl
 
-read_db $build/route.odb
+read_db $build/eco.odb
 
 write_db $build/final.odb
 write_def $build/final.def

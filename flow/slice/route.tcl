@@ -3,6 +3,7 @@
 source flow/slice/settings.tcl
 source flow/slice/load.tcl
 source flow/slice/reports.tcl
+source flow/routing.tcl
 
 read_db $build/cts.odb
 set ::clock_tree_built 1
@@ -50,66 +51,7 @@ check_antennas -report_file $reports/route_antennas_global.txt
 # Detailed route
 detailed_route -top_routing_layer $top_routing_layer -output_drc $reports/route_drc.rpt
 
-# Markers the router leaves: {x1 y1 x2 y2 nets} in microns
-proc drc_markers {report} {
-    set markers {}
-    set nets {}
-    set file [open $report]
-    foreach line [split [read $file] \n] {
-        if {[regexp {^\s*srcs:} $line]} {
-            set nets [regexp -all -inline {net:\S+} $line]
-            set nets [lmap net $nets { string range $net 4 end }]
-        }
-        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
-            lappend markers [list $x1 $y1 $x2 $y2 $nets]
-        }
-    }
-    close $file
-    return $markers
-}
-
-# Signal nets named at the markers, and those with a pin within reach of them
-proc nets_near {markers reach} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set found {}
-    foreach marker $markers {
-        lassign [lmap value [lrange $marker 0 3] { expr {round($value * $dbu)} }] x1 y1 x2 y2
-        set margin [expr {round($reach * $dbu)}]
-        foreach name [lindex $marker 4] {
-            foreach candidate [list $name [string map {\\ {}} $name]] {
-                set net [$block findNet $candidate]
-                if {$net ne "NULL" && ![$net isSpecial]} { dict set found [$net getName] $net }
-            }
-        }
-        foreach inst [$block getInsts] {
-            set box [$inst getBBox]
-            if {[$box xMax] < $x1 - $margin || [$box xMin] > $x2 + $margin || [$box yMax] < $y1 - $margin || [$box yMin] > $y2 + $margin} continue
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net isSpecial]} continue
-                lassign [$iterm getAvgXY] located x y
-                if {$located && ($x < $x1 - $margin || $x > $x2 + $margin || $y < $y1 - $margin || $y > $y2 + $margin)} continue
-                dict set found [$net getName] $net
-            }
-        }
-    }
-    dict values $found
-}
-
-# Knots at macro pins
-# Where markers are left, the wires of the nets around them are taken out and routed again; that
-# usually opens the knot.
-for {set round 0} {$round < $reroute_rounds} {incr round} {
-    set markers [drc_markers $reports/route_drc.rpt]
-    if {![llength $markers]} break
-    set nets [nets_near $markers $reroute_reach]
-    puts "Reroute round [expr {$round + 1}]: [llength $markers] markers, [llength $nets] nets"
-    foreach net $nets {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    detailed_route -top_routing_layer $top_routing_layer -output_drc $reports/route_drc.rpt
-}
+reroute_markers $reports/route_drc.rpt $reroute_rounds $reroute_reach
 check_antennas -report_file $reports/route_antennas.txt
 
 # Fill, then the checks again
@@ -125,6 +67,8 @@ check_wiring
 write_db $build/route.odb
 write_def $build/route.def
 
-extract_parasitics -for_timing
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/route.spef
+read_spef $build/route.spef
 report_clock_tree route
 report_stage route

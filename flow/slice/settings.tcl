@@ -91,6 +91,13 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 set reroute_rounds 3
 set reroute_reach 1.0
 
+# Post-route ECO
+# Margins on the extracted wires in every scene, which the sign-off reads within a picosecond.
+# Hold keeps half the earlier stages' margin: the full 10 ps took some 570 hold buffers in the
+# slice for 3 ps. ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps) override them for a trial.
+set eco_setup_margin $route_setup_margin
+set eco_hold_margin 5
+
 # Results
 set physical_cells {TAPCELL* FILLER*}
 set abstract_edge 1.0

@@ -4,7 +4,7 @@ source flow/top/settings.tcl
 source flow/top/load.tcl
 source flow/top/reports.tcl
 
-read_db $build/route.odb
+read_db $build/eco.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]

@@ -104,3 +104,12 @@ set fill_cells {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DECAP*_ASAP7_75t_L DECA
 set top_routing_layer M7
 set route_setup_margin 10
 set rc_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set reroute_rounds 3
+set reroute_reach 1.0
+
+# Post-route ECO
+# Margins on the extracted wires in every scene, which the sign-off reads within a picosecond.
+# Hold keeps half the earlier stages' margin: the full 10 ps took some 570 hold buffers in the
+# slice for 3 ps. ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps) override them for a trial.
+set eco_setup_margin $route_setup_margin
+set eco_hold_margin 5
