@@ -48,14 +48,16 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Cells as {master x y orient} and nets as their sorted pins, fill and taps left out
+# Cells as {master x y orient}, in microns, and nets as their sorted pins, fill and taps left out
 proc layout_state {} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set cells {}
     set nets {}
     foreach inst [[ord::get_db_block] getInsts] {
         set master [[$inst getMaster] getName]
         if {[regexp {^(FILLER|DECAP|TAPCELL)} $master]} continue
-        dict set cells [$inst getName] [list $master {*}[$inst getLocation] [$inst getOrient]]
+        set location [lmap value [$inst getLocation] { format %.3f [expr {double($value) / $dbu}] }]
+        dict set cells [$inst getName] [list $master {*}$location [$inst getOrient]]
     }
     foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial]} continue
