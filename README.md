@@ -80,9 +80,18 @@ message.
 stage's database in `build/`:
 
 * slice: `synth-slice floorplan-slice place-slice cts-slice route-slice
-  finish-slice views-slice`
-* top: `synth-top floorplan-top place-top cts-top route-top finish-top`
-  (needs the slice's views)
+  eco-slice finish-slice views-slice`
+* top: `synth-top floorplan-top place-top cts-top route-top eco-top
+  finish-top` (needs the slice's views)
+
+The ECO stage (`flow/eco.tcl`) starts from the routed database of either
+level. It extracts the wires, repairs slew, load, fanout, setup and hold in
+both modes at the slow and fast corners, routes again only the nets that
+changed, refills, and writes `eco.odb`, `eco.def` and `eco.spef`. Every
+added, resized or moved cell and every changed net is listed in
+`reports/eco_changes.txt`, with the slacks before and after in
+`reports/eco_figures.txt`. A later metal-only or functional ECO starts from
+the same database.
 * own checks: `check-placed-slice equiv-slice check-floorplan flat-timing
   clock-insertion spine-tracks slvt-share scan-flush xcheck`
 * `model` runs the protocol models (outside CI, needs the `rumur` package).
