@@ -1,0 +1,466 @@
+Multipath spray controller: integration
+=======================================
+
+``spray_top`` is a hard block of 419.9 by 436.3 um in ASAP7, clocked at
+850 MHz (1,176 ps). It contains eight hardened ``spray_slice`` partitions
+of 93.85 by 187.65 um, placed in two banks of four along a horizontal
+spine, with 56 register files (``fakeregfile_128x64``, seven a slice) and
+387,640 cells in all (run 07). Requests enter on the west edge and
+results leave on the east edge, while the register and scan ports sit on
+the south edge. Signals are routed up to M7, and M8 and M9 carry the power
+mesh over the whole block. Both levels passed the sign-off whole from
+clean clones at commit d333f39 (run 07), and every figure below comes
+from that run unless a constraint or settings file is named instead. The
+release run will refresh them.
+
+What the controller does is in the specification (*Multipath spray
+controller: specification*), and what is seen at its ports is in the
+interface document (*Multipath spray controller: interface*). This note
+covers what the chip team needs to place the block and close timing,
+power and test around it.
+
+Views and corners
+-----------------
+
+``make handoff`` builds both levels from RTL to GDS, as ``make
+finish-top`` does, and copies the views into ``build/handoff/spray_slice``
+and ``build/handoff/spray_top``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - View
+     - Files
+     - ``spray_top``
+     - ``spray_slice``
+   * - GDS
+     - ``final.gds``. The top level holds the slices and the kit cells.
+     - copied
+     - copied
+   * - Netlist
+     - ``final.v``, without tap, filler and decap cells. The top netlist
+       refers to ``spray_slice`` by name.
+     - copied
+     - copied
+   * - SPEF
+     - ``final_slow.spef``, ``final_fast.spef``
+     - copied
+     - copied
+   * - LEF abstract
+     - ``spray_slice.lef``
+     - not built
+     - copied
+   * - Liberty
+     - ``spray_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - not built
+     - copied
+   * - SDC
+     - ``spray_top.func.sdc``, ``spray_top.shift.sdc``,
+       ``spray_slice.func.sdc``, ``spray_slice.shift.sdc``
+     - copied
+     - copied
+   * - Flat timing reports
+     - ``flat_timing_MODE_CORNER.txt`` and ``flat_paths_MODE_CORNER.txt``
+       in ``build/spray_top/reports``, from ``make flat-timing``
+     - not copied
+     -
+
+The top has no LEF abstract and no Liberty model yet, so a chip flow has
+nothing to place it by, and must time it flat from its netlists and SPEF
+as ``make flat-timing`` does. The SDC files are the ones that the
+sign-off reads. They source the SDC procedures of the sign-off for
+``at_mean_arrival``, which counts the port delays from the mean clock
+arrival at the registers, so a chip flow that lacks them must set up the
+same reference before it reads the files.
+
+========  =================  ====================  ==================
+Corner    Cells              Parasitics            Used for
+========  =================  ====================  ==================
+slow      SS, 0.63 V, 100 C  one rule set          setup
+typical   TT                 the slow file         slice Liberty,
+                                                   clock insertion,
+                                                   power
+fast      FF                 same values as slow   hold
+========  =================  ====================  ==================
+
+ASAP7 has one set of extraction rules, so the slow and fast SPEF files
+hold the same values. Cells and nets are derated by 5% early and late at
+every corner.
+
+The register file has a typical Liberty only, and the kit has no layout
+for it. Every corner times it with that view, derated by 10% either way,
+and the GDS holds its 56 instances as empty cells, which the chip team
+must fill with the real register file. The figures that rest on this
+model are estimates:
+
+* setup and hold slack at SS and FF on paths that start or end at a
+  register file, in the sign-off and in the flat timing,
+* the arcs through register files in the slow and fast slice Liberty,
+* power (69.1 mW a slice and 570 mW for the block, run 07), in which each
+  register file counts at the typical power of the model plus the 3.0 mW
+  that the slice sign-off limits add to each instance,
+* the static IR drop, which is computed at that power.
+
+Pins and port budgets
+---------------------
+
+Every ``valid`` and ``ready`` that the block drives comes from a register.
+The budgets below are the share of the period left to the outside
+logic, counted from the mean clock arrival at the port registers
+(``constraints/spray_top.func.sdc``, and the same figures in
+``signoff/spray_top.limits.toml``). The minimum delay is 0 on every port,
+so hold is checked with no outside delay. The constraints drive every
+input with ``BUFx4_ASAP7_75t_L`` and load every output with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 7 10 12 23
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Clock
+     - Outside budget
+   * - West
+     - ``clk``, ``rst_n``
+     - 2
+     - M4, M6
+     -
+     - see Clock and Resets
+   * - West
+     - ``ack0_*``, ``ack1_*`` (``valid`` and 128-bit ``data`` in,
+       ``ready`` out)
+     - 260
+     - M4, M6
+     - ``clk``
+     - 470 ps in and out
+   * - West
+     - ``txreq0_*``, ``txreq1_*`` (``valid`` and 64-bit ``data`` in,
+       ``ready`` out)
+     - 132
+     - M4, M6
+     - ``clk``
+     - 530 ps in and out
+   * - East
+     - ``dec0_*``, ``dec1_*``, ``rtx0_*``, ``rtx1_*`` (``valid`` and
+       64-bit ``data`` out, ``ready`` in)
+     - 264
+     - M4, M6
+     - ``clk``
+     - 590 ps in and out
+   * - South
+     - ``reg_clk``, ``reg_rst_n``
+     - 2
+     - M3, M5
+     -
+     - see Register port and Resets
+   * - South
+     - ``reg_req``, ``reg_write``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``
+       in, ``reg_ack``, ``reg_rdata[31:0]`` out
+     - 83
+     - M3, M5
+     - ``reg_clk``
+     - 4,000 ps in and out
+   * - South
+     - ``scan_en``
+     - 1
+     - M3, M5
+     -
+     - constant in each mode
+   * - South
+     - ``scan_in[16:0]``, ``scan_out[16:0]``
+     - 34
+     - M3, M5
+     - ``clk``, ``reg_clk`` for index 16
+     - 4,000 ps of 10 ns, mode ``shift``
+
+The west and east pins lie at the height of the spine. The south pins come
+up through the channel between the second and third columns of slices
+(``south_channel`` in ``flow/top/settings.tcl``). Inside the block a
+request path has 706 ps (``ack*``) or 646 ps (``txreq*``) left, and a
+result path 586 ps. With these budgets the top sign-off closed at
++138.0 ps setup and +8.6 ps hold, and the flat timing of both levels at
++27.9 ps and +9.1 ps (run 07). The worst flat path lies inside a slice.
+
+Slice port budgets
+------------------
+
+Each slice is timed on its own, with budgets at its pins that the top's
+paths must fit. The budgets count from the mean clock arrival at the
+slice's registers (``constraints/spray_slice.func.sdc`` and
+``constraints/spray_slice.shift.sdc``, the same in
+``signoff/spray_slice.toml``). Every slice port is registered next to its
+pin, so the top takes most of each crossing path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 12 22 30
+
+   * - Pins
+     - Top's share
+     - Outside
+     - Slice part
+     - Used, run 07
+     - Set by
+   * - Inputs, ``func``
+     - 70%
+     - 823.2 ps
+     - 352.8 ps
+     - top 744.9 ps (63.3%)
+     - The request lanes from the dispatch register at the west end of the
+       spine to the east column's slices (``u_slice6``, ``u_slice7``)
+   * - Outputs, ``func``
+     - 80%
+     - 940.8 ps
+     - 235.2 ps
+     - slices 151.9 ps (12.9%)
+     - A result FIFO's ``valid`` into its column merge (``u_slice0`` in
+       run 07's flat report)
+   * - Both, ``shift``
+     - 60%
+     - 6,000 ps
+     - 4,000 ps
+     - not measured by pin
+     -
+
+The "used" figures are the time from the mean clock arrival to where the
+worst path crosses the slice edge (``make flat-timing`` at SS). The part
+of an input inside the slice covers the hold buffer at the pin and the
+setup of the register behind it.
+
+Clock
+-----
+
+``clk`` enters on the west edge at the spine. Its trunk runs along the
+spine to the eight slice clock pins and the top flops. The tree of the top
+is balanced against the insertion inside each slice, which the slice
+Liberty carries. The slice sign-off gives a clock latency of 183 ps at SS
+(run 07).
+
+The port budgets count from the mean clock arrival at the port
+registers, so the chip clock tree should reach the registers of the port
+pipelines and the packet builder at that arrival, corner by corner. Any
+difference between the two arrivals comes straight off the budget of one
+side. The table gives the latest arrival at any sink, which bounds the
+arrival at the port registers from above.
+
+=======  ==============  ========  =======================
+Corner   Insertion       Skew      Trunk to slice pins
+=======  ==============  ========  =======================
+SS       372.3 ps        40.9 ps   167.2 ps
+TT       298.1 ps        32.1 ps   not recorded
+FF       260.7 ps        28.1 ps   not recorded
+Limit    595 ps          100 ps    300 ps
+=======  ==============  ========  =======================
+
+These are run 07's flat figures from ``make clock-insertion``, from the
+``clk`` port to every flop and register-file clock pin of both levels, on
+the late side of the derates. The top sign-off, with the slices as
+their Liberty, gives a clock latency of 354 ps at SS, the registers on
+port paths within 4.5 ps of their mean arrival, and a clock slew of
+36.6 ps against 60 ps (run 07). The clock uncertainty in every SDC is
+35 ps for setup and 10 ps for hold.
+
+Resets
+------
+
+Both resets are active low and asynchronous, and each enters only
+two-stage synchronisers, so its clocks must run while it is low. The
+constraints bound each from its port to the first stage at 1,176 ps
+with no hold check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Reset
+     - Synchronised on
+     - Effect alone
+   * - ``rst_n``
+     - ``clk``
+     - Every request and result inside is dropped, and the flow state,
+       configuration and counters return to their reset values. The core
+       stretches a shorter pulse to four cycles. After release each slice
+       writes the initial state of its 128 flows, and ``ready`` of the
+       request ports rises about 132 ``clk`` cycles after ``rst_n`` rises
+       (STATUS bit 0 shows it). A register access already acknowledged
+       completes. A new one waits without ``reg_ack`` until the core
+       leaves reset.
+   * - ``reg_rst_n``
+     - ``reg_clk`` and ``clk``
+     - The register port returns to idle with ``reg_ack`` low and
+       ``reg_rdata`` 0. A write seen just before may or may not have taken
+       effect. Traffic, flow state, configuration and counters are
+       untouched.
+
+The two resets need no order. At power-up both are asserted with both
+clocks running and can be released in either order. Until ``rst_n`` has
+been released and the initialisation has ended, the request ports stay
+not ready and a register access waits.
+
+Register port
+-------------
+
+The register port runs on ``reg_clk`` at 100 MHz, asynchronous to
+``clk``. An access is a four-phase handshake. The master holds
+``reg_write``, ``reg_addr`` and ``reg_wdata`` with ``reg_req`` until
+``reg_ack`` rises, and ``reg_rdata`` is valid while ``reg_ack`` is high.
+An access takes about 5 ``reg_clk`` cycles. The ports have 4,000 ps of
+the 10 ns period outside, counted from the mean ``reg_clk`` arrival. Inside,
+every crossing to and from ``clk`` is a synchronised request or
+acknowledge, or a word held still while its request is synchronised, and
+each such path is bounded to 1,176 ps. The register map is in the
+interface document, section "Registers".
+
+Scan
+----
+
+Full scan uses 17 chains, and chains 0 to 15 run on ``clk``. Chain
+``k`` enters at ``scan_in[k]``, passes through chain ``k mod 2`` of slice
+``k/2``, picks up the top flops around the column of that slice and
+leaves at ``scan_out[k]``. Chain 16 holds the ``reg_clk`` flops between
+``scan_in[16]`` and ``scan_out[16]``. No chain mixes clocks or ends on the
+first stage of a synchroniser.
+
+==========================  ======================================
+Item                        Value
+==========================  ======================================
+Shift                       ``scan_en`` at 1, both clocks at 10 ns
+                            (100 MHz), mode ``shift``
+Port budget                 4,000 ps in and out
+Clock gates                 test enable on ``scan_en``
+Flat shift setup, SS        +5,408.4 ps (run 07)
+Flat shift hold, SS / FF    +25.4 / +9.1 ps (run 07)
+Scan flush                  2 slice chains and 17 top chains pass
+                            (run 07, ``make scan-flush``)
+==========================  ======================================
+
+Capture runs with ``scan_en`` at 0, which mode ``func`` times at the full
+clock rate. Each mode holds ``scan_en`` constant, so nothing times it as
+a switching signal, and it should change only with the clocks stopped.
+The chain lengths were not recorded.
+
+Power
+-----
+
+The top grid is a mesh of M8 and M9 straps over the whole die, with M7
+straps down to the M6 supply pins of the slices and to the grid of the
+spine.
+The IR analysis assumes bumps directly above the block. The static drop
+limit of 3% of the supply, from the bumps to any cell, is split as 2.3%
+for the top mesh, which carries the current of the whole block, and 0.7%
+inside a slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Item
+     - Value
+     - Source
+   * - M8 and M9 mesh
+     - 1.6 um straps 1.6 um apart, one VDD and one VSS strap every
+       6.4 um, on half of each layer
+     - ``flow/top/settings.tcl``
+   * - M7 straps
+     - 0.544 um wide, every 5.4 um
+     - ``flow/top/settings.tcl``
+   * - Bumps
+     - One array for each rail at 50 um pitch, the VSS array 25 um off
+       the VDD array in x and y, pads of 16 um. That is 81 VDD and 64 VSS
+       bumps on this die.
+     - ``flow/top/bumps.tcl``
+   * - Power, workload
+     - 570 mW for the block, of which the eight slices make up 553 mW
+       at 69.1 mW each (slice sign-off)
+     - run 07
+   * - Static drop, top mesh
+     - VDD 0.52%, VSS 0.83% (limit 2.3%)
+     - run 07
+   * - Static drop, slice
+     - 0.648% (limit 0.7%)
+     - run 07
+
+Added together, the worst drops give at most 1.48% from bump to cell,
+within the 3% of the block. The drop is static and the power leaves out
+glitches. The worst drop in the top analysis lies inside ``u_slice3``.
+The current on each rail was not recorded.
+
+Decision latency
+----------------
+
+A transmit request on an idle controller leaves as a decision 9 ``clk``
+cycles after it is accepted (10.6 ns), against the limit of 12 cycles
+(run 07, bench run ``latency`` in the sign-off). The spare three
+cycles are kept for repeater stages. By the pipeline of the specification, a
+retransmit request on an idle controller is valid 12 cycles after its
+acknowledgment is accepted, and it has no limit of its own. With
+requests spread evenly over the flows, the block sustained 3.917 events
+a cycle (run 07, target 3.6).
+
+Usage rules
+-----------
+
+The port pipelines and the packet builder must keep the rules of the
+interface document, which are summarised here.
+
+* Every request and result port is valid/ready. A source holds ``valid``
+  and its data until the transfer and does not make ``valid`` depend on
+  ``ready``. The four request ports share one ``ready`` (section "Request
+  and result handshake").
+* Each result port must be drained without waiting for a request port to
+  accept or for another result port. A port pipeline that holds back
+  transmit requests until a retransmit request is taken can deadlock the
+  controller, because requests and results share the slice queues
+  (section "Request and result handshake").
+* A flow is opened by a transmit request with ``open``. New PSNs are
+  consecutive and stay below the highest ``cum_psn`` plus 256. An
+  acknowledgment follows the transmit request of its PSN, and every PSN
+  presented lies less than 2,048 below the highest ``cum_psn``. A
+  retransmission carries ``retx`` and the path of the original. The port
+  pipeline recovers a retransmission lost again, and a loss at the tail
+  of a flow, with its retransmission timer (section "Usage rules").
+* Results of one flow on one result port leave in request order, and the
+  order between flows and between ports is free (section "Order of
+  results").
+* A configuration write applies to requests accepted after its
+  ``reg_ack`` rises (section "Register access").
+
+Traffic that breaks these rules gives undefined results, but the
+controller does not hang or lose its ports.
+
+Not checked
+-----------
+
+The sign-off and the checks of run 07 leave these open.
+
+* The top drc ran the kit deck on 370 of the 1,848 windows of 10 um on
+  the die, drawn by the sign-off. LVS traces metal and vias to the cells'
+  pins and extracts no devices, since the kit has no LVS deck.
+* The top was signed off with the slice Liberty. Flat timing of both
+  levels is ``make flat-timing``, which the sign-off does not run.
+* Setup margin is thin, +27.9 ps flat and +36.2 ps in the slice
+  sign-off, both on the scanner's hole registers. Hold is +8.6 to +9.2 ps
+  at FF. The static drop of 0.648% in the slice is close to its 0.7%.
+* The register file is timed from a typical view and has no layout, and
+  the slow and fast parasitics are the same extraction (see Views and
+  corners).
+* Two surviving mutants show gaps of the bench. They are the scanner's
+  lower-half leaves 220 and 234 at the top and a source's ``in_use[2]``
+  bit in the slice (*Verification*, section "Mutants that survive").
+* With four events of one flow in a row the RTL sustains 3.45 events a
+  cycle. The 3.6 target holds for flows spread evenly.
+* The cursor and limit rules rely on usage rule 4 (PSNs within 2,048 of
+  the floor).
+* The cell count is about 1.8 times the estimate of the plan, and the
+  locked ``cells`` limits (48,000 slice, 32,000 top) are twice the
+  estimates of the requirements. Nothing fails on them.
+* The handoff has no LEF or Liberty of the top and no flat timing
+  reports, and its SDC files need the SDC procedures of the sign-off.
+* ``scan_en`` is not timed as a switching signal, no test patterns were
+  generated, and the chain lengths were not recorded.
+* The mean clock arrival at the port registers, the ``reg_clk``
+  insertion, the trunk delay at TT and FF and the current on each rail
+  are not in the records.

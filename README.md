@@ -114,5 +114,7 @@ sign-off of both levels.
 * `doc/spec.rst`: the specification, with its floorplan, clocking and the
   derivation of the main sizes.
 * `doc/interface.rst`: ports, words, registers, resets and usage rules.
+* `doc/integration.rst`: views, pins and budgets, clock, resets, scan and
+  power for the chip team that takes the block.
 * `doc/design_review.rst`, `doc/models.rst`, `doc/verification.rst`.
 * `runs/index.rst`: the table of runs and their records.
