@@ -106,6 +106,16 @@ package spray_model_pkg;
     return distance;
   endfunction
 
+  // Reroute LFSR: taps 16, 15, 13 and 4, loaded with LFSR_SEED ^ slice in reset, one step a cycle
+  localparam int LFSR_SEED = 16'hACE1;
+  localparam int LFSR_PERIOD = 65535;
+  localparam int CANDIDATES = 8;
+
+  function automatic int lfsr_next(int state);
+    int feedback = ((state >> 15) ^ (state >> 14) ^ (state >> 12) ^ (state >> 3)) & 1;
+    return ((state << 1) | feedback) & 16'hFFFF;
+  endfunction
+
   function automatic bit [23:0] widen_psn(bit [23:0] reference, int x);
     int delta = (x - int'(reference[11:0])) & (POSITIONS - 1);
     if (delta >= HALF_RANGE) delta -= POSITIONS;
@@ -133,6 +143,7 @@ package spray_model_pkg;
     settings_t cfg;
     int other_bases[$];
     longint tie_after = -1;
+    longint lfsr_step = -1;
 
     function string describe();
       if (is_ack)
@@ -149,6 +160,7 @@ package spray_model_pkg;
   class flow_state;
     int offset[PATHS];
     bit offset_known[PATHS];
+    longint offset_step[PATHS];
     int offset_banned[PATHS][$];
     int weight[PATHS];
     int srtt[PATHS];
@@ -178,6 +190,7 @@ package spray_model_pkg;
       for (int p = 0; p < PATHS; p++) begin
         offset[p] = p;
         offset_known[p] = 1'b1;
+        offset_step[p] = -1;
         offset_banned[p].delete();
         weight[p] = cfg.weight_init;
         srtt[p] = 0;
@@ -245,6 +258,11 @@ package spray_model_pkg;
     longint stale_acks;
     longint lookback_used[3];
     longint rotations_checked;
+    longint offsets_predicted;
+
+    // The LFSR's cycle from LFSR_SEED, and where each slice's seed lies on it
+    int lfsr_sequence[LFSR_PERIOD];
+    int lfsr_start[SLICES];
 
     // Retransmit requests matched, per flow: the word and the PSN of the acknowledgment behind it
     bit [63:0] rtx_log[FLOWS][$];
@@ -272,10 +290,25 @@ package spray_model_pkg;
       stale_acks = 0;
       lookback_used = '{0, 0, 0};
       rotations_checked = 0;
+      offsets_predicted = 0;
       for (int s = 0; s < SLICES; s++) begin
         last_tx_seq[s] = -1;
         last_tx_tied[s] = 0;
       end
+      begin
+        int state = LFSR_SEED;
+        int place[int];
+        for (int n = 0; n < LFSR_PERIOD; n++) begin
+          lfsr_sequence[n] = state;
+          place[state] = n;
+          state = lfsr_next(state);
+        end
+        for (int s = 0; s < SLICES; s++) lfsr_start[s] = place[LFSR_SEED ^ s];
+      end
+    endfunction
+
+    function int lfsr_state(int slice, longint step);
+      return lfsr_sequence[(longint'(lfsr_start[slice]) + step) % LFSR_PERIOD];
     endfunction
 
     function void fail(string what);
@@ -448,17 +481,37 @@ package spray_model_pkg;
     endfunction
 
     // Drain rule
-    function void drain(flow_state s, int p, settings_t cfg);
+    // With the event's LFSR step known, the new offset is the first of the eight candidates that no
+    // path uses. Without it, or with an offset still unknown, the next decision on the path shows it.
+    function void drain(flow_state s, int p, spray_event e);
+      settings_t cfg = e.cfg;
+      bit all_known = 1;
       if (p >= PATHS) return;
       if (s.weight[p] >= cfg.weight_floor || s.inflight[p] != 0) return;
+      for (int q = 0; q < PATHS; q++) if (!s.offset_known[q]) all_known = 0;
+      s.weight[p] = cfg.weight_init;
+      s.srtt[p] = 0;
+      reroutes++;
+      if (e.lfsr_step >= 0 && all_known) begin
+        int state = lfsr_state(e.flow % SLICES, e.lfsr_step);
+        for (int k = 0; k < CANDIDATES; k++) begin
+          int candidate = (state >> k) & 63;
+          bit used = 0;
+          for (int q = 0; q < PATHS; q++) if (s.offset[q] == candidate) used = 1;
+          if (!used) begin
+            s.offset[p] = candidate;
+            break;
+          end
+        end
+        s.offset_step[p] = e.lfsr_step;
+        offsets_predicted++;
+        return;
+      end
       s.offset_banned[p].delete();
       if (s.offset_known[p]) s.offset_banned[p].push_back(s.offset[p]);
       for (int q = 0; q < PATHS; q++)
         if (q != p && s.offset_known[q]) s.offset_banned[p].push_back(s.offset[q]);
       s.offset_known[p] = 0;
-      s.weight[p] = cfg.weight_init;
-      s.srtt[p] = 0;
-      reroutes++;
     endfunction
 
     // Transmit request update with the chosen path
@@ -469,7 +522,7 @@ package spray_model_pkg;
         s.inflight[e.avoid_path]--;
       if (s.inflight[chosen] < 63) s.inflight[chosen]++;
       if (above(position(e.psn), s.floor_position) >= 0) s.bitmap[e.psn[7:0]] = 1'b0;
-      drain(s, e.avoid_path, e.cfg);
+      drain(s, e.avoid_path, e);
     endfunction
 
     function void apply_tx(spray_event e, bit [63:0] data, longint cycle);
@@ -527,6 +580,12 @@ package spray_model_pkg;
           entropy_ok = 1;
 
       congested = s.risen_count(e.cfg) > PATHS / 2;
+
+      if (!entropy_ok && s.offset_step[chosen] >= 0)
+        fail($sformatf("%s: rerouted path %0d shows offset %0d (entropy %h), but the LFSR at step %0d (state %h) gives %0d (offsets%s)",
+                       where, chosen, offset_seen, seen.entropy, s.offset_step[chosen],
+                       lfsr_state(e.flow % SLICES, s.offset_step[chosen]), s.offset[chosen], offsets_text(s)));
+      s.offset_step[chosen] = -1;
 
       if (seen.flow != e.flow[9:0] || seen.psn != e.psn || seen.retx != e.retx || !entropy_ok ||
           int'(seen.rate) != s.rate || seen.congested != congested)
@@ -633,7 +692,7 @@ package spray_model_pkg;
       if (r < s.base_rtt) s.base_rtt = r;
       if (p < PATHS && s.weight[p] >= cfg.weight_floor) update_path(s, e, r);
       if (p < PATHS && s.inflight[p] > 0) s.inflight[p]--;
-      drain(s, p, cfg);
+      drain(s, p, e);
 
       if (above(psn_position, s.floor_position) < 0) begin
         stale_acks++;

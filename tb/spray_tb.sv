@@ -12,7 +12,13 @@ module spray_tb;
   localparam int INIT_MIN_CYCLES = 128;
   localparam int INIT_MAX_CYCLES = 170;
   localparam int LATENCY_LIMIT = 12;
+  localparam int IDLE_LATENCY = 9;
   localparam real EVENTS_PER_CYCLE_MIN = 3.6;
+  localparam int LFSR_READY_STEP = 131;
+  localparam int REGISTER_ACCESS_EDGES = 5;
+  localparam int REGISTER_RESET_EDGES = 5;
+  localparam int COLUMN_AHEAD_LIMIT = 8;
+  localparam int QUIET_FOR_LFSR = 100;
 
   // Clocks and resets
   real period_ns = 1.176;
@@ -130,7 +136,22 @@ module spray_tb;
   longint accept_cycle[longint];
   longint last_result[RESULT_PORTS];
   int latency_max = 0;
+  int latency_min = 1000;
   bit measure_latency = 0;
+
+  // LFSR steps: the cycle of step 0, each slice's last update stage, the last cycle with a result
+  // port held or generated traffic
+  longint lfsr_zero = 0;
+  longint slice_update[SLICES];
+  longint last_hold = 0;
+
+  // Slices of the results on one port, while a column case watches it
+  int watch_port = -1;
+  int column_order[$];
+
+  // Resets seen last, for the register access bounds
+  realtime last_core_reset = 0;
+  realtime last_register_reset = 0;
 
   // Transfer counts since the last core reset or clear
   longint counts[COUNTERS];
@@ -210,6 +231,7 @@ module spray_tb;
       longint k = key(flow, longint'(word.psn));
       counts[4 + r]++;
       if (word.congested) counts[8]++;
+      if (r == watch_port) column_order.push_back(flow % SLICES);
       if (tx_waiting[r][flow].size() > 0) begin
         longint done = tx_waiting[r][flow].pop_front();
         if (done > done_seq[flow % SLICES]) done_seq[flow % SLICES] = done;
@@ -219,12 +241,14 @@ module spray_tb;
       if (measure_latency && accept_cycle.exists(k)) begin
         int latency = int'(cycle - accept_cycle[k] - 1);
         if (latency > latency_max) latency_max = latency;
+        if (latency < latency_min) latency_min = latency;
         accept_cycle.delete(k);
       end
       traffic.on_decision(r, data);
       model.observe_decision(r, data, cycle);
     end else begin
       counts[6 + r - 2]++;
+      if (r == watch_port) column_order.push_back(int'(data[9:0]) % SLICES);
       traffic.on_retransmit(data);
       model.observe_retransmit(r - 2, data, cycle);
     end
@@ -246,6 +270,12 @@ module spray_tb;
     recent_seq[flow][0] = e.seq;
     e.cfg = cfg_now;
     if (cfg_pending) e.other_bases.push_back(cfg_next.entropy_base);
+
+    // Update stage six cycles on, one event a cycle in each slice
+    if (slice_update[slice] >= cycle + 6) slice_update[slice]++;
+    else slice_update[slice] = cycle + 6;
+    if (cycle - last_hold > QUIET_FOR_LFSR) e.lfsr_step = slice_update[slice] - lfsr_zero;
+
     counts[i]++;
     last_accept = cycle;
     if (measuring) measure_events++;
@@ -289,6 +319,7 @@ module spray_tb;
     if (measuring) measure_cycles++;
 
     if (rst_n !== 1'b1) begin
+      last_core_reset = $realtime;
       reset_edges++;
       if (reset_edges == 1) core_reset_seen();
       waiting_init = 1;
@@ -331,6 +362,8 @@ module spray_tb;
         fail($sformatf("ready rose %0d cycles after the core reset ended", init_edges));
       waiting_init = 0;
       ready_cycle = cycle;
+      lfsr_zero = cycle - LFSR_READY_STEP;
+      for (int s = 0; s < SLICES; s++) slice_update[s] = 0;
       count_transfers = 1;
     end
     if (cfg_pending && reg_ack === 1'b1) begin
@@ -389,6 +422,7 @@ module spray_tb;
         stall_until[r] = cycle + random.between(10, 200);
       if (stall_until[r] >= cycle) ready = 0;
       if (ready_per_mille < 1000 && !random.chance(ready_per_mille)) ready = 0;
+      if (!ready || traffic_on) last_hold = cycle;
       res_ready[r] <= ready;
     end
 
@@ -401,6 +435,7 @@ module spray_tb;
   // Register port checks
   always @(posedge reg_clk) begin : register_edge
     if (reg_rst_n !== 1'b1) begin
+      last_register_reset = $realtime;
       reg_reset_edges++;
       if (reg_reset_edges > RESET_ACT_EDGES) begin
         reg_idle_checked = 1;
@@ -540,6 +575,7 @@ module spray_tb;
   task automatic reg_access(bit write, bit [15:0] addr, bit [31:0] wdata, output bit [31:0] rdata,
                             input int limit = 400);
     int waited = 0;
+    realtime request_time;
     @(posedge reg_clk);
     reg_write <= write;
     reg_addr <= addr;
@@ -554,14 +590,20 @@ module spray_tb;
       cfg_pending = 1;
       model.mark_other_base(cfg_next.entropy_base);
     end
+    request_time = $realtime;
     do begin
       @(posedge reg_clk);
       waited++;
     end while (reg_ack !== 1'b1 && waited < limit);
     if (reg_ack !== 1'b1) fail($sformatf("register access to %h not acknowledged", addr));
+    else if (waited > REGISTER_ACCESS_EDGES && last_core_reset < request_time - 20.0 &&
+             last_register_reset < request_time - 35.0)
+      fail($sformatf("register access to %h acknowledged on reg_clk edge %0d after the request, limit %0d",
+                     addr, waited, REGISTER_ACCESS_EDGES));
     rdata = reg_rdata;
     if (trace_registers)
-      $display("trace %0d: register %s %h data %h", cycle, write ? "write" : "read", addr, write ? wdata : rdata);
+      $display("trace %0d: register %s %h data %h, acknowledged on reg_clk edge %0d", cycle,
+               write ? "write" : "read", addr, write ? wdata : rdata, waited);
     reg_req <= 1'b0;
     if (write && addr >= ADDR_COUNTERS && addr < ADDR_COUNTERS + 4 * COUNTERS)
       counts[(addr - ADDR_COUNTERS) / 4] = 0;
@@ -657,6 +699,9 @@ module spray_tb;
     $display("FIGURE tx_latency_max_cycles %0d", latency_max);
     if (latency_max > LATENCY_LIMIT)
       fail($sformatf("transmit request latency %0d cycles, limit %0d", latency_max, LATENCY_LIMIT));
+    if (latency_min != IDLE_LATENCY || latency_max != IDLE_LATENCY)
+      fail($sformatf("idle transmit request latency %0d to %0d cycles, expected exactly %0d", latency_min,
+                     latency_max, IDLE_LATENCY));
 
     // Trimmed and clean acknowledgments, one port at a time
     for (int f = 0; f < 2 * SLICES; f++) begin
@@ -1056,6 +1101,7 @@ module spray_tb;
     inflight_limits(59);
     four_active(62);
     reroute_repeatedly(60);
+    reroute_two_behind(SLICES * 63, SLICES * 64);
     old_route(61);
     settle();
   endtask
@@ -1152,6 +1198,44 @@ module spray_tb;
     set_config(ADDR_WEIGHT, RESET_WEIGHT);
   endtask
 
+  // A reroute that takes its state from the same-flow event two ahead, timed by the LFSR so that
+  // its first two candidates are in use and the third is free and differs from the fourth. Another
+  // flow's acknowledgment sits between the two. The offset shows on the next decision on the path.
+  task automatic reroute_two_behind(int flow, int other);
+    longint start = 300;
+    longint at;
+    int drained;
+    int found = 0;
+    set_config(ADDR_WEIGHT, 32'h07D0_0800);
+    tx_and_wait(0, other, 0, 0, 15, 1);
+    tx_and_wait(0, flow, start, 0, 15, 1);
+    tx_and_wait(1, flow, start + 1);
+    drained = path_of(flow, start + 1);
+    settle();
+    for (at = cycle + 4; !found; at++) begin
+      int state = model.lfsr_state(flow % SLICES, at + 9 - lfsr_zero);
+      int taken = 0;
+      for (int k = 0; k < 4; k++) begin
+        bit used = 0;
+        for (int p = 0; p < PATHS; p++) if (model.flows[flow].offset[p] == ((state >> k) & 63)) used = 1;
+        if (used) taken[k] = 1;
+      end
+      if (taken == 4'b0011 && ((state >> 2) & 63) != ((state >> 3) & 63)) found = 1;
+    end
+    at--;
+    received[key(flow, start)] = 1;
+    send_ack(0, flow, start, start + 1, path_of(flow, start), 20, 0, 0, at);
+    send_ack(1, other, 0, 1, path_of(other, 0), 20, 0, 0, at);
+    received[key(flow, start + 1)] = 1;
+    send_ack(0, flow, start + 1, start + 2, drained, 20, 1, 0, at + 1);
+    settle();
+    for (int j = 0; j < 2 * PATHS; j++) begin
+      tx_and_wait(j % 2, flow, start + 2 + j);
+      if (path_of(flow, start + 2 + j) == drained) break;
+    end
+    set_config(ADDR_WEIGHT, RESET_WEIGHT);
+  endtask
+
   // Acknowledgments from a path's old route after it drained and was rerouted
   task automatic old_route(int flow);
     longint start = 15000;
@@ -1242,6 +1326,37 @@ module spray_tb;
     tick(200);
     results_blocked = '0;
     settle();
+    column_turns();
+  endtask
+
+  // Both slices of column 0 with results waiting for one port, slice 0's sent first and more of
+  // them than the buffers behind the column merge hold. Once the port is released, slice 0 may only
+  // keep those buffers' worth and one more ahead of slice 1. Decisions, then retransmit requests.
+  task automatic column_turns();
+    for (int lane = 0; lane < 2; lane++) begin
+      int port = 2 * lane;
+      int ahead = 0;
+      int flows[24];
+      foreach (flows[j]) flows[j] = j < 16 ? SLICES * (96 + j) : SLICES * (96 + j - 16) + 1;
+      if (lane == 1) begin
+        foreach (flows[j]) send_tx(-1, flows[j], 500, 0, 15, 1);
+        settle();
+      end
+      results_blocked = 4'(1 << port);
+      foreach (flows[j])
+        if (lane == 0) send_tx(0, flows[j], 500, 0, 15, 1);
+        else send_ack(0, flows[j], 500, 500, path_of(flows[j], 500), 20, 0, 1);
+      tick(120);
+      column_order.delete();
+      watch_port = port;
+      results_blocked = '0;
+      settle();
+      watch_port = -1;
+      while (ahead < column_order.size() && column_order[ahead] == 0) ahead++;
+      if (column_order.size() != 24 || ahead > COLUMN_AHEAD_LIMIT)
+        fail($sformatf("column 0: %0d of %0d results of slice 0 left port %0d before the first of slice 1, at most %0d allowed",
+                       ahead, column_order.size(), port, COLUMN_AHEAD_LIMIT));
+    end
   endtask
 
   // Registers
@@ -1385,8 +1500,45 @@ module spray_tb;
     // Register reset at each step of a read and a write
     for (int write = 0; write < 2; write++)
       for (int step = 0; step < 8; step++) register_reset_in_access(write, step);
+
+    // A read waiting on the core reset, with rst_n rising at ten phases over two reg_clk cycles
+    for (int phase = 0; phase < 10; phase++) read_after_core_reset(phase);
+    wait_ready();
     tick(20);
     tx_and_wait(1, 9, 0);
+  endtask
+
+  // The read is presented during a short core reset, and rst_n rises 2 ns * phase after the second
+  // reg_clk edge that follows, so that the core leaves reset at every point of the request.
+  task automatic read_after_core_reset(int phase);
+    int edges = 0;
+    realtime rise;
+    #0.3;
+    rst_n = 1'b0;
+    tick(6);
+    @(posedge reg_clk);
+    reg_write <= 1'b0;
+    reg_addr <= ADDR_ID;
+    reg_req <= 1'b1;
+    repeat (2) @(posedge reg_clk);
+    #(2.0 * phase + 0.2);
+    rst_n = 1'b1;
+    rise = $realtime;
+    do begin
+      @(posedge reg_clk);
+      edges++;
+    end while (reg_ack !== 1'b1 && edges < 40);
+    if (trace_registers) $display("trace %0d: read after a core reset at phase %0d, acknowledged on reg_clk edge %0d",
+                                  cycle, phase, edges);
+    if (reg_ack !== 1'b1 || reg_rdata !== ID_VALUE || edges > REGISTER_RESET_EDGES)
+      fail($sformatf("read waiting on the core reset (phase %0d): ack %b data %h on reg_clk edge %0d after rst_n rose, limit %0d",
+                     phase, reg_ack, reg_rdata, edges, REGISTER_RESET_EDGES));
+    reg_req <= 1'b0;
+    edges = 0;
+    do begin
+      @(posedge reg_clk);
+      edges++;
+    end while (reg_ack !== 1'b0 && edges < 40);
   endtask
 
   // An access on reg_clk with rst_n falling a given number of reg_clk cycles after the request
@@ -1819,7 +1971,8 @@ module spray_tb;
     drain();
 
     bypass_boundaries();
-    wrapped_scans();
+    wrapped_scans('{3, 9, 69, 98, 116, 197}, '{4, 10, 70, 104, 117, 203}, 8, 75);
+    wrapped_scans('{220, 234}, '{221, 235}, 12, 81);
     weight_step_high();
   endtask
 
@@ -1913,10 +2066,9 @@ module spray_tb;
   // holes come from the search over the low indexes. Two acknowledgments back to back take the
   // first and, through the drop rule, the second. The pairs meet at several levels of the search
   // tree, and each runs in every slice. The floor packet sits at index 254 and is requested first.
-  task automatic wrapped_scans();
-    int firsts[$] = '{3, 9, 69, 98, 116, 197};
-    int seconds[$] = '{4, 10, 70, 104, 117, 203};
-    int threshold = 8;
+  // No hole may lie between a pair wider than the threshold, and the second acknowledgment must stay
+  // inside the window, so a pair high in the lower half needs a threshold of its own.
+  task automatic wrapped_scans(int firsts[$], int seconds[$], int threshold, int row);
     int port = 0;
     longint at;
     set_config(ADDR_REORDER, threshold);
@@ -1924,11 +2076,11 @@ module spray_tb;
       foreach (firsts[j])
         for (int s = 0; s < SLICES; s++)
           if (offset <= seconds[j] + threshold + 3)
-            send_tx(-1, SLICES * (75 + j) + s, 1024 * j + 254 + offset, 0, 15, offset == 0);
+            send_tx(-1, SLICES * (row + j) + s, 1024 * j + 254 + offset, 0, 15, offset == 0);
     for (int offset = 1; offset <= firsts[firsts.size() - 1] + threshold + 2; offset++)
       foreach (firsts[j])
         for (int s = 0; s < SLICES; s++) begin
-          int flow = SLICES * (75 + j) + s;
+          int flow = SLICES * (row + j) + s;
           longint psn = 1024 * j + 254 + offset;
           if (offset > firsts[j] + threshold + 2 || offset == firsts[j] + 2 || offset == seconds[j] + 2) continue;
           ack_decided(port, flow, psn, 1024 * j + 254);
@@ -1938,7 +2090,7 @@ module spray_tb;
     at = cycle + 4;
     foreach (firsts[j])
       for (int s = 0; s < SLICES; s++) begin
-        int flow = SLICES * (75 + j) + s;
+        int flow = SLICES * (row + j) + s;
         longint start = 1024 * j + 254;
         longint first_ack = start + 3 + firsts[j] + threshold;
         longint second_ack = start + 3 + seconds[j] + threshold;
@@ -1948,7 +2100,6 @@ module spray_tb;
     drain();
     set_config(ADDR_REORDER, RESET_REORDER);
   endtask
-
 
   // A weight step with its upper bits set, below saturation
   task automatic weight_step_high();
@@ -2059,11 +2210,11 @@ module spray_tb;
   endtask
 
   function automatic void conclude();
-    $display("stats: %0d decisions and %0d retransmit requests checked, %0d reroutes, %0d offsets learned, %0d rate cuts, %0d weight cuts, %0d holes, %0d trims, %0d stale acks, lookback %0d/%0d/%0d, %0d rotations, %0d cycles",
+    $display("stats: %0d decisions and %0d retransmit requests checked, %0d reroutes, %0d offsets learned, %0d rate cuts, %0d weight cuts, %0d holes, %0d trims, %0d stale acks, lookback %0d/%0d/%0d, %0d rotations, %0d offsets predicted, %0d cycles",
              model.decisions_checked, model.retransmits_checked, model.reroutes, model.offsets_learned,
              model.flow_cuts, model.weight_cuts, model.holes, model.trims, model.stale_acks,
              model.lookback_used[0], model.lookback_used[1], model.lookback_used[2], model.rotations_checked,
-             cycle);
+             model.offsets_predicted, cycle);
     if (model.errors != 0) begin
       $display("%0d mismatches in %s", model.errors, test_name);
       $display("BENCH FAIL");
