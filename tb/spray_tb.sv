@@ -1512,7 +1512,6 @@ module spray_tb;
   // reg_clk edge that follows, so that the core leaves reset at every point of the request.
   task automatic read_after_core_reset(int phase);
     int edges = 0;
-    realtime rise;
     #0.3;
     rst_n = 1'b0;
     tick(6);
@@ -1523,7 +1522,6 @@ module spray_tb;
     repeat (2) @(posedge reg_clk);
     #(2.0 * phase + 0.2);
     rst_n = 1'b1;
-    rise = $realtime;
     do begin
       @(posedge reg_clk);
       edges++;
