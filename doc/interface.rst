@@ -242,8 +242,15 @@ An access is a four-phase handshake on ``reg_clk``. The master sets
 holds them all until ``reg_ack`` is high. The controller raises ``reg_ack``
 when the access is done, with the read data on ``reg_rdata``. The master
 then lowers ``reg_req``, and the controller lowers ``reg_ack``. A new access
-may start once ``reg_ack`` is low. An access takes a few cycles of each
-clock for the synchronisers, about 5 ``reg_clk`` cycles in all.
+may start once ``reg_ack`` is low.
+
+An access crosses two synchronisers each way. With ``clk`` at 850 MHz and
+``reg_clk`` at 100 MHz, ``reg_ack`` rises by the fourth rising edge of
+``reg_clk`` after the edge on which ``reg_req`` rises. In the first four
+``reg_clk`` cycles after ``reg_rst_n`` rises an access can take one cycle
+more. An access that arrives during a core reset waits for it, and
+``reg_ack`` then rises by the fourth rising edge of ``reg_clk`` after
+``rst_n`` rises.
 
 A configuration write takes effect for every request accepted at a
 request port after ``reg_ack`` of the write has risen. Requests accepted

@@ -81,8 +81,10 @@ Cycle  Where the transmit request is
 9      ``dec*_valid`` is high
 =====  ===========================================================
 
-The limit is 12 cycles, so up to three repeater stages can be added where
-a hop turns out too long for one cycle. Acknowledgments take the same
+On an idle controller a decision takes exactly these 9 cycles. The limit
+is 12 cycles, so up to three repeater stages can be added where a hop
+turns out too long for one cycle, and the table then changes with them.
+Acknowledgments take the same
 path to cycle 6 and then two scan stages whose result is registered, so a
 retransmit request is pushed into the slice's retransmit FIFO in cycle 9
 and ``rtx*_valid`` rises in cycle 12. Retransmit requests have no latency
@@ -279,10 +281,20 @@ uses, its own old one included. If all eight are in use the old offset
 stays. So the flow's offsets stay distinct, and a retransmission that
 avoids its original path never leaves on the same route.
 
-The LFSR is 16 bits wide, runs every cycle from reset, and candidate
-``k`` is bits ``k+5:k`` of its state. The reference model accepts any new
-offset that differs from the flow's other offsets and follows the one
-that the next decision on that path shows.
+Each slice has its own 16-bit LFSR with the taps 16, 15, 13 and 4. Every
+cycle it shifts left by one bit and takes ``s[15] ^ s[14] ^ s[12] ^ s[3]``
+into bit 0. During the core reset it holds ``0xACE1`` with the slice number
+XORed into its low three bits, and it makes one step a cycle after that.
+Candidate ``k`` is bits ``k+5:k`` of the state in the cycle in which the
+rerouting event is in the update stage, and a candidate is in use when
+any path of the flow holds it, the rerouted path's old offset included.
+
+Seen from the ports, the first clock edge after a core reset at which
+``ready`` is high finds the LFSR 131 steps past its seed. An event accepted
+on that edge that does not wait in its slice's queue therefore reroutes
+with the state 137 steps past the seed, and every cycle later adds one
+step. For example, an acknowledgment accepted 1,000 cycles after that
+edge, on an idle slice, uses the state 1,137 steps past the seed.
 
 Bitmap and scanner
 ~~~~~~~~~~~~~~~~~~
@@ -395,13 +407,16 @@ Return merge
 ~~~~~~~~~~~~
 
 Each column of two slices has a column merge unit in the spine. It holds,
-for each slice and lane, a small FIFO that returns credits to the slice,
-and it puts the two slices onto one decision lane and one retransmit lane
-by round-robin. The east merge holds a FIFO for each column and lane and
-sends each result to the port that its port bit names, round-robin over
-the columns. Each result port has an output register and a skid register,
-so that its ``ready`` input only reaches a flip-flop. Every FIFO falls
-through when empty, so an uncontended result takes one cycle a stage.
+for each slice and lane, a FIFO of four results that returns credits to
+the slice, and it puts the two slices onto one decision lane and one
+retransmit lane through a lane register. When both slices have a result
+waiting for the same lane they take turns, so a waiting result lets at
+most one result of the other slice pass. The east merge holds a FIFO of
+four results for each column and lane and sends each result to the port
+that its port bit names, round-robin over the columns. Each result port
+has an output register and a skid register, so that its ``ready`` input
+only reaches a flip-flop. Every FIFO falls through when empty, so an
+uncontended result takes one cycle a stage.
 
 Registers
 ~~~~~~~~~
