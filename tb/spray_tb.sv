@@ -1501,15 +1501,15 @@ module spray_tb;
     for (int write = 0; write < 2; write++)
       for (int step = 0; step < 8; step++) register_reset_in_access(write, step);
 
-    // A read waiting on the core reset, with rst_n rising at ten phases over two reg_clk cycles
-    for (int phase = 0; phase < 10; phase++) read_after_core_reset(phase);
+    // A read waiting on the core reset, with rst_n rising at sixteen phases over two reg_clk cycles
+    for (int phase = 0; phase < 16; phase++) read_after_core_reset(phase);
     wait_ready();
     tick(20);
     tx_and_wait(1, 9, 0);
   endtask
 
-  // The read is presented during a short core reset, and rst_n rises 2 ns * phase after the second
-  // reg_clk edge that follows, so that the core leaves reset at every point of the request.
+  // The read is presented during a short core reset, and rst_n rises 1.25 ns * phase after the
+  // second reg_clk edge that follows, so that the core leaves reset at every point of the request.
   task automatic read_after_core_reset(int phase);
     int edges = 0;
     #0.3;
@@ -1520,7 +1520,7 @@ module spray_tb;
     reg_addr <= ADDR_ID;
     reg_req <= 1'b1;
     repeat (2) @(posedge reg_clk);
-    #(2.0 * phase + 0.2);
+    #(1.25 * phase + 0.2);
     rst_n = 1'b1;
     do begin
       @(posedge reg_clk);
