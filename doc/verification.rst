@@ -19,10 +19,11 @@ Checking
 Results are compared per result port and flow, in request order. The
 order between flows and between ports is free.
 
-Everything in a decision except the path and a rerouted offset is
-predicted exactly: ``flow``, ``psn``, ``retx``, ``entropy``, ``rate`` and
-``congested``. So is every retransmit request (its ``psn``, ``path`` and
-``reason``) and whether an acknowledgment yields one at all. The model then
+Everything in a decision except the path is predicted exactly: ``flow``,
+``psn``, ``retx``, ``entropy``, ``rate`` and ``congested``, with the
+exception for rerouted offsets below. So is every retransmit request (its
+``psn``, ``path`` and ``reason``) and whether an acknowledgment yields one
+at all. The model then
 applies each update with the path that the decision shows, so an error in
 a weight, RTT, in-flight count or bitmap bit shows up in a later result.
 
@@ -39,9 +40,17 @@ event accepted before it in that slice has passed the update stage. Runs
 that wait for each decision before the next request therefore have their
 selection checked against the exact state.
 
-A rerouted path's new offset is learned from the next decision on that
-path. It must differ from the path's old offset and from every offset that
-the flow's other paths hold.
+The model steps each slice's LFSR as the specification gives it, from
+the first edge after a core reset at which ``ready`` is high. Where the
+bench knows the cycle in which a rerouting event is in the update stage,
+the new offset is predicted exactly, including the case where all eight
+candidates are taken. That holds while no generated traffic runs and
+every result port has been ready for 100 cycles: an event then reaches
+the update stage six cycles after it was accepted, or one cycle after the
+event before it in its slice, whichever is later. In the other runs the
+new offset is learned from the next decision on the path, and it must
+differ from the path's old offset and from every offset that the flow's
+other paths hold.
 
 The bench also checks, every cycle:
 
@@ -54,7 +63,12 @@ The bench also checks, every cycle:
   falls, and ``ready`` rises 128 to 170 cycles after ``rst_n`` rises,
 * ``reg_ack`` rises only with a request and falls only after it, and from
   the fourth ``reg_clk`` edge of ``reg_rst_n`` both ``reg_ack`` and
-  ``reg_rdata`` are 0.
+  ``reg_rdata`` are 0,
+* every register access outside both resets is acknowledged within the
+  bound of the interface document (``reg_ack`` seen high on the fifth
+  ``reg_clk`` edge after the one that raised ``reg_req``). Accesses that
+  start within 35 ns of a ``reg_rst_n`` edge or 20 ns of a core reset are
+  left out.
 
 At the end of most runs the statistics counters are read and compared with
 the bench's own count of transfers. Every run has a watchdog on its cycle
@@ -94,8 +108,15 @@ Runs
 The sign-off command passes ``+period_ns`` last, and ``clk`` uses it.
 ``reg_clk`` runs at 10 ns. Cycles are ``clk`` cycles from time 0, and
 times are for single runs of the Verilator build on this machine, about
-30 s for the twelve runs together. Other jobs on the machine
-can add a fifth to that, which still stays under the limit of 40 s.
+31.5 s for the twelve runs together (the sign-off's build at commit
+65abbb4, the mean of four passes). The bench of commit d08ee88 took 28.6 s
+in the same passes, each run timed next to its new counterpart, so the
+cases added for the mutants cost about 3 s, most of it in ``resets`` and
+``flows``. Other jobs on the machine can add a fifth to that, which
+still stays under the limit of 40 s. The sign-off itself measured 41.2 s
+in the slice's run and 32.5 s in the top's at commit 65abbb4, with 30 to
+40 jobs' load on 15 cores, so the limit is not kept on a crowded
+machine.
 
 .. list-table::
    :header-rows: 1
@@ -107,15 +128,16 @@ can add a fifth to that, which still stays under the limit of 40 s.
      - Covers
    * - ``+test=latency``
      - 2,000
-     - 0.9
+     - 0.7
      - Each request port alone: opens and transmit requests to flows 0 to
        15 (every slice, twice) one at a time, and a trimmed
        acknowledgment on each acknowledgment port. Decisions and retransmit
        requests leave on the port of the same number. Prints
-       ``FIGURE tx_latency_max_cycles`` and fails above 12.
+       ``FIGURE tx_latency_max_cycles`` and fails unless every decision
+       takes exactly 9 cycles, the figure for an idle controller.
    * - ``+test=pairs``
      - 9,900
-     - 3.9
+     - 3.7
      - Two events on one flow at every spacing from 0 to 7 cycles, for the
        pairs tx/tx, tx/ack, ack/tx, ack/ack, retx/tx, tx/retx, retx/ack,
        ack/retx, retx/retx, open/tx, tx/open, open/ack, ack/open and
@@ -125,7 +147,7 @@ can add a fifth to that, which still stays under the limit of 40 s.
        One flow crosses the 24-bit PSN wrap.
    * - ``+test=recovery``
      - 8,900
-     - 2.5
+     - 3.4
      - Bursts of acknowledgments over five holes at spacings 0, 1 and 2,
        each hole requested once and in order. ``cum_psn`` 370 past the
        cursor and then a loss. A trimmed packet behind an older loss, without a later
@@ -139,8 +161,8 @@ can add a fifth to that, which still stays under the limit of 40 s.
        on the scanner's second hole. A ``cum_psn`` 2,100 past a cursor that
        stood still is case A7 of the ``cases`` run.
    * - ``+test=paths``
-     - 5,400
-     - 2.0
+     - 5,600
+     - 1.7
      - One flow in every slice, with base RTTs of 10 and 100 under one
        configuration, an RTT rise on one path (weight cut) and then on
        most paths (rate cut, ``congested``), with a rate cut shift whose
@@ -153,10 +175,13 @@ can add a fifth to that, which still stays under the limit of 40 s.
        at ``weight_floor``. Sixteen rounds of marked acknowledgments on one
        flow under a high weight floor, which reroute its paths again and
        again. Acknowledgments from a drained path's old route after the
-       reroute.
+       reroute. A reroute that takes its state from the same-flow event two
+       ahead, with another flow's event between, timed by the LFSR so that
+       candidates 0 and 1 are taken and candidate 2 is free. Every reroute
+       of this run has its offset predicted.
    * - ``+test=blocking``
-     - 3,800
-     - 1.2
+     - 4,100
+     - 1.3
      - All four request ports on the flows of slice 3 while the results
        are blocked. ``ready`` must fall and nothing may be lost. The
        request ports then offer nothing while the results are released,
@@ -164,18 +189,24 @@ can add a fifth to that, which still stays under the limit of 40 s.
        many trimmed packets while the retransmit ports, and then all
        result ports, are blocked. Last, a bounded burst into one slice is
        taken, waits behind blocked results and drains when they are
-       released, with the request ports idle.
+       released, with the request ports idle. Last, 16 results of slice 0
+       and then 8 of slice 1 wait for one port, decisions on ``dec0`` and
+       then retransmit requests on ``rtx0``. Once the port is released, at
+       most 8 results of slice 0 may leave before the first of slice 1.
+       That is what the buffers behind the column merge hold (four in the
+       east merge's FIFO, the lane register, and the port's output and
+       skid registers) and one more, so a fixed priority fails with 16.
    * - ``+test=registers``
      - 7,900
-     - 2.4
+     - 2.8
      - Reset values, ID and STATUS, writes to read-only and unmapped
        addresses (including one that is not a multiple of 4), four
        ENTROPY writes during traffic, every counter against the bench's
        count, their clear, all-ones and zero in every field register, and
        traffic under new settings.
    * - ``+test=resets``
-     - 11,500
-     - 3.5
+     - 12,700
+     - 4.4
      - ``rst_n`` alone in mid-traffic, with requests waiting on both
        transmit ports, which must be taken in the first ready cycle, and
        the flow state, configuration and counters back at their reset
@@ -183,10 +214,12 @@ can add a fifth to that, which still stays under the limit of 40 s.
        throughout and a read in the first ``reg_clk`` cycle after it.
        ``rst_n`` falling before and at each of seven ``reg_clk`` steps of a
        read and of a write. ``reg_rst_n`` at each of eight steps of a read
-       and of a write.
+       and of a write. A read of ID presented during a short core reset,
+       with ``rst_n`` rising at sixteen phases 1.25 ns apart, which must be
+       acknowledged by the fifth ``reg_clk`` edge after ``rst_n`` rises.
    * - ``+test=workload``
      - 8,300
-     - 3.0
+     - 3.6
      - All four ports offered every cycle over all 1,024 flows in turn, the
        results always ready. Prints ``FIGURE events_per_cycle`` over 4,000
        cycles after the opens and fails below 3.6. This run gives the
@@ -196,7 +229,7 @@ can add a fifth to that, which still stays under the limit of 40 s.
        ``limit`` or cursor in any flow's registers.
    * - ``+test=cases``
      - 5,100
-     - 2.1
+     - 1.9
      - The cases A1 to A9 and P1 to P7 of the protocol models (models
        document, "Faults and testbench cases"), at the reset
        configuration, each on a flow of its own. Besides the model's checks, each case ends with a check
@@ -205,7 +238,7 @@ can add a fifth to that, which still stays under the limit of 40 s.
        Case A7, with 2,100 packets acknowledged in order, runs alongside
        the others on the second port of each kind.
    * - ``+test=flows``
-     - 6,100
+     - 8,200
      - 2.8
      - Every flow in turn: an open at a PSN whose position is 0, two
        packets, a trimmed acknowledgment and a clean one, which must give
@@ -222,11 +255,14 @@ can add a fifth to that, which still stays under the limit of 40 s.
        acknowledgments back to back take the first two holes below it,
        at index pairs 3/4, 9/10, 69/70, 98/104, 116/117 and 197/203, so
        that the pairs meet at several levels of the scanner's search, in
-       every slice. Last, a weight step of 1,024, whose raise must show
-       in the next selections.
+       every slice. The pairs 220/221 and 234/235 follow under a reorder
+       threshold of 12, since with the floor at index 254 the second
+       acknowledgment of 234/235 only stays inside the window with a
+       threshold of 17 or less. Last, a weight step of 1,024, whose raise
+       must show in the next selections.
    * - ``+test=random +seed=1``, ``+seed=2``
      - 8,200 and 8,300
-     - 3.2 and 2.5
+     - 2.6 and 2.6
      - Random traffic on all flows, then on 24 of them so that holes and
        reroutes pile up, with random back-pressure and stalls on every
        result port. Odd seeds use a window of 64 packets, a reorder
@@ -248,9 +284,9 @@ acceptance cycle and sequence number, and the expected and seen fields.
 For a path that is not accepted it lists, for each ``k`` tried, the
 weight and in-flight count of every path.
 
-The latency run is short enough for the four-state simulator, where the
-bench also checks that no valid or ready output is unknown after the
-reset has acted.
+The bench also runs in the four-state simulator, where it checks as well
+that no valid or ready output is unknown after the reset has acted. At
+commit 65abbb4 all twelve runs pass there, in about 70 s together.
 
 Readings of the specification
 -----------------------------
@@ -267,8 +303,6 @@ Where the specification leaves room, the model takes these readings.
 * An acknowledgment whose path is 0 but whose packet took another path
   (used in the open/ack pairs, where the open's path is not out yet) is
   processed as if the packet had taken path 0.
-* A rerouted path keeps its old offset only when all eight LFSR candidates
-  are taken. The model does not allow that case.
 * A register address that is not a multiple of 4 is not in the table, so
   it reads 0 and ignores writes.
 * A core reset acts by the third ``clk`` edge after ``rst_n`` falls.
@@ -287,77 +321,129 @@ Not covered
   netlist from unknown state in the four-state simulator.
 * ``PATHS`` other than the package value. The model and the bench follow
   the package, but no run builds with 8 or 10.
-* The rotating tie-break outside runs of opens, and the LFSR's sequence,
-  which the specification leaves to the design. A rerouted offset is
-  only checked to be new.
+* The rotating tie-break outside runs of opens, which the specification
+  leaves to the design.
+* A rerouted offset while generated traffic runs or within 100 cycles of
+  a held result port, where the bench cannot tell the cycle of the update
+  stage. It is only checked to be new there (the random and register
+  runs).
 * Configuration writes other than ENTROPY while requests are in flight.
   The specification lets those requests see either value.
 * Traffic that breaks the usage rules.
 * The exact count of a transfer in the cycle of a counter clear.
   Counters are compared only while the ports are idle.
-* Fairness of the round-robin merges and the time a register access
-  takes. Neither has a bound in the specification, so a fixed priority or
-  a slower handshake that still delivers every result passes.
+* The east merge's turns over the columns. Only the column merge's turns
+  have a check.
 
-Mutants that survive
---------------------
+Mutants
+-------
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 in
-control logic at each level. With the runs above the bench catches 27 of
-30 and 17 of 20 at the slice, and 27 of 30 and 18 of 20 at the top, from
-``signoff run ... --only lock,design,bench,coverage,mutants`` at commit
-1382e2f. The survivors and what each changes:
+control logic at each level, with its fixed default seed. With the runs
+above the bench catches 29 of 30 and 18 of 20 at the slice, and 30 of 30
+and 20 of 20 at the top. These figures come from
+``signoff run signoff/spray_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out build/fn_slice``
+and the same command for ``signoff/spray_top.toml`` with
+``--out build/fn_top``, at commit 65abbb4. One of the top's first 30
+draws was proved to change no output and was replaced. At commit 1382e2f,
+whose bench stayed unchanged up to d08ee88, the bench caught 27 and 17 at
+the slice and 27 and 18 at the top. The mutants that survived there, and
+what catches them now:
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 30 60
+   :widths: 8 34 58
 
    * - Level
      - Mutant
-     - Why no run fails
+     - Now
    * - slice
-     - ``transmit_stages`` reset constant, bit 0 inverted
-     - The wrong value shifts out within four cycles while the reset sweep
-       still holds every port idle, so no result changes.
+     - Queue fall-through off (``arrival != '0`` stuck at 0 in the head's
+       valid)
+     - Caught by ``latency``: the idle latency grows to 10 cycles.
    * - slice
      - LFSR ``state[1]`` stuck at 0
-     - Only the candidate offsets of a reroute change. The specification
-       fixes neither taps nor seed, and the bench checks only that a new
-       offset is unused.
+     - Caught by ``paths``: a predicted offset differs.
    * - slice
      - ``in_use[2]`` inverted in the source two events ahead
-     - Shows only when candidates 0 and 1 are both taken during a reroute
-       from that source, about one reroute in a thousand. The LFSR cannot
-       be steered from the ports, so no run is known to reach it.
-   * - slice
-     - ``open_request`` taken on acknowledgments
-     - Ingress never passes ``open`` on an acknowledgment, so no port
-       input reaches the changed term.
-   * - slice
-     - Queue fall-through off
-     - The decision latency grows from 9 to 10 cycles. The bench checks
-       the specified limit of 12.
-   * - slice
-     - ``out_cursor_write_q`` stuck at 1
-     - A transmit request then writes its own scan start, which already
-       equals the cursor in effect. No sequence was found that changes a
-       result.
+     - Caught by ``paths``, in the reroute timed by the LFSR.
    * - top
-     - Column merge ``second_first`` stuck at 0
-     - The round-robin becomes a fixed priority, which the interface
-       allows (see Not covered).
+     - LFSR feedback term ``state[15] ^ state[14]`` inverted
+     - Caught by ``paths``: a predicted offset differs.
+   * - top
+     - Scanner's lower-half merge terms at 220 (inverted) and 234 (stuck
+       at 0)
+     - Caught by ``flows``, in the wrapped pairs 220/221 and 234/235.
+   * - top
+     - Column merge ``second_first`` of the retransmit lane stuck at 0
+     - Caught by ``blocking``: 16 retransmit requests of slice 0 leave
+       ``rtx0`` before the first of slice 1.
    * - top
      - Register port request held for one ``reg_clk`` cycle
-     - The core repeats the access until it is acknowledged, which shows
-       only as time. The interface sets no bound on it.
-   * - top
-     - LFSR feedback term inverted
-     - Another offset sequence, which the specification does not fix.
-   * - top
-     - Scanner lower-half leaves 220 and 234
-     - Catching them needs wrapped hole pairs at those indexes with a
-       reorder threshold of 17 or below, about 0.7 s more bench time,
-       which the 40 s budget does not leave.
+     - Caught by ``resets``. The request then pulses every other
+       ``reg_clk`` cycle until the core acknowledges. Out of reset the core
+       catches the first pulse, so only an access that waits on a core
+       reset can finish later. Two of the sixteen phases, with ``rst_n``
+       rising 17.7 and 18.95 ns after the second edge of the request,
+       show it: ``reg_ack`` is seen on the sixth edge instead of the fifth.
+       The window is about 2.5 ns wide and moves with the clock periods
+       of the bench.
+   * - slice
+     - ``transmit_stages`` reset constant, bit 0 inverted
+     - Survives, argued below.
+   * - slice
+     - ``open_request`` taken on acknowledgments (``~update_event.is_ack``
+       stuck at 1)
+     - Survives, argued below.
+   * - slice
+     - ``out_cursor_write_q`` stuck at 1
+     - Survives, argued below.
 
-The last row and the ``in_use[2]`` row are gaps of the bench. The others
-change nothing that the specification fixes.
+Each of the three survivors changes a term that no sequence at the ports
+can bring to a result.
+
+``transmit_stages`` (``spray_issue``). The register is read only through
+``transmit_pending``, which feeds ``decision_room`` and through it
+``issue``, and ``issue`` is gated by ``init_done``. Every edge with the
+slice's reset high loads the mutant's ``4'b0001``, clears ``init_done`` and
+restarts the sweep, so ``init_done`` rises only after 128 edges without
+reset. Meanwhile the register shifts in ``issue & ~is_ack``, which is 0
+while ``init_done`` is 0, so the extra bit has left after four edges. Up to
+then ``issue`` is 0 in both designs, whatever ``transmit_pending`` is, and
+from then on the two designs hold the same state.
+
+``open_request`` (``spray_path_update``). The changed term differs only for
+an acknowledgment, where ``open_request`` becomes the event's ``open`` bit.
+``spray_ingress`` builds an acknowledgment's event from ``'0`` and never
+sets ``open`` in it, and dispatch, the slice queue, issue and the
+selector only move whole event words. So every acknowledgment reaches the
+update stage with ``open`` at 0. The update stage's outputs count only
+with ``update_valid`` (the write-back, the bypass hits and ``scan_valid``),
+so an idle cycle's stale event does not matter either.
+
+``out_cursor_write_q`` (``spray_scanner``). The register marks the event in
+the output register as a cursor writer for scan stage 1
+(``write_two_ahead``) and scan stage 2 (``write_one_ahead``). Every event
+but a transmit request without ``open`` writes the cursor in the design
+(``scan_write_cursor`` is ``is_ack | open_request``), so the mutant only
+adds such a request ``T``. ``T``'s ``cursor_value`` is its own scan start,
+the later of ``C``, the flow's cursor before ``T``, and ``floor`` as ``T``
+saw it (``F_T``). We show that every event keeps the design's scan start,
+in issue order:
+
+* An event ``E`` two behind ``T`` takes ``later(C, F_T)`` as its cursor in
+  place of the cursor read at the update stage. That read holds every
+  write up to ``E-3`` and ``T`` writes nothing, so the design uses ``C``.
+  ``E``'s start is ``later(cursor, F_E)``. An open at ``E-1`` takes
+  precedence (``open_one_ahead``), and otherwise ``F_E`` is not below
+  ``F_T``, since the floor only rises between two events of a flow without
+  an open between them. Both starts are ``later(C, F_E)``.
+* An event ``E`` one behind ``T`` moves its start to ``T``'s value only when
+  that lies above its own start. ``E``'s start is ``later(C, F_E)``, with
+  ``F_E`` not below ``F_T``, so it never does.
+
+An open computes a start too, but writes its ``floor`` as the cursor and
+requests nothing, so its start is not used. The cursor registers are
+written from ``cursor_write``, which the mutant leaves alone, and usage
+rule 4 keeps every position within 2,048 of the floor, where the RTL's
+signed distances order positions as "later" does.

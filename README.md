@@ -39,7 +39,7 @@ both levels with extracted parasitics, all eight slices in place.
 | Static IR drop | slice 0.7%, top 2.3% | slice 0.648%, top 0.52% (VDD), 0.83% (VSS) | sign-off |
 | Slice routing layers | M1 to M5 | signals M2 to M5, supply pins M6 | flow |
 | Top routing layers | M1 to M7, M8/M9 power | as planned | flow |
-| Mutants caught, all / control | 85% / 70% | slice 27 of 30 / 17 of 20, top 27 of 30 / 18 of 20 | sign-off |
+| Mutants caught, all / control | 85% / 70% | slice 29 of 30 / 18 of 20, top 30 of 30 / 20 of 20 | function checks at 65abbb4 (`doc/verification.rst`, Mutants) |
 | Line and branch coverage | 90% | 100% / 99.5% (slice), 100% / 99.7% (top) | sign-off |
 | Cells | about 208,000 (estimate) | 387,640 placed flat | `make slvt-share` |
 
@@ -54,9 +54,17 @@ both levels with extracted parasitics, all eight slices in place.
   sign-off, both on the scanner's hole registers. Hold is +8.6 to +9.2 ps
   at the fast corner. The slice's static drop (0.648%) is close to its
   0.7% share.
-* Two surviving mutants are gaps of the bench: the scanner's lower-half
-  leaves 220 and 234 at the top, and a source's `in_use[2]` bit in the
-  slice (`doc/verification.rst`).
+* Three slice mutants survive the bench (`transmit_stages` reset
+  constant, `open_request` on acknowledgments, `out_cursor_write_q` stuck
+  at 1). The verification plan argues from the RTL that no sequence at
+  the ports reaches them. Rerouted offsets are predicted only where the
+  bench knows when the event reached the update stage, which leaves out
+  the random and register runs.
+* The bench's twelve runs take about 31.5 s of their 40 s budget (28.6 s
+  before the mutant cases), and the slice's function run at 65abbb4
+  measured 41.2 s on a heavily loaded machine. The
+  register port's held-request mutant shows at two neighbouring `rst_n`
+  phases of the `resets` run only.
 * The cell count is about 1.8 times the plan's estimate. Flip-flops
   dominate (flow registers, queues, merge FIFOs), and `PATHS` moves the
   total only about 6% a step, so `PATHS = 6` gives 56 register files, not
