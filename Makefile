@@ -240,23 +240,70 @@ model:
 # through placement with its own checks and the equivalence proof, and the early
 # sign-off of both levels
 CI_OUT = build/ci
+CI_LOGS = $(CI_OUT)/logs
 
-ci: ci-function ci-slice ci-early
+# Threads, 12 in all: the top's function run, and two lanes of 3 for the rest
+CI_TOP_JOBS = 6
+CI_LANE_THREADS = 3
+CI_LANE = SYNTH_THREADS=$(CI_LANE_THREADS) PNR_THREADS=$(CI_LANE_THREADS) \
+	EQUIV_THREADS=$(CI_LANE_THREADS) CHECK_THREADS=$(CI_LANE_THREADS)
+CI_SIGNOFF_JOBS = $(CI_LANE_THREADS)
 
-ci-function:
-	signoff run signoff/spray_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_function
-	signoff run signoff/spray_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
+# $(call ci_part,PART,TARGETS) makes the targets into the part's own log and
+# prints its verdict and time, and the log's tail if it failed
+ci_part = start=$$(date +%s); \
+	$(MAKE) --no-print-directory $(2) $(CI_LANE) > $(CI_LOGS)/$(1).log 2>&1; status=$$?; \
+	[ $$status = 0 ] && verdict=passed || verdict=FAILED; \
+	echo "ci: $(1) $$verdict in $$(( $$(date +%s) - start )) s, log in $(CI_LOGS)/$(1).log"; \
+	[ $$status = 0 ] || { tail -40 $(CI_LOGS)/$(1).log; false; }
+
+ci:
+	rm -rf $(CI_LOGS)
+	mkdir -p $(CI_LOGS)
+	$(MAKE) --no-print-directory -k -j 3 ci-lane-top ci-lane-slice ci-lane-build
+
+# The top's function run is the longest part, so it gets half the threads. The
+# slice's function run is followed by the top's synthesis and early sign-off, and
+# the slice build by the slice's early sign-off.
+ci-lane-top:
+	@$(call ci_part,top_function,ci-function-top CI_SIGNOFF_JOBS=$(CI_TOP_JOBS))
+
+ci-lane-slice:
+	@failed=0; \
+	{ $(call ci_part,slice_function,ci-function-slice); } || failed=1; \
+	{ $(call ci_part,top_early,ci-early-top); } || failed=1; \
+	exit $$failed
+
+ci-lane-build:
+	@failed=0; \
+	{ $(call ci_part,slice,ci-slice); } || failed=1; \
+	{ $(call ci_part,slice_early,ci-early-slice); } || failed=1; \
+	exit $$failed
+
+# Parts, also run alone
+ci-function: ci-function-slice ci-function-top
+
+ci-function-slice:
+	signoff run signoff/spray_slice.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_function
+
+ci-function-top:
+	signoff run signoff/spray_top.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
 
 ci-slice: $(SLICE_BUILD)/place.odb
 	$(MAKE) check-placed-slice
 	$(MAKE) equiv-slice
 	CHECK_LEVEL=slice CHECK_DEF=$(SLICE_BUILD)/place.def $(call open_check,scripts/check_floorplan.tcl)
 
-ci-early: $(SLICE_BUILD)/place.odb $(TOP_BUILD)/synth.v
-	signoff run signoff/spray_slice.toml --early $(SLICE_BUILD)/place.def --out $(CI_OUT)/slice_early
-	signoff run signoff/spray_top.toml --early $(TOP_BUILD)/synth.v --out $(CI_OUT)/top_early
+ci-early: ci-early-slice ci-early-top
 
-.PHONY: model ci ci-function ci-slice ci-early
+ci-early-slice: $(SLICE_BUILD)/place.odb
+	signoff run signoff/spray_slice.toml -j $(CI_SIGNOFF_JOBS) --early $(SLICE_BUILD)/place.def --out $(CI_OUT)/slice_early
+
+ci-early-top: $(TOP_BUILD)/synth.v
+	signoff run signoff/spray_top.toml -j $(CI_SIGNOFF_JOBS) --early $(TOP_BUILD)/synth.v --out $(CI_OUT)/top_early
+
+.PHONY: model ci ci-lane-top ci-lane-slice ci-lane-build ci-function ci-function-slice ci-function-top \
+	ci-slice ci-early ci-early-slice ci-early-top
 
 # Hand-off views of both levels
 HANDOFF = build/handoff
