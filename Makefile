@@ -242,17 +242,19 @@ model:
 CI_OUT = build/ci
 CI_LOGS = $(CI_OUT)/logs
 
-# Threads, 12 in all: the top's function run, and two lanes of 3 for the rest
-CI_TOP_JOBS = 6
-CI_LANE_THREADS = 3
-CI_LANE = SYNTH_THREADS=$(CI_LANE_THREADS) PNR_THREADS=$(CI_LANE_THREADS) \
-	EQUIV_THREADS=$(CI_LANE_THREADS) CHECK_THREADS=$(CI_LANE_THREADS)
-CI_SIGNOFF_JOBS = $(CI_LANE_THREADS)
+# Threads of each part, at most 12 at a time
+CI_TOP_FUNCTION_JOBS = 6
+CI_SLICE_FUNCTION_JOBS = 3
+CI_SLICE_BUILD_THREADS = 3
+CI_SLICE_EARLY_JOBS = 2
+CI_CHECK_THREADS = 1
 
-# $(call ci_part,PART,TARGETS) makes the targets into the part's own log and
-# prints its verdict and time, and the log's tail if it failed
+# $(call ci_part,PART,TARGETS,THREADS) makes the targets on that many threads
+# into the part's own log, prints its verdict and time, and the log's tail if
+# it failed
 ci_part = start=$$(date +%s); \
-	$(MAKE) --no-print-directory $(2) $(CI_LANE) > $(CI_LOGS)/$(1).log 2>&1; status=$$?; \
+	$(MAKE) --no-print-directory $(2) SYNTH_THREADS=$(3) PNR_THREADS=$(3) EQUIV_THREADS=$(3) \
+	    CHECK_THREADS=$(3) CI_SIGNOFF_JOBS=$(3) > $(CI_LOGS)/$(1).log 2>&1; status=$$?; \
 	[ $$status = 0 ] && verdict=passed || verdict=FAILED; \
 	echo "ci: $(1) $$verdict in $$(( $$(date +%s) - start )) s, log in $(CI_LOGS)/$(1).log"; \
 	[ $$status = 0 ] || { tail -40 $(CI_LOGS)/$(1).log; false; }
@@ -262,25 +264,28 @@ ci:
 	mkdir -p $(CI_LOGS)
 	$(MAKE) --no-print-directory -k -j 3 ci-lane-top ci-lane-slice ci-lane-build
 
-# The top's function run is the longest part, so it gets half the threads. The
-# slice's function run is followed by the top's synthesis and early sign-off, and
-# the slice build by the slice's early sign-off.
+# Three lanes. The two function runs take the longest, so each has a lane.
+# The third builds the placed slice, then runs the slice's early sign-off
+# beside its own checks and the top's synthesis and early sign-off, because
+# the early audits leave little for more threads to do.
 ci-lane-top:
-	@$(call ci_part,top_function,ci-function-top CI_SIGNOFF_JOBS=$(CI_TOP_JOBS))
+	@$(call ci_part,top_function,ci-function-top,$(CI_TOP_FUNCTION_JOBS))
 
 ci-lane-slice:
-	@failed=0; \
-	{ $(call ci_part,slice_function,ci-function-slice); } || failed=1; \
-	{ $(call ci_part,top_early,ci-early-top); } || failed=1; \
-	exit $$failed
+	@$(call ci_part,slice_function,ci-function-slice,$(CI_SLICE_FUNCTION_JOBS))
 
 ci-lane-build:
-	@failed=0; \
-	{ $(call ci_part,slice,ci-slice); } || failed=1; \
-	{ $(call ci_part,slice_early,ci-early-slice); } || failed=1; \
+	@$(call ci_part,slice_place,place-slice,$(CI_SLICE_BUILD_THREADS)) || exit 1; \
+	failed=0; \
+	{ $(call ci_part,slice_early,ci-early-slice,$(CI_SLICE_EARLY_JOBS)); } & early=$$!; \
+	{ $(call ci_part,slice_checks,ci-slice,$(CI_CHECK_THREADS)); } || failed=1; \
+	{ $(call ci_part,top_early,ci-early-top,$(CI_CHECK_THREADS)); } || failed=1; \
+	wait $$early || failed=1; \
 	exit $$failed
 
 # Parts, also run alone
+CI_SIGNOFF_JOBS = 4
+
 ci-function: ci-function-slice ci-function-top
 
 ci-function-slice:
