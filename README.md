@@ -94,9 +94,39 @@ run 07 the two sign-off runs took 33 and 58 minutes with `-j 8` and
 `-j 12`.
 
 The test command is `bash .ci/run`, which installs what it needs and runs
-`make ci`: the bench with its mutants at both levels, the slice through
-placement with its own checks and the equivalence proof, and the early
-sign-off of both levels.
+`make ci`: the bench with its coverage and mutants at both levels, the
+slice through placement with its own checks and the equivalence proof, and
+the early sign-off of both levels. The parts run side by side in three
+lanes, on 12 threads in all, and each part has a fixed thread count:
+
+| Lane | Parts, in order | Threads |
+|---|---|---|
+| 1 | top bench, coverage and mutants | 6 |
+| 2 | slice bench, coverage and mutants | 3 |
+| 3 | slice synthesis and placement | 3 |
+| 3 | then the slice's early sign-off, beside the slice's own checks and proof followed by the top's synthesis and early sign-off | 2 and 1 |
+
+Each part writes its log to `build/ci/logs/` and prints one line with its
+verdict and time, and the last 40 lines of its log when it fails. A failed
+part fails the run once the other lanes have finished. With the setup
+uncertainty of the top's shift SDC lowered to 5 ps in a clone of commit
+7f906bc, the top's early sign-off failed on it (sdc, uncertainty/shift),
+the other four parts passed, and `bash .ci/run` ended with exit status 2.
+The placed slice is the same at 3 threads as at the default 4 (synthesis
+netlist and placed DEF compared at commit fdf3a26), and so is the top's
+netlist at 1 thread (7f906bc), so CI judges what `make` builds.
+
+A clean clone at commit 7f906bc took 32.5 minutes on a machine shared with
+other jobs, at a load average of 21.7 at the start, about 31 during the run
+and 18.8 at the end (15 cores). The two function runs were the longest
+lanes (top 1948 s, slice 1856 s) and the third lane took about 1630 s. The
+same top function run on the same 6 threads took 1421 s in the first
+layout of the lanes (commit fdf3a26, 26.5 minutes at a load of 5 rising
+to 20), so the figures follow the load more than the lanes. The failing
+run above, whose parts all ran to the end, took 26.0 minutes at a load of
+16 to 34. The serial CI
+before took 28 and 31 minutes. The aim of 20 minutes was not reached under
+these loads.
 
 ## Tools
 
