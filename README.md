@@ -116,10 +116,11 @@ The placed slice is the same at 3 threads as at the default 4 (synthesis
 netlist and placed DEF compared at commit fdf3a26), and so is the top's
 netlist at 1 thread (7f906bc), so CI judges what `make` builds.
 
-A clean clone at commit 7f906bc took 32.5 minutes on a machine shared with
-other jobs, at a load average of 21.7 at the start, about 31 during the run
-and 18.8 at the end (15 cores). The two function runs were the longest
-lanes (top 1948 s, slice 1856 s) and the third lane took about 1630 s. The
+Clean clones at commit 7f906bc took 32.5 and 32.0 minutes on a machine
+shared with other jobs, at load averages of 21.7 and 29.1 at the start,
+about 31 and 33 during the runs, and 18.8 and 15.9 at the end (15 cores). The two function runs were the longest
+lanes (top 1948 and 1919 s, slice 1856 and 1827 s), and the third lane
+took about 1630 and 1730 s. The
 same top function run on the same 6 threads took 1421 s in the first
 layout of the lanes (commit fdf3a26, 26.5 minutes at a load of 5 rising
 to 20), so the figures follow the load more than the lanes. The failing
