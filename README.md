@@ -118,16 +118,15 @@ netlist at 1 thread (7f906bc), so CI judges what `make` builds.
 
 Clean clones at commit 7f906bc took 32.5 and 32.0 minutes on a machine
 shared with other jobs, at load averages of 21.7 and 29.1 at the start,
-about 31 and 33 during the runs, and 18.8 and 15.9 at the end (15 cores). The two function runs were the longest
-lanes (top 1948 and 1919 s, slice 1856 and 1827 s), and the third lane
-took about 1630 and 1730 s. The
-same top function run on the same 6 threads took 1421 s in the first
-layout of the lanes (commit fdf3a26, 26.5 minutes at a load of 5 rising
-to 20), so the figures follow the load more than the lanes. The failing
-run above, whose parts all ran to the end, took 26.0 minutes at a load of
-16 to 34. The serial CI
-before took 28 and 31 minutes. The aim of 20 minutes was not reached under
-these loads.
+about 31 and 33 during the runs, and 18.8 and 15.9 at the end (15 cores).
+The two function runs were the longest lanes (top 1948 and 1919 s, slice
+1856 and 1827 s), and the third lane took about 1630 s in both. The same
+top function run on the same 6 threads took 1421 s in the first layout of
+the lanes (commit fdf3a26, 26.5 minutes at a load of 5 rising to 20), so
+the figures follow the load more than the lanes. The failing run above,
+whose parts all ran to the end, took 26.0 minutes at a load of 16 to 34.
+The serial CI before took 28 and 31 minutes. The aim of 20 minutes was
+not reached under these loads.
 
 ## Tools
 
