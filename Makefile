@@ -248,23 +248,75 @@ model:
 # through placement with its own checks and the equivalence proof, and the early
 # sign-off of both levels
 CI_OUT = build/ci
+CI_LOGS = $(CI_OUT)/logs
 
-ci: ci-function ci-slice ci-early
+# Threads of each part, at most 12 at a time
+CI_TOP_FUNCTION_JOBS = 6
+CI_SLICE_FUNCTION_JOBS = 3
+CI_SLICE_BUILD_THREADS = 3
+CI_SLICE_EARLY_JOBS = 2
+CI_CHECK_THREADS = 1
 
-ci-function:
-	signoff run signoff/spray_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_function
-	signoff run signoff/spray_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
+# $(call ci_part,PART,TARGETS,THREADS) makes the targets on that many threads
+# into the part's own log, prints its verdict and time, and the log's tail if
+# it failed
+ci_part = start=$$(date +%s); \
+	$(MAKE) --no-print-directory $(2) SYNTH_THREADS=$(3) PNR_THREADS=$(3) EQUIV_THREADS=$(3) \
+	    CHECK_THREADS=$(3) CI_SIGNOFF_JOBS=$(3) > $(CI_LOGS)/$(1).log 2>&1; status=$$?; \
+	[ $$status = 0 ] && verdict=passed || verdict=FAILED; \
+	echo "ci: $(1) $$verdict in $$(( $$(date +%s) - start )) s, log in $(CI_LOGS)/$(1).log"; \
+	[ $$status = 0 ] || { tail -40 $(CI_LOGS)/$(1).log; false; }
+
+ci:
+	rm -rf $(CI_LOGS)
+	mkdir -p $(CI_LOGS)
+	$(MAKE) --no-print-directory -k -j 3 ci-lane-top ci-lane-slice ci-lane-build
+
+# Three lanes. The two function runs take the longest, so each has a lane.
+# The third builds the placed slice, then runs the slice's early sign-off
+# beside its own checks and the top's synthesis and early sign-off, because
+# the early audits leave little for more threads to do.
+ci-lane-top:
+	@$(call ci_part,top_function,ci-function-top,$(CI_TOP_FUNCTION_JOBS))
+
+ci-lane-slice:
+	@$(call ci_part,slice_function,ci-function-slice,$(CI_SLICE_FUNCTION_JOBS))
+
+ci-lane-build:
+	@$(call ci_part,slice_place,place-slice,$(CI_SLICE_BUILD_THREADS)) || exit 1; \
+	failed=0; \
+	{ $(call ci_part,slice_early,ci-early-slice,$(CI_SLICE_EARLY_JOBS)); } & early=$$!; \
+	{ $(call ci_part,slice_checks,ci-slice,$(CI_CHECK_THREADS)); } || failed=1; \
+	{ $(call ci_part,top_early,ci-early-top,$(CI_CHECK_THREADS)); } || failed=1; \
+	wait $$early || failed=1; \
+	exit $$failed
+
+# Parts, also run alone
+CI_SIGNOFF_JOBS = 4
+
+ci-function: ci-function-slice ci-function-top
+
+ci-function-slice:
+	signoff run signoff/spray_slice.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_function
+
+ci-function-top:
+	signoff run signoff/spray_top.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
 
 ci-slice: $(SLICE_BUILD)/place.odb
 	$(MAKE) check-placed-slice
 	$(MAKE) equiv-slice
 	CHECK_LEVEL=slice CHECK_DEF=$(SLICE_BUILD)/place.def $(call open_check,scripts/check_floorplan.tcl)
 
-ci-early: $(SLICE_BUILD)/place.odb $(TOP_BUILD)/synth.v
-	signoff run signoff/spray_slice.toml --early $(SLICE_BUILD)/place.def --out $(CI_OUT)/slice_early
-	signoff run signoff/spray_top.toml --early $(TOP_BUILD)/synth.v --out $(CI_OUT)/top_early
+ci-early: ci-early-slice ci-early-top
 
-.PHONY: model ci ci-function ci-slice ci-early
+ci-early-slice: $(SLICE_BUILD)/place.odb
+	signoff run signoff/spray_slice.toml -j $(CI_SIGNOFF_JOBS) --early $(SLICE_BUILD)/place.def --out $(CI_OUT)/slice_early
+
+ci-early-top: $(TOP_BUILD)/synth.v
+	signoff run signoff/spray_top.toml -j $(CI_SIGNOFF_JOBS) --early $(TOP_BUILD)/synth.v --out $(CI_OUT)/top_early
+
+.PHONY: model ci ci-lane-top ci-lane-slice ci-lane-build ci-function ci-function-slice ci-function-top \
+	ci-slice ci-early ci-early-slice ci-early-top
 
 # Hand-off views of both levels
 HANDOFF = build/handoff
