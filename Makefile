@@ -260,15 +260,104 @@ ci-early: $(SLICE_BUILD)/place.odb $(TOP_BUILD)/synth.v
 
 # Hand-off views of both levels
 HANDOFF = build/handoff
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_MODES = func shift
+HANDOFF_LEVELS = slice top
+# Timing sessions of the hand-off run four at a time, one thread each.
+HANDOFF_JOBS = 4
+handoff_session = $(OPENROAD) -exit -no_splash -threads 1 $(1)
+handoff_timer = $(STA) -exit -no_splash -threads 1 $(1)
+TOP_VIEWS = $(TOP_BUILD)/views
+export SLICE_TYPICAL_LIB ?= $(SLICE_VIEWS)/spray_slice_typical.lib
 
-handoff: views-slice finish-top
+views-top: $(TOP_VIEWS)/spray_top.lef
+
+# Each corner's timing model in a session of its own; the slow one also writes the abstract.
+$(TOP_VIEWS)/spray_top.lef: $(TOP_BUILD)/final.gds $(SLICE_BUILD)/views/spray_slice.lef flow/top/views.tcl $(TOP_FLOW) $(TOP_SDC)
+	mkdir -p $(TOP_BUILD)/logs
+	VIEW_CORNER=fast $(call place_and_route,flow/top/views.tcl,$(TOP_BUILD)/logs/views_fast.log)
+	VIEW_CORNER=typical $(call place_and_route,flow/top/views.tcl,$(TOP_BUILD)/logs/views_typical.log)
+	VIEW_CORNER=slow $(call place_and_route,flow/top/views.tcl,$(TOP_BUILD)/logs/views_slow.log)
+
+# Standalone constraints: for every level, mode and corner, the project's SDC is read on the final
+# layout and written again with the clock arrival in each port delay.
+handoff-sdc: views-slice finish-top
+	mkdir -p $(HANDOFF)/spray_slice $(HANDOFF)/spray_top $(HANDOFF)/check
+	for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    echo $$level $$mode $$corner; \
+	done; done; done | xargs -P $(HANDOFF_JOBS) -L 1 sh -c 'stem=$(HANDOFF)/check/$$0.$$1.$$2; \
+	    LEVEL=$$0 MODE=$$1 CORNER=$$2 SDC=constraints/spray_$$0.$$1.sdc SLACKS_OUT=$$stem.project.txt \
+	    STANDALONE_OUT=$(HANDOFF)/spray_$$0/spray_$$0.$$1.$$2.sdc \
+	    $(call handoff_session,scripts/handoff_timing.tcl) > $$stem.project.log 2>&1 || { tail -5 $$stem.project.log; exit 1; }; \
+	    tail -2 $$stem.project.log'
+
+# The standalone SDCs against the project's: worst setup and hold and every port's slacks agree
+# within 1 ps at every level, mode and corner.
+handoff-check:
+	for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    echo $$level $$mode $$corner; \
+	done; done; done | xargs -P $(HANDOFF_JOBS) -L 1 sh -c 'stem=$(HANDOFF)/check/$$0.$$1.$$2; \
+	    LEVEL=$$0 MODE=$$1 CORNER=$$2 SDC=$(HANDOFF)/spray_$$0/spray_$$0.$$1.$$2.sdc SLACKS_OUT=$$stem.standalone.txt \
+	    $(call handoff_session,scripts/handoff_timing.tcl) > $$stem.standalone.log 2>&1 || { tail -5 $$stem.standalone.log; exit 1; }'; \
+	status=$$?; \
+	$(call python_check,scripts/compare_slacks.py) $(HANDOFF)/check --levels $(HANDOFF_LEVELS) \
+	    --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) > $(HANDOFF)/sdc_check.txt || status=1; \
+	cat $(HANDOFF)/sdc_check.txt; \
+	exit $$status
+
+# Flat timing of the die, clock insertion, and the summary of both
+handoff-flat: views-slice finish-top
+	mkdir -p $(HANDOFF)/flat_timing
+	status=0; pids=; \
+	for corner in slow fast; do for mode in func shift; do \
+	    REPORTS=$(HANDOFF)/flat_timing MODE=$$mode CORNER=$$corner $(call handoff_timer,scripts/flat_timing.tcl) \
+	        > $(HANDOFF)/flat_timing/flat_timing_$${mode}_$$corner.txt 2>&1 & pids="$$pids $$!"; \
+	done; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	pids=; \
+	for corner in slow typical fast; do \
+	    CORNER=$$corner $(call handoff_timer,scripts/clock_insertion.tcl) \
+	        > $(HANDOFF)/flat_timing/clock_insertion_$$corner.txt 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	{ for corner in slow fast; do for mode in func shift; do \
+	      sed -n '/^flat timing/,$$p' $(HANDOFF)/flat_timing/flat_timing_$${mode}_$$corner.txt; echo; \
+	  done; done; \
+	  for corner in slow typical fast; do \
+	      sed -n '/^clock insertion/,/^skew/p;/^PASS/p;/^FAIL/p' $(HANDOFF)/flat_timing/clock_insertion_$$corner.txt; echo; \
+	  done; } > $(HANDOFF)/flat_summary.txt; \
+	cat $(HANDOFF)/flat_summary.txt; \
+	exit $$status
+
+# The top's Liberty beside its flat timing, port by port
+handoff-arcs: views-top views-slice finish-top
+	mkdir -p $(HANDOFF)/port_arcs
+	status=0; pids=; \
+	for corner in $(HANDOFF_CORNERS); do for view in model flat; do \
+	    TOP_MODEL=$(TOP_VIEWS)/spray_top_$$corner.lib VIEW=$$view CORNER=$$corner \
+	    ARCS_OUT=$(HANDOFF)/port_arcs/$$view.$$corner.txt $(call handoff_timer,scripts/port_arcs.tcl) \
+	        > $(HANDOFF)/port_arcs/$$view.$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; pids=; \
+	done; \
+	$(call python_check,scripts/port_arcs_table.py) $(HANDOFF)/port_arcs --corners $(HANDOFF_CORNERS) \
+	    > $(HANDOFF)/port_arcs.txt || status=1; \
+	cat $(HANDOFF)/port_arcs.txt; \
+	exit $$status
+
+handoff: views-slice views-top finish-top
 	mkdir -p $(HANDOFF)/spray_slice $(HANDOFF)/spray_top
 	cp $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/final.v $(SLICE_BUILD)/final_slow.spef $(SLICE_BUILD)/final_fast.spef \
 	    $(SLICE_VIEWS)/spray_slice.lef $(SLICE_VIEWS)/spray_slice_slow.lib $(SLICE_VIEWS)/spray_slice_typical.lib \
 	    $(SLICE_VIEWS)/spray_slice_fast.lib constraints/spray_slice.func.sdc constraints/spray_slice.shift.sdc \
 	    $(HANDOFF)/spray_slice/
 	cp $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/final_slow.spef $(TOP_BUILD)/final_fast.spef \
-	    constraints/spray_top.func.sdc constraints/spray_top.shift.sdc $(HANDOFF)/spray_top/
+	    $(TOP_VIEWS)/spray_top.lef $(TOP_VIEWS)/spray_top_slow.lib $(TOP_VIEWS)/spray_top_typical.lib \
+	    $(TOP_VIEWS)/spray_top_fast.lib constraints/spray_top.func.sdc constraints/spray_top.shift.sdc $(HANDOFF)/spray_top/
+	$(MAKE) handoff-sdc
+	$(MAKE) handoff-check
+	$(MAKE) handoff-flat
+	$(MAKE) handoff-arcs
 
 # Sign-off of every level from its sources, then the own checks
 signoff: handoff
@@ -276,4 +365,4 @@ signoff: handoff
 	signoff run signoff/spray_top.toml
 	$(MAKE) check-floorplan flat-timing clock-insertion spine-tracks slvt-share scan-flush xcheck
 
-.PHONY: handoff signoff
+.PHONY: handoff signoff views-top handoff-sdc handoff-check handoff-flat handoff-arcs

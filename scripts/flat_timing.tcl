@@ -11,6 +11,8 @@ set top_build $::env(TOP_BUILD)
 set slice_build $::env(SLICE_BUILD)
 set slice_netlist $slice_build/final.v
 if {[info exists ::env(SLICE_NETLIST)]} { set slice_netlist $::env(SLICE_NETLIST) }
+set reports $top_build/reports
+if {[info exists ::env(REPORTS)]} { set reports $::env(REPORTS) }
 set slices 8
 set period 1176.0
 # The slice's constraints give the top these shares of the period before an input and after an output.
@@ -48,8 +50,27 @@ set hold_tns [ps [sta::total_negative_slack_cmd min]]
 with_output_to_variable annotation report_parasitic_annotation
 set unannotated [expr {[regexp {Found (\d+) unannotated drivers} $annotation -> count] ? $count : -1}]
 
-report_checks -path_delay max -group_path_count 5 -digits 1 > $top_build/reports/flat_paths_${mode}_$corner.txt
-report_checks -path_delay min -group_path_count 5 -digits 1 >> $top_build/reports/flat_paths_${mode}_$corner.txt
+report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/flat_paths_${mode}_$corner.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $reports/flat_paths_${mode}_$corner.txt
+
+# Worst paths, one a side
+proc checks {arguments} {
+    with_output_to_variable text [list report_checks {*}$arguments -format json]
+    # Warnings may come ahead of the report.
+    set text [string range $text [string first "\{" $text] end]
+    dict get [json::json2dict $text] checks
+}
+
+proc worst_path {side} {
+    set worst {}
+    foreach check [checks [list -path_delay $side -group_path_count 1]] {
+        set slack [ps [dict get $check slack]]
+        if {![llength $worst] || $slack < [lindex $worst 0]} {
+            set worst [list $slack [dict get $check startpoint] [dict get $check endpoint]]
+        }
+    }
+    return $worst
+}
 
 # Boundary paths
 # For the worst setup path into and out of each slice we take the point where it crosses the slice
@@ -67,10 +88,7 @@ proc mean_register_latency {} {
 }
 
 proc boundary_path {pins slice inbound} {
-    with_output_to_variable text [list report_checks -path_delay max -through $pins -format json -group_path_count 1]
-    # Warnings may come ahead of the report.
-    set text [string range $text [string first "\{" $text] end]
-    set checks [dict get [json::json2dict $text] checks]
+    set checks [checks [list -path_delay max -through $pins -group_path_count 1]]
     if {![llength $checks]} { return {} }
     set check [lindex $checks 0]
     set crossing ""
@@ -88,7 +106,7 @@ set boundary {}
 if {$mode eq "func"} {
     set mean [mean_register_latency]
     set lines [list [format "mean clk arrival at the registers %.1f ps" $mean]]
-    lappend lines [format "%-9s %-4s %8s %8s %6s  %s" slice way slack used share "crossing, start > end"]
+    lappend lines [format "%-9s %-4s %8s %8s %6s %6s  %s" slice way slack used share budget "crossing, start > end"]
     set worst_in 0.0
     set worst_out 0.0
     for {set k 0} {$k < $slices} {incr k} {
@@ -105,13 +123,14 @@ if {$mode eq "func"} {
             }
             lassign $found slack start end crossing arrival
             set used [expr {$arrival - $mean}]
+            set budget [expr {100 * ($inbound ? $input_share : 1 - $output_share)}]
             if {$inbound} {
                 set worst_in [expr {max($worst_in, $used)}]
             } else {
                 set worst_out [expr {max($worst_out, $used)}]
             }
-            lappend lines [format "%-9s %-4s %8.1f %8.1f %5.1f%%  %s, %s > %s" $slice $way $slack $used \
-                [expr {100 * $used / $period}] $crossing $start $end]
+            lappend lines [format "%-9s %-4s %8.1f %8.1f %5.1f%% %5.1f%%  %s, %s > %s" $slice $way $slack $used \
+                [expr {100 * $used / $period}] $budget $crossing $start $end]
         }
     }
     lappend lines [format "top before the slice inputs at most %.1f ps (%.1f%%, budget %.1f%%)" \
@@ -126,6 +145,10 @@ set failed [expr {$setup_wns < 0 || $hold_wns < 0}]
 puts "flat timing $mode $corner"
 puts [format "setup wns %8.1f ps  tns %10.1f ps" $setup_wns $setup_tns]
 puts [format "hold  wns %8.1f ps  tns %10.1f ps" $hold_wns $hold_tns]
+foreach side {max min} name {setup hold} {
+    lassign [worst_path $side] slack start end
+    puts [format "worst %-5s path %8.1f ps  %s > %s" $name $slack $start $end]
+}
 puts "drivers without parasitics $unannotated (unloaded adder outputs among them)"
 foreach line $boundary { puts $line }
 puts [expr {$failed ? "FAIL" : "PASS"}]
