@@ -263,8 +263,10 @@ HANDOFF = build/handoff
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
 HANDOFF_LEVELS = slice top
-# Timing sessions of the hand-off run four at a time, one thread each.
+# Timing sessions of the hand-off run four at a time, one thread each, and those of the whole die
+# two at a time, since each takes about 5 GB.
 HANDOFF_JOBS = 4
+HANDOFF_FLAT_JOBS = 2
 handoff_session = $(OPENROAD) -exit -no_splash -threads 1 $(1)
 handoff_timer = $(STA) -exit -no_splash -threads 1 $(1)
 TOP_VIEWS = $(TOP_BUILD)/views
@@ -279,73 +281,80 @@ $(TOP_VIEWS)/spray_top.lef: $(TOP_BUILD)/final.gds $(SLICE_BUILD)/views/spray_sl
 	VIEW_CORNER=typical $(call place_and_route,flow/top/views.tcl,$(TOP_BUILD)/logs/views_typical.log)
 	VIEW_CORNER=slow $(call place_and_route,flow/top/views.tcl,$(TOP_BUILD)/logs/views_slow.log)
 
-# Standalone constraints: for every level, mode and corner, the project's SDC is read on the final
+# Standalone constraints: for every level, mode and corner the project's SDC is read on the final
 # layout and written again with the clock arrival in each port delay.
-handoff-sdc: views-slice finish-top
+HANDOFF_FINALS = $(SLICE_BUILD)/final.gds $(SLICE_VIEWS)/spray_slice.lef $(TOP_BUILD)/final.gds
+HANDOFF_CASES = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(level).$(mode).$(corner))))
+HANDOFF_SDCS = $(foreach case,$(HANDOFF_CASES),$(HANDOFF)/spray_$(firstword $(subst ., ,$(case)))/spray_$(case).sdc)
+
+handoff-sdc: $(HANDOFF)/check/sdc.done
+handoff-check: $(HANDOFF)/sdc_check.txt
+handoff-flat: $(HANDOFF)/flat_summary.txt
+handoff-arcs: $(HANDOFF)/port_arcs.txt
+
+$(HANDOFF)/check/sdc.done: $(HANDOFF_FINALS) $(SLICE_SDCS) $(TOP_SDCS) scripts/handoff_timing.tcl
 	mkdir -p $(HANDOFF)/spray_slice $(HANDOFF)/spray_top $(HANDOFF)/check
-	for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	    echo $$level $$mode $$corner; \
-	done; done; done | xargs -P $(HANDOFF_JOBS) -L 1 sh -c 'stem=$(HANDOFF)/check/$$0.$$1.$$2; \
+	start=$$(date +%s); \
+	printf '%s\n' $(HANDOFF_CASES) | tr . ' ' | xargs -P $(HANDOFF_JOBS) -L 1 sh -c 'stem=$(HANDOFF)/check/$$0.$$1.$$2; \
 	    LEVEL=$$0 MODE=$$1 CORNER=$$2 SDC=constraints/spray_$$0.$$1.sdc SLACKS_OUT=$$stem.project.txt \
 	    STANDALONE_OUT=$(HANDOFF)/spray_$$0/spray_$$0.$$1.$$2.sdc \
-	    $(call handoff_session,scripts/handoff_timing.tcl) > $$stem.project.log 2>&1 || { tail -5 $$stem.project.log; exit 1; }; \
-	    tail -2 $$stem.project.log'
+	    $(call handoff_session,scripts/handoff_timing.tcl) > $$stem.project.log 2>&1 || { tail -5 $$stem.project.log; exit 1; }' \
+	    || exit 1; \
+	echo "standalone SDCs $$(( $$(date +%s) - start )) s" >> $(HANDOFF)/times.txt
+	touch $@
 
-# The standalone SDCs against the project's: worst setup and hold and every port's slacks agree
-# within 1 ps at every level, mode and corner.
-handoff-check:
-	for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	    echo $$level $$mode $$corner; \
-	done; done; done | xargs -P $(HANDOFF_JOBS) -L 1 sh -c 'stem=$(HANDOFF)/check/$$0.$$1.$$2; \
+$(HANDOFF_SDCS): $(HANDOFF)/check/sdc.done ;
+
+# The standalone SDCs against the project's: the worst setup and hold slacks and every port's own
+# agree within 1 ps at every level, mode and corner.
+$(HANDOFF)/sdc_check.txt: $(HANDOFF)/check/sdc.done $(HANDOFF_SDCS) scripts/handoff_timing.tcl scripts/compare_slacks.py
+	start=$$(date +%s); \
+	printf '%s\n' $(HANDOFF_CASES) | tr . ' ' | xargs -P $(HANDOFF_JOBS) -L 1 sh -c 'stem=$(HANDOFF)/check/$$0.$$1.$$2; \
 	    LEVEL=$$0 MODE=$$1 CORNER=$$2 SDC=$(HANDOFF)/spray_$$0/spray_$$0.$$1.$$2.sdc SLACKS_OUT=$$stem.standalone.txt \
 	    $(call handoff_session,scripts/handoff_timing.tcl) > $$stem.standalone.log 2>&1 || { tail -5 $$stem.standalone.log; exit 1; }'; \
 	status=$$?; \
 	$(call python_check,scripts/compare_slacks.py) $(HANDOFF)/check --levels $(HANDOFF_LEVELS) \
-	    --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) > $(HANDOFF)/sdc_check.txt || status=1; \
-	cat $(HANDOFF)/sdc_check.txt; \
-	exit $$status
+	    --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) > $(HANDOFF)/check/compare.txt || status=1; \
+	cat $(HANDOFF)/check/compare.txt; \
+	echo "standalone SDC check $$(( $$(date +%s) - start )) s" >> $(HANDOFF)/times.txt; \
+	[ $$status = 0 ] && cp $(HANDOFF)/check/compare.txt $@
 
-# Flat timing of the die, clock insertion, and the summary of both
-handoff-flat: views-slice finish-top
+# Flat timing of the die in both modes, clock insertion at every corner, and a summary of both
+$(HANDOFF)/flat_summary.txt: $(HANDOFF_FINALS) $(TOP_SDCS) scripts/flat_timing.tcl scripts/clock_insertion.tcl
 	mkdir -p $(HANDOFF)/flat_timing
-	status=0; pids=; \
-	for corner in slow fast; do for mode in func shift; do \
-	    REPORTS=$(HANDOFF)/flat_timing MODE=$$mode CORNER=$$corner $(call handoff_timer,scripts/flat_timing.tcl) \
-	        > $(HANDOFF)/flat_timing/flat_timing_$${mode}_$$corner.txt 2>&1 & pids="$$pids $$!"; \
-	done; done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	pids=; \
-	for corner in slow typical fast; do \
-	    CORNER=$$corner $(call handoff_timer,scripts/clock_insertion.tcl) \
-	        > $(HANDOFF)/flat_timing/clock_insertion_$$corner.txt 2>&1 & pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
+	start=$$(date +%s); \
+	{ for corner in slow fast; do for mode in func shift; do echo flat_timing $$mode $$corner; done; done; \
+	  for corner in slow typical fast; do echo clock_insertion - $$corner; done; } | \
+	xargs -P $(HANDOFF_FLAT_JOBS) -L 1 sh -c 'out=$(HANDOFF)/flat_timing/$$0_$$2.txt; [ $$1 = - ] || out=$(HANDOFF)/flat_timing/$$0_$$1_$$2.txt; \
+	    REPORTS=$(HANDOFF)/flat_timing MODE=$$1 CORNER=$$2 $(call handoff_timer,scripts/$$0.tcl) > $$out 2>&1'; \
+	status=$$?; \
 	{ for corner in slow fast; do for mode in func shift; do \
 	      sed -n '/^flat timing/,$$p' $(HANDOFF)/flat_timing/flat_timing_$${mode}_$$corner.txt; echo; \
 	  done; done; \
 	  for corner in slow typical fast; do \
 	      sed -n '/^clock insertion/,/^skew/p;/^PASS/p;/^FAIL/p' $(HANDOFF)/flat_timing/clock_insertion_$$corner.txt; echo; \
-	  done; } > $(HANDOFF)/flat_summary.txt; \
-	cat $(HANDOFF)/flat_summary.txt; \
-	exit $$status
+	  done; } > $(HANDOFF)/flat_timing/summary.txt; \
+	cat $(HANDOFF)/flat_timing/summary.txt; \
+	echo "flat timing and clock insertion $$(( $$(date +%s) - start )) s" >> $(HANDOFF)/times.txt; \
+	[ $$status = 0 ] && cp $(HANDOFF)/flat_timing/summary.txt $@
 
-# The top's Liberty beside its flat timing, port by port
-handoff-arcs: views-top views-slice finish-top
+# The top's Liberty beside its flat timing, for the worst flat port of each group at every corner
+$(HANDOFF)/port_arcs.txt: $(TOP_VIEWS)/spray_top.lef $(HANDOFF_FINALS) scripts/port_arcs.tcl scripts/port_arcs_table.py
 	mkdir -p $(HANDOFF)/port_arcs
-	status=0; pids=; \
-	for corner in $(HANDOFF_CORNERS); do for view in model flat; do \
-	    TOP_MODEL=$(TOP_VIEWS)/spray_top_$$corner.lib VIEW=$$view CORNER=$$corner \
-	    ARCS_OUT=$(HANDOFF)/port_arcs/$$view.$$corner.txt $(call handoff_timer,scripts/port_arcs.tcl) \
-	        > $(HANDOFF)/port_arcs/$$view.$$corner.log 2>&1 & pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; pids=; \
-	done; \
+	start=$$(date +%s); \
+	for corner in $(HANDOFF_CORNERS); do for view in flat model; do echo $$view $$corner; done; done | \
+	xargs -P $(HANDOFF_FLAT_JOBS) -L 1 sh -c 'stem=$(HANDOFF)/port_arcs/$$0.$$1; \
+	    TOP_MODEL=$(TOP_VIEWS)/spray_top_$$1.lib VIEW=$$0 CORNER=$$1 ARCS_OUT=$$stem.txt \
+	    $(call handoff_timer,scripts/port_arcs.tcl) > $$stem.log 2>&1 || { tail -5 $$stem.log; exit 1; }'; \
+	status=$$?; \
 	$(call python_check,scripts/port_arcs_table.py) $(HANDOFF)/port_arcs --corners $(HANDOFF_CORNERS) \
-	    > $(HANDOFF)/port_arcs.txt || status=1; \
-	cat $(HANDOFF)/port_arcs.txt; \
-	exit $$status
+	    > $(HANDOFF)/port_arcs/table.txt || status=1; \
+	cat $(HANDOFF)/port_arcs/table.txt; \
+	echo "port arcs $$(( $$(date +%s) - start )) s" >> $(HANDOFF)/times.txt; \
+	[ $$status = 0 ] && cp $(HANDOFF)/port_arcs/table.txt $@
 
-handoff: views-slice views-top finish-top
+# The check and the reports run one after another, so that the sessions keep within four threads.
+handoff: views-slice views-top finish-top handoff-sdc handoff-check handoff-flat handoff-arcs
 	mkdir -p $(HANDOFF)/spray_slice $(HANDOFF)/spray_top
 	cp $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/final.v $(SLICE_BUILD)/final_slow.spef $(SLICE_BUILD)/final_fast.spef \
 	    $(SLICE_VIEWS)/spray_slice.lef $(SLICE_VIEWS)/spray_slice_slow.lib $(SLICE_VIEWS)/spray_slice_typical.lib \
@@ -354,10 +363,7 @@ handoff: views-slice views-top finish-top
 	cp $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/final_slow.spef $(TOP_BUILD)/final_fast.spef \
 	    $(TOP_VIEWS)/spray_top.lef $(TOP_VIEWS)/spray_top_slow.lib $(TOP_VIEWS)/spray_top_typical.lib \
 	    $(TOP_VIEWS)/spray_top_fast.lib constraints/spray_top.func.sdc constraints/spray_top.shift.sdc $(HANDOFF)/spray_top/
-	$(MAKE) handoff-sdc
-	$(MAKE) handoff-check
-	$(MAKE) handoff-flat
-	$(MAKE) handoff-arcs
+	cat $(HANDOFF)/times.txt
 
 # Sign-off of every level from its sources, then the own checks
 signoff: handoff

@@ -151,19 +151,21 @@ foreach line $lines {
     lappend out "$indent$text"
 }
 
+set title [lindex $out 0]
+if {[regexp {^#} $title]} { set out [lrange $out 1 end] }
 set header [list \
-    "# $design in mode $mode at the $corner corner, standalone (ps, fF)" \
-    "# Written by scripts/handoff_timing.tcl from $sdc on $build/final.def with $build/final_$parasitics.spef." \
+    "# $design in mode $mode at the $corner corner, with no file sourced (ps, fF)" \
+    "# Written by scripts/handoff_timing.tcl from $sdc, on $build/final.def" \
+    "# with final_$parasitics.spef." \
     "#" \
-    "# The port delays of $sdc count from a reference register's clock pin near the mean clock" \
-    "# arrival. Here each holds that arrival as a number: the late arrival at this corner for -max," \
-    "# the early one for -min, added on inputs and taken off outputs, which is how a timer of one" \
-    "# corner reads a reference pin. The arrivals differ by corner, so each corner has a file of its" \
-    "# own, and a number from another corner would move the port slacks by the difference. Setup" \
-    "# as signed off comes from the slow file and hold from the fast file." \
-    "#" \
+    "# The project's SDC gives each port delay from a register's clock pin near the mean clock" \
+    "# arrival. Here the arrival at that pin is folded into the number. A timer of one corner adds" \
+    "# the pin's late arrival to a -max delay and its early arrival to a -min delay, with no" \
+    "# reconvergence credit, so we add them to input delays and take them off output delays. The" \
+    "# arrivals move with the corner, so every corner has a file of its own, and this one is exact" \
+    "# at the $corner corner only. A line's comment gives the budget, the arrival and the pin." \
 ]
 set file [open $::env(STANDALONE_OUT) w]
-puts $file [join [concat $header [lrange $out 1 end]] \n]
+puts $file [join [concat $header $out] \n]
 close $file
 puts "standalone SDC $::env(STANDALONE_OUT)"

@@ -38,10 +38,28 @@ write_timing_model -library_name spray_top_$corner -cell_name $design $views/spr
 
 if {$corner ne "slow"} { exit }
 
+# Pieces of rectangle a that lie outside rectangle b
+proc rect_minus {a b} {
+    lassign $a ax1 ay1 ax2 ay2
+    lassign $b bx1 by1 bx2 by2
+    if {$bx1 >= $ax2 || $bx2 <= $ax1 || $by1 >= $ay2 || $by2 <= $ay1} { return [list $a] }
+    set pieces {}
+    if {$by1 > $ay1} { lappend pieces [list $ax1 $ay1 $ax2 $by1] }
+    if {$by2 < $ay2} { lappend pieces [list $ax1 $by2 $ax2 $ay2] }
+    set y1 [expr {max($ay1, $by1)}]
+    set y2 [expr {min($ay2, $by2)}]
+    if {$bx1 > $ax1} { lappend pieces [list $ax1 $y1 $bx1 $y2] }
+    if {$bx2 < $ax2} { lappend pieces [list $bx2 $y1 $ax2 $y2] }
+    return $pieces
+}
+
 # Abstract
-# Routing layers up to M7 are closed beyond 1 um from the edge, and the top's own grid on M8 and
-# M9 becomes the supply pins, since the level above lands its vias on the mesh anywhere.
+# Routing layers up to M7 are closed beyond 1 um from the edge. Obstructions keep a spacing clear
+# of every signal pin and an end-of-line reach beyond its inner end, as in the slice's abstract,
+# so that a wire of the level above reaches a pin without touching them. The top's own grid on M8
+# and M9 becomes the supply pins, since the level above lands its vias on the mesh anywhere.
 set abstract_edge 1.0
+set abstract_pin_reach 0.048
 set abstract_layers {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6}
 write_abstract_lef -edge_detail $abstract_edge $views/spray_top.lef
 set file [open $views/spray_top.lef]
@@ -49,7 +67,12 @@ set lines [split [read $file] \n]
 close $file
 
 set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set outline [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+lassign $outline left bottom right top
+
 set supply_pins {}
 foreach {net use} {VDD POWER VSS GROUND} {
     lappend supply_pins "  PIN $net" "    DIRECTION INOUT ;" "    USE $use ;" "    PORT"
@@ -67,10 +90,36 @@ foreach {net use} {VDD POWER VSS GROUND} {
     lappend supply_pins "    END" "  END $net"
 }
 
+# Clearings around the signal pins
+set rect_pattern {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;}
+set holes {}
+set section ""
+foreach line $lines {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} { set section [expr {$pin in {VDD VSS} ? "supply" : "signal"}] }
+    if {[regexp {^\s*OBS\s*$} $line]} break
+    regexp {^\s*LAYER\s+(\S+)} $line -> layer
+    if {$section ne "signal" || ![regexp $rect_pattern $line -> indent x1 y1 x2 y2]} continue
+    set spacing [expr {double([[$tech findLayer $layer] getSpacing]) / $dbu}]
+    set reach [expr {$spacing + $abstract_pin_reach}]
+    dict lappend holes $layer [list [expr {$x1 - $spacing}] [expr {$y1 - $spacing}] [expr {$x2 + $spacing}] [expr {$y2 + $spacing}]]
+    if {$y1 <= $bottom} {
+        dict lappend holes $layer [list [expr {$x1 - $spacing}] $y2 [expr {$x2 + $spacing}] [expr {$y2 + $reach}]]
+    }
+    if {$y2 >= $top} {
+        dict lappend holes $layer [list [expr {$x1 - $spacing}] [expr {$y1 - $reach}] [expr {$x2 + $spacing}] $y1]
+    }
+    if {$x1 <= $left} {
+        dict lappend holes $layer [list $x2 [expr {$y1 - $spacing}] [expr {$x2 + $reach}] [expr {$y2 + $spacing}]]
+    }
+    if {$x2 >= $right} {
+        dict lappend holes $layer [list [expr {$x1 - $reach}] [expr {$y1 - $spacing}] $x1 [expr {$y2 + $spacing}]]
+    }
+}
+
 set kept {}
 set section ""
 foreach line $lines {
-    if {[regexp {^\s*PIN\s+(VDD|VSS)\s*$} $line -> net]} { set section supply }
+    if {[regexp {^\s*PIN\s+(VDD|VSS)\s*$} $line]} { set section supply }
     if {$section eq "supply"} {
         if {[regexp {^\s*END\s+(VDD|VSS)\s*$} $line]} { set section "" }
         continue
@@ -79,14 +128,24 @@ foreach line $lines {
         lappend kept {*}$supply_pins
         set section obstruction
     }
-    if {$section eq "obstruction"} {
-        if {[regexp {^\s*END\s*$} $line]} {
-            set section ""
-        } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-            if {$layer ni $abstract_layers} continue
-        } elseif {[regexp {^\s*RECT\s} $line] && $layer ni $abstract_layers} {
-            continue
+    if {$section eq "obstruction" && [regexp {^\s*END\s*$} $line]} { set section "" }
+    if {$section eq "obstruction" && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+        if {$layer in $abstract_layers} { lappend kept $line }
+        continue
+    }
+    if {$section eq "obstruction" && [regexp $rect_pattern $line -> indent x1 y1 x2 y2]} {
+        if {$layer ni $abstract_layers} continue
+        set pieces [list [list [expr {max($x1, $left)}] [expr {max($y1, $bottom)}] [expr {min($x2, $right)}] [expr {min($y2, $top)}]]]
+        if {[dict exists $holes $layer]} {
+            foreach hole [dict get $holes $layer] {
+                set pieces [concat {*}[lmap piece $pieces { rect_minus $piece $hole }]]
+            }
         }
+        foreach piece $pieces {
+            lassign $piece x1 y1 x2 y2
+            if {$x2 > $x1 && $y2 > $y1} { lappend kept [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent $x1 $y1 $x2 $y2] }
+        }
+        continue
     }
     lappend kept $line
 }
