@@ -54,15 +54,17 @@ def main():
                     failed = True
                     continue
                 gaps = [gap(project[side], standalone[side]) for side in ("setup", "hold")]
-                worst_port, worst_gap = "", 0.0
+                worst_port, worst_gap, off = "", 0.0, 0
                 if set(project_ports) != set(standalone_ports):
                     worst_port, worst_gap = "port lists differ", math.inf
                 else:
-                    for port, (setup, hold) in project_ports.items():
+                    for port, (setup, hold) in sorted(project_ports.items()):
                         other = standalone_ports[port]
                         port_gap = max(gap(setup, other[0]), gap(hold, other[1]))
+                        off += port_gap > TOLERANCE
                         if port_gap > worst_gap:
                             worst_port, worst_gap = port, port_gap
+                    worst_port = f"{off} ports off, worst {worst_port}"
                 bad = max(gaps) > TOLERANCE or worst_gap > TOLERANCE
                 failed |= bad
                 print(f"{level:6} {mode:6} {corner:8} {project['setup']:14.3f} {standalone['setup']:11.3f} "

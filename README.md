@@ -85,6 +85,8 @@ stage's database in `build/`:
   (needs the slice's views)
 * own checks: `check-placed-slice equiv-slice check-floorplan flat-timing
   clock-insertion spine-tracks slvt-share scan-flush xcheck`
+* hand-off: `views-top handoff handoff-sdc handoff-check handoff-flat
+  handoff-arcs`
 * `model` runs the protocol models (outside CI, needs the `rumur` package).
 
 `make finish-top` builds both levels from RTL to GDS, with the slice's
@@ -92,6 +94,24 @@ views, in about 7 minutes on 4 threads. `make signoff` runs the sign-off
 command whole on the slice and then on the top, then the own checks. In
 run 07 the two sign-off runs took 33 and 58 minutes with `-j 8` and
 `-j 12`.
+
+`make handoff` fills `build/handoff/` from the final layouts of both
+levels. Beside the layouts, netlists, parasitics and project SDCs it holds
+the top's abstract (`spray_top.lef`, pins on the west, east and south
+edges, obstructions up to M7, the M8 and M9 grid as VDD and VSS pins) and
+its Liberty at the slow, typical and fast corners, timed with the slices'
+Liberty views of the same corner. For every level, mode and corner it
+writes a standalone SDC (`spray_slice.func.slow.sdc` and so on), in which
+each port delay is a number with the reference register's clock arrival
+folded in. Since that arrival moves with the corner, every corner has a
+file of its own. `handoff-check` times each level, mode and corner once
+with the project's SDC and once with the standalone one and fails unless
+the worst setup and hold slacks and every port's slacks agree within
+1 ps. `flat_summary.txt` holds the flat timing of the die, each slice's
+worst boundary paths against its budget and the clock insertion and skew
+at every corner, and `port_arcs.txt` sets the top's Liberty figures beside
+the flat timing of the same ports. The sessions run one thread each, four
+at a time, and two at a time for the whole die (about 5 GB each).
 
 The test command is `bash .ci/run`, which installs what it needs and runs
 `make ci`: the bench with its mutants at both levels, the slice through
