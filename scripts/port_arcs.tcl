@@ -58,14 +58,12 @@ if {$view eq "model"} {
 
 # Port arcs alone
 # Ports switch at the clock edge with an ideal slew and drive 10 fF, as the model was written.
-# Derates apply to the flat design only, since the model holds them already.
+# The model's delays carry no derate, so both views take the 5% derates, as the level above would.
 create_clock -name clk -period 1176 [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_propagated_clock [all_clocks]
-if {$view eq "flat"} {
-    set_timing_derate -early 0.95
-    set_timing_derate -late 1.05
-}
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
 set_load 10 [all_outputs]
 set groups {
     ack      clk     {ack0_valid ack0_data* ack1_valid ack1_data*}        {ack0_ready ack1_ready}
