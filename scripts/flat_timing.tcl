@@ -145,8 +145,9 @@ set failed [expr {$setup_wns < 0 || $hold_wns < 0}]
 puts "flat timing $mode $corner"
 puts [format "setup wns %8.1f ps  tns %10.1f ps" $setup_wns $setup_tns]
 puts [format "hold  wns %8.1f ps  tns %10.1f ps" $hold_wns $hold_tns]
-foreach side {max min} name {setup hold} {
-    lassign [worst_path $side] slack start end
+# The JSON report holds four digits, so the slack printed is the timer's own worst slack.
+foreach side {max min} name {setup hold} slack [list $setup_wns $hold_wns] {
+    lassign [worst_path $side] rounded start end
     puts [format "worst %-5s path %8.1f ps  %s > %s" $name $slack $start $end]
 }
 puts "drivers without parasitics $unannotated (unloaded adder outputs among them)"
