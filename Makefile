@@ -264,7 +264,7 @@ HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
 HANDOFF_LEVELS = slice top
 # Timing sessions of the hand-off run four at a time, one thread each, and those of the whole die
-# two at a time, since each takes about 5 GB.
+# two at a time, since each takes about 6.5 GB.
 HANDOFF_JOBS = 4
 HANDOFF_FLAT_JOBS = 2
 handoff_session = $(OPENROAD) -exit -no_splash -threads 1 $(1)

@@ -111,7 +111,7 @@ the worst setup and hold slacks and every port's slacks agree within
 worst boundary paths against its budget and the clock insertion and skew
 at every corner, and `port_arcs.txt` sets the top's Liberty figures beside
 the flat timing of the same ports. The sessions run one thread each, four
-at a time, and two at a time for the whole die (about 5 GB each).
+at a time, and two at a time for the whole die (about 6.5 GB each).
 
 The test command is `bash .ci/run`, which installs what it needs and runs
 `make ci`: the bench with its mutants at both levels, the slice through
