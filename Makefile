@@ -425,10 +425,15 @@ handoff: views-slice views-top finish-top handoff-sdc handoff-check handoff-flat
 	    $(TOP_VIEWS)/spray_top_fast.lib constraints/spray_top.func.sdc constraints/spray_top.shift.sdc $(HANDOFF)/spray_top/
 	cat $(HANDOFF)/times.txt
 
-# Sign-off of every level from its sources, then the own checks
-signoff: handoff
-	signoff run signoff/spray_slice.toml
-	signoff run signoff/spray_top.toml
-	$(MAKE) check-floorplan flat-timing clock-insertion spine-tracks slvt-share scan-flush xcheck
+# Release sign-off of every level from its sources, slice first since the top's levels check reads
+# its report, then the own checks. make handoff writes the views from the same build.
+SIGNOFF_SLICE_JOBS = 8
+SIGNOFF_TOP_JOBS = 12
+
+signoff: finish-top views-slice
+	signoff run signoff/spray_slice.toml --release --record -j $(SIGNOFF_SLICE_JOBS)
+	signoff run signoff/spray_top.toml --release --record -j $(SIGNOFF_TOP_JOBS)
+	$(MAKE) -k check-floorplan check-placed-slice equiv-slice flat-timing clock-insertion spine-tracks \
+	    slvt-share scan-flush xcheck
 
 .PHONY: handoff signoff views-top handoff-sdc handoff-check handoff-flat handoff-arcs
