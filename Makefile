@@ -426,13 +426,14 @@ handoff: views-slice views-top finish-top handoff-sdc handoff-check handoff-flat
 	cat $(HANDOFF)/times.txt
 
 # Release sign-off of every level from its sources, slice first since the top's levels check reads
-# its report, then the own checks. make handoff writes the views from the same build.
+# its report, then the own checks. A release compares its figures with runs/signoff.csv, so the
+# record is renewed by a run of its own. make handoff writes the views from the same build.
 SIGNOFF_SLICE_JOBS = 8
 SIGNOFF_TOP_JOBS = 12
 
 signoff: finish-top views-slice
-	signoff run signoff/spray_slice.toml --release --record -j $(SIGNOFF_SLICE_JOBS)
-	signoff run signoff/spray_top.toml --release --record -j $(SIGNOFF_TOP_JOBS)
+	signoff run signoff/spray_slice.toml --release -j $(SIGNOFF_SLICE_JOBS)
+	signoff run signoff/spray_top.toml --release -j $(SIGNOFF_TOP_JOBS)
 	$(MAKE) -k check-floorplan check-placed-slice equiv-slice flat-timing clock-insertion spine-tracks \
 	    slvt-share scan-flush xcheck
 
