@@ -5,13 +5,12 @@ Multipath spray controller: integration
 850 MHz (1,176 ps). It contains eight hardened ``spray_slice`` partitions
 of 93.85 by 187.65 um, placed in two banks of four along a horizontal
 spine, with 56 register files (``fakeregfile_128x64``, seven a slice) and
-387,640 cells in all (run 07). Requests enter on the west edge and
+389,688 cells in all (run 08). Requests enter on the west edge and
 results leave on the east edge, while the register and scan ports sit on
 the south edge. Signals are routed up to M7, and M8 and M9 carry the power
-mesh over the whole block. Both levels passed the sign-off whole from
-clean clones at commit d333f39 (run 07), and every figure below comes
-from that run unless a constraint or settings file is named instead. The
-release run will refresh them.
+mesh over the whole block. Release 1.0 passed the sign-off of both
+levels whole with its release bars (run 08), and every figure below comes
+from that run unless a constraint or settings file is named instead.
 
 What the controller does is in the specification (*Multipath spray
 controller: specification*), and what is seen at its ports is in the
@@ -23,56 +22,65 @@ Views and corners
 -----------------
 
 ``make handoff`` builds both levels from RTL to GDS, as ``make
-finish-top`` does, and copies the views into ``build/handoff/spray_slice``
+finish-top`` does, and writes the views into ``build/handoff/spray_slice``
 and ``build/handoff/spray_top``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 44 20 20
+   :widths: 16 64 20
 
    * - View
      - Files
-     - ``spray_top``
-     - ``spray_slice``
+     - Levels
    * - GDS
      - ``final.gds``. The top level holds the slices and the kit cells.
-     - copied
-     - copied
+     - both
    * - Netlist
      - ``final.v``, without tap, filler and decap cells. The top netlist
        refers to ``spray_slice`` by name.
-     - copied
-     - copied
+     - both
    * - SPEF
      - ``final_slow.spef``, ``final_fast.spef``
-     - copied
-     - copied
+     - both
    * - LEF abstract
-     - ``spray_slice.lef``
-     - not built
-     - copied
+     - ``spray_top.lef``: the outline, the signal pins on the west, east
+       and south edges as placed, obstructions on M1 to M7, and the M8 and
+       M9 mesh as ``VDD`` and ``VSS`` pins. ``spray_slice.lef`` for the
+       slice, with its M6 straps as supply pins.
+     - both
    * - Liberty
-     - ``spray_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - not built
-     - copied
-   * - SDC
-     - ``spray_top.func.sdc``, ``spray_top.shift.sdc``,
-       ``spray_slice.func.sdc``, ``spray_slice.shift.sdc``
-     - copied
-     - copied
-   * - Flat timing reports
-     - ``flat_timing_MODE_CORNER.txt`` and ``flat_paths_MODE_CORNER.txt``
-       in ``build/spray_top/reports``, from ``make flat-timing``
-     - not copied
-     -
+     - ``spray_top_slow.lib``, ``_typical.lib``, ``_fast.lib``, and the
+       same for ``spray_slice``. Each corner is written in a session of
+       its own, without the driving cell of the constraints and without
+       derates, so the level above applies its own. The top's arcs time
+       the slices through their Liberty of the same corner.
+     - both
+   * - SDC, project
+     - ``spray_top.func.sdc``, ``spray_top.shift.sdc`` and the slice's.
+       These source the sign-off's SDC procedures for ``at_mean_arrival``.
+     - both
+   * - SDC, standalone
+     - ``spray_top.func.slow.sdc`` and so on, one for each level, mode
+       and corner. They need no other file. Every port delay is a number
+       with the clock arrival of the routed design folded in, and a
+       comment gives the budget, the arrival and the reference pin.
+     - both
+   * - Timing reports
+     - ``flat_timing/`` and ``flat_summary.txt`` (flat timing of the die
+       in both modes at SS and FF, each slice's worst boundary paths
+       against its budget, clock insertion and skew at every corner),
+       ``port_arcs.txt`` (the top's Liberty beside flat timing),
+       ``sdc_check.txt`` (standalone against project SDC)
+     - top
 
-The top has no LEF abstract and no Liberty model yet, so a chip flow has
-nothing to place it by, and must time it flat from its netlists and SPEF
-as ``make flat-timing`` does. The SDC files are the ones that the
-sign-off reads. They source the SDC procedures of the sign-off for
-``at_mean_arrival``, which counts the port delays from the mean clock
-arrival at the registers, so a chip flow that lacks them must set up the
-same reference before it reads the files.
+The clock arrival that the port budgets count from moves with the corner,
+so one number cannot be exact at every corner, and each standalone SDC
+serves one corner. ``make handoff-check`` times every level, mode and
+corner once with the project's SDC and once with the standalone one, and
+fails unless the worst setup and hold slacks and every port's slacks
+agree within 1 ps. The standalone files keep the constraints' Tcl
+variables and ``delete_from_list``, so they are written for OpenSTA and
+may need a small edit for another timer.
 
 ========  =================  ====================  ==================
 Corner    Cells              Parasitics            Used for
@@ -97,7 +105,7 @@ model are estimates:
 * setup and hold slack at SS and FF on paths that start or end at a
   register file, in the sign-off and in the flat timing,
 * the arcs through register files in the slow and fast slice Liberty,
-* power (69.1 mW a slice and 570 mW for the block, run 07), in which each
+* power (69.1 mW a slice and 570 mW for the block, run 08), in which each
   register file counts at the typical power of the model plus the 3.0 mW
   that the slice sign-off limits add to each instance,
 * the static IR drop, which is computed at that power.
@@ -181,8 +189,16 @@ up through the channel between the second and third columns of slices
 (``south_channel`` in ``flow/top/settings.tcl``). Inside the block a
 request path has 706 ps (``ack*``) or 646 ps (``txreq*``) left, and a
 result path 586 ps. With these budgets the top sign-off closed at
-+138.0 ps setup and +8.6 ps hold, and the flat timing of both levels at
-+27.9 ps and +9.1 ps (run 07). The worst flat path lies inside a slice.
++177.5 ps setup and +10.3 ps hold, and the flat timing of both levels at
++27.9 ps and +9.6 ps (run 08). The worst flat path lies inside a slice.
+
+The standalone SDCs in ``build/handoff`` give every port delay against
+the clock port. At SS the ``clk`` ports count from a late arrival of
+364.8 ps at a register near the mean, and the register port from
+142.1 ps on ``reg_clk``. At FF the ``clk`` ports count from 242.4 ps.
+The mean arrival of ``clk`` at all registers of both levels, midway
+between early and late, is 340.1 ps at SS and 234.1 ps at FF (flat
+timing, run 08).
 
 Slice port budgets
 ------------------
@@ -202,22 +218,23 @@ pin, so the top takes most of each crossing path.
      - Top's share
      - Outside
      - Slice part
-     - Used, run 07
+     - Used, run 08
      - Set by
    * - Inputs, ``func``
      - 70%
      - 823.2 ps
      - 352.8 ps
-     - top 744.9 ps (63.3%)
-     - The request lanes from the dispatch register at the west end of the
-       spine to the east column's slices (``u_slice6``, ``u_slice7``)
+     - top 685.9 ps (58.3%)
+     - The configuration words from the register block in the spine to the
+       east column's slices (``u_slice6``, ``u_slice7``). The request lanes
+       into ``u_slice4`` follow at 595.5 ps (50.6%). In run 07 the request
+       lanes to the east column set the figure at 744.9 ps (63.3%).
    * - Outputs, ``func``
      - 80%
      - 940.8 ps
      - 235.2 ps
-     - slices 151.9 ps (12.9%)
-     - A result FIFO's ``valid`` into its column merge (``u_slice0`` in
-       run 07's flat report)
+     - slices 150.3 ps (12.8%)
+     - A result FIFO's ``valid`` into its column merge (``u_slice0``)
    * - Both, ``shift``
      - 60%
      - 6,000 ps
@@ -226,7 +243,8 @@ pin, so the top takes most of each crossing path.
      -
 
 The "used" figures are the time from the mean clock arrival to where the
-worst path crosses the slice edge (``make flat-timing`` at SS). The part
+worst path crosses the slice edge (flat timing at SS, in
+``flat_summary.txt`` of ``make handoff``). The part
 of an input inside the slice covers the hold buffer at the pin and the
 setup of the register behind it.
 
@@ -237,7 +255,7 @@ Clock
 spine to the eight slice clock pins and the top flops. The tree of the top
 is balanced against the insertion inside each slice, which the slice
 Liberty carries. The slice sign-off gives a clock latency of 183 ps at SS
-(run 07).
+(run 08).
 
 The port budgets count from the mean clock arrival at the port
 registers, so the chip clock tree should reach the registers of the port
@@ -249,18 +267,19 @@ arrival at the port registers from above.
 =======  ==============  ========  =======================
 Corner   Insertion       Skew      Trunk to slice pins
 =======  ==============  ========  =======================
-SS       372.3 ps        40.9 ps   167.2 ps
-TT       298.1 ps        32.1 ps   not recorded
-FF       260.7 ps        28.1 ps   not recorded
+SS       374.0 ps        41.8 ps   169.4 ps
+TT       299.0 ps        33.1 ps   138.2 ps
+FF       261.5 ps        31.7 ps   123.3 ps
 Limit    595 ps          100 ps    300 ps
 =======  ==============  ========  =======================
 
-These are run 07's flat figures from ``make clock-insertion``, from the
+These are run 08's flat figures from ``make handoff`` (the same script as
+``make clock-insertion``), from the
 ``clk`` port to every flop and register-file clock pin of both levels, on
 the late side of the derates. The top sign-off, with the slices as
-their Liberty, gives a clock latency of 354 ps at SS, the registers on
-port paths within 4.5 ps of their mean arrival, and a clock slew of
-36.6 ps against 60 ps (run 07). The clock uncertainty in every SDC is
+their Liberty, gives a clock latency of 343 ps at SS, the registers on
+port paths within 11.0 ps of their mean arrival, and a clock slew of
+39.5 ps against 60 ps (run 08). The clock uncertainty in every SDC is
 35 ps for setup and 10 ps for hold.
 
 Resets
@@ -307,7 +326,10 @@ The register port runs on ``reg_clk`` at 100 MHz, asynchronous to
 ``clk``. An access is a four-phase handshake. The master holds
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` with ``reg_req`` until
 ``reg_ack`` rises, and ``reg_rdata`` is valid while ``reg_ack`` is high.
-An access takes about 5 ``reg_clk`` cycles. The ports have 4,000 ps of
+With ``clk`` at 850 MHz, ``reg_ack`` rises by the fourth rising edge of
+``reg_clk`` after the edge on which ``reg_req`` rises, with the exceptions
+after a reset that the interface document gives (section "Register
+access"). The ports have 4,000 ps of
 the 10 ns period outside, counted from the mean ``reg_clk`` arrival. Inside,
 every crossing to and from ``clk`` is a synchronised request or
 acknowledge, or a word held still while its request is synchronised, and
@@ -331,16 +353,17 @@ Shift                       ``scan_en`` at 1, both clocks at 10 ns
                             (100 MHz), mode ``shift``
 Port budget                 4,000 ps in and out
 Clock gates                 test enable on ``scan_en``
-Flat shift setup, SS        +5,408.4 ps (run 07)
-Flat shift hold, SS / FF    +25.4 / +9.1 ps (run 07)
+Flat shift setup, SS        +5,357.0 ps (run 08)
+Flat shift hold, SS / FF    +28.2 / +10.3 ps (run 08)
 Scan flush                  2 slice chains and 17 top chains pass
-                            (run 07, ``make scan-flush``)
+                            (run 08, ``make scan-flush``)
+Chain length                6,815 or 6,816 flops (0 to 15),
+                            87 flops (16)
 ==========================  ======================================
 
 Capture runs with ``scan_en`` at 0, which mode ``func`` times at the full
 clock rate. Each mode holds ``scan_en`` constant, so nothing times it as
 a switching signal, and it should change only with the clocks stopped.
-The chain lengths were not recorded.
 
 Power
 -----
@@ -375,30 +398,34 @@ inside a slice.
    * - Power, workload
      - 570 mW for the block, of which the eight slices make up 553 mW
        at 69.1 mW each (slice sign-off)
-     - run 07
+     - run 08
+   * - Current on each rail
+     - 0.81 A at the typical corner's 0.7 V. The largest current in
+       one segment of the grid is 4.8 mA on VDD and 2.5 mA on VSS
+     - run 08
    * - Static drop, top mesh
-     - VDD 0.52%, VSS 0.83% (limit 2.3%)
-     - run 07
+     - 0.52% (VDD), 0.83% (VSS) (limit 2.3%)
+     - run 08
    * - Static drop, slice
      - 0.648% (limit 0.7%)
-     - run 07
+     - run 08
 
 Added together, the worst drops give at most 1.48% from bump to cell,
 within the 3% of the block. The drop is static and the power leaves out
-glitches. The worst drop in the top analysis lies inside ``u_slice3``.
-The current on each rail was not recorded.
+glitches. The current on each rail is the block's power over the supply,
+and the segment currents come from the sign-off's static analysis.
 
 Decision latency
 ----------------
 
-A transmit request on an idle controller leaves as a decision 9 ``clk``
-cycles after it is accepted (10.6 ns), against the limit of 12 cycles
-(run 07, bench run ``latency`` in the sign-off). The spare three
+A transmit request on an idle controller leaves as a decision exactly 9
+``clk`` cycles after it is accepted (10.6 ns), against the limit of 12
+cycles (bench run ``latency``, which fails on any other count). The spare three
 cycles are kept for repeater stages. By the pipeline of the specification, a
 retransmit request on an idle controller is valid 12 cycles after its
 acknowledgment is accepted, and it has no limit of its own. With
 requests spread evenly over the flows, the block sustained 3.917 events
-a cycle (run 07, target 3.6).
+a cycle (run 08, target 3.6).
 
 Usage rules
 -----------
@@ -434,22 +461,29 @@ controller does not hang or lose its ports.
 Not checked
 -----------
 
-The sign-off and the checks of run 07 leave these open.
+The sign-off and the checks of run 08 leave these open.
 
-* The top drc ran the kit deck on 370 of the 1,848 windows of 10 um on
-  the die, drawn by the sign-off. LVS traces metal and vias to the cells'
-  pins and extracts no devices, since the kit has no LVS deck.
+* The top drc runs the kit deck on 370 of the 1,848 windows of the die in
+  each draw. Run 08 ran the release's draw and two further seeds, all
+  clean, which together cover 697 of the 1,848 windows. LVS traces metal and
+  vias to the cells' pins and extracts no devices, since the kit has no
+  LVS deck.
 * The top was signed off with the slice Liberty. Flat timing of both
-  levels is ``make flat-timing``, which the sign-off does not run.
+  levels is the own check of ``make handoff`` and ``make flat-timing``,
+  which the sign-off does not run.
 * Setup margin is thin, +27.9 ps flat and +36.2 ps in the slice
-  sign-off, both on the scanner's hole registers. Hold is +8.6 to +9.2 ps
-  at FF. The static drop of 0.648% in the slice is close to its 0.7%.
+  sign-off, both on the scanner's hole registers. Hold is +9.2 to
+  +10.3 ps at FF. The static drop of 0.648% in the slice is close to its
+  0.7%.
 * The register file is timed from a typical view and has no layout, and
   the slow and fast parasitics are the same extraction (see Views and
   corners).
-* Two surviving mutants show gaps of the bench. They are the scanner's
-  lower-half leaves 220 and 234 at the top and a source's ``in_use[2]``
-  bit in the slice (*Verification*, section "Mutants that survive").
+* The top's Liberty holds no derates, and its writer drops exceptions
+  with ``-through`` or ``-to``, so ``scan_in`` has no arcs in it. Its
+  hold requirements lie up to 5.3 ps above flat timing. The top's
+  abstract was read back but not routed against.
+* The standalone SDCs keep the constraints' Tcl variables and
+  ``delete_from_list``, so they are written for OpenSTA.
 * With four events of one flow in a row the RTL sustains 3.45 events a
   cycle. The 3.6 target holds for flows spread evenly.
 * The cursor and limit rules rely on usage rule 4 (PSNs within 2,048 of
@@ -457,10 +491,5 @@ The sign-off and the checks of run 07 leave these open.
 * The cell count is about 1.8 times the estimate of the plan, and the
   locked ``cells`` limits (48,000 slice, 32,000 top) are twice the
   estimates of the requirements. Nothing fails on them.
-* The handoff has no LEF or Liberty of the top and no flat timing
-  reports, and its SDC files need the SDC procedures of the sign-off.
-* ``scan_en`` is not timed as a switching signal, no test patterns were
-  generated, and the chain lengths were not recorded.
-* The mean clock arrival at the port registers, the ``reg_clk``
-  insertion, the trunk delay at TT and FF and the current on each rail
-  are not in the records.
+* ``scan_en`` is not timed as a switching signal, and no test patterns
+  were generated.

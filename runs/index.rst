@@ -14,14 +14,17 @@ Run  What                            Stage reached   Setup WNS  TNS   Hold WNS  
 03   Top around run 02's views       GDS             +118.8     0     +8.4      0         0    6,272 um2
 04   Slice sign-off, whole           sign-off        +52.2      0     +9.3      0         0    7,831 um2
 05   Top with the full grid          GDS, sign-off   +150.2     0     +9.3      0         0    6,421 um2
-06   Slice rebuilt, no V4 rule       route                                              3    not kept
-06   Top, narrow pin clearing        route, routing                                     8    not kept
+06   Slice rebuilt, no V4 rule       route                                                3    not kept
+06   Top, narrow pin clearing        route, routing                                       8    not kept
 06   Slice from the frozen RTL       SIGNOFF PASS    +64.0      0     +9.1      0         0    7,845 um2
 06   Top around it                   SIGNOFF PASS    +183.5     0     +7.7      0         0    6,151 um2
-07   Slice, budgets 70/80            route                                              2    not kept
-07   Slice, V4 inset half a cut      route                                              2    not kept
+07   Slice, budgets 70/80            route                                                2    not kept
+07   Slice, V4 inset half a cut      route                                                2    not kept
 07   Slice, V4 inset 46 nm           SIGNOFF PASS    +36.2      0     +9.2      0         0    7,904 um2
 07   Top around it                   SIGNOFF PASS    +138.0     0     +8.6      0         0    6,079 um2
+08   Slice with the ECO, release     SIGNOFF PASS    +36.2      0     +9.2      0         0    7,906 um2
+08   Top, first release run          record failed   +177.5     0     +10.3     0         0    6,206 um2
+08   Top, record renewed, release    SIGNOFF PASS    +177.5     0     +10.3     0         0    6,206 um2
 ===  ==============================  ==============  =========  ====  ========  ========  ===  ==============
 
 Run 06's first two rows are the tries that its record describes: the
@@ -35,3 +38,9 @@ Run 07's first two rows are the slice with the new port budgets, whose
 placement moved so that the full-outline V4 obstruction blocked two legal
 vias at scoreboard pins, and the same with the obstruction inset by half
 a cut, which still broke the cut spacing to them.
+
+Run 08's first top row is the release run at commit 7bcf933, which passed
+every check but ``record``: the ECO's hold buffers and a new placement had
+moved the top's cell area and setup slack past the 2% that a release
+compares with the figures of run 07. The third row is the release run
+again on the same layout, at commit 02d7744 with the renewed figures.
