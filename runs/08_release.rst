@@ -396,7 +396,9 @@ Not checked
   differs from it only in the top's rows of the record, which the slice's
   run does not read.
 * CI ran on a clean clone at 02d7744 beside the top's second release run,
-  at the lowest priority, so its time says little (see the README).
+  at the lowest priority, and passed in 56 minutes. On a clean clone of
+  this record's commit (1608014) on an idle machine it passed in 16.0
+  minutes (see the README).
 * The ECO's hold margin of 5 ps and the router's padding add buffers where
   nothing fails. Its setup and limit repairs had nothing to do on these
   layouts, so their change path was exercised only by the hold buffers

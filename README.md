@@ -59,7 +59,7 @@ eight slices in place.
   own check of `make handoff` and `make flat-timing`, which the command
   does not run.
 * Setup margin is thin: +27.9 ps flat and +36.2 ps in the slice's
-  sign-off, both on the scanner's hole registers. Hold is +9.2 to +9.6 ps
+  sign-off, both on the scanner's hole registers. Hold is +9.2 to +10.3 ps
   at the fast corner. The slice's static drop (0.648%) is close to its
   0.7% share.
 * The slice's proof against the RTL leaves 20 of 38,824 compare points
@@ -90,9 +90,9 @@ eight slices in place.
   2,048 of the floor).
 * The locked `cells` limits (48,000 slice, 32,000 top) are twice the
   requirements' estimates (24,000 and 16,000). Nothing fails on them.
-* CI has not reached its aim of 20 minutes. Clean clones took 26.5 to
-  32.5 minutes on a machine shared with other jobs (see Continuous
-  integration).
+* CI meets its aim of 20 minutes only on an idle machine (16.0 minutes).
+  With other jobs on the machine it took 26.5 to 32.5 minutes (see
+  Continuous integration).
 
 ## RTL freeze
 
@@ -166,15 +166,15 @@ shift uncertainty lowered to 5 ps in a clone of 7f906bc: exit status 2).
 The placed slice and the top's netlist are the same at CI's thread counts
 as at the default 4, so CI judges what `make` builds.
 
-Clean clones at commit 7f906bc, whose lanes are the present ones, took
-32.5 and 32.0 minutes on a machine shared with other jobs (load averages
-of about 31 and 33 on 15 cores during the runs), and one at fdf3a26 took
-26.5 minutes at a load of 5 rising to 20. The function runs were the
-longest lanes. At the release commit 02d7744, CI passed on a clean clone
-in 56 minutes, run at the lowest priority beside the top's release run
-(load 13 to 25), so that time says only that every part passes. The
-serial CI before took 28 and 31 minutes. The aim of 20 minutes was not
-reached.
+The last clean-clone run, at commit 1608014 with `bash .ci/run` and an
+empty HOME, passed in 16.0 minutes on an otherwise idle machine (load
+2.6 at the start). Its lanes took 773 s (top function run), 962 s (slice
+function run) and 162 + 612 + 360 s (slice placement, slice early
+sign-off beside the own checks, top early sign-off). The slice's function
+run is the longest lane. On the shared machine with other jobs, clean
+clones of the same lanes took 26.5 to 32.5 minutes (commits fdf3a26 and
+7f906bc, load averages up to 33 on 15 cores), so the time follows the
+load. The serial CI before took 28 and 31 minutes.
 
 ## Tools
 
