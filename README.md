@@ -25,8 +25,8 @@ Figures come from run 08 (`runs/08_release.rst`) on one layout: the top's
 sign-off at commit 02d7744, the slice's sign-off, the own checks and the
 hand-off run (flat timing, clock insertion, standalone SDCs) at commit
 7bcf933, and the clean-clone CI run at commit 1608014. Closed: both
-levels pass the sign-off with the release bars, and `signoff/pending`
-and `tb/pending` hold nothing. Open: the weaknesses below, none of which
+levels pass the sign-off with the release bars, `signoff/pending` is
+empty and there is no `tb/pending`. Open: the weaknesses below, none of which
 fails a check. "Flat" means both levels with extracted parasitics, all
 eight slices in place.
 
