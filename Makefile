@@ -229,7 +229,30 @@ xcheck:
 	[ $$status = 0 ] && echo "xcheck PASS" || echo "xcheck FAIL"; \
 	exit $$status
 
-.PHONY: scan-flush xcheck
+
+# The flow-state read check seen to fail: the bench on a copy of the RTL without the last-write
+# bypass must stop on the assertion flow_state_read
+PROBE_BUILD ?= build/bypass_probe
+PROBE_TEST = +test=pairs
+
+bypass-probe:
+	rm -rf $(PROBE_BUILD)
+	mkdir -p $(PROBE_BUILD)/rtl
+	cp $(RTL) $(wildcard rtl/models/*.sv) $(PROBE_BUILD)/rtl/
+	$(call python_check,-c) "import re, sys; \
+	    path = '$(PROBE_BUILD)/rtl/spray_scoreboard.sv'; text = open(path).read(); \
+	    cut = re.sub(r'end else if \(last_hit\) begin.*?end else begin', 'end else begin', text, count=1, flags=re.S); \
+	    sys.exit('no last-write bypass found') if cut == text else open(path, 'w').write(cut)"
+	printf '%s\n' $(addprefix $(PROBE_BUILD)/rtl/,$(notdir $(PACKAGE))) \
+	    $(filter-out $(PROBE_BUILD)/rtl/$(notdir $(PACKAGE)),$(addprefix $(PROBE_BUILD)/rtl/,$(notdir $(RTL) $(wildcard rtl/models/*.sv)))) \
+	    $$(cat tb/spray_tb.f) > $(PROBE_BUILD)/run.f
+	$(call simulate,$(PROBE_BUILD)/run.f,spray_tb,$(PROBE_BUILD)/simulation.log,$(PROBE_TEST)); status=$$?; \
+	grep -m 3 'flow_state_read' $(PROBE_BUILD)/simulation.log; \
+	if [ $$status = 0 ]; then echo "bypass-probe FAIL: the run without the last-write bypass passed"; exit 1; \
+	elif grep -q 'flow_state_read' $(PROBE_BUILD)/simulation.log; then echo "bypass-probe PASS: the check stopped the run"; \
+	else tail -5 $(PROBE_BUILD)/simulation.log; echo "bypass-probe FAIL: the run stopped for another reason"; exit 1; fi
+
+.PHONY: scan-flush xcheck bypass-probe
 
 # Cell counts
 count:

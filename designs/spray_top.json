@@ -5,7 +5,7 @@
     "rtl/spray_slice.sv",
     "rtl/spray_slice_queue.sv",
     "rtl/spray_issue.sv",
-    "rtl/spray_flow_registers.sv",
+    "rtl/spray_cursor_registers.sv",
     "rtl/spray_scoreboard.sv",
     "rtl/spray_sram.sv",
     "rtl/spray_selector.sv",

@@ -1,25 +1,24 @@
-// Scoreboard and bitmap macros, the read bypass and the registers that carry a flow's state
+// Scoreboard, bitmap and flow-state macros, the read bypass and the registers that carry a flow's
+// state
 //
 // An event reads its flow's words at issue and writes them back five cycles later from the
 // write-back register. In the read cycle the macro data is replaced by the youngest of the update
 // output, the write-back register and the last write when one of them holds the same address. The
 // result goes into the read register for the selector and is then held two more cycles for the
-// update stage. The flow registers are read in the same cycle and bypassed alike.
+// update stage.
 module spray_scoreboard
   import spray_pkg::*;
 (
   input  logic                       clk,
   input  logic                       rst,
   input  logic [11:0]                weight_init,
+  input  logic [7:0]                 rate_init,
 
   input  logic                       read_enable,
   input  logic [6:0]                 read_addr,
 
+  input  logic                       read_valid,
   input  logic [6:0]                 read_stage_addr,
-  input  logic [7:0]                 flow_rate,
-  input  logic [7:0]                 flow_base_rtt,
-  input  logic [11:0]                flow_floor,
-  input  logic [11:0]                flow_limit,
 
   input  logic                       sweep_write,
   input  logic [6:0]                 sweep_addr,
@@ -63,12 +62,15 @@ module spray_scoreboard
 
   localparam int WORD_BITS = 64;
   localparam int ENTRY_BITS = $bits(path_entry_t);
+  localparam int STATE_BITS = 40;
 
   path_entry_t [PATHS-1:0] macro_entries;
   logic [BITMAP_BITS-1:0] macro_bitmap;
+  logic [WORD_BITS-1:0] macro_state;
   path_entry_t [PATHS-1:0] init_entries;
   path_entry_t [PATHS-1:0] write_entries;
   logic [BITMAP_BITS-1:0] write_bitmap;
+  logic [STATE_BITS-1:0] write_state;
   logic write_enable;
   logic [6:0] write_addr;
 
@@ -101,6 +103,7 @@ module spray_scoreboard
   assign write_addr = sweep_write ? sweep_addr : wb_addr;
   assign write_entries = sweep_write ? init_entries : wb_entries;
   assign write_bitmap = sweep_write ? '1 : wb_bitmap;
+  assign write_state = sweep_write ? {rate_init, 8'hFF, 24'h000000} : {wb_rate, wb_base_rtt, wb_floor, wb_limit};
 
   // Macros
   for (genvar macro = 0; macro < SCOREBOARD_MACROS; macro++) begin : g_scoreboard
@@ -131,6 +134,16 @@ module spray_scoreboard
       .write_data(write_bitmap[WORD_BITS * macro +: WORD_BITS])
     );
   end
+
+  spray_sram u_flow_state (
+    .clk(clk),
+    .read_enable(read_enable),
+    .read_addr(read_addr),
+    .read_data(macro_state),
+    .write_enable(write_enable),
+    .write_addr(write_addr),
+    .write_data({{(WORD_BITS - STATE_BITS){1'b0}}, write_state})
+  );
 
   // Read bypass
   // The macro's own data is undefined when the last write hit the word on the read edge, so the
@@ -164,10 +177,7 @@ module spray_scoreboard
     end else begin
       read_entries <= macro_entries;
       read_bitmap <= macro_bitmap;
-      read_rate <= flow_rate;
-      read_base_rtt <= flow_base_rtt;
-      read_floor <= flow_floor;
-      read_limit <= flow_limit;
+      {read_rate, read_base_rtt, read_floor, read_limit} <= macro_state[STATE_BITS-1:0];
     end
   end
 
@@ -214,5 +224,35 @@ module spray_scoreboard
     last_floor <= wb_floor;
     last_limit <= wb_limit;
   end
+
+`ifndef SYNTHESIS
+  // Flow state as flip-flop rows would hold it, written on the same edges as the macro and read
+  // combinationally in the read cycle. The macro read with its bypass must give the same word.
+  logic [STATE_BITS-1:0] state_rows [FLOWS_PER_SLICE];
+  logic [STATE_BITS-1:0] state_expected;
+  logic state_check;
+
+  always_ff @(posedge clk) begin
+    if (sweep_write) begin
+      state_rows[sweep_addr] <= {rate_init, 8'hFF, 24'h000000};
+    end else if (wb_valid) begin
+      state_rows[wb_addr] <= {wb_rate, wb_base_rtt, wb_floor, wb_limit};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    state_check <= read_valid;
+    if (update_valid && update_addr == read_stage_addr) begin
+      state_expected <= {update_rate, update_base_rtt, update_floor, update_limit};
+    end else if (wb_valid && wb_addr == read_stage_addr) begin
+      state_expected <= {wb_rate, wb_base_rtt, wb_floor, wb_limit};
+    end else begin
+      state_expected <= state_rows[read_stage_addr];
+    end
+  end
+
+  flow_state_read : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    state_check |-> {read_rate, read_base_rtt, read_floor, read_limit} == state_expected);
+`endif
 
 endmodule

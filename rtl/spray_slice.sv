@@ -1,8 +1,8 @@
 // Slice partition: 128 flows, their queue, the pipeline and the two result FIFOs
 //
-// Events are issued one a cycle from the queue, read the flow's state from the macros and flow
-// registers, select a path for transmit requests, update the state and write it back, and
-// acknowledgments then scan the bitmap for a hole. Every input is registered once at the edge and
+// Events are issued one a cycle from the queue, read the flow's state from the macros, select a
+// path for transmit requests, update the state and write it back, and acknowledgments then scan
+// the bitmap for a hole. Every input is registered once at the edge and
 // every output comes from a flip-flop.
 module spray_slice
   import spray_pkg::*;
@@ -48,10 +48,6 @@ module spray_slice
 
   logic [15:0] lfsr_state;
 
-  logic [7:0] flow_rate;
-  logic [7:0] flow_base_rtt;
-  logic [11:0] flow_floor;
-  logic [11:0] flow_limit;
   logic [11:0] cursor_read;
 
   path_entry_t [PATHS-1:0] read_entries;
@@ -169,28 +165,16 @@ module spray_slice
     .state(lfsr_state)
   );
 
-  // Flow state
-  spray_flow_registers u_flow_registers (
+  // Cursor
+  spray_cursor_registers u_cursor_registers (
     .clk(clk),
     .scan_en(scan_en),
-    .rate_init(config_word.rate_init),
     .sweep_write(sweep_write),
     .sweep_addr(sweep_addr),
-    .state_write(wb_valid),
-    .state_addr(wb_addr),
-    .write_rate(wb_rate),
-    .write_base_rtt(wb_base_rtt),
-    .write_floor(wb_floor),
-    .write_limit(wb_limit),
     .cursor_write(cursor_write),
     .cursor_addr(cursor_addr),
     .cursor_value(cursor_value),
-    .read_addr(read_event.addr),
-    .read_rate(flow_rate),
-    .read_base_rtt(flow_base_rtt),
-    .read_floor(flow_floor),
-    .read_limit(flow_limit),
-    .cursor_read_addr(update_event.addr),
+    .read_addr(update_event.addr),
     .cursor_read(cursor_read)
   );
 
@@ -198,13 +182,11 @@ module spray_slice
     .clk(clk),
     .rst(reset),
     .weight_init(config_word.weight_init),
+    .rate_init(config_word.rate_init),
     .read_enable(head_valid),
     .read_addr(head_event.addr),
+    .read_valid(read_valid),
     .read_stage_addr(read_event.addr),
-    .flow_rate(flow_rate),
-    .flow_base_rtt(flow_base_rtt),
-    .flow_floor(flow_floor),
-    .flow_limit(flow_limit),
     .sweep_write(sweep_write),
     .sweep_addr(sweep_addr),
     .update_valid(update_valid),

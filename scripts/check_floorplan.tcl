@@ -264,23 +264,38 @@ if {$level eq "slice"} {
     foreach inst [$block getInsts] { if {[is_block $inst]} { lappend macros $inst } }
     set halo [slice_setting macro_halo]
     set step [slice_setting macro_grid]
-    set scoreboard 0
-    set bitmap 0
+    set west 0
+    set east 0
+    set astray {}
     foreach inst $macros {
-        if {[string match [slice_setting scoreboard_macros] [$inst getName]]} { incr scoreboard }
-        if {[string match [slice_setting bitmap_macros] [$inst getName]]} { incr bitmap }
+        set box [$inst getBBox]
+        set name [$inst getName]
+        set on_west [expr {[$box xMin] == [$die xMin]}]
+        set on_east [expr {[$box xMax] >= [$die xMax] - [$block getDbUnitsPerMicron]}]
+        set west_name 0
+        foreach pattern [slice_setting west_macros] { if {[string match $pattern $name]} { set west_name 1 } }
+        set east_name 0
+        foreach pattern [slice_setting east_macros] { if {[string match $pattern $name]} { set east_name 1 } }
+        if {$west_name && $on_west} {
+            incr west
+        } elseif {$east_name && $on_east} {
+            incr east
+        } else {
+            lappend astray $name
+        }
     }
     set file [open [slice_setting package]]
     set package [read $file]
     close $file
     regexp {localparam\s+int\s+PATHS\s*=\s*(\d+)} $package -> paths
     regexp {localparam\s+int\s+BITMAP_MACROS\s*=\s*(\d+)} $package -> bitmap_count
-    set ok [expr {$scoreboard == $paths / 2 && $bitmap == $bitmap_count && $scoreboard + $bitmap == [llength $macros]}]
-    report $ok "macro count" "$scoreboard scoreboard and $bitmap bitmap of [llength $macros] macros, PATHS $paths"
+    set west_count [expr {$paths / 2 + 1}]
+    set ok [expr {$west == $west_count && $east == $bitmap_count && $west + $east == [llength $macros]}]
+    report $ok "macro columns" "$west on the west edge (scoreboard and flow state) and $east on the east edge (bitmap) of [llength $macros] macros, PATHS $paths[expr {[llength $astray] ? ", astray: $astray" : ""}]"
     set macro_master [$db findMaster [slice_setting macro_master]]
     set macro_height [um [$macro_master getHeight]]
     set pitch [expr {ceil($macro_height / $step - 1e-9) * $step}]
-    set tallest [tcl::mathfunc::max [expr {$paths / 2}] $bitmap_count]
+    set tallest [tcl::mathfunc::max $west_count $bitmap_count]
     set column [expr {($tallest - 1) * $pitch + $macro_height + 2 * $halo}]
     report [expr {[um [$die dy]] >= $column - 1e-6}] "outline height" \
         [format "%.3f um for a column of %d macros with halos, %.3f um" [um [$die dy]] $tallest $column]

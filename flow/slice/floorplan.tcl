@@ -18,33 +18,42 @@ proc microns {value} { expr {double($value) / $::dbu} }
 proc snap_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 proc snap_down {value step} { expr {floor($value / $step + 1e-9) * $step} }
 
-# Macro counts from the package
+# Macro counts from the package: the scoreboard and the one flow-state macro to the west, the
+# bitmap to the east
 set file [open $package]
 set text [read $file]
 close $file
 regexp {localparam\s+int\s+PATHS\s*=\s*(\d+)} $text -> paths
 regexp {localparam\s+int\s+BITMAP_MACROS\s*=\s*(\d+)} $text -> bitmap_count
-set scoreboard_count [expr {$paths / 2}]
+set west_count [expr {$paths / 2 + 1}]
+set east_count $bitmap_count
 
 # Macros by query
-set scoreboard {}
-set bitmap {}
+proc matches_any {patterns name} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+set west {}
+set east {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set name [$inst getName]
-    if {[string match $scoreboard_macros $name]} {
-        lappend scoreboard $inst
-    } elseif {[string match $bitmap_macros $name]} {
-        lappend bitmap $inst
+    if {[matches_any $west_macros $name]} {
+        lappend west $inst
+    } elseif {[matches_any $east_macros $name]} {
+        lappend east $inst
     } else {
         error "macro $name belongs to no column"
     }
 }
-if {[llength $scoreboard] != $scoreboard_count || [llength $bitmap] != $bitmap_count} {
-    error "found [llength $scoreboard] scoreboard and [llength $bitmap] bitmap macros, the package asks for $scoreboard_count and $bitmap_count"
+if {[llength $west] != $west_count || [llength $east] != $east_count} {
+    error "found [llength $west] west and [llength $east] east macros, the package asks for $west_count and $east_count"
 }
-set scoreboard [lmap item [lsort -dictionary -index 0 [lmap inst $scoreboard { list [$inst getName] $inst }]] { lindex $item 1 }]
-set bitmap [lmap item [lsort -dictionary -index 0 [lmap inst $bitmap { list [$inst getName] $inst }]] { lindex $item 1 }]
+# Dictionary order puts the scoreboard north and the flow state at the column's south end
+set west [lmap item [lsort -dictionary -index 0 [lmap inst $west { list [$inst getName] $inst }]] { lindex $item 1 }]
+set east [lmap item [lsort -dictionary -index 0 [lmap inst $east { list [$inst getName] $inst }]] { lindex $item 1 }]
 
 # Area to hold
 set master [$db findMaster $macro_master]
@@ -75,7 +84,7 @@ foreach inst [$block getInsts] {
 
 # One hold cell for each register-file input that is driven by logic, clocks and ties aside
 set live_inputs 0
-foreach inst [concat $scoreboard $bitmap] {
+foreach inst [concat $west $east] {
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || [string match *clk [[$iterm getMTerm] getName]]} continue
         set net [$iterm getNet]
@@ -94,7 +103,7 @@ set hold_total [expr {$live_inputs * $hold_area}]
 # The height is the larger of the area figure at the set aspect and the taller macro column with
 # its halos; the width then follows from the area.
 set macro_step [snap_up $macro_height $macro_grid]
-set column_height [expr {([tcl::mathfunc::max $scoreboard_count $bitmap_count] - 1) * $macro_step + $macro_height + 2 * $macro_halo}]
+set column_height [expr {([tcl::mathfunc::max $west_count $east_count] - 1) * $macro_step + $macro_height + 2 * $macro_halo}]
 set taps_area 0.0
 for {set round 0} {$round < 3} {incr round} {
     set core_area [expr {($cell_area + $hold_total + $macro_area + $taps_area) / $utilisation}]
@@ -111,8 +120,8 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Macro columns
-# Scoreboard on the west edge, mirrored so that its pins face east; bitmap on the east edge as drawn,
-# pins facing west. Both columns hang from the north edge, leaving the south to the port logic.
+# Scoreboard and flow state on the west edge, mirrored so that their pins face east; bitmap on the
+# east edge as drawn, pins facing west. Both columns hang from the north edge, leaving the south to the port logic.
 proc place_column {macros x orientation} {
     set top [snap_down [expr {$::height - $::macro_height}] $::macro_grid]
     set index 0
@@ -127,8 +136,8 @@ proc place_column {macros x orientation} {
         incr index
     }
 }
-place_column $scoreboard 0.0 MY
-place_column $bitmap [snap_down [expr {$width - $macro_width}] $site_width] R0
+place_column $west 0.0 MY
+place_column $east [snap_down [expr {$width - $macro_width}] $site_width] R0
 
 # Taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -28,8 +28,9 @@ set tap_distance 25
 set macro_halo 2.0
 # Macro rows sit on multiples of 2.16 um, which puts the M4 pins on tracks and the edges on rows.
 set macro_grid 2.16
-set scoreboard_macros {*g_scoreboard*}
-set bitmap_macros {*g_bitmap*}
+# The west column holds the scoreboard and the flow state, the east column the bitmap.
+set west_macros {*g_scoreboard* *u_flow_state*}
+set east_macros {*g_bitmap*}
 
 # Pins, west to east along the south edge
 set pin_layer M5
