@@ -93,7 +93,7 @@ limit of their own.
 Slice
 -----
 
-A slice holds 128 flows. Its state is in three places.
+A slice holds 128 flows. Its state is in four places.
 
 ==================  ========================================  ================
 State               Content                                   Where
@@ -101,15 +101,24 @@ State               Content                                   Where
 Scoreboard          One 32-bit entry per path and flow        ``PATHS/2``
                                                               macros
 Bitmap              256 bits per flow, bit ``psn mod 256``    Four macros
-Flow registers      ``rate`` (8), ``base_rtt`` (8), ``floor``  Flip-flops
-                    (12), ``cursor`` (12), ``limit`` (12)
+Flow state          ``rate`` (8), ``base_rtt`` (8), ``floor``  One macro
+                    (12), ``limit`` (12)
+Cursor              ``cursor`` (12)                           Flip-flops
 ==================  ========================================  ================
 
 Every macro is a ``fakeregfile_128x64`` (one 128x64 array, one read and one
 write port on the same clock), addressed by ``flow[9:3]``. Scoreboard macro
 ``m`` holds paths ``2m`` (bits 31:0) and ``2m+1`` (bits 63:32). Bitmap macro
-``m`` holds bits ``64m`` to ``64m+63``. The write mask is tied to all ones,
-so every write is a whole word.
+``m`` holds bits ``64m`` to ``64m+63``. The flow-state macro holds ``rate``
+in bits 39:32, ``base_rtt`` in 31:24, ``floor`` in 23:12 and ``limit`` in
+11:0; bits 63:40 are written as 0 and never read. The write mask is tied
+to all ones, so every write is a whole word. A slice therefore holds
+``PATHS/2 + 5`` macros, eight at ``PATHS = 6``.
+
+The cursor stays in flip-flops because it is read at the update stage and
+written three cycles later at addresses of its own, while the macro has one
+read port, which the issue stage already uses. A second flow-state macro
+for the cursor alone would cost a ninth macro a slice for 1,536 bits.
 
 A path entry holds:
 
@@ -142,7 +151,7 @@ Every event takes the same pipeline. There is no stall after issue.
 Stage   Cycle       Work
 ======  ==========  ===========================================================
 Issue   2           Oldest event of the input register and queue; macro read
-                    address; flow registers read
+                    address
 Read    3           Macro data, then the read bypass, into the read register
 Select  4, 5        Scores, exclusions, best path with a rotating tie-break
 Update  6           Update bypass, path updater, bitmap update, decision
@@ -165,9 +174,34 @@ earlier update on its flow:
   (``E-1``) or the last completed write (``E-2``), the youngest first, in
   place of the read register.
 
-The flow registers other than the cursor are read at issue and bypassed
-the same way. The cursor is read at the update stage (see the cursor loop
-below). The update
+The flow state takes the same path as the scoreboard: its macro is read
+at the end of cycle 2, written from the write-back register, and its word
+replaced by the same bypass. The read register then holds what flip-flop
+rows read in cycle 3 would hold. Each write that the read can miss is
+covered as follows.
+
+=====================  =======================================  ==============
+Write                  When, against the read edge              Covered by
+=====================  =======================================  ==============
+``E-5``                On the read edge (the macro's word is    Last-write leg
+                       undefined)
+``E-4``                One cycle after it                       Write-back leg
+``E-3``                Two cycles after it                      Update leg
+``E-2``, ``E-1``       Three and four cycles after it           Update-stage
+                                                                bypass
+Reset sweep            Never: no event issues before            None needed
+                       ``init_done``
+=====================  =======================================  ==============
+
+Back-to-back events of one flow are the cases ``E-1`` to ``E-5`` in
+turn. The assertion ``flow_state_read`` in the scoreboard, outside
+synthesis, keeps flip-flop rows written on the macro's edges and checks in
+every bench run that the read register takes their word for each issued
+event. ``make bypass-probe`` runs the bench on a copy of the RTL without
+the last-write leg and passes only when that assertion stops it.
+
+The cursor is read at the update stage (see the cursor loop below). The
+update
 of weights, ``srtt``, ``inflight``, rate and the bitmap is a one-cycle loop:
 the flow compare, the bypass select and the 12-bit weight update. Whatever
 else the update needs (the count of risen paths, the count of active paths,
@@ -453,10 +487,13 @@ south edge.
 
 In the slice the pins lie on the south edge (in R0): event inputs, then
 clock, reset, configuration and scan in the middle, then results. The
-scoreboard macros stand in a column on the west edge and the bitmap
-macros in a column on the east edge, both mirrored so that their pins face
-inward. The slice height is the larger of the area figure and the macro
-column with its halos, which the floorplan script derives from ``PATHS``.
+macros stand along the two long edges and hang from the north edge, so
+that the pipeline runs south toward the pins. The scoreboard macros and,
+at the south end, the flow-state macro form the west column, and the
+bitmap macros the east column. Both columns are oriented with their pins
+facing inward. The slice height is the larger of the area figure and the
+taller column with its halos, which the floorplan script derives from
+``PATHS``.
 
 Clocking and power
 ------------------
