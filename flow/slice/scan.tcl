@@ -226,6 +226,24 @@ proc scan_follow_tree {clock_port} {
     set lengths {}
     for {set chain 0} {$chain < $::scan_chains} {incr chain} {
         set order [lindex $orders $chain]
+
+        # The flop nearest the scan output ends the chain, so that the port's path stays short
+        set port [$block findBTerm $::scan_out\[$chain\]]
+        lassign [$port getFirstPinLocation] found port_x port_y
+        set nearest 0
+        set best {}
+        set index 0
+        foreach inst $order {
+            lassign [$inst getLocation] x y
+            set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+            if {$best eq {} || $distance < $best} {
+                set best $distance
+                set nearest $index
+            }
+            incr index
+        }
+        set order [concat [lreplace $order $nearest $nearest] [list [lindex $order $nearest]]]
+
         set tail [lindex $order end]
         foreach pattern $::sync_first_stages {
             if {[string match $pattern [$tail getName]]} {
@@ -240,9 +258,25 @@ proc scan_follow_tree {clock_port} {
             $pin connect $source
             set source [[$inst findITerm QN] getNet]
         }
+
+        # A buffer beside the pin drives the port, which a flop should not drive itself
         set port [$block findBTerm $::scan_out\[$chain\]]
+        set port_net [$port getNet]
         $port disconnect
-        $port connect $source
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_buffer] scan_out_buffer_$chain]
+        [$buffer findITerm A] connect $source
+        if {[llength [$port_net getITerms]] == 0} {
+            set drive $port_net
+        } else {
+            set drive [odb::dbNet_create $block scan_out_drive_$chain]
+        }
+        [$buffer findITerm Y] connect $drive
+        $port connect $drive
+        set core [$block getCoreArea]
+        set x [expr {min(max($port_x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+        set y [expr {min(max($port_y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
         lappend lengths [llength $order]
     }
 
