@@ -5,8 +5,9 @@
 // per slice is debited as events enter the register and credited by the
 // slice's queue credits. Ready is registered, and acceptances under it reach
 // the count two cycles later, so at most eight requests land on a slice after
-// its count was checked. READY_RESERVE (12) covers three such cycles, one
-// more than this pipeline needs.
+// its count was checked. READY_RESERVE (8) covers exactly these, so a count
+// can reach zero. Ready depends only on QUEUE_DEPTH - READY_RESERVE, and
+// keeping that at 8 keeps the timing of the request ports.
 module spray_dispatch
   import spray_pkg::*;
 (

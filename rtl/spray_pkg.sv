@@ -14,8 +14,8 @@ package spray_pkg;
   localparam int SCOREBOARD_MACROS = PATHS / 2;
   localparam int BITMAP_MACROS = 4;
   localparam int LANES = 4;
-  localparam int QUEUE_DEPTH = 20;
-  localparam int READY_RESERVE = 12;
+  localparam int QUEUE_DEPTH = 16;
+  localparam int READY_RESERVE = 8;
   localparam int RESULT_CREDITS = 4;
 
   // Acknowledgment port word (ack0_data, ack1_data)

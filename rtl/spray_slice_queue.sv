@@ -1,7 +1,7 @@
 // Slice input register and event queue
 //
 // The port register takes all four request lanes every cycle. One cycle later
-// the lanes addressed to this slice are written into a 20-entry ring in lane
+// the lanes addressed to this slice are written into a 16-entry ring in lane
 // order, and a copy of the oldest stored event is kept in a head register so
 // that the head never waits on the ring's read mux. With the ring empty the
 // first arriving lane falls through to the head. It is still written into the
