@@ -366,7 +366,7 @@ Slice queue and results
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The input register takes up to four events a cycle, one per lane, and the
-queue behind it holds 20 events. Events are issued oldest first, lane
+queue behind it holds 16 events. Events are issued oldest first, lane
 order within a cycle, one a cycle. Each issue is returned to the top as a
 queue credit.
 
@@ -396,11 +396,12 @@ Dispatch and ready
 The four lanes of the dispatch register are broadcast along the spine to
 all eight slices, each with its slice number. The top keeps a count of free
 queue slots for each slice. It is debited as events enter the dispatch
-register and credited by the slice's queue credits. Between a count and
-the acceptances that its registered ``ready`` gates lie three cycles of up to
-four requests each, so ``ready`` of all four ports is high only when every
-slice has at least 12 free slots. The ready of the four ports is one
-signal. It is low during the core reset and until every slice has raised
+register and credited by the slice's queue credits. A request reaches the
+count two cycles after it is accepted, and ``ready`` is registered, so up to
+eight requests can still be accepted after the count that kept ``ready``
+high. ``ready`` of all four ports is therefore high only when every slice
+has at least 8 free slots. The ready of the four ports is one signal. It
+is low during the core reset and until every slice has raised
 ``init_done``.
 
 Return merge
@@ -525,3 +526,81 @@ top either way was short on inputs.
 
 IR drop. The 3% limit is split as 2.3% for the top's mesh, which carries
 the whole die's current from the bumps, and 0.7% inside a slice.
+
+Queues and FIFOs
+~~~~~~~~~~~~~~~~
+
+Every queue and FIFO in the slice and the top is filled against a credit
+or slot count, and that loop sets the most it can ever hold. We compared
+each one with its loop, and with the highest occupancy seen in the bench's
+twelve runs on release 1.0 (commit ``eed0719``), read by a probe bound to
+the design outside the repository. Only the slice queue had slots that its
+loop can never fill.
+
+The slice queue works as follows. ``ready`` for a cycle is set from the
+slot count at the end of the cycle before, and that count does not yet
+hold the requests accepted on that edge and the next, four at most on
+each. A count of at least 12 therefore never falls below 4, so at most 16
+events are owed to a slice. An event is debited as it enters the dispatch
+register and written into the ring two cycles later, and its credit comes
+back three cycles after its issue, so the ring holds at most the events
+owed. The ``blocking`` run takes slice 3's count down to exactly 4, and the
+ring to 14 events. We cut the queue to 16 and the reserve to 8. ``ready``
+depends only on their difference, which stays 8, so it rises and falls on
+the same cycles as before. Note that a register stage added on ``ready``
+or between the ingress and the dispatch register lets four more requests
+in, and then needs four more slots and four more reserve.
+
+The port transfers, ``ready``, the result ``valid`` levels and the register
+port were dumped every cycle for the twelve runs and for ``random`` seeds 3
+to 10, on 1.0 and after the cut. The dumps are the same, line for line
+(289,019 lines for the twelve runs). A queue of 16 with the reserve left
+at 12 changes 11 of the 12 dumps, so the comparison does see a change of
+``ready``.
+
+==================  ===========  ==============================  ==================  =========
+Structure           Size         Sized by                        Reached (run)       Decision
+==================  ===========  ==============================  ==================  =========
+Slice queue         20           Slot count, at most 16 owed     14 (``blocking``)   Cut to 16
+Slice decision      8            Places reserved for the 4       8 (``blocking``,    Kept
+FIFO                             transmit stages                 ``random``,
+                                                                 ``workload``)
+Slice retransmit    8            Places reserved for the 7       8 (``blocking``)    Kept
+FIFO                             acknowledgment stages
+Column merge FIFOs  4 a slice    Slice's 4 result credits,       4 (``blocking``,    Kept
+                    and lane     4-cycle return                  ``random``,
+                                                                 ``workload``)
+East merge FIFOs    4 a column   Column merge's 4 credits,       4 (``blocking``,    Kept
+                    and lane     3-cycle return                  ``random``)
+Output and skid     2 a port     ``ready`` reaches only load     2 (``blocking``,    Kept
+registers                        enables                         ``random``)
+==================  ===========  ==============================  ==================  =========
+
+In the table, ``random`` stands for both of its seeds. Every FIFO that was
+kept fills to its depth in the runs named, so no slot is idle. The
+retransmit FIFO needs all 8 places to issue an acknowledgment every cycle,
+since seven can be in flight. The slice's 4 result credits cover their
+4-cycle return exactly. The east merge's credits return in three cycles,
+so three would still carry one result a cycle, but its FIFOs fill to 4
+behind a stalled port. With fewer credits a stall would back up into the
+slices one result sooner, and from there into the queues and ``ready``.
+We did not simulate that variant.
+
+Trial synthesis of each module alone and of both levels, at ``eed0719`` and
+after the cut, gives:
+
+=========================  ==================  ==================  ==================
+Module or level            Flip-flops          Cells               Area (um2)
+=========================  ==================  ==================  ==================
+Slice queue                1,557 to 1,311      4,715 to 4,381      869.7 to 754.4
+Slice result FIFO (each)   600                 2,242               319.7
+Column merge (each)        1,212               4,651               661.6
+East merge                 2,152               8,975               1,282.9
+Result port (each)         131                 399                 59.6
+Dispatch                   317                 850 to 844          131.5 to 130.8
+Slice                      12,556 to 12,310    38,180 to 36,966    8,370.6 to 8,229.3
+Top without slices         8,693               29,435 to 29,416    4,667.5 to 4,665.9
+=========================  ==================  ==================  ==================
+
+The cut saves 246 flip-flops and 1,214 cells in each slice, about 1,970
+flip-flops and 9,700 cells over the die.
