@@ -334,12 +334,16 @@ export SLICE_TYPICAL_LIB ?= $(SLICE_VIEWS)/spray_slice_typical.lib
 
 views-top: $(TOP_VIEWS)/spray_top.lef
 
-# Each corner's timing model in a session of its own; the slow one also writes the abstract.
-$(TOP_VIEWS)/spray_top.lef: $(TOP_BUILD)/final.gds $(SLICE_BUILD)/views/spray_slice.lef flow/top/views.tcl $(TOP_FLOW) $(TOP_SDC)
+# Each mode and corner's timing model in a session of its own; the slow func one also writes the
+# abstract, so it comes last.
+$(TOP_VIEWS)/spray_top.lef: $(TOP_BUILD)/final.gds $(SLICE_BUILD)/views/spray_slice.lef flow/top/views.tcl $(TOP_FLOW) $(TOP_SDCS)
 	mkdir -p $(TOP_BUILD)/logs
-	VIEW_CORNER=fast $(call place_and_route,flow/top/views.tcl,$(TOP_BUILD)/logs/views_fast.log)
-	VIEW_CORNER=typical $(call place_and_route,flow/top/views.tcl,$(TOP_BUILD)/logs/views_typical.log)
-	VIEW_CORNER=slow $(call place_and_route,flow/top/views.tcl,$(TOP_BUILD)/logs/views_slow.log)
+	VIEW_MODE=shift VIEW_CORNER=fast $(call place_and_route,flow/top/views.tcl,$(TOP_BUILD)/logs/views_shift_fast.log)
+	VIEW_MODE=shift VIEW_CORNER=typical $(call place_and_route,flow/top/views.tcl,$(TOP_BUILD)/logs/views_shift_typical.log)
+	VIEW_MODE=shift VIEW_CORNER=slow $(call place_and_route,flow/top/views.tcl,$(TOP_BUILD)/logs/views_shift_slow.log)
+	VIEW_MODE=func VIEW_CORNER=fast $(call place_and_route,flow/top/views.tcl,$(TOP_BUILD)/logs/views_fast.log)
+	VIEW_MODE=func VIEW_CORNER=typical $(call place_and_route,flow/top/views.tcl,$(TOP_BUILD)/logs/views_typical.log)
+	VIEW_MODE=func VIEW_CORNER=slow $(call place_and_route,flow/top/views.tcl,$(TOP_BUILD)/logs/views_slow.log)
 
 # Standalone constraints: for every level, mode and corner the project's SDC is read on the final
 # layout and written again with the clock arrival in each port delay.

@@ -1,9 +1,10 @@
-# Top views for the level above: timing model of one corner (VIEW_CORNER) a session, and the abstract
+# Top views for the level above: timing model of one mode and corner (VIEW_MODE, VIEW_CORNER) a session, and the abstract
 
 source flow/top/settings.tcl
 
 # One corner alone, with the slices by their own model of the same corner
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 set slice_lib $slice_build/views/spray_slice_$corner.lib
 set name SLICE_[string toupper $corner]_LIB
 if {[info exists ::env($name)]} { set slice_lib $::env($name) }
@@ -15,16 +16,20 @@ read_def $build/final.def
 set views $build/views
 file mkdir $views
 
-# Constraints without the driving cells, which a model would count into every arc, and with
-# scan_en free, as for the slice's views
-set file [open $func_sdc]
+# Constraints without the driving cells, which a model would count into every arc. In mode func
+# scan_en is freed, as for the slice's views. The func SDC's false paths on the scan ports leave
+# scan_in without arcs there, so mode shift gets a view of its own, which keeps scan_en at 1.
+set sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
+set file [open $sdc]
 set text [read $file]
 close $file
+set dropped [dict get {func {driving_cell|case_analysis} shift driving_cell} $mode]
 set lines [lmap line [split $text \n] {
-    if {[regexp {^\s*set_(driving_cell|case_analysis)\M} $line]} continue
+    if {[regexp "^\\s*set_($dropped)\\M" $line]} continue
     set line
 }]
-set view_sdc $views/spray_top_$corner.sdc
+set view_name [dict get [list func spray_top_$corner shift spray_top_shift_$corner] $mode]
+set view_sdc $views/$view_name.sdc
 set file [open $view_sdc w]
 puts $file [join $lines \n]
 close $file
@@ -34,9 +39,9 @@ read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 # The kit has one set of extraction rules, so the typical corner reads the slow corner's file.
 read_spef $build/final_[expr {$corner eq "fast" ? "fast" : "slow"}].spef
-write_timing_model -library_name spray_top_$corner -cell_name $design $views/spray_top_$corner.lib
+write_timing_model -library_name $view_name -cell_name $design $views/$view_name.lib
 
-if {$corner ne "slow"} { exit }
+if {$mode ne "func" || $corner ne "slow"} { exit }
 
 # Pieces of rectangle a that lie outside rectangle b
 proc rect_minus {a b} {
