@@ -402,16 +402,25 @@ $(HANDOFF)/flat_summary.txt: $(HANDOFF_FINALS) $(TOP_SDCS) scripts/flat_timing.t
 	echo "flat timing and clock insertion $$(( $$(date +%s) - start )) s" >> $(HANDOFF)/times.txt; \
 	[ $$status = 0 ] && cp $(HANDOFF)/flat_timing/summary.txt $@
 
-# The top's Liberty beside its flat timing, for the worst flat port of each group at every corner
+# The top's Liberty beside its flat timing in both modes, for the worst flat port of each group at
+# every corner. In mode shift every scan port must be timed in both views and agree within the
+# tolerance (ps).
+PORT_ARC_TOLERANCE = shift=1.0
+
 $(HANDOFF)/port_arcs.txt: $(TOP_VIEWS)/spray_top.lef $(HANDOFF_FINALS) scripts/port_arcs.tcl scripts/port_arcs_table.py
+	rm -rf $(HANDOFF)/port_arcs
 	mkdir -p $(HANDOFF)/port_arcs
 	start=$$(date +%s); \
-	for corner in $(HANDOFF_CORNERS); do for view in flat model; do echo $$view $$corner; done; done | \
-	xargs -P $(HANDOFF_FLAT_JOBS) -L 1 sh -c 'stem=$(HANDOFF)/port_arcs/$$0.$$1; \
-	    TOP_MODEL=$(TOP_VIEWS)/spray_top_$$1.lib VIEW=$$0 CORNER=$$1 ARCS_OUT=$$stem.txt \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do for view in flat model; do \
+	    echo $$view $$mode $$corner; \
+	done; done; done | \
+	xargs -P $(HANDOFF_FLAT_JOBS) -L 1 sh -c 'stem=$(HANDOFF)/port_arcs/$$0.$$1.$$2; model=spray_top_$$2; \
+	    [ $$1 = func ] || model=spray_top_$$1_$$2; \
+	    TOP_MODEL=$(TOP_VIEWS)/$$model.lib VIEW=$$0 MODE=$$1 CORNER=$$2 ARCS_OUT=$$stem.txt \
 	    $(call handoff_timer,scripts/port_arcs.tcl) > $$stem.log 2>&1 || { tail -5 $$stem.log; exit 1; }'; \
 	status=$$?; \
-	$(call python_check,scripts/port_arcs_table.py) $(HANDOFF)/port_arcs --corners $(HANDOFF_CORNERS) \
+	$(call python_check,scripts/port_arcs_table.py) $(HANDOFF)/port_arcs --modes $(HANDOFF_MODES) \
+	    --corners $(HANDOFF_CORNERS) $(foreach limit,$(PORT_ARC_TOLERANCE),--tolerance $(limit)) \
 	    > $(HANDOFF)/port_arcs/table.txt || status=1; \
 	cat $(HANDOFF)/port_arcs/table.txt; \
 	echo "port arcs $$(( $$(date +%s) - start )) s" >> $(HANDOFF)/times.txt; \
@@ -425,8 +434,9 @@ handoff: views-slice views-top finish-top handoff-sdc handoff-check handoff-flat
 	    $(SLICE_VIEWS)/spray_slice_fast.lib constraints/spray_slice.func.sdc constraints/spray_slice.shift.sdc \
 	    $(HANDOFF)/spray_slice/
 	cp $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/final_slow.spef $(TOP_BUILD)/final_fast.spef \
-	    $(TOP_VIEWS)/spray_top.lef $(TOP_VIEWS)/spray_top_slow.lib $(TOP_VIEWS)/spray_top_typical.lib \
-	    $(TOP_VIEWS)/spray_top_fast.lib constraints/spray_top.func.sdc constraints/spray_top.shift.sdc $(HANDOFF)/spray_top/
+	    $(TOP_VIEWS)/spray_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/spray_top_$(corner).lib \
+	    $(TOP_VIEWS)/spray_top_shift_$(corner).lib) constraints/spray_top.func.sdc constraints/spray_top.shift.sdc \
+	    $(HANDOFF)/spray_top/
 	cat $(HANDOFF)/times.txt
 
 # Release sign-off of every level from its sources, slice first since the top's levels check reads

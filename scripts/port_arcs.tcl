@@ -1,8 +1,9 @@
-# Port timing of the top at one corner (CORNER), from its Liberty view or flat (VIEW model or flat)
+# Port timing of the top in one mode at one corner (MODE, CORNER), from its Liberty view or flat (VIEW model or flat)
 
 foreach {name value} {SLICE_BUILD build/spray_slice TOP_BUILD build/spray_top} {
     if {![info exists ::env($name)]} { set ::env($name) $value }
 }
+set mode $::env(MODE)
 set corner $::env(CORNER)
 set view $::env(VIEW)
 set top_build $::env(TOP_BUILD)
@@ -59,18 +60,32 @@ if {$view eq "model"} {
 # Port arcs alone
 # Ports switch at the clock edge with an ideal slew and drive 10 fF, as the model was written.
 # The model's delays carry no derate, so both views take the 5% derates, as the level above would.
-create_clock -name clk -period 1176 [get_ports clk]
+if {$mode eq "func"} {
+    create_clock -name clk -period 1176 [get_ports clk]
+    set groups {
+        ack      clk     {ack0_valid ack0_data* ack1_valid ack1_data*}        {ack0_ready ack1_ready}
+        txreq    clk     {txreq0_valid txreq0_data* txreq1_valid txreq1_data*} {txreq0_ready txreq1_ready}
+        dec_rtx  clk     {dec0_ready dec1_ready rtx0_ready rtx1_ready}         {dec0_valid dec0_data* dec1_valid dec1_data* rtx0_valid rtx0_data* rtx1_valid rtx1_data*}
+        register reg_clk {reg_req reg_write reg_addr* reg_wdata*}             {reg_ack reg_rdata*}
+    }
+} else {
+    # Chains 0 to 15 shift on clk and chain 16 on reg_clk, with scan_en held at 1 as in the
+    # shift SDC.
+    create_clock -name clk -period 10000 [get_ports clk]
+    set_case_analysis 1 [get_ports scan_en]
+    set scan_inputs {}
+    set scan_outputs {}
+    for {set chain 0} {$chain < 16} {incr chain} {
+        lappend scan_inputs "scan_in\[$chain\]"
+        lappend scan_outputs "scan_out\[$chain\]"
+    }
+    set groups [list scan clk $scan_inputs $scan_outputs scan_reg reg_clk {scan_in[16]} {scan_out[16]}]
+}
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_propagated_clock [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 set_load 10 [all_outputs]
-set groups {
-    ack      clk     {ack0_valid ack0_data* ack1_valid ack1_data*}        {ack0_ready ack1_ready}
-    txreq    clk     {txreq0_valid txreq0_data* txreq1_valid txreq1_data*} {txreq0_ready txreq1_ready}
-    dec_rtx  clk     {dec0_ready dec1_ready rtx0_ready rtx1_ready}         {dec0_valid dec0_data* dec1_valid dec1_data* rtx0_valid rtx0_data* rtx1_valid rtx1_data*}
-    register reg_clk {reg_req reg_write reg_addr* reg_wdata*}             {reg_ack reg_rdata*}
-}
 foreach {group clock inputs outputs} $groups {
     set_input_delay 0 -clock $clock [get_ports $inputs]
     set_output_delay 0 -clock $clock [get_ports $outputs]
@@ -99,4 +114,4 @@ foreach {group clock inputs outputs} $groups {
     }
 }
 close $file
-puts "port arcs $view $corner: $::env(ARCS_OUT)"
+puts "port arcs $view $mode $corner: $::env(ARCS_OUT)"
