@@ -49,11 +49,14 @@ and ``build/handoff/spray_top``.
        slice, with its M6 straps as supply pins.
      - both
    * - Liberty
-     - ``spray_top_slow.lib``, ``_typical.lib``, ``_fast.lib``, and the
-       same for ``spray_slice``. Each corner is written in a session of
-       its own, without the driving cell of the constraints and without
-       derates, so the level above applies its own. The top's arcs time
-       the slices through their Liberty of the same corner.
+     - ``spray_top_slow.lib``, ``_typical.lib``, ``_fast.lib`` for mode
+       ``func`` and ``spray_top_shift_slow.lib``, ``_typical.lib``,
+       ``_fast.lib`` for mode ``shift``. ``spray_slice_slow.lib`` and so
+       on serve both modes of the slice. Each mode and corner is written
+       in a session of its own with that corner's libraries alone,
+       without the driving cell of the constraints. The top's arcs time
+       the slices through their Liberty of the same corner. See Derates
+       for what each file holds of the derates.
      - both
    * - SDC, project
      - ``spray_top.func.sdc``, ``spray_top.shift.sdc`` and the slice's.
@@ -69,7 +72,8 @@ and ``build/handoff/spray_top``.
      - ``flat_timing/`` and ``flat_summary.txt`` (flat timing of the die
        in both modes at SS and FF, each slice's worst boundary paths
        against its budget, clock insertion and skew at every corner),
-       ``port_arcs.txt`` (the top's Liberty beside flat timing),
+       ``port_arcs.txt`` (the top's Liberty of both modes beside flat
+       timing),
        ``sdc_check.txt`` (standalone against project SDC)
      - top
 
@@ -93,8 +97,7 @@ fast      FF                 same values as slow   hold
 ========  =================  ====================  ==================
 
 ASAP7 has one set of extraction rules, so the slow and fast SPEF files
-hold the same values. Cells and nets are derated by 5% early and late at
-every corner.
+hold the same values.
 
 The register file has a typical Liberty only, and the kit has no layout
 for it. Every corner times it with that view, derated by 10% either way,
@@ -109,6 +112,57 @@ model are estimates:
   register file counts at the typical power of the model plus the 3.0 mW
   that the slice sign-off limits add to each instance,
 * the static IR drop, which is computed at that power.
+
+Derates
+-------
+
+The project's constraints derate every cell and net by 5% early and
+late, and the register file by 10% either way, at every corner
+(``set_timing_derate`` in each of the four SDCs). The views hold these
+derates in different ways, and the chip team should add its own where
+the table says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - View
+     - Derates inside
+     - Derates of the level above
+   * - Liberty, delay arcs (clock to output, clock tree paths)
+     - None
+     - The chip's own OCV on the block, as on any cell
+       (``set_timing_derate -cell_delay``)
+   * - Liberty, constraint arcs (setup, hold, minimum period and pulse
+       width)
+     - The project's. The writer times the block's clock and data paths
+       with the constraints of the view, and these keep the derate
+       lines, so every check holds the spread inside the block, with the
+       register file's 10%.
+     - None. A ``-cell_check`` derate would count the spread inside the
+       block twice.
+   * - SDC, project and standalone
+     - The project's, as ``set_timing_derate`` lines
+     - None when the block is timed alone with them. When the chip
+       times the block's netlist and SPEF, its own derates replace
+       these lines, and the register file should keep its extra 5%.
+   * - Netlist and SPEF
+     - None
+     - The chip's own
+
+We saw the split between the two kinds of arc on the slow shift view of
+the top. Written again without the derate lines, it has the same delay
+tables and different setup, hold, period and pulse-width tables. The
+slice's views are written by the same steps from their own constraints,
+so the same holds for them.
+
+The own checks apply the derates as follows. Flat timing reads the
+project's SDC of each mode on both levels, so it uses 5% on cells and
+nets and 10% on the register file. Clock insertion and the port-arc
+check use 5% on every cell and net, the register file included. The
+port-arc check applies that 5% to the Liberty as the level above would,
+with ``set_timing_derate -early 0.95`` and ``-late 1.05``, which derate
+the delay arcs and leave the constraint arcs as written.
 
 Pins and port budgets
 ---------------------
@@ -365,6 +419,24 @@ Capture runs with ``scan_en`` at 0, which mode ``func`` times at the full
 clock rate. Each mode holds ``scan_en`` constant, so nothing times it as
 a switching signal, and it should change only with the clocks stopped.
 
+The chip times shift with the top's shift views
+(``spray_top_shift_slow.lib`` and so on). They hold ``scan_en`` at 1 and
+give every ``scan_in`` a setup and hold arc and every ``scan_out`` a
+clock-to-output arc, on ``clk`` for chains 0 to 15 and on ``reg_clk`` for
+chain 16. The func views have no arcs on ``scan_in``, because the func
+SDC declares the paths from the scan ports false. The Liberty writer
+keeps a false path from a port but drops one to a port, so the func
+views still show ``scan_out`` arcs, which mode ``func`` does not time.
+
+``make handoff-arcs`` checks the shift views against flat timing of both
+levels in mode ``shift`` at every corner. It fails unless all 34 scan
+ports are timed in both and every setup, hold and clock-to-output figure
+agrees within 1 ps, the bar of the standalone SDC check. A larger gap
+points to a missing or changed path rather than to the interpolation of
+the model's tables. The widest gap was 0.69 ps, on the clock-to-output
+of ``scan_out[1]`` at the typical corner (``make handoff-arcs`` on a
+rebuild of release 1.0, whose func rows match run 08's).
+
 Power
 -----
 
@@ -478,9 +550,10 @@ The sign-off and the checks of run 08 leave these open.
 * The register file is timed from a typical view and has no layout, and
   the slow and fast parasitics are the same extraction (see Views and
   corners).
-* The top's Liberty holds no derates, and its writer drops exceptions
-  with ``-through`` or ``-to``, so ``scan_in`` has no arcs in it. Its
-  hold requirements lie up to 5.3 ps above flat timing. The top's
+* The Liberty writer drops exceptions with ``-through`` or ``-to``, so a
+  view may be tighter than its constraints. The func views' hold
+  requirements lie up to 5.3 ps above flat timing (run 08), and the
+  port-arc check holds the func views to no tolerance. The top's
   abstract was read back but not routed against.
 * The standalone SDCs keep the constraints' Tcl variables and
   ``delete_from_list``, so they are written for OpenSTA.
