@@ -357,12 +357,16 @@ export SLICE_TYPICAL_LIB ?= $(SLICE_VIEWS)/spray_slice_typical.lib
 
 views-top: $(TOP_VIEWS)/spray_top.lef
 
-# Each corner's timing model in a session of its own; the slow one also writes the abstract.
-$(TOP_VIEWS)/spray_top.lef: $(TOP_BUILD)/final.gds $(SLICE_BUILD)/views/spray_slice.lef flow/top/views.tcl $(TOP_FLOW) $(TOP_SDC)
+# Each mode and corner's timing model in a session of its own; the slow func one also writes the
+# abstract, so it comes last.
+$(TOP_VIEWS)/spray_top.lef: $(TOP_BUILD)/final.gds $(SLICE_BUILD)/views/spray_slice.lef flow/top/views.tcl $(TOP_FLOW) $(TOP_SDCS)
 	mkdir -p $(TOP_BUILD)/logs
-	VIEW_CORNER=fast $(call place_and_route,flow/top/views.tcl,$(TOP_BUILD)/logs/views_fast.log)
-	VIEW_CORNER=typical $(call place_and_route,flow/top/views.tcl,$(TOP_BUILD)/logs/views_typical.log)
-	VIEW_CORNER=slow $(call place_and_route,flow/top/views.tcl,$(TOP_BUILD)/logs/views_slow.log)
+	VIEW_MODE=shift VIEW_CORNER=fast $(call place_and_route,flow/top/views.tcl,$(TOP_BUILD)/logs/views_shift_fast.log)
+	VIEW_MODE=shift VIEW_CORNER=typical $(call place_and_route,flow/top/views.tcl,$(TOP_BUILD)/logs/views_shift_typical.log)
+	VIEW_MODE=shift VIEW_CORNER=slow $(call place_and_route,flow/top/views.tcl,$(TOP_BUILD)/logs/views_shift_slow.log)
+	VIEW_MODE=func VIEW_CORNER=fast $(call place_and_route,flow/top/views.tcl,$(TOP_BUILD)/logs/views_fast.log)
+	VIEW_MODE=func VIEW_CORNER=typical $(call place_and_route,flow/top/views.tcl,$(TOP_BUILD)/logs/views_typical.log)
+	VIEW_MODE=func VIEW_CORNER=slow $(call place_and_route,flow/top/views.tcl,$(TOP_BUILD)/logs/views_slow.log)
 
 # Standalone constraints: for every level, mode and corner the project's SDC is read on the final
 # layout and written again with the clock arrival in each port delay.
@@ -421,16 +425,25 @@ $(HANDOFF)/flat_summary.txt: $(HANDOFF_FINALS) $(TOP_SDCS) scripts/flat_timing.t
 	echo "flat timing and clock insertion $$(( $$(date +%s) - start )) s" >> $(HANDOFF)/times.txt; \
 	[ $$status = 0 ] && cp $(HANDOFF)/flat_timing/summary.txt $@
 
-# The top's Liberty beside its flat timing, for the worst flat port of each group at every corner
+# The top's Liberty beside its flat timing in both modes, for the worst flat port of each group at
+# every corner. In mode shift every scan port must be timed in both views and agree within the
+# tolerance (ps).
+PORT_ARC_TOLERANCE = shift=1.0
+
 $(HANDOFF)/port_arcs.txt: $(TOP_VIEWS)/spray_top.lef $(HANDOFF_FINALS) scripts/port_arcs.tcl scripts/port_arcs_table.py
+	rm -rf $(HANDOFF)/port_arcs
 	mkdir -p $(HANDOFF)/port_arcs
 	start=$$(date +%s); \
-	for corner in $(HANDOFF_CORNERS); do for view in flat model; do echo $$view $$corner; done; done | \
-	xargs -P $(HANDOFF_FLAT_JOBS) -L 1 sh -c 'stem=$(HANDOFF)/port_arcs/$$0.$$1; \
-	    TOP_MODEL=$(TOP_VIEWS)/spray_top_$$1.lib VIEW=$$0 CORNER=$$1 ARCS_OUT=$$stem.txt \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do for view in flat model; do \
+	    echo $$view $$mode $$corner; \
+	done; done; done | \
+	xargs -P $(HANDOFF_FLAT_JOBS) -L 1 sh -c 'stem=$(HANDOFF)/port_arcs/$$0.$$1.$$2; model=spray_top_$$2; \
+	    [ $$1 = func ] || model=spray_top_$$1_$$2; \
+	    TOP_MODEL=$(TOP_VIEWS)/$$model.lib VIEW=$$0 MODE=$$1 CORNER=$$2 ARCS_OUT=$$stem.txt \
 	    $(call handoff_timer,scripts/port_arcs.tcl) > $$stem.log 2>&1 || { tail -5 $$stem.log; exit 1; }'; \
 	status=$$?; \
-	$(call python_check,scripts/port_arcs_table.py) $(HANDOFF)/port_arcs --corners $(HANDOFF_CORNERS) \
+	$(call python_check,scripts/port_arcs_table.py) $(HANDOFF)/port_arcs --modes $(HANDOFF_MODES) \
+	    --corners $(HANDOFF_CORNERS) $(foreach limit,$(PORT_ARC_TOLERANCE),--tolerance $(limit)) \
 	    > $(HANDOFF)/port_arcs/table.txt || status=1; \
 	cat $(HANDOFF)/port_arcs/table.txt; \
 	echo "port arcs $$(( $$(date +%s) - start )) s" >> $(HANDOFF)/times.txt; \
@@ -444,8 +457,9 @@ handoff: views-slice views-top finish-top handoff-sdc handoff-check handoff-flat
 	    $(SLICE_VIEWS)/spray_slice_fast.lib constraints/spray_slice.func.sdc constraints/spray_slice.shift.sdc \
 	    $(HANDOFF)/spray_slice/
 	cp $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/final_slow.spef $(TOP_BUILD)/final_fast.spef \
-	    $(TOP_VIEWS)/spray_top.lef $(TOP_VIEWS)/spray_top_slow.lib $(TOP_VIEWS)/spray_top_typical.lib \
-	    $(TOP_VIEWS)/spray_top_fast.lib constraints/spray_top.func.sdc constraints/spray_top.shift.sdc $(HANDOFF)/spray_top/
+	    $(TOP_VIEWS)/spray_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/spray_top_$(corner).lib \
+	    $(TOP_VIEWS)/spray_top_shift_$(corner).lib) constraints/spray_top.func.sdc constraints/spray_top.shift.sdc \
+	    $(HANDOFF)/spray_top/
 	cat $(HANDOFF)/times.txt
 
 # Release sign-off of every level from its sources, slice first since the top's levels check reads
