@@ -176,9 +176,10 @@ earlier update on its flow:
 
 The flow state takes the same path as the scoreboard: its macro is read
 at the end of cycle 2, written from the write-back register, and its word
-replaced by the same bypass. The read register then holds what flip-flop
-rows read in cycle 3 would hold. Each write that the read can miss is
-covered as follows.
+replaced by the same bypass. The read register then holds the flow state
+after every event up to ``E-3``, as flip-flop rows read in cycle 3 and
+replaced by the update output or the write-back register would give it.
+Each write that the read can miss is covered as follows.
 
 =====================  =======================================  ==============
 Write                  When, against the read edge              Covered by
@@ -196,8 +197,8 @@ Reset sweep            Never: no event issues before            None needed
 Back-to-back events of one flow are the cases ``E-1`` to ``E-5`` in
 turn. The assertion ``flow_state_read`` in the scoreboard, outside
 synthesis, keeps flip-flop rows written on the macro's edges and checks in
-every bench run that the read register takes their word for each issued
-event. ``make bypass-probe`` runs the bench on a copy of the RTL without
+every bench run that, for each issued event, the read register takes the
+rows' word of cycle 3 with the update and write-back legs applied. ``make bypass-probe`` runs the bench on a copy of the RTL without
 the last-write leg and passes only when that assertion stops it.
 
 The cursor is read at the update stage (see the cursor loop below). The
@@ -377,7 +378,8 @@ makes up for each:
   ahead, since the open replaces the old flow's cursor.
 * Scan stage 1 finds the first two holes in the range. Scan stage 2 drops
   the first when the acknowledgment on the same flow one stage ahead has
-  just requested it.
+  just requested it as a hole (reason ``hole``). A trimmed request one
+  ahead drops nothing.
 * An acknowledgment that requests no hole (stale, trimmed, or none found)
   writes the later of its own scan start and the cursor that the same-flow
   acknowledgment one ahead has written, so the cursor never moves back.
