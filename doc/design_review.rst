@@ -196,3 +196,53 @@ Second review
        change only its in-flight count, and it is rerouted when that count
        reaches 0. A cut never leaves fewer than four active paths.
      - Run ``paths`` (acknowledgments from a drained path's old route)
+
+Review of release 1.1
+---------------------
+
+Moving the flow state into a register file changed the architecture, so
+the plan was reviewed again in the same way, by a reviewer who saw only the
+requirements and the specification with the change. The cases that held
+were back-to-back events of one flow from ``E-1`` to ``E-5``, a write on
+the read edge, the reset sweep and the first event after ``init_done``, a
+core reset in mid-traffic, an ``open`` one to five events ahead, the
+update-stage bypass of the flow fields, the cursor loop and the macro count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The outline figures of Sizes still count seven macros (1,966 um2),
+       560 delay cells and 12,556 flip-flops a slice. With eight macros,
+       616 delay cells and 7,436 flip-flops the old outline would sit near
+       44% utilisation, not 54%.
+     - moderate
+     - Sizes is derived again from the synthesis of release 1.1, and the
+       floorplan counts the live inputs of every macro it finds.
+     - Run 09 (outline at 54%, floorplan check in CI)
+   * - 2
+     - With ``E-4`` on the same flow, flip-flop rows read in cycle 3 lack
+       its write, yet the read register takes its word through the
+       write-back leg, so the rule "the read register holds what the rows
+       read in cycle 3 would hold" is false for legal traffic.
+     - minor
+     - The rule names the rows' word of cycle 3 with the update and
+       write-back legs applied, which is what the assertion
+       ``flow_state_read`` checks.
+     - Every bench run (assertion); ``make bypass-probe``
+   * - 3
+     - A trimmed acknowledgment one ahead on the same flow requests PSN
+       106, and the next acknowledgment finds 106 as its first hole. "Drops
+       the first when the acknowledgment one ahead has just requested it"
+       could mean it drops 106, where the RTL and the model request it.
+     - minor
+     - Scan stage 2 drops the first hole only after a hole request (reason
+       ``hole``) one ahead. The rule is older than release 1.1.
+     - Not covered by a directed case: the bench is locked for this
+       release, and no run is known to contain this pair

@@ -200,35 +200,35 @@ Registers are 32 bits wide at byte addresses that are multiples of 4. A
 read of an address not in the table returns 0, and a write to it is
 ignored. Reserved bits read as 0.
 
-========  ===============  ======  ==========  ==========================================
-Address   Name             Access  Reset       Fields
-========  ===============  ======  ==========  ==========================================
-0x0000    ID               RO      0x5350_0601 [31:16] 0x5350, [15:8] ``PATHS``, [7:0]
-                                               version 1
-0x0004    STATUS           RO      0           [0] every slice has finished its
-                                               initialisation
-0x0010    WEIGHT           RW      0x0100_0800 [11:0] ``weight_init``, [27:16]
-                                               ``weight_floor``
-0x0014    WEIGHT_STEP      RW      0x0501_0010 [11:0] ``weight_step``, [18:16]
-                                               ``weight_cut_shift``, [26:24]
-                                               ``inflight_shift``
-0x0018    RTT              RW      0x0010_0304 [3:0] ``rtt_shift``, [10:8] ``srtt_shift``,
-                                               [23:16] ``rise_threshold``
-0x001C    RATE             RW      0x0802_0180 [7:0] ``rate_init``, [15:8] ``rate_step``,
-                                               [18:16] ``rate_cut_shift``, [31:24]
-                                               ``rate_min``
-0x0020    REORDER          RW      0x0000_0020 [7:0] ``reorder_threshold``
-0x0024    ENTROPY          RW      0           [15:0] ``entropy_base``
-0x0040    ACK0_COUNT       RO/C    0           Acknowledgments accepted on ``ack0``
-0x0044    ACK1_COUNT       RO/C    0           Acknowledgments accepted on ``ack1``
-0x0048    TXREQ0_COUNT     RO/C    0           Transmit requests accepted on ``txreq0``
-0x004C    TXREQ1_COUNT     RO/C    0           Transmit requests accepted on ``txreq1``
-0x0050    DEC0_COUNT       RO/C    0           Decisions sent on ``dec0``
-0x0054    DEC1_COUNT       RO/C    0           Decisions sent on ``dec1``
-0x0058    RTX0_COUNT       RO/C    0           Retransmit requests sent on ``rtx0``
-0x005C    RTX1_COUNT       RO/C    0           Retransmit requests sent on ``rtx1``
-0x0060    CONGESTED_COUNT  RO/C    0           Decisions sent with ``congested`` set
-========  ===============  ======  ==========  ==========================================
+========  ===============  ======  ===========  ==========================================
+Address   Name             Access  Reset        Fields
+========  ===============  ======  ===========  ==========================================
+0x0000    ID               RO      0x5350_0601  [31:16] 0x5350, [15:8] ``PATHS``, [7:0]
+                                                version 1
+0x0004    STATUS           RO      0            [0] every slice has finished its
+                                                initialisation
+0x0010    WEIGHT           RW      0x0100_0800  [11:0] ``weight_init``, [27:16]
+                                                ``weight_floor``
+0x0014    WEIGHT_STEP      RW      0x0501_0010  [11:0] ``weight_step``, [18:16]
+                                                ``weight_cut_shift``, [26:24]
+                                                ``inflight_shift``
+0x0018    RTT              RW      0x0010_0304  [3:0] ``rtt_shift``, [10:8] ``srtt_shift``,
+                                                [23:16] ``rise_threshold``
+0x001C    RATE             RW      0x0802_0180  [7:0] ``rate_init``, [15:8] ``rate_step``,
+                                                [18:16] ``rate_cut_shift``, [31:24]
+                                                ``rate_min``
+0x0020    REORDER          RW      0x0000_0020  [7:0] ``reorder_threshold``
+0x0024    ENTROPY          RW      0            [15:0] ``entropy_base``
+0x0040    ACK0_COUNT       RO/C    0            Acknowledgments accepted on ``ack0``
+0x0044    ACK1_COUNT       RO/C    0            Acknowledgments accepted on ``ack1``
+0x0048    TXREQ0_COUNT     RO/C    0            Transmit requests accepted on ``txreq0``
+0x004C    TXREQ1_COUNT     RO/C    0            Transmit requests accepted on ``txreq1``
+0x0050    DEC0_COUNT       RO/C    0            Decisions sent on ``dec0``
+0x0054    DEC1_COUNT       RO/C    0            Decisions sent on ``dec1``
+0x0058    RTX0_COUNT       RO/C    0            Retransmit requests sent on ``rtx0``
+0x005C    RTX1_COUNT       RO/C    0            Retransmit requests sent on ``rtx1``
+0x0060    CONGESTED_COUNT  RO/C    0            Decisions sent with ``congested`` set
+========  ===============  ======  ===========  ==========================================
 
 The counters count transfers at the ports, wrap at 2^32, and are cleared by
 a write of any value (RO/C). A transfer in the cycle of the clear may or

@@ -23,21 +23,21 @@ testbench and the reference model must accept.
 Levels, clocks and resets
 -------------------------
 
-=================  ==============  =============================================
-Item               Name            Notes
-=================  ==============  =============================================
-Top level          ``spray_top``   Ingress, dispatch, return merge, registers
-Partition          ``spray_slice`` Hardened once, placed as ``u_slice0`` to
-                                   ``u_slice7``
-Core clock         ``clk``         1.176 ns (850 MHz) in ``func``, 10 ns in
-                                   ``shift``
-Register clock     ``reg_clk``     10 ns, asynchronous to ``clk``
-Core reset         ``rst_n``       Asynchronous assertion, synchronised to
-                                   ``clk``, used as a synchronous reset
-Register reset     ``reg_rst_n``   The same for ``reg_clk``
-Modes              ``func``,       ``shift`` holds ``scan_en`` at 1 and runs both
-                   ``shift``       clocks at 100 MHz
-=================  ==============  =============================================
+=================  =================  ===============================================
+Item               Name               Notes
+=================  =================  ===============================================
+Top level          ``spray_top``      Ingress, dispatch, return merge, registers
+Partition          ``spray_slice``    Hardened once, placed as ``u_slice0`` to
+                                      ``u_slice7``
+Core clock         ``clk``            1.176 ns (850 MHz) in ``func``, 10 ns in
+                                      ``shift``
+Register clock     ``reg_clk``        10 ns, asynchronous to ``clk``
+Core reset         ``rst_n``          Asynchronous assertion, synchronised to
+                                      ``clk``, used as a synchronous reset
+Register reset     ``reg_rst_n``      The same for ``reg_clk``
+Modes              ``func``,          ``shift`` holds ``scan_en`` at 1 and runs both
+                   ``shift``          clocks at 100 MHz
+=================  =================  ===============================================
 
 ASAP7 scan flip-flops have no asynchronous reset, so every register is
 reset synchronously behind its domain's two-stage reset synchroniser.
@@ -101,8 +101,8 @@ State               Content                                   Where
 Scoreboard          One 32-bit entry per path and flow        ``PATHS/2``
                                                               macros
 Bitmap              256 bits per flow, bit ``psn mod 256``    Four macros
-Flow state          ``rate`` (8), ``base_rtt`` (8), ``floor``  One macro
-                    (12), ``limit`` (12)
+Flow state          ``rate`` (8), ``base_rtt`` (8),           One macro
+                    ``floor`` (12), ``limit`` (12)
 Cursor              ``cursor`` (12)                           Flip-flops
 ==================  ========================================  ================
 
@@ -570,25 +570,38 @@ Queues and FIFOs
 ~~~~~~~~~~~~~~~~
 
 Every queue and FIFO in the slice and the top is filled against a credit
-or slot count, and that loop sets the most it can ever hold. We compared
-each one with its loop, and with the highest occupancy seen in the bench's
+or slot count, and that loop sets the most it can ever hold. Each one was
+compared with its loop, and with the highest occupancy seen in the bench's
 twelve runs on release 1.0 (commit ``eed0719``), read by a probe bound to
 the design outside the repository. Only the slice queue had slots that its
 loop can never fill.
 
-The slice queue works as follows. ``ready`` for a cycle is set from the
-slot count at the end of the cycle before, and that count does not yet
-hold the requests accepted on that edge and the next, four at most on
-each. A count of at least 12 therefore never falls below 4, so at most 16
-events are owed to a slice. An event is debited as it enters the dispatch
-register and written into the ring two cycles later, and its credit comes
-back three cycles after its issue, so the ring holds at most the events
-owed. The ``blocking`` run takes slice 3's count down to exactly 4, and the
-ring to 14 events. We cut the queue to 16 and the reserve to 8. ``ready``
-depends only on their difference, which stays 8, so it rises and falls on
-the same cycles as before. Note that a register stage added on ``ready``
-or between the ingress and the dispatch register lets four more requests
-in, and then needs four more slots and four more reserve.
+The slot count of a slice works as follows. A request accepted on edge
+``X`` is in the input register in the next cycle, where the count's next
+value already holds its debit, and ``ready`` is loaded from that next value
+on edge ``X+1``. While ``ready`` is high after edge ``X+1``, the count
+therefore lacks only the acceptances on edges ``X+1`` and ``X+2``, four at
+most on each, so a reserve of 8 keeps the count at or above 0 and at most
+16 events are owed to a slice. An event is written into the ring two cycles
+after its debit, and its credit comes back three cycles after its issue, so
+the ring holds at most the events owed. A core reset lasts at least four
+cycles and holds the count and its credit register, which covers the
+slice's port register and credit flop, so no credit of an event issued
+before the reset reaches the count after it.
+
+Release 1.0 had 20 slots and a reserve of 12, so its count never fell
+below 4 and four slots of the ring were never written. The ``blocking`` run
+took slice 3's count to exactly 4 and its ring to 14 events. Release 1.1
+has 16 slots and a reserve of 8. ``ready`` depends only on their
+difference, which stays 8, so it rises and falls on the same cycles as
+before. The ring can now be full, when a slice stops issuing while
+requests for it keep coming. The bench's runs reach 14 events, so a full
+ring is exercised by a unit test of its own (``make queue-full``, see the
+verification plan). Assertions on the count (``overdraw``, ``overflow``)
+and on the ring's fill run in every bench run. Note that a register stage
+added on ``ready`` or between the ingress and the dispatch register lets
+four more requests in, and then needs four more slots and four more
+reserve.
 
 The port transfers, ``ready``, the result ``valid`` levels and the register
 port were dumped every cycle for the twelve runs and for ``random`` seeds 3
@@ -600,7 +613,8 @@ at 12 changes 11 of the 12 dumps, so the comparison does see a change of
 ==================  ===========  ==============================  ==================  =========
 Structure           Size         Sized by                        Reached (run)       Decision
 ==================  ===========  ==============================  ==================  =========
-Slice queue         20           Slot count, at most 16 owed     14 (``blocking``)   Cut to 16
+Slice queue         20           Slot count, at most 16 owed     14 (``blocking``)   Cut to 16,
+                                                                                     reserve 8
 Slice decision      8            Places reserved for the 4       8 (``blocking``,    Kept
 FIFO                             transmit stages                 ``random``,
                                                                  ``workload``)
