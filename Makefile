@@ -252,7 +252,42 @@ bypass-probe:
 	elif grep -q 'flow_state_read' $(PROBE_BUILD)/simulation.log; then echo "bypass-probe PASS: the check stopped the run"; \
 	else tail -5 $(PROBE_BUILD)/simulation.log; echo "bypass-probe FAIL: the run stopped for another reason"; exit 1; fi
 
-.PHONY: scan-flush xcheck bypass-probe
+# The slice queue filled to its depth behind the dispatch's slot count, then drained in order
+# under random issue stalls
+QUEUE_BUILD ?= build/queue_full
+QUEUE_RTL ?= $(PACKAGE) rtl/spray_reset_seen.sv rtl/spray_dispatch.sv rtl/spray_slice_queue.sv
+QUEUE_BENCH = tests/queue/queue_full_tb.sv
+
+queue-full queue-full-probe: SIM_THREADS = 1
+
+queue-full:
+	mkdir -p $(QUEUE_BUILD)
+	printf '%s\n' $(QUEUE_RTL) $(QUEUE_BENCH) > $(QUEUE_BUILD)/run.f
+	$(call simulate,$(QUEUE_BUILD)/run.f,queue_full_tb,$(QUEUE_BUILD)/simulation.log); status=$$?; \
+	grep -m 8 'ERROR' $(QUEUE_BUILD)/simulation.log; grep '^queue_full:' $(QUEUE_BUILD)/simulation.log; \
+	grep -q '^QUEUE FULL PASS' $(QUEUE_BUILD)/simulation.log || status=1; \
+	[ $$status = 0 ] && echo "queue-full PASS" || echo "queue-full FAIL"; \
+	exit $$status
+
+# The queue test seen to fail: with a ready reserve of 7 in a copy of the package, the count can
+# be checked at 7 with eight requests still to come, and the ring overflows
+QUEUE_PROBE_BUILD ?= build/queue_full_probe
+QUEUE_PROBE_RTL = $(addprefix $(QUEUE_PROBE_BUILD)/rtl/,$(notdir $(QUEUE_RTL)))
+
+queue-full-probe:
+	rm -rf $(QUEUE_PROBE_BUILD)
+	mkdir -p $(QUEUE_PROBE_BUILD)/rtl
+	cp $(QUEUE_RTL) $(QUEUE_PROBE_BUILD)/rtl/
+	$(call python_check,-c) "import sys; \
+	    path = '$(QUEUE_PROBE_BUILD)/rtl/$(notdir $(PACKAGE))'; text = open(path).read(); \
+	    cut = text.replace('READY_RESERVE = 8;', 'READY_RESERVE = 7;'); \
+	    sys.exit('no ready reserve of 8 found') if cut == text else open(path, 'w').write(cut)"
+	$(MAKE) --no-print-directory queue-full QUEUE_BUILD=$(QUEUE_PROBE_BUILD) QUEUE_RTL="$(QUEUE_PROBE_RTL)"; status=$$?; \
+	if [ $$status = 0 ]; then echo "queue-full-probe FAIL: the run with a reserve of 7 passed"; exit 1; \
+	elif grep -q 'queue holds' $(QUEUE_PROBE_BUILD)/simulation.log; then echo "queue-full-probe PASS: the test stopped the run"; \
+	else tail -5 $(QUEUE_PROBE_BUILD)/simulation.log; echo "queue-full-probe FAIL: the run stopped for another reason"; exit 1; fi
+
+.PHONY: scan-flush xcheck bypass-probe queue-full queue-full-probe
 
 # Cell counts
 count:
