@@ -291,12 +291,14 @@ commit 65abbb4 all twelve runs pass there, in about 70 s together.
 Slice queue test
 ----------------
 
-``make queue-full`` joins the dispatch to slice 0's queue as the top does and offers four
-requests a cycle to slice 0 with issue held, until the queue holds 16 events and the slot count is
-0. No request may be taken while it stays full, and every event must then leave once and in order,
-at one issue a cycle and under 600 cycles of random stalls. At commit 1e7556a it passes with 320
-events and a full queue four times. ``make queue-full-probe`` sets the ready reserve to 7 in a copy,
-and the test fails there when the ring takes a 17th event.
+``make queue-full`` joins the dispatch to slice 0's queue as the top does
+and offers four requests a cycle to slice 0 with issue held, until the
+queue holds 16 events and the slot count is 0. No request may be taken
+while it stays full, and every event must then leave once and in order, at
+one issue a cycle and under 600 cycles of random stalls. At commit 1e7556a
+it passes with 320 events and a full queue four times. ``make
+queue-full-probe`` sets the ready reserve to 7 in a copy, and the test
+fails there when the ring takes a 17th event.
 
 Readings of the specification
 -----------------------------
