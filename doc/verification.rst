@@ -296,9 +296,9 @@ and offers four requests a cycle to slice 0 with issue held, until the
 queue holds 16 events and the slot count is 0. No request may be taken
 while it stays full, and every event must then leave once and in order, at
 one issue a cycle and under 600 cycles of random stalls. At commit 1e7556a
-it passes with 320 events and a full queue four times. ``make
-queue-full-probe`` sets the ready reserve to 7 in a copy, and the test
-fails there when the ring takes a 17th event.
+it passes with 320 events and a full queue four times.
+``make queue-full-probe`` sets the ready reserve to 7 in a copy, and the
+test fails there when the ring takes a 17th event.
 
 Readings of the specification
 -----------------------------
