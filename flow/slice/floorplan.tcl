@@ -137,7 +137,22 @@ proc place_column {macros x orientation} {
     }
 }
 place_column $west 0.0 MY
-place_column $east [snap_down [expr {$width - $macro_width}] $site_width] R0
+
+# The east column's M4 pins face west and are reached by vias on the M5 tracks next to the pin
+# edge. Edges 18 and 30 nm past an M5 track routed clean, while 36 nm left same-net spacing markers
+# on M4 at every bitmap macro, so the column steps west by sites until the edge lies in that range.
+set track_grid [$block findTrackGrid [[$db getTech] findLayer M5]]
+set track_origin [microns [lindex [$track_grid getGridX] 0]]
+set track_pitch [microns [expr {[lindex [$track_grid getGridX] 1] - [lindex [$track_grid getGridX] 0]}]]
+set east_x [snap_down [expr {$width - $macro_width}] $site_width]
+for {set step 0} {$step < 16} {incr step} {
+    set phase [expr {fmod($east_x - $track_origin + 1e-6, $track_pitch)}]
+    if {$phase >= 0.018 - 1e-4 && $phase <= 0.030 + 1e-4} break
+    set east_x [expr {$east_x - $site_width}]
+}
+if {$step == 16} { error "no site puts the east column's pin edge 18 to 30 nm past an M5 track" }
+puts [format "East column at x %.3f um, %.0f nm past an M5 track" $east_x [expr {1000 * $phase}]]
+place_column $east $east_x R0
 
 # Taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
