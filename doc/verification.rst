@@ -300,6 +300,21 @@ it passes with 320 events and a full queue four times.
 ``make queue-full-probe`` sets the ready reserve to 7 in a copy, and the
 test fails there when the ring takes a 17th event.
 
+Flow-state read check
+---------------------
+
+The assertion ``flow_state_read`` in ``spray_scoreboard`` keeps, outside
+synthesis, the flow state in flip-flop rows written on the register file's
+own edges, and checks for every issued event that the read register takes
+the rows' word of the read cycle, with the update and write-back legs
+applied. It runs in every bench run, in the sign-off's simulator and in
+the four-state one. ``make bypass-probe`` runs the ``pairs`` test on a copy
+of the RTL without the last-write leg of the read bypass and passes only
+when the assertion stops it. At commit dc6b24e it stopped at 805 ns, before
+the bench's first mismatch. The sign-off's bench on a copy of the project
+with the same cut (``signoff run signoff/spray_slice.toml --only
+design,bench``) failed 11 of its 12 runs, each on ``flow_state_read``.
+
 Readings of the specification
 -----------------------------
 
