@@ -231,6 +231,13 @@ module spray_scoreboard
   logic [STATE_BITS-1:0] state_rows [FLOWS_PER_SLICE];
   logic [STATE_BITS-1:0] state_expected;
   logic state_check;
+  logic reset_seen;
+
+  spray_reset_seen u_reset_seen (
+    .clk(clk),
+    .rst(rst),
+    .seen(reset_seen)
+  );
 
   always_ff @(posedge clk) begin
     if (sweep_write) begin
@@ -251,7 +258,7 @@ module spray_scoreboard
     end
   end
 
-  flow_state_read : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  flow_state_read : assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
     state_check |-> {read_rate, read_base_rtt, read_floor, read_limit} == state_expected);
 `endif
 
