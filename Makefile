@@ -287,7 +287,24 @@ queue-full-probe:
 	elif grep -q 'queue holds' $(QUEUE_PROBE_BUILD)/simulation.log; then echo "queue-full-probe PASS: the test stopped the run"; \
 	else tail -5 $(QUEUE_PROBE_BUILD)/simulation.log; echo "queue-full-probe FAIL: the run stopped for another reason"; exit 1; fi
 
-.PHONY: scan-flush xcheck bypass-probe queue-full queue-full-probe
+# Flow state through the register file and its bypass legs, and the cursor rows, at every address
+ROWS_BUILD ?= build/flow_rows
+ROWS_RTL ?= $(PACKAGE) rtl/spray_reset_seen.sv rtl/spray_sram.sv rtl/spray_scoreboard.sv \
+	rtl/spray_clock_gate.sv rtl/spray_cursor_registers.sv $(wildcard rtl/models/*.sv)
+ROWS_BENCH = tests/rows/flow_rows_tb.sv
+
+flow-rows: SIM_THREADS = 1
+
+flow-rows:
+	mkdir -p $(ROWS_BUILD)
+	printf '%s\n' $(ROWS_RTL) $(ROWS_BENCH) > $(ROWS_BUILD)/run.f
+	$(call simulate,$(ROWS_BUILD)/run.f,flow_rows_tb,$(ROWS_BUILD)/simulation.log); status=$$?; \
+	grep -m 8 'ERROR' $(ROWS_BUILD)/simulation.log; grep '^flow_rows:' $(ROWS_BUILD)/simulation.log; \
+	grep -q '^FLOW ROWS PASS' $(ROWS_BUILD)/simulation.log || status=1; \
+	[ $$status = 0 ] && echo "flow-rows PASS" || echo "flow-rows FAIL"; \
+	exit $$status
+
+.PHONY: scan-flush xcheck bypass-probe queue-full queue-full-probe flow-rows
 
 # Cell counts
 count:
