@@ -293,7 +293,7 @@ ROWS_RTL ?= $(PACKAGE) rtl/spray_reset_seen.sv rtl/spray_sram.sv rtl/spray_score
 	rtl/spray_clock_gate.sv rtl/spray_cursor_registers.sv $(wildcard rtl/models/*.sv)
 ROWS_BENCH = tests/rows/flow_rows_tb.sv
 
-flow-rows: SIM_THREADS = 1
+flow-rows flow-rows-probe: SIM_THREADS = 1
 
 flow-rows:
 	mkdir -p $(ROWS_BUILD)
@@ -304,7 +304,29 @@ flow-rows:
 	[ $$status = 0 ] && echo "flow-rows PASS" || echo "flow-rows FAIL"; \
 	exit $$status
 
-.PHONY: scan-flush xcheck bypass-probe queue-full queue-full-probe flow-rows
+# The rows test seen to fail on a copy of the RTL for each mutant, and pass only if it fails on all
+ROWS_PROBE_BUILD ?= build/flow_rows_probe
+ROWS_MUTANTS = state_bit row_address row_enable row_clock stored_bit
+
+flow-rows-probe:
+	rm -rf $(ROWS_PROBE_BUILD)
+	failed=0; \
+	for mutant in $(ROWS_MUTANTS); do \
+	    folder=$(ROWS_PROBE_BUILD)/$$mutant; \
+	    mkdir -p $$folder/rtl; cp $(ROWS_RTL) $$folder/rtl/; \
+	    $(call python_check,scripts/flow_rows_mutant.py) $$mutant $$folder/rtl || { failed=1; continue; }; \
+	    $(MAKE) --no-print-directory flow-rows ROWS_BUILD=$$folder \
+	        ROWS_RTL="$(addprefix $$folder/rtl/,$(notdir $(ROWS_RTL)))" > $$folder/make.log 2>&1; status=$$?; \
+	    if [ $$status = 0 ]; then echo "$$mutant: the test passed"; failed=1; \
+	    elif grep -q '^FLOW ROWS FAIL' $$folder/simulation.log && grep -q 'flow_rows_tb.sv:[0-9]*: \(flow\|cursor\) [0-9]' $$folder/simulation.log; then \
+	        echo "$$mutant: caught, $$(grep -m 1 -o '[0-9]* errors' $$folder/simulation.log)"; \
+	        grep -m 1 'flow_rows_tb.sv:[0-9]*: \(flow\|cursor\) [0-9]' $$folder/simulation.log; \
+	    else echo "$$mutant: the run stopped for another reason"; tail -5 $$folder/simulation.log; failed=1; fi; \
+	done; \
+	[ $$failed = 0 ] && echo "flow-rows-probe PASS" || echo "flow-rows-probe FAIL"; \
+	exit $$failed
+
+.PHONY: scan-flush xcheck bypass-probe queue-full queue-full-probe flow-rows flow-rows-probe
 
 # Cell counts
 count:
