@@ -300,6 +300,89 @@ it passes with 320 events and a full queue four times.
 ``make queue-full-probe`` sets the ready reserve to 7 in a copy, and the
 test fails there when the ring takes a 17th event.
 
+Flow-state and cursor rows test
+-------------------------------
+
+A slice keeps the flow state of its 128 flows (rate, base_rtt, floor and
+limit, 40 bits) in the register file ``u_flow_state`` of the scoreboard,
+and each flow's 12-bit cursor in a row of flip-flops with a clock gate of
+its own (``spray_cursor_registers``). The system bench leaves five faults
+in these two stores unseen (see the table below), so ``make flow-rows``
+tests them on their own. ``tests/rows/flow_rows_tb.sv`` joins
+``spray_scoreboard`` and ``spray_cursor_registers`` as ``spray_slice``
+does, with the read stage one cycle after the read and the write-back
+one cycle after the update, and drives their ports on the rising edge.
+The bench keeps its own model of both stores and judges only by the
+ports. A state read is compared at the ``held_*`` outputs three cycles
+after its read stage, and the cursor at ``cursor_read`` in every cycle
+before that cycle's write.
+
+The run goes through these steps in order, with a read of every flow
+from the register file after each of them:
+
+#. A sweep with ``rate_init`` at 0xA5.
+#. An address-dependent pattern written to every flow, then its
+   complement, each read back with no write within four cycles.
+#. One update and one read a cycle over all flows, with every read
+   placed to meet its own flow's update on the update, write-back or
+   last-write leg of the bypass. Each update writes the complement of the
+   flow's state, and each leg is run twice.
+#. Three updates of one flow on successive cycles, read on six cycles
+   from the first, so that the read stage finds the flow on up to three
+   legs at once and must take the youngest.
+#. Every cursor written with a distinct value and read in its write
+   cycle, where it must still give the old value, and then at all 128
+   addresses. The values are then written again inverted.
+#. A second sweep, with ``rate_init`` at 0x5A, over the written state.
+
+Every state bit of every flow is thus read at 0 and at 1 from the
+register file and from each leg, and every cursor bit is written both
+ways. Note that the read in the write cycle is what shows a row clocked
+on the falling edge. Such a row takes its value in the middle of the
+write cycle, and ``cursor_read`` comes straight from the rows, so the
+change is visible at cycle level in a zero-delay run.
+
+``make flow-rows-probe`` copies the RTL under ``build/flow_rows_probe``
+once for each mutant, applies it with ``scripts/flow_rows_mutant.py`` and
+runs the test on the copy. It passes only when every run ends with the
+bench's own mismatches. The test has one scoreboard, so the flow-state
+mutant of slice 6 is placed on the write word of ``u_flow_state``, which
+``spray_sram`` passes unchanged to the macro's ``wdata_in``. The
+inverted clock is placed on the gate's ``clk`` input of row 118 for the
+same reason. The assertion ``flow_state_read`` also fires on the
+flow-state mutant, and the probe does not count it.
+
+At commit 089be5b the test passes in 36,583 cycles with 2,432 state reads
+(512 on the update leg, 384 on the write-back leg, 384 on the last-write
+leg and 1,152 from the register file) and 36,569 cursor reads. The probe
+passes, and every mutant is caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Mutant
+     - Mismatches
+     - First mismatch
+   * - ``u_flow_state.write_data[2]`` stuck at 0
+     - 448
+     - Flow 0 reads 01fe0fe01b from the register file, expected
+       01fe0fe01f (cycle 413).
+   * - Bit 2 of the row constant inverted in ``g_row[95]``
+     - 168
+     - Cursor 95 holds 0xb64, the value written to flow 91, expected 0
+       (cycle 14902).
+   * - ``g_row[69].u_cursor_gate.enable`` stuck at 0
+     - 265
+     - Cursor 69 reads x after the sweep (cycle 214).
+   * - ``clk`` inverted at the clock gate of ``g_row[118]``
+     - 2
+     - Cursor 118 reads its new value 0xec9 in its write cycle, expected
+       the old 0 (cycle 18381).
+   * - ``g_row[46].cursor_row[7]`` inverted
+     - 265
+     - Cursor 46 reads 0x080 after the sweep (cycle 191).
+
 Flow-state read check
 ---------------------
 
