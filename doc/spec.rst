@@ -522,19 +522,39 @@ Sizes and margins
 The figures below come from the runs named with them (see ``runs/``).
 
 Cells. The plan estimated 24,000 cells a slice and 16,000 at the top.
-Trial synthesis (run 01) gave 37,940 a slice at ``PATHS = 6`` and 29,649
-at the top, about 333,000 in all. Flip-flops dominate: each slice holds
-12,556, of which 6,656 are the flow registers (52 bits for each of 128
-flows), and the top holds 8,765, most of them in the merge FIFOs.
+Trial synthesis of release 1.0 (run 01) gave 37,940 a slice at
+``PATHS = 6`` and 29,649 at the top, about 333,000 in all. Flip-flops
+dominated: each slice held 12,556, of which 6,656 were the flow registers
+(52 bits for each of 128 flows), and the top holds 8,693, most of them in
+the merge FIFOs. Release 1.1 keeps only the cursor in flip-flops (1,536
+bits a slice) and moves the rest of the flow state into the flow-state
+macro. Trial synthesis of 1.1 with the flow state moved (run 09) gives:
+
+=========  ============  ==========  ==========  ======
+``PATHS``  Slice cells   Top cells   Block       Macros
+=========  ============  ==========  ==========  ======
+6          29,481        29,435      265,283     64
+8          30,740        29,472      275,392     72
+10         34,149        29,483      302,675     80
+=========  ============  ==========  ==========  ======
+
+Every setting lies above the plan's 208,000, and 6 lies nearest it, so
+``PATHS`` stays 6, which also gives the plan's 64 macros. With the slice
+queue cut as described under Queues and FIFOs, synthesis gives 29,130
+cells and 7,190 flip-flops a slice and 29,416 cells at the top, 262,456 in
+all (run 09).
 
 Slice outline. The floorplan takes the synthesised cell area with every
-flip-flop counted as its scan twin, one delay cell for each of the 80 live
-inputs of each macro (560 cells), the taps and the macros, and sets the
-core to 54% utilisation with a height of twice the width. For the slice
-of run 07 that is 7,425 um2 of cells and 1,966 um2 of macros in a
-93.85 by 187.65 um outline. The taller macro column, the four bitmap
-macros with their halos, is 141.3 um high, under the area's height, so
-area sets the outline.
+flip-flop counted as its scan twin, one delay cell for each live input of
+each macro (80 a scoreboard or bitmap macro and 56 for the flow-state
+macro, whose upper 24 data bits are tied, 616 in all), the taps and the
+macros, and sets the core to 54% utilisation with a height of twice the
+width. For the slice of run 09 that is 4,898 um2 of cells and 2,247 um2 of
+macros in an 82.24 by 164.70 um outline (13,545 um2, against 17,611 um2 in
+release 1.0). The taller macro column, four macros with their halos on
+either side, is 141.3 um high, under the area's height, so area sets the
+outline. At ``PATHS = 8`` the west column of five macros would stand
+175.8 um high and set the height instead.
 
 Spine. Every long wire along the spine is counted at once: four request
 lanes of 65 bits (valid, slice number and a 61-bit event), 104
@@ -542,8 +562,9 @@ configuration bits, reset and scan enable, four columns of two 66-bit
 result lanes and two credits, and each slice's queue credit and
 ``init_done``, 918 wires in all. At half the M4 and M6 tracks, 18.2 wires
 fit in a micron of spine height, so the spine needs 50.4 um and is 52.1 um
-after snapping to the row grid. The channels between slices are 11.6 um.
-The die is 419.9 by 436.3 um (run 07).
+after snapping to the row grid (51.3 um in run 09). The channels between
+slices are 11.07 um. The die is 371.5 by 391.0 um (145,249 um2, run 09),
+against 419.9 by 436.3 um in release 1.0.
 
 Latency. A transmit request on an idle controller is decided in 9
 cycles, against the limit of 12 (table above), which leaves three cycles
