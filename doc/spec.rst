@@ -509,7 +509,9 @@ within 100 ps over both levels.
 
 Full scan uses two chains per slice, continued at the top through nearby
 top flip-flops into ``scan_in[15:0]`` and ``scan_out[15:0]``, and one chain
-for the ``reg_clk`` flip-flops on index 16. No chain mixes clocks or ends on
+for the ``reg_clk`` flip-flops on index 16. In release 1.1 a slice chain
+holds 3,595 flip-flops and the top adds 538 or 539, so a pattern shifts in
+4,134 cycles (run 09). No chain mixes clocks or ends on
 a synchroniser's first stage. Clock gates have their test enable on
 ``scan_en``.
 
@@ -582,7 +584,11 @@ at the port registers. The flat timing of run 06 set these shares: the
 request lanes reach the east column's slices 749 ps (64%) after the mean
 arrival, and no slice takes more than 171 ps (15%) before its outputs, so
 each side keeps at least 64 ps of its share. The first plan of 60% in the
-top either way was short on inputs.
+top either way was short on inputs. In release 1.1 the worst of the eight
+placements takes 707.0 ps (60.1%) in the top before a slice input, on the
+request lanes into the east column, and 143.2 ps (12.2%) in a slice before
+its outputs (flat timing of run 09), so the shares stay at 70% and 80%,
+with 116 ps left on the input side and 92 ps on the output side.
 
 IR drop. The 3% limit is split as 2.3% for the top's mesh, which carries
 the whole die's current from the bumps, and 0.7% inside a slice.

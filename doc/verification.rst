@@ -449,9 +449,45 @@ Mutants
 -------
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 in
-control logic at each level, with its fixed default seed. With the runs
-above the bench catches 29 of 30 and 18 of 20 at the slice, and 30 of 30
-and 20 of 20 at the top. These figures come from
+control logic at each level, with its fixed default seed, so the draws
+follow the RTL. On release 1.1 (release sign-off of run 09, commit
+eb6ecff) the bench catches 28 of 30 and 18 of 20 at the slice, and 27 of
+30 and 19 of 20 at the top, where one more draw was proved to change no
+output. The survivors new in 1.1 are real faults on one cursor row or
+one flow-state bit, which the bench, unchanged for this release, does not
+reach because it samples flows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Level
+     - Mutant
+     - Caught by
+   * - slice
+     - Stored bit 7 of cursor row 46 inverted
+     - ``make flow-rows``
+   * - top
+     - Flow-state write data bit 2 stuck at 0 in slice 6
+     - ``make flow-rows``
+   * - top
+     - Cursor row 95 of slice 4 written for address 91
+     - ``make flow-rows``
+   * - top
+     - Cursor row 118 of slice 4 clocked on the falling edge
+     - ``make flow-rows`` (a read in the write cycle)
+   * - top
+     - Cursor row 69 of slice 7 never written
+     - ``make flow-rows``
+
+``make flow-rows-probe`` applies each of the five to a copy of the RTL
+and passes only when the unit test fails on every one. The sign-off's
+mutant check runs the system bench alone, so it still counts them as
+survivors. The other slice survivors are release 1.0's three, argued
+below.
+
+On release 1.0 the bench caught 29 of 30 and 18 of 20 at the slice, and
+30 of 30 and 20 of 20 at the top. These figures come from
 ``signoff run signoff/spray_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out build/fn_slice``
 and the same command for ``signoff/spray_top.toml`` with
 ``--out build/fn_top``, at commit 65abbb4. One of the top's first 30
