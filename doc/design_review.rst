@@ -246,3 +246,54 @@ update-stage bypass of the flow fields, the cursor loop and the macro count.
        ``hole``) one ahead. The rule is older than release 1.1.
      - Not covered by a directed case: the bench is locked for this
        release, and no run is known to contain this pair
+
+The slice queue cut (20 to 16 events, ready reserve 12 to 8) was reviewed
+in the same way on its own. The cases that held were four requests a
+cycle to one slice from idle and right after ``ready`` rises, a slice
+stalled behind a full result FIFO, and ``ready`` itself, which is the same
+test of the count as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 4
+     - The plan stated the loop twice, once as "a request reaches the count
+       two cycles after it is accepted", which read with a registered
+       ``ready`` lets 20 events into 16 slots when a slice stalls.
+     - serious
+     - The loop is stated once: the count's next value holds the debit of
+       the input register, and ``ready`` is loaded from it on the same
+       edge, so only the acceptances of the next two edges are uncounted.
+       That is what the RTL does (``spray_dispatch``).
+     - Assertions ``overdraw`` and ``overflow`` in every bench run;
+       ``make queue-full``
+   * - 5
+     - The ring can now be full, which the bench does not reach (14 of
+       16), so a fault at exactly full would go unseen.
+     - moderate
+     - A unit test holds issue until the ring holds 16 and the count is 0,
+       then drains it in order, and a copy with a reserve of 7 makes it
+       fail.
+     - ``make queue-full``, ``make queue-full-probe``
+   * - 6
+     - A one-cycle core reset could leave a queue credit of an event issued
+       before it arriving after it, so the count would read 17.
+     - minor
+     - None needed: the core reset lasts at least four cycles, which holds
+       the count and its credit register over the slice's port register
+       and credit flop. The specification now says so.
+     - Run ``resets`` (core reset in mid-traffic), with the count
+       assertions
+   * - 7
+     - The queue section argued with release 1.0's figures (a count that
+       never falls below 4).
+     - minor
+     - The section states the loop with 1.1's sizes and keeps 1.0's
+       figures for the decision only.
+     - Specification, Queues and FIFOs
