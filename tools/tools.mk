@@ -51,9 +51,12 @@ open_road = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(CH
 layout_merge = $(KLAYOUT) -zz -r $(1) $(foreach pair,$(2),-rd $(pair)) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 
 # Simulation in four states, from X: $(call simulate,FILE LIST,TOP,LOG,MORE OPTIONS)
-# A netlist takes SIM_NETLIST, which turns the cells' specify blocks off.
+# A netlist takes SIM_NETLIST, which turns the cells' specify blocks off. Without --build-threads
+# the build before each run takes every core, so it is held to the run's own count.
 SIM_THREADS = 4
+SIM_BUILD_THREADS = $(SIM_THREADS)
 SIM_SEED = 1
 SIM_TIMEOUT = 1800
 SIM_NETLIST = -nospecify
-simulate = timeout $(SIM_TIMEOUT) $(SIM) sim -f $(1) --top $(2) --seed $(SIM_SEED) --threads $(SIM_THREADS) $(4) > $(3) 2>&1
+simulate = timeout $(SIM_TIMEOUT) $(SIM) sim -f $(1) --top $(2) --seed $(SIM_SEED) --threads $(SIM_THREADS) \
+	--build-threads $(SIM_BUILD_THREADS) $(4) > $(3) 2>&1
