@@ -326,7 +326,55 @@ flow-rows-probe:
 	[ $$failed = 0 ] && echo "flow-rows-probe PASS" || echo "flow-rows-probe FAIL"; \
 	exit $$failed
 
-.PHONY: scan-flush xcheck bypass-probe queue-full queue-full-probe flow-rows flow-rows-probe
+# The bench's runs with a trace of every port, on a reference commit's RTL and on this tree's,
+# both with this tree's bench, compared line by line
+TRACE_REF ?= 02d7744
+TRACE_TREE ?= .
+TRACE_BUILD ?= build/port_trace
+TRACE_MODULE = tests/ports/port_trace.sv
+# A run of the simulator keeps two threads busy even at one simulation thread, so one run at a
+# time keeps within three threads. TRACE_JOBS can go up to 3 on a machine with cores to spare.
+TRACE_JOBS ?= 1
+
+port-trace port-trace-probe: SIM_THREADS = 1
+
+port-trace:
+	rm -rf $(TRACE_BUILD)
+	mkdir -p $(TRACE_BUILD)/source
+	git archive -o $(TRACE_BUILD)/source.tar $(TRACE_REF) rtl designs
+	tar -xf $(TRACE_BUILD)/source.tar -C $(TRACE_BUILD)/source
+	$(call python_check,scripts/port_trace.py) prepare --reference $(TRACE_BUILD)/source --tree $(TRACE_TREE) \
+	    --module $(TRACE_MODULE) --build $(TRACE_BUILD)
+	start=$$(date +%s); \
+	xargs -P $(TRACE_JOBS) -L 1 sh -c 'side=$$0 run=$$1; shift; \
+	    $(call simulate,$(TRACE_BUILD)/$$side.f,spray_tb,$(TRACE_BUILD)/$$side/$$run.log,$$* +trace=$(TRACE_BUILD)/$$side/$$run.txt); \
+	    echo $$? > $(TRACE_BUILD)/$$side/$$run.status' < $(TRACE_BUILD)/jobs.txt; \
+	$(call python_check,scripts/port_trace.py) compare --build $(TRACE_BUILD) --label $(TRACE_REF); status=$$?; \
+	echo "port-trace: $$(wc -l < $(TRACE_BUILD)/jobs.txt) runs in $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+# The comparison seen to fail: with a ready reserve of 12 at a queue depth of 16, a copy of the RTL
+# takes ready away once a slice owes four events instead of eight
+TRACE_PROBE_BUILD ?= build/port_trace_probe
+
+port-trace-probe:
+	rm -rf $(TRACE_PROBE_BUILD)
+	mkdir -p $(TRACE_PROBE_BUILD)/tree
+	cp -r rtl designs $(TRACE_PROBE_BUILD)/tree/
+	$(call python_check,-c) "import sys; \
+	    path = '$(TRACE_PROBE_BUILD)/tree/$(PACKAGE)'; text = open(path).read(); \
+	    cut = text.replace('READY_RESERVE = 8;', 'READY_RESERVE = 12;'); \
+	    sys.exit('no ready reserve of 8 found') if cut == text else open(path, 'w').write(cut)"
+	$(MAKE) --no-print-directory port-trace TRACE_TREE=$(TRACE_PROBE_BUILD)/tree TRACE_BUILD=$(TRACE_PROBE_BUILD)/runs \
+	    > $(TRACE_PROBE_BUILD)/make.log 2>&1; status=$$?; \
+	grep -E '^[a-z0-9.]+: (equal|FAIL)|^port-trace' $(TRACE_PROBE_BUILD)/make.log; \
+	if [ $$status = 0 ]; then echo "port-trace-probe FAIL: the traces with a reserve of 12 were equal"; exit 1; \
+	elif grep -q ': FAIL, .*differs at line' $(TRACE_PROBE_BUILD)/make.log; then \
+	    echo "port-trace-probe PASS: $$(grep -c 'differs at line' $(TRACE_PROBE_BUILD)/make.log) traces differ"; \
+	else tail -5 $(TRACE_PROBE_BUILD)/make.log; echo "port-trace-probe FAIL: the comparison stopped for another reason"; exit 1; fi
+
+.PHONY: scan-flush xcheck bypass-probe queue-full queue-full-probe flow-rows flow-rows-probe \
+	port-trace port-trace-probe
 
 # Cell counts
 count:
