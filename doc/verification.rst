@@ -398,6 +398,114 @@ the bench's first mismatch. The sign-off's bench on a copy of the project
 with the same cut (``signoff run signoff/spray_slice.toml --only
 design,bench``) failed 11 of its 12 runs, each on ``flow_state_read``.
 
+Port traces against release 1.0
+-------------------------------
+
+Release 1.1 cut the slice queue from 20 entries with a ready reserve of
+12 to 16 entries with a reserve of 8, and must still show every cycle at
+the ports exactly as release 1.0 (commit 02d7744) does. ``make
+port-trace`` checks this. It exports ``rtl/`` and ``designs/`` of the
+reference commit (``TRACE_REF``) into ``build/port_trace/source`` with
+``git archive`` and runs the twelve bench runs of
+``designs/spray_top.json`` in the four-state simulator, once on the
+reference's RTL and once on the working tree's. Both builds take this
+tree's ``tb/`` and ``tests/ports/port_trace.sv``, which is bound into
+``spray_top`` and writes one trace per run. It samples the ports on the
+rising edge of ``clk``, before that edge's updates, and numbers the lines
+by ``clk`` cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Line
+     - Written
+   * - ``level``
+     - When ``rst_n``, ``reg_rst_n`` or any valid or ready changes, with
+       all of them.
+   * - ``reg``
+     - When the register port's request, write, address, write data,
+       ``reg_ack`` or ``reg_rdata`` changes, with all of them.
+   * - ``ack0`` to ``txreq1``
+     - Every request taken, with its data.
+   * - ``dec0`` to ``rtx1``
+     - Every cycle a result is offered, with ready and the data.
+   * - ``scan``
+     - If ``scan_en`` or ``scan_out`` is ever not 0.
+
+A run passes when both of its simulations end with ``BENCH PASS`` and
+exit 0, report the test and seed that were asked for, and leave a
+non-empty trace, and when the design's trace equals the reference's line
+for line. The target prints a line for every run and a PASS or FAIL line.
+We run one simulation at a time (``TRACE_JOBS``), since each keeps two
+threads busy.
+
+At commit ccad635 all twelve traces equal those of 02d7744. The 24
+simulations took 47 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - Trace lines
+     - Result
+   * - ``latency``
+     - 633
+     - equal
+   * - ``pairs``
+     - 20,440
+     - equal
+   * - ``recovery``
+     - 23,595
+     - equal
+   * - ``paths``
+     - 6,191
+     - equal
+   * - ``blocking``
+     - 12,411
+     - equal
+   * - ``registers``
+     - 17,894
+     - equal
+   * - ``resets``
+     - 10,382
+     - equal
+   * - ``workload``
+     - 44,196
+     - equal
+   * - ``cases``
+     - 12,045
+     - equal
+   * - ``flows``
+     - 39,389
+     - equal
+   * - ``random`` seed 1
+     - 24,178
+     - equal
+   * - ``random`` seed 2
+     - 22,695
+     - equal
+
+``make port-trace-probe`` runs the comparison on a copy of ``rtl/`` and
+``designs/`` in which the reserve is left at 12 with the depth at 16, so
+ready falls once a slice owes four events instead of eight. It passes
+only when ``make port-trace`` fails there on a trace that differs. At
+commit ccad635 eleven traces differ and only ``latency``, which never
+fills a queue, stays equal. All twelve runs still pass the bench on the
+copy. In ``pairs``, for example, the first difference is at cycle 197,
+where release 1.0 takes a request on ``txreq0`` and the copy has dropped
+``txreq0_ready`` and ``txreq1_ready``.
+
+Note that the traces are only compared within one simulator. Earlier
+traces of the same runs from the sign-off's simulator, kept outside the
+repository in another format, give the same requests and results on the
+same cycles in six runs (``latency``, ``pairs``, ``recovery``,
+``blocking``, ``workload`` and ``cases``). In the other six they part. In
+``paths``, for example, ``reg_ack`` of the first register write falls one
+``reg_clk`` cycle later in the four-state simulator, and every later
+cycle moves with it.
+
 Readings of the specification
 -----------------------------
 
