@@ -572,7 +572,12 @@ $(HANDOFF)/port_arcs.txt: $(TOP_VIEWS)/spray_top.lef $(HANDOFF_FINALS) scripts/p
 	[ $$status = 0 ] && cp $(HANDOFF)/port_arcs/table.txt $@
 
 # The check and the reports run one after another, so that the sessions keep within four threads.
-handoff: views-slice views-top finish-top handoff-sdc handoff-check handoff-flat handoff-arcs
+# The files are copied ahead of the checks, so that a failed check leaves the package in place
+# (make -k handoff) while the target still fails.
+handoff: handoff-files handoff-sdc handoff-check handoff-flat handoff-arcs
+	cat $(HANDOFF)/times.txt
+
+handoff-files: views-slice views-top finish-top
 	mkdir -p $(HANDOFF)/spray_slice $(HANDOFF)/spray_top
 	cp $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/final.v $(SLICE_BUILD)/final_slow.spef $(SLICE_BUILD)/final_fast.spef \
 	    $(SLICE_VIEWS)/spray_slice.lef $(SLICE_VIEWS)/spray_slice_slow.lib $(SLICE_VIEWS)/spray_slice_typical.lib \
@@ -582,7 +587,6 @@ handoff: views-slice views-top finish-top handoff-sdc handoff-check handoff-flat
 	    $(TOP_VIEWS)/spray_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/spray_top_$(corner).lib \
 	    $(TOP_VIEWS)/spray_top_shift_$(corner).lib) constraints/spray_top.func.sdc constraints/spray_top.shift.sdc \
 	    $(HANDOFF)/spray_top/
-	cat $(HANDOFF)/times.txt
 
 # Release sign-off of every level from its sources, slice first since the top's levels check reads
 # its report, then the own checks. A release compares its figures with runs/signoff.csv, so the
@@ -596,4 +600,4 @@ signoff: finish-top views-slice
 	$(MAKE) -k check-floorplan check-placed-slice equiv-slice flat-timing clock-insertion spine-tracks \
 	    slvt-share scan-flush xcheck
 
-.PHONY: handoff signoff views-top handoff-sdc handoff-check handoff-flat handoff-arcs
+.PHONY: handoff handoff-files signoff views-top handoff-sdc handoff-check handoff-flat handoff-arcs
