@@ -664,7 +664,7 @@ since seven can be in flight. The slice's 4 result credits cover their
 so three would still carry one result a cycle, but its FIFOs fill to 4
 behind a stalled port. With fewer credits a stall would back up into the
 slices one result sooner, and from there into the queues and ``ready``.
-We did not simulate that variant.
+That variant was not simulated.
 
 Trial synthesis of each module alone and of both levels, at ``eed0719`` and
 after the cut, gives:

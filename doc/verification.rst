@@ -437,7 +437,7 @@ A run passes when both of its simulations end with ``BENCH PASS`` and
 exit 0, report the test and seed that were asked for, and leave a
 non-empty trace, and when the design's trace equals the reference's line
 for line. The target prints a line for every run and a PASS or FAIL line.
-We run one simulation at a time (``TRACE_JOBS``), since each keeps two
+One simulation runs at a time (``TRACE_JOBS``), since each keeps two
 threads busy.
 
 At commit ccad635 all twelve traces equal those of 02d7744. The 24
