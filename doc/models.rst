@@ -1,8 +1,8 @@
 Models of the acknowledgment rules and the slice pipeline
 =========================================================
 
-We check two parts of the specification by exhaustive state exploration with
-rumur. The first model holds the acknowledgment and retransmission rules of
+Two parts of the specification are checked by exhaustive state exploration
+with rumur. The first model holds the acknowledgment and retransmission rules of
 one flow, with the sender, the fabric and the receiver around the
 controller. The second follows the slice pipeline cycle by cycle, with its
 bypasses and the scanner's cursor loop. Both are cut down to the smallest
@@ -53,10 +53,10 @@ Some move is always possible                               Deadlock check
 =========================================================  ===============
 
 Rumur's liveness property holds when, from every reachable state, a state
-with nothing outstanding is reachable. This is how we state that every
+with nothing outstanding is reachable. This is how the model states that every
 packet is eventually received.
 
-We had to decide the following.
+The models take these decisions.
 
 * "The later of" two positions compares their signed distance from floor,
   so a value below floor is never later than floor.
@@ -71,7 +71,7 @@ We had to decide the following.
 * The timer fires only when nothing of the flow is left in the fabric, as a
   timeout much longer than a round trip does.
 * A flow is opened again only once every packet is acknowledged, at the next
-  PSN. Both ends drop the closed flow's messages, so we drop them at once.
+  PSN. Both ends drop the closed flow's messages, so the model drops them at once.
   Only the ``OLD_ACKS`` run keeps them, and it reopens at any PSN.
 * Every state is rebased on the sender's ``cum_psn``, which rotates the PSNs and
   the bitmap and divides the state count by 12.
