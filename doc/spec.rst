@@ -510,8 +510,8 @@ within 100 ps over both levels.
 Full scan uses two chains per slice, continued at the top through nearby
 top flip-flops into ``scan_in[15:0]`` and ``scan_out[15:0]``, and one chain
 for the ``reg_clk`` flip-flops on index 16. In release 1.1 a slice chain
-holds 3,595 flip-flops and the top adds 538 or 539, so a pattern shifts in
-4,134 cycles (run 09). No chain mixes clocks or ends on
+holds 3,595 flip-flops and the top adds 537 or 538, so a pattern shifts in
+4,133 cycles (run 09). No chain mixes clocks or ends on
 a synchroniser's first stage. Clock gates have their test enable on
 ``scan_en``.
 
