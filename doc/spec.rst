@@ -432,10 +432,11 @@ Dispatch and ready
 The four lanes of the dispatch register are broadcast along the spine to
 all eight slices, each with its slice number. The top keeps a count of free
 queue slots for each slice. It is debited as events enter the dispatch
-register and credited by the slice's queue credits. A request reaches the
-count two cycles after it is accepted, and ``ready`` is registered, so up to
-eight requests can still be accepted after the count that kept ``ready``
-high. ``ready`` of all four ports is therefore high only when every slice
+register and credited by the slice's queue credits. The count's next
+value already holds the debit of the requests in the input register, and
+``ready`` is loaded from that value, so only the acceptances on the next
+two edges, up to eight requests, are not yet in the count that kept
+``ready`` high. ``ready`` of all four ports is therefore high only when every slice
 has at least 8 free slots. The ready of the four ports is one signal. It
 is low during the core reset and until every slice has raised
 ``init_done``.
