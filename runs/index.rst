@@ -25,6 +25,14 @@ Run  What                            Stage reached   Setup WNS  TNS   Hold WNS  
 08   Slice with the ECO, release     SIGNOFF PASS    +36.2      0     +9.2      0         0    7,906 um2
 08   Top, first release run          record failed   +177.5     0     +10.3     0         0    6,206 um2
 08   Top, record renewed, release    SIGNOFF PASS    +177.5     0     +10.3     0         0    6,206 um2
+09   Trial synthesis, PATHS 6/8/10   synthesis       met        0                              6,687 um2
+09   Slice, east column 36 nm        route                                                6    not kept
+09   Slice, first whole sign-off     electrical      +40.6      0     +8.6      0         0    5,514 um2
+09   Top, first whole sign-off       gatesim, ir     +145.0     0     +10.0     0         0    6,021 um2
+09   Slice, record                   SIGNOFF PASS    +32.6      0     +9.8      0         0    5,378 um2
+09   Top, record                     SIGNOFF PASS    +145.0     0     +10.0     0         0    6,021 um2
+09   Slice, release 1.1              SIGNOFF PASS    +32.6      0     +9.8      0         0    5,378 um2
+09   Top, release 1.1                SIGNOFF PASS    +145.0     0     +10.0     0         0    6,021 um2
 ===  ==============================  ==============  =========  ====  ========  ========  ===  ==============
 
 Run 06's first two rows are the tries that its record describes: the
@@ -44,3 +52,13 @@ every check but ``record``: the ECO's hold buffers and a new placement had
 moved the top's cell area and setup slack past the 2% that a release
 compares with the figures of run 07. The third row is the release run
 again on the same layout, at commit 02d7744 with the renewed figures.
+
+Run 09's second row is the first slice build at a width of 82.242 um,
+whose east macro column stood 36 nm past an M5 track, where the router
+left six markers and did not converge; the build was stopped. The next
+two rows are the first whole sign-off runs of 1.1: the slice before the
+queue cut, which failed ``electrical`` on an unbuffered scan output, and
+the top, which failed ``gatesim`` on the new assertion before reset,
+``ir`` on bump points of the old die and ``levels`` for want of a slice
+run beside it. The record and release rows are the layouts of release
+1.1.
