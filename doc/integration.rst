@@ -1,16 +1,19 @@
 Multipath spray controller: integration
 =======================================
 
-``spray_top`` is a hard block of 419.9 by 436.3 um in ASAP7, clocked at
+``spray_top`` is a hard block of 371.5 by 391.0 um in ASAP7, clocked at
 850 MHz (1,176 ps). It contains eight hardened ``spray_slice`` partitions
-of 93.85 by 187.65 um, placed in two banks of four along a horizontal
-spine, with 56 register files (``fakeregfile_128x64``, seven a slice) and
-389,688 cells in all (run 08). Requests enter on the west edge and
-results leave on the east edge, while the register and scan ports sit on
-the south edge. Signals are routed up to M7, and M8 and M9 carry the power
-mesh over the whole block. Release 1.0 passed the sign-off of both
-levels whole with its release bars (run 08), and every figure below comes
-from that run unless a constraint or settings file is named instead.
+of 82.24 by 164.70 um, placed in two banks of four along a horizontal
+spine, with 64 register files (``fakeregfile_128x64``, eight a slice) and
+319,515 cells in all. Requests enter on the west edge and results
+leave on the east edge, while the register and scan ports sit on the
+south edge. Signals are routed up to M7, and M8 and M9 carry the power
+mesh over the whole block. Release 1.1 (commit eb6ecff) passed the
+sign-off of both levels whole with its release bars in run 09, and every
+figure below comes from that run unless a constraint or settings file is
+named instead. Release 1.0 (commit 02d7744, run 08) had the same ports,
+pins and cycle behaviour in a larger die, and its figures stand beside
+1.1's under Release 1.1 against 1.0.
 
 What the controller does is in the specification (*Multipath spray
 controller: specification*), and what is seen at its ports is in the
@@ -101,14 +104,14 @@ hold the same values.
 
 The register file has a typical Liberty only, and the kit has no layout
 for it. Every corner times it with that view, derated by 10% either way,
-and the GDS holds its 56 instances as empty cells, which the chip team
+and the GDS holds its 64 instances as empty cells, which the chip team
 must fill with the real register file. The figures that rest on this
 model are estimates:
 
 * setup and hold slack at SS and FF on paths that start or end at a
   register file, in the sign-off and in the flat timing,
 * the arcs through register files in the slow and fast slice Liberty,
-* power (69.1 mW a slice and 570 mW for the block, run 08), in which each
+* power (74.5 mW a slice and 613 mW for the block, run 09), in which each
   register file counts at the typical power of the model plus the 3.0 mW
   that the slice sign-off limits add to each instance,
 * the static IR drop, which is computed at that power.
@@ -150,11 +153,11 @@ the table says so.
      - None
      - The chip's own
 
-We saw the split between the two kinds of arc on the slow shift view of
-the top. Written again without the derate lines, it has the same delay
+The split between the two kinds of arc was seen on the slow shift view
+of the top. Written again without the derate lines, it has the same delay
 tables and different setup, hold, period and pulse-width tables. The
 slice's views are written by the same steps from their own constraints,
-so the same holds for them.
+so the same is expected of them, which was not compared.
 
 The own checks apply the derates as follows. Flat timing reads the
 project's SDC of each mode on both levels, so it uses 5% on cells and
@@ -243,16 +246,16 @@ up through the channel between the second and third columns of slices
 (``south_channel`` in ``flow/top/settings.tcl``). Inside the block a
 request path has 706 ps (``ack*``) or 646 ps (``txreq*``) left, and a
 result path 586 ps. With these budgets the top sign-off closed at
-+177.5 ps setup and +10.3 ps hold, and the flat timing of both levels at
-+27.9 ps and +9.6 ps (run 08). The worst flat path lies inside a slice.
++145.0 ps setup and +10.0 ps hold, and the flat timing of both levels at
++25.6 ps and +10.1 ps (run 09). The worst flat path lies inside a slice.
 
 The standalone SDCs in ``build/handoff`` give every port delay against
 the clock port. At SS the ``clk`` ports count from a late arrival of
-364.8 ps at a register near the mean, and the register port from
-142.1 ps on ``reg_clk``. At FF the ``clk`` ports count from 242.4 ps.
+308.0 ps at a register near the mean, and the register port from
+125.4 ps on ``reg_clk``. At FF the ``clk`` ports count from 202.0 ps.
 The mean arrival of ``clk`` at all registers of both levels, midway
-between early and late, is 340.1 ps at SS and 234.1 ps at FF (flat
-timing, run 08).
+between early and late, is 289.0 ps at SS and 201.0 ps at FF (flat
+timing, run 09).
 
 Slice port budgets
 ------------------
@@ -272,23 +275,25 @@ pin, so the top takes most of each crossing path.
      - Top's share
      - Outside
      - Slice part
-     - Used, run 08
+     - Used, run 09
      - Set by
    * - Inputs, ``func``
      - 70%
      - 823.2 ps
      - 352.8 ps
-     - top 685.9 ps (58.3%)
-     - The configuration words from the register block in the spine to the
-       east column's slices (``u_slice6``, ``u_slice7``). The request lanes
-       into ``u_slice4`` follow at 595.5 ps (50.6%). In run 07 the request
-       lanes to the east column set the figure at 744.9 ps (63.3%).
+     - top 707.0 ps (60.1%)
+     - The request lanes from the dispatch register to the east column's
+       slices (``u_slice6``, ``u_slice7`` at 690.9 ps). The configuration
+       words into ``u_slice0`` follow at 615.4 ps (52.3%). In run 08 the
+       configuration words to the east column set the figure at 685.9 ps
+       (58.3%).
    * - Outputs, ``func``
      - 80%
      - 940.8 ps
      - 235.2 ps
-     - slices 150.3 ps (12.8%)
-     - A result FIFO's ``valid`` into its column merge (``u_slice0``)
+     - slices 143.2 ps (12.2%)
+     - A result FIFO's ``valid`` into its column merge (``u_slice7``).
+       In run 08, 150.3 ps (12.8%).
    * - Both, ``shift``
      - 60%
      - 6,000 ps
@@ -308,8 +313,8 @@ Clock
 ``clk`` enters on the west edge at the spine. Its trunk runs along the
 spine to the eight slice clock pins and the top flops. The tree of the top
 is balanced against the insertion inside each slice, which the slice
-Liberty carries. The slice sign-off gives a clock latency of 183 ps at SS
-(run 08).
+Liberty carries. The slice sign-off gives a clock latency of 152 ps at SS
+(run 09).
 
 The port budgets count from the mean clock arrival at the port
 registers, so the chip clock tree should reach the registers of the port
@@ -321,19 +326,19 @@ arrival at the port registers from above.
 =======  ==============  ========  =======================
 Corner   Insertion       Skew      Trunk to slice pins
 =======  ==============  ========  =======================
-SS       374.0 ps        41.8 ps   169.4 ps
-TT       299.0 ps        33.1 ps   138.2 ps
-FF       261.5 ps        31.7 ps   123.3 ps
+SS       322.7 ps        33.5 ps   164.7 ps
+TT       261.9 ps        34.9 ps   137.4 ps
+FF       231.6 ps        40.9 ps   123.8 ps
 Limit    595 ps          100 ps    300 ps
 =======  ==============  ========  =======================
 
-These are run 08's flat figures from ``make handoff`` (the same script as
+These are run 09's flat figures from ``make handoff`` (the same script as
 ``make clock-insertion``), from the
 ``clk`` port to every flop and register-file clock pin of both levels, on
 the late side of the derates. The top sign-off, with the slices as
-their Liberty, gives a clock latency of 343 ps at SS, the registers on
-port paths within 11.0 ps of their mean arrival, and a clock slew of
-39.5 ps against 60 ps (run 08). The clock uncertainty in every SDC is
+their Liberty, gives a clock latency of 289 ps at SS, the registers on
+port paths within 5.8 ps of their mean arrival, and a clock slew of
+37.5 ps against 60 ps (run 09). The clock uncertainty in every SDC is
 35 ps for setup and 10 ps for hold.
 
 Resets
@@ -407,13 +412,22 @@ Shift                       ``scan_en`` at 1, both clocks at 10 ns
                             (100 MHz), mode ``shift``
 Port budget                 4,000 ps in and out
 Clock gates                 test enable on ``scan_en``
-Flat shift setup, SS        +5,357.0 ps (run 08)
-Flat shift hold, SS / FF    +28.2 / +10.3 ps (run 08)
+Flat shift setup, SS        +5,419.7 ps (run 09)
+Flat shift hold, SS / FF    +26.7 / +10.1 ps (run 09)
 Scan flush                  2 slice chains and 17 top chains pass
-                            (run 08, ``make scan-flush``)
-Chain length                6,815 or 6,816 flops (0 to 15),
+                            (run 09, ``make scan-flush``)
+Chain length                4,132 or 4,133 flops (0 to 15): 3,595
+                            in the slice and 537 or 538 in the top;
                             87 flops (16)
+Shift cycles a pattern      4,133, which is 41.3 us at 100 MHz (6,816
+                            and 68.2 us in release 1.0)
 ==========================  ======================================
+
+A pattern shifts for as many cycles as the longest chain holds flops, and
+the next pattern's load overlaps the last one's unload. The chains of
+``clk`` differ by one flop at most. Chain 16 is short because the
+``reg_clk`` domain holds only the register port's 87 flops, and no chain
+mixes clocks.
 
 Capture runs with ``scan_en`` at 0, which mode ``func`` times at the full
 clock rate. Each mode holds ``scan_en`` constant, so nothing times it as
@@ -431,11 +445,18 @@ views still show ``scan_out`` arcs, which mode ``func`` does not time.
 ``make handoff-arcs`` checks the shift views against flat timing of both
 levels in mode ``shift`` at every corner. It fails unless all 34 scan
 ports are timed in both and every setup, hold and clock-to-output figure
-agrees within 1 ps, the bar of the standalone SDC check. A larger gap
-points to a missing or changed path rather than to the interpolation of
-the model's tables. The widest gap was 0.69 ps, on the clock-to-output
-of ``scan_out[1]`` at the typical corner (``make handoff-arcs`` on a
-rebuild of release 1.0, whose func rows match run 08's).
+agrees within 1 ps, the bar of the standalone SDC check. On a rebuild of
+release 1.0 the widest gap was 0.69 ps. On release 1.1 the check fails:
+three of the 204 scan-port arcs lie beyond the bar, the hold of
+``scan_in[11]`` at SS by 1.58 ps (the view asks for more than flat
+timing), the setup of ``scan_in[4]`` at SS by 1.3 ps (the view asks for
+less) and the hold of ``scan_in[0]`` at TT by 1.1 ps (run 09). Every
+other arc agrees within 1 ps, and every scan port is timed in both. The
+views time each slice through its own Liberty, whose tables add to the
+top's, which is the likely cause; it was not traced further. The miss
+stands in ``tb/pending``. Against the 4,000 ps shift budgets the gaps are
+small, but the chip team should allow 2 ps on the scan ports when it
+times shift from these views.
 
 Power
 -----
@@ -464,25 +485,25 @@ inside a slice.
      - ``flow/top/settings.tcl``
    * - Bumps
      - One array for each rail at 50 um pitch, the VSS array 25 um off
-       the VDD array in x and y, pads of 16 um. That is 81 VDD and 64 VSS
-       bumps on this die.
+       the VDD array in x and y, pads of 16 um. That is 64 VDD and 49 VSS
+       bumps on this die (81 and 64 on release 1.0's die).
      - ``flow/top/bumps.tcl``
    * - Power, workload
-     - 570 mW for the block, of which the eight slices make up 553 mW
-       at 69.1 mW each (slice sign-off)
-     - run 08
+     - 613 mW for the block, of which the eight slices make up 596 mW
+       at 74.5 mW each (slice sign-off). Release 1.0 gave 570 mW.
+     - run 09
    * - Current on each rail
-     - 0.81 A at the typical corner's 0.7 V. The largest current in
-       one segment of the grid is 4.8 mA on VDD and 2.5 mA on VSS
-     - run 08
+     - 0.88 A at the typical corner's 0.7 V. The largest current in
+       one segment of the grid is 3.4 mA on VDD and 3.8 mA on VSS
+     - run 09
    * - Static drop, top mesh
-     - 0.52% (VDD), 0.83% (VSS) (limit 2.3%)
-     - run 08
+     - 1.00% (VDD), 0.85% (VSS) (limit 2.3%)
+     - run 09
    * - Static drop, slice
-     - 0.648% (limit 0.7%)
-     - run 08
+     - 0.643% (limit 0.7%)
+     - run 09
 
-Added together, the worst drops give at most 1.48% from bump to cell,
+Added together, the worst drops give at most 1.64% from bump to cell,
 within the 3% of the block. The drop is static and the power leaves out
 glitches. The current on each rail is the block's power over the supply,
 and the segment currents come from the sign-off's static analysis.
@@ -497,7 +518,7 @@ cycles are kept for repeater stages. By the pipeline of the specification, a
 retransmit request on an idle controller is valid 12 cycles after its
 acknowledgment is accepted, and it has no limit of its own. With
 requests spread evenly over the flows, the block sustained 3.917 events
-a cycle (run 08, target 3.6).
+a cycle (run 09, target 3.6), as in release 1.0.
 
 Usage rules
 -----------
@@ -530,30 +551,53 @@ interface document, which are summarised here.
 Traffic that breaks these rules gives undefined results, but the
 controller does not hang or lose its ports.
 
+Release 1.1 against 1.0
+-----------------------
+
+Release 1.1 moves each slice's flow state from flip-flops into an eighth
+register file and cuts the slice queue to the 16 events that its slot
+count can fill. Ports, pins, budgets, modes and the cycle behaviour at the
+ports are those of release 1.0.
+
+==================================  =====================  =====================
+Figure                              1.0 (run 08)           1.1 (run 09)
+==================================  =====================  =====================
+Cells placed, flat                  389,688                319,515
+Register files                      56                     64
+Slice outline                       93.85 x 187.65 um      82.24 x 164.70 um
+Die                                 419.9 x 436.3 um       371.5 x 391.0 um
+Power in the workload, block        570 mW                 613 mW
+Setup / hold, flat                  +27.9 / +9.6 ps        +25.6 / +10.1 ps
+IR drop, slice / top VDD / top VSS  0.648 / 0.52 / 0.83%   0.643 / 1.00 / 0.85%
+Clock insertion, SS                 374.0 ps               322.7 ps
+Clock skew, SS                      41.8 ps                33.5 ps
+Shift cycles a pattern              6,816                  4,133
+==================================  =====================  =====================
+
 Not checked
 -----------
 
-The sign-off and the checks of run 08 leave these open.
+The sign-off and the checks of run 09 leave these open.
 
-* The top drc runs the kit deck on 370 of the 1,848 windows of the die in
-  each draw. Run 08 ran the release's draw and two further seeds, all
-  clean, which together cover 697 of the 1,848 windows. LVS traces metal and
-  vias to the cells' pins and extracts no devices, since the kit has no
-  LVS deck.
+* The drc runs the kit deck on a fifth of the windows in each draw. Run
+  09 ran the release's draw and two further seeds at both levels, all
+  clean. They cover 541 of the top's 1,520 windows and 79 of the
+  slice's 153. LVS traces metal and vias to the cells' pins and extracts
+  no devices, since the kit has no LVS deck.
 * The top was signed off with the slice Liberty. Flat timing of both
   levels is the own check of ``make handoff`` and ``make flat-timing``,
   which the sign-off does not run.
-* Setup margin is thin, +27.9 ps flat and +36.2 ps in the slice
-  sign-off, both on the scanner's hole registers. Hold is +9.2 to
-  +10.3 ps at FF. The static drop of 0.648% in the slice is close to its
+* Setup margin is thin, +25.6 ps flat and +32.6 ps in the slice
+  sign-off, on the selection into the decision FIFO. Hold is +9.8 to
+  +10.1 ps at FF. The static drop of 0.643% in the slice is close to its
   0.7%.
 * The register file is timed from a typical view and has no layout, and
   the slow and fast parasitics are the same extraction (see Views and
-  corners).
+  corners). Its power sets most of the slice's, so the power and the drop
+  are estimates.
 * The Liberty writer drops exceptions with ``-through`` or ``-to``, so a
-  view may be tighter than its constraints. The func views' hold
-  requirements lie up to 5.3 ps above flat timing (run 08), and the
-  port-arc check holds the func views to no tolerance. The top's
+  view may be tighter than its constraints. The port-arc check holds the
+  shift views to 1 ps and the func views to no tolerance. The top's
   abstract was read back but not routed against.
 * The standalone SDCs keep the constraints' Tcl variables and
   ``delete_from_list``, so they are written for OpenSTA.
@@ -561,8 +605,8 @@ The sign-off and the checks of run 08 leave these open.
   cycle. The 3.6 target holds for flows spread evenly.
 * The cursor and limit rules rely on usage rule 4 (PSNs within 2,048 of
   the floor).
-* The cell count is about 1.8 times the estimate of the plan, and the
-  locked ``cells`` limits (48,000 slice, 32,000 top) are twice the
-  estimates of the requirements. Nothing fails on them.
+* The cell count is about 1.5 times the estimate of the plan as placed,
+  and the locked ``cells`` limits (48,000 slice, 32,000 top) are twice
+  the estimates of the requirements. Nothing fails on them.
 * ``scan_en`` is not timed as a switching signal, and no test patterns
   were generated.
