@@ -523,6 +523,10 @@ Sizes and margins
 -----------------
 
 The figures below come from the runs named with them (see ``runs/``).
+This specification describes release 1.1 (commit eb6ecff, run 09), which
+moved the flow state into a register file and cut the slice queue.
+Release 1.0 (commit 02d7744, run 08) had the flow state in flip-flops and
+a queue of 20 events, with the same behaviour at the ports.
 
 Cells. The plan estimated 24,000 cells a slice and 16,000 at the top.
 Trial synthesis of release 1.0 (run 01) gave 37,940 a slice at
