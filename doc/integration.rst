@@ -452,11 +452,13 @@ three of the 204 scan-port arcs lie beyond the bar, the hold of
 timing), the setup of ``scan_in[4]`` at SS by 1.3 ps (the view asks for
 less) and the hold of ``scan_in[0]`` at TT by 1.1 ps (run 09). Every
 other arc agrees within 1 ps, and every scan port is timed in both. The
-views time each slice through its own Liberty, whose tables add to the
-top's, which is the likely cause; it was not traced further. The miss
-stands in ``tb/pending``. Against the 4,000 ps shift budgets the gaps are
-small, but the chip team should allow 2 ps on the scan ports when it
-times shift from these views.
+gaps come from the slice's own Liberty. At its scan inputs it asks for 1.2
+to 1.6 ps more hold and 0.9 to 1.3 ps less setup than the slice's netlist
+does at SS, and a session of the top's netlist with the slice Liberty
+gives the top view's figures within 0.15 ps, while its scan outputs equal
+flat timing. The miss stands in ``tb/pending``. Against the 4,000 ps shift
+budgets the gaps are small, but the chip team should allow 2 ps on the
+scan ports when it times shift from these views.
 
 Power
 -----

@@ -397,9 +397,13 @@ sets itself:
 
 The other 201 scan-port arcs agree within 1 ps, and every scan port is
 timed in both the view and flat timing. On the rebuild of release 1.0 the
-widest gap had been 0.69 ps. The top's view times each slice through the
-slice's own Liberty, whose tables then add their error to the top's, which
-is the likely cause; it was not traced further. A view written from a
+widest gap had been 0.69 ps. A third session, the top's netlist and
+parasitics with the slices by their slow Liberty in place of their
+netlists (``scripts/port_arcs.tcl`` so edited, not committed), gave every
+scan input within 0.15 ps of the top's view and every scan output equal
+to flat timing. So the gap comes from the slice's own view, which at its
+scan inputs asks for 1.2 to 1.6 ps more hold and 0.9 to 1.3 ps less setup
+than its netlist at SS. The other corners were not split so. A view written from a
 session with both netlists instead, tried once on the slow corner, gave
 gaps of about 25 ps and was dropped. The miss stands in ``tb/pending``,
 and the bar is left as it is. Since the check stopped ``make handoff``

@@ -69,10 +69,12 @@ levels with extracted parasitics, all eight slices in place.
   release 1.1. Three of the 204 scan-port arcs of the top's shift views
   differ from flat timing by more than its 1 ps bar (widest 1.58 ps, the
   hold of `scan_in[11]` at SS; one of the three, the setup of
-  `scan_in[4]`, is on the optimistic side by 1.3 ps). The views time each
-  slice through its own Liberty, which is the likely cause, not traced
-  further. The sign-off command does not run this check, so both levels
-  still pass it with the release bars.
+  `scan_in[4]`, is on the optimistic side by 1.3 ps). The cause is the
+  slice's own Liberty: at its scan inputs it asks for 1.2 to 1.6 ps more
+  hold and 0.9 to 1.3 ps less setup than its netlist does at SS, and a session
+  of the top's netlist with the slice Liberty reproduces the top's view
+  within 0.15 ps. The sign-off command does not run this check, so both
+  levels still pass it with the release bars.
 * Power rose with the register file: 74.5 mW a slice against 69.1 mW in
   release 1.0. The eighth register file costs about 7.7 mW at its model's
   typical power plus the 3 mW that the limits add, more than the gated
