@@ -26,7 +26,10 @@ Views and corners
 
 ``make handoff`` builds both levels from RTL to GDS, as ``make
 finish-top`` does, and writes the views into ``build/handoff/spray_slice``
-and ``build/handoff/spray_top``.
+and ``build/handoff/spray_top``. The files are copied ahead of the checks.
+On release 1.1 the port-arc check fails (see Scan), so ``make -k
+handoff`` writes the package and every report, and the target still
+fails.
 
 .. list-table::
    :header-rows: 1
