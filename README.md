@@ -149,9 +149,10 @@ stage's database in `build/`:
 * unit tests and probes: `bypass-probe` (the flow-state read assertion
   seen to fail), `queue-full` and `queue-full-probe` (a full slice queue),
   `flow-rows` and `flow-rows-probe` (every address and bit of the flow
-  state and the cursor)
-* hand-off: `handoff`, and its parts `handoff-sdc handoff-check
-  handoff-flat handoff-arcs`
+  state and the cursor), `port-trace` and `port-trace-probe` (port traces
+  of the bench's runs against release 1.0, `TRACE_REF`)
+* hand-off: `handoff`, and its parts `handoff-files handoff-sdc
+  handoff-check handoff-flat handoff-arcs`
 * `model` runs the protocol models (outside CI, needs the `rumur` package).
 
 The ECO stage (`flow/eco.tcl`) starts from the routed database of either
@@ -164,8 +165,8 @@ added, resized or moved cell and every changed net is listed in
 the same database.
 
 `make finish-top` builds both levels from RTL to GDS, with the slice's
-views, in about 3.5 minutes on 8 threads (run 09). `make signoff` is the release
-run: it builds both levels, runs the sign-off command whole with its
+views, in about 3.5 minutes on 8 threads (run 09). `make signoff` is the
+release run: it builds both levels, runs the sign-off command whole with its
 release bars on the slice (`-j 8`) and then on the top (`-j 12`), then
 the own checks. A release compares its figures with `runs/signoff.csv`,
 which a run with `--record` renews. In run 09 the slice's release run
@@ -174,16 +175,16 @@ took 13 minutes and the top's 23 minutes, after a build of 3.5 minutes.
 `make handoff` fills `build/handoff/` from the final layouts of both
 levels: the GDS, netlists, parasitics, abstracts and Liberty (slow,
 typical and fast, and for the top also of mode `shift`) of both levels,
-the project SDCs, a standalone SDC for
-each level, mode and corner with the clock arrival folded into every port
-delay, the flat timing reports with a summary of each slice's boundary
+the project SDCs, a standalone SDC for each level, mode and corner with
+the clock arrival folded into every port delay, the flat timing reports with a summary of each slice's boundary
 paths against its budget, and a table of the top's Liberty beside flat
 timing. `handoff-check` fails unless the standalone SDCs give the same
 worst setup and hold slacks and every port's slack as the project's within
 1 ps, and `handoff-arcs` fails unless the top's shift views time every
-scan port within 1 ps of flat timing. The integration notes (`doc/integration.rst`) describe the views.
-The whole-die timing sessions take about 6.5 GB each and run two at a
-time.
+scan port within 1 ps of flat timing, which it does not on release 1.1
+(open item above; `make -k handoff` still writes the package). The
+integration notes (`doc/integration.rst`) describe the views. The
+whole-die timing sessions take about 6.5 GB each and run two at a time.
 
 ## Continuous integration
 
