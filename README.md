@@ -208,12 +208,13 @@ shift uncertainty lowered to 5 ps in a clone of 7f906bc: exit status 2).
 The placed slice and the top's netlist are the same at CI's thread counts
 as at the default 4, so CI judges what `make` builds.
 
-The last clean-clone run, at commit cad60e5 (release 1.1 with its
-documents) with `bash .ci/run` and an empty HOME, passed in 9.9 minutes
-(load 7.8 at the start, with a drc run of 3 threads beside it). Its lanes
-took 594 s (top function run), 389 s (slice function run) and 50 + 157 +
-145 s (slice placement, slice early sign-off beside the own checks of
-92 s, top early sign-off). The top's function run is now the longest
+The last clean-clone run, at commit b2f678a (release 1.1 with its
+documents) with `bash .ci/run` and an empty HOME, passed in 9.7 minutes
+on an otherwise idle machine. Its lanes took 579 s (top function run),
+369 s (slice function run) and 45 + 147 + 138 s (slice placement, slice
+early sign-off beside the own checks of 84 s, top early sign-off). An
+earlier run at cad60e5, with a drc run of 3 threads beside it (load 7.8
+at the start), took 9.9 minutes. The top's function run is now the longest
 lane. Release 1.0's CI took 16.0 minutes on an idle machine and 26.5 to
 32.5 minutes with other jobs beside it (run 08), so the time follows the
 load.
