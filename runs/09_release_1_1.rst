@@ -214,8 +214,8 @@ Clock skew, SS / TT / FF            41.8 / 33.1 / 31.7 ps  33.5 / 34.9 / 40.9 ps
 SLVT share, slice / top / flat      9.3 / 2.7 / 8.7%       8.3 / 2.7 / 7.6%
 Scan chains 0 to 15 / 16            6,815 to 6,816 / 87    4,132 to 4,133 / 87
 Shift cycles a pattern              6,816                  4,133
-CI, clean clone                     16.0 min (idle)        9.9 min (cad60e5,
-                                                           load 7.8)
+CI, clean clone                     16.0 min (idle)        9.7 min (b2f678a,
+                                                           idle)
 ==================================  =====================  =====================
 
 Cycles at the ports. ``make port-trace`` (commit c88c555) runs the
