@@ -30,10 +30,18 @@ below.
 
 ## Targets and results
 
-Release 1.1 figures come from run 09: the release sign-off at commit
-eb6ecff, and `make handoff`, the own checks and the clean-clone CI run on
-the same layouts. Release 1.0 figures come from run 08. "Flat" means both
-levels with extracted parasitics, all eight slices in place.
+Release 1.1 figures come from run 09: the release sign-off and the own
+checks of `make signoff` at commit eb6ecff, `make handoff` and the drc
+seeds in a clone at commit 8be27e4 with the same layouts (equal DEFs), the
+port traces at commit ccad635 and the clean-clone CI run at commit
+b2f678a. Release 1.0 figures come from run 08 (commit 02d7744). "Flat"
+means both levels with extracted parasitics, all eight slices in place.
+
+Closed: both levels pass the sign-off whole with the release bars, every
+own check of `make signoff` passes, and the ports keep release 1.0's
+cycles. Open: one own check of the hand-off, `make handoff-arcs`, which
+stands in `tb/pending`, and the weaknesses listed below, none of which
+fails a sign-off check.
 
 | Target | Limit | 1.0 (run 08) | 1.1 (run 09) | Where |
 |---|---|---|---|---|
