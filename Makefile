@@ -252,6 +252,43 @@ bypass-probe:
 	elif grep -q 'flow_state_read' $(PROBE_BUILD)/simulation.log; then echo "bypass-probe PASS: the check stopped the run"; \
 	else tail -5 $(PROBE_BUILD)/simulation.log; echo "bypass-probe FAIL: the run stopped for another reason"; exit 1; fi
 
+# The register-file access checks seen to fail: the bench on a copy of the RTL whose open request
+# writes only its one bitmap word must stop on macro_write_clocked, on a copy whose transmit
+# request reads no register file on macro_read_clocked, and on a copy whose read gate is always
+# enabled on read_port_enabled
+ACCESS_PROBE_BUILD ?= build/access_probe
+ACCESS_PROBES = write read gate
+
+access-probe:
+	rm -rf $(ACCESS_PROBE_BUILD)
+	failed=0; \
+	for probe in $(ACCESS_PROBES); do \
+	    folder=$(ACCESS_PROBE_BUILD)/$$probe; mkdir -p $$folder/rtl; \
+	    cp $(RTL) $(wildcard rtl/models/*.sv) $$folder/rtl/; \
+	    case $$probe in \
+	        write) file=spray_path_update.sv; check=macro_write_clocked; \
+	            from='= open_request | psn[7:6]'; to='= psn[7:6]';; \
+	        read) file=spray_issue.sv; check=macro_read_clocked; \
+	            from='issue & (head_event.is_ack | ~head_event.open)'; to='issue & head_event.is_ack';; \
+	        gate) file=spray_sram.sv; check=read_port_enabled; \
+	            from='.enable(read_enable),'; to='.enable(1'"'"'b1),';; \
+	    esac; \
+	    $(call python_check,-c) "import sys; path = sys.argv[1]; text = open(path).read(); \
+	        cut = text.replace(sys.argv[2], sys.argv[3]); \
+	        sys.exit('enable term not found') if text.count(sys.argv[2]) != 1 else open(path, 'w').write(cut)" \
+	        $$folder/rtl/$$file "$$from" "$$to" || { failed=1; continue; }; \
+	    printf '%s\n' $$folder/rtl/$(notdir $(PACKAGE)) \
+	        $(filter-out %/$(notdir $(PACKAGE)),$(addprefix $$folder/rtl/,$(notdir $(RTL) $(wildcard rtl/models/*.sv)))) \
+	        $$(cat tb/spray_tb.f) > $$folder/run.f; \
+	    $(call simulate,$$folder/run.f,spray_tb,$$folder/simulation.log,$(PROBE_TEST)); status=$$?; \
+	    grep -m 2 "$$check" $$folder/simulation.log; \
+	    if [ $$status = 0 ]; then echo "$$probe: the run passed"; failed=1; \
+	    elif grep -q "$$check" $$folder/simulation.log; then echo "$$probe: the check stopped the run"; \
+	    else tail -5 $$folder/simulation.log; echo "$$probe: the run stopped for another reason"; failed=1; fi; \
+	done; \
+	[ $$failed = 0 ] && echo "access-probe PASS" || echo "access-probe FAIL"; \
+	exit $$failed
+
 # The slice queue filled to its depth behind the dispatch's slot count, then drained in order
 # under random issue stalls
 QUEUE_BUILD ?= build/queue_full
@@ -373,7 +410,7 @@ port-trace-probe:
 	    echo "port-trace-probe PASS: $$(grep -c 'differs at line' $(TRACE_PROBE_BUILD)/make.log) traces differ"; \
 	else tail -5 $(TRACE_PROBE_BUILD)/make.log; echo "port-trace-probe FAIL: the comparison stopped for another reason"; exit 1; fi
 
-.PHONY: scan-flush xcheck bypass-probe queue-full queue-full-probe flow-rows flow-rows-probe \
+.PHONY: scan-flush xcheck bypass-probe access-probe queue-full queue-full-probe flow-rows flow-rows-probe \
 	port-trace port-trace-probe
 
 # Cell counts

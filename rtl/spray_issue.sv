@@ -16,6 +16,7 @@ module spray_issue
   input  logic [3:0]     dec_space,
   input  logic [3:0]     rtx_space,
   output logic           issue,
+  output logic           macro_read,
 
   output logic           read_valid,
   output event_t         read_event,
@@ -50,6 +51,9 @@ module spray_issue
   assign decision_room = dec_space > transmit_pending;
   assign retransmit_room = rtx_space > ack_pending;
   assign issue = init_done & head_valid & (head_event.is_ack ? retransmit_room : decision_room);
+
+  // An open request starts from the initial state and reads no register file
+  assign macro_read = issue & (head_event.is_ack | ~head_event.open);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -50,6 +50,7 @@ module spray_path_update
   output logic [7:0]                 new_base_rtt,
   output logic [11:0]                new_floor,
   output logic [11:0]                new_limit,
+  output logic [MACROS-1:0]          new_words,
 
   output logic                       dec_push,
   output result_t                    dec_result,
@@ -387,6 +388,20 @@ module spray_path_update
     assign hit = psn[7:0] == 8'(position);
     assign new_bitmap[position] = hit ? (set_bit | (bitmap[position] & ~clear_bit)) : bitmap[position];
   end
+
+  // Words to write back
+  // An event changes the entries of its acknowledged or avoided path and of the path that it
+  // takes, and one bitmap bit. An open request writes every word.
+  for (genvar macro = 0; macro < SCOREBOARD_MACROS; macro++) begin : g_entry_words
+    assign new_words[macro] = open_request | path[PATH_BITS-1:1] == (PATH_BITS - 1)'(macro)
+                              | (~is_ack & update_path[PATH_BITS-1:1] == (PATH_BITS - 1)'(macro));
+  end
+
+  for (genvar macro = 0; macro < BITMAP_MACROS; macro++) begin : g_bitmap_words
+    assign new_words[SCOREBOARD_MACROS + macro] = open_request | psn[7:6] == 2'(macro);
+  end
+
+  assign new_words[MACROS-1] = 1'b1;
 
   // Decision
   assign flow = {update_event.addr, slice_id};

@@ -13,6 +13,7 @@ package spray_pkg;
   localparam int BITMAP_BITS = 256;
   localparam int SCOREBOARD_MACROS = PATHS / 2;
   localparam int BITMAP_MACROS = 4;
+  localparam int MACROS = SCOREBOARD_MACROS + BITMAP_MACROS + 1;
   localparam int LANES = 4;
   localparam int QUEUE_DEPTH = 16;
   localparam int READY_RESERVE = 8;

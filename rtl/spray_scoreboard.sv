@@ -5,12 +5,14 @@
 // write-back register. In the read cycle the macro data is replaced by the youngest of the update
 // output, the write-back register and the last write when one of them holds the same address. The
 // result goes into the read register for the selector and is then held two more cycles for the
-// update stage.
+// update stage. Each macro is clocked only for the reads and writes that need it: an open request
+// reads nothing, and a write-back writes only the words that its event can change.
 module spray_scoreboard
   import spray_pkg::*;
 (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       scan_en,
   input  logic [11:0]                weight_init,
   input  logic [7:0]                 rate_init,
 
@@ -18,6 +20,7 @@ module spray_scoreboard
   input  logic [6:0]                 read_addr,
 
   input  logic                       read_valid,
+  input  logic                       read_stage_open,
   input  logic [6:0]                 read_stage_addr,
 
   input  logic                       sweep_write,
@@ -25,6 +28,7 @@ module spray_scoreboard
 
   input  logic                       update_valid,
   input  logic [6:0]                 update_addr,
+  input  logic [MACROS-1:0]          update_words,
   input  path_entry_t [PATHS-1:0]    update_entries,
   input  logic [BITMAP_BITS-1:0]     update_bitmap,
   input  logic [7:0]                 update_rate,
@@ -71,7 +75,8 @@ module spray_scoreboard
   path_entry_t [PATHS-1:0] write_entries;
   logic [BITMAP_BITS-1:0] write_bitmap;
   logic [STATE_BITS-1:0] write_state;
-  logic write_enable;
+  logic [MACROS-1:0] wb_words;
+  logic [MACROS-1:0] write_enable;
   logic [6:0] write_addr;
 
   logic update_hit;
@@ -99,7 +104,7 @@ module spray_scoreboard
     assign init_entries[path].entropy_offset = 6'(path);
   end
 
-  assign write_enable = wb_valid | sweep_write;
+  assign write_enable = {MACROS{sweep_write}} | ({MACROS{wb_valid}} & wb_words);
   assign write_addr = sweep_write ? sweep_addr : wb_addr;
   assign write_entries = sweep_write ? init_entries : wb_entries;
   assign write_bitmap = sweep_write ? '1 : wb_bitmap;
@@ -111,36 +116,41 @@ module spray_scoreboard
 
     spray_sram u_sram (
       .clk(clk),
+      .scan_en(scan_en),
       .read_enable(read_enable),
       .read_addr(read_addr),
       .read_data(data),
-      .write_enable(write_enable),
+      .write_enable(write_enable[macro]),
       .write_addr(write_addr),
       .write_data({write_entries[2 * macro + 1], write_entries[2 * macro]})
     );
 
     assign macro_entries[2 * macro] = data[ENTRY_BITS-1:0];
     assign macro_entries[2 * macro + 1] = data[2 * ENTRY_BITS - 1:ENTRY_BITS];
+
   end
 
   for (genvar macro = 0; macro < BITMAP_MACROS; macro++) begin : g_bitmap
     spray_sram u_sram (
       .clk(clk),
+      .scan_en(scan_en),
       .read_enable(read_enable),
       .read_addr(read_addr),
       .read_data(macro_bitmap[WORD_BITS * macro +: WORD_BITS]),
-      .write_enable(write_enable),
+      .write_enable(write_enable[SCOREBOARD_MACROS + macro]),
       .write_addr(write_addr),
       .write_data(write_bitmap[WORD_BITS * macro +: WORD_BITS])
     );
+
   end
 
   spray_sram u_flow_state (
     .clk(clk),
+    .scan_en(scan_en),
     .read_enable(read_enable),
     .read_addr(read_addr),
     .read_data(macro_state),
-    .write_enable(write_enable),
+    .write_enable(write_enable[MACROS-1]),
     .write_addr(write_addr),
     .write_data({{(WORD_BITS - STATE_BITS){1'b0}}, write_state})
   );
@@ -210,6 +220,7 @@ module spray_scoreboard
 
   always_ff @(posedge clk) begin
     wb_addr <= update_addr;
+    wb_words <= update_words;
     wb_entries <= update_entries;
     wb_bitmap <= update_bitmap;
     wb_rate <= update_rate;
@@ -248,7 +259,7 @@ module spray_scoreboard
   end
 
   always_ff @(posedge clk) begin
-    state_check <= read_valid;
+    state_check <= read_valid & ~read_stage_open;
     if (update_valid && update_addr == read_stage_addr) begin
       state_expected <= {update_rate, update_base_rtt, update_floor, update_limit};
     end else if (wb_valid && wb_addr == read_stage_addr) begin
@@ -260,6 +271,64 @@ module spray_scoreboard
 
   flow_state_read : assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
     state_check |-> {read_rate, read_base_rtt, read_floor, read_limit} == state_expected);
+
+  // Clocked accesses
+  // Every word as the macros would hold it if each were written on every write-back. A read edge
+  // must have fetched the address whenever the read register takes macro data, and a write edge
+  // must have come with every write-back or sweep that changes a word.
+  logic [WORD_BITS-1:0] write_word [MACROS];
+  logic [MACROS-1:0] read_clocked;
+  logic [6:0] read_clocked_addr [MACROS];
+  logic [MACROS-1:0] write_clocked;
+  logic [6:0] write_clocked_addr [MACROS];
+
+  for (genvar macro = 0; macro < SCOREBOARD_MACROS; macro++) begin : g_scoreboard_access
+    assign write_word[macro] = {write_entries[2 * macro + 1], write_entries[2 * macro]};
+    assign read_clocked[macro] = g_scoreboard[macro].u_sram.read_clocked;
+    assign read_clocked_addr[macro] = g_scoreboard[macro].u_sram.read_clocked_addr;
+    assign write_clocked[macro] = g_scoreboard[macro].u_sram.write_clocked;
+    assign write_clocked_addr[macro] = g_scoreboard[macro].u_sram.write_clocked_addr;
+  end
+
+  for (genvar macro = 0; macro < BITMAP_MACROS; macro++) begin : g_bitmap_access
+    assign write_word[SCOREBOARD_MACROS + macro] = write_bitmap[WORD_BITS * macro +: WORD_BITS];
+    assign read_clocked[SCOREBOARD_MACROS + macro] = g_bitmap[macro].u_sram.read_clocked;
+    assign read_clocked_addr[SCOREBOARD_MACROS + macro] = g_bitmap[macro].u_sram.read_clocked_addr;
+    assign write_clocked[SCOREBOARD_MACROS + macro] = g_bitmap[macro].u_sram.write_clocked;
+    assign write_clocked_addr[SCOREBOARD_MACROS + macro] = g_bitmap[macro].u_sram.write_clocked_addr;
+  end
+
+  assign write_word[MACROS-1] = {{(WORD_BITS - STATE_BITS){1'b0}}, write_state};
+  assign read_clocked[MACROS-1] = u_flow_state.read_clocked;
+  assign read_clocked_addr[MACROS-1] = u_flow_state.read_clocked_addr;
+  assign write_clocked[MACROS-1] = u_flow_state.write_clocked;
+  assign write_clocked_addr[MACROS-1] = u_flow_state.write_clocked_addr;
+
+  logic [WORD_BITS-1:0] word_rows [MACROS][FLOWS_PER_SLICE];
+  logic macro_taken;
+  logic [MACROS-1:0] write_needed;
+  logic [6:0] write_needed_addr;
+
+  assign macro_taken = read_valid & ~read_stage_open & ~update_hit & ~wb_hit & ~last_hit;
+
+  always_ff @(posedge clk) begin
+    write_needed_addr <= write_addr;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      write_needed[macro] <= (sweep_write | wb_valid) && word_rows[macro][write_addr] !== write_word[macro];
+      if (sweep_write | wb_valid) begin
+        word_rows[macro][write_addr] <= write_word[macro];
+      end
+    end
+  end
+
+  for (genvar macro = 0; macro < MACROS; macro++) begin : g_access_check
+    macro_read_clocked : assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
+      macro_taken |-> read_clocked[macro] && read_clocked_addr[macro] == read_stage_addr)
+      else $error("register file %0d: read data taken without a clocked read of address %0d", macro, read_stage_addr);
+    macro_write_clocked : assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
+      write_needed[macro] |-> write_clocked[macro] && write_clocked_addr[macro] == write_needed_addr)
+      else $error("register file %0d: a write to address %0d came without a clocked write", macro, write_needed_addr);
+  end
 `endif
 
 endmodule

@@ -39,6 +39,7 @@ module spray_slice
   logic head_valid;
   event_t head_event;
   logic issue;
+  logic macro_read;
   logic read_valid;
   event_t read_event;
   logic sweep_write;
@@ -83,6 +84,7 @@ module spray_slice
   logic [7:0] new_base_rtt;
   logic [11:0] new_floor;
   logic [11:0] new_limit;
+  logic [MACROS-1:0] new_words;
   logic dec_push;
   result_t dec_push_result;
 
@@ -151,6 +153,7 @@ module spray_slice
     .dec_space(dec_space),
     .rtx_space(rtx_space),
     .issue(issue),
+    .macro_read(macro_read),
     .read_valid(read_valid),
     .read_event(read_event),
     .sweep_write(sweep_write),
@@ -181,16 +184,19 @@ module spray_slice
   spray_scoreboard u_scoreboard (
     .clk(clk),
     .rst(reset),
+    .scan_en(scan_en),
     .weight_init(config_word.weight_init),
     .rate_init(config_word.rate_init),
-    .read_enable(head_valid),
+    .read_enable(macro_read),
     .read_addr(head_event.addr),
     .read_valid(read_valid),
+    .read_stage_open(~read_event.is_ack & read_event.open),
     .read_stage_addr(read_event.addr),
     .sweep_write(sweep_write),
     .sweep_addr(sweep_addr),
     .update_valid(update_valid),
     .update_addr(update_event.addr),
+    .update_words(new_words),
     .update_entries(new_entries),
     .update_bitmap(new_bitmap),
     .update_rate(new_rate),
@@ -275,6 +281,7 @@ module spray_slice
     .new_base_rtt(new_base_rtt),
     .new_floor(new_floor),
     .new_limit(new_limit),
+    .new_words(new_words),
     .dec_push(dec_push),
     .dec_result(dec_push_result),
     .scan_valid(scan_valid),
