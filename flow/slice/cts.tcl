@@ -20,20 +20,19 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm clk] getNet]
 
-# Macros off the clock
-# The tree builder would give the register files a tree of their own, clocked well apart from the
-# flops, so their clock pins come off here and go on the register tree below.
-set macros {}
+# Macro gates off the clock
+# Each register-file port has a clock gate of its own. The tree builder would give the gates a
+# tree of their own, clocked well apart from the flops, so they come off here and go on the
+# register tree below.
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set pins {}
     foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] eq $clock_net} {
-            lappend pins $iterm
-            $iterm disconnect
-        }
+        if {![string match *clk [[$iterm getMTerm] getName]]} continue
+        set gate [[[$iterm getNet] getFirstOutput] getInst]
+        [$gate findITerm CLK] disconnect
+        lappend macro_gates $gate $iterm
     }
-    lappend macros $inst $pins
 }
 
 # Tree
@@ -64,15 +63,16 @@ while {[llength $nets]} {
     set nets $next
 }
 
-# Macros onto the register tree
-# Each macro gets a strong buffer of its own, fed from the same net as the nearest leaf buffer, so
-# that the macro is clocked about with the flops around it. The buffer stands halfway between that
-# leaf and the macro's clock pins: next to the macro it loads the shared feed net with a long wire,
-# and next to the leaf its own wire to the 50 fF of clock pins gets long.
-set macro_buffers {}
+# Macro gates onto the register tree
+# Each gate is fed from the same net as the leaf buffer nearest its macro pin, so that the pin is
+# clocked about with the flops around it, and stands halfway between that leaf and the pin. The
+# gate's own drive would give the pin's 25 fF a slow edge, so a buffer follows it.
+set gate_master [[ord::get_db] findMaster $macro_clock_gate]
+set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set gate_pins {}
 set index 0
-foreach {inst pins} $macros {
-    lassign [[lindex $pins 0] getAvgXY] found x y
+foreach {gate pin} $macro_gates {
+    lassign [$pin getAvgXY] found x y
     set nearest ""
     set nearest_distance Inf
     foreach leaf $leaf_buffers {
@@ -83,28 +83,35 @@ foreach {inst pins} $macros {
             set nearest_distance $distance
         }
     }
-    set master [[ord::get_db] findMaster $macro_clock_buffer]
-    set buffer [odb::dbInst_create $block $master clkbuf_macro_$index]
+    $gate swapMaster $gate_master
+    [$gate findITerm CLK] connect [[$nearest findITerm A] getNet]
+    lassign [$nearest getLocation] leaf_x leaf_y
+    $gate setLocation [expr {($leaf_x + $x) / 2}] [expr {($leaf_y + $y) / 2}]
+    $gate setPlacementStatus PLACED
+
+    set gated_net [$pin getNet]
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
     set net [odb::dbNet_create $block clknet_macro_$index]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    $gated_net setSigType CLOCK
+    $pin disconnect
+    [$buffer findITerm A] connect $gated_net
     [$buffer findITerm Y] connect $net
-    foreach pin $pins { $pin connect $net }
-    lassign [$nearest getLocation] leaf_x leaf_y
+    $pin connect $net
     $buffer setLocation [expr {($leaf_x + $x) / 2}] [expr {($leaf_y + $y) / 2}]
     $buffer setPlacementStatus PLACED
-    lappend macro_buffers $buffer [lmap pin $pins { get_pins [$inst getName]/[[$pin getMTerm] getName] }]
+    lappend gate_pins $gate [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
     incr index
 }
 
-# A macro far from its leaf comes late by its wire. Such a buffer is fed a level higher where
-# that brings the macro nearer the flops' mean arrival at the slow corner.
+# A pin far from its leaf comes late by its wire. Such a gate is fed a level higher where that
+# brings the pin nearer the flops' mean arrival at the slow corner.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set target [lindex [clock_arrival [flop_clock_pins] slow] 2]
-foreach {buffer pins} $macro_buffers {
-    set arrival [lindex [clock_arrival $pins slow] 2]
-    set input [$buffer findITerm A]
+foreach {gate pin} $gate_pins {
+    set arrival [lindex [clock_arrival $pin slow] 2]
+    set input [$gate findITerm CLK]
     set feed [$input getNet]
     set upper ""
     foreach iterm [$feed getITerms] {
@@ -116,7 +123,7 @@ foreach {buffer pins} $macro_buffers {
         $input disconnect
         $input connect $upper
         estimate_parasitics -placement
-        set higher [lindex [clock_arrival $pins slow] 2]
+        set higher [lindex [clock_arrival $pin slow] 2]
         if {abs($higher - $target) < abs($arrival - $target)} {
             set feed $upper
             set arrival $higher
@@ -125,8 +132,8 @@ foreach {buffer pins} $macro_buffers {
             $input connect $feed
         }
     }
-    puts [format "%s: fed from %s, mean arrival %.1f ps at the slow corner against the flops' %.1f" \
-        [$buffer getName] [$feed getName] $arrival $target]
+    puts [format "%s: fed from %s, arrival %.1f ps at the slow corner against the flops' mean %.1f" \
+        [get_full_name $pin] [$feed getName] $arrival $target]
 }
 
 # Chains along the tree

@@ -72,6 +72,10 @@ set place_density 0.62
 set clock_wire_layer M5
 set setup_margin 20
 set hold_margin 10
+# Register-file gates, and how much earlier than the flops their clock comes after the tree
+# (72 ps at the slow corner in the first built tree: the gate and its buffer, and a leaf)
+set macro_gates {*u_read_gate.u_icg *u_write_gate.u_icg}
+set macro_gate_earliness 70
 
 # Clock tree
 # SLVT clock buffers and a root no larger than BUFx16f keep insertion under 220 ps at the slow
@@ -79,8 +83,9 @@ set hold_margin 10
 set cts_buffers {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_gates {ICGx2_ASAP7* ICGx3_ASAP7* ICGx4_ASAP7* ICGx5_ASAP7*}
-# The register file loads its clock with 25 fF a pin, rclk and wclk both.
-set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+# Each register-file port's gate drives a buffer, which takes the pin's 25 fF.
+set macro_clock_gate ICGx2_ASAP7_75t_SL
+set macro_clock_buffer BUFx8_ASAP7_75t_SL
 set cts_max_skew 25
 set cts_max_slew 50
 
