@@ -42,3 +42,8 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.0]
+
+# Workload power, about 20% below release 1.1's 74.5 mW
+[[goal]]
+figure = "power_mw"
+max = 59.0

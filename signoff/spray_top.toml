@@ -110,3 +110,8 @@ scheme = "static"
 from = ["scan_in"]
 modes = ["func"]
 reason = "scan inputs reach only the scan flops' SI pins, which functional mode does not select"
+
+# Workload power of the block, eight slices and the top's own, about 20% below release 1.1's 613 mW
+[[goal]]
+figure = "power_mw"
+max = 490.0
