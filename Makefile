@@ -292,7 +292,8 @@ access-probe:
 # The slice queue filled to its depth behind the dispatch's slot count, then drained in order
 # under random issue stalls
 QUEUE_BUILD ?= build/queue_full
-QUEUE_RTL ?= $(PACKAGE) rtl/spray_reset_seen.sv rtl/spray_dispatch.sv rtl/spray_slice_queue.sv
+QUEUE_RTL ?= $(PACKAGE) rtl/spray_reset_seen.sv rtl/spray_dispatch.sv rtl/spray_slice_queue.sv \
+	rtl/spray_clock_gate.sv $(wildcard rtl/models/ICG*.sv)
 QUEUE_BENCH = tests/queue/queue_full_tb.sv
 
 queue-full queue-full-probe: SIM_THREADS = 1

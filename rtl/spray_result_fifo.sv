@@ -7,6 +7,7 @@ module spray_result_fifo
 ) (
   input  logic       clk,
   input  logic       rst,
+  input  logic       scan_en,
   input  logic       push_valid,
   input  result_t    push_result,
   output logic [3:0] space,
@@ -49,12 +50,23 @@ module spray_result_fifo
     return pointer == POINTER_BITS'(DEPTH - 1) ? '0 : pointer + 1'b1;
   endfunction
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < DEPTH; slot++) begin
-      if (store && write_q == POINTER_BITS'(slot)) begin
-        entry_q[slot] <= push_result;
-      end
+  // Each entry has its own clock gate, so its flops need no load enable
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
+    logic entry_clk;
+    result_t entry;
+
+    spray_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(store && write_q == POINTER_BITS'(slot)),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= push_result;
     end
+
+    assign entry_q[slot] = entry;
   end
 
   result_t oldest;

@@ -20,6 +20,8 @@ module spray_scoreboard
   input  logic [6:0]                 read_addr,
 
   input  logic                       read_valid,
+  input  logic                       score_valid,
+  input  logic                       choose_valid,
   input  logic                       read_stage_open,
   input  logic [6:0]                 read_stage_addr,
 
@@ -162,7 +164,51 @@ module spray_scoreboard
   assign wb_hit = wb_valid && wb_addr == read_stage_addr;
   assign last_hit = last_valid && last_addr == read_stage_addr;
 
-  always_ff @(posedge clk) begin
+  // Stage registers
+  // Each stage register is clocked only when its stage holds an event, through a gate of its own.
+  // Its data is read only with that stage's valid, so the flops need no load enable.
+  logic read_clk;
+  logic carry_clk;
+  logic held_clk;
+  logic wb_clk;
+  logic last_clk;
+
+  spray_clock_gate u_read_register_gate (
+    .clk(clk),
+    .enable(read_valid),
+    .scan_en(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  spray_clock_gate u_carry_register_gate (
+    .clk(clk),
+    .enable(score_valid),
+    .scan_en(scan_en),
+    .gated_clk(carry_clk)
+  );
+
+  spray_clock_gate u_held_register_gate (
+    .clk(clk),
+    .enable(choose_valid),
+    .scan_en(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  spray_clock_gate u_wb_register_gate (
+    .clk(clk),
+    .enable(update_valid),
+    .scan_en(scan_en),
+    .gated_clk(wb_clk)
+  );
+
+  spray_clock_gate u_last_register_gate (
+    .clk(clk),
+    .enable(wb_valid),
+    .scan_en(scan_en),
+    .gated_clk(last_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (update_hit) begin
       read_entries <= update_entries;
       read_bitmap <= update_bitmap;
@@ -192,13 +238,16 @@ module spray_scoreboard
   end
 
   // Held through the two selection stages
-  always_ff @(posedge clk) begin
+  always_ff @(posedge carry_clk) begin
     carry_entries <= read_entries;
     carry_bitmap <= read_bitmap;
     carry_rate <= read_rate;
     carry_base_rtt <= read_base_rtt;
     carry_floor <= read_floor;
     carry_limit <= read_limit;
+  end
+
+  always_ff @(posedge held_clk) begin
     held_entries <= carry_entries;
     held_bitmap <= carry_bitmap;
     held_rate <= carry_rate;
@@ -218,7 +267,7 @@ module spray_scoreboard
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge wb_clk) begin
     wb_addr <= update_addr;
     wb_words <= update_words;
     wb_entries <= update_entries;
@@ -227,6 +276,9 @@ module spray_scoreboard
     wb_base_rtt <= update_base_rtt;
     wb_floor <= update_floor;
     wb_limit <= update_limit;
+  end
+
+  always_ff @(posedge last_clk) begin
     last_addr <= wb_addr;
     last_entries <= wb_entries;
     last_bitmap <= wb_bitmap;

@@ -17,6 +17,8 @@ module spray_selector
   input  event_t                  read_event,
   input  path_entry_t [PATHS-1:0] read_entries,
 
+  output logic                    score_valid,
+  output logic                    choose_valid,
   output logic                    update_valid,
   output event_t                  update_event,
   output logic [PATH_BITS-1:0]    update_path
@@ -31,9 +33,7 @@ module spray_selector
     return first * PATHS - first * (first + 1) / 2 + second - first - 1;
   endfunction
 
-  logic score_valid;
   event_t score_event;
-  logic choose_valid;
   event_t choose_event;
   logic commit_valid;
   logic [6:0] commit_addr;

@@ -42,6 +42,8 @@ module spray_slice
   logic macro_read;
   logic read_valid;
   event_t read_event;
+  logic score_valid;
+  logic choose_valid;
   logic sweep_write;
   logic [6:0] sweep_addr;
   logic [3:0] dec_space;
@@ -135,6 +137,7 @@ module spray_slice
   spray_slice_queue u_queue (
     .clk(clk),
     .rst(reset),
+    .scan_en(scan_en),
     .slice_id(slice),
     .req_valid(req_valid),
     .req_slice(req_slice),
@@ -190,6 +193,8 @@ module spray_slice
     .read_enable(macro_read),
     .read_addr(head_event.addr),
     .read_valid(read_valid),
+    .score_valid(score_valid),
+    .choose_valid(choose_valid),
     .read_stage_open(~read_event.is_ack & read_event.open),
     .read_stage_addr(read_event.addr),
     .sweep_write(sweep_write),
@@ -238,6 +243,8 @@ module spray_slice
     .read_valid(read_valid),
     .read_event(read_event),
     .read_entries(read_entries),
+    .score_valid(score_valid),
+    .choose_valid(choose_valid),
     .update_valid(update_valid),
     .update_event(update_event),
     .update_path(update_path)
@@ -350,6 +357,7 @@ module spray_slice
   ) u_dec_fifo (
     .clk(clk),
     .rst(reset),
+    .scan_en(scan_en),
     .push_valid(dec_push),
     .push_result(dec_push_result),
     .space(dec_space),
@@ -364,6 +372,7 @@ module spray_slice
   ) u_rtx_fifo (
     .clk(clk),
     .rst(reset),
+    .scan_en(scan_en),
     .push_valid(found_valid & found_request),
     .push_result(rtx_push_result),
     .space(rtx_space),

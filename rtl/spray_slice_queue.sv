@@ -11,6 +11,7 @@ module spray_slice_queue
 (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        scan_en,
   input  logic [2:0]                  slice_id,
   input  logic [LANES-1:0]            req_valid,
   input  logic [LANES*3-1:0]          req_slice,
@@ -112,12 +113,23 @@ module spray_slice_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-      if (slot_write[slot]) begin
-        ring_q[slot] <= bank_event[slot % BANKS];
-      end
+  // Each slot has its own clock gate, so its flops need no load enable
+  for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_slot
+    logic slot_clk;
+    event_t slot_event;
+
+    spray_clock_gate u_slot_gate (
+      .clk(clk),
+      .enable(slot_write[slot]),
+      .scan_en(scan_en),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_event <= bank_event[slot % BANKS];
     end
+
+    assign ring_q[slot] = slot_event;
   end
 
   // Head

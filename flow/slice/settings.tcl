@@ -74,7 +74,7 @@ set setup_margin 20
 set hold_margin 10
 # Register-file gates, and how much earlier than the flops their clock comes after the tree
 # (72 ps at the slow corner in the first built tree: the gate and its buffer, and a leaf)
-set macro_gates {*u_read_gate.u_icg *u_write_gate.u_icg}
+set macro_gates {*u_sram.u_*_gate.u_icg *u_flow_state.u_*_gate.u_icg}
 set macro_gate_earliness 70
 
 # Clock tree

@@ -95,6 +95,7 @@ module queue_full_tb;
   spray_slice_queue u_queue (
     .clk(clk),
     .rst(rst),
+    .scan_en(1'b0),
     .slice_id(3'd0),
     .req_valid(req_valid),
     .req_slice(req_slice),

@@ -33,9 +33,14 @@ module flow_rows_tb;
   logic [11:0] cursor_value = '0;
   logic [6:0] cursor_read_addr = '0;
 
+  logic score_valid = 1'b0;
+  logic choose_valid = 1'b0;
+
   always_ff @(posedge clk) begin
     read_valid <= read_enable & ~rst;
     read_stage_addr <= read_addr;
+    score_valid <= read_valid;
+    choose_valid <= score_valid;
   end
 
   // Scoreboard and cursor rows
@@ -73,6 +78,8 @@ module flow_rows_tb;
     .read_enable(read_enable),
     .read_addr(read_addr),
     .read_valid(read_valid),
+    .score_valid(score_valid),
+    .choose_valid(choose_valid),
     .read_stage_open(1'b0),
     .read_stage_addr(read_stage_addr),
     .sweep_write(sweep_write),
