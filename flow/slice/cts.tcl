@@ -39,6 +39,20 @@ foreach inst [$block getInsts] {
 # Tree
 clock_tree_synthesis -max_skew $cts_max_skew -max_slew $cts_max_slew -buf_list $cts_buffers -root_buf $cts_root_buffer
 
+# Clock buffer at the pin
+# The slice's Liberty gives clk as a lumped capacitance, while flat timing sees the top's driver
+# shielded by the resistance of the wire from the pin to the root, some 70 um, so the views put the
+# top's clock into the slice 1.3 to 1.6 ps late at the slow corner. A buffer at the pin takes that
+# wire inside the slice. The root stays where the tree put it, since at the pin it skews the
+# tree's first branches.
+lassign [[$block findBTerm clk] getFirstPinLocation] found pin_x pin_y
+set pin_buffer [insert_buffer -buffer_cell $cts_root_buffer -net [$clock_net getName] \
+    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] -buffer_name clkbuf_pin -net_name clknet_pin]
+set_dont_touch $pin_buffer
+set trunk [[[$block findInst [get_full_name $pin_buffer]] findITerm Y] getNet]
+$trunk setSigType CLOCK
+$trunk setNonDefaultRule [$clock_net getNonDefaultRule]
+
 # Leaf buffers of the ungated tree: those below clk through buffers alone that drive flops
 set leaf_buffers {}
 set nets [list $clock_net]
