@@ -201,6 +201,106 @@ every bench run that, for each issued event, the read register takes the
 rows' word of cycle 3 with the update and write-back legs applied. ``make bypass-probe`` runs the bench on a copy of the RTL without
 the last-write leg and passes only when that assertion stops it.
 
+Register-file clocks
+~~~~~~~~~~~~~~~~~~~~
+
+Each register file has a clock gate in front of ``rclk`` and another in
+front of ``wclk``, the kit's ICG with its test enable on ``scan_en``. The
+macro's ``ren_in`` and ``wen_in`` carry exactly the two gates' enables,
+because the macro's model judges a read of the word being written by
+``wen_in`` whether or not ``wclk`` was clocked. The model charges its
+internal energy to every edge of both clock pins, enabled or not, so a
+port that is not clocked spends nothing there.
+
+A register file is clocked only for the event classes that use it:
+
+======================  =====================  ==================  ===========
+Event class             Scoreboard             Bitmap              Flow state
+======================  =====================  ==================  ===========
+Transmit request        Read; write the pairs  Read; write the     Read, write
+                        of ``path`` and the    word of
+                        chosen path            ``psn[7:6]``
+Open transmit request   Write all              Write all           Write
+Acknowledgment          Read; write the pair   Read; write the     Read, write
+                        of ``path``            word of
+                                               ``psn[7:6]``
+Retransmission scan     None                   None                None
+Reset sweep             Write all              Write all           Write
+Register access         None                   None                None
+Idle or waiting head    None                   None                None
+======================  =====================  ==================  ===========
+
+The read gates open on ``macro_read``, which is ``issue`` for every event
+but an open request. A head that waits for result space is therefore not
+read. In the workload a slice issues 0.44 events a cycle while its queue
+head is valid in 0.44 to 0.70 of the cycles, so gating on the issue
+decision saves more than gating on the head. The retransmission scan
+works from the write-back register and reads no register file, and the
+configuration registers live at the top.
+
+An open request starts from the initial state of its flow, so nothing
+that it reads is used, and it writes every word. Any other event changes
+at most the entries of its ``path`` (the acknowledged path, or for a
+transmit request the avoided or retransmitted one) and of the path that a
+transmit request takes, and one bitmap bit. The update stage marks the
+words that the event can change (``new_words``), the write-back register
+carries the marks, and each write gate opens for the marked words only.
+
+The read bypass and the read-modify-write stay right for three reasons.
+A word that an event does not write back is one that it did not change,
+so the register file still holds the value that the event read, and the
+write-back and last-write registers hold that same value. By induction
+from the reset sweep, which writes every word, every word of a register
+file always equals the flow's current word, less the writes still in the
+pipeline, which the bypass legs carry whole as before. Finally, the one
+event class whose read data is stale, the open request, writes only words
+built from the initial state, never from that data.
+
+A transmit request uses one bit of the bitmap. Reading only that word
+would need a mark for each word through the read, carry, held, write-back
+and last-write registers, and a select for each word in both bypasses, one
+of which is on the update loop. It would save three bitmap reads for each
+transmit request, about 1.5 mW a slice at the model's energy, so all four
+words are read.
+
+Assertions outside synthesis check the gates in every bench run, after a
+real reset like the others. ``macro_read_clocked`` requires a clocked read
+of the read stage's address on the previous edge of every register file
+whenever the read register takes the macros' data.
+``macro_write_clocked`` keeps rows as ungated register files written on
+every write-back would hold them, and requires a clocked write of the
+address whenever a write-back or the sweep changes one of those words.
+``read_port_enabled`` and ``write_port_enabled`` in each register file
+require that a port is clocked only with its enable or ``scan_en`` high.
+``flow_state_read`` runs as before for the events that read the flow
+state. ``make access-probe`` runs the bench on three copies of the RTL
+(an open request that writes only its own bitmap word, a transmit request
+that reads no register file, a read gate that is always enabled) and
+passes only when the matching assertion stops each run.
+
+Other clock gates. The power report of the slice with the register-file
+gates alone (run 10) showed the flip-flops at 6.95 mW, most of them loaded
+every cycle with nothing to do. Each group was gated where its enable is
+a register or one gate. None of these flip-flops takes a reset value.
+
+====================  ==========  ====================  =================
+Group                 Flip-flops  Enable                Power, mW
+====================  ==========  ====================  =================
+Stage registers       2,464       The stage's valid     2.80 to 1.30
+(read to last write)
+Result FIFO entries   1,040       The entry's write     1.09 to 0.11
+Queue slots           976         The slot's write      0.99 to 0.16
+Cursor rows           1,536       The row's write       Gated since 1.1
+Port and other        1,182       None                  1.75, kept
+registers
+====================  ==========  ====================  =================
+
+The port registers take the pins every cycle with no enable, so that only
+buffers stand between the pins and them. The other registers are control
+and counters whose enables would be as deep as their data. The clock
+buffers fell from 2.98 to 1.64 mW with the gated branches, and the slice
+from 49.1 to 44.1 mW.
+
 The cursor is read at the update stage (see the cursor loop below). The
 update
 of weights, ``srtt``, ``inflight``, rate and the bitmap is a one-cycle loop:
