@@ -11,6 +11,7 @@ module spray_column_merge
 (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       scan_en,
 
   input  logic [1:0]                 slice_dec_valid,
   input  logic [2*RESULT_BITS-1:0]   slice_dec_result,
@@ -76,6 +77,7 @@ module spray_column_merge
       ) u_fifo (
         .clk(clk),
         .rst(rst),
+        .scan_en(scan_en),
         .push(in_valid[lane][side]),
         .push_data(in_result[lane][side*RESULT_BITS+:RESULT_BITS]),
         .pop(grant[side]),
@@ -105,10 +107,18 @@ module spray_column_merge
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (launch) begin
-        out_result[lane] <= grant[1] ? head_data[1] : head_data[0];
-      end
+    // Lane register, clocked only on a launch
+    logic result_clk;
+
+    spray_clock_gate u_result_gate (
+      .clk(clk),
+      .enable(launch),
+      .scan_en(scan_en),
+      .gated_clk(result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+      out_result[lane] <= grant[1] ? head_data[1] : head_data[0];
     end
 
     credit_limit : assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)

@@ -13,6 +13,7 @@ module spray_east_merge
 ) (
   input  logic                           clk,
   input  logic                           rst,
+  input  logic                           scan_en,
 
   input  logic [COLUMNS-1:0]             column_dec_valid,
   input  logic [COLUMNS*RESULT_BITS-1:0] column_dec_result,
@@ -67,6 +68,7 @@ module spray_east_merge
       ) u_fifo (
         .clk(clk),
         .rst(rst),
+        .scan_en(scan_en),
         .push(in_valid[lane][column]),
         .push_data(in_result[lane][column*RESULT_BITS+:RESULT_BITS]),
         .pop(pop[column]),

@@ -5,6 +5,7 @@ module spray_merge_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -24,12 +25,25 @@ module spray_merge_fifo #(
   assign head_valid = ~empty | push;
   assign head_data = empty ? push_data : entry[read_pointer];
 
-  // Every push is written, also one that falls through, so that the write
-  // enables do not wait for the merge's grant.
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= push_data;
+  // Rows, each behind its own clock gate
+  // Every push is written, also one that falls through, so that the row
+  // gates do not wait for the merge's grant.
+  for (genvar row = 0; row < DEPTH; row++) begin : g_row
+    logic row_clk;
+    logic [WIDTH-1:0] row_data;
+
+    spray_clock_gate u_row_gate (
+      .clk(clk),
+      .enable(push && write_pointer == POINTER_BITS'(row)),
+      .scan_en(scan_en),
+      .gated_clk(row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row_data <= push_data;
     end
+
+    assign entry[row] = row_data;
   end
 
   always_ff @(posedge clk) begin

@@ -8,6 +8,7 @@ module spray_register_access (
   input  logic        clk,
   input  logic        rst,
   input  logic        core_rst,
+  input  logic        scan_en,
 
   input  logic        request,
   output logic        ack,
@@ -38,10 +39,20 @@ module spray_register_access (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Read data, clocked on a reset or an access
+  logic data_clk;
+
+  spray_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(rst | access),
+    .scan_en(scan_en),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     if (rst) begin
       ack_data <= '0;
-    end else if (access) begin
+    end else begin
       ack_data <= read_data;
     end
   end

@@ -4,6 +4,7 @@ module spray_registers
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
 
   input  logic                   access,
   input  logic                   write,
@@ -44,8 +45,17 @@ module spray_registers
 
   assign write_access = access & write;
 
-  // Configuration
-  always_ff @(posedge clk) begin
+  // Configuration, clocked on a reset or a register write
+  logic config_clk;
+
+  spray_clock_gate u_config_gate (
+    .clk(clk),
+    .enable(rst | write_access),
+    .scan_en(scan_en),
+    .gated_clk(config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (rst) begin
       config_word.weight_init <= 12'h800;
       config_word.weight_floor <= 12'h100;
@@ -110,9 +120,18 @@ module spray_registers
   assign counter_step[8] = 2'(congested_sent[0]) + 2'(congested_sent[1]);
 
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    logic counter_clk;
+
     assign counter_clear[index] = write_access && address == COUNTER_BASE + 16'(4 * index);
 
-    always_ff @(posedge clk) begin
+    spray_clock_gate u_counter_gate (
+      .clk(clk),
+      .enable(rst || counter_clear[index] || counter_step[index] != 2'd0),
+      .scan_en(scan_en),
+      .gated_clk(counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
       if (rst || counter_clear[index]) begin
         counter[index] <= '0;
       end else begin

@@ -370,6 +370,7 @@ module spray_top
     spray_column_merge u_column_merge (
       .clk(clk),
       .rst(core_rst),
+      .scan_en(scan_en),
       .slice_dec_valid(slice_dec_valid[2*c+:2]),
       .slice_dec_result(slice_dec_result[2*c*RESULT_BITS+:2*RESULT_BITS]),
       .slice_dec_credit(slice_dec_credit[2*c+:2]),
@@ -396,6 +397,7 @@ module spray_top
   spray_east_merge u_east_merge (
     .clk(clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .column_dec_valid(column_dec_valid),
     .column_dec_result(column_dec_result),
     .column_dec_credit(column_dec_credit),
@@ -503,6 +505,7 @@ module spray_top
     .clk(clk),
     .rst(access_rst),
     .core_rst(core_rst),
+    .scan_en(scan_en),
     .request(request),
     .ack(access_ack),
     .ack_data(access_ack_data),
@@ -513,6 +516,7 @@ module spray_top
   spray_registers u_registers (
     .clk(clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .access(access),
     .write(request_write),
     .address(request_address),
