@@ -9,8 +9,10 @@ create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
-# scan_en is held at 1 while the chains shift.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is held at 1 while the chains shift. The case sits on the scan flops' SE pins rather than
+# on the port: held at the port it also reaches the clock gates' SE, and the timer then passes no
+# rising edge through them, which would leave every register behind a gate untimed in this mode.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
 
 # Port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -64,7 +66,8 @@ set_output_delay {*}$register -max 4000 $outputs
 set_output_delay {*}$register -min 0 $outputs
 
 # Scan ports
-# Chains 0 to 15 run on clk, chain 16 on reg_clk.
+# Chains 0 to 15 run on clk, chain 16 on reg_clk. scan_en goes to the clock gates and the slices,
+# timed on clk.
 set inputs [get_ports {scan_in[*]}]
 set outputs [get_ports {scan_out[*]}]
 set register_inputs [get_ports {scan_in[16]}]
@@ -79,6 +82,8 @@ set_input_delay {*}$register -max 4000 $register_inputs
 set_input_delay {*}$register -min 0 $register_inputs
 set_output_delay {*}$register -max 4000 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
+set_input_delay {*}$core -max 4000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # Resets
 # rst_n and reg_rst_n are asynchronous and enter two-stage synchronisers only, reg_rst_n on both

@@ -79,6 +79,12 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# scan_en is held by case analysis in mode func only
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
 [[allow]]
 what = "unread_input"
 names = ["txreq0_data[40]", "txreq0_data[41]", "txreq0_data[42]", "txreq0_data[43]", "txreq0_data[44]", "txreq0_data[45]", "txreq0_data[46]", "txreq0_data[47]", "txreq0_data[48]", "txreq0_data[49]", "txreq0_data[50]", "txreq0_data[51]", "txreq0_data[52]", "txreq0_data[53]", "txreq0_data[54]", "txreq0_data[55]", "txreq0_data[56]", "txreq0_data[57]", "txreq0_data[58]", "txreq0_data[59]", "txreq0_data[60]", "txreq0_data[61]", "txreq0_data[62]", "txreq0_data[63]", "txreq1_data[40]", "txreq1_data[41]", "txreq1_data[42]", "txreq1_data[43]", "txreq1_data[44]", "txreq1_data[45]", "txreq1_data[46]", "txreq1_data[47]", "txreq1_data[48]", "txreq1_data[49]", "txreq1_data[50]", "txreq1_data[51]", "txreq1_data[52]", "txreq1_data[53]", "txreq1_data[54]", "txreq1_data[55]", "txreq1_data[56]", "txreq1_data[57]", "txreq1_data[58]", "txreq1_data[59]", "txreq1_data[60]", "txreq1_data[61]", "txreq1_data[62]", "txreq1_data[63]"]

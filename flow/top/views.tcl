@@ -18,7 +18,8 @@ file mkdir $views
 
 # Constraints without the driving cells, which a model would count into every arc. In mode func
 # scan_en is freed, as for the slice's views. The func SDC's false paths on the scan ports leave
-# scan_in without arcs there, so mode shift gets a view of its own, which keeps scan_en at 1.
+# scan_in without arcs there, so mode shift gets a view of its own, which keeps the scan flops'
+# SE at 1.
 set sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
 set file [open $sdc]
 set text [read $file]
