@@ -34,11 +34,28 @@ proc scan_centre {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Clock gate that drives a flop's clock pin, or "" for a flop on the clock net itself
+proc scan_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return ""
+}
+
 # Nearest flop next, from a start point
+# A chain that enters the flops of a clock gate takes all of them before it leaves. The rows of a
+# merge FIFO stand interleaved bit by bit, and a chain that hopped from row to row would cross
+# from gate to gate at every flop, which the tree leaves up to its skew apart, and take a hold
+# buffer at each hop.
 proc scan_order {flops start} {
     set points {}
-    foreach inst $flops { lappend points [list $inst {*}[scan_centre [$inst getBBox]]] }
+    foreach inst $flops { lappend points [list $inst {*}[scan_centre [$inst getBBox]] [scan_gate $inst]] }
     lassign $start x y
+    set gate ""
     set order {}
     while {[llength $points]} {
         set best 0
@@ -46,13 +63,14 @@ proc scan_order {flops start} {
         set index 0
         foreach point $points {
             set here [expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}]
+            if {$gate ne "" && [lindex $point 3] ne $gate} { set here [expr {$here + 1e15}] }
             if {$here < $distance} {
                 set distance $here
                 set best $index
             }
             incr index
         }
-        lassign [lindex $points $best] inst x y
+        lassign [lindex $points $best] inst x y gate
         lappend order $inst
         set points [lreplace $points $best $best]
     }
