@@ -33,6 +33,7 @@ module spray_registers
   localparam logic [15:0] ENTROPY = 16'h0024;
   localparam logic [15:0] COUNTER_BASE = 16'h0040;
   localparam int COUNTERS = 9;
+  localparam int FIRST_GATED = 6;
 
   localparam logic [31:0] ID_VALUE = {16'h5350, 8'(PATHS), 8'h01};
 
@@ -119,17 +120,24 @@ module spray_registers
   assign counter_step[7] = {1'b0, rtx_sent[1]};
   assign counter_step[8] = 2'(congested_sent[0]) + 2'(congested_sent[1]);
 
+  // Only the counters from FIRST_GATED on (retransmit requests and flagged decisions) are clocked
+  // through gates. The other six step in most cycles of a busy controller, where a gate and the
+  // clock buffer behind it cost about as much as they save.
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
     logic counter_clk;
 
     assign counter_clear[index] = write_access && address == COUNTER_BASE + 16'(4 * index);
 
-    spray_clock_gate u_counter_gate (
-      .clk(clk),
-      .enable(rst || counter_clear[index] || counter_step[index] != 2'd0),
-      .scan_en(scan_en),
-      .gated_clk(counter_clk)
-    );
+    if (index >= FIRST_GATED) begin : g_gate
+      spray_clock_gate u_counter_gate (
+        .clk(clk),
+        .enable(rst || counter_clear[index] || counter_step[index] != 2'd0),
+        .scan_en(scan_en),
+        .gated_clk(counter_clk)
+      );
+    end else begin : g_free
+      assign counter_clk = clk;
+    end
 
     always_ff @(posedge counter_clk) begin
       if (rst || counter_clear[index]) begin
