@@ -519,6 +519,99 @@ a synchroniser's first stage. Clock gates have their test enable on
 The static IR-drop limit of 3% is split as 0.7% in the slice and 2.3% in the
 top, since the top's mesh carries the whole die's current over thin M9.
 
+Clock gating at the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Most of the top's flip-flops hold results that wait in the return merge,
+and in release 1.1 every one of them was clocked in every cycle behind a
+hold multiplexer. After release 1.1 the registers below are clocked
+through clock gates (``spray_clock_gate``), each opened by the load enable
+that the registers already had. Where the registers take a reset, the
+reset is part of the enable, so a gated register loads in the same cycles
+as before. The merge FIFO rows take no reset, as before.
+
+=====================  ==========  =====  ==============================
+Registers              Flip-flops  Gates  Enable
+=====================  ==========  =====  ==============================
+Merge FIFO rows        6,240       96     A push to the row
+Column lane registers  520         8      A launch on the lane
+Configuration          108         1      Core reset or a register write
+Counters 6 to 8        96          3      Core reset, a clear or a step
+Read-data register     32          1      Its reset or an access
+=====================  ==========  =====  ==============================
+
+Every gate takes ``scan_en`` as its test enable, so the chains shift
+through the gated flip-flops. A chain takes all flip-flops of one gate
+before it moves on. The four rows of a FIFO are placed interleaved bit by
+bit, and a chain that always went on to the nearest flip-flop crossed
+between gates at nearly every step. A trial build with that order needed
+9,653 hold buffers at the top, against 3,167 with the chains kept within
+each gate. In mode ``shift`` the case analysis holds the scan flip-flops'
+SE pins at 1 and not the ``scan_en`` port, because the timer passes no
+clock through a gate whose SE is held at 1.
+
+Each group of the top's flip-flops was judged on the power check of the
+sign-off in its workload run. A group was gated where its enable already
+exists, as a register, one gate or a signal that the logic computes
+anyway, and where its paths had slack. The table gives each group's power
+in mW in release 1.1 and with the gates. For a gated group the second
+figure includes its gates and the clock buffers behind them.
+
+========================  ==========  ====  =====  ============================================
+Group                     Flip-flops  1.1   Gated  Decision
+========================  ==========  ====  =====  ============================================
+Merge FIFO rows           6,240       6.55  0.62   Gated, one gate a row
+Column lane registers     520         0.60  0.26   Gated on the lane's launch, which the grants
+                                                   already use. The registers had 265 ps of
+                                                   setup slack in release 1.1.
+Configuration             108         0.12  0.00   Gated
+Counters 6 to 8           96          0.10  0.00   Gated. They count retransmit requests and
+                                                   flagged decisions, and stay idle in the
+                                                   workload.
+Read-data register        32          0.04  0.00   Gated
+Counters 0 to 5           192         0.22  0.22   Not gated. They step in 85% of the cycles.
+                                                   In a trial build with gates the top drew
+                                                   0.16 mW more.
+Ingress input registers   312         0.51  0.51   Not gated. They load in 86% of the cycles,
+                                                   so a gate would save under 0.07 mW, and they
+                                                   sit on the request port paths, whose
+                                                   registers must be clocked near the mean
+                                                   arrival.
+Dispatch register         256         0.37  0.36   Not gated. It has no load enable and loads
+                                                   in every cycle.
+Result port data          512         0.67  0.66   Not gated. ``ready`` is high throughout the
+                                                   workload, so both load enables stay high.
+FIFO pointers and counts  168         0.20  0.20   Not gated. A register holds two or three
+                                                   flip-flops, for which a gate costs about
+                                                   what it saves.
+``reg_clk`` flip-flops    87          0.01  0.01   Not gated, at 100 MHz
+========================  ==========  ====  =====  ============================================
+
+With the gates the top's own power in the workload run falls from 17.0 to
+7.3 mW, and the hold multiplexers are gone. The slices are unchanged, so
+the block's power falls by the same 9.7 mW, from 613 mW. Clock insertion
+and skew over both levels stay within 3 ps of release 1.1. Each gate
+drives two to six clock buffers in one or two levels. Most of the added
+hold buffers (1,989 of them) stand between the slices' result outputs and
+the column merge FIFO rows, where the hold multiplexers used to be.
+
+=================================  ===================  ===================
+Top                                Release 1.1          Gated
+=================================  ===================  ===================
+Power in the workload run (mW)     16.98                7.28
+Sequential (mW)                    9.61                 2.83
+Clock tree (mW)                    3.55                 1.38
+Combinational (mW)                 3.82                 3.07
+Cells at synthesis                 29,416               19,408
+Cells placed                       38,115               28,719
+Hold buffers                       1,378                3,167
+Clock buffers                      217                  416
+Setup slack at SS (ps)             145.0                116.8
+Hold slack at FF (ps)              10.0                 9.3
+Flat insertion at SS, TT, FF (ps)  322.7, 261.9, 231.6  324.2, 263.3, 233.0
+Flat skew at SS, TT, FF (ps)       33.5, 34.9, 40.9     35.2, 36.6, 43.6
+=================================  ===================  ===================
+
 Sizes and margins
 -----------------
 
