@@ -4,6 +4,7 @@ module spray_registers
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
 
   input  logic                   access,
   input  logic                   write,
@@ -32,6 +33,7 @@ module spray_registers
   localparam logic [15:0] ENTROPY = 16'h0024;
   localparam logic [15:0] COUNTER_BASE = 16'h0040;
   localparam int COUNTERS = 9;
+  localparam int FIRST_GATED = 6;
 
   localparam logic [31:0] ID_VALUE = {16'h5350, 8'(PATHS), 8'h01};
 
@@ -44,8 +46,17 @@ module spray_registers
 
   assign write_access = access & write;
 
-  // Configuration
-  always_ff @(posedge clk) begin
+  // Configuration, clocked on a reset or a register write
+  logic config_clk;
+
+  spray_clock_gate u_config_gate (
+    .clk(clk),
+    .enable(rst | write_access),
+    .scan_en(scan_en),
+    .gated_clk(config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (rst) begin
       config_word.weight_init <= 12'h800;
       config_word.weight_floor <= 12'h100;
@@ -109,10 +120,26 @@ module spray_registers
   assign counter_step[7] = {1'b0, rtx_sent[1]};
   assign counter_step[8] = 2'(congested_sent[0]) + 2'(congested_sent[1]);
 
+  // Only the counters from FIRST_GATED on (retransmit requests and flagged decisions) are clocked
+  // through gates. The other six step in most cycles of a busy controller, where a gate and the
+  // clock buffer behind it cost about as much as they save.
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    logic counter_clk;
+
     assign counter_clear[index] = write_access && address == COUNTER_BASE + 16'(4 * index);
 
-    always_ff @(posedge clk) begin
+    if (index >= FIRST_GATED) begin : g_gate
+      spray_clock_gate u_counter_gate (
+        .clk(clk),
+        .enable(rst || counter_clear[index] || counter_step[index] != 2'd0),
+        .scan_en(scan_en),
+        .gated_clk(counter_clk)
+      );
+    end else begin : g_free
+      assign counter_clk = clk;
+    end
+
+    always_ff @(posedge counter_clk) begin
       if (rst || counter_clear[index]) begin
         counter[index] <= '0;
       end else begin
