@@ -217,7 +217,7 @@ A register file is clocked only for the event classes that use it:
 ======================  =====================  ==================  ===========
 Event class             Scoreboard             Bitmap              Flow state
 ======================  =====================  ==================  ===========
-Transmit request        Read; write the pairs  Read; write the     Read, write
+Transmit request        Read; write the pairs  Read; write the     Read
                         of ``path`` and the    word of
                         chosen path            ``psn[7:6]``
 Open transmit request   Write all              Write all           Write
@@ -232,8 +232,10 @@ Idle or waiting head    None                   None                None
 
 The read gates open on ``macro_read``, which is ``issue`` for every event
 but an open request. A head that waits for result space is therefore not
-read. In the workload a slice issues 0.44 events a cycle while its queue
-head is valid in 0.44 to 0.70 of the cycles, so gating on the issue
+read. Over the whole workload run, from ``init_done`` to the end of its
+drain (8,210 cycles, so below the sustained 3.917 events a cycle of the
+bench's measuring window), a slice issues in 0.44 of the cycles while its
+queue head is valid in 0.44 to 0.70 of them, so gating on the issue
 decision saves more than gating on the head. The retransmission scan
 works from the write-back register and reads no register file, and the
 configuration registers live at the top.
@@ -242,7 +244,8 @@ An open request starts from the initial state of its flow, so nothing
 that it reads is used, and it writes every word. Any other event changes
 at most the entries of its ``path`` (the acknowledged path, or for a
 transmit request the avoided or retransmitted one) and of the path that a
-transmit request takes, and one bitmap bit. The update stage marks the
+transmit request takes, and one bitmap bit. Only an acknowledgment
+changes the flow state (``rate``, ``base_rtt``, ``floor`` and ``limit``). The update stage marks the
 words that the event can change (``new_words``), the write-back register
 carries the marks, and each write gate opens for the marked words only.
 
@@ -266,7 +269,9 @@ words are read.
 Assertions outside synthesis check the gates in every bench run, after a
 real reset like the others. ``macro_read_clocked`` requires a clocked read
 of the read stage's address on the previous edge of every register file
-whenever the read register takes the macros' data.
+whenever the read register takes the macros' data for an event that reads
+them (a valid read stage that is not an open request, with no bypass leg
+matching).
 ``macro_write_clocked`` keeps rows as ungated register files written on
 every write-back would hold them, and requires a clocked write of the
 address whenever a write-back or the sweep changes one of those words.
@@ -282,6 +287,9 @@ Other clock gates. The power report of the slice with the register-file
 gates alone (run 10) showed the flip-flops at 6.95 mW, most of them loaded
 every cycle with nothing to do. Each group was gated where its enable is
 a register or one gate. None of these flip-flops takes a reset value.
+Each stage register is enabled by the valid of the event that enters it,
+so it holds the data of the last event that passed, and every bypass
+compare is qualified by the valid of its stage, as before.
 
 ====================  ==========  ====================  =================
 Group                 Flip-flops  Enable                Power, mW
@@ -296,7 +304,12 @@ registers
 ====================  ==========  ====================  =================
 
 The port registers take the pins every cycle with no enable, so that only
-buffers stand between the pins and them. The other registers are control
+buffers stand between the pins and them.
+
+While ``scan_en`` is high every gate passes the clock, and the register
+files are written wherever the shifted state points their enables, as
+before. A core reset, with its sweep of every word, must therefore follow
+each return from shift before traffic. The other registers are control
 and counters whose enables would be as deep as their data. The clock
 buffers fell from 2.98 to 1.64 mW with the gated branches, and the slice
 from 49.1 to 44.1 mW.

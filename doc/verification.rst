@@ -398,6 +398,45 @@ the bench's first mismatch. The sign-off's bench on a copy of the project
 with the same cut (``signoff run signoff/spray_slice.toml --only
 design,bench``) failed 11 of its 12 runs, each on ``flow_state_read``.
 
+Register-file access checks
+---------------------------
+
+Release 1.2 clocks each register-file port through a gate enabled only by
+the accesses that need it (specification, Register-file clocks). Four
+assertions outside synthesis check the gates in every bench run, in the
+sign-off's simulator and in the four-state one. They wait for a real
+reset, as the others do, and the two in ``spray_sram`` also wait until
+the enables have been known on two edges, since a gate holds an unknown
+enable from before reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Assertion
+     - Requires
+   * - ``macro_read_clocked``
+     - When the read register takes the register files' data (a valid
+       read stage, not an open request, no bypass leg matching), every
+       register file was clocked for a read of that address on the
+       previous edge.
+   * - ``macro_write_clocked``
+     - Rows kept as ungated register files would hold them, written on
+       every write-back and sweep. When a write-back or the sweep changes
+       a word of those rows, that register file was clocked for a write
+       of the address on that edge.
+   * - ``read_port_enabled``, ``write_port_enabled``
+     - In each register file, a port is clocked only on an edge where its
+       enable or ``scan_en`` is high.
+
+``make access-probe`` runs the ``pairs`` test on three copies of the RTL
+and passes only when the matching assertion stops each: an open request
+that writes only the bitmap word of its PSN (``macro_write_clocked``), a
+transmit request that reads no register file (``macro_read_clocked``),
+and a read gate that is always enabled (``read_port_enabled``). All three
+stopped their runs at commit dc3fa5c. ``flow_state_read`` now checks the
+events that read the flow state, which excludes open requests.
+
 Port traces against release 1.0
 -------------------------------
 

@@ -391,7 +391,8 @@ module spray_path_update
 
   // Words to write back
   // An event changes the entries of its acknowledged or avoided path and of the path that it
-  // takes, and one bitmap bit. An open request writes every word.
+  // takes, and one bitmap bit. Only an acknowledgment changes the flow state. An open request
+  // writes every word.
   for (genvar macro = 0; macro < SCOREBOARD_MACROS; macro++) begin : g_entry_words
     assign new_words[macro] = open_request | path[PATH_BITS-1:1] == (PATH_BITS - 1)'(macro)
                               | (~is_ack & update_path[PATH_BITS-1:1] == (PATH_BITS - 1)'(macro));
@@ -401,7 +402,7 @@ module spray_path_update
     assign new_words[SCOREBOARD_MACROS + macro] = open_request | psn[7:6] == 2'(macro);
   end
 
-  assign new_words[MACROS-1] = 1'b1;
+  assign new_words[MACROS-1] = open_request | is_ack;
 
   // Decision
   assign flow = {update_event.addr, slice_id};
