@@ -513,6 +513,23 @@ within the 3% of the block. The drop is static and the power leaves out
 glitches. The current on each rail is the block's power over the supply,
 and the segment currents come from the sign-off's static analysis.
 
+What the power figure counts. The sign-off's power check runs the bench's
+workload on the routed netlists with their parasitics, at the typical
+corner and the signed-off period, and takes each cell's internal,
+switching and leakage power from its typical Liberty. Glitches are left
+out, since the activity comes from a run without cell delays. Each
+register file counts twice. Its model charges a fixed internal energy to
+every rising and falling edge of ``rclk`` and ``wclk``, with no condition
+on ``ren_in`` or ``wen_in``, so an edge that neither reads nor writes costs
+as much as one that does. On top of that the slice's limits add 3.0 mW to
+each instance, whatever it does. Since release 1.2 each port's clock is
+gated by its accesses, and most of the saving of that release comes from
+edges that the model charged although nothing was read or written. A real
+register file spends less on an idle edge than this model, and may spend
+differently on reads and writes, so both the figure and its saving are
+estimates of this kind. The 3.0 mW a macro (24 mW a slice, 192 mW for the
+block) is an assumption of the limits and does not move with activity.
+
 Decision latency
 ----------------
 

@@ -34,6 +34,13 @@ MUTANTS = {
         "assign cursor[row] = cursor_row;",
         "assign cursor[row] = row == 46 ? cursor_row ^ 12'h080 : cursor_row;",
     ),
+    # The write-back register always valid: it holds the last event that passed, which it writes
+    # back again and offers to the bypass after a sweep
+    "wb_valid": (
+        "spray_scoreboard.sv",
+        "wb_valid <= update_valid;",
+        "wb_valid <= 1'b1;",
+    ),
 }
 
 
