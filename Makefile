@@ -132,7 +132,7 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/floorplan.odb flow/top/place.tcl flow/top/s
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb flow/top/cts.tcl flow/top/reports.tcl $(TOP_FLOW) $(TOP_SDC)
 	$(call place_and_route,flow/top/cts.tcl,$(TOP_BUILD)/logs/cts.log)
 
-$(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb flow/top/route.tcl flow/top/reports.tcl $(TOP_FLOW) $(TOP_SDC)
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb flow/top/route.tcl flow/top/reports.tcl flow/routing.tcl $(TOP_FLOW) $(TOP_SDC)
 	$(call place_and_route,flow/top/route.tcl,$(TOP_BUILD)/logs/route.log)
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/eco.tcl flow/routing.tcl flow/top/reports.tcl $(TOP_FLOW) $(TOP_SDCS)

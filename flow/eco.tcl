@@ -155,6 +155,7 @@ global_route -end_incremental
 if {[llength $changes]} {
     detailed_route -top_routing_layer $top_routing_layer -output_drc $reports/eco_drc.rpt
     reroute_markers $reports/eco_drc.rpt $reroute_rounds $reroute_reach
+    require_clean $reports/eco_drc.rpt
 }
 
 # Fill

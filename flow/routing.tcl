@@ -62,3 +62,9 @@ proc reroute_markers {report rounds reach} {
         detailed_route -top_routing_layer $::top_routing_layer -output_drc $report
     }
 }
+
+# A layout with router markers left does not go on to the next stage
+proc require_clean {report} {
+    set markers [drc_markers $report]
+    if {[llength $markers]} { error "[llength $markers] router markers are left, see $report" }
+}

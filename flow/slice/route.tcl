@@ -52,6 +52,7 @@ check_antennas -report_file $reports/route_antennas_global.txt
 detailed_route -top_routing_layer $top_routing_layer -output_drc $reports/route_drc.rpt
 
 reroute_markers $reports/route_drc.rpt $reroute_rounds $reroute_reach
+require_clean $reports/route_drc.rpt
 check_antennas -report_file $reports/route_antennas.txt
 
 # Fill, then the checks again

@@ -109,4 +109,8 @@ set eco_hold_margin 5
 set physical_cells {TAPCELL* FILLER*}
 set abstract_edge 1.0
 set abstract_pin_reach 0.048
+# The M5 spacing table asks 72 nm beside any shape wider than 25 nm, so a wide obstruction keeps that
+# far from the pins at its sides.
+set abstract_wide_width 0.025
+set abstract_wide_spacing 0.072
 set abstract_open_layers {M6}

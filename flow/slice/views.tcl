@@ -63,6 +63,7 @@ if {$corner eq "slow"} {
 
     set rect_pattern {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;}
     set holes {}
+    set wide_holes {}
     set in_obstruction 0
     foreach line $lines {
         if {[regexp {^\s*OBS\s*$} $line]} { set in_obstruction 1 }
@@ -71,6 +72,8 @@ if {$corner eq "slow"} {
         if {[regexp $rect_pattern $line -> indent x1 y1 x2 y2]} {
             set spacing [expr {double([[$tech findLayer $layer] getSpacing]) / $dbu}]
             dict lappend holes $layer [list [expr {$x1 - $spacing}] [expr {$y1 - $spacing}] [expr {$x2 + $spacing}] [expr {$y2 + $spacing}]]
+            dict lappend wide_holes $layer [list [expr {$x1 - $abstract_wide_spacing}] [expr {$y1 - $spacing}] \
+                [expr {$x2 + $abstract_wide_spacing}] [expr {$y2 + $spacing}]]
 
             # An edge pin's inner end faces no obstruction within the end-of-line keep-out, or the
             # top's wire on the pin reads as a line end against it. The clearing is as wide as the
@@ -108,6 +111,17 @@ if {$corner eq "slow"} {
             if {[dict exists $holes $layer]} {
                 foreach hole [dict get $holes $layer] {
                     set pieces [concat {*}[lmap piece $pieces { rect_minus $piece $hole }]]
+                }
+            }
+
+            # A piece wider than the spacing table's first width keeps its wider spacing from the
+            # pins beside it, or the top's wire on such a pin breaks the table against it.
+            if {[dict exists $wide_holes $layer]} {
+                foreach hole [dict get $wide_holes $layer] {
+                    set pieces [concat {*}[lmap piece $pieces {
+                        lassign $piece px1 py1 px2 py2
+                        if {min($px2 - $px1, $py2 - $py1) > $abstract_wide_width} { rect_minus $piece $hole } else { list $piece }
+                    }]]
                 }
             }
             foreach piece $pieces {

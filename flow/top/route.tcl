@@ -3,6 +3,7 @@
 source flow/top/settings.tcl
 source flow/top/load.tcl
 source flow/top/reports.tcl
+source flow/routing.tcl
 
 read_db $build/cts.odb
 set ::clock_tree_built 1
@@ -31,6 +32,7 @@ report_stage global_route
 
 # Detailed route
 detailed_route -output_drc $reports/route_drc.rpt -top_routing_layer $top_routing_layer -verbose 1
+require_clean $reports/route_drc.rpt
 
 # Fill
 filler_placement $fill_cells
