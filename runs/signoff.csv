@@ -1,18 +1,18 @@
 name,figure,value
 spray_slice,bench_events_per_cycle,3.917
 spray_slice,bench_tx_latency_max_cycles,9
-spray_slice,cell_area_um2,5378.46
-spray_slice,core_area_um2,13545.3
-spray_slice,die_area_um2,13545.3
+spray_slice,cell_area_um2,5123.57
+spray_slice,core_area_um2,12978.1
+spray_slice,die_area_um2,12978.1
 spray_slice,excepted_endpoints,0
 spray_slice,exceptions,2
-spray_slice,hold_slack_ns,0.009821
+spray_slice,hold_slack_ns,0.00948
 spray_slice,period_ns,1.176
-spray_slice,power_mw,74.5111
-spray_slice,setup_slack_ns,0.032579
-spray_slice,synth_cells,29122
-spray_slice,timed_endpoints,30642
-spray_slice,wire_length_um,216080
+spray_slice,power_mw,43.5465
+spray_slice,setup_slack_ns,0.055039
+spray_slice,synth_cells,25505
+spray_slice,timed_endpoints,30449
+spray_slice,wire_length_um,219034
 spray_top,bench_events_per_cycle,3.917
 spray_top,bench_tx_latency_max_cycles,9
 spray_top,cell_area_um2,6021.09
