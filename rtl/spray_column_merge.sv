@@ -108,7 +108,10 @@ module spray_column_merge
     end
 
     // Lane register, clocked only on a launch
+    // It stands in a variable of its own, so that the lanes' registers on their own gated clocks
+    // form no memory.
     logic result_clk;
+    logic [RESULT_BITS-1:0] lane_result;
 
     spray_clock_gate u_result_gate (
       .clk(clk),
@@ -118,8 +121,10 @@ module spray_column_merge
     );
 
     always_ff @(posedge result_clk) begin
-      out_result[lane] <= grant[1] ? head_data[1] : head_data[0];
+      lane_result <= grant[1] ? head_data[1] : head_data[0];
     end
+
+    assign out_result[lane] = lane_result;
 
     credit_limit : assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
       credits <= CREDIT_BITS'(RESULT_CREDITS));

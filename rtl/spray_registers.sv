@@ -123,8 +123,11 @@ module spray_registers
   // Only the counters from FIRST_GATED on (retransmit requests and flagged decisions) are clocked
   // through gates. The other six step in most cycles of a busy controller, where a gate and the
   // clock buffer behind it cost about as much as they save.
+  // Each counter stands in a variable of its own, so that counters on different clocks form no
+  // memory.
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
     logic counter_clk;
+    logic [31:0] count;
 
     assign counter_clear[index] = write_access && address == COUNTER_BASE + 16'(4 * index);
 
@@ -141,11 +144,13 @@ module spray_registers
 
     always_ff @(posedge counter_clk) begin
       if (rst || counter_clear[index]) begin
-        counter[index] <= '0;
+        count <= '0;
       end else begin
-        counter[index] <= counter[index] + 32'(counter_step[index]);
+        count <= count + 32'(counter_step[index]);
       end
     end
+
+    assign counter[index] = count;
   end
 
   // Read data
