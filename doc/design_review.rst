@@ -297,3 +297,89 @@ test of the count as before.
      - The section states the loop with 1.1's sizes and keeps 1.0's
        figures for the decision only.
      - Specification, Queues and FIFOs
+
+Review of release 1.2
+---------------------
+
+Release 1.2 clocks each register-file port only for the accesses that need
+it, writes back only the words an event can change, and gates the slice's
+stage registers, result FIFO entries and queue slots and most of the top's
+merge registers. The specification with these changes was reviewed in the
+same way, by a reviewer who saw only the requirements and the
+specification. The cases that held were back-to-back events of one flow
+at every bypass distance with partial write-backs, including a write of
+one pair, of all pairs and of the bitmap word alone on the read edge, an
+open request followed by an acknowledgment one, three, five and six events
+later, chosen and avoided paths in the same pair and in different pairs,
+a ``path`` field that is no valid path, the reset sweep and the first
+events after it, a core reset in mid-traffic, the queue slots and FIFO
+rows on gated clocks, and the top's gated configuration, counters and
+read-data register around both resets and a write in the first cycle
+after reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A slice issuing 0.44 events a cycle gives 3.52 for the block, below
+       the 3.6 required, and the decisions on the gates rest on that
+       workload.
+     - moderate
+     - The 0.44 is an average over the whole workload run from
+       ``init_done`` to the end of its drain, not the sustained rate. The
+       bench's measuring window gives 3.917 events a cycle. The
+       specification now says so.
+     - Bench ``workload`` (3.917, sign-off ``bench``)
+   * - 2
+     - The top's flat timing and block power were stated with release
+       1.1's slices, while the same release changes the slices.
+     - moderate
+     - The figures are stated again from run 10, with the gated slices.
+     - Run 10 (``make signoff``, ``make handoff``)
+   * - 3
+     - The event table had a transmit request write the flow state, which
+       it never changes, against the rule that a write gate opens only for
+       words the event can change.
+     - minor
+     - The RTL writes the flow state only for acknowledgments and open
+       requests (commit 1501f70), and the table follows.
+     - ``macro_write_clocked`` in every bench run
+   * - 4
+     - ``macro_read_clocked`` as worded fires on an open request with no
+       bypass leg matching, which reads nothing.
+     - minor
+     - The wording now excludes open requests, as the RTL's assertion
+       always did.
+     - Every bench run; ``make access-probe``
+   * - 5
+     - "The stage's valid" could mean the valid of the stage that a
+       register feeds; the last-write register would then miss the event
+       entering it, and a gated address register left unqualified would
+       match a stale event.
+     - minor
+     - The specification states that each stage register is enabled by
+       the valid of the event that enters it and that every bypass compare
+       is qualified by its stage's valid, which is what the RTL does.
+     - ``flow_state_read``, ``macro_read_clocked`` and
+       ``macro_write_clocked`` in every bench run; ``make flow-rows``
+   * - 6
+     - Sizes still gave 1.1's 7,190 flip-flops a slice and the chain
+       lengths that follow, and one hold-buffer count did not add up.
+     - minor
+     - Sizes and the top's figures are stated again from run 10.
+     - Specification, Sizes and margins
+   * - 7
+     - Nothing said that a core reset must follow scan shift, although the
+       register files are written from shifted state while the gates pass
+       every edge.
+     - minor
+     - The specification and the integration notes now require a core
+       reset after each return from shift, as was already so in release
+       1.1.
+     - Not covered by a test: no run takes traffic after shift

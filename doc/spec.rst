@@ -729,10 +729,12 @@ Sizes and margins
 -----------------
 
 The figures below come from the runs named with them (see ``runs/``).
-This specification describes release 1.1 (commit eb6ecff, run 09), which
-moved the flow state into a register file and cut the slice queue.
-Release 1.0 (commit 02d7744, run 08) had the flow state in flip-flops and
-a queue of 20 events, with the same behaviour at the ports.
+This specification describes release 1.2 (run 10), which gates the
+register files' clocks by their accesses and gates the idle flip-flops of
+both levels. Release 1.1 (commit eb6ecff, run 09) moved the flow state
+into a register file and cut the slice queue. Release 1.0 (commit
+02d7744, run 08) had the flow state in flip-flops and a queue of 20
+events. All three behave the same at the ports.
 
 Cells. The plan estimated 24,000 cells a slice and 16,000 at the top.
 Trial synthesis of release 1.0 (run 01) gave 37,940 a slice at
@@ -755,7 +757,10 @@ Every setting lies above the plan's 208,000, and 6 lies nearest it, so
 ``PATHS`` stays 6, which also gives the plan's 64 macros. With the slice
 queue cut as described under Queues and FIFOs, synthesis gives 29,130
 cells and 7,190 flip-flops a slice and 29,416 cells at the top, 262,456 in
-all (run 09).
+all (run 09). Release 1.2 replaces the hold multiplexers of the gated
+flip-flops by clock gates and adds eight write marks, which gives 25,513
+cells, 7,198 flip-flops and 181 clock gates a slice and 19,408 cells,
+8,693 flip-flops and 109 clock gates at the top, 223,512 in all (run 10).
 
 Slice outline. The floorplan takes the synthesised cell area with every
 flip-flop counted as its scan twin, one delay cell for each live input of
@@ -764,7 +769,7 @@ macro, whose upper 24 data bits are tied, 616 in all), the taps and the
 macros, and sets the core to 54% utilisation with a height of twice the
 width. For the slice of run 09 that is 4,898 um2 of cells and 2,247 um2 of
 macros in an 82.24 by 164.70 um outline (13,545 um2, against 17,611 um2 in
-release 1.0). The taller macro column, four macros with their halos on
+release 1.0), and for run 10 an 80.51 by 161.19 um outline (12,978 um2). The taller macro column, four macros with their halos on
 either side, is 141.3 um high, under the area's height, so area sets the
 outline. At ``PATHS = 8`` the west column of five macros would stand
 175.8 um high and set the height instead.
@@ -776,8 +781,9 @@ result lanes and two credits, and each slice's queue credit and
 ``init_done``, 918 wires in all. At half the M4 and M6 tracks, 18.2 wires
 fit in a micron of spine height, so the spine needs 50.4 um and is 52.1 um
 after snapping to the row grid (51.3 um in run 09). The channels between
-slices are 11.07 um. The die is 371.5 by 391.0 um (145,249 um2, run 09),
-against 419.9 by 436.3 um in release 1.0.
+slices are 11.07 um. The die is 364.6 by 382.3 um (139,397 um2, run 10),
+against 371.5 by 391.0 um in release 1.1 and 419.9 by 436.3 um in release
+1.0.
 
 Latency. A transmit request on an idle controller is decided in 9
 cycles, against the limit of 12 (table above), which leaves three cycles
@@ -795,11 +801,12 @@ at the port registers. The flat timing of run 06 set these shares: the
 request lanes reach the east column's slices 749 ps (64%) after the mean
 arrival, and no slice takes more than 171 ps (15%) before its outputs, so
 each side keeps at least 64 ps of its share. The first plan of 60% in the
-top either way was short on inputs. In release 1.1 the worst of the eight
-placements takes 707.0 ps (60.1%) in the top before a slice input, on the
-request lanes into the east column, and 143.2 ps (12.2%) in a slice before
-its outputs (flat timing of run 09), so the shares stay at 70% and 80%,
-with 116 ps left on the input side and 92 ps on the output side.
+top either way was short on inputs. In release 1.2 the worst of the eight
+placements takes 687.2 ps (58.4%) in the top before a slice input, on the
+request lanes into the east column, and 118.4 ps (10.1%) in a slice before
+its outputs (flat timing of run 10, against 707.0 and 143.2 ps in run 09),
+so the shares stay at 70% and 80%, with 136 ps left on the input side and
+117 ps on the output side.
 
 IR drop. The 3% limit is split as 2.3% for the top's mesh, which carries
 the whole die's current from the bumps, and 0.7% inside a slice.

@@ -141,7 +141,13 @@ change needs a reason from a report, a review or a failing test, written
 in its commit message. Release 1.1 changes the RTL for the area recovery:
 the flow state in a register file (dc6b24e, with its assertion fixed in
 228dfc6), the slice queue of 16 events (12f2b41), each reviewed against
-the plan (`doc/design_review.rst`, Review of release 1.1).
+the plan (`doc/design_review.rst`, Review of release 1.1). Release 1.2
+changes it for power: clock gates on each register-file port with
+class-based enables and write marks (dc3fa5c, 1501f70), on the slice's
+stage registers, result FIFO entries and queue slots (2babe2d), and on the
+top's merge FIFO rows, lane registers, configuration, three counters and
+read-data register (d4a14f4, 3069a49), reviewed in the same way (Review
+of release 1.2).
 
 ## Building
 
@@ -155,7 +161,8 @@ stage's database in `build/`:
 * own checks: `check-placed-slice equiv-slice check-floorplan flat-timing
   clock-insertion spine-tracks slvt-share scan-flush xcheck`
 * unit tests and probes: `bypass-probe` (the flow-state read assertion
-  seen to fail), `queue-full` and `queue-full-probe` (a full slice queue),
+  seen to fail), `access-probe` (the register-file access assertions seen
+  to fail), `queue-full` and `queue-full-probe` (a full slice queue),
   `flow-rows` and `flow-rows-probe` (every address and bit of the flow
   state and the cursor), `port-trace` and `port-trace-probe` (port traces
   of the bench's runs against release 1.0, `TRACE_REF`)
