@@ -15,16 +15,16 @@ spray_slice,timed_endpoints,30449
 spray_slice,wire_length_um,219034
 spray_top,bench_events_per_cycle,3.917
 spray_top,bench_tx_latency_max_cycles,9
-spray_top,cell_area_um2,6021.09
-spray_top,core_area_um2,18090.8
-spray_top,die_area_um2,145249
-spray_top,excepted_endpoints,1894
+spray_top,cell_area_um2,5241.23
+spray_top,core_area_um2,17457.8
+spray_top,die_area_um2,139397
+spray_top,excepted_endpoints,1910
 spray_top,exceptions,16
-spray_top,hold_slack_ns,0.009962
+spray_top,hold_slack_ns,0.00873
 spray_top,max_delays_ns,11.176
 spray_top,period_ns,1.176
-spray_top,power_mw,613.066
-spray_top,setup_slack_ns,0.14498
-spray_top,synth_cells,29408
-spray_top,timed_endpoints,41158
-spray_top,wire_length_um,467716
+spray_top,power_mw,355.653
+spray_top,setup_slack_ns,0.115958
+spray_top,synth_cells,19400
+spray_top,timed_endpoints,41493
+spray_top,wire_length_um,427269
