@@ -325,6 +325,41 @@ queue-full-probe:
 	elif grep -q 'queue holds' $(QUEUE_PROBE_BUILD)/simulation.log; then echo "queue-full-probe PASS: the test stopped the run"; \
 	else tail -5 $(QUEUE_PROBE_BUILD)/simulation.log; echo "queue-full-probe FAIL: the run stopped for another reason"; exit 1; fi
 
+# Register read data held through the acknowledge while a counter behind it steps every cycle
+READ_HOLD_BUILD ?= build/read_hold
+READ_HOLD_RTL ?= rtl/spray_sync.sv rtl/spray_clock_gate.sv rtl/spray_register_access.sv \
+	$(wildcard rtl/models/ICG*.sv)
+READ_HOLD_BENCH = tests/registers/read_hold_tb.sv
+
+read-hold read-hold-probe: SIM_THREADS = 1
+
+read-hold:
+	mkdir -p $(READ_HOLD_BUILD)
+	printf '%s\n' $(READ_HOLD_RTL) $(READ_HOLD_BENCH) > $(READ_HOLD_BUILD)/run.f
+	$(call simulate,$(READ_HOLD_BUILD)/run.f,read_hold_tb,$(READ_HOLD_BUILD)/simulation.log); status=$$?; \
+	grep -m 5 'ERROR' $(READ_HOLD_BUILD)/simulation.log; grep '^read_hold:' $(READ_HOLD_BUILD)/simulation.log; \
+	grep -q '^READ HOLD PASS' $(READ_HOLD_BUILD)/simulation.log || status=1; \
+	[ $$status = 0 ] && echo "read-hold PASS" || echo "read-hold FAIL"; \
+	exit $$status
+
+# The read-hold test seen to fail: with the read-data gate always enabled in a copy, ack_data
+# follows the counter while ack is up
+READ_HOLD_PROBE_BUILD ?= build/read_hold_probe
+
+read-hold-probe:
+	rm -rf $(READ_HOLD_PROBE_BUILD)
+	mkdir -p $(READ_HOLD_PROBE_BUILD)/rtl
+	cp $(READ_HOLD_RTL) $(READ_HOLD_PROBE_BUILD)/rtl/
+	$(call python_check,-c) "import sys; \
+	    path = '$(READ_HOLD_PROBE_BUILD)/rtl/spray_register_access.sv'; text = open(path).read(); \
+	    cut = text.replace('.enable(rst | access),', '.enable(rst | 1), '); \
+	    sys.exit('no read-data gate enable found') if cut == text else open(path, 'w').write(cut)"
+	$(MAKE) --no-print-directory read-hold READ_HOLD_BUILD=$(READ_HOLD_PROBE_BUILD) \
+	    READ_HOLD_RTL="$(addprefix $(READ_HOLD_PROBE_BUILD)/rtl/,$(notdir $(READ_HOLD_RTL)))"; status=$$?; \
+	if [ $$status = 0 ]; then echo "read-hold-probe FAIL: the run with the gate always enabled passed"; exit 1; \
+	elif grep -q 'while ack is up' $(READ_HOLD_PROBE_BUILD)/simulation.log; then echo "read-hold-probe PASS: the test stopped the run"; \
+	else tail -5 $(READ_HOLD_PROBE_BUILD)/simulation.log; echo "read-hold-probe FAIL: the run stopped for another reason"; exit 1; fi
+
 # Flow state through the register file and its bypass legs, and the cursor rows, at every address
 ROWS_BUILD ?= build/flow_rows
 ROWS_RTL ?= $(PACKAGE) rtl/spray_reset_seen.sv rtl/spray_sram.sv rtl/spray_scoreboard.sv \
@@ -412,6 +447,7 @@ port-trace-probe:
 	else tail -5 $(TRACE_PROBE_BUILD)/make.log; echo "port-trace-probe FAIL: the comparison stopped for another reason"; exit 1; fi
 
 .PHONY: scan-flush xcheck bypass-probe access-probe queue-full queue-full-probe flow-rows flow-rows-probe \
+	read-hold read-hold-probe \
 	port-trace port-trace-probe
 
 # Cell counts
