@@ -597,7 +597,52 @@ Mutants
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 in
 control logic at each level, with its fixed default seed, so the draws
-follow the RTL. On release 1.1 (release sign-off of run 09, commit
+follow the RTL. On release 1.2 (run 10) the bench catches 28 of 30 and 17
+of 20 at the slice, and 27 of 30 and 18 of 20 at the top. Four survivors
+are new, and each has a test of its own or an argument below:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Level
+     - Mutant
+     - Caught by
+   * - slice
+     - ``u_scoreboard.wb_valid`` stuck at 1
+     - ``make flow-rows``: after its second sweep, flow 127 reads the
+       words of the last write-back from before it
+   * - top
+     - Read-data gate of the register port always enabled (the reset
+       term of its enable stuck at 1)
+     - ``make read-hold``: ``ack_data`` follows a counter that steps while
+       the acknowledge is up
+   * - top
+     - Clock of slice 4's retransmit FIFO entry 2 inverted at its gate
+     - Survives, argued below.
+   * - slice, top
+     - Release 1.1's survivors: stored bit 7 of cursor row 46, a
+       flow-state data bit, cursor rows 95 and 69
+     - ``make flow-rows``, as in release 1.1
+
+The stage registers are gated since 1.2, so a write-back register that
+is always valid holds the last event that passed, whose words are
+current, and the bench cannot tell it apart until a core reset, after
+which it writes that event's words over the sweep. ``make flow-rows-probe``
+and ``make read-hold-probe`` apply the two mutants and pass only when the
+tests fail on them.
+
+An inverted clock at a result FIFO entry's gate writes the entry at the
+falling edge of the cycle in which the write is enabled, half a cycle
+early, with the same data. The entry is read in that cycle only if the
+read pointer also points at it while the FIFO stores a result, which
+means the FIFO holds all eight entries. A push into a full FIFO never
+happens, because the slice issues an event only when the FIFO has room
+for its result behind every event in flight. So no sequence at the ports
+shows the mutant. Its half-cycle path is a timing fault, which the
+sign-off's timing checks, not the bench, would find in a layout.
+
+On release 1.1 (release sign-off of run 09, commit
 eb6ecff) the bench catches 28 of 30 and 18 of 20 at the slice, and 27 of
 30 and 19 of 20 at the top, where one more draw was proved to change no
 output. The survivors new in 1.1 are real faults on one cursor row or
