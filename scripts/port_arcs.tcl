@@ -69,10 +69,15 @@ if {$mode eq "func"} {
         register reg_clk {reg_req reg_write reg_addr* reg_wdata*}             {reg_ack reg_rdata*}
     }
 } else {
-    # Chains 0 to 15 shift on clk and chain 16 on reg_clk, with scan_en held at 1 as in the
-    # shift SDC.
+    # Chains 0 to 15 shift on clk and chain 16 on reg_clk. As in the shift SDC, the flat view holds
+    # the scan flops' SE pins at 1 rather than scan_en, which would also hold the clock gates' test
+    # enables and stop the clock behind them. The model has no gates inside.
     create_clock -name clk -period 10000 [get_ports clk]
-    set_case_analysis 1 [get_ports scan_en]
+    if {$view eq "model"} {
+        set_case_analysis 1 [get_ports scan_en]
+    } else {
+        set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+    }
     set scan_inputs {}
     set scan_outputs {}
     for {set chain 0} {$chain < 16} {incr chain} {
