@@ -1,19 +1,20 @@
 Multipath spray controller: integration
 =======================================
 
-``spray_top`` is a hard block of 371.5 by 391.0 um in ASAP7, clocked at
+``spray_top`` is a hard block of 364.6 by 382.3 um in ASAP7, clocked at
 850 MHz (1,176 ps). It contains eight hardened ``spray_slice`` partitions
-of 82.24 by 164.70 um, placed in two banks of four along a horizontal
+of 80.51 by 161.19 um, placed in two banks of four along a horizontal
 spine, with 64 register files (``fakeregfile_128x64``, eight a slice) and
-319,515 cells in all. Requests enter on the west edge and results
+290,815 cells in all. Requests enter on the west edge and results
 leave on the east edge, while the register and scan ports sit on the
 south edge. Signals are routed up to M7, and M8 and M9 carry the power
-mesh over the whole block. Release 1.1 (commit eb6ecff) passed the
-sign-off of both levels whole with its release bars in run 09, and every
+mesh over the whole block. Release 1.2 (commit a713936) passed the
+sign-off of both levels whole with its release bars in run 10, and every
 figure below comes from that run unless a constraint or settings file is
-named instead. Release 1.0 (commit 02d7744, run 08) had the same ports,
-pins and cycle behaviour in a larger die, and its figures stand beside
-1.1's under Release 1.1 against 1.0.
+named instead. Releases 1.1 (commit eb6ecff, run 09) and 1.0 (commit
+02d7744, run 08) had the same ports, pins and cycle behaviour in larger
+dies, and their figures stand beside 1.2's under Release 1.2 against 1.1
+and 1.0.
 
 What the controller does is in the specification (*Multipath spray
 controller: specification*), and what is seen at its ports is in the
@@ -26,10 +27,8 @@ Views and corners
 
 ``make handoff`` builds both levels from RTL to GDS, as ``make
 finish-top`` does, and writes the views into ``build/handoff/spray_slice``
-and ``build/handoff/spray_top``. The files are copied ahead of the checks.
-On release 1.1 the port-arc check fails (see Scan), so ``make -k
-handoff`` writes the package and every report, and the target still
-fails.
+and ``build/handoff/spray_top``. The files are copied ahead of the checks,
+so a failing check leaves the package in place.
 
 .. list-table::
    :header-rows: 1
@@ -114,9 +113,9 @@ model are estimates:
 * setup and hold slack at SS and FF on paths that start or end at a
   register file, in the sign-off and in the flat timing,
 * the arcs through register files in the slow and fast slice Liberty,
-* power (74.5 mW a slice and 613 mW for the block, run 09), in which each
-  register file counts at the typical power of the model plus the 3.0 mW
-  that the slice sign-off limits add to each instance,
+* power (43.5 mW a slice and 355.7 mW for the block, run 10), in which
+  each register file counts at the typical power of the model plus the
+  3.0 mW that the slice sign-off limits add to each instance (see Power),
 * the static IR drop, which is computed at that power.
 
 Derates
@@ -249,16 +248,17 @@ up through the channel between the second and third columns of slices
 (``south_channel`` in ``flow/top/settings.tcl``). Inside the block a
 request path has 706 ps (``ack*``) or 646 ps (``txreq*``) left, and a
 result path 586 ps. With these budgets the top sign-off closed at
-+145.0 ps setup and +10.0 ps hold, and the flat timing of both levels at
-+25.6 ps and +10.1 ps (run 09). The worst flat path lies inside a slice.
++116.0 ps setup and +8.7 ps hold, and the flat timing of both levels at
++44.9 ps and +8.8 ps (run 10). The worst flat setup path lies inside a
+slice, in the scanner's hole search.
 
 The standalone SDCs in ``build/handoff`` give every port delay against
 the clock port. At SS the ``clk`` ports count from a late arrival of
-308.0 ps at a register near the mean, and the register port from
-125.4 ps on ``reg_clk``. At FF the ``clk`` ports count from 202.0 ps.
+359.8 ps at a register near the mean, and the register port from
+120.3 ps on ``reg_clk``. At FF the ``clk`` ports count from 234.4 ps.
 The mean arrival of ``clk`` at all registers of both levels, midway
-between early and late, is 289.0 ps at SS and 201.0 ps at FF (flat
-timing, run 09).
+between early and late, is 322.3 ps at SS and 218.0 ps at FF (flat
+timing, run 10).
 
 Slice port budgets
 ------------------
@@ -278,25 +278,25 @@ pin, so the top takes most of each crossing path.
      - Top's share
      - Outside
      - Slice part
-     - Used, run 09
+     - Used, run 10
      - Set by
    * - Inputs, ``func``
      - 70%
      - 823.2 ps
      - 352.8 ps
-     - top 707.0 ps (60.1%)
+     - top 708.7 ps (60.3%)
      - The request lanes from the dispatch register to the east column's
-       slices (``u_slice6``, ``u_slice7`` at 690.9 ps). The configuration
-       words into ``u_slice0`` follow at 615.4 ps (52.3%). In run 08 the
-       configuration words to the east column set the figure at 685.9 ps
-       (58.3%).
+       slices (``u_slice6`` and ``u_slice7``). The configuration words
+       into ``u_slice0`` follow at 593.2 ps (50.4%). In run 09, 707.0 ps
+       (60.1%), and in run 08 the configuration words to the east column
+       set the figure at 685.9 ps (58.3%).
    * - Outputs, ``func``
      - 80%
      - 940.8 ps
      - 235.2 ps
-     - slices 143.2 ps (12.2%)
-     - A result FIFO's ``valid`` into its column merge (``u_slice7``).
-       In run 08, 150.3 ps (12.8%).
+     - slices 117.6 ps (10.0%)
+     - A result FIFO's ``valid`` into its column merge (``u_slice6``).
+       In run 09, 143.2 ps (12.2%), and in run 08, 150.3 ps (12.8%).
    * - Both, ``shift``
      - 60%
      - 6,000 ps
@@ -316,8 +316,9 @@ Clock
 ``clk`` enters on the west edge at the spine. Its trunk runs along the
 spine to the eight slice clock pins and the top flops. The tree of the top
 is balanced against the insertion inside each slice, which the slice
-Liberty carries. The slice sign-off gives a clock latency of 152 ps at SS
-(run 09).
+Liberty carries. The slice sign-off gives a clock latency of 175 ps at SS
+(run 10), which includes the buffer at the slice's ``clk`` pin and, for
+the gated flip-flops and register files, their clock gates.
 
 The port budgets count from the mean clock arrival at the port
 registers, so the chip clock tree should reach the registers of the port
@@ -329,19 +330,21 @@ arrival at the port registers from above.
 =======  ==============  ========  =======================
 Corner   Insertion       Skew      Trunk to slice pins
 =======  ==============  ========  =======================
-SS       322.7 ps        33.5 ps   164.7 ps
-TT       261.9 ps        34.9 ps   137.4 ps
-FF       231.6 ps        40.9 ps   123.8 ps
+SS       367.8 ps        52.0 ps   149.1 ps
+TT       287.0 ps        35.9 ps   121.4 ps
+FF       248.8 ps        33.3 ps   108.9 ps
 Limit    595 ps          100 ps    300 ps
 =======  ==============  ========  =======================
 
-These are run 09's flat figures from ``make handoff`` (the same script as
+These are run 10's flat figures from ``make handoff`` (the same script as
 ``make clock-insertion``), from the
 ``clk`` port to every flop and register-file clock pin of both levels, on
-the late side of the derates. The top sign-off, with the slices as
-their Liberty, gives a clock latency of 289 ps at SS, the registers on
-port paths within 5.8 ps of their mean arrival, and a clock slew of
-37.5 ps against 60 ps (run 09). The clock uncertainty in every SDC is
+the late side of the derates. Release 1.1 gave 322.7, 261.9 and 231.6 ps
+of insertion. The gates of release 1.2 add a level to each gated branch,
+and the buffer at each slice's ``clk`` pin one more. The top sign-off,
+with the slices as their Liberty, gives a clock latency of 335 ps at SS,
+the registers on port paths within 8.3 ps of their mean arrival, and a
+clock slew of 36.8 ps against 60 ps (run 10). The clock uncertainty in every SDC is
 35 ps for setup and 10 ps for hold.
 
 Resets
@@ -415,15 +418,15 @@ Shift                       ``scan_en`` at 1, both clocks at 10 ns
                             (100 MHz), mode ``shift``
 Port budget                 4,000 ps in and out
 Clock gates                 test enable on ``scan_en``
-Flat shift setup, SS        +5,419.7 ps (run 09)
-Flat shift hold, SS / FF    +26.7 / +10.1 ps (run 09)
+Flat shift setup, SS        +3,996.7 ps (run 10)
+Flat shift hold, SS / FF    +21.3 / +8.8 ps (run 10)
 Scan flush                  2 slice chains and 17 top chains pass
-                            (run 09, ``make scan-flush``)
-Chain length                4,132 or 4,133 flops (0 to 15): 3,595
+                            (run 10, ``make scan-flush``)
+Chain length                4,136 or 4,137 flops (0 to 15): 3,599
                             in the slice and 537 or 538 in the top;
                             87 flops (16)
-Shift cycles a pattern      4,133, which is 41.3 us at 100 MHz (6,816
-                            and 68.2 us in release 1.0)
+Shift cycles a pattern      4,137, which is 41.4 us at 100 MHz (4,133
+                            in release 1.1, 6,816 in release 1.0)
 ==========================  ======================================
 
 A pattern shifts for as many cycles as the longest chain holds flops, and
@@ -433,8 +436,16 @@ the next pattern's load overlaps the last one's unload. The chains of
 mixes clocks.
 
 Capture runs with ``scan_en`` at 0, which mode ``func`` times at the full
-clock rate. Each mode holds ``scan_en`` constant, so nothing times it as
-a switching signal, and it should change only with the clocks stopped.
+clock rate. Every clock gate passes the clock while ``scan_en`` is high,
+so the chains shift through the gated flip-flops. Mode ``shift`` holds
+the scan flip-flops' SE pins at 1 rather than the ``scan_en`` port, since
+a timer passes no clock through a gate whose test enable is held at 1,
+and gives ``scan_en`` the scan ports' 4,000 ps budget on ``clk``, so its
+paths into the gates and the slices are timed in that mode. It should
+still change only with the clocks stopped. While ``scan_en`` is high the
+register files are written wherever the shifted state points their
+enables, so a core reset, with its sweep of every word, must follow each
+return from shift before traffic.
 
 The chip times shift with the top's shift views
 (``spray_top_shift_slow.lib`` and so on). They hold ``scan_en`` at 1 and
@@ -448,20 +459,14 @@ views still show ``scan_out`` arcs, which mode ``func`` does not time.
 ``make handoff-arcs`` checks the shift views against flat timing of both
 levels in mode ``shift`` at every corner. It fails unless all 34 scan
 ports are timed in both and every setup, hold and clock-to-output figure
-agrees within 1 ps, the bar of the standalone SDC check. On a rebuild of
-release 1.0 the widest gap was 0.69 ps. On release 1.1 the check fails:
-three of the 204 scan-port arcs lie beyond the bar, the hold of
-``scan_in[11]`` at SS by 1.58 ps (the view asks for more than flat
-timing), the setup of ``scan_in[4]`` at SS by 1.3 ps (the view asks for
-less) and the hold of ``scan_in[0]`` at TT by 1.1 ps (run 09). Every
-other arc agrees within 1 ps, and every scan port is timed in both. The
-gaps come from the slice's own Liberty. At its scan inputs it asks for 1.2
-to 1.6 ps more hold and 0.9 to 1.3 ps less setup than the slice's netlist
-does at SS, and a session of the top's netlist with the slice Liberty
-gives the top view's figures within 0.15 ps, while its scan outputs equal
-flat timing. The miss stands in ``tb/pending``. Against the 4,000 ps shift
-budgets the gaps are small, but the chip team should allow 2 ps on the
-scan ports when it times shift from these views.
+agrees within 1 ps, the bar of the standalone SDC check. On release 1.2
+the widest gap is {ARCGAP} (run 10). Release 1.1 missed the bar on three
+arcs by up to 1.58 ps. Its slice Liberty gave ``clk`` as one lumped pin
+capacitance of 11.0 fF, while behind the pin some 70 um of wire ran to
+the tree's root, which flat timing sees through the wire's resistance, so
+the top's clock leaf buffers switched 1.3 to 1.6 ps later in the views
+than in flat timing. Since 1.2 a buffer at the slice's ``clk`` pin takes
+that wire inside the slice, and the pin shows 2.4 fF.
 
 Power
 -----
@@ -490,25 +495,27 @@ inside a slice.
      - ``flow/top/settings.tcl``
    * - Bumps
      - One array for each rail at 50 um pitch, the VSS array 25 um off
-       the VDD array in x and y, pads of 16 um. That is 64 VDD and 49 VSS
-       bumps on this die (81 and 64 on release 1.0's die).
+       the VDD array in x and y, pads of 16 um. The sign-off feeds each
+       rail at points every 4 um along its straps under each pad, 640
+       for VDD and 630 for VSS on this die (``make bump-sources``).
      - ``flow/top/bumps.tcl``
    * - Power, workload
-     - 613 mW for the block, of which the eight slices make up 596 mW
-       at 74.5 mW each (slice sign-off). Release 1.0 gave 570 mW.
-     - run 09
+     - 355.7 mW for the block, of which the eight slices make up
+       348.4 mW at 43.5 mW each (slice sign-off) and the top 7.3 mW.
+       Release 1.1 gave 613 mW and release 1.0 570 mW.
+     - run 10
    * - Current on each rail
-     - 0.88 A at the typical corner's 0.7 V. The largest current in
-       one segment of the grid is 3.4 mA on VDD and 3.8 mA on VSS
-     - run 09
+     - 0.51 A at the typical corner's 0.7 V. The largest current in
+       one segment of the grid is 3.3 mA on VDD and 2.0 mA on VSS
+     - run 10
    * - Static drop, top mesh
-     - 1.00% (VDD), 0.85% (VSS) (limit 2.3%)
-     - run 09
+     - 0.560% (VDD), 0.535% (VSS) (limit 2.3%)
+     - run 10
    * - Static drop, slice
-     - 0.643% (limit 0.7%)
-     - run 09
+     - 0.491% (limit 0.7%)
+     - run 10
 
-Added together, the worst drops give at most 1.64% from bump to cell,
+Added together, the worst drops give at most 1.05% from bump to cell,
 within the 3% of the block. The drop is static and the power leaves out
 glitches. The current on each rail is the block's power over the supply,
 and the segment currents come from the sign-off's static analysis.
@@ -540,7 +547,7 @@ cycles are kept for repeater stages. By the pipeline of the specification, a
 retransmit request on an idle controller is valid 12 cycles after its
 acknowledgment is accepted, and it has no limit of its own. With
 requests spread evenly over the flows, the block sustained 3.917 events
-a cycle (run 09, target 3.6), as in release 1.0.
+a cycle (run 10, target 3.6), as in releases 1.0 and 1.1.
 
 Usage rules
 -----------
@@ -573,50 +580,55 @@ interface document, which are summarised here.
 Traffic that breaks these rules gives undefined results, but the
 controller does not hang or lose its ports.
 
-Release 1.1 against 1.0
------------------------
+Release 1.2 against 1.1 and 1.0
+-------------------------------
 
-Release 1.1 moves each slice's flow state from flip-flops into an eighth
-register file and cuts the slice queue to the 16 events that its slot
-count can fill. Ports, pins, budgets, modes and the cycle behaviour at the
-ports are those of release 1.0.
+Release 1.2 clocks each register-file port only for the accesses that
+need it and gates the idle flip-flops of both levels. Release 1.1 moved
+each slice's flow state from flip-flops into an eighth register file and
+cut the slice queue to 16 events. Ports, pins, budgets, modes and the
+cycle behaviour at the ports are those of release 1.0 in all three.
 
-==================================  =====================  =====================
-Figure                              1.0 (run 08)           1.1 (run 09)
-==================================  =====================  =====================
-Cells placed, flat                  389,688                319,515
-Register files                      56                     64
-Slice outline                       93.85 x 187.65 um      82.24 x 164.70 um
-Die                                 419.9 x 436.3 um       371.5 x 391.0 um
-Power in the workload, block        570 mW                 613 mW
-Setup / hold, flat                  +27.9 / +9.6 ps        +25.6 / +10.1 ps
-IR drop, slice / top VDD / top VSS  0.648 / 0.52 / 0.83%   0.643 / 1.00 / 0.85%
-Clock insertion, SS                 374.0 ps               322.7 ps
-Clock skew, SS                      41.8 ps                33.5 ps
-Shift cycles a pattern              6,816                  4,133
-==================================  =====================  =====================
+==================================  ===============  ===============  ===============
+Figure                              1.0 (run 08)     1.1 (run 09)     1.2 (run 10)
+==================================  ===============  ===============  ===============
+Power in the workload, block        570 mW           613 mW           355.7 mW
+Power in the workload, slice        69.1 mW          74.5 mW          43.5 mW
+Cells placed, flat                  389,688          319,515          290,815
+Clock gates, slice / top            256 / 0          128 / 0          181 / 109
+Slice outline                       93.85 x 187.65   82.24 x 164.70   80.51 x 161.19
+                                    um               um               um
+Die                                 419.9 x 436.3    371.5 x 391.0    364.6 x 382.3
+                                    um               um               um
+Setup / hold, flat                  +27.9 / +9.6 ps  +25.6 / +10.1    +44.9 ps / +8.8 ps
+                                                     ps
+IR drop, slice / top VDD / top VSS  0.648 / 0.52 /   0.643 / 1.00 /   0.491 / 0.560 /
+                                    0.83%            0.85%            0.535%
+Clock insertion, SS                 374.0 ps         322.7 ps         367.8 ps
+Clock skew, SS                      41.8 ps          33.5 ps          52.0 ps
+Shift cycles a pattern              6,816            4,133            4,137
+==================================  ===============  ===============  ===============
 
 Not checked
 -----------
 
-The sign-off and the checks of run 09 leave these open.
+The sign-off and the checks of run 10 leave these open.
 
 * The drc runs the kit deck on a fifth of the windows in each draw. Run
-  09 ran the release's draw and two further seeds at both levels, all
-  clean. They cover 541 of the top's 1,520 windows and 79 of the
-  slice's 153. LVS traces metal and vias to the cells' pins and extracts
-  no devices, since the kit has no LVS deck.
+  10 ran the release's draw and {DRC_SEEDS}. LVS traces metal and vias to
+  the cells' pins and extracts no devices, since the kit has no LVS deck.
 * The top was signed off with the slice Liberty. Flat timing of both
   levels is the own check of ``make handoff`` and ``make flat-timing``,
   which the sign-off does not run.
-* Setup margin is thin, +25.6 ps flat and +32.6 ps in the slice
-  sign-off, on the selection into the decision FIFO. Hold is +9.8 to
-  +10.1 ps at FF. The static drop of 0.643% in the slice is close to its
-  0.7%.
+* Hold is +8.7 ps (top) and +9.5 ps (slice) at FF in the sign-off. The
+  gated branches spread the slice's flip-flop arrivals over about 74 ps
+  at SS, against 50 ps in release 1.1, and raise the insertion of the
+  whole block.
 * The register file is timed from a typical view and has no layout, and
   the slow and fast parasitics are the same extraction (see Views and
-  corners). Its power sets most of the slice's, so the power and the drop
-  are estimates.
+  corners). Its power sets most of the slice's and is charged to every
+  clock edge with no condition on the enables, so the power, its saving
+  in release 1.2 and the drop are estimates (see Power).
 * The Liberty writer drops exceptions with ``-through`` or ``-to``, so a
   view may be tighter than its constraints. The port-arc check holds the
   shift views to 1 ps and the func views to no tolerance. The top's
@@ -627,8 +639,8 @@ The sign-off and the checks of run 09 leave these open.
   cycle. The 3.6 target holds for flows spread evenly.
 * The cursor and limit rules rely on usage rule 4 (PSNs within 2,048 of
   the floor).
-* The cell count is about 1.5 times the estimate of the plan as placed,
+* The cell count is about 1.4 times the estimate of the plan as placed,
   and the locked ``cells`` limits (48,000 slice, 32,000 top) are twice
   the estimates of the requirements. Nothing fails on them.
-* ``scan_en`` is not timed as a switching signal, and no test patterns
-  were generated.
+* No test patterns were generated, and no run takes traffic after scan
+  shift.

@@ -637,7 +637,7 @@ Clock gating at the top
 
 Most of the top's flip-flops hold results that wait in the return merge,
 and in release 1.1 every one of them was clocked in every cycle behind a
-hold multiplexer. After release 1.1 the registers below are clocked
+hold multiplexer. In release 1.2 the registers below are clocked
 through clock gates (``spray_clock_gate``), each opened by the load enable
 that the registers already had. Where the registers take a reset, the
 reset is part of the enable, so a gated register loads in the same cycles
@@ -667,8 +667,10 @@ Each group of the top's flip-flops was judged on the power check of the
 sign-off in its workload run. A group was gated where its enable already
 exists, as a register, one gate or a signal that the logic computes
 anyway, and where its paths had slack. The table gives each group's power
-in mW in release 1.1 and with the gates. For a gated group the second
-figure includes its gates and the clock buffers behind them.
+in mW in release 1.1 and with the gates, measured on a trial build of the
+gated top around release 1.1's slices, whose own total was 7.28 mW
+against 7.32 mW in run 10. For a gated group the second figure includes
+its gates and the clock buffers behind them.
 
 ========================  ==========  ====  =====  ============================================
 Group                     Flip-flops  1.1   Gated  Decision
@@ -701,29 +703,32 @@ FIFO pointers and counts  168         0.20  0.20   Not gated. A register holds t
 ========================  ==========  ====  =====  ============================================
 
 With the gates the top's own power in the workload run falls from 17.0 to
-7.3 mW, and the hold multiplexers are gone. The slices are unchanged, so
-the block's power falls by the same 9.7 mW, from 613 mW. Clock insertion
-and skew over both levels stay within 3 ps of release 1.1. Each gate
-drives two to six clock buffers in one or two levels. Most of the added
-hold buffers (1,989 of them) stand between the slices' result outputs and
-the column merge FIFO rows, where the hold multiplexers used to be.
+7.3 mW, and the hold multiplexers are gone (run 10, with the gated slices
+of this release). Each gate drives two to six clock buffers in one or two
+levels. The hold buffers at the top rose from 1,378 to 4,967, most of
+them between the slices' result outputs and the merge FIFO rows, where
+the hold multiplexers' delay used to be, and the cell area still fell.
 
 =================================  ===================  ===================
-Top                                Release 1.1          Gated
+Top                                Release 1.1          Release 1.2
 =================================  ===================  ===================
-Power in the workload run (mW)     16.98                7.28
+Own power in the workload (mW)     16.98                7.32
 Sequential (mW)                    9.61                 2.83
-Clock tree (mW)                    3.55                 1.38
-Combinational (mW)                 3.82                 3.07
+Clock tree (mW)                    3.55                 1.37
+Combinational (mW)                 3.82                 3.08
 Cells at synthesis                 29,416               19,408
-Cells placed                       38,115               28,719
-Hold buffers                       1,378                3,167
-Clock buffers                      217                  416
-Setup slack at SS (ps)             145.0                116.8
-Hold slack at FF (ps)              10.0                 9.3
-Flat insertion at SS, TT, FF (ps)  322.7, 261.9, 231.6  324.2, 263.3, 233.0
-Flat skew at SS, TT, FF (ps)       33.5, 34.9, 40.9     35.2, 36.6, 43.6
+Cells placed                       38,115               30,719
+Cell area (um2)                    6,021                5,241
+Hold buffers                       1,378                4,967
+Clock buffers                      217                  445
+Setup slack at SS (ps)             145.0                116.0
+Hold slack at FF (ps)              10.0                 8.7
+Flat insertion at SS, TT, FF (ps)  322.7, 261.9, 231.6  367.8, 287.0, 248.8
+Flat skew at SS, TT, FF (ps)       33.5, 34.9, 40.9     52.0, 35.9, 33.3
 =================================  ===================  ===================
+
+The insertion also carries the slices' own gates and the buffer at each
+slice's ``clk`` pin.
 
 Sizes and margins
 -----------------
@@ -802,11 +807,11 @@ request lanes reach the east column's slices 749 ps (64%) after the mean
 arrival, and no slice takes more than 171 ps (15%) before its outputs, so
 each side keeps at least 64 ps of its share. The first plan of 60% in the
 top either way was short on inputs. In release 1.2 the worst of the eight
-placements takes 687.2 ps (58.4%) in the top before a slice input, on the
-request lanes into the east column, and 118.4 ps (10.1%) in a slice before
+placements takes 708.7 ps (60.3%) in the top before a slice input, on the
+request lanes into the east column, and 117.6 ps (10.0%) in a slice before
 its outputs (flat timing of run 10, against 707.0 and 143.2 ps in run 09),
-so the shares stay at 70% and 80%, with 136 ps left on the input side and
-117 ps on the output side.
+so the shares stay at 70% and 80%, with 114 ps left on the input side and
+118 ps on the output side.
 
 IR drop. The 3% limit is split as 2.3% for the top's mesh, which carries
 the whole die's current from the bumps, and 0.7% inside a slice.

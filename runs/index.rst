@@ -33,6 +33,14 @@ Run  What                            Stage reached   Setup WNS  TNS   Hold WNS  
 09   Top, record                     SIGNOFF PASS    +145.0     0     +10.0     0         0    6,021 um2
 09   Slice, release 1.1              SIGNOFF PASS    +32.6      0     +9.8      0         0    5,378 um2
 09   Top, release 1.1                SIGNOFF PASS    +145.0     0     +10.0     0         0    6,021 um2
+10   Slice, register-file gates      route           +29.7      0     +9.9      0         0    5,396 um2
+10   Slice, all slice gates          slack, power    +32.2      0     +9.2      0         0    5,204 um2
+10   Slice, record                   SIGNOFF PASS    +55.0      0     +9.5      0         0    5,124 um2
+10   Top, first record run           routing failed                                       208  not kept
+10   Top, second record run          rtl, ir failed  +111.4     0     +9.3      0         0    5,095 um2
+10   Top, record                     levels failed   +116.0     0     +8.7      0         0    5,241 um2
+10   Slice, release 1.2              SIGNOFF PASS    +55.0      0     +9.5      0         0    5,124 um2
+10   Top, release 1.2                SIGNOFF PASS    +116.0     0     +8.7      0         0    5,241 um2
 ===  ==============================  ==============  =========  ====  ========  ========  ===  ==============
 
 Run 06's first two rows are the tries that its record describes: the
@@ -62,3 +70,13 @@ the top, which failed ``gatesim`` on the new assertion before reset,
 ``ir`` on bump points of the old die and ``levels`` for want of a slice
 run beside it. The record and release rows are the layouts of release
 1.1.
+
+Run 10's first two rows are the slice with the register-file gates alone
+(flow figures; its power run gave 49.1 mW) and with the gates on the stage
+registers, FIFO entries and queue slots as well (sign-off slack and power
+checks, 44.1 mW). The three top rows before the release are the record
+runs that its record describes: routing failed on 208 M5 spacing markers
+at the slices' pins, then the RTL check and the IR check failed, and the
+third passed every check but ``levels``, which found the slice's run made
+at another commit. Its figures are the record that the release compares
+with.
