@@ -459,14 +459,16 @@ views still show ``scan_out`` arcs, which mode ``func`` does not time.
 ``make handoff-arcs`` checks the shift views against flat timing of both
 levels in mode ``shift`` at every corner. It fails unless all 34 scan
 ports are timed in both and every setup, hold and clock-to-output figure
-agrees within 1 ps, the bar of the standalone SDC check. On release 1.2
-the widest gap is {ARCGAP} (run 10). Release 1.1 missed the bar on three
-arcs by up to 1.58 ps. Its slice Liberty gave ``clk`` as one lumped pin
-capacitance of 11.0 fF, while behind the pin some 70 um of wire ran to
-the tree's root, which flat timing sees through the wire's resistance, so
-the top's clock leaf buffers switched 1.3 to 1.6 ps later in the views
-than in flat timing. Since 1.2 a buffer at the slice's ``clk`` pin takes
-that wire inside the slice, and the pin shows 2.4 fF.
+agrees within 1 ps, the bar of the standalone SDC check. Its flat view
+holds the scan flip-flops' SE pins at 1, as the shift SDC does. On release
+1.2 every scan port is timed in both, and the widest gap is 0.55 ps, the
+clock-to-output of ``scan_out[14]`` at TT (run 10). Release 1.1 missed the
+bar on three arcs by up to 1.58 ps. Its slice Liberty gave ``clk`` as one
+lumped pin capacitance of 11.0 fF, while behind the pin some 70 um of wire
+ran to the tree's root, which flat timing sees through the wire's
+resistance, so the top's clock leaf buffers switched 1.3 to 1.6 ps later
+in the views than in flat timing. Since 1.2 a buffer at the slice's
+``clk`` pin takes that wire inside the slice, and the pin shows 2.4 fF.
 
 Power
 -----
@@ -614,9 +616,11 @@ Not checked
 
 The sign-off and the checks of run 10 leave these open.
 
-* The drc runs the kit deck on a fifth of the windows in each draw. Run
-  10 ran the release's draw and {DRC_SEEDS}. LVS traces metal and vias to
-  the cells' pins and extracts no devices, since the kit has no LVS deck.
+* The drc runs the kit deck on a fifth of the windows in each draw. Run 10
+  ran the release's draw and two further seeds, all clean, which cover 536
+  of the top's 1,443 windows and 74 of the slice's 153. LVS traces metal
+  and vias to the cells' pins and extracts no devices, since the kit has
+  no LVS deck.
 * The top was signed off with the slice Liberty. Flat timing of both
   levels is the own check of ``make handoff`` and ``make flat-timing``,
   which the sign-off does not run.

@@ -66,7 +66,7 @@ listed below, none of which fails a check.
 | Mutants caught, all / control | 85% / 70% | slice 29/30, 18/20; top 30/30, 20/20 | slice 28/30, 18/20; top 27/30, 19/20 | slice 28/30, 17/20; top 27/30, 18/20 | sign-off |
 | Line and branch coverage | 90% | 100% / 99.5% (slice), 100% / 99.7% (top) | the same | 100% / 99.0% (slice and top) | sign-off |
 | Standalone SDC against the project's | 1 ps | within 0.002 ps | within 0.002 ps | within 0.001 ps | `make handoff-check` |
-| Shift views against flat timing | 1 ps (own bar) | no scan arcs | MISS: 3 of 204 arcs beyond, widest 1.58 ps | {ARC} | `make handoff-arcs` |
+| Shift views against flat timing | 1 ps (own bar) | no scan arcs | MISS: 3 of 204 arcs beyond, widest 1.58 ps | widest gap 0.55 ps, every scan port timed in both | `make handoff-arcs` |
 | Cells | about 208,000 (estimate) | 389,688 placed flat | 319,515 placed flat | 290,815 placed flat | `make slvt-share` |
 | Flip-flops and clock gates, slice / top | none | 12,556 and 256 / 8,693 and 0 | 7,190 and 128 / 8,693 and 0 | 7,198 and 181 / 8,693 and 109 | synthesis |
 | Register files | 64 (plan) | 56 | 64 | 64 | floorplan |
@@ -103,9 +103,10 @@ listed below, none of which fails a check.
   the commit ids of the releases and of every record after them would
   change.
 * The drc runs the kit's deck on a fifth of the windows in each draw. Run
-  10 ran both levels with the release's draw and {DRC_SEEDS}. LVS traces
-  metal and vias to the cells' pins and extracts no devices, since the
-  kit has no LVS deck.
+  10 ran both levels with the release's draw and two further seeds, all
+  clean, which cover 536 of the top's 1,443 windows and 74 of the slice's
+  153. LVS traces metal and vias to the cells' pins and extracts no
+  devices, since the kit has no LVS deck.
 * The top is signed off with the slices' Liberty views. Flat timing is the
   own check of `make handoff` and `make flat-timing`, which the command
   does not run.
@@ -187,7 +188,8 @@ release run: it builds both levels, runs the sign-off command whole with its
 release bars on the slice (`-j 8`) and then on the top (`-j 12`), then
 the own checks. A release compares its figures with `runs/signoff.csv`,
 which a run with `--record` renews. In run 10 the slice's release run
-took {SLICE_MIN} minutes and the top's {TOP_MIN} minutes, beside other runs.
+took 12 minutes and the top's 21 minutes, after a build of 3.2 minutes,
+beside other runs.
 
 `make handoff` fills `build/handoff/` from the final layouts of both
 levels: the GDS, netlists, parasitics, abstracts and Liberty (slow,
@@ -225,16 +227,15 @@ shift uncertainty lowered to 5 ps in a clone of 7f906bc: exit status 2).
 The placed slice and the top's netlist are the same at CI's thread counts
 as at the default 4, so CI judges what `make` builds.
 
-The last clean-clone run, at commit b2f678a (release 1.1 with its
-documents) with `bash .ci/run` and an empty HOME, passed in 9.7 minutes
-on an otherwise idle machine. Its lanes took 579 s (top function run),
-369 s (slice function run) and 45 + 147 + 138 s (slice placement, slice
-early sign-off beside the own checks of 84 s, top early sign-off). An
-earlier run at cad60e5, with a drc run of 3 threads beside it (load 7.8
-at the start), took 9.9 minutes. The top's function run is now the longest
-lane. Release 1.0's CI took 16.0 minutes on an idle machine and 26.5 to
-32.5 minutes with other jobs beside it (run 08), so the time follows the
-load.
+The last clean-clone run, at commit cb5f6c8 (release 1.2 with its
+documents in progress) with `bash .ci/run` and an empty HOME, passed in
+10.4 minutes beside the release run's own checks and a drc draw (load 9.5
+to 12 at the start). Its lanes took 627 s (top function run), 461 s
+(slice function run) and 52 + 158 + 137 s (slice placement, slice early
+sign-off beside the own checks of 100 s, top early sign-off). Release
+1.1's CI took 9.7 minutes at b2f678a on an idle machine, and release
+1.0's 16.0 minutes idle and 26.5 to 32.5 minutes with other jobs beside
+it (run 08), so the time follows the load.
 
 ## Tools
 
