@@ -23,7 +23,10 @@ power goals (59.0 mW a slice, 490 mW for the block), the slice
 (`SIGNOFF PASS spray_top`), in run 10 (`runs/10_release_1_2.rst`). The
 bench under `tb/` is the locked one, unchanged, and `tb/pending`, the one
 list of open items, is empty. `make handoff` writes the views of both
-levels and passes whole, `make handoff-arcs` included. Releases 1.1
+levels and passes whole on the release layouts, `make handoff-arcs`
+included, with the flat view of that check holding the scan flops' SE
+pins as the shift constraints do (commit 41feee0, after the release
+commit). Releases 1.1
 (commit eb6ecff, run 09) and 1.0 (commit 02d7744, run 08) still build
 from their commits. What the checks leave out, and the weaknesses found,
 are listed below.
