@@ -242,8 +242,8 @@ Clock skew, SS / TT / FF            41.8 / 33.1 /    33.5 / 34.9 /    52.0 / 35.
 SLVT share, slice / top / flat      9.3 / 2.7 /      8.3 / 2.7 /      14.6 / 4.2 /
                                     8.7%             7.6%             13.6%
 Shift cycles a pattern              6,816            4,133            4,137
-CI, clean clone                     16.0 min (idle)  9.7 min (idle)   10.4 min (load
-                                                                      9.5 to 12)
+CI, clean clone                     16.0 min (idle)  9.7 min (idle)   9.3 min (idle,
+                                                                      7f2300a)
 ==================================  ===============  ===============  ===============
 
 The flat setup path is now the scanner's hole search in slice 0

@@ -230,10 +230,13 @@ shift uncertainty lowered to 5 ps in a clone of 7f906bc: exit status 2).
 The placed slice and the top's netlist are the same at CI's thread counts
 as at the default 4, so CI judges what `make` builds.
 
-The last clean-clone run, at commit cb5f6c8 (release 1.2 with its
-documents in progress) with `bash .ci/run` and an empty HOME, passed in
-10.4 minutes beside the release run's own checks and a drc draw (load 9.5
-to 12 at the start). Its lanes took 627 s (top function run), 461 s
+The last clean-clone run, at commit 7f2300a (release 1.2 with its
+documents) with `bash .ci/run` and an empty HOME, passed in 9.3 minutes
+on an otherwise idle machine (lanes 555 s top function run, 398 s slice
+function run, 39 + 136 + 113 s slice placement, slice early sign-off
+beside the own checks of 89 s, top early sign-off). An earlier run at
+cb5f6c8 took 10.4 minutes beside the release run's own checks and a drc
+draw (load 9.5 to 12 at the start). Its lanes took 627 s (top function run), 461 s
 (slice function run) and 52 + 158 + 137 s (slice placement, slice early
 sign-off beside the own checks of 100 s, top early sign-off). Release
 1.1's CI took 9.7 minutes at b2f678a on an idle machine, and release
