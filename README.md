@@ -236,10 +236,7 @@ on an otherwise idle machine (lanes 555 s top function run, 398 s slice
 function run, 39 + 136 + 113 s slice placement, slice early sign-off
 beside the own checks of 89 s, top early sign-off). An earlier run at
 cb5f6c8 took 10.4 minutes beside the release run's own checks and a drc
-draw (load 9.5 to 12 at the start). Its lanes took 627 s (top function run), 461 s
-(slice function run) and 52 + 158 + 137 s (slice placement, slice early
-sign-off beside the own checks of 100 s, top early sign-off). Release
-1.1's CI took 9.7 minutes at b2f678a on an idle machine, and release
+draw (load 9.5 to 12 at the start). Release 1.1's CI took 9.7 minutes at b2f678a on an idle machine, and release
 1.0's 16.0 minutes idle and 26.5 to 32.5 minutes with other jobs beside
 it (run 08), so the time follows the load.
 
