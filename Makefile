@@ -446,9 +446,60 @@ port-trace-probe:
 	    echo "port-trace-probe PASS: $$(grep -c 'differs at line' $(TRACE_PROBE_BUILD)/make.log) traces differ"; \
 	else tail -5 $(TRACE_PROBE_BUILD)/make.log; echo "port-trace-probe FAIL: the comparison stopped for another reason"; exit 1; fi
 
+# Traffic on the final netlists after random bits were shifted through every chain and both resets,
+# with its port trace compared to the same run from X
+SHIFT_BUILD ?= build/shift_traffic
+SHIFT_BENCH ?= tests/shift/shift_traffic_tb.sv
+SHIFT_BENCH_FILES = tb/spray_model.sv tb/spray_traffic.sv
+SHIFT_SEED = 1
+SHIFT_RESETS = together
+
+shift-traffic:
+	rm -rf $(SHIFT_BUILD)
+	mkdir -p $(SHIFT_BUILD)
+	$(call python_check,scripts/cell_models.py) --kit $(KIT_CELL_MODELS) --out $(SHIFT_BUILD)/cells.v $(FINAL_NETLISTS)
+	$(call python_check,scripts/shift_traffic.py) prepare --build $(SHIFT_BUILD) --slice-netlist $(FINAL_SLICE_NETLIST) \
+	    --top-netlist $(FINAL_TOP_NETLIST) --cells $(SHIFT_BUILD)/cells.v --package $(PACKAGE) --macro-model $(MACRO_MODEL) \
+	    --bench-files $(SHIFT_BENCH_FILES) --trace-module $(TRACE_MODULE) --bench $(SHIFT_BENCH) --seed $(SHIFT_SEED) \
+	    --resets $(SHIFT_RESETS)
+	start=$$(date +%s); \
+	for run in reference shift; do \
+	    $(call simulate,$(SHIFT_BUILD)/$$run.f,shift_traffic_tb,$(SHIFT_BUILD)/$$run/simulation.log,$(SIM_NETLIST)); \
+	    echo $$? > $(SHIFT_BUILD)/$$run/status; \
+	done; \
+	$(call python_check,scripts/shift_traffic.py) compare --build $(SHIFT_BUILD); status=$$?; \
+	echo "shift-traffic: 2 runs in $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+# The comparison seen to fail: one copy of the bench leaves out the core reset after the shift and
+# another the register reset. Each must end on a trace that differs while its run from X passes.
+SHIFT_PROBE_BUILD ?= build/shift_traffic_probe
+SHIFT_PROBES = rst_n reg_rst_n
+
+shift-traffic-probe:
+	rm -rf $(SHIFT_PROBE_BUILD)
+	failed=0; \
+	for reset in $(SHIFT_PROBES); do \
+	    folder=$(SHIFT_PROBE_BUILD)/$$reset; mkdir -p $$folder; \
+	    $(call python_check,-c) "import re, sys; source, path, reset = sys.argv[1:]; text = open(source).read(); \
+	        cut, count = re.subn(r'^(\s*)' + reset + r' = 1.b0;$$', r'\g<1>' + reset + ' = shifted;', text, flags=re.M); \
+	        sys.exit(reset + ' is not asserted exactly once') if count != 1 else open(path, 'w').write(cut)" \
+	        $(SHIFT_BENCH) $$folder/$(notdir $(SHIFT_BENCH)) $$reset || { failed=1; continue; }; \
+	    $(MAKE) --no-print-directory shift-traffic SHIFT_BUILD=$$folder/runs SHIFT_BENCH=$$folder/$(notdir $(SHIFT_BENCH)) \
+	        > $$folder/make.log 2>&1; status=$$?; \
+	    if [ $$status = 0 ]; then echo "$$reset: the traces were equal"; failed=1; \
+	    elif grep -q '^shift-traffic FAIL: .*reference run' $$folder/make.log; then \
+	        grep '^shift-traffic FAIL' $$folder/make.log; echo "$$reset: the run from X did not pass"; failed=1; \
+	    elif grep -q '^shift-traffic FAIL: .*traces of .* differ at line' $$folder/make.log; then \
+	        echo "$$reset: caught, $$(grep -o 'traces of .* differ at line.*' $$folder/make.log)"; \
+	    else tail -5 $$folder/make.log; echo "$$reset: the comparison stopped for another reason"; failed=1; fi; \
+	done; \
+	[ $$failed = 0 ] && echo "shift-traffic-probe PASS" || echo "shift-traffic-probe FAIL"; \
+	exit $$failed
+
 .PHONY: scan-flush xcheck bypass-probe access-probe queue-full queue-full-probe flow-rows flow-rows-probe \
 	read-hold read-hold-probe \
-	port-trace port-trace-probe
+	port-trace port-trace-probe shift-traffic shift-traffic-probe
 
 # Cell counts
 count:
