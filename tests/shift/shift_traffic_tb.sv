@@ -213,7 +213,7 @@ module shift_traffic_tb;
     end
   endtask
 
-  task automatic register_access(bit write, bit [15:0] addr, bit [31:0] wdata, output bit [31:0] rdata);
+  task automatic register_access(bit write, bit [15:0] addr, bit [31:0] wdata, output logic [31:0] rdata);
     int waited = 0;
     @(posedge reg_clk);
     reg_write <= write;
@@ -239,12 +239,12 @@ module shift_traffic_tb;
   endtask
 
   task automatic write_register(bit [15:0] addr, bit [31:0] value);
-    bit [31:0] ignored;
+    logic [31:0] ignored;
     register_access(1, addr, value, ignored);
   endtask
 
   task automatic read_register(bit [15:0] addr, bit [31:0] expected, bit check = 1);
-    bit [31:0] value;
+    logic [31:0] value;
     register_access(0, addr, '0, value);
     if (check && value !== expected) fail($sformatf("register %h reads %h, %h expected", addr, value, expected));
   endtask
