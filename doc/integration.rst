@@ -379,10 +379,47 @@ with no hold check.
        effect. Traffic, flow state, configuration and counters are
        untouched.
 
-The two resets need no order. At power-up both are asserted with both
+The two resets need no release order. At power-up both are asserted with both
 clocks running and can be released in either order. Until ``rst_n`` has
 been released and the initialisation has ended, the request ports stay
 not ready and a register access waits.
+
+After scan shift both resets are needed, and their order matters. Each
+returns only its own flip-flops to a known state: ``rst_n`` the core,
+including the sweep of every register-file word, and ``reg_rst_n`` the
+register port and the core side of its handshake. The shifted register
+port can hold a request with any address, write bit and data, and the
+core performs it as soon as its own reset ends unless ``reg_rst_n`` has
+cleared it first. So, with ``scan_en`` back at 0 and the clocks running,
+``reg_rst_n`` must have been low for three ``reg_clk`` edges before
+``rst_n`` rises. Both resets falling together meets this, and they can
+then be released in either order. ``make shift-traffic`` runs traffic on the final netlists
+after a shift and compares its port trace with the same run from X:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Resets after the shift (``SHIFT_RESETS``)
+     - Port trace, commit cea8c0d
+   * - Both fall together, ``reg_rst_n`` rises 2.1 ns before ``rst_n``
+       (``together``, the default)
+     - equal
+   * - Both fall together, ``rst_n`` rises 100 ns before ``reg_rst_n``
+       (``core_released_first``)
+     - equal
+   * - A ``reg_rst_n`` pulse, then ``rst_n`` falls 100 ns after the
+       clocks start (``register_first``)
+     - equal
+   * - An ``rst_n`` pulse, then ``reg_rst_n`` falls 300 ns after the
+       clocks start (``core_first``)
+     - differs: the core performs the write left in the register port,
+       and WEIGHT reads 0x048e_02fa
+   * - ``rst_n`` alone or ``reg_rst_n`` alone
+     - differs (``make shift-traffic-probe``)
+
+Note that the ``core_first`` sequence fails from X as well, where the
+configuration reads unknown, so it is not a safe power-up sequence either.
 
 Register port
 -------------
@@ -444,8 +481,8 @@ and gives ``scan_en`` the scan ports' 4,000 ps budget on ``clk``, so its
 paths into the gates and the slices are timed in that mode. It should
 still change only with the clocks stopped. While ``scan_en`` is high the
 register files are written wherever the shifted state points their
-enables, so a core reset, with its sweep of every word, must follow each
-return from shift before traffic.
+enables, so both resets must follow each return from shift before
+traffic (see Resets).
 
 The chip times shift with the top's shift views
 (``spray_top_shift_slow.lib`` and so on). They hold ``scan_en`` at 1 and

@@ -308,8 +308,14 @@ buffers stand between the pins and them.
 
 While ``scan_en`` is high every gate passes the clock, and the register
 files are written wherever the shifted state points their enables, as
-before. A core reset, with its sweep of every word, must therefore follow
-each return from shift before traffic. The other registers are control
+before. Both resets must therefore follow each return from shift before
+traffic. ``rst_n`` sweeps every word and resets the core, and ``reg_rst_n``
+resets the register port and the core side of its handshake, whose
+shifted state can hold an access in flight. ``reg_rst_n`` must have
+acted before ``rst_n`` rises, or the core performs that access when its
+reset ends. The run ``make
+shift-traffic`` shows both on the final netlists (integration notes,
+Resets). The other registers are control
 and counters whose enables would be as deep as their data. The clock
 buffers fell from 2.98 to 1.64 mW with the gated branches, and the slice
 from 49.1 to 44.1 mW.
