@@ -545,6 +545,99 @@ same cycles in six runs (``latency``, ``pairs``, ``recovery``,
 ``reg_clk`` cycle later in the four-state simulator, and every later
 cycle moves with it.
 
+Traffic after scan shift
+------------------------
+
+While ``scan_en`` is high the register files are written from whatever
+the chains hold, and every flip-flop, the reset synchronisers included,
+takes shifted data. ``make shift-traffic`` checks that both resets bring
+the final netlists back to the behaviour of a normal start. It runs
+``tests/shift/shift_traffic_tb.sv`` twice on the flat top netlist with
+its eight slices, in the four-state simulator with the cell models of
+``make xcheck``. The run after shift goes through these steps:
+
+#. The 17 chains are traced from the netlists with the scan flush's
+   tracer (``scripts/shift_traffic.py``). The longest holds 4,137 flops,
+   so 4,201 cycles are shifted with ``scan_en`` at 1 and both clocks at
+   10 ns. Every chain must show a known ``scan_out`` at the end, which
+   proves that it is full.
+#. ``scan_en`` returns to 0 with the clocks stopped. The func clocks start
+   with both resets low, ``reg_rst_n`` rises after 63.3 ns and ``rst_n``
+   2.1 ns later.
+#. The workload reads ID, STATUS and the six settings registers at their
+   reset values, writes the settings of the bench's ``workload`` run and
+   reads two back. It then sends 8,000 cycles of generated traffic over
+   all 1,024 flows from the bench's traffic package
+   (``tb/spray_traffic.sv``) with random stalls on the result ports and
+   an ENTROPY write halfway, drains for 1,500 cycles and reads the nine
+   counters and STATUS. The run fails if a slice gives no decision or no
+   retransmit request, or a result port takes nothing.
+
+The other run is the same without the shift, from X. The port trace of
+``make port-trace`` (``tests/ports/port_trace.sv``) is bound into both and
+started again when the resets fall. Both traces are compared from the
+cycle in which both resets have acted, the third ``reg_clk`` edge
+(cycle 23), and the reset inputs are left out of the level lines, so that
+a run without a reset is judged by what the design drives. In the scan
+lines an unknown digit of the run from X matches either value, because
+in mode ``func`` each ``scan_out`` shows the last flop of its chain, and
+some of those take no reset and stay unknown from X until the workload
+writes them (cycle 1,309). Every other line must be equal. The target
+fails on a difference, or when a run ends without its verdict or with an
+error. A 1 s time-out (``SIM_TIMEOUT=1``) was seen to fail it.
+
+The shift is random but for 46 flops. The 26 that carry a reset (the
+stages of the three reset synchronisers, the core reset's hold history,
+the top's copies ``slice_rst`` and each slice's ``reset``) are left at
+their released values. A first version shifted random bits there too, and
+its probe without ``reg_rst_n`` passed, because the shifted port-reset
+synchroniser held a 0 and reset the register port by itself, as it does
+in three patterns of four. The other 20 leave a write to WEIGHT in flight
+in the register port with no acknowledge seen, which only ``reg_rst_n``
+clears.
+
+``make shift-traffic-probe`` runs the comparison on two copies of the
+bench, one without the ``rst_n`` pulse after the shift and one without
+the ``reg_rst_n`` pulse, and passes only when both traces differ while
+the run from X passes. Figures at commit cea8c0d, on the final netlists
+of release 1.2 (run 10, ``final.v`` of the slice with MD5 199fb96a and of
+the top with MD5 077de36e), 4 threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Shift cycles
+     - 4,201, with 46 flops pinned
+   * - Cycles after the resets
+     - 11,510, compared from cycle 23 (41,979 trace lines)
+   * - Requests taken
+     - 7,830 acknowledgments and 8,038 transmit requests
+   * - Results
+     - 8,038 decisions (767 to 1,341 a slice) and 119 retransmit
+       requests (7 to 28 a slice)
+   * - Register accesses
+     - 27
+   * - ``make shift-traffic``
+     - PASS, both runs in 9 s
+   * - Probe without ``rst_n``
+     - Caught. At cycle 23 the shifted result path offers a decision on
+       ``dec0`` where the run from X offers nothing, and ``ready`` never
+       rises (the bench stops at cycle 455).
+   * - Probe without ``reg_rst_n``
+     - Caught. ``reg_rdata`` holds 0xacfa_2e42 from the shift instead of 0,
+       ``reg_ack`` rises at cycle 82 with no request as the core performs
+       the write left in flight, and WEIGHT then reads 0x048e_02fa.
+   * - ``make shift-traffic-probe``
+     - PASS, 18 s
+
+The orders of the two resets that were run are listed in the
+integration notes (Resets). The boundary of the rule there, ``reg_rst_n``
+low for exactly three ``reg_clk`` edges before ``rst_n`` rises, was not
+run. The tightest sequence run holds it low for six.
+
 Readings of the specification
 -----------------------------
 
@@ -574,8 +667,11 @@ Not covered
 
 * Scan in the bench. ``scan_en`` and ``scan_in`` are held at 0. Shifting
   through every chain of the final netlists is the own check
-  ``make scan-flush``, and ``make xcheck`` runs the RTL and the flat top
-  netlist from unknown state in the four-state simulator.
+  ``make scan-flush``, ``make xcheck`` runs the RTL and the flat top
+  netlist from unknown state in the four-state simulator, and ``make
+  shift-traffic`` runs traffic on the final netlists after a shift. That
+  run uses one shift pattern (seed 1), shifts only on the netlists, not
+  on the RTL, and never captures with ``scan_en`` at 0 between shifts.
 * ``PATHS`` other than the package value. The model and the bench follow
   the package, but no run builds with 8 or 10.
 * The rotating tie-break outside runs of opens, which the specification

@@ -75,6 +75,7 @@ listed below, none of which fails a check.
 | Register files | 64 (plan) | 56 | 64 | 64 | floorplan |
 | Port traces against release 1.0, twelve bench runs | equal | (reference) | 12 of 12 equal | 12 of 12 equal | `make port-trace` |
 | Scan shift cycles a pattern | none | 6,816 | 4,133 | 4,137 | `make scan-flush` |
+| Traffic after scan shift and both resets, port trace against the run from X | equal | not run | not run | equal, 41,979 lines (at cea8c0d) | `make shift-traffic` |
 
 ## Not checked, and weaknesses
 
@@ -98,9 +99,13 @@ listed below, none of which fails a check.
   new top survivor, an inverted clock at one result FIFO entry's gate,
   is argued to be unreachable from the ports (verification plan,
   Mutants), and 1.0's three argued slice survivors remain.
-* A core reset must follow every return from scan shift, since the
-  register files are written from shifted state while the gates pass
-  every edge. No run takes traffic after shift.
+* Both resets must follow every return from scan shift, and
+  `reg_rst_n` must have acted before `rst_n` rises. The shifted register
+  port can hold a write in flight, and a core reset that ends first lets
+  the core perform it (integration notes, Resets). `make shift-traffic`
+  runs traffic on the final netlists after one shift pattern with its
+  reset flops held released. It does not shift the RTL or capture between
+  shifts, and the exact bound of three `reg_clk` edges was not run.
 * One earlier commit message (29eb154) names the equivalence tool, which
   the tools rule keeps to `tools/`. The history is not rewritten, because
   the commit ids of the releases and of every record after them would
@@ -171,7 +176,10 @@ stage's database in `build/`:
   `flow-rows` and `flow-rows-probe` (every address and bit of the flow
   state and the cursor), `read-hold` and `read-hold-probe` (register read
   data held through the acknowledge), `port-trace` and `port-trace-probe` (port traces
-  of the bench's runs against release 1.0, `TRACE_REF`)
+  of the bench's runs against release 1.0, `TRACE_REF`), `shift-traffic`
+  and `shift-traffic-probe` (traffic on the final netlists after a scan
+  shift and both resets, against the same run from X, `SHIFT_RESETS` for
+  the order of the resets)
 * hand-off: `handoff`, and its parts `handoff-files handoff-sdc
   handoff-check handoff-flat handoff-arcs`
 * `model` runs the protocol models (outside CI, needs the `rumur` package).
