@@ -633,8 +633,10 @@ the top with MD5 077de36e), 4 threads:
    * - ``make shift-traffic-probe``
      - PASS, 18 s
 
-The orders of the two resets that were run are listed in the
-integration notes (Resets). The boundary of the rule there, ``reg_rst_n``
+``SHIFT_SEED`` draws both the shift pattern and the traffic. Seeds 2 to 5
+pass as well, with 7 to 35 retransmit requests a slice, and the probe
+passes with seeds 2 and 3, each at commit c749ed5. The orders of the two
+resets that were run are listed in the integration notes (Resets). The boundary of the rule there, ``reg_rst_n``
 low for exactly three ``reg_clk`` edges before ``rst_n`` rises, was not
 run. The tightest sequence run holds it low for six.
 
@@ -670,8 +672,9 @@ Not covered
   ``make scan-flush``, ``make xcheck`` runs the RTL and the flat top
   netlist from unknown state in the four-state simulator, and ``make
   shift-traffic`` runs traffic on the final netlists after a shift. That
-  run uses one shift pattern (seed 1), shifts only on the netlists, not
-  on the RTL, and never captures with ``scan_en`` at 0 between shifts.
+  run uses one shift pattern (seed 1, with seeds 2 to 5 run once by
+  hand), shifts only on the netlists, not on the RTL, and never captures
+  with ``scan_en`` at 0 between shifts.
 * ``PATHS`` other than the package value. The model and the bench follow
   the package, but no run builds with 8 or 10.
 * The rotating tie-break outside runs of opens, which the specification
