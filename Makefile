@@ -723,6 +723,6 @@ signoff: finish-top views-slice
 	signoff run signoff/spray_slice.toml --release -j $(SIGNOFF_SLICE_JOBS)
 	signoff run signoff/spray_top.toml --release -j $(SIGNOFF_TOP_JOBS)
 	$(MAKE) -k check-floorplan check-placed-slice equiv-slice flat-timing clock-insertion spine-tracks \
-	    slvt-share scan-flush xcheck
+	    slvt-share scan-flush xcheck shift-traffic
 
 .PHONY: handoff handoff-files signoff views-top handoff-sdc handoff-check handoff-flat handoff-arcs
