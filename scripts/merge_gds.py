@@ -70,5 +70,8 @@ empty = sorted(cell.name for cell in result.each_cell()
                if cell.is_empty() and not allowed_empty.fullmatch(cell.name))
 if empty:
     sys.exit(f"merge: {len(empty)} cells have no layout, such as {', '.join(empty[:10])}")
-result.write(out)
+# Without time stamps, so that a rebuild gives the same bytes
+saving = pya.SaveLayoutOptions()
+saving.gds2_write_timestamps = False
+result.write(out, saving)
 print(f"merge: wrote {out} with {result.cells()} cells")
