@@ -582,6 +582,138 @@ interface document, which are summarised here.
 Traffic that breaks these rules gives undefined results, but the
 controller does not hang or lose its ports.
 
+Metal-only changes
+------------------
+
+A change of function after release is made in the metal layers of the
+released layout, with the spare cells that release 1.3 places at both
+levels (``spare_*``, their inputs held by the tie cells ``spare_*tie*``).
+Every cell keeps its place, fill included, no cell is added or removed,
+and only the nets whose connections change are routed again. The wires of
+every other net, clock nets included, stay exactly as released, so the
+change reaches only the layers on which those few nets run, before or
+after it. The released RTL
+and flow scripts are not edited, so ``make`` still rebuilds the released
+databases, and the change is a script on the final layout of a level.
+
+Each change has a folder of its own under ``eco/``, with a change list
+for each level that it touches (``spray_slice.changes``,
+``spray_top.changes``). A functional change also needs a patch of the RTL
+and the tests, applied to a copy of the sources, and a sign-off
+configuration of its own. The mode below makes the layout part. The lines
+of a change list are applied in order:
+
+==========================  ==================================================
+Line                        Effect
+==========================  ==================================================
+``create_net NET``          Adds a net of a new name, with no pins yet
+``disconnect INST PIN``     Takes the pin off its net
+``connect INST PIN NET``    Puts a free pin on an existing or created net
+``route_layers LOW HIGH``   Routes the changed nets on LOW to HIGH only
+                            (default: the level's signal layers)
+==========================  ==================================================
+
+Names are written as the DEF writes them, escapes included
+(``u_rtx_fifo.out_result\[0\]$_DFFE_PP_``), and ``#`` starts a comment. A
+pin that changes nets is disconnected first. ``route_layers`` keeps the
+new wires off the upper layers, and the range must lie within the level's
+signal layers. Note that a changed net is routed whole, so the layers of
+its released wires change as well. The example in
+``eco/example`` swaps the two inputs of one NAND2 in each level, which
+leaves the function as it is::
+
+    disconnect _26670_ A
+    disconnect _26670_ B
+    connect _26670_ A net1560
+    connect _26670_ B _07983_
+
+To wire a spare inverter into a spare NAND2, a net is created, the
+inverter's input is taken off its tie and put on the source net, its
+output goes on the new net, and the NAND2 input is taken off its tie and
+put on the new net. The tie nets then keep only their tie cells.
+
+The change is made with ``make eco-metal-slice ECO=eco/NAME`` or ``make
+eco-metal-top ECO=eco/NAME``. The whole list is checked against the
+released DEF before anything is changed. An unknown command, instance,
+pin or net, a supply pin, a connect on a pin that is still connected, or
+a disconnect of a free pin stops the run with the file and line (for
+example ``spray_slice.changes:2: no instance _99999_``). The router then
+works in a scratch session read from the released DEF. Every
+net outside the list is made special, with its wires turned into special
+wires, so the router routes around it and cannot move it. The listed
+nets lose their wires and are routed globally and in detail, and any
+router marker is routed again as in the route stage or stops the run, as
+does any cell that moved or changed. Only the listed nets, and any via
+the router defined for them, are then spliced into a copy of the released
+DEF. The splice stops if the scratch DEF's components or pins differ from
+the release. A second session checks the spliced DEF with the router's
+rule check and writes the results. The targets depend on the level's
+released GDS, so in a build folder that is older than its checkout,
+``make -o build/spray_slice/final.gds`` (or the top's) keeps the release
+from being rebuilt.
+
+The results go into ``build/eco/NAME/spray_slice/`` or
+``build/eco/NAME/spray_top/``:
+
+=======================  ==================================================
+File                     Content
+=======================  ==================================================
+``final.def``            The released DEF with the changed nets spliced in
+``final.odb``            Database read from that DEF
+``final.v``              Netlist without taps and fill
+``final_slow.spef``      Parasitics, extracted as in the finish stage
+``final_fast.spef``      The same extraction, for the fast corner
+``final.gds``            GDS, merged as in the finish stage
+``changed_nets.txt``     Nets routed again
+``routed.def``           The scratch session's DEF, held nets special
+``eco_drc.rpt``          Router markers left in the scratch session
+``final_drc.rpt``        Router markers on the spliced DEF
+=======================  ==================================================
+
+The mode repairs no timing and writes no abstract or timing views. After
+a slice change, the top's GDS takes the changed slice with
+``SLICE_GDS=build/eco/NAME/spray_slice/final.gds``, and the top's timing
+must be judged on views written from the changed slice.
+
+A change is judged by its own sign-off configuration. It includes the
+level's limits file, repeats the settings of the level's configuration
+with ``[files]`` pointing at the change's outputs (``files.synth`` is the
+resynthesised netlist for a functional change), and adds a ``[frozen]``
+table against the released DEF. Every routing and via layer is listed,
+and ``except`` names exactly the listed nets, as the check prints them.
+For the slice example::
+
+    [frozen]
+    start = "build/spray_slice/final.def"
+    keep = ["base_layers", "clock_tree", "placement", "logic", "ports",
+            "pins", "pin_order", "outline"]
+    layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9",
+              "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
+    except = ["_07983_", "net1560"]
+    reason = "inputs A and B of NAND2 _26670_ are swapped"
+
+``logic`` holds for a swap of like pins but not for a change of function,
+which drops it from ``keep``. The example was run on the release 1.2
+layouts, and ``frozen``, ``routing`` and ``equiv`` were run each on its
+own with ``--only``. No other check was run on it. Without ``except``,
+``frozen`` failed on exactly the two nets, on M1 to M5 and V1 to V4 in the
+slice. With ``route_layers M2 M4`` the new wires stayed on M2 to M4, but
+M5 and V4 still changed, since ``net1560`` had lost its released M5
+wires.
+
+==========================  =======================  =======================
+Example on release 1.2      Slice                    Top
+==========================  =======================  =======================
+Nets routed / held          2 / 34,183               2 / 32,465
+Make target, 4 threads      14 s                     23 s
+frozen                      27 of 27 items,          27 of 27 items,
+                            nets_rerouted = 2        nets_rerouted = 2
+Cells changed               0                        0
+Layers changed              M1 to M5, V1 to V4       M1 to M6, V1 to V5
+routing                     Pass, 0 violations       Pass, 0 violations
+equiv                       Pass, 7,214 registers    Pass, 8,693 registers
+==========================  =======================  =======================
+
 Release 1.2 against 1.1 and 1.0
 -------------------------------
 

@@ -174,6 +174,7 @@ stage's database in `build/`:
   of the bench's runs against release 1.0, `TRACE_REF`)
 * hand-off: `handoff`, and its parts `handoff-files handoff-sdc
   handoff-check handoff-flat handoff-arcs`
+* metal-only ECO: `eco-metal-slice eco-metal-top` with `ECO=eco/NAME`
 * `model` runs the protocol models (outside CI, needs the `rumur` package).
 
 The ECO stage (`flow/eco.tcl`) starts from the routed database of either
@@ -182,8 +183,17 @@ both modes at the slow and fast corners, routes again only the nets that
 changed, refills, and writes `eco.odb`, `eco.def` and `eco.spef`. Every
 added, resized or moved cell and every changed net is listed in
 `reports/eco_changes.txt`, with the slacks before and after in
-`reports/eco_figures.txt`. A later metal-only or functional ECO starts from
-the same database.
+`reports/eco_figures.txt`.
+
+A metal-only ECO starts from a level's final DEF. `make eco-metal-slice
+ECO=eco/NAME` (or `eco-metal-top`) applies the change list
+`eco/NAME/spray_slice.changes` (or `spray_top.changes`), routes only the
+nets it names and writes the DEF, database, netlist, parasitics and GDS
+into `build/eco/NAME/spray_slice/` (or `spray_top/`), while the release's
+own build folder is left as it is. The change list, what the mode holds
+and how a change is judged are described in the integration notes
+(*Multipath spray controller: integration*, section Metal-only changes).
+`eco/example` holds a function-neutral example for each level.
 
 `make finish-top` builds both levels from RTL to GDS, with the slice's
 views, in about 4 minutes on 8 threads (run 10). `make signoff` is the
