@@ -46,8 +46,10 @@ close $file
 set edits {}
 set created {}
 set tech [[ord::get_db] getTech]
-set route_bottom [lindex [split $signal_layers -] 0]
-set route_top $top_routing_layer
+set lowest_layer [lindex [split $signal_layers -] 0]
+set route_signal $signal_layers
+set route_clock $clock_layers
+set route_options {}
 # Net of each pin that the list names, as the list leaves it ("" when free)
 set pins {}
 set number 0
@@ -90,17 +92,23 @@ foreach line $lines {
         }
         route_layers {
             if {[llength $arguments] != 2} { error "$where: route_layers takes the lowest and the highest layer" }
+            if {[llength $route_options]} { error "$where: route_layers is given twice" }
             set levels {}
-            foreach name [concat $arguments $route_bottom $top_routing_layer] {
+            foreach name [concat $arguments $lowest_layer $top_routing_layer] {
                 set layer [$tech findLayer $name]
                 if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} { error "$where: no routing layer $name" }
                 lappend levels [$layer getRoutingLevel]
             }
             lassign $levels low high lowest highest
             if {$low > $high || $low < $lowest || $high > $highest} {
-                error "$where: route_layers must lie within $route_bottom to $top_routing_layer, lowest first"
+                error "$where: route_layers must lie within $lowest_layer to $top_routing_layer, lowest first"
             }
-            lassign $arguments route_bottom route_top
+            lassign $arguments bottom top
+            set route_signal $bottom-$top
+            set route_clock $bottom-$top
+            set route_options [list -bottom_routing_layer $bottom]
+            # reroute_markers routes up to top_routing_layer
+            set top_routing_layer $top
             continue
         }
         default { error "$where: unknown command $command" }
@@ -171,11 +179,9 @@ foreach name $changed {
 puts "eco: [llength $changed] nets to route, $held nets held"
 
 # Route
-set_routing_layers -signal $route_bottom-$route_top -clock $route_bottom-$route_top
+set_routing_layers -signal $route_signal -clock $route_clock
 global_route -congestion_report_file $out/eco_congestion.rpt
-detailed_route -bottom_routing_layer $route_bottom -top_routing_layer $route_top -output_drc $out/eco_drc.rpt
-# reroute_markers routes up to the level's top layer by this name
-set top_routing_layer $route_top
+detailed_route {*}$route_options -top_routing_layer $top_routing_layer -output_drc $out/eco_drc.rpt
 reroute_markers $out/eco_drc.rpt $reroute_rounds $reroute_reach
 require_clean $out/eco_drc.rpt
 
