@@ -627,10 +627,17 @@ leaves the function as it is::
     connect _26670_ A net1560
     connect _26670_ B _07983_
 
-To wire a spare inverter into a spare NAND2, a net is created, the
-inverter's input is taken off its tie and put on the source net, its
-output goes on the new net, and the NAND2 input is taken off its tie and
-put on the new net. The tie nets then keep only their tie cells.
+A spare inverter is wired into a spare NAND2 input in the same way, with
+the instances and the source net named as in the layout (capitals here)::
+
+    create_net eco_inverted
+    disconnect INV A
+    connect INV A SOURCE
+    connect INV Y eco_inverted
+    disconnect NAND B
+    connect NAND B eco_inverted
+
+The two tie nets then keep only their tie cells.
 
 The change is made with ``make eco-metal-slice ECO=eco/NAME`` or ``make
 eco-metal-top ECO=eco/NAME``. The whole list is checked against the

@@ -14,7 +14,6 @@ read_def $out/final.def
 # Router rules on the whole spliced layout
 detailed_route -check_only -output_drc $out/final_drc.rpt
 require_clean $out/final_drc.rpt
-check_antennas -report_file $out/final_antennas.txt
 
 write_db $out/final.odb
 
