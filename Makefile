@@ -679,12 +679,11 @@ signoff: finish-top views-slice
 # Metal-only ECO of a level's final layout: the change list ECO/<design>.changes applied, only the
 # changed nets routed, results in build/eco/<name>/<design>/
 ECO ?=
-ECO_BUILD = build/eco/$(notdir $(ECO))
+ECO_BUILD = build/eco/$(notdir $(patsubst %/,%,$(ECO)))
 ECO_METAL_FLOW = flow/eco_metal.tcl flow/eco_metal_finish.tcl flow/routing.tcl scripts/splice_def.py
 
 # $(call eco_metal,LEVEL,DESIGN,RELEASE BUILD)
 define eco_metal
-	$(if $(ECO),,$(error give the change's folder as ECO=eco/NAME))
 	rm -rf $(ECO_BUILD)/$(2)
 	mkdir -p $(ECO_BUILD)/$(2)
 	FLOW_LEVEL=$(1) ECO_LIST=$(ECO)/$(2).changes ECO_OUT=$(ECO_BUILD)/$(2) \
@@ -695,12 +694,15 @@ define eco_metal
 	    $(call place_and_route,flow/eco_metal_finish.tcl,$(ECO_BUILD)/$(2)/finish.log)
 endef
 
-eco-metal-slice: $(SLICE_BUILD)/final.gds $(ECO)/spray_slice.changes $(ECO_METAL_FLOW) $(SLICE_FLOW)
+eco-metal-slice: $(if $(ECO),$(ECO)/spray_slice.changes,eco-missing) $(SLICE_BUILD)/final.gds $(ECO_METAL_FLOW) $(SLICE_FLOW)
 	$(call eco_metal,slice,spray_slice,$(SLICE_BUILD))
 	$(call layout_merge,scripts/merge_gds.py,design=$(ECO_BUILD)/spray_slice/final.def out=$(ECO_BUILD)/spray_slice/final.gds,$(ECO_BUILD)/spray_slice/merge.log)
 
-eco-metal-top: $(TOP_BUILD)/final.gds $(ECO)/spray_top.changes $(ECO_METAL_FLOW) $(TOP_FLOW)
+eco-metal-top: $(if $(ECO),$(ECO)/spray_top.changes,eco-missing) $(TOP_BUILD)/final.gds $(ECO_METAL_FLOW) $(TOP_FLOW)
 	$(call eco_metal,top,spray_top,$(TOP_BUILD))
 	$(call layout_merge,scripts/merge_gds.py,design=$(ECO_BUILD)/spray_top/final.def out=$(ECO_BUILD)/spray_top/final.gds lefs=$(SLICE_LEF) gds=$(SLICE_GDS),$(ECO_BUILD)/spray_top/merge.log)
 
-.PHONY: eco-metal-slice eco-metal-top
+eco-missing:
+	@echo "give the change's folder as ECO=eco/NAME"; exit 1
+
+.PHONY: eco-metal-slice eco-metal-top eco-missing
