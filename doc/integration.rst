@@ -677,7 +677,8 @@ File                     Content
 ``final_drc.rpt``        Router markers on the spliced DEF
 =======================  ==================================================
 
-The mode repairs no timing and writes no abstract or timing views. After
+The mode repairs no timing and writes no abstract or timing views, so
+the change's own ``slack`` run must show that it still meets timing. After
 a slice change, the top's GDS takes the changed slice with
 ``SLICE_GDS=build/eco/NAME/spray_slice/final.gds``, and the top's timing
 must be judged on views written from the changed slice.
@@ -701,8 +702,8 @@ For the slice example::
 
 ``logic`` holds for a swap of like pins but not for a change of function,
 which drops it from ``keep``. The example was run on the release 1.2
-layouts, and ``frozen``, ``routing`` and ``equiv`` were run each on its
-own with ``--only``. No other check was run on it. Without ``except``,
+layouts, and ``frozen``, ``routing``, ``equiv`` and ``slack`` were run
+each on its own with ``--only``. No other check was run on it. Without ``except``,
 ``frozen`` failed on exactly the two nets, on M1 to M5 and V1 to V4 in the
 slice. With ``route_layers M2 M4`` the new wires stayed on M2 to M4, but
 M5 and V4 still changed, since ``net1560`` had lost its released M5
@@ -719,6 +720,8 @@ Cells changed               0                        0
 Layers changed              M1 to M5, V1 to V4       M1 to M6, V1 to V5
 routing                     Pass, 0 violations       Pass, 0 violations
 equiv                       Pass, 7,214 registers    Pass, 8,693 registers
+slack, setup / hold         +54.1 / +9.5 ps          +116.0 / +8.7 ps
+Released, setup / hold      +55.0 / +9.5 ps          +116.0 / +8.7 ps
 ==========================  =======================  =======================
 
 Release 1.2 against 1.1 and 1.0
