@@ -180,6 +180,7 @@ close $file
 # The database goes out before extraction, which drops the router's patches.
 write_db $build/eco.odb
 write_def $build/eco.def
+if {$level eq "top"} { report_hold_cells eco }
 
 # Figures after the ECO
 extract_parasitics

@@ -4,6 +4,7 @@ source flow/top/settings.tcl
 source flow/top/load.tcl
 source flow/top/scan.tcl
 source flow/top/bumps.tcl
+source flow/top/reports.tcl
 
 read_db $build/floorplan.odb
 read_sdc $func_sdc
@@ -143,6 +144,7 @@ puts $file [format "flavours        LVT %d, RVT %d, SLVT %d (%.1f%%)" $count(L) 
 puts $file [format "cell_area_um2   %.1f" $area]
 puts $file [format "spine_use       %.1f%%" [expr {100 * $area / $row_area}]]
 close $file
+report_hold_cells place
 
 write_db $build/place.odb
 write_def $build/place.def

@@ -46,6 +46,7 @@ proc report_stage {stage} {
     puts $file [format "cell_area_um2   %.1f" $area]
     puts $file [format "spine_use       %.1f%%" [expr {100 * $area / $row_area}]]
     close $file
+    report_hold_cells $stage
 
     unset_case_analysis [get_ports $::scan_enable]
 }
@@ -100,5 +101,62 @@ proc report_clock_tree {stage} {
             puts $file [format "%-10s %-6s %8.1f %8.1f %8.1f %8.1f" $inst $corner $early $late $inside [expr {$late + $inside}]]
         }
     }
+    close $file
+}
+
+# Hold cells
+# The hold repair names its cells hold<n>. A cell is counted on a lane path when it is driven,
+# through buffers and delay cells, by a slice's result pin and reaches merge FIFO rows alone.
+proc hold_cell_reach {net} {
+    set reached {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} { lappend reached {*}[hold_cell_reach [$output getNet]] }
+            }
+        } elseif {[string match *u_fifo.g_row* [$inst getName]]} {
+            lappend reached row
+        } else {
+            lappend reached other
+        }
+    }
+    if {[llength [$net getBTerms]]} { lappend reached other }
+    lsort -unique $reached
+}
+
+proc hold_cell_source {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} { return slice }
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return other }
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} { return [hold_cell_source [$input getNet]] }
+        }
+    }
+    return other
+}
+
+proc report_hold_cells {stage} {
+    set added 0
+    set lanes 0
+    set delay_cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match HB* [[$inst getMaster] getName]]} { incr delay_cells }
+        if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
+        incr added
+        set input ""
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+            if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+        }
+        if {[hold_cell_reach $output] eq "row" && [hold_cell_source $input] eq "slice"} { incr lanes }
+    }
+    set file [open $::reports/${stage}_hold.txt w]
+    puts $file [format "hold cells %d: %d from the slices' results to the rows, %d elsewhere; delay cells %d" \
+        $added $lanes [expr {$added - $lanes}] $delay_cells]
     close $file
 }
