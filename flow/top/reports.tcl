@@ -143,8 +143,10 @@ proc report_hold_cells {stage} {
     set added 0
     set lanes 0
     set delay_cells 0
+    set lane_delays 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {[string match HB* [[$inst getMaster] getName]]} { incr delay_cells }
+        if {[string match lane_delay* [$inst getName]]} { incr lane_delays }
         if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
         incr added
         set input ""
@@ -156,7 +158,7 @@ proc report_hold_cells {stage} {
         if {[hold_cell_reach $output] eq "row" && [hold_cell_source $input] eq "slice"} { incr lanes }
     }
     set file [open $::reports/${stage}_hold.txt w]
-    puts $file [format "hold cells %d: %d from the slices' results to the rows, %d elsewhere; delay cells %d" \
-        $added $lanes [expr {$added - $lanes}] $delay_cells]
+    puts $file [format "hold cells %d: %d from the slices' results to the rows, %d elsewhere; lane delay cells %d; delay cells %d" \
+        $added $lanes [expr {$added - $lanes}] $lane_delays $delay_cells]
     close $file
 }

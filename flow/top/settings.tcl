@@ -98,6 +98,8 @@ set cts_max_skew 30
 set cts_max_slew 50
 # The delay cells that hold repair needs, barred elsewhere like every crowded small drive
 set hold_cells {HB*xp67_ASAP7*}
+# Delay cells ahead of the merge FIFO rows, smallest first
+set lane_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Routing and extraction
 set fill_cells {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_SL}
