@@ -29,6 +29,12 @@ foreach corner {slow fast} {
 clock_tree_synthesis -max_skew $cts_max_skew -max_slew $cts_max_slew -buf_list $cts_buffers -root_buf $cts_root_buffer
 set_propagated_clock [all_clocks]
 
+# Estimates from the extraction rules
+# With the kit's wire values alone, the estimates put the gated rows' clock up to 16 ps later
+# than extraction at the fast corner, and the slice pins 11 to 16 ps later, so the repair below
+# gave rows hold cells that the extracted layout does not need. The rules make every estimate
+# after the tree foretell extraction.
+set_extraction_rules_file $rc_rules
 estimate_parasitics -placement
 report_clock_tree cts_tree
 

@@ -16,7 +16,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 unset_case_analysis [get_ports $scan_enable]
 
 # Global route
+# The estimates foretell extraction, as after the tree (see cts.tcl).
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+set_extraction_rules_file $rc_rules
 estimate_parasitics -global_routing
 
 # Repair on the routes
