@@ -97,7 +97,8 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+if {![info exists hold_repair_options]} { set hold_repair_options {} }
+repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement
 

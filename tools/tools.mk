@@ -29,6 +29,9 @@ equivalence = tclsh tools/equiv.tcl top $(1) build $(2) netlist $(3) libs "$(SLO
 	clocks "$(5)" constants "$(6)" remove "$(7)" budget $(EQUIV_BUDGET) threads $(EQUIV_THREADS) \
 	synth $(SYNTH) equiv $(EQUIV) -- $(4)
 
+# Hold repair at the top stops at the flow's margin and pads no end that meets it.
+export PNR_HOLD_OPTIONS = -hold_missed_only
+
 # Place and route: $(call place_and_route,SCRIPT,LOG)
 place_and_route = $(PNR) -exit -no_splash -threads $(PNR_THREADS) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 

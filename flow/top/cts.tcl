@@ -147,7 +147,7 @@ puts "Lane delay cells: [expr {[llength $lane_delays] / 2}]"
 detailed_placement
 estimate_parasitics -placement
 
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -98,6 +98,10 @@ set cts_max_skew 30
 set cts_max_slew 50
 # The delay cells that hold repair needs, barred elsewhere like every crowded small drive
 set hold_cells {HB*xp67_ASAP7*}
+# Hold repair stops at the margin, with the router's options from tools/tools.mk. Without them it
+# also pads ends that already meet the margin, against coupling that no check of the project
+# reads, which in release 1.2 gave all 459 hold cells of the ECO.
+set hold_repair_options $::env(PNR_HOLD_OPTIONS)
 # Delay cells ahead of the merge FIFO rows, smallest first
 set lane_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
