@@ -730,6 +730,76 @@ Flat skew at SS, TT, FF (ps)       33.5, 34.9, 40.9     52.0, 35.9, 33.3
 The insertion also carries the slices' own gates and the buffer at each
 slice's ``clk`` pin.
 
+Hold at the merge FIFO rows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder balances every top register against a slice's clock pin
+plus the slice's largest insertion from its views (200 ps at SS). The
+flip-flops that launch the lane bits, the slices' result FIFO outputs, sit
+earlier in the slice's tree, so on the release 1.2 layout the rows were
+clocked on average 20.6 ps after them at SS and 3.3 ps after them at FF
+(flat, late arrivals). The two clocks also part at the second level of the
+trunk. From there a lane bit comes through one leaf buffer and the slice's
+own tree, and the row's clock through five more trunk levels, its gate and
+two levels behind the gate, 150 to 165 ps on either side at FF, and the
+5% derates on these branches take some 13 ps of hold at FF. A bit needs
+about 40 ps at FF from its flip-flop to the row, which does not cover that,
+the lateness, the 10 ps uncertainty and the row's hold time. On the release
+1.2 layout 723 of the 1,040 lane bits missed the ECO's 5 ps margin without
+hold cells, by at most 19 ps. The bits differ mostly in the slices' output
+paths, not in the rows' clocks (standard deviations of 11.7 and 4.9 ps at
+FF).
+
+Most of release 1.2's 4,967 hold cells came from the flow rather than
+from that need. The repair gave each row cells of its own, three or four a
+bit where one ahead of the rows would do. Its estimates put the rows'
+clock 11 to 37 ps later than extraction at FF. And it padded ends that
+already met the margin, which gave all 459 hold cells of the ECO. The tree
+step now works as follows:
+
+* The buffers that drive the slice clock pins are sized so that every pin
+  comes nearest the latest one, which removes most of the top's share of
+  the flat skew.
+* Estimates after the tree and after global routing use the extraction
+  rules.
+* Each lane bit that misses the hold margin after the tree gets one delay
+  cell ahead of its four rows, the smallest that meets the margin. The
+  fall-through multiplexer stays on the slice pin.
+* Hold repair stops at the margin.
+
+The rows are still clocked after the result flip-flops at SS. Moving them
+earlier moves the mean register arrival that the port budgets follow, and
+in a trial that cost 400 hold cells at the ingress registers, so the
+ingress registers would have to move with them. Every clock gate and
+enable stays as it was. The figures come from run 11 (commit cb1ebe4) on
+the release 1.2 floorplan and slices, the sign-off slack and power from
+its ``slack`` and ``power`` checks alone.
+
+================================  ==============  ==============
+Top                               Release 1.2     Run 11
+================================  ==============  ==============
+Hold cells after the ECO          4,967           971
+Lane delay cells                  0               572
+Cell area, flow count (um2)       5,288           5,000
+Setup slack at SS after the ECO   +109.0 ps       +183.8 ps
+Hold slack at FF after the ECO    +8.8 ps         +5.5 ps
+Sign-off setup and hold slack     +116.0, +8.7    +194.4, +7.1
+                                  ps              ps
+Own power in the workload (mW)    7.32            7.16
+Flat setup at SS, hold at SS/FF   +44.9, +21.3,   +44.9, +5.3,
+                                  +8.8 ps         +6.3 ps
+Flat skew at SS, TT, FF (ps)      52.0, 35.9,     48.8, 32.5,
+                                  33.3            30.2
+================================  ==============  ==============
+
+The flat skew at SS is now set by the slices. Within one slice, from its
+earliest register-file clock pin to its latest flip-flop, the arrivals
+span 41.9 ps. The other 6.9 ps of the 48.8 come from the slices' clock
+pins, which lie 3.3 ps apart (146.2 to 149.5 ps, against 7.7 ps in release
+1.2), and from the edge at each pin, since a slice whose pin sees a slower
+edge is clocked up to 3.5 ps later inside. The top's flip-flops (339.4 to
+366.9 ps) fall within the slices' span.
+
 Sizes and margins
 -----------------
 

@@ -41,6 +41,10 @@ Run  What                            Stage reached   Setup WNS  TNS   Hold WNS  
 10   Top, record                     levels failed   +116.0     0     +8.7      0         0    5,241 um2
 10   Slice, release 1.2              SIGNOFF PASS    +55.0      0     +9.5      0         0    5,124 um2
 10   Top, release 1.2                SIGNOFF PASS    +116.0     0     +8.7      0         0    5,241 um2
+11   Top, pins and gate sizes        GDS             +103.0     0     +8.4      0         0    not kept
+11   Top, pins, lane delay cells     GDS             +105.1     0     +8.8      0         0    not kept
+11   Top, estimates from the rules   GDS             +157.2     0     +8.9      0         0    not kept
+11   Top, repair to the margin       GDS, slack      +183.8     0     +5.6      0         0    5,000 um2
 ===  ==============================  ==============  =========  ====  ========  ========  ===  ==============
 
 Run 06's first two rows are the tries that its record describes: the
@@ -80,3 +84,7 @@ at the slices' pins, then the RTL check and the IR check failed, and the
 third passed every check but ``levels``, which found the slice's run made
 at another commit. Its figures are the record that the release compares
 with.
+
+Run 11's rows are the four top builds of its record, each from the release
+1.2 floorplan and slices. The first three were overwritten by the next, and
+the last is commit cb1ebe4.

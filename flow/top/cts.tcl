@@ -97,11 +97,12 @@ repair_timing -setup -setup_margin $setup_margin
 
 # Lane delay cells
 # A slice's result bit is launched through the slice's own tree and captured in four merge FIFO
-# rows behind a top gate. The two clocks part at the second level of the trunk, and the derates
-# on the branches after it, some 165 ps each at the fast corner, take about 16 ps of hold there.
-# Without hold cells 723 of the 1,040 bits missed the ECO's margin in release 1.2, and the hold
-# repair gave each row cells of its own. One delay cell ahead of the four rows serves them all,
-# and the fall-through multiplexer stays on the slice pin, where its setup path starts.
+# rows behind a top gate. The tree aims the rows at the slice's largest insertion, some 20 ps
+# after the flops that launch the bits at the slow corner, and the derates take about 13 ps more
+# at the fast corner on the branches that the two clocks do not share. Without hold cells 723 of
+# the 1,040 bits missed the ECO's margin in release 1.2, and the hold repair gave each row cells of
+# its own. One delay cell ahead of the four rows serves them all, and the fall-through multiplexer
+# stays on the slice pin, where its setup path starts.
 proc worst_hold {pins} {
     set worst Inf
     foreach pin $pins {
