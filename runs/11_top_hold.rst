@@ -117,9 +117,9 @@ Elsewhere                          1,369        1,771     1,336     1,258     76
 Setup at SS (ps)                   +109.0       +99.4     +109.9    +157.2    +183.8
 Hold at FF (ps)                    +8.8         +8.4      +8.8      +8.9      +5.5
 Cell area (um2)                    5,288        5,286     5,263     5,115     5,000
-Flat skew at SS, TT, FF (ps)       52.0, 35.9,  46.5,     48.4,     not run   48.8,
-                                   33.3         33.3,     32.1,               32.5,
-                                                30.5      30.5                30.2
+Flat skew at SS, TT, FF (ps)       52.0, 35.9,  46.5,     48.4,     47.9,     48.8,
+                                   33.3         33.3,     32.1,     32.3,     32.5,
+                                                30.5      30.5      31.1      30.2
 =================================  ===========  ========  ========  ========  ========
 
 Build 4 meets the target with 1,543 cells. 572 of the 1,040 bits carry a
