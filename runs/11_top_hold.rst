@@ -49,8 +49,8 @@ derates on the unshared branches take 13.4 ps after the reconvergence
 credit, and with the 10 ps uncertainty and 5.6 ps of hold time that leaves
 the bit's 41.2 ps 4.6 ps short. Across the 4,160 paths from the slices
 into the rows, the slack without hold cells has a standard deviation of
-12.2 ps at FF, of which the rows' capture clock explains 4.9 ps and the
-slices' output paths the rest.
+12.2 ps at FF. The rows' capture clock varies by 4.9 ps of it, and the
+bit's way from the launching clock to the row by 11.7 ps.
 
 Three things in the flow then multiplied the cells. The repair added cells
 at each row, 3,598 for 1,040 bits. The placement and global-route
