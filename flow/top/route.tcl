@@ -16,14 +16,16 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 unset_case_analysis [get_ports $scan_enable]
 
 # Global route
+# The estimates foretell extraction, as after the tree (see cts.tcl).
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+set_extraction_rules_file $rc_rules
 estimate_parasitics -global_routing
 
 # Repair on the routes
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 check_placement
