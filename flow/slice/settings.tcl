@@ -83,9 +83,6 @@ set macro_gate_earliness 70
 set cts_buffers {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_gates {ICGx2_ASAP7* ICGx3_ASAP7* ICGx4_ASAP7* ICGx5_ASAP7*}
-# Each register-file port's gate drives a buffer, which takes the pin's 25 fF.
-set macro_clock_gate ICGx2_ASAP7_75t_SL
-set macro_clock_buffer BUFx8_ASAP7_75t_SL
 set cts_max_skew 25
 set cts_max_slew 50
 
