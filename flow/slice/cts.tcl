@@ -15,6 +15,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 unset_case_analysis [get_ports $scan_enable]
+set_input_delay -max $scan_enable_delay -clock clk [get_ports $scan_enable]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -53,6 +54,7 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports $scan_enable]
+set_input_delay -max $scan_enable_delay -clock clk [get_ports $scan_enable]
 
 # Repair
 estimate_parasitics -placement

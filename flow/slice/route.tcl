@@ -16,6 +16,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
 unset_case_analysis [get_ports $scan_enable]
+set_input_delay -max $scan_enable_delay -clock clk [get_ports $scan_enable]
 
 # No vias onto the register files' pins. Their M4 pins sit 24 nm from the supply rails inside the
 # outline, and a via at a pin's inner end shorts to the rail. The obstruction stands half a cut
