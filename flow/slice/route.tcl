@@ -41,6 +41,8 @@ report_stage global_route
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -recover_power 100 -setup_margin $recover_margin -skip_pin_swap -skip_remap -skip_size_down \
+    -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_cell_moves
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

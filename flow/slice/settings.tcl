@@ -93,6 +93,10 @@ set scan_enable_delay 0
 
 # Routing
 set route_setup_margin 10
+# After setup repair on the global routes, cells go back from SLVT to LVT where this much setup
+# slack stays. The pass may size cells up but not down, and neither buffers nor rebuilds logic.
+# With all its moves it rebuilt logic cones and swapped hardly any cell.
+set recover_margin 20
 set macro_pin_cut V4
 set macro_pin_cut_inset 0.046
 set top_routing_layer M5
@@ -102,9 +106,10 @@ set reroute_reach 1.0
 
 # Post-route ECO
 # Margins on the extracted wires in every scene, which the sign-off reads within a picosecond.
+# Setup keeps 45 ps, which the routing stage's recovery to LVT would otherwise leave near 30 ps.
 # Hold keeps half the earlier stages' margin: the full 10 ps took some 570 hold buffers in the
 # slice for 3 ps. ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps) override them for a trial.
-set eco_setup_margin $route_setup_margin
+set eco_setup_margin 45
 set eco_hold_margin 5
 
 # Results
