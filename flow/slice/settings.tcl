@@ -87,7 +87,7 @@ set cts_max_skew 25
 set cts_max_slew 50
 # From the tree on, repair times scan_en from the clock edge and not after the 70% input budget of
 # mode func. Sign-off holds scan_en at 0 in mode func and gives it 4 ns inside the slice in mode
-# shift, and the func budget left the scan-enable tree and the gates' SE pins about critical, which
+# shift, and the func budget left the scan-enable tree and the gates' SE pins near critical, which
 # the repairs met with SLVT cells.
 set scan_enable_delay 0
 
