@@ -41,6 +41,25 @@ with a BUFx16f behind it for the 25 fF pin. The register-file pins now
 arrive at 158 to 197 ps against the flops' 152 to 195 ps, with edges of
 22 to 33 ps where the BUFx8 gave 37 to 49 ps.
 
+The gated branches themselves are balanced in both builds. Per group of
+sinks after the ECO stage (slow corner, buffers above the gate, mean
+arrival at the gates' clock pins, and the sinks' earliest and latest
+arrival):
+
+=====================  =====  =====  ================  ================
+Group                  Gates  Sinks  Release 1.2       747afe0
+=====================  =====  =====  ================  ================
+Cursor rows            128    1,536  4, 148, 157-218   5, 145, 154-195
+Queue slots            16     976    3, 104, 150-195   4, 116, 154-195
+FIFO entries           16     1,040  3, 102, 151-195   4, 113, 155-195
+Scoreboard registers   5      2,462  2, 64, 150-195    2, 65, 152-191
+Register-file ports    16     16     3, 116, 151-199   4-5, 125, 158-197
+Ungated flops                 1,184  148-207           152-193
+=====================  =====  =====  ================  ================
+
+The late end of release 1.2 sat in the cursor rows and the ungated
+flops, below the leaf nets that the hook loaded.
+
 SLVT share
 ----------
 
