@@ -57,8 +57,9 @@ Register-file ports    16     16     3, 116, 151-199   4-5, 125, 158-197
 Ungated flops                 1,184  148-207           152-193
 =====================  =====  =====  ================  ================
 
-The late end of release 1.2 sat in the cursor rows and the ungated
-flops, below the leaf nets that the hook loaded.
+The late end of release 1.2 sat in the cursor rows, whose gates hang
+below ``clknet_1_1__f_clk``, the first-level net that carried eight of
+the register-file gates.
 
 SLVT share
 ----------
