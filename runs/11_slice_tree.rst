@@ -97,9 +97,11 @@ Figures
 SLVT counts are from the stage reports and ``make slvt-share``. Arrivals
 are from ``report_clock_tree`` of the flow's reports procedures, run on
 the ECO stage's database and extraction in a session of our own. Flat
-figures are ``make clock-insertion`` with release 1.2's top, for release
-1.2 and for the new slice, but release 1.2's TT figures, which are run
-10's. Release 1.2's sign-off figures are its record.
+figures are ``make clock-insertion`` and ``make flat-timing`` with
+release 1.2's top, for release 1.2 and for the new slice, but release
+1.2's TT insertion and flat timing, which are run 10's (``make
+handoff``). The budgets are the worst of the eight slices against 70%
+and 20% of the period. Release 1.2's sign-off figures are its record.
 
 ==================================  ==============  ==============
 Figure                              Release 1.2     747afe0
@@ -116,6 +118,10 @@ Sign-off setup / hold               +55.0 / +9.5    +55.1 / +9.2
 Setup in mode shift after the ECO   +3,676 ps       +3,174 ps
 Clock skew, sign-off               32.5 ps         15.1 ps
 Power, sign-off workload            43.55 mW        43.84 mW
+Flat setup SS / hold FF             +44.9 / +8.8    +46.5 / +8.8
+Top before slice inputs, flat       708.7 ps        698.4 ps
+Slice before its outputs, flat      117.6 ps        122.8 ps
+Cell area, sign-off                 5,124 um2       5,111 um2
 Flat insertion / skew, SS           367.8 / 52.0    366.3 / 46.8
 Flat insertion / skew, FF           248.8 / 33.3    243.1 / 25.7
 Flat insertion / skew, TT           287.0 / 35.9    285.7 / 33.7
@@ -135,11 +141,13 @@ slice views and was not rebuilt here.
 Not run, and open
 -----------------
 
-* Only the slack, clocks, electrical and power checks of the slice's
-  sign-off ran. The cell area in the runs table is the routing stage's
-  (release 1.2: 5,164.5 um2 there), and global routing reported no
-  overflow figure. The top was not rebuilt against the new slice views,
-  and ``make handoff`` and the top's sign-off did not run.
+* Of the slice's sign-off, slack, clocks, electrical, power, equiv,
+  routing, structure, placement, gatesim, corners, parasitics, sdc,
+  constrained and exceptions ran and passed (antenna is not applicable).
+  The drc, lvs, ir, grid, macros, rtl and bench checks and a whole run
+  did not run. Global routing reported no overflow figure. The top was
+  not rebuilt against the new slice views, and ``make handoff`` and the
+  top's sign-off did not run.
 * Placement still times ``scan_en`` with mode func's budget and gives the
   gates' clock pins -70 ps. The tree now clocks them about 40 ps before
   the flops. A trial with -40 ps raised placement's SLVT share to 14.9%,

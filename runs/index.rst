@@ -41,7 +41,7 @@ Run  What                            Stage reached   Setup WNS  TNS   Hold WNS  
 10   Top, record                     levels failed   +116.0     0     +8.7      0         0    5,241 um2
 10   Slice, release 1.2              SIGNOFF PASS    +55.0      0     +9.5      0         0    5,124 um2
 10   Top, release 1.2                SIGNOFF PASS    +116.0     0     +8.7      0         0    5,241 um2
-11   Slice tree, SLVT share          slack, power    +55.1      0     +9.2                0    5,147 um2
+11   Slice tree, SLVT share          some checks     +55.1      0     +9.2                     5,111 um2
 ===  ==============================  ==============  =========  ====  ========  ========  ===  ==============
 
 Run 06's first two rows are the tries that its record describes: the
