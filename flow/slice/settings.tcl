@@ -72,8 +72,9 @@ set place_density 0.62
 set clock_wire_layer M5
 set setup_margin 20
 set hold_margin 10
-# Register-file gates, and how much earlier than the flops their clock comes after the tree
-# (72 ps at the slow corner in the first built tree: the gate and its buffer, and a leaf)
+# Register-file gates, and how much earlier than the flops their clock is taken to come at
+# placement. The tree clocks them about 40 ps early at the slow corner. A placement with 40 ps
+# here ended with more SLVT cells and a wider spread than with the 70 ps of the earlier tree.
 set macro_gates {*u_sram.u_*_gate.u_icg *u_flow_state.u_*_gate.u_icg}
 set macro_gate_earliness 70
 
