@@ -143,9 +143,9 @@ Not run, and open
 
 * Of the slice's sign-off, slack, clocks, electrical, power, equiv,
   routing, structure, placement, gatesim, corners, parasitics, sdc,
-  constrained and exceptions ran and passed (antenna is not applicable).
-  The drc, lvs, ir, grid, macros, rtl and bench checks and a whole run
-  did not run. Global routing reported no overflow figure. The top was
+  constrained, exceptions, drc (36 of the 153 windows, the first draw),
+  lvs, grid and macros ran and passed, and antenna is not applicable.
+  The ir, rtl and bench checks and a whole run did not run. Global routing reported no overflow figure. The top was
   not rebuilt against the new slice views, and ``make handoff`` and the
   top's sign-off did not run.
 * Placement still times ``scan_en`` with mode func's budget and gives the
