@@ -7,8 +7,9 @@ release build, so floorplan and placement are unchanged) through
 66f548b and 747afe0, with trials between them in build folders of their
 own. The last layout was built twice from 747afe0 with the same
 ``final.def``. Sign-off ran as ``signoff run signoff/spray_slice.toml
---only slack,clocks,electrical -j 4`` on d29e0b0 and 747afe0, and
-``--only power`` on 747afe0.
+--only slack,clocks,electrical -j 4`` on d29e0b0 and 747afe0, and with
+further ``--only`` lists (power, then the checks named at the end) on
+747afe0, each into a folder of its own.
 
 Flip-flop arrival spread
 ------------------------
@@ -33,7 +34,7 @@ Twelve gates moved a level up         153.4-224.9  71.5 ps
 Eight of the sixteen gates (both ports of bitmaps 0 and 1 and of
 scoreboards 0 and 1) landed on one leaf net, ``clknet_leaf_15_clk``,
 each with 18 to 28 um of wire, and that net also drives the leaf buffers
-of ``u_selector``. Its flops became the latest at 214 ps. The move a
+of ``u_selector``. Its flops became the latest at 220 ps. The move a
 level up then put twelve gates on the two first-level nets, which made
 half the tree later. Neither step was needed. Left on ``clk``, the gates
 are balanced by the tree builder like the RTL's other 165 gates, each
@@ -41,10 +42,9 @@ with a BUFx16f behind it for the 25 fF pin. The register-file pins now
 arrive at 158 to 197 ps against the flops' 152 to 195 ps, with edges of
 22 to 33 ps where the BUFx8 gave 37 to 49 ps.
 
-The gated branches themselves are balanced in both builds. Per group of
-sinks after the ECO stage (slow corner, buffers above the gate, mean
-arrival at the gates' clock pins, and the sinks' earliest and latest
-arrival):
+Per group of sinks after the ECO stage (slow corner, buffers above the
+gate, mean arrival at the gates' clock pins, and the sinks' earliest and
+latest arrival):
 
 =====================  =====  =====  ================  ================
 Group                  Gates  Sinks  Release 1.2       747afe0
@@ -72,15 +72,16 @@ together, and LVT and SLVT cells have the same area, so which way it
 swaps thresholds is left to chance. Trials with small changes before
 routing ended that stage between 7.8% and 12.6%.
 
-The cells that stayed were mostly on the ``scan_en`` network. The stage
-repairs free ``scan_en`` to time the scan paths, and it kept mode func's
-input budget of 70%, so the tree to 7,198 SE pins had some 320 ps, and
-110 ps less at the five scoreboard gates, which are clocked that much
-before the flops. The tree stage of release 1.2 began its repair at
--72 ps on ``u_scoreboard.u_wb_register_gate.u_icg/SE``. After the ECO stage, 1,477
-SLVT cells lay on paths to flop SE pins and 69 on paths to gate SE pins.
-Sign-off never times ``scan_en`` that tightly. It holds the port at 0 in
-mode func and gives it 4 ns inside the slice in mode shift.
+A third of the cells that stayed were on the ``scan_en`` network. The
+stage repairs free ``scan_en`` to time the scan paths, and it kept mode
+func's input budget of 70%, so the tree to 7,198 SE pins had some 320
+ps, and 110 ps less at the five scoreboard gates, which are clocked that
+much before the flops. The tree stage of release 1.2 began its repair at
+-72 ps on ``u_scoreboard.u_wb_register_gate.u_icg/SE``. After the ECO
+stage, 1,477 SLVT cells lay on paths to flop SE pins and 69 on paths to
+gate SE pins. Sign-off never times ``scan_en`` that tightly. It holds
+the port at 0 in mode func and gives it 4 ns inside the slice in mode
+shift.
 
 From the tree on, the repairs now time ``scan_en`` from the clock edge,
 which still bounds it by the period. After setup repair on the global
@@ -116,7 +117,7 @@ Setup / hold after the ECO          +41.2 / +9.8    +44.4 / +9.7
 ECO changes                         648             939
 Sign-off setup / hold               +55.0 / +9.5    +55.1 / +9.2
 Setup in mode shift after the ECO   +3,676 ps       +3,174 ps
-Clock skew, sign-off               32.5 ps         15.1 ps
+Clock skew, sign-off                32.5 ps         15.1 ps
 Power, sign-off workload            43.55 mW        43.84 mW
 Flat setup SS / hold FF             +44.9 / +8.8    +46.5 / +8.8
 Top before slice inputs, flat       708.7 ps        698.4 ps
@@ -145,9 +146,10 @@ Not run, and open
   routing, structure, placement, gatesim, corners, parasitics, sdc,
   constrained, exceptions, drc (36 of the 153 windows, the first draw),
   lvs, grid and macros ran and passed, and antenna is not applicable.
-  The ir, rtl and bench checks and a whole run did not run. Global routing reported no overflow figure. The top was
-  not rebuilt against the new slice views, and ``make handoff`` and the
-  top's sign-off did not run.
+  The ir, rtl and bench checks and a whole run did not run. Global
+  routing reported no overflow figure. The top was not rebuilt against
+  the new slice views, and ``make handoff`` and the top's sign-off did
+  not run.
 * Placement still times ``scan_en`` with mode func's budget and gives the
   gates' clock pins -70 ps. The tree now clocks them about 40 ps before
   the flops. A trial with -40 ps raised placement's SLVT share to 14.9%,
