@@ -145,8 +145,11 @@ Not run, and open
 * Of the slice's sign-off, slack, clocks, electrical, power, equiv,
   routing, structure, placement, gatesim, corners, parasitics, sdc,
   constrained, exceptions, drc (36 of the 153 windows, the first draw),
-  lvs, grid and macros ran and passed, and antenna is not applicable.
-  The ir, rtl and bench checks and a whole run did not run. Global
+  lvs, grid, macros and ir (0.491%, as before) ran and passed, and
+  antenna is not applicable. The rtl and bench checks and a whole run did
+  not run. Global routing reported no overflow figure. The top was not
+  rebuilt against the new slice views, and ``make handoff`` and the top's
+  sign-off did not run. Global
   routing reported no overflow figure. The top was not rebuilt against
   the new slice views, and ``make handoff`` and the top's sign-off did
   not run.
