@@ -149,10 +149,7 @@ Not run, and open
   antenna is not applicable. The rtl and bench checks and a whole run did
   not run. Global routing reported no overflow figure. The top was not
   rebuilt against the new slice views, and ``make handoff`` and the top's
-  sign-off did not run. Global
-  routing reported no overflow figure. The top was not rebuilt against
-  the new slice views, and ``make handoff`` and the top's sign-off did
-  not run.
+  sign-off did not run.
 * Placement still times ``scan_en`` with mode func's budget and gives the
   gates' clock pins -70 ps. The tree now clocks them about 40 ps before
   the flops. A trial with -40 ps raised placement's SLVT share to 14.9%,
