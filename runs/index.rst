@@ -45,6 +45,7 @@ Run  What                            Stage reached   Setup WNS  TNS   Hold WNS  
 11   Top, pins, lane delay cells     GDS             +105.1     0     +8.8      0         0    not kept
 11   Top, estimates from the rules   GDS             +157.2     0     +8.9      0         0    not kept
 11   Top, repair to the margin       GDS, slack      +183.8     0     +5.6      0         0    5,000 um2
+12   Slice tree, SLVT share          some checks     +55.1      0     +9.2                     5,111 um2
 ===  ==============================  ==============  =========  ====  ========  ========  ===  ==============
 
 Run 06's first two rows are the tries that its record describes: the
@@ -88,3 +89,7 @@ with.
 Run 11's rows are the four top builds of its record, each from the release
 1.2 floorplan and slices. The first three were overwritten by the next, and
 the last is commit cb1ebe4.
+
+Run 12's row is the slice built again from release 1.2's placement with
+the new tree and routing stages (commit 747afe0), checked with partial
+sign-off runs and flat timing against release 1.2's top.

@@ -72,8 +72,9 @@ set place_density 0.62
 set clock_wire_layer M5
 set setup_margin 20
 set hold_margin 10
-# Register-file gates, and how much earlier than the flops their clock comes after the tree
-# (72 ps at the slow corner in the first built tree: the gate and its buffer, and a leaf)
+# Register-file gates, and how much earlier than the flops their clock is taken to come at
+# placement. The tree clocks them about 40 ps early at the slow corner. A placement with 40 ps
+# here ended with more SLVT cells and a wider spread than with the 70 ps of the earlier tree.
 set macro_gates {*u_sram.u_*_gate.u_icg *u_flow_state.u_*_gate.u_icg}
 set macro_gate_earliness 70
 
@@ -83,14 +84,20 @@ set macro_gate_earliness 70
 set cts_buffers {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_gates {ICGx2_ASAP7* ICGx3_ASAP7* ICGx4_ASAP7* ICGx5_ASAP7*}
-# Each register-file port's gate drives a buffer, which takes the pin's 25 fF.
-set macro_clock_gate ICGx2_ASAP7_75t_SL
-set macro_clock_buffer BUFx8_ASAP7_75t_SL
 set cts_max_skew 25
 set cts_max_slew 50
+# From the tree on, repair times scan_en from the clock edge and not after the 70% input budget of
+# mode func. Sign-off holds scan_en at 0 in mode func and gives it 4 ns inside the slice in mode
+# shift, and the func budget left the scan-enable tree and the gates' SE pins near critical, which
+# the repairs met with SLVT cells.
+set scan_enable_delay 0
 
 # Routing
 set route_setup_margin 10
+# After setup repair on the global routes, cells go back from SLVT to LVT where this much setup
+# slack stays. The pass may size cells up but not down, and neither buffers nor rebuilds logic.
+# With all its moves it rebuilt logic cones and swapped hardly any cell.
+set recover_margin 20
 set macro_pin_cut V4
 set macro_pin_cut_inset 0.046
 set top_routing_layer M5
@@ -100,9 +107,10 @@ set reroute_reach 1.0
 
 # Post-route ECO
 # Margins on the extracted wires in every scene, which the sign-off reads within a picosecond.
+# Setup keeps 45 ps, which the routing stage's recovery to LVT would otherwise leave near 30 ps.
 # Hold keeps half the earlier stages' margin: the full 10 ps took some 570 hold buffers in the
 # slice for 3 ps. ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps) override them for a trial.
-set eco_setup_margin $route_setup_margin
+set eco_setup_margin 45
 set eco_hold_margin 5
 
 # Results
