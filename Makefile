@@ -49,7 +49,7 @@ $(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/synth.v flow/slice/floorplan.tcl fl
 	mkdir -p $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports
 	$(call place_and_route,flow/slice/floorplan.tcl,$(SLICE_BUILD)/logs/floorplan.log)
 
-$(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/floorplan.odb flow/slice/place.tcl flow/slice/scan.tcl $(SLICE_FLOW) $(SLICE_SDC)
+$(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/floorplan.odb flow/slice/place.tcl flow/slice/scan.tcl flow/spares.tcl $(SLICE_FLOW) $(SLICE_SDC)
 	$(call place_and_route,flow/slice/place.tcl,$(SLICE_BUILD)/logs/place.log)
 
 $(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/place.odb flow/slice/cts.tcl flow/slice/reports.tcl flow/slice/scan.tcl $(SLICE_FLOW) $(SLICE_SDC)
@@ -61,7 +61,7 @@ $(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/cts.odb flow/slice/route.tcl flow/routi
 $(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/route.odb flow/eco.tcl flow/routing.tcl flow/slice/reports.tcl $(SLICE_FLOW) $(SLICE_SDC) constraints/spray_slice.shift.sdc
 	FLOW_LEVEL=slice $(call place_and_route,flow/eco.tcl,$(SLICE_BUILD)/logs/eco.log)
 
-$(SLICE_BUILD)/final.def: $(SLICE_BUILD)/eco.odb flow/slice/finish.tcl $(SLICE_FLOW)
+$(SLICE_BUILD)/final.def: $(SLICE_BUILD)/eco.odb flow/slice/finish.tcl flow/spares.tcl $(SLICE_FLOW)
 	$(call place_and_route,flow/slice/finish.tcl,$(SLICE_BUILD)/logs/finish.log)
 
 $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.def scripts/merge_gds.py flow/slice/picture.tcl
@@ -126,7 +126,7 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v flow/top/floorplan.tcl flow/top
 	mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	$(call place_and_route,flow/top/floorplan.tcl,$(TOP_BUILD)/logs/floorplan.log)
 
-$(TOP_BUILD)/place.odb: $(TOP_BUILD)/floorplan.odb flow/top/place.tcl flow/top/scan.tcl flow/top/bumps.tcl $(TOP_FLOW) $(TOP_SDC)
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/floorplan.odb flow/top/place.tcl flow/top/scan.tcl flow/top/bumps.tcl flow/spares.tcl $(TOP_FLOW) $(TOP_SDC)
 	$(call place_and_route,flow/top/place.tcl,$(TOP_BUILD)/logs/place.log)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb flow/top/cts.tcl flow/top/reports.tcl $(TOP_FLOW) $(TOP_SDC)
@@ -138,7 +138,7 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb flow/top/route.tcl flow/top/reports
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/eco.tcl flow/routing.tcl flow/top/reports.tcl $(TOP_FLOW) $(TOP_SDCS)
 	FLOW_LEVEL=top $(call place_and_route,flow/eco.tcl,$(TOP_BUILD)/logs/eco.log)
 
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/eco.odb flow/top/finish.tcl flow/top/reports.tcl scripts/merge_gds.py scripts/layout_picture.tcl $(TOP_FLOW) $(TOP_SDCS) $(SLICE_GDS)
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/eco.odb flow/top/finish.tcl flow/top/reports.tcl flow/spares.tcl scripts/merge_gds.py scripts/layout_picture.tcl $(TOP_FLOW) $(TOP_SDCS) $(SLICE_GDS)
 	$(call place_and_route,flow/top/finish.tcl,$(TOP_BUILD)/logs/finish.log)
 	$(call layout_merge,scripts/merge_gds.py,design=$(TOP_BUILD)/final.def out=$(TOP_BUILD)/final.gds lefs=$(SLICE_LEF) gds=$(SLICE_GDS),$(TOP_BUILD)/logs/merge.log)
 	$(call open_road,scripts/layout_picture.tcl,$(TOP_BUILD)/logs/picture.log)

@@ -5,6 +5,7 @@ source flow/$level/settings.tcl
 source flow/$level/load.tcl
 source flow/$level/reports.tcl
 source flow/routing.tcl
+source flow/spares.tcl
 
 foreach {name variable} {ECO_SETUP_MARGIN eco_setup_margin ECO_HOLD_MARGIN eco_hold_margin} {
     if {[info exists ::env($name)]} { set $variable $::env($name) }
@@ -178,6 +179,7 @@ puts $file [join $changes \n]
 close $file
 
 # The database goes out before extraction, which drops the router's patches.
+spares_check eco
 write_db $build/eco.odb
 write_def $build/eco.def
 

@@ -5,6 +5,7 @@ source flow/slice/settings.tcl
 source flow/slice/load.tcl
 source flow/slice/scan.tcl
 source flow/slice/reports.tcl
+source flow/spares.tcl
 
 read_db $build/place.odb
 read_sdc $func_sdc
@@ -177,5 +178,6 @@ estimate_parasitics -placement
 report_clock_tree cts
 report_stage cts
 
+spares_check cts
 write_db $build/cts.odb
 write_def $build/cts.def

@@ -2,8 +2,13 @@
 
 source flow/slice/settings.tcl
 source flow/slice/load.tcl
+source flow/spares.tcl
 
 read_db $build/eco.odb
+
+# Spare cells as placed, counted by kind against the plan
+spares_check finish
+spares_report
 
 write_db $build/final.odb
 write_def $build/final.def

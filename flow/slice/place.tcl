@@ -3,6 +3,7 @@
 source flow/slice/settings.tcl
 source flow/slice/load.tcl
 source flow/slice/scan.tcl
+source flow/spares.tcl
 
 read_db $build/floorplan.odb
 read_sdc $func_sdc
@@ -22,6 +23,10 @@ set_clock_latency -$macro_gate_earliness [get_pins -of_objects [get_cells $macro
 # First placement, then the chains by location
 global_placement -density $place_density
 puts "Scan chains: [scan_stitch]"
+
+# Spare cells
+# Placed once here, on the first placement, and LOCKED from now on
+puts "Spare cells: [spares_insert]"
 
 # Timing-driven placement and repair
 global_placement -timing_driven -incremental -density $place_density
@@ -70,5 +75,6 @@ puts $file [format "cell_area_um2   %.1f" $area]
 puts $file [format "utilisation     %.1f%%" [expr {100 * ($area + $macro_area) / ($core / $dbu / $dbu)}]]
 close $file
 
+spares_check place
 write_db $build/place.odb
 write_def $build/place.def

@@ -4,6 +4,7 @@ source flow/slice/settings.tcl
 source flow/slice/load.tcl
 source flow/slice/reports.tcl
 source flow/routing.tcl
+source flow/spares.tcl
 
 read_db $build/cts.odb
 set ::clock_tree_built 1
@@ -65,6 +66,7 @@ detailed_route -check_only -output_drc $reports/route_drc_filled.rpt
 check_wiring
 
 # The database goes out before extraction, which drops the router's patches.
+spares_check route
 write_db $build/route.odb
 write_def $build/route.def
 

@@ -43,13 +43,14 @@ proc scan_strip_order {flops band upward} {
 
 # Chains split the flops by x, one part each, from west to east. Each chain runs north in the
 # outer half of its part and back south in the inner half, so that it starts and ends at the
-# pins on the south edge.
+# pins on the south edge. Spare flops stay out of every chain.
 proc scan_stitch {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set band [expr {round(5.0 * $dbu)}]
     set flops {}
     foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} continue
         if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops [list [lindex [scan_flop_centre $inst] 0] [$inst getName] $inst] }
     }
     set flops [lmap item [lsort -index 0 -integer [lsort -index 1 $flops]] { lindex $item 2 }]
@@ -190,7 +191,7 @@ proc scan_tree_walk {net x y} {
 
 # After the tree, each chain keeps its flops but takes them in the order of the tree walk, so that
 # most hops join flops of one leaf and need no hold cells against skew. Repeaters left without
-# loads go.
+# loads go, but for the spare cells, whose outputs are open on purpose.
 proc scan_follow_tree {clock_port} {
     set block [ord::get_db_block]
 
@@ -285,7 +286,7 @@ proc scan_follow_tree {clock_port} {
     while {$found} {
         set found 0
         foreach inst [$block getInsts] {
-            if {![scan_is_repeater $inst] || [[$inst getMaster] getType] ne "CORE"} continue
+            if {![scan_is_repeater $inst] || [[$inst getMaster] getType] ne "CORE" || [string match spare_* [$inst getName]]} continue
             foreach iterm [$inst getITerms] {
                 if {![$iterm isOutputSignal]} continue
                 set net [$iterm getNet]

@@ -77,6 +77,29 @@ set hold_margin 10
 set macro_gates {*u_sram.u_*_gate.u_icg *u_flow_state.u_*_gate.u_icg}
 set macro_gate_earliness 70
 
+# Spare cells
+# About 1% of the placed cells, in groups of eleven with their tie cell. The update stage, the
+# path updater and the scanner are the likeliest to change, so their cells keep a group within
+# half the reach. Planning keeps a margin for the step to a legal row.
+set spare_kinds {
+    nand2 NAND2x1_ASAP7_75t_L 2
+    nor2  NOR2x1_ASAP7_75t_L  2
+    inv   INVx1_ASAP7_75t_L   2
+    aoi22 AOI22x1_ASAP7_75t_L 1
+    oai22 OAI22x1_ASAP7_75t_L 1
+    xor2  XOR2x2_ASAP7_75t_L  1
+    buf   BUFx6f_ASAP7_75t_L  1
+    flop  SDFHx1_ASAP7_75t_L  1
+}
+set spare_alternate {aoi22 oai22}
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+set spare_groups 30
+set spare_reach 20.0
+set spare_focus_reach 10.0
+set spare_margin 2.0
+set spare_bin 2.0
+set spare_focus {u_selector.update_* u_path_update.* u_scanner.*}
+
 # Clock tree
 # SLVT clock buffers and a root no larger than BUFx16f keep insertion under 220 ps at the slow
 # corner. The tree may size the RTL's clock gates.

@@ -4,6 +4,7 @@
 source flow/top/settings.tcl
 source flow/top/load.tcl
 source flow/top/reports.tcl
+source flow/spares.tcl
 
 read_db $build/place.odb
 read_sdc $func_sdc
@@ -48,5 +49,6 @@ estimate_parasitics -placement
 report_clock_tree cts
 report_stage cts
 
+spares_check cts
 write_db $build/cts.odb
 write_def $build/cts.def

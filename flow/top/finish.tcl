@@ -3,8 +3,13 @@
 source flow/top/settings.tcl
 source flow/top/load.tcl
 source flow/top/reports.tcl
+source flow/spares.tcl
 
 read_db $build/eco.odb
+
+# Spare cells as placed, counted by kind against the plan
+spares_check finish
+spares_report
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]

@@ -4,6 +4,7 @@ source flow/top/settings.tcl
 source flow/top/load.tcl
 source flow/top/scan.tcl
 source flow/top/bumps.tcl
+source flow/spares.tcl
 
 read_db $build/floorplan.odb
 read_sdc $func_sdc
@@ -21,6 +22,10 @@ unset_case_analysis [get_ports $scan_enable]
 # below shows where each went.
 global_placement -density $place_density
 puts "Scan chains: [scan_stitch]"
+
+# Spare cells
+# Placed once here, on the first placement, and LOCKED from now on
+puts "Spare cells: [spares_insert]"
 
 # Port buffers
 # Every port gets its own buffer, so that a port's load and slew are the buffer's and not those
@@ -144,5 +149,6 @@ puts $file [format "cell_area_um2   %.1f" $area]
 puts $file [format "spine_use       %.1f%%" [expr {100 * $area / $row_area}]]
 close $file
 
+spares_check place
 write_db $build/place.odb
 write_def $build/place.def

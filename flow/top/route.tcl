@@ -4,6 +4,7 @@ source flow/top/settings.tcl
 source flow/top/load.tcl
 source flow/top/reports.tcl
 source flow/routing.tcl
+source flow/spares.tcl
 
 read_db $build/cts.odb
 set ::clock_tree_built 1
@@ -46,5 +47,6 @@ read_spef $build/route.spef
 report_clock_tree route
 report_stage route
 
+spares_check route
 write_db $build/route.odb
 write_def $build/route.def

@@ -111,13 +111,14 @@ proc scan_chain {source order port} {
 }
 
 # The clk flops are split by x into one part for each slice chain, in column order, so that each
-# chain picks up the flops around its own column; the reg_clk flops make the last chain.
+# chain picks up the flops around its own column; the reg_clk flops make the last chain. Spare
+# flops stay out of every chain.
 proc scan_stitch {} {
     set block [ord::get_db_block]
     set core {}
     set register {}
     foreach inst [$block getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
         switch [scan_clock_root $inst] {
             clk { lappend core [list [lindex [scan_centre [$inst getBBox]] 0] [$inst getName] $inst] }
             reg_clk { lappend register $inst }

@@ -90,6 +90,29 @@ set clock_wire_layer M5
 set setup_margin 20
 set hold_margin 10
 
+# Spare cells
+# About 1% of the placed cells, in groups of eleven with their tie cell. The register block (both
+# clock sides) and the return merge are the likeliest to change, so their cells keep a group within
+# half the reach. Planning keeps a margin for the step to a legal row.
+set spare_kinds {
+    nand2 NAND2x1_ASAP7_75t_L 2
+    nor2  NOR2x1_ASAP7_75t_L  2
+    inv   INVx1_ASAP7_75t_L   2
+    aoi22 AOI22x1_ASAP7_75t_L 1
+    oai22 OAI22x1_ASAP7_75t_L 1
+    xor2  XOR2x2_ASAP7_75t_L  1
+    buf   BUFx6f_ASAP7_75t_L  1
+    flop  SDFHx1_ASAP7_75t_L  1
+}
+set spare_alternate {aoi22 oai22}
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+set spare_groups 27
+set spare_reach 40.0
+set spare_focus_reach 20.0
+set spare_margin 4.0
+set spare_bin 4.0
+set spare_focus {u_registers.* u_register_port.* u_register_access.* g_column*.u_column_merge.* u_east_merge.*}
+
 # Clock tree
 # The trunk and the top's leaves share the slice's SLVT clock buffers.
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
