@@ -228,15 +228,23 @@ proc check_chains {count register_chains first_stages} {
         }
         report $ok "scan chain $index" $detail
     }
+    # Spare flops stay off the chains
     set loose 0
     set example ""
+    set spares 0
+    set chained_spares {}
     foreach inst [$::block getInsts] {
-        if {[is_scan_flop $inst] && ![dict exists $::chained [$inst getName]]} {
+        if {![is_scan_flop $inst]} continue
+        if {[string match spare_* [$inst getName]]} {
+            incr spares
+            if {[dict exists $::chained [$inst getName]]} { lappend chained_spares [$inst getName] }
+        } elseif {![dict exists $::chained [$inst getName]]} {
             incr loose
             if {$example eq ""} { set example [$inst getName] }
         }
     }
-    report [expr {$loose == 0}] "scan coverage" "[dict size $::chained] flops chained, $loose left out $example"
+    report [expr {$loose == 0}] "scan coverage" "[expr {[dict size $::chained] - [llength $chained_spares]}] flops chained, $loose left out $example"
+    report [expr {![llength $chained_spares]}] "spare flops" "$spares off the chains[expr {[llength $chained_spares] ? ", but [lrange $chained_spares 0 2] chained" : ""}]"
     set extra [$::block findBTerm "scan_in\[$count\]"]
     report [expr {$extra eq "NULL"}] "scan chain count" "$count chains planned"
 }

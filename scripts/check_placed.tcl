@@ -137,9 +137,17 @@ foreach sdc $sdcs {
     report [expr {![llength $unmatched]}] "$mode sdc" "[llength $unmatched] references to missing objects in $sdc" $unmatched
 
     # Inputs and outputs without delays, registers without a clock and endpoints without a check
-    set problems [sta::check_timing_cmd 1 1 0 1 1 0 0]
+    # Spare flops have their clock pins tied low, so they are unclocked on purpose.
+    set spare_pins 0
+    set problems {}
+    foreach problem [sta::check_timing_cmd 1 1 0 1 1 0 0] {
+        set names [lrange $problem 1 end]
+        set others [lsearch -all -inline -not $names spare_*]
+        incr spare_pins [expr {[llength $names] - [llength $others]}]
+        if {[llength $others] || ![llength $names]} { lappend problems [list [lindex $problem 0] {*}$others] }
+    }
     if {![llength $problems]} {
-        report 1 "$mode endpoints" "ports delayed, registers clocked, endpoints checked"
+        report 1 "$mode endpoints" "ports delayed, registers clocked, endpoints checked ($spare_pins spare pins tied off)"
     }
     foreach problem $problems {
         report 0 "$mode endpoints" [regsub {^Warning: } [lindex $problem 0] ""] [lrange $problem 1 end]

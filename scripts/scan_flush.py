@@ -12,6 +12,7 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDFH")
+SPARE = re.compile(r"^spare_")
 WINDOW = 256
 MARGIN = 512
 
@@ -214,14 +215,17 @@ def prepare(args):
         chained = set()
         chains = [trace(module, chain, chained, slice_chains) for chain in range(17)]
         sources.append(args.top_netlist)
-    flops = sum(1 for cell, name, pins in module.instances if SCAN_FLOP.match(cell))
-    covered = sum(1 for item in chained if not isinstance(item, tuple))
+    # Spare flops stay off the chains, with SE, SI and CLK tied low
+    flops = sum(1 for cell, name, pins in module.instances if SCAN_FLOP.match(cell) and not SPARE.match(name))
+    spares = sum(1 for cell, name, pins in module.instances if SCAN_FLOP.match(cell) and SPARE.match(name))
+    chained_spares = sum(1 for item in chained if not isinstance(item, tuple) and SPARE.match(module.instances[item][1]))
+    covered = sum(1 for item in chained if not isinstance(item, tuple)) - chained_spares
 
     # A random pattern for each chain, long enough to fill the longest. A chain without a trace
     # may hold every scan flop of the level.
     longest = max((chain[0] for chain in chains if not isinstance(chain, str)), default=0)
     if any(isinstance(chain, str) for chain in chains):
-        slice_flops = sum(1 for cell, name, pins in slice_module.instances if SCAN_FLOP.match(cell))
+        slice_flops = sum(1 for cell, name, pins in slice_module.instances if SCAN_FLOP.match(cell) and not SPARE.match(name))
         longest = max(longest, flops + (slice_flops if args.level == "top" else 0))
     cycles = longest + MARGIN
     generator = random.Random(args.seed)
@@ -237,7 +241,7 @@ def prepare(args):
         os.remove(response)
     with open(os.path.join(args.build, "chains.json"), "w") as file:
         json.dump({"level": args.level, "chains": chains, "patterns": patterns,
-                   "flops": flops, "covered": covered}, file)
+                   "flops": flops, "covered": covered, "spares": spares, "chained_spares": chained_spares}, file)
     with open(os.path.join(args.build, "run.f"), "w") as file:
         for line in [args.cells, args.macro_model, *sources, args.testbench]:
             file.write(line + "\n")
@@ -293,6 +297,14 @@ def compare(args):
     else:
         failed += 1
         print(f"coverage: FAIL {covered} of the {flops} scan flops of spray_{plan['level']} are on a chain")
+    spares = plan.get("spares", 0)
+    chained_spares = plan.get("chained_spares", 0)
+    if chained_spares == 0:
+        passed += 1
+        print(f"spares: the {spares} spare flops of spray_{plan['level']} are off the chains")
+    else:
+        failed += 1
+        print(f"spares: FAIL {chained_spares} of the {spares} spare flops of spray_{plan['level']} are on a chain")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 
