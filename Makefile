@@ -446,7 +446,32 @@ port-trace-probe:
 	    echo "port-trace-probe PASS: $$(grep -c 'differs at line' $(TRACE_PROBE_BUILD)/make.log) traces differ"; \
 	else tail -5 $(TRACE_PROBE_BUILD)/make.log; echo "port-trace-probe FAIL: the comparison stopped for another reason"; exit 1; fi
 
-.PHONY: scan-flush xcheck bypass-probe access-probe queue-full queue-full-probe flow-rows flow-rows-probe \
+# The spare count seen to fail: the slice's finish stage on a copy of its database without one spare
+# NAND2 must stop, once on the check against the placement record and once, with the record
+# line gone too, on the count by kind
+SPARES_PROBE_BUILD ?= build/spares_probe
+SPARES_PROBE_CELL = spare_g07_nand2_1
+
+spares-probe: $(SLICE_BUILD)/eco.odb
+	rm -rf $(SPARES_PROBE_BUILD)
+	failed=0; \
+	for case in record count; do \
+	    folder=$(SPARES_PROBE_BUILD)/$$case; mkdir -p $$folder/reports $$folder/logs; \
+	    cp $(SLICE_BUILD)/eco.odb $$folder/; \
+	    grep -v "^$(SPARES_PROBE_CELL) " $(SLICE_BUILD)/reports/spares_placed.txt > $$folder/reports/spares_placed.txt; \
+	    [ $$case = record ] && cp $(SLICE_BUILD)/reports/spares_placed.txt $$folder/reports/; \
+	    PROBE_ODB=$$folder/eco.odb PROBE_CELL=$(SPARES_PROBE_CELL) \
+	        $(PNR) -exit -no_splash -threads 1 scripts/spares_probe.tcl > $$folder/logs/probe.log 2>&1 || { failed=1; continue; }; \
+	    SLICE_BUILD=$$folder $(PNR) -exit -no_splash -threads $(PNR_THREADS) flow/slice/finish.tcl > $$folder/logs/finish.log 2>&1; status=$$?; \
+	    case $$case in record) check="$(SPARES_PROBE_CELL) is gone";; count) check="^nand2 .* FAIL$$";; esac; \
+	    if [ $$status = 0 ]; then echo "$$case: the finish stage passed"; failed=1; \
+	    elif grep -q "$$check" $$folder/logs/finish.log; then echo "$$case: the finish stage stopped"; grep -m 2 -E "$$check|^Error" $$folder/logs/finish.log; \
+	    else tail -5 $$folder/logs/finish.log; echo "$$case: the finish stage stopped for another reason"; failed=1; fi; \
+	done; \
+	[ $$failed = 0 ] && echo "spares-probe PASS" || echo "spares-probe FAIL"; \
+	exit $$failed
+
+.PHONY: spares-probe scan-flush xcheck bypass-probe access-probe queue-full queue-full-probe flow-rows flow-rows-probe \
 	read-hold read-hold-probe \
 	port-trace port-trace-probe
 
