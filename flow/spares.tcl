@@ -425,7 +425,7 @@ proc spares_report {} {
     set far_name ""
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] ne "CORE" || [is_spare $inst]} continue
+        if {[$master isBlock] || [is_spare $inst]} continue
         if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
         incr cells
         set box [$inst getBBox]
