@@ -470,6 +470,62 @@ resistance, so the top's clock leaf buffers switched 1.3 to 1.6 ps later
 in the views than in flat timing. Since 1.2 a buffer at the slice's
 ``clk`` pin takes that wire inside the slice, and the pin shows 2.4 fF.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for a change of function in the metal
+layers alone: 30 groups in each slice and 27 at the top, 11 cells a
+group, about 1% of each level's cells. A group holds two NAND2, two NOR2,
+two inverters, an AOI22 or an OAI22, an XOR2, a BUFx6f, one SDFHx1 and
+the TIELOx1 that holds all its inputs low. Every cell is LVT. The
+specification's section on spare cells lists the kinds and what a group
+can build.
+
+In the slice the groups cover the standard-cell area between the macro
+columns and along the south edge, and stand closer around the update
+stage, the path updater and the scanner. At the top they stand in the
+spine, closer around the register block and the return merge. No logic
+cell is more than 17.7 um from a group in the slice or 33.7 um at the
+top (build of commit d2ccb5a).
+
+==============================  ==========================================
+Item                            Value
+==============================  ==========================================
+Cell names                      ``spare_gNN_KIND_I``, such as
+                                ``spare_g07_nand2_1``
+Tie cell and net                ``spare_gNN_tielo`` on ``spare_gNN_low``
+Outputs                         Open
+Spare flop pins                 SE, SI, D and CLK on the tie net, in no
+                                scan chain
+Placement                       ``LOCKED``, cells and tie nets
+                                ``dont_touch`` (flops only ``LOCKED``)
+Record                          ``reports/spares_placed.txt`` and
+                                ``reports/spares.txt`` of each level's
+                                build
+==============================  ==========================================
+
+The spares are in the final netlists (``final.v``) and in the layouts of
+both levels, so the chip's own netlist and LVS see them as they are.
+
+A metal-only change uses them as follows:
+
+#. Pick the spares by name in the group nearest the logic to change.
+   Every cell of a group sits in one row, with the tie cell at its east
+   end.
+#. Cut each input to be used from ``spare_gNN_low`` and connect it to its
+   new net, and connect the outputs that are needed. Inputs left unused
+   stay on the tie.
+#. For a spare flop, take CLK off the tie net and onto the nearest leaf
+   net of the clock tree, and check that leaf's skew and the flop's hold
+   after the change. Leave SE and SI tied unless the flop is to join a
+   chain, which would change the shift length.
+#. Route the changed nets in the metal layers only, with every cell where
+   it stands, and time both modes at both corners again.
+
+The ``dont_touch`` marks on the spares and their tie nets must be lifted
+by the change itself, since the database refuses to rewire or remove a
+marked cell or net.
+
 Power
 -----
 

@@ -730,6 +730,135 @@ Flat skew at SS, TT, FF (ps)       33.5, 34.9, 40.9     52.0, 35.9, 33.3
 The insertion also carries the slices' own gates and the buffer at each
 slice's ``clk`` pin.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later change of function can be
+made in the metal layers alone. They stand in groups of eleven, each group
+side by side in one row, and every cell is LVT like most of the design.
+The groups take AOI22 and OAI22 in turn, so each level holds both.
+
+==========  =======================  =====  ==========================================
+Kind        Cell                     Count  Notes
+==========  =======================  =====  ==========================================
+``nand2``   ``NAND2x1_ASAP7_75t_L``  2
+``nor2``    ``NOR2x1_ASAP7_75t_L``   2
+``inv``     ``INVx1_ASAP7_75t_L``    2
+``aoi22``   ``AOI22x1_ASAP7_75t_L``  1      Even-numbered groups
+``oai22``   ``OAI22x1_ASAP7_75t_L``  1      Odd-numbered groups
+``xor2``    ``XOR2x2_ASAP7_75t_L``   1
+``buf``     ``BUFx6f_ASAP7_75t_L``   1      Drives a long net across the level
+``flop``    ``SDFHx1_ASAP7_75t_L``   1      The design's scan flop
+``tielo``   ``TIELOx1_ASAP7_75t_L``  1      Holds every input of the group low
+==========  =======================  =====  ==========================================
+
+A cell is named ``spare_gNN_KIND_I`` (``spare_g07_nand2_1``), the tie cell
+``spare_gNN_tielo`` and its net ``spare_gNN_low``. The flow and the project's
+checks know the spares by that prefix only.
+
+A group is enough for one register bit with its write decode. In a group
+with an AOI22, a NOR2 decodes a 2-bit address, a NAND2 takes the write
+strobe with it to give the enable low, and one inverter gives the enable
+high. The other inverter gives the write data low, and the AOI22 then
+selects between the write data and the flop's own ``QN``, so that
+``D = we ? wdata : Q``. Two neighbouring groups hold a 2-bit register. The
+XOR2 with a NOR2 gives one bit of an equality comparator, and the buffer
+can carry a result to a unit some distance away.
+
+Placement
+~~~~~~~~~
+
+The groups are placed once, on the first global placement, before the
+timing-driven placement and any repair. They cover the level's whole row
+area rather than the cells placed so far, so that cells moved later stay
+within reach. The flow looks for the smallest reach (in steps of 2 um in
+the slice and 4 um at the top) that the planned count of groups covers,
+and asks the bins of the units where a change is likeliest to be within
+half of it. Those are the update stage, the path updater and the scanner
+in the slice (cells ``u_selector.update_*``, ``u_path_update.*`` and
+``u_scanner.*``), and at the top the register block on both clock sides
+and the return merge (``u_registers.*``, ``u_register_port.*``,
+``u_register_access.*``, ``g_column*.u_column_merge.*`` and
+``u_east_merge.*``). Groups left over go where the rows are farthest from
+one. Each group then takes the nearest free run of sites and is placed
+``LOCKED``.
+
+The reach is measured again at the finish, from each logic cell's centre
+to the outline of the nearest group. The focus units are met on the first
+placement and moved a few microns with the placement after it.
+
+====================================  ==============  ==============
+Figure                                Slice           Top
+====================================  ==============  ==============
+Groups                                30              27
+Spare cells, ties included            330             297
+Share of the level's logic cells      1.01%           0.99%
+Planned reach, all rows               18 um           36 um
+Farthest logic cell, at the finish    17.7 um         33.7 um
+Limit                                 20 um           40 um
+Planned reach, focus units            9 um            18 um
+Farthest focus cell, at the finish    12.1 um         21.4 um
+====================================  ==============  ==============
+
+The figures are those of ``reports/spares.txt`` in the build of commit
+d2ccb5a (``make finish-top views-slice views-top``). The outlines are those
+of release 1.2, and the spares count in the cell figures and the
+utilisation of every stage.
+
+Timing still closes at both levels, with less setup slack than in release
+1.2. The placement around the locked groups differs from that of release
+1.2 throughout, and the worst paths were not compared one by one. The table
+gives the flow's figures after the post-route ECO (``eco_figures.txt``)
+and those of partial sign-off runs of the same build (``--only
+logic,timing,placement``, every check passed), against run 10.
+
+=======================================  ===============  ===============
+Figure                                   Release 1.2      With spares
+=======================================  ===============  ===============
+Slice setup, func SS, flow (ps)          +41.2            +23.5
+Slice hold, func FF, flow (ps)           +9.8             +9.4
+Slice setup / hold, sign-off (ps)        +55.0 / +9.5     +36.5 / +9.1
+Slice cell area, sign-off (um2)          5,123.6          5,174.3
+Top setup, func SS, flow (ps)            +109.0           +85.7
+Top hold, func FF, flow (ps)             +8.8             +9.7
+Top setup / hold, sign-off (ps)          +116.0 / +8.7    +93.9 / +9.3
+Top cell area, sign-off (um2)            5,241.2          5,200.7
+=======================================  ===============  ===============
+
+The flow reports no slew, capacitance or fanout violation at either level.
+
+Ties, scan and clock
+~~~~~~~~~~~~~~~~~~~~
+
+Each group has one TIELOx1, which holds all 21 inputs of the group low.
+The kit gives the tie cell no capacitance limit and neither Liberty nor
+the SDC limits fanout, so one tie a group is the fewest the electrical
+rules allow. Outputs are left open.
+
+The spare flop's SE, SI, D and clock pins are on the tie net. It is in no
+scan chain, so the chains and the 4,137 shift cycles of release 1.2 stand.
+The shift SDC holds every SDFH's SE pin at 1, spares included, which
+changes nothing for a flop with its clock tied.
+
+We tie the clock pin low rather than hang it on a leaf of the tree.
+Clocked spares would add 30 sinks to each slice's tree and 27 to the
+top's now, with their power and a share of the balance, for flops that
+may never be used. Tied, a spare flop costs the change that uses it one
+more wire, from the nearest leaf net of the tree to its clock pin, and
+that leaf's skew must be checked after the change. The project's
+placement check lists the tied clock pins apart from the unclocked
+registers it fails on, and the sign-off's clock and constraint checks
+passed with them in the partial runs above.
+
+The spare cells and their tie nets are ``dont_touch``, but for the flops,
+which would stop the tree builder. The flops are held by their ``LOCKED``
+placement and by the flow's own check. Every stage after placement checks
+each spare against the record written when it was placed (name, cell,
+location, orientation, ties), and the finish stage counts them by kind
+into ``reports/spares.txt`` and stops if any kind differs from the plan
+or a logic cell lies beyond the reach. ``make spares-probe`` shows the
+finish stage stopping on a copy of the slice without one spare NAND2.
+
 Sizes and margins
 -----------------
 
