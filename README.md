@@ -171,7 +171,8 @@ stage's database in `build/`:
   `flow-rows` and `flow-rows-probe` (every address and bit of the flow
   state and the cursor), `read-hold` and `read-hold-probe` (register read
   data held through the acknowledge), `port-trace` and `port-trace-probe` (port traces
-  of the bench's runs against release 1.0, `TRACE_REF`)
+  of the bench's runs against release 1.0, `TRACE_REF`), `spares-probe`
+  (the finish stage's spare-cell count seen to fail)
 * hand-off: `handoff`, and its parts `handoff-files handoff-sdc
   handoff-check handoff-flat handoff-arcs`
 * `model` runs the protocol models (outside CI, needs the `rumur` package).
