@@ -704,3 +704,11 @@ The sign-off and the checks of run 10 leave these open.
   the estimates of the requirements. Nothing fails on them.
 * No test patterns were generated, and no run takes traffic after scan
   shift.
+* The spare cells of the build of d2ccb5a have had partial sign-off runs
+  only (logic, timing, placement, routing, grid and LVS at both levels,
+  the slice's gate-level bench runs and its drc on the release draw of
+  36 windows), and ``make
+  handoff``, the scan flush and the four-state check passed on them. No
+  whole sign-off ran on that build, so its record and levels checks are
+  still to come, and no metal-only change has yet been made with the
+  spares.
