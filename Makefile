@@ -49,7 +49,7 @@ $(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/synth.v flow/slice/floorplan.tcl fl
 	mkdir -p $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports
 	$(call place_and_route,flow/slice/floorplan.tcl,$(SLICE_BUILD)/logs/floorplan.log)
 
-$(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/floorplan.odb flow/slice/place.tcl flow/slice/scan.tcl $(SLICE_FLOW) $(SLICE_SDC)
+$(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/floorplan.odb flow/slice/place.tcl flow/slice/scan.tcl flow/spares.tcl $(SLICE_FLOW) $(SLICE_SDC)
 	$(call place_and_route,flow/slice/place.tcl,$(SLICE_BUILD)/logs/place.log)
 
 $(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/place.odb flow/slice/cts.tcl flow/slice/reports.tcl flow/slice/scan.tcl $(SLICE_FLOW) $(SLICE_SDC)
@@ -61,7 +61,7 @@ $(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/cts.odb flow/slice/route.tcl flow/routi
 $(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/route.odb flow/eco.tcl flow/routing.tcl flow/slice/reports.tcl $(SLICE_FLOW) $(SLICE_SDC) constraints/spray_slice.shift.sdc
 	FLOW_LEVEL=slice $(call place_and_route,flow/eco.tcl,$(SLICE_BUILD)/logs/eco.log)
 
-$(SLICE_BUILD)/final.def: $(SLICE_BUILD)/eco.odb flow/slice/finish.tcl $(SLICE_FLOW)
+$(SLICE_BUILD)/final.def: $(SLICE_BUILD)/eco.odb flow/slice/finish.tcl flow/spares.tcl $(SLICE_FLOW)
 	$(call place_and_route,flow/slice/finish.tcl,$(SLICE_BUILD)/logs/finish.log)
 
 $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.def scripts/merge_gds.py flow/slice/picture.tcl
@@ -126,7 +126,7 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v flow/top/floorplan.tcl flow/top
 	mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	$(call place_and_route,flow/top/floorplan.tcl,$(TOP_BUILD)/logs/floorplan.log)
 
-$(TOP_BUILD)/place.odb: $(TOP_BUILD)/floorplan.odb flow/top/place.tcl flow/top/scan.tcl flow/top/bumps.tcl $(TOP_FLOW) $(TOP_SDC)
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/floorplan.odb flow/top/place.tcl flow/top/scan.tcl flow/top/bumps.tcl flow/spares.tcl $(TOP_FLOW) $(TOP_SDC)
 	$(call place_and_route,flow/top/place.tcl,$(TOP_BUILD)/logs/place.log)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb flow/top/cts.tcl flow/top/reports.tcl $(TOP_FLOW) $(TOP_SDC)
@@ -138,7 +138,7 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb flow/top/route.tcl flow/top/reports
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/eco.tcl flow/routing.tcl flow/top/reports.tcl $(TOP_FLOW) $(TOP_SDCS)
 	FLOW_LEVEL=top $(call place_and_route,flow/eco.tcl,$(TOP_BUILD)/logs/eco.log)
 
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/eco.odb flow/top/finish.tcl flow/top/reports.tcl scripts/merge_gds.py scripts/layout_picture.tcl $(TOP_FLOW) $(TOP_SDCS) $(SLICE_GDS)
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/eco.odb flow/top/finish.tcl flow/top/reports.tcl flow/spares.tcl scripts/merge_gds.py scripts/layout_picture.tcl $(TOP_FLOW) $(TOP_SDCS) $(SLICE_GDS)
 	$(call place_and_route,flow/top/finish.tcl,$(TOP_BUILD)/logs/finish.log)
 	$(call layout_merge,scripts/merge_gds.py,design=$(TOP_BUILD)/final.def out=$(TOP_BUILD)/final.gds lefs=$(SLICE_LEF) gds=$(SLICE_GDS),$(TOP_BUILD)/logs/merge.log)
 	$(call open_road,scripts/layout_picture.tcl,$(TOP_BUILD)/logs/picture.log)
@@ -497,7 +497,32 @@ shift-traffic-probe:
 	[ $$failed = 0 ] && echo "shift-traffic-probe PASS" || echo "shift-traffic-probe FAIL"; \
 	exit $$failed
 
-.PHONY: scan-flush xcheck bypass-probe access-probe queue-full queue-full-probe flow-rows flow-rows-probe \
+# The spare count seen to fail: the slice's finish stage on a copy of its database without one spare
+# NAND2 must stop, once on the check against the placement record and once, with the record
+# line gone too, on the count by kind
+SPARES_PROBE_BUILD ?= build/spares_probe
+SPARES_PROBE_CELL = spare_g07_nand2_1
+
+spares-probe: $(SLICE_BUILD)/eco.odb
+	rm -rf $(SPARES_PROBE_BUILD)
+	failed=0; \
+	for case in record count; do \
+	    folder=$(SPARES_PROBE_BUILD)/$$case; mkdir -p $$folder/reports $$folder/logs; \
+	    cp $(SLICE_BUILD)/eco.odb $$folder/; \
+	    grep -v "^$(SPARES_PROBE_CELL) " $(SLICE_BUILD)/reports/spares_placed.txt > $$folder/reports/spares_placed.txt; \
+	    [ $$case = record ] && cp $(SLICE_BUILD)/reports/spares_placed.txt $$folder/reports/; \
+	    PROBE_ODB=$$folder/eco.odb PROBE_CELL=$(SPARES_PROBE_CELL) \
+	        $(PNR) -exit -no_splash -threads 1 scripts/spares_probe.tcl > $$folder/logs/probe.log 2>&1 || { failed=1; continue; }; \
+	    SLICE_BUILD=$$folder $(PNR) -exit -no_splash -threads $(PNR_THREADS) flow/slice/finish.tcl > $$folder/logs/finish.log 2>&1; status=$$?; \
+	    case $$case in record) check="$(SPARES_PROBE_CELL) is gone";; count) check="^nand2 .* FAIL$$";; esac; \
+	    if [ $$status = 0 ]; then echo "$$case: the finish stage passed"; failed=1; \
+	    elif grep -q "$$check" $$folder/logs/finish.log; then echo "$$case: the finish stage stopped"; grep -m 2 -E "$$check|^Error" $$folder/logs/finish.log; \
+	    else tail -5 $$folder/logs/finish.log; echo "$$case: the finish stage stopped for another reason"; failed=1; fi; \
+	done; \
+	[ $$failed = 0 ] && echo "spares-probe PASS" || echo "spares-probe FAIL"; \
+	exit $$failed
+
+.PHONY: spares-probe scan-flush xcheck bypass-probe access-probe queue-full queue-full-probe flow-rows flow-rows-probe \
 	read-hold read-hold-probe \
 	port-trace port-trace-probe shift-traffic shift-traffic-probe
 

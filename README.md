@@ -179,7 +179,8 @@ stage's database in `build/`:
   of the bench's runs against release 1.0, `TRACE_REF`), `shift-traffic`
   and `shift-traffic-probe` (traffic on the final netlists after a scan
   shift and both resets, against the same run from X, `SHIFT_RESETS` for
-  the order of the resets)
+  the order of the resets), `spares-probe`
+  (the finish stage's spare-cell count seen to fail)
 * hand-off: `handoff`, and its parts `handoff-files handoff-sdc
   handoff-check handoff-flat handoff-arcs`
 * metal-only ECO: `eco-metal-slice eco-metal-top` with `ECO=eco/NAME`
