@@ -13,11 +13,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# The flow times scan_en as a signal, so that repair also sees the shift paths through the scan flops.
+# The flow times scan_en as a signal from the clock edge, so that repair also sees the shift paths
+# through the scan flops.
 unset_case_analysis [get_ports $scan_enable]
+set_input_delay -max $scan_enable_delay -clock clk [get_ports $scan_enable]
 
-# The register-file gates hang on the tree a level above the flops' leaves, so with ideal clocks
-# their enables get that much less time here.
+# The tree clocks the register-file gates ahead of the flops, so with ideal clocks their enables
+# get that much less time here.
 set_clock_latency -$macro_gate_earliness [get_pins -of_objects [get_cells $macro_gates] -filter "lib_pin_name == CLK"]
 
 # First placement, then the chains by location

@@ -78,6 +78,12 @@ set hold_margin 10
 set macro_gates {*u_sram.u_*_gate.u_icg *u_flow_state.u_*_gate.u_icg}
 set macro_gate_earliness 70
 
+# Every stage's repair times scan_en from the clock edge, not after the 70% input budget of mode
+# func. Sign-off holds scan_en at 0 in mode func and gives it 4 ns inside the slice in mode shift,
+# and the func budget left the scan-enable tree and the gates' SE pins near critical, which the
+# repairs met with SLVT cells.
+set scan_enable_delay 0
+
 # Spare cells
 # About 1% of the placed cells, in groups of eleven with their tie cell. The update stage, the
 # path updater and the scanner are the likeliest to change, so their cells keep a group within
@@ -109,11 +115,6 @@ set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_gates {ICGx2_ASAP7* ICGx3_ASAP7* ICGx4_ASAP7* ICGx5_ASAP7*}
 set cts_max_skew 25
 set cts_max_slew 50
-# From the tree on, repair times scan_en from the clock edge and not after the 70% input budget of
-# mode func. Sign-off holds scan_en at 0 in mode func and gives it 4 ns inside the slice in mode
-# shift, and the func budget left the scan-enable tree and the gates' SE pins near critical, which
-# the repairs met with SLVT cells.
-set scan_enable_delay 0
 
 # Routing
 set route_setup_margin 10
