@@ -1,1 +1,1 @@
-Example change lists for the metal-only ECO mode, not a change of the design: each swaps the two inputs of one NAND2, in the slice and at the top, which leaves the function as it is (make eco-metal-slice ECO=eco/example, make eco-metal-top ECO=eco/example).
+Example change lists for the metal-only ECO mode, not a change of the design: in the slice and at the top, a spare inverter drives one input of a spare NAND2 in its group, whose other input stays tied low, so the function is as before (make eco-metal-slice ECO=eco/example, make eco-metal-top ECO=eco/example). They name spare cells, whose names every build keeps.

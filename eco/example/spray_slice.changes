@@ -1,5 +1,5 @@
-# Inputs A and B of NAND2 _26670_ swapped
-disconnect _26670_ A
-disconnect _26670_ B
-connect _26670_ A net1560
-connect _26670_ B _07983_
+# Spare inverter spare_g07_inv_1 into input A of spare NAND2 spare_g07_nand2_1, whose tie is cut
+create_net eco_spare_inverted
+connect spare_g07_inv_1 Y eco_spare_inverted
+disconnect spare_g07_nand2_1 A
+connect spare_g07_nand2_1 A eco_spare_inverted
