@@ -252,7 +252,20 @@ proc scan_follow_tree {clock_port} {
                 break
             }
         }
-        set source [[$block findBTerm $::scan_in\[$chain\]] getNet]
+        # A buffer beside the input pin takes the port and drives the first flop. The wire inside
+        # then hangs on a cell of the slice, which the timing views model, and not on the
+        # driver at the level above, which they cannot.
+        set in_port [$block findBTerm $::scan_in\[$chain\]]
+        lassign [$in_port getFirstPinLocation] found in_x in_y
+        set in_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_in_buffer] scan_in_buffer_$chain]
+        [$in_buffer findITerm A] connect [$in_port getNet]
+        set source [odb::dbNet_create $block scan_in_drive_$chain]
+        [$in_buffer findITerm Y] connect $source
+        set core [$block getCoreArea]
+        set x [expr {min(max($in_x, [$core xMin]), [$core xMax] - [[$in_buffer getMaster] getWidth])}]
+        set y [expr {min(max($in_y, [$core yMin]), [$core yMax] - [[$in_buffer getMaster] getHeight])}]
+        $in_buffer setLocation $x $y
+        $in_buffer setPlacementStatus PLACED
         foreach inst $order {
             set pin [$inst findITerm SI]
             $pin disconnect

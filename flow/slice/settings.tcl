@@ -63,6 +63,7 @@ set scan_enable scan_en
 set scan_in scan_in
 set scan_out scan_out
 set scan_out_buffer BUFx4_ASAP7_75t_L
+set scan_in_buffer BUFx2_ASAP7_75t_L
 # Register names of synchronizer first stages, which no chain may end on
 set sync_first_stages {}
 
