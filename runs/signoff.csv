@@ -1,30 +1,30 @@
 name,figure,value
 spray_slice,bench_events_per_cycle,3.917
 spray_slice,bench_tx_latency_max_cycles,9
-spray_slice,cell_area_um2,5106.56
+spray_slice,cell_area_um2,5102.3
 spray_slice,core_area_um2,12978.1
 spray_slice,die_area_um2,12978.1
 spray_slice,excepted_endpoints,0
 spray_slice,exceptions,2
-spray_slice,hold_slack_ns,0.00935
+spray_slice,hold_slack_ns,0.009502
 spray_slice,period_ns,1.176
-spray_slice,power_mw,43.6318
-spray_slice,setup_slack_ns,0.055988
+spray_slice,power_mw,43.6268
+spray_slice,setup_slack_ns,0.056321
 spray_slice,synth_cells,25505
 spray_slice,timed_endpoints,30449
-spray_slice,wire_length_um,230571
+spray_slice,wire_length_um,230577
 spray_top,bench_events_per_cycle,3.917
 spray_top,bench_tx_latency_max_cycles,9
-spray_top,cell_area_um2,4936.8
+spray_top,cell_area_um2,4967.07
 spray_top,core_area_um2,17457.8
 spray_top,die_area_um2,139397
 spray_top,excepted_endpoints,1910
 spray_top,exceptions,16
-spray_top,hold_slack_ns,0.006429
+spray_top,hold_slack_ns,0.006972
 spray_top,max_delays_ns,11.176
 spray_top,period_ns,1.176
-spray_top,power_mw,356.216
-spray_top,setup_slack_ns,0.114203
+spray_top,power_mw,356.176
+spray_top,setup_slack_ns,0.164834
 spray_top,synth_cells,19400
 spray_top,timed_endpoints,41493
-spray_top,wire_length_um,421841
+spray_top,wire_length_um,425309
