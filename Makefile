@@ -778,7 +778,24 @@ eco-metal-top: $(if $(ECO),$(ECO)/spray_top.changes,eco-missing) $(TOP_BUILD)/fi
 	$(call eco_metal,top,spray_top,$(TOP_BUILD))
 	$(call layout_merge,scripts/merge_gds.py,design=$(ECO_BUILD)/spray_top/final.def out=$(ECO_BUILD)/spray_top/final.gds lefs=$(SLICE_LEF) gds=$(SLICE_GDS),$(ECO_BUILD)/spray_top/merge.log)
 
+# A change of function: ECO/rtl.patch (paths from the checkout's root, as git diff writes them)
+# applied to a copy of the sources in build/eco/<name>/source, and both levels synthesised from
+# that copy into build/eco/<name>/synth/<design>/synth.v, the files.synth of the change's own
+# sign-off configuration. The released sources and builds are left as they are, and a patch that
+# does not apply whole stops the target.
+ECO_SOURCE = $(ECO_BUILD)/source
+
+eco-rtl: $(if $(ECO),$(ECO)/rtl.patch,eco-missing)
+	rm -rf $(ECO_SOURCE) $(ECO_BUILD)/synth
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb tests designs constraints $(ECO_SOURCE)/
+	patch -d $(ECO_SOURCE) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(ECO)/rtl.patch
+	$(MAKE) --no-print-directory synth-slice synth-top \
+	    SLICE_BUILD=$(ECO_BUILD)/synth/spray_slice TOP_BUILD=$(ECO_BUILD)/synth/spray_top \
+	    SLICE_SDC=$(ECO_SOURCE)/$(SLICE_SDC) TOP_SDC=$(ECO_SOURCE)/$(TOP_SDC) PACKAGE=$(ECO_SOURCE)/$(PACKAGE) \
+	    RTL="$(ECO_SOURCE)/$(PACKAGE) $$(ls $(ECO_SOURCE)/rtl/*.sv | grep -vx '$(ECO_SOURCE)/$(PACKAGE)' | LC_ALL=C sort | tr '\n' ' ')"
+
 eco-missing:
 	@echo "give the change's folder as ECO=eco/NAME"; exit 1
 
-.PHONY: eco-metal-slice eco-metal-top eco-missing
+.PHONY: eco-metal-slice eco-metal-top eco-rtl eco-missing
