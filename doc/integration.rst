@@ -5,16 +5,17 @@ Multipath spray controller: integration
 850 MHz (1,176 ps). It contains eight hardened ``spray_slice`` partitions
 of 80.51 by 161.19 um, placed in two banks of four along a horizontal
 spine, with 64 register files (``fakeregfile_128x64``, eight a slice) and
-290,815 cells in all. Requests enter on the west edge and results
-leave on the east edge, while the register and scan ports sit on the
-south edge. Signals are routed up to M7, and M8 and M9 carry the power
-mesh over the whole block. Release 1.2 (commit a713936) passed the
-sign-off of both levels whole with its release bars in run 10, and every
-figure below comes from that run unless a constraint or settings file is
-named instead. Releases 1.1 (commit eb6ecff, run 09) and 1.0 (commit
-02d7744, run 08) had the same ports, pins and cycle behaviour in larger
-dies, and their figures stand beside 1.2's under Release 1.2 against 1.1
-and 1.0.
+280,861 cells in all, spare cells included. Requests enter on the west
+edge and results leave on the east edge, while the register and scan
+ports sit on the south edge. Signals are routed up to M7, and M8 and M9
+carry the power mesh over the whole block. Release 1.3 (commit 7c2de92)
+passed the sign-off of both levels whole with its release bars in run 13,
+and every figure below comes from that run unless a constraint or
+settings file is named instead. Releases 1.2 (commit a713936, run 10),
+1.1 (commit eb6ecff, run 09) and 1.0 (commit 02d7744, run 08) had the
+same ports, pins and cycle behaviour, 1.1 and 1.0 in larger dies, and
+their figures stand beside 1.3's under Release 1.3 against earlier
+releases.
 
 What the controller does is in the specification (*Multipath spray
 controller: specification*), and what is seen at its ports is in the
@@ -113,7 +114,7 @@ model are estimates:
 * setup and hold slack at SS and FF on paths that start or end at a
   register file, in the sign-off and in the flat timing,
 * the arcs through register files in the slow and fast slice Liberty,
-* power (43.5 mW a slice and 355.7 mW for the block, run 10), in which
+* power (43.6 mW a slice and 356.2 mW for the block, run 13), in which
   each register file counts at the typical power of the model plus the
   3.0 mW that the slice sign-off limits add to each instance (see Power),
 * the static IR drop, which is computed at that power.
@@ -248,17 +249,18 @@ up through the channel between the second and third columns of slices
 (``south_channel`` in ``flow/top/settings.tcl``). Inside the block a
 request path has 706 ps (``ack*``) or 646 ps (``txreq*``) left, and a
 result path 586 ps. With these budgets the top sign-off closed at
-+116.0 ps setup and +8.7 ps hold, and the flat timing of both levels at
-+44.9 ps and +8.8 ps (run 10). The worst flat setup path lies inside a
-slice, in the scanner's hole search.
++164.8 ps setup and +7.0 ps hold, and the flat timing of both levels at
++45.0 ps and +8.5 ps (run 13). The worst flat setup path lies inside a
+slice, from the scoreboard's write-back floor to the scanner's hole
+search.
 
 The standalone SDCs in ``build/handoff`` give every port delay against
 the clock port. At SS the ``clk`` ports count from a late arrival of
-359.8 ps at a register near the mean, and the register port from
-120.3 ps on ``reg_clk``. At FF the ``clk`` ports count from 234.4 ps.
+345.0 ps at a register near the mean, and the register port from
+117.9 ps on ``reg_clk``. At FF the ``clk`` ports count from 226.3 ps.
 The mean arrival of ``clk`` at all registers of both levels, midway
-between early and late, is 322.3 ps at SS and 218.0 ps at FF (flat
-timing, run 10).
+between early and late, is 316.3 ps at SS and 216.9 ps at FF (flat
+timing, run 13).
 
 Slice port budgets
 ------------------
@@ -278,25 +280,27 @@ pin, so the top takes most of each crossing path.
      - Top's share
      - Outside
      - Slice part
-     - Used, run 10
+     - Used, run 13
      - Set by
    * - Inputs, ``func``
      - 70%
      - 823.2 ps
      - 352.8 ps
-     - top 708.7 ps (60.3%)
+     - top 679.1 ps (57.7%)
      - The request lanes from the dispatch register to the east column's
        slices (``u_slice6`` and ``u_slice7``). The configuration words
-       into ``u_slice0`` follow at 593.2 ps (50.4%). In run 09, 707.0 ps
-       (60.1%), and in run 08 the configuration words to the east column
-       set the figure at 685.9 ps (58.3%).
+       into ``u_slice0`` follow at 592.8 ps (50.4%). In run 10, 708.7 ps
+       (60.3%), in run 09, 707.0 ps (60.1%), and in run 08 the
+       configuration words to the east column set the figure at 685.9 ps
+       (58.3%).
    * - Outputs, ``func``
      - 80%
      - 940.8 ps
      - 235.2 ps
-     - slices 117.6 ps (10.0%)
-     - A result FIFO's ``valid`` into its column merge (``u_slice6``).
-       In run 09, 143.2 ps (12.2%), and in run 08, 150.3 ps (12.8%).
+     - slices 120.2 ps (10.2%)
+     - A result FIFO's ``valid`` into its column merge (``u_slice7``).
+       In run 10, 117.6 ps (10.0%), in run 09, 143.2 ps (12.2%), and in
+       run 08, 150.3 ps (12.8%).
    * - Both, ``shift``
      - 60%
      - 6,000 ps
@@ -316,8 +320,8 @@ Clock
 ``clk`` enters on the west edge at the spine. Its trunk runs along the
 spine to the eight slice clock pins and the top flops. The tree of the top
 is balanced against the insertion inside each slice, which the slice
-Liberty carries. The slice sign-off gives a clock latency of 175 ps at SS
-(run 10), which includes the buffer at the slice's ``clk`` pin and, for
+Liberty carries. The slice sign-off gives a clock latency of 172 ps at SS
+(run 13), which includes the buffer at the slice's ``clk`` pin and, for
 the gated flip-flops and register files, their clock gates.
 
 The port budgets count from the mean clock arrival at the port
@@ -330,22 +334,28 @@ arrival at the port registers from above.
 =======  ==============  ========  =======================
 Corner   Insertion       Skew      Trunk to slice pins
 =======  ==============  ========  =======================
-SS       367.8 ps        52.0 ps   149.1 ps
-TT       287.0 ps        35.9 ps   121.4 ps
-FF       248.8 ps        33.3 ps   108.9 ps
+SS       350.6 ps        32.6 ps   146.2 ps
+TT       276.7 ps        28.6 ps   120.9 ps
+FF       243.9 ps        35.7 ps   108.2 ps
 Limit    595 ps          100 ps    300 ps
 =======  ==============  ========  =======================
 
-These are run 10's flat figures from ``make handoff`` (the same script as
-``make clock-insertion``), from the
-``clk`` port to every flop and register-file clock pin of both levels, on
-the late side of the derates. Release 1.1 gave 322.7, 261.9 and 231.6 ps
-of insertion. The gates of release 1.2 add a level to each gated branch,
-and the buffer at each slice's ``clk`` pin one more. The top sign-off,
-with the slices as their Liberty, gives a clock latency of 335 ps at SS,
-the registers on port paths within 8.3 ps of their mean arrival, and a
-clock slew of 36.8 ps against 60 ps (run 10). The clock uncertainty in every SDC is
-35 ps for setup and 10 ps for hold.
+These are run 13's flat figures from ``make clock-insertion`` in the
+release run (the same script as ``make handoff``), from the ``clk`` port
+to every flop and register-file clock pin of both levels, on the late
+side of the derates. Release 1.2 gave 367.8, 287.0 and 248.8 ps of
+insertion with a skew of 52.0, 35.9 and 33.3 ps, and release 1.1 322.7,
+261.9 and 231.6 ps. The gates of release 1.2 add a level to each gated
+branch, and the buffer at each slice's ``clk`` pin one more. In release
+1.3 the slice's tree balances its gates with the other sinks, and the
+buffers that drive the slice clock pins are sized to bring the pins
+together. The slices' flip-flops now arrive within 19.3 ps of each other
+at SS, and the top's flip-flops (318.1 to 350.6 ps) set the skew around
+them. At FF the top's flip-flops start 11.5 ps before the slices'. The
+top sign-off, with the slices as their Liberty, gives a clock latency of
+325 ps at SS, the registers on port paths within 13.2 ps of their mean
+arrival, and a clock slew of 37.3 ps against 60 ps (run 13). The clock uncertainty in every SDC is 35 ps for
+setup and 10 ps for hold.
 
 Resets
 ------
@@ -455,10 +465,10 @@ Shift                       ``scan_en`` at 1, both clocks at 10 ns
                             (100 MHz), mode ``shift``
 Port budget                 4,000 ps in and out
 Clock gates                 test enable on ``scan_en``
-Flat shift setup, SS        +3,996.7 ps (run 10)
-Flat shift hold, SS / FF    +21.3 / +8.8 ps (run 10)
+Flat shift setup, SS        +3,561.9 ps (run 13)
+Flat shift hold, SS / FF    +8.6 / +8.5 ps (run 13)
 Scan flush                  2 slice chains and 17 top chains pass
-                            (run 10, ``make scan-flush``)
+                            (run 13, ``make scan-flush``)
 Chain length                4,136 or 4,137 flops (0 to 15): 3,599
                             in the slice and 537 or 538 in the top;
                             87 flops (16)
@@ -498,8 +508,14 @@ levels in mode ``shift`` at every corner. It fails unless all 34 scan
 ports are timed in both and every setup, hold and clock-to-output figure
 agrees within 1 ps, the bar of the standalone SDC check. Its flat view
 holds the scan flip-flops' SE pins at 1, as the shift SDC does. On release
-1.2 every scan port is timed in both, and the widest gap is 0.55 ps, the
-clock-to-output of ``scan_out[14]`` at TT (run 10). Release 1.1 missed the
+1.3 every scan port is timed in both, and the widest gap is 0.53 ps, the
+clock-to-output of ``scan_out[1]`` at TT (run 13); release 1.2's was
+0.55 ps. The first build of 1.3 missed the bar
+at ``scan_in[7]`` by 1.5 ps: chain 1 of the slice began some 50 um from its
+pin, and that wire, which the slice's views take as driven from an ideal
+source, hung on the top's BUFx2 in flat timing. Since then a buffer beside
+each slice scan input drives the chain, as one beside each scan output
+drives the pin. Release 1.1 missed the
 bar on three arcs by up to 1.58 ps. Its slice Liberty gave ``clk`` as one
 lumped pin capacitance of 11.0 fF, while behind the pin some 70 um of wire
 ran to the tree's root, which flat timing sees through the wire's
@@ -522,8 +538,9 @@ In the slice the groups cover the standard-cell area between the macro
 columns and along the south edge, and stand closer around the update
 stage, the path updater and the scanner. At the top they stand in the
 spine, closer around the register block and the return merge. No logic
-cell is more than 17.7 um from a group in the slice or 33.7 um at the
-top (build of commit d2ccb5a).
+cell is more than 17.5 um from a group in the slice or 34.3 um at the
+top, and no cell of those units more than 13.4 um or 25.5 um (release
+1.3, ``reports/spares.txt`` of each level's build).
 
 ==============================  ==========================================
 Item                            Value
@@ -595,20 +612,21 @@ inside a slice.
        for VDD and 630 for VSS on this die (``make bump-sources``).
      - ``flow/top/bumps.tcl``
    * - Power, workload
-     - 355.7 mW for the block, of which the eight slices make up
-       348.4 mW at 43.5 mW each (slice sign-off) and the top 7.3 mW.
-       Release 1.1 gave 613 mW and release 1.0 570 mW.
-     - run 10
+     - 356.2 mW for the block, of which the eight slices make up
+       349.1 mW at 43.6 mW each (slice sign-off) and the top 7.2 mW.
+       Release 1.2 gave 355.7 mW, release 1.1 613 mW and release 1.0
+       570 mW.
+     - run 13
    * - Current on each rail
      - 0.51 A at the typical corner's 0.7 V. The largest current in
        one segment of the grid is 3.3 mA on VDD and 2.0 mA on VSS
-     - run 10
+     - run 13
    * - Static drop, top mesh
-     - 0.560% (VDD), 0.535% (VSS) (limit 2.3%)
-     - run 10
+     - 0.561% (VDD), 0.536% (VSS) (limit 2.3%)
+     - run 13
    * - Static drop, slice
      - 0.491% (limit 0.7%)
-     - run 10
+     - run 13
 
 Added together, the worst drops give at most 1.05% from bump to cell,
 within the 3% of the block. The drop is static and the power leaves out
@@ -642,7 +660,7 @@ cycles are kept for repeater stages. By the pipeline of the specification, a
 retransmit request on an idle controller is valid 12 cycles after its
 acknowledgment is accepted, and it has no limit of its own. With
 requests spread evenly over the flows, the block sustained 3.917 events
-a cycle (run 10, target 3.6), as in releases 1.0 and 1.1.
+a cycle (run 13, target 3.6), as in releases 1.0 to 1.2.
 
 Usage rules
 -----------
@@ -693,8 +711,17 @@ Each change has a folder of its own under ``eco/``, with a change list
 for each level that it touches (``spray_slice.changes``,
 ``spray_top.changes``). A functional change also needs a patch of the RTL
 and the tests, applied to a copy of the sources, and a sign-off
-configuration of its own. The mode below makes the layout part. The lines
-of a change list are applied in order:
+configuration of its own. ``make eco-rtl ECO=eco/NAME`` applies
+``eco/NAME/rtl.patch`` (paths from the checkout's root, as ``git diff``
+writes them) to a copy of ``rtl``, ``tb``, ``tests``, ``designs`` and
+``constraints`` in ``build/eco/NAME/source``, with no fuzz, so a patch
+that does not apply whole stops it, and synthesises both levels from the
+copy into ``build/eco/NAME/synth/spray_slice/synth.v`` and
+``spray_top/synth.v``, the ``files.synth`` of the change's configuration.
+A patch that only added a comment gave both released ``synth.v`` files
+byte for byte in 47 s, and one whose context did not match stopped the
+target (run 13). The mode below makes the layout part. The lines of a
+change list are applied in order:
 
 ==========================  ==================================================
 Line                        Effect
@@ -711,26 +738,22 @@ Names are written as the DEF writes them, escapes included
 pin that changes nets is disconnected first. ``route_layers`` keeps the
 new wires off the upper layers, and the range must lie within the level's
 signal layers. Note that a changed net is routed whole, so the layers of
-its released wires change as well. The example in
-``eco/example`` swaps the two inputs of one NAND2 in each level, which
-leaves the function as it is::
+its released wires change as well. The example in ``eco/example``
+wires the spare inverter of one group into one input of the spare NAND2
+beside it, at each level. The inverter's input and the NAND2's other
+input stay on the group's tie net, so the function is as before. The
+slice's list::
 
-    disconnect _26670_ A
-    disconnect _26670_ B
-    connect _26670_ A net1560
-    connect _26670_ B _07983_
+    create_net eco_spare_inverted
+    connect spare_g07_inv_1 Y eco_spare_inverted
+    disconnect spare_g07_nand2_1 A
+    connect spare_g07_nand2_1 A eco_spare_inverted
 
-A spare inverter is wired into a spare NAND2 input in the same way, with
-the instances and the source net named as in the layout (capitals here)::
-
-    create_net eco_inverted
-    disconnect INV A
-    connect INV A SOURCE
-    connect INV Y eco_inverted
-    disconnect NAND B
-    connect NAND B eco_inverted
-
-The two tie nets then keep only their tie cells.
+The top's is the same for group 1 (``spare_g01_inv_1`` and
+``spare_g01_nand2_1``). A real change connects the inverter's input to a
+design net (``disconnect INV A`` and ``connect INV A SOURCE``) and takes
+the NAND2's output to its load in the same way. The tie net keeps its
+other spare inputs.
 
 The change is made with ``make eco-metal-slice ECO=eco/NAME`` or ``make
 eco-metal-top ECO=eco/NAME``. The whole list is checked against the
@@ -790,79 +813,89 @@ For the slice example::
             "pins", "pin_order", "outline"]
     layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9",
               "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
-    except = ["_07983_", "net1560"]
-    reason = "inputs A and B of NAND2 _26670_ are swapped"
+    except = ["spare_g07_low", "eco_spare_inverted"]
+    reason = "the trial change cuts the spare NAND2 input from its group tie and wires it to a new net from the spare inverter"
 
-``logic`` holds for a swap of like pins but not for a change of function,
-which drops it from ``keep``. The example was run on the release 1.2
-layouts, and ``frozen``, ``routing``, ``equiv`` and ``slack`` were run
-each on its own with ``--only``. No other check was run on it. Without ``except``,
-``frozen`` failed on exactly the two nets, on M1 to M5 and V1 to V4 in the
-slice. With ``route_layers M2 M4`` the new wires stayed on M2 to M4, but
-M5 and V4 still changed, since ``net1560`` had lost its released M5
-wires.
+``logic`` holds for a change that leaves the function as it is, but not
+for a change of function, which drops it from ``keep``. The example was
+run on the release 1.3 layouts (run 13), and ``frozen``, ``routing``,
+``equiv`` and ``slack`` were run each on its own with ``--only``. No other
+check was run on it. Without ``except``, ``frozen`` failed on exactly the
+two nets, on M1 to M4 and V1 to V3 in the slice. The tie net
+``spare_g07_low`` is one of them: it lost the NAND2's input and was routed
+again whole.
 
 ==========================  =======================  =======================
-Example on release 1.2      Slice                    Top
+Example on release 1.3      Slice                    Top
 ==========================  =======================  =======================
-Nets routed / held          2 / 34,183               2 / 32,465
-Make target, 4 threads      14 s                     23 s
+Nets routed / held          2 / 33,010               2 / 28,246
+Both make targets, 4        52 s, GDS included
+threads
 frozen                      27 of 27 items,          27 of 27 items,
                             nets_rerouted = 2        nets_rerouted = 2
 Cells changed               0                        0
-Layers changed              M1 to M5, V1 to V4       M1 to M6, V1 to V5
+Layers changed              M1 to M4, V1 to V3       M1 to M4, V1 to V3
 routing                     Pass, 0 violations       Pass, 0 violations
 equiv                       Pass, 7,214 registers    Pass, 8,693 registers
-slack, setup / hold         +54.1 / +9.5 ps          +116.0 / +8.7 ps
-Released, setup / hold      +55.0 / +9.5 ps          +116.0 / +8.7 ps
+slack, setup / hold         +56.3 / +9.5 ps          +164.8 / +7.0 ps
+Released, setup / hold      +56.3 / +9.5 ps          +164.8 / +7.0 ps
 ==========================  =======================  =======================
 
-Release 1.2 against 1.1 and 1.0
--------------------------------
+On release 1.2 the earlier example, a swap of one NAND2's inputs at each
+level, passed the same checks with ``nets_rerouted = 2``, and with
+``route_layers M2 M4`` its new wires stayed on M2 to M4, while M5 and V4
+still changed where one of the nets lost its released M5 wires (run 10's
+layouts).
 
-Release 1.2 clocks each register-file port only for the accesses that
-need it and gates the idle flip-flops of both levels. Release 1.1 moved
-each slice's flow state from flip-flops into an eighth register file and
-cut the slice queue to 16 events. Ports, pins, budgets, modes and the
-cycle behaviour at the ports are those of release 1.0 in all three.
+Release 1.3 against earlier releases
+------------------------------------
 
-==================================  ===============  ===============  ===============
-Figure                              1.0 (run 08)     1.1 (run 09)     1.2 (run 10)
-==================================  ===============  ===============  ===============
-Power in the workload, block        570 mW           613 mW           355.7 mW
-Power in the workload, slice        69.1 mW          74.5 mW          43.5 mW
-Cells placed, flat                  389,688          319,515          290,815
-Clock gates, slice / top            256 / 0          128 / 0          181 / 109
-Slice outline                       93.85 x 187.65   82.24 x 164.70   80.51 x 161.19
-                                    um               um               um
-Die                                 419.9 x 436.3    371.5 x 391.0    364.6 x 382.3
-                                    um               um               um
-Setup / hold, flat                  +27.9 / +9.6 ps  +25.6 / +10.1    +44.9 ps / +8.8 ps
+Release 1.3 adds the spare cells and the metal-only mode, and builds the
+slice's clock tree and the top's hold repair anew, with the RTL of
+release 1.2. Release 1.2 clocks each register-file port only for the
+accesses that need it and gates the idle flip-flops of both levels.
+Release 1.1 moved each slice's flow state from flip-flops into an eighth
+register file and cut the slice queue to 16 events. Ports, pins, budgets,
+modes and the cycle behaviour at the ports are those of release 1.0 in
+all four.
+
+==================================  ===============  ===============  ===============  ===============
+Figure                              1.0 (run 08)     1.1 (run 09)     1.2 (run 10)     1.3 (run 13)
+==================================  ===============  ===============  ===============  ===============
+Power in the workload, block        570 mW           613 mW           355.7 mW         356.2 mW
+Power in the workload, slice        69.1 mW          74.5 mW          43.5 mW          43.6 mW
+Cells placed, flat                  389,688          319,515          290,815          280,861
+Spare cells, slice / top            none             none             none             330 / 297
+Clock gates, slice / top            256 / 0          128 / 0          181 / 109        181 / 109
+Slice outline                       93.85 x 187.65   82.24 x 164.70   80.51 x 161.19   80.51 x 161.19
+                                    um               um               um               um
+Die                                 419.9 x 436.3    371.5 x 391.0    364.6 x 382.3    364.6 x 382.3
+                                    um               um               um               um
+Setup / hold, flat                  +27.9 / +9.6 ps  +25.6 / +10.1    +44.9 / +8.8 ps  +45.0 / +8.5 ps
                                                      ps
-IR drop, slice / top VDD / top VSS  0.648 / 0.52 /   0.643 / 1.00 /   0.491 / 0.560 /
-                                    0.83%            0.85%            0.535%
-Clock insertion, SS                 374.0 ps         322.7 ps         367.8 ps
-Clock skew, SS                      41.8 ps          33.5 ps          52.0 ps
-Shift cycles a pattern              6,816            4,133            4,137
-==================================  ===============  ===============  ===============
+IR drop, slice / top VDD / top VSS  0.648 / 0.52 /   0.643 / 1.00 /   0.491 / 0.560 /  0.491 / 0.561 /
+                                    0.83%            0.85%            0.535%           0.536%
+Clock insertion, SS                 374.0 ps         322.7 ps         367.8 ps         350.6 ps
+Clock skew, SS                      41.8 ps          33.5 ps          52.0 ps          32.6 ps
+Shift cycles a pattern              6,816            4,133            4,137            4,137
+==================================  ===============  ===============  ===============  ===============
 
 Not checked
 -----------
 
-The sign-off and the checks of run 10 leave these open.
+The sign-off and the checks of run 13 leave these open.
 
-* The drc runs the kit deck on a fifth of the windows in each draw. Run 10
-  ran the release's draw and two further seeds, all clean, which cover 536
+* The drc runs the kit deck on a fifth of the windows in each draw. Run 13
+  ran the release's draw and two further seeds, all clean, which cover 543
   of the top's 1,443 windows and 74 of the slice's 153. LVS traces metal
   and vias to the cells' pins and extracts no devices, since the kit has
   no LVS deck.
 * The top was signed off with the slice Liberty. Flat timing of both
   levels is the own check of ``make handoff`` and ``make flat-timing``,
   which the sign-off does not run.
-* Hold is +8.7 ps (top) and +9.5 ps (slice) at FF in the sign-off. The
-  gated branches spread the slice's flip-flop arrivals over about 74 ps
-  at SS, against 50 ps in release 1.1, and raise the insertion of the
-  whole block.
+* Hold is +7.0 ps (top) and +9.5 ps (slice) at FF in the sign-off, and
+  +8.5 ps flat. The top's hold repair stops at the flow's margins and no
+  longer pads the lane paths into the merge FIFO rows.
 * The register file is timed from a typical view and has no layout, and
   the slow and fast parasitics are the same extraction (see Views and
   corners). Its power sets most of the slice's and is charged to every
@@ -878,16 +911,19 @@ The sign-off and the checks of run 10 leave these open.
   cycle. The 3.6 target holds for flows spread evenly.
 * The cursor and limit rules rely on usage rule 4 (PSNs within 2,048 of
   the floor).
-* The cell count is about 1.4 times the estimate of the plan as placed,
+* The cell count is about 1.35 times the estimate of the plan as placed,
   and the locked ``cells`` limits (48,000 slice, 32,000 top) are twice
   the estimates of the requirements. Nothing fails on them.
-* No test patterns were generated, and no run takes traffic after scan
-  shift.
-* The spare cells of the build of d2ccb5a have had partial sign-off runs
-  only (logic, timing, placement, routing, grid and LVS at both levels,
-  the slice's gate-level bench runs and its drc on the release draw of
-  36 windows), and ``make
-  handoff``, the scan flush and the four-state check passed on them. No
-  whole sign-off ran on that build, so its record and levels checks are
-  still to come, and no metal-only change has yet been made with the
-  spares.
+* No test patterns were generated. ``make shift-traffic`` takes traffic
+  after one shift pattern with both resets, on the final netlists.
+* One metal-only change has been made on the release layouts, the
+  function-neutral example of ``eco/example``, and only ``frozen``,
+  ``routing``, ``equiv`` and ``slack`` ran on it. The mode routes a
+  changed net whole, does not check the held clock nets against their
+  non-default spacing (the sign-off's routing check holds them to the
+  LEF's spacing only), repairs no timing, writes no views after a slice
+  change and cannot rewire ports. ``make eco-rtl`` was run only on a
+  comment-only patch and on one that does not apply.
+* The spare flops' clock pins are tied low, so a change that uses one
+  adds a clock wire from a leaf net of the tree, whose skew must then be
+  checked.

@@ -806,6 +806,15 @@ pins, which lie 3.3 ps apart (146.2 to 149.5 ps, against 7.7 ps in release
 edge is clocked up to 3.5 ps later inside. The top's flip-flops (339.4 to
 366.9 ps) fall within the slices' span.
 
+Release 1.3 builds the top around the slices of the new slice tree
+(run 12), whose flip-flops span 19.3 ps at SS over all eight slices. On
+them the top ends with 928 hold cells (140 of them on the lane paths) and
+496 lane delay cells, 1,424 against the target of 2,092, with setup
++164.8 ps and hold +7.0 ps at sign-off, and the flat skew is 32.6, 28.6
+and 35.7 ps at SS, TT and FF (run 13). At SS the top's own flip-flops
+(318.1 to 350.6 ps) now set the skew around the slices' span; at FF,
+where the tree is not balanced, they start 11.5 ps before the slices'.
+
 Spare cells
 -----------
 
@@ -861,44 +870,46 @@ one. Each group then takes the nearest free run of sites and is placed
 
 The reach is measured again at the finish, from each logic cell's centre
 to the outline of the nearest group. The focus units are met on the first
-placement and moved a few microns with the placement after it.
+placement by the bins of the units' cells. At the finish, after the
+timing-driven placement and the repairs, their farthest cells lie 4.4 um
+(slice) and 7.5 um (top) beyond the half reach asked for them, though
+still nearer a group than the rest of the level. Which of the later steps
+moved them was not traced.
 
 ====================================  ==============  ==============
 Figure                                Slice           Top
 ====================================  ==============  ==============
 Groups                                30              27
 Spare cells, ties included            330             297
-Share of the level's logic cells      1.01%           0.99%
+Share of the level's logic cells      1.05%           1.12%
 Planned reach, all rows               18 um           36 um
-Farthest logic cell, at the finish    17.7 um         33.7 um
+Farthest logic cell, at the finish    17.5 um         34.3 um
 Limit                                 20 um           40 um
 Planned reach, focus units            9 um            18 um
-Farthest focus cell, at the finish    12.1 um         21.4 um
+Farthest focus cell, at the finish    13.4 um         25.5 um
 ====================================  ==============  ==============
 
-The figures are those of ``reports/spares.txt`` in the build of commit
-d2ccb5a (``make finish-top views-slice views-top``). The outlines are those
-of release 1.2, and the spares count in the cell figures and the
-utilisation of every stage.
+The figures are those of ``reports/spares.txt`` in the build of release
+1.3 (run 13). The outlines are those of release 1.2, and the spares
+count in the cell figures and the utilisation of every stage.
 
-Timing still closes at both levels, with less setup slack than in release
-1.2. The placement around the locked groups differs from that of release
-1.2 throughout, and the worst paths were not compared one by one. The table
-gives the flow's figures after the post-route ECO (``eco_figures.txt``)
-and those of partial sign-off runs of the same build (``--only
-logic,timing,placement``, every check passed), against run 10.
+Timing closes at both levels. The placement around the locked groups
+differs from that of release 1.2 throughout, and the worst paths were not
+compared one by one. The table gives the flow's figures after the
+post-route ECO (``eco_figures.txt``) and the sign-off's, release 1.2
+(run 10) against release 1.3 (run 13).
 
 =======================================  ===============  ===============
-Figure                                   Release 1.2      With spares
+Figure                                   Release 1.2      Release 1.3
 =======================================  ===============  ===============
-Slice setup, func SS, flow (ps)          +41.2            +23.5
-Slice hold, func FF, flow (ps)           +9.8             +9.4
-Slice setup / hold, sign-off (ps)        +55.0 / +9.5     +36.5 / +9.1
-Slice cell area, sign-off (um2)          5,123.6          5,174.3
-Top setup, func SS, flow (ps)            +109.0           +85.7
-Top hold, func FF, flow (ps)             +8.8             +9.7
-Top setup / hold, sign-off (ps)          +116.0 / +8.7    +93.9 / +9.3
-Top cell area, sign-off (um2)            5,241.2          5,200.7
+Slice setup, func SS, flow (ps)          +41.2            +44.3
+Slice hold, func FF, flow (ps)           +9.8             +10.0
+Slice setup / hold, sign-off (ps)        +55.0 / +9.5     +56.3 / +9.5
+Slice cell area, sign-off (um2)          5,123.6          5,102.3
+Top setup, func SS, flow (ps)            +109.0           +156.8
+Top hold, func FF, flow (ps)             +8.8             +8.4
+Top setup / hold, sign-off (ps)          +116.0 / +8.7    +164.8 / +7.0
+Top cell area, sign-off (um2)            5,241.2          4,967.1
 =======================================  ===============  ===============
 
 The flow reports no slew, capacitance or fanout violation at either level.
@@ -939,12 +950,15 @@ Sizes and margins
 -----------------
 
 The figures below come from the runs named with them (see ``runs/``).
-This specification describes release 1.2 (run 10), which gates the
-register files' clocks by their accesses and gates the idle flip-flops of
-both levels. Release 1.1 (commit eb6ecff, run 09) moved the flow state
-into a register file and cut the slice queue. Release 1.0 (commit
-02d7744, run 08) had the flow state in flip-flops and a queue of 20
-events. All three behave the same at the ports.
+This specification describes release 1.3 (commit 7c2de92, run 13),
+which adds the spare cells to both levels and builds the top's tree and
+hold repair as described under Hold at the merge FIFO rows, with the RTL
+of release 1.2. Release 1.2 (commit a713936, run 10) gates the register
+files' clocks by their accesses and the idle flip-flops of both levels.
+Release 1.1 (commit eb6ecff, run 09) moved the flow state into a register
+file and cut the slice queue. Release 1.0 (commit 02d7744, run 08) had the
+flow state in flip-flops and a queue of 20 events. All four behave the
+same at the ports.
 
 Cells. The plan estimated 24,000 cells a slice and 16,000 at the top.
 Trial synthesis of release 1.0 (run 01) gave 37,940 a slice at
@@ -1016,7 +1030,8 @@ placements takes 708.7 ps (60.3%) in the top before a slice input, on the
 request lanes into the east column, and 117.6 ps (10.0%) in a slice before
 its outputs (flat timing of run 10, against 707.0 and 143.2 ps in run 09),
 so the shares stay at 70% and 80%, with 114 ps left on the input side and
-118 ps on the output side.
+118 ps on the output side. In release 1.3 the figures are 679.1 ps
+(57.7%) and 120.2 ps (10.2%) (run 13).
 
 IR drop. The 3% limit is split as 2.3% for the top's mesh, which carries
 the whole die's current from the bumps, and 0.7% inside a slice.

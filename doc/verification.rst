@@ -633,6 +633,11 @@ the top with MD5 077de36e), 4 threads:
    * - ``make shift-traffic-probe``
      - PASS, 18 s
 
+In the release run of 1.3 (run 13, ``make signoff`` at 7c2de92), on its
+final netlists with the spare cells, ``make shift-traffic`` passed with
+the same counts of requests, decisions, retransmit requests, register
+accesses and trace lines, both runs in 5 s.
+
 ``SHIFT_SEED`` draws both the shift pattern and the traffic. Seeds 2 to 5
 pass as well, with 7 to 35 retransmit requests a slice, and the probe
 passes with seeds 2 and 3, each at commit c749ed5. The orders of the two
@@ -698,7 +703,9 @@ The sign-off's mutant check draws 30 mutants over all modules and 20 in
 control logic at each level, with its fixed default seed, so the draws
 follow the RTL. On release 1.2 (run 10) the bench catches 28 of 30 and 17
 of 20 at the slice, and 27 of 30 and 18 of 20 at the top. Four survivors
-are new, and each has a test of its own or an argument below:
+are new, and each has a test of its own or an argument below. Release 1.3
+(run 13) has the same RTL and bench, and its record and release runs drew
+the same mutants and left the same survivors at both levels.
 
 .. list-table::
    :header-rows: 1

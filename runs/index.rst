@@ -46,6 +46,14 @@ Run  What                            Stage reached   Setup WNS  TNS   Hold WNS  
 11   Top, estimates from the rules   GDS             +157.2     0     +8.9      0         0    not kept
 11   Top, repair to the margin       GDS, slack      +183.8     0     +5.6      0         0    5,000 um2
 12   Slice tree, SLVT share          some checks     +55.1      0     +9.2                     5,111 um2
+13   Slice, first candidate          SIGNOFF PASS    +56.0      0     +9.4                0    5,107 um2
+13   Top, first candidate            handoff failed  +114.2     0     +6.4      0         0    4,937 um2
+13   Slice, record                   SIGNOFF PASS    +56.3      0     +9.5                0    5,102 um2
+13   Top, record                     SIGNOFF PASS    +164.8     0     +7.0      0         0    4,967 um2
+13   Slice, release 1.3              SIGNOFF PASS    +56.3      0     +9.5                0    5,102 um2
+13   Top, release 1.3                SIGNOFF PASS    +164.8     0     +7.0      0         0    4,967 um2
+13   Slice, trial metal-only change  frozen, slack   +56.3      0     +9.5                0    5,102 um2
+13   Top, trial metal-only change    frozen, slack   +164.8     0     +7.0                0    4,967 um2
 ===  ==============================  ==============  =========  ====  ========  ========  ===  ==============
 
 Run 06's first two rows are the tries that its record describes: the
@@ -93,3 +101,14 @@ the last is commit cb1ebe4.
 Run 12's row is the slice built again from release 1.2's placement with
 the new tree and routing stages (commit 747afe0), checked with partial
 sign-off runs and flat timing against release 1.2's top.
+
+Run 13's first two rows are the first candidate of release 1.3, built at
+commit 9397448 and signed off whole at both levels, also by ``make
+signoff`` at commit ef15aa9, whose ``make handoff`` then failed its port
+arcs on a slice scan input; its layouts were replaced. The next rows are
+the record runs on the build of commit 207177c, the release run (``make
+signoff``) at commit 7c2de92 on the same layouts, and the trial
+metal-only change of ``eco/example`` on those layouts, judged by the
+sign-off's ``frozen``, ``routing``, ``equiv`` and ``slack`` checks in a
+configuration that is not committed. The slice's routing stage writes no
+global-route overflow figure, so that column is empty for the slice.

@@ -8,74 +8,89 @@ path's weight on marks and RTT rises, cuts the flow's rate when most paths
 rise, and requests retransmissions from a 256-packet window of
 acknowledgment bits. It is built in ASAP7 at 850 MHz, from RTL to GDS.
 
-<img src="runs/pictures/10_top.png" width="300" alt="spray_top layout: eight slices in two banks along the spine">
+<img src="runs/pictures/13_top.png" width="300" alt="spray_top layout: eight slices in two banks along the spine">
 
-**Release 1.2, commit a713936.** Each register-file port of the slices is
-clocked only for the accesses that need it, and the idle flip-flops of
-both levels are clocked through gates, which takes the workload's power
-from 74.5 to 43.5 mW a slice and from 613 to 355.7 mW for the block, with
-every cycle at the ports as in release 1.0 (the bench's twelve runs give
-port traces equal to 1.0's line for line, `make port-trace`). Both levels
-are built from the committed files in a clean clone with `make signoff`
-and pass the sign-off command whole with its release bars and the new
-power goals (59.0 mW a slice, 490 mW for the block), the slice
+**Release 1.3, commit 7c2de92.** Release 1.3 is the base for later
+changes of function in the metal layers alone. Each slice carries 330
+spare cells and the top 297, in groups of eleven (NAND2, NOR2, inverters,
+AOI22 or OAI22, XOR2, a strong buffer, a scan flip-flop and a tie cell),
+placed once after the first global placement and held to the GDS. The
+post-route ECO has a metal-only mode (`make eco-metal-slice`, `make
+eco-metal-top`) that applies a change list from `eco/` to a level's
+released DEF and routes only the changed nets, and a trial change that
+wires a spare inverter into a spare NAND2 passed the sign-off's `frozen`
+check with `base_layers` and `clock_tree` held at both levels. The top's
+hold repair now follows its cause, which takes its hold and delay cells
+from 4,967 to 1,424, and with the slice's clock tree rebuilt the flat
+clock skew at SS falls from 52.0 to 32.6 ps and the slice's SLVT
+share from 14.6% to 7.6%. `make shift-traffic` runs traffic after
+scan shift and both resets. The RTL, the function and the
+locked bench are those of release 1.2: the bench's twelve runs give port
+traces equal to release 1.0's line for line (`make port-trace`). Both
+levels are built from the committed files in a clean clone with `make
+signoff` and pass the sign-off command whole with its release bars and
+the power goals (59.0 mW a slice, 490 mW for the block), the slice
 (`SIGNOFF PASS spray_slice`) and then the top with its eight slices
-(`SIGNOFF PASS spray_top`), in run 10 (`runs/10_release_1_2.rst`). The
-bench under `tb/` is the locked one, unchanged, and `tb/pending`, the one
-list of open items, is empty. `make handoff` writes the views of both
-levels and passes whole on the release layouts, `make handoff-arcs`
-included, with the flat view of that check holding the scan flops' SE
-pins as the shift constraints do (commit 41feee0, after the release
-commit). Releases 1.1
-(commit eb6ecff, run 09) and 1.0 (commit 02d7744, run 08) still build
+(`SIGNOFF PASS spray_top`), in run 13 (`runs/13_release_1_3.rst`), and
+two clean builds give the same DEFs. `tb/pending`, the one list of open
+items, is empty. `make handoff` writes the views of both levels and
+passes whole on the release layouts, after a first candidate of 1.3
+failed its port arcs on a scan input, which a buffer beside each slice
+scan input then closed (run 13). Releases 1.2 (commit a713936, run 10),
+1.1 (commit eb6ecff, run 09) and 1.0 (commit 02d7744, run 08) still build
 from their commits. What the checks leave out, and the weaknesses found,
 are listed below.
 
 ## Targets and results
 
-Release 1.2 figures come from run 10: the release sign-off and the own
-checks of `make signoff` at commit a713936, and `make handoff`, the drc
-seeds and the port traces in the working tree on the same layouts (equal
-DEFs). Release 1.1 figures come from run 09 (commit eb6ecff) and 1.0's
-from run 08 (commit 02d7744); their power breakdowns were measured again
-in run 10 on rebuilds of those commits. "Flat" means both levels with
+Release 1.3 figures come from run 13: the release sign-off and the own
+checks of `make signoff` at commit 7c2de92, and `make handoff`, the drc
+seeds and the trial metal-only change in a clone of 207177c on the same
+layouts (equal DEFs). Release 1.2 figures come
+from run 10 (commit a713936), 1.1's from run 09 (commit eb6ecff) and
+1.0's from run 08 (commit 02d7744). "Flat" means both levels with
 extracted parasitics, all eight slices in place.
 
 Closed: both levels pass the sign-off whole with the release bars and
 both power goals, every own check of `make signoff` and `make handoff`
-passes, and the ports keep release 1.0's cycles. Open: the weaknesses
-listed below, none of which fails a check.
+passes, the ports keep release 1.0's cycles, and the trial metal-only
+change passes `frozen`. Open: the weaknesses listed below, none of which
+fails a check.
 
-| Target | Limit | 1.0 (run 08) | 1.1 (run 09) | 1.2 (run 10) | Where |
-|---|---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns | flat +27.9 ps; slice +36.2 ps; top +177.5 ps | flat +25.6 ps; slice +32.6 ps; top +145.0 ps | flat +44.9 ps; slice +55.0 ps; top +116.0 ps | `make handoff` (flat); sign-off |
-| Hold at FF (and SS) | 0 ps | flat +9.6 ps; slice +9.2 ps; top +10.3 ps | flat +10.1 ps; slice +9.8 ps; top +10.0 ps | flat +8.8 ps; slice +9.5 ps; top +8.7 ps | same |
-| Transmit request to decision, idle controller | 12 cycles | exactly 9 cycles | exactly 9 cycles | exactly 9 cycles | bench `latency`, sign-off |
-| Sustained events per cycle, flows spread evenly | 3.6 | 3.917 | 3.917 | 3.917 | bench `workload`, sign-off |
-| Power in the workload, slice (goal) | 59.0 mW | 69.1 mW | 74.5 mW | 43.5 mW | sign-off `power`, `goals` |
-| Power in the workload, block (goal) | 490 mW | 570 mW | 613 mW | 355.7 mW | same |
-| Clock insertion, `clk` to every flop and macro | 595 ps | 374.0 / 299.0 / 261.5 ps (SS / TT / FF) | 322.7 / 261.9 / 231.6 ps | 367.8 / 287.0 / 248.8 ps | `make handoff` (`flat_summary.txt`) |
-| Clock skew over both levels | 100 ps | 41.8 / 33.1 / 31.7 ps | 33.5 / 34.9 / 40.9 ps | 52.0 / 35.9 / 33.3 ps | same |
-| SLVT share | 25% | slice 9.3%, top 2.7%, flat 8.7% | slice 8.3%, top 2.7%, flat 7.6% | slice 14.6%, top 4.2%, flat 13.6% | `make slvt-share` |
-| Slice outline (goal) | 17,700 um2 | 17,611 um2 (93.85 by 187.65 um) | 13,545 um2 (82.24 by 164.70 um) | 12,978 um2 (80.51 by 161.19 um) | sign-off `goals` |
-| Top outline (goal) | 184,100 um2 | 183,213 um2 (419.9 by 436.3 um) | 145,249 um2 (371.5 by 391.0 um) | 139,397 um2 (364.6 by 382.3 um) | sign-off `goals` |
-| Slice utilisation | 54% | 55.8% placed, 56.4% routed | 55.4% placed, 56.7% routed | 55.3% placed, 57.2% routed | `make check-floorplan`; sign-off |
-| Channels between slices | 12 um | 11.6 um | 11.07 um | 11.07 um | top floorplan |
-| Spine wires on M4 and M6 | half the tracks | 45.9% (M6 alone 48.8%) | 47.0% (M4 47.7%, M6 47.6%) | 44.0% (M4 44.9%, M6 46.4%) | `make spine-tracks` |
-| Slice port budgets (top's share) | inputs 70%, outputs 80% | top 58.3% before inputs; slices 12.8% before outputs | top 60.1% before inputs; slices 12.2% before outputs | top 60.3% before inputs; slices 10.0% before outputs | `make handoff` (flat) |
-| Static IR drop | slice 0.7%, top 2.3% | slice 0.648%, top 0.52% (VDD), 0.83% (VSS) | slice 0.643%, top 1.00% (VDD), 0.85% (VSS) | slice 0.491%, top 0.560% (VDD), 0.535% (VSS) | sign-off |
-| Slice routing layers | M1 to M5 | signals M2 to M5, supply pins M6 | same | same | flow |
-| Top routing layers | M1 to M7, M8/M9 power | as planned | as planned | as planned | flow |
-| Mutants caught, all / control | 85% / 70% | slice 29/30, 18/20; top 30/30, 20/20 | slice 28/30, 18/20; top 27/30, 19/20 | slice 28/30, 17/20; top 27/30, 18/20 | sign-off |
-| Line and branch coverage | 90% | 100% / 99.5% (slice), 100% / 99.7% (top) | the same | 100% / 99.0% (slice and top) | sign-off |
-| Standalone SDC against the project's | 1 ps | within 0.002 ps | within 0.002 ps | within 0.001 ps | `make handoff-check` |
-| Shift views against flat timing | 1 ps (own bar) | no scan arcs | MISS: 3 of 204 arcs beyond, widest 1.58 ps | widest gap 0.55 ps, every scan port timed in both | `make handoff-arcs` |
-| Cells | about 208,000 (estimate) | 389,688 placed flat | 319,515 placed flat | 290,815 placed flat | `make slvt-share` |
-| Flip-flops and clock gates, slice / top | none | 12,556 and 256 / 8,693 and 0 | 7,190 and 128 / 8,693 and 0 | 7,198 and 181 / 8,693 and 109 | synthesis |
-| Register files | 64 (plan) | 56 | 64 | 64 | floorplan |
-| Port traces against release 1.0, twelve bench runs | equal | (reference) | 12 of 12 equal | 12 of 12 equal | `make port-trace` |
-| Scan shift cycles a pattern | none | 6,816 | 4,133 | 4,137 | `make scan-flush` |
-| Traffic after scan shift and both resets, port trace against the run from X | equal | not run | not run | equal, 41,979 lines (at cea8c0d) | `make shift-traffic` |
+| Target | Limit | 1.0 (run 08) | 1.1 (run 09) | 1.2 (run 10) | 1.3 (run 13) | Where |
+|---|---|---|---|---|---|---|
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns | flat +27.9 ps; slice +36.2 ps; top +177.5 ps | flat +25.6 ps; slice +32.6 ps; top +145.0 ps | flat +44.9 ps; slice +55.0 ps; top +116.0 ps | flat +45.0 ps; slice +56.3 ps; top +164.8 ps | `make handoff` (flat); sign-off |
+| Hold at FF (and SS) | 0 ps | flat +9.6 ps; slice +9.2 ps; top +10.3 ps | flat +10.1 ps; slice +9.8 ps; top +10.0 ps | flat +8.8 ps; slice +9.5 ps; top +8.7 ps | flat +8.5 ps; slice +9.5 ps; top +7.0 ps | same |
+| Transmit request to decision, idle controller | 12 cycles | exactly 9 cycles | exactly 9 cycles | exactly 9 cycles | exactly 9 cycles | bench `latency`, sign-off |
+| Sustained events per cycle, flows spread evenly | 3.6 | 3.917 | 3.917 | 3.917 | 3.917 | bench `workload`, sign-off |
+| Power in the workload, slice (goal) | 59.0 mW | 69.1 mW | 74.5 mW | 43.5 mW | 43.6 mW | sign-off `power`, `goals` |
+| Power in the workload, block (goal) | 490 mW | 570 mW | 613 mW | 355.7 mW | 356.2 mW | same |
+| Clock insertion, `clk` to every flop and macro | 595 ps | 374.0 / 299.0 / 261.5 ps (SS / TT / FF) | 322.7 / 261.9 / 231.6 ps | 367.8 / 287.0 / 248.8 ps | 350.6 / 276.7 / 243.9 ps | `make handoff` (`flat_summary.txt`) |
+| Clock skew over both levels | 100 ps | 41.8 / 33.1 / 31.7 ps | 33.5 / 34.9 / 40.9 ps | 52.0 / 35.9 / 33.3 ps | 32.6 / 28.6 / 35.7 ps | same |
+| SLVT share | 25% | slice 9.3%, top 2.7%, flat 8.7% | slice 8.3%, top 2.7%, flat 7.6% | slice 14.6%, top 4.2%, flat 13.6% | slice 7.6%, top 4.5%, flat 7.3% | `make slvt-share` |
+| Slice outline (goal) | 17,700 um2 | 17,611 um2 (93.85 by 187.65 um) | 13,545 um2 (82.24 by 164.70 um) | 12,978 um2 (80.51 by 161.19 um) | 12,978 um2 (80.51 by 161.19 um) | sign-off `goals` |
+| Top outline (goal) | 184,100 um2 | 183,213 um2 (419.9 by 436.3 um) | 145,249 um2 (371.5 by 391.0 um) | 139,397 um2 (364.6 by 382.3 um) | 139,397 um2 (364.6 by 382.3 um) | sign-off `goals` |
+| Slice utilisation | 54% | 55.8% placed, 56.4% routed | 55.4% placed, 56.7% routed | 55.3% placed, 57.2% routed | 55.1% placed, 57.0% routed | `make check-floorplan`; sign-off |
+| Channels between slices | 12 um | 11.6 um | 11.07 um | 11.07 um | 11.07 um | top floorplan |
+| Spine wires on M4 and M6 | half the tracks | 45.9% (M6 alone 48.8%) | 47.0% (M4 47.7%, M6 47.6%) | 44.0% (M4 44.9%, M6 46.4%) | 45.5% (M4 44.9%, M6 49.0%) | `make spine-tracks` |
+| Slice port budgets (top's share) | inputs 70%, outputs 80% | top 58.3% before inputs; slices 12.8% before outputs | top 60.1% before inputs; slices 12.2% before outputs | top 60.3% before inputs; slices 10.0% before outputs | top 57.7% before inputs; slices 10.2% before outputs | `make handoff` (flat) |
+| Static IR drop | slice 0.7%, top 2.3% | slice 0.648%, top 0.52% (VDD), 0.83% (VSS) | slice 0.643%, top 1.00% (VDD), 0.85% (VSS) | slice 0.491%, top 0.560% (VDD), 0.535% (VSS) | slice 0.491%, top 0.561% (VDD), 0.536% (VSS) | sign-off |
+| Slice routing layers | M1 to M5 | signals M2 to M5, supply pins M6 | same | same | same | flow |
+| Top routing layers | M1 to M7, M8/M9 power | as planned | as planned | as planned | as planned | flow |
+| Mutants caught, all / control | 85% / 70% | slice 29/30, 18/20; top 30/30, 20/20 | slice 28/30, 18/20; top 27/30, 19/20 | slice 28/30, 17/20; top 27/30, 18/20 | slice 28/30, 17/20; top 27/30, 18/20 | sign-off |
+| Line and branch coverage | 90% | 100% / 99.5% (slice), 100% / 99.7% (top) | the same | 100% / 99.0% (slice and top) | 100% / 99.0% (slice and top) | sign-off |
+| Standalone SDC against the project's | 1 ps | within 0.002 ps | within 0.002 ps | within 0.001 ps | within 0.002 ps | `make handoff-check` |
+| Shift views against flat timing | 1 ps (own bar) | no scan arcs | MISS: 3 of 204 arcs beyond, widest 1.58 ps | widest gap 0.55 ps, every scan port timed in both | widest gap 0.53 ps, every scan port timed in both (first candidate: MISS, 2.53 ps at scan_in[7]) | `make handoff-arcs` |
+| Cells | about 208,000 (estimate) | 389,688 placed flat | 319,515 placed flat | 290,815 placed flat | 280,861 placed flat, spares included | `make slvt-share` |
+| Flip-flops and clock gates, slice / top | none | 12,556 and 256 / 8,693 and 0 | 7,190 and 128 / 8,693 and 0 | 7,198 and 181 / 8,693 and 109 | 7,198 and 181 / 8,693 and 109, besides 30 / 27 spare flops | synthesis |
+| Spare cells, about 1% of each level's cells | slice about 330, top about 300 | none | none | none | slice 330 (1.05%), top 297 (1.12%) | `reports/spares.txt` |
+| Farthest logic cell from a spare group | slice 20 um, top 40 um | none | none | none | slice 17.5 um, top 34.3 um | same |
+| Hold and delay cells at the top | 2,092 (derived in run 11) | not counted | 1,378 | 4,967 | 1,424 (928 hold, 496 lane delay) | `reports/eco_hold.txt` |
+| Trial metal-only change, sign-off `frozen` with `base_layers` | pass | none | none | none | 27 of 27 at both levels, `nets_rerouted` 2 | trial configuration (run 13) |
+| Register files | 64 (plan) | 56 | 64 | 64 | 64 | floorplan |
+| Port traces against release 1.0, twelve bench runs | equal | (reference) | 12 of 12 equal | 12 of 12 equal | 12 of 12 equal | `make port-trace` |
+| Scan shift cycles a pattern | none | 6,816 | 4,133 | 4,137 | 4,137 | `make scan-flush` |
+| Traffic after scan shift and both resets, port trace against the run from X | equal | not run | not run | equal, 41,979 lines (at cea8c0d) | equal, 41,979 lines | `make shift-traffic` |
 
 ## Not checked, and weaknesses
 
@@ -86,19 +101,53 @@ listed below, none of which fails a check.
   although nothing was read or written (integration notes, Power). The
   activity comes from a run without cell delays, so glitches are left
   out.
-* Each top-level gate drives two to six clock buffers, and the gated
-  branches raise the clock insertion to 367.8 ps at SS (322.7 ps in
-  release 1.1) and the hold buffers at the top from 1,378 to 4,967, most
-  of them between the slices' result outputs and the merge FIFO rows,
-  where the hold multiplexers used to be.
+* Hold at the top is +7.0 ps at FF at sign-off (+8.7 ps in release 1.2),
+  on the input budget of a transmit request bit, and +11.1 ps at SS on the
+  lane paths into the merge FIFO rows, now that the repair stops at the
+  flow's margins and no longer pads. Flat timing reads +8.5 ps at FF and
+  +8.6 ps at SS, on lane paths.
+* The block's workload power is 356.2 mW, 0.5 mW above release 1.2's:
+  the slice's clock tree, rebuilt in run 12, takes 0.06 mW more a slice,
+  and the top's own power fell by 0.16 mW. The slice's tree power was not
+  worked on.
+* The slice's post-route ECO still adds hold cells to ends that meet its
+  5 ps margin (152 in release 1.3, with +8.1 ps at FF before it), which
+  the top's repair no longer does. It was left so, since the slice's
+  sign-off hold of +9.5 ps partly rests on them.
+* The top's hold target of run 11 (2,092 hold and delay cells) is met with
+  1,424, but it took four builds in run 11 where three were planned. The
+  flat skew at SS is 32.6 ps, near 1.1's 33.5 ps, but at FF it rose from
+  33.3 to 35.7 ps, since the top's tree is balanced at SS and its
+  flip-flops run ahead of the slices' at FF.
+* Spare cells: the groups meet the reach over every row (17.5 of 20 um in
+  the slice, 34.3 of 40 um at the top), but the cells of the units where a
+  change is likeliest end up to 13.4 and 25.5 um from a group, beyond the
+  9 and 18 um asked for them at placement (specification, Spare cells).
+  The spare flops are held by their `LOCKED` placement and the flow's own
+  count, not by `dont_touch`, which would stop the tree builder. Their
+  clock pins are tied low, so a change that uses one adds a clock wire
+  from a leaf net and must check that leaf's skew.
+* The metal-only mode routes a changed net whole, so its released wires
+  move too. It does not check the held clock nets against their
+  non-default spacing (the sign-off's routing check holds them to the
+  LEF's spacing only), repairs no timing, writes no slice views after a
+  slice change, and cannot rewire ports. Only the trial change of
+  `eco/example` has been made, with `frozen`, `routing`, `equiv` and
+  `slack` run on it (run 13), and `make eco-rtl` has been run only on a
+  comment-only patch (both netlists as released) and on one that does not
+  apply (stopped).
+* The slice's LVT recovery after routing (20 ps) and the ECO's 45 ps
+  setup margin were each set from single runs (run 12). The share of SLVT
+  cells is sensitive to small changes before routing (7.8% to 12.6% in
+  run 12's trials).
 * Mutants that the locked bench misses: at the slice, the stored bit 7
   of cursor row 46 and the write-back register stuck valid; at the top,
   a flow-state data bit, cursor rows 95 and 69, and the register port's
   read-data gate always enabled. `make flow-rows` and `make read-hold`
   catch all of them (`make flow-rows-probe`, `make read-hold-probe`). One
-  new top survivor, an inverted clock at one result FIFO entry's gate,
-  is argued to be unreachable from the ports (verification plan,
-  Mutants), and 1.0's three argued slice survivors remain.
+  top survivor, an inverted clock at one result FIFO entry's gate, is
+  argued to be unreachable from the ports (verification plan, Mutants),
+  and 1.0's three argued slice survivors remain.
 * Both resets must follow every return from scan shift, and
   `reg_rst_n` must have acted before `rst_n` rises. The shifted register
   port can hold a write in flight, and a core reset that ends first lets
@@ -111,19 +160,18 @@ listed below, none of which fails a check.
   the commit ids of the releases and of every record after them would
   change.
 * The drc runs the kit's deck on a fifth of the windows in each draw. Run
-  10 ran both levels with the release's draw and two further seeds, all
-  clean, which cover 536 of the top's 1,443 windows and 74 of the slice's
-  153. LVS traces metal and vias to the cells' pins and extracts no
-  devices, since the kit has no LVS deck.
+  13 ran both levels with the release's draw and two further seeds,
+  all clean, which cover 543 of the top's 1,443 windows and 74 of
+  the slice's 153. LVS traces metal and vias to the cells' pins and extracts
+  no devices, since the kit has no LVS deck.
 * The top is signed off with the slices' Liberty views. Flat timing is the
   own check of `make handoff` and `make flat-timing`, which the command
   does not run.
-* Hold is +8.7 to +9.5 ps at the fast corner at sign-off. The flow's own
-  routed setup in the slice is +41.2 ps on the scanner's hole search; the
-  slice's flip-flop arrivals spread over about 74 ps at SS with the gated
-  branches, against 50 ps in release 1.1.
-* The slice's proof against the RTL leaves 31 of 22,912 compare points
-  (FIFO entry and read-register bits) to 20,000 random cycles.
+* The slice's routing stage writes no global-route overflow figure; its
+  detailed route ends with no marker.
+* The slice's proof against the RTL leaves 21 of 22,912 compare points
+  (the selector's 15 compare flags and six scoreboard limit and
+  write-back bits, in the record run) to 20,000 random cycles.
 * Rerouted offsets are predicted only where the bench knows when the
   event reached the update stage, which leaves out the random and
   register runs. The LFSR's 131 steps from reset to the first ready edge
@@ -134,9 +182,9 @@ listed below, none of which fails a check.
   above applies its own OCV (integration notes, Derates). The top's
   abstract was read back but not routed against. The func views' hold
   gaps against flat timing are not held to a bar.
-* The cell count is about 1.4 times the plan's estimate as placed
-  (290,815 against 208,000) and 1.07 times at synthesis (223,512).
-  `PATHS` stays 6, the lowest setting and the nearest to it.
+* The cell count is about 1.35 times the plan's estimate as
+  placed (280,861 against 208,000) and 1.07 times at synthesis
+  (223,512). `PATHS` stays 6, the lowest setting and the nearest to it.
 * With four events of one flow in a row the RTL sustains 3.45 events a
   cycle. The 3.6 target holds for flows spread evenly.
 * The cursor and limit rules rely on interface usage rule 4 (PSNs within
@@ -157,7 +205,8 @@ class-based enables and write marks (dc3fa5c, 1501f70), on the slice's
 stage registers, result FIFO entries and queue slots (2babe2d), and on the
 top's merge FIFO rows, lane registers, configuration, three counters and
 read-data register (d4a14f4, 3069a49), reviewed in the same way (Review
-of release 1.2).
+of release 1.2). Release 1.3 leaves the RTL as it is: its spare
+cells, hold repair and checks are in the flow and the tests.
 
 ## Building
 
@@ -183,7 +232,9 @@ stage's database in `build/`:
   (the finish stage's spare-cell count seen to fail)
 * hand-off: `handoff`, and its parts `handoff-files handoff-sdc
   handoff-check handoff-flat handoff-arcs`
-* metal-only ECO: `eco-metal-slice eco-metal-top` with `ECO=eco/NAME`
+* metal-only ECO: `eco-metal-slice eco-metal-top` with `ECO=eco/NAME`,
+  and `eco-rtl` with `ECO=eco/NAME`, which applies `eco/NAME/rtl.patch` to
+  a copy of the sources and synthesises both levels from it
 * `model` runs the protocol models (outside CI, needs the `rumur` package).
 
 The ECO stage (`flow/eco.tcl`) starts from the routed database of either
@@ -205,13 +256,15 @@ and how a change is judged are described in the integration notes
 `eco/example` holds a function-neutral example for each level.
 
 `make finish-top` builds both levels from RTL to GDS, with the slice's
-views, in about 4 minutes on 8 threads (run 10). `make signoff` is the
-release run: it builds both levels, runs the sign-off command whole with its
-release bars on the slice (`-j 8`) and then on the top (`-j 12`), then
-the own checks. A release compares its figures with `runs/signoff.csv`,
-which a run with `--record` renews. In run 10 the slice's release run
-took 12 minutes and the top's 21 minutes, after a build of 3.2 minutes,
-beside other runs.
+views, in about 4 minutes on 4 threads (run 13). `make signoff` is the
+release run: it builds both levels, runs the sign-off command whole with
+its release bars on the slice (`-j 8`) and then on the top (`-j 12`),
+then the own checks. A release compares its figures with
+`runs/signoff.csv`, which a run with `--record` renews. In run 13 the
+whole target took 59 minutes, 13 of them in the slice's run and 25 in
+the top's (at `-j 11`), beside the drc draws of further seeds and the
+hand-off. `make eco-rtl` came in commit 46a77a7, after the release
+commit, and changes nothing that the release builds.
 
 `make handoff` fills `build/handoff/` from the final layouts of both
 levels: the GDS, netlists, parasitics, abstracts and Liberty (slow,
@@ -249,15 +302,15 @@ shift uncertainty lowered to 5 ps in a clone of 7f906bc: exit status 2).
 The placed slice and the top's netlist are the same at CI's thread counts
 as at the default 4, so CI judges what `make` builds.
 
-The last clean-clone run, at commit 7f2300a (release 1.2 with its
-documents) with `bash .ci/run` and an empty HOME, passed in 9.3 minutes
-on an otherwise idle machine (lanes 555 s top function run, 398 s slice
-function run, 39 + 136 + 113 s slice placement, slice early sign-off
-beside the own checks of 89 s, top early sign-off). An earlier run at
-cb5f6c8 took 10.4 minutes beside the release run's own checks and a drc
-draw (load 9.5 to 12 at the start). Release 1.1's CI took 9.7 minutes at b2f678a on an idle machine, and release
-1.0's 16.0 minutes idle and 26.5 to 32.5 minutes with other jobs beside
-it (run 08), so the time follows the load.
+The last clean-clone run, at commit 46a77a7 (release 1.3 and the
+`make eco-rtl` target) with `bash .ci/run` and an empty HOME, passed in
+10.4 minutes on an otherwise idle machine (lanes 621 s top function run,
+461 s slice function run, 53 s slice placement, then the slice's early
+sign-off of 148 s beside the own checks of 99 s and the top's early
+sign-off of 115 s). Release 1.2's took 9.3 minutes at 7f2300a and 1.1's
+9.7 minutes at b2f678a, both idle, and release 1.0's 16.0 minutes idle
+and 26.5 to 32.5 minutes with other jobs beside it (run 08), so the time
+follows the load.
 
 ## Tools
 
