@@ -8,8 +8,8 @@ were renewed by a whole ``signoff run signoff/spray_slice.toml --record
 the same clone. Then ``make signoff`` in a clean clone at commit 7c2de92,
 which adds those records only. The drc draws with further seeds, the
 trial metal-only change and ``make handoff`` ran in the first clone on
-the same layouts (equal DEFs), and the port traces on the RTL, which is
-that of release 1.2. Release 1.3 is commit 7c2de92. A first candidate,
+the same layouts (equal DEFs), and the port traces in the clean clone
+after the release run. Release 1.3 is commit 7c2de92. A first candidate,
 at commits 9397448 and ef15aa9, passed the sign-off and failed the
 hand-off (Runs that failed on the way). Release 1.2 (a713936) still
 builds from its commit, and its figures below are those of run 10 unless
@@ -469,9 +469,9 @@ Function
 
 The locked bench passes at both levels, unchanged, in the record and
 release runs. ``make port-trace`` (twelve bench runs against release 1.0,
-02d7744) gave 12 of 12 traces equal (24 runs in 68 s, one thread), run in
-the first candidate's clone at 9397448, whose RTL and bench are those of
-this release and of release 1.2. ``make shift-traffic`` passed on the
+02d7744) gave 12 of 12 traces equal in the release run's clean clone at
+7c2de92 (24 runs in 53 s, one thread), as it had in the first
+candidate's clone; the RTL and bench are those of release 1.2. ``make shift-traffic`` passed on the
 final netlists of this release in the release run: 4,201 shift cycles,
 11,510 cycles after both resets, 8,038 decisions and 119 retransmit
 requests in both runs, and 41,979 trace lines equal from cycle 23, as on
