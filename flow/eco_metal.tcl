@@ -25,129 +25,33 @@ proc cell_state {block} {
 }
 set cells_before [cell_state $block]
 
-# Change list
-# Every line is checked before the database is touched, so a bad list changes nothing.
-proc find_instance {block name where} {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { error "$where: no instance $name" }
-    return $inst
-}
-
-proc find_pin {block name pin where} {
-    set iterm [[find_instance $block $name $where] findITerm $pin]
-    if {$iterm eq "NULL"} { error "$where: instance $name has no pin $pin" }
-    if {[$iterm getSigType] in {POWER GROUND}} { error "$where: $name/$pin is a supply pin" }
-    return $iterm
-}
-
-set file [open $::env(ECO_LIST)]
-set lines [split [read $file] \n]
-close $file
-set edits {}
-set created {}
-set tech [[ord::get_db] getTech]
-set lowest_layer [lindex [split $signal_layers -] 0]
-set route_signal $signal_layers
-set route_clock $clock_layers
-set route_options {}
-# Net of each pin that the list names, as the list leaves it ("" when free)
-set pins {}
-set number 0
-foreach line $lines {
-    incr number
-    set where "$::env(ECO_LIST):$number"
-    set line [string trim [regsub {#.*} $line {}]]
-    if {$line eq ""} continue
-    set words [regexp -all -inline {\S+} $line]
-    set command [lindex $words 0]
-    set arguments [lrange $words 1 end]
-    switch -- $command {
-        create_net {
-            if {[llength $arguments] != 1} { error "$where: create_net takes a net name" }
-            set name [lindex $arguments 0]
-            if {[$block findNet $name] ne "NULL" || $name in $created} { error "$where: net $name exists" }
-            lappend created $name
-        }
-        disconnect - connect {
-            if {$command eq "connect" && [llength $arguments] != 3} { error "$where: connect takes an instance, a pin and a net" }
-            if {$command eq "disconnect" && [llength $arguments] != 2} { error "$where: disconnect takes an instance and a pin" }
-            lassign $arguments name pin net
-            set iterm [find_pin $block $name $pin $where]
-            if {![dict exists $pins $name/$pin]} {
-                dict set pins $name/$pin [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
-            }
-            set current [dict get $pins $name/$pin]
-            if {$command eq "disconnect"} {
-                if {$current eq ""} { error "$where: $name/$pin is not connected" }
-                dict set pins $name/$pin ""
-            } else {
-                if {$current ne ""} { error "$where: $name/$pin is on net $current, disconnect it first" }
-                if {$net ni $created} {
-                    set found [$block findNet $net]
-                    if {$found eq "NULL"} { error "$where: no net $net" }
-                    if {[$found isSpecial]} { error "$where: $net is a supply net" }
-                }
-                dict set pins $name/$pin $net
-            }
-        }
-        route_layers {
-            if {[llength $arguments] != 2} { error "$where: route_layers takes the lowest and the highest layer" }
-            if {[llength $route_options]} { error "$where: route_layers is given twice" }
-            set levels {}
-            foreach name [concat $arguments $lowest_layer $top_routing_layer] {
-                set layer [$tech findLayer $name]
-                if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} { error "$where: no routing layer $name" }
-                lappend levels [$layer getRoutingLevel]
-            }
-            lassign $levels low high lowest highest
-            if {$low > $high || $low < $lowest || $high > $highest} {
-                error "$where: route_layers must lie within $lowest_layer to $top_routing_layer, lowest first"
-            }
-            lassign $arguments bottom top
-            set route_signal $bottom-$top
-            set route_clock $bottom-$top
-            set route_options [list -bottom_routing_layer $bottom]
-            # reroute_markers routes up to top_routing_layer
-            set top_routing_layer $top
-            continue
-        }
-        default { error "$where: unknown command $command" }
-    }
-    lappend edits [list $command {*}$arguments]
-}
-if {![llength $edits]} { error "$::env(ECO_LIST) holds no change" }
-
-# Edits
-set changed {}
-foreach edit $edits {
-    set arguments [lrange $edit 1 end]
-    switch -- [lindex $edit 0] {
-        create_net {
-            odb::dbNet_create $block [lindex $arguments 0]
-            lappend changed [lindex $arguments 0]
-        }
-        disconnect {
-            set iterm [[$block findInst [lindex $arguments 0]] findITerm [lindex $arguments 1]]
-            lappend changed [[$iterm getNet] getName]
-            $iterm disconnect
-        }
-        connect {
-            set iterm [[$block findInst [lindex $arguments 0]] findITerm [lindex $arguments 1]]
-            $iterm connect [$block findNet [lindex $arguments 2]]
-            lappend changed [lindex $arguments 2]
-        }
-    }
-    puts "eco: $edit"
-}
-set changed [lsort -unique $changed]
+source flow/eco_changes.tcl
 
 # Held nets
 # Every other net, clock nets too, becomes special with its wires as special wires, so the router
 # routes around them and moves none of them.
 set held 0
+set clock_margins {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getName] in $changed} continue
     set wire [$net getWire]
+    set rule [$net getNonDefaultRule]
+    if {$wire ne "NULL" && $rule ne "NULL"} {
+        set shapes [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} continue
+            set layer [$shape getTechLayer]
+            set layer_rule [$rule getLayerRule $layer]
+            if {$layer_rule eq "NULL"} continue
+            set margin [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+            if {$margin > 0} {
+                lappend clock_margins [list $layer [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
+                    [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
+            }
+        }
+    }
     if {$wire ne "NULL"} {
         set special [odb::dbSWire_create $net ROUTED]
         set shapes [odb::dbWireShapeItr]
@@ -178,12 +82,55 @@ foreach name $changed {
 }
 puts "eco: [llength $changed] nets to route, $held nets held"
 
+# Clock spacing
+# A special wire keeps only the layer's own spacing, so the wires of clock nets with a non-default
+# rule are widened by the rule's extra spacing as obstructions while the changed nets are routed.
+set clock_obstructions {}
+foreach margin $clock_margins {
+    lappend clock_obstructions [odb::dbObstruction_create $block {*}$margin]
+}
+puts "eco: [llength $clock_obstructions] obstructions keep the clock nets' spacing"
+
 # Route
 set_routing_layers -signal $route_signal -clock $route_clock
 global_route -congestion_report_file $out/eco_congestion.rpt
 detailed_route {*}$route_options -top_routing_layer $top_routing_layer -output_drc $out/eco_drc.rpt
-reroute_markers $out/eco_drc.rpt $reroute_rounds $reroute_reach
-require_clean $out/eco_drc.rpt
+
+# Markers between held wires and the clock obstructions come from the widening itself, since held
+# wires may lie at the layer's own spacing from a clock wire. Only markers on a changed net count.
+proc changed_markers {report changed out} {
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set kept {}
+    foreach marker [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+        regexp {srcs:([^\n]*)} $marker -> sources
+        set nets [lmap net [regexp -all -inline {net:\S+} $sources] { string range $net 4 end }]
+        foreach net $nets {
+            if {$net in $changed || [string map {\\ {}} $net] in $changed} {
+                lappend kept "violation type:$marker"
+                break
+            }
+        }
+    }
+    set file [open $out w]
+    puts -nonewline $file [join $kept ""]
+    close $file
+    return [llength $kept]
+}
+
+for {set round 0} {$round < $reroute_rounds} {incr round} {
+    if {![changed_markers $out/eco_drc.rpt $changed $out/eco_changed_drc.rpt]} break
+    set markers [drc_markers $out/eco_changed_drc.rpt]
+    set nets [nets_near $markers $reroute_reach]
+    puts "eco: reroute round [expr {$round + 1}], [llength $markers] markers, [llength $nets] nets"
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    detailed_route {*}$route_options -top_routing_layer $top_routing_layer -output_drc $out/eco_drc.rpt
+}
+changed_markers $out/eco_drc.rpt $changed $out/eco_changed_drc.rpt
+require_clean $out/eco_changed_drc.rpt
 
 # No cell may have moved, changed or gone
 set cells_after [cell_state $block]
@@ -203,4 +150,5 @@ foreach name $changed {
 set file [open $out/changed_nets.txt w]
 puts $file [join $changed \n]
 close $file
+foreach obstruction $clock_obstructions { odb::dbObstruction_destroy $obstruction }
 write_def $out/routed.def
