@@ -539,15 +539,23 @@ count:
 model:
 	$(MAKE) -C model
 
-# Continuous integration: the bench with its mutants at both levels, the slice
-# through placement with its own checks and the equivalence proof, and the early
-# sign-off of both levels
+# Release 1.4: release 1.3's layouts with this change of function, made in metal only
+RELEASE_ECO = eco/trimmed_cut
+RELEASE_ECO_BUILD = build/eco/$(notdir $(RELEASE_ECO))
+RELEASE_SLICE_CONFIG = signoff/spray_slice_$(notdir $(RELEASE_ECO)).toml
+RELEASE_TOP_CONFIG = signoff/spray_top_$(notdir $(RELEASE_ECO)).toml
+
+# Continuous integration: the bench with its mutants at both levels, released and
+# with the release's change, the slice through placement with its own checks and
+# the equivalence proof, and the early sign-off of both levels
 CI_OUT = build/ci
 CI_LOGS = $(CI_OUT)/logs
 
 # Threads of each part, at most 12 at a time
-CI_TOP_FUNCTION_JOBS = 6
-CI_SLICE_FUNCTION_JOBS = 3
+CI_TOP_FUNCTION_JOBS = 4
+CI_CHANGE_TOP_FUNCTION_JOBS = 4
+CI_SLICE_FUNCTION_JOBS = 2
+CI_CHANGE_SLICE_FUNCTION_JOBS = 2
 CI_SLICE_BUILD_THREADS = 3
 CI_SLICE_EARLY_JOBS = 2
 CI_CHECK_THREADS = 1
@@ -562,28 +570,37 @@ ci_part = start=$$(date +%s); \
 	echo "ci: $(1) $$verdict in $$(( $$(date +%s) - start )) s, log in $(CI_LOGS)/$(1).log"; \
 	[ $$status = 0 ] || { tail -40 $(CI_LOGS)/$(1).log; false; }
 
+# The change's function runs read its patched copy of the sources, which is written once before
+# the lanes start, since a copy written again under a running lane would pull its files away.
 ci:
 	rm -rf $(CI_LOGS)
 	mkdir -p $(CI_LOGS)
-	$(MAKE) --no-print-directory -k -j 3 ci-lane-top ci-lane-slice ci-lane-build
+	@$(call ci_part,change_source,eco-source ECO=$(RELEASE_ECO),1)
+	$(MAKE) --no-print-directory -k -j 3 ci-lane-top ci-lane-change-top ci-lane-slice
 
-# Three lanes. The two function runs take the longest, so each has a lane.
-# The third builds the placed slice, then runs the slice's early sign-off
-# beside its own checks and the top's synthesis and early sign-off, because
-# the early audits leave little for more threads to do.
+# Three lanes of four threads. The four function runs take the longest: each
+# top run has a lane, and the two slice runs share the third, side by side,
+# once it has built the placed slice and run the slice's early sign-off beside
+# its own checks and the top's synthesis and early sign-off, because the early
+# audits leave little for more threads to do. A failed placement skips only the
+# parts that need it.
 ci-lane-top:
 	@$(call ci_part,top_function,ci-function-top,$(CI_TOP_FUNCTION_JOBS))
 
-ci-lane-slice:
-	@$(call ci_part,slice_function,ci-function-slice,$(CI_SLICE_FUNCTION_JOBS))
+ci-lane-change-top:
+	@$(call ci_part,change_top_function,ci-function-change-top,$(CI_CHANGE_TOP_FUNCTION_JOBS))
 
-ci-lane-build:
-	@$(call ci_part,slice_place,place-slice,$(CI_SLICE_BUILD_THREADS)) || exit 1; \
-	failed=0; \
-	{ $(call ci_part,slice_early,ci-early-slice,$(CI_SLICE_EARLY_JOBS)); } & early=$$!; \
-	{ $(call ci_part,slice_checks,ci-slice,$(CI_CHECK_THREADS)); } || failed=1; \
-	{ $(call ci_part,top_early,ci-early-top,$(CI_CHECK_THREADS)); } || failed=1; \
-	wait $$early || failed=1; \
+ci-lane-slice:
+	@failed=0; \
+	if { $(call ci_part,slice_place,place-slice,$(CI_SLICE_BUILD_THREADS)); }; then \
+	    { $(call ci_part,slice_early,ci-early-slice,$(CI_SLICE_EARLY_JOBS)); } & early=$$!; \
+	    { $(call ci_part,slice_checks,ci-slice,$(CI_CHECK_THREADS)); } || failed=1; \
+	    { $(call ci_part,top_early,ci-early-top,$(CI_CHECK_THREADS)); } || failed=1; \
+	    wait $$early || failed=1; \
+	else failed=1; fi; \
+	{ $(call ci_part,slice_function,ci-function-slice,$(CI_SLICE_FUNCTION_JOBS)); } & function=$$!; \
+	{ $(call ci_part,change_slice_function,ci-function-change-slice,$(CI_CHANGE_SLICE_FUNCTION_JOBS)); } || failed=1; \
+	wait $$function || failed=1; \
 	exit $$failed
 
 # Parts, also run alone
@@ -596,6 +613,19 @@ ci-function-slice:
 
 ci-function-top:
 	signoff run signoff/spray_top.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
+
+# The change's function runs, on the copy that make eco-source ECO=$(RELEASE_ECO) writes
+ci-function-change: ci-function-change-slice ci-function-change-top
+
+ci-function-change-slice: ci-change-source
+	signoff run $(RELEASE_SLICE_CONFIG) -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/change_slice_function
+
+ci-function-change-top: ci-change-source
+	signoff run $(RELEASE_TOP_CONFIG) -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/change_top_function
+
+ci-change-source:
+	@[ -d $(RELEASE_ECO_BUILD)/source/rtl ] || \
+	    { echo "no patched sources in $(RELEASE_ECO_BUILD)/source: make eco-source ECO=$(RELEASE_ECO) writes them"; exit 1; }
 
 ci-slice: $(SLICE_BUILD)/place.odb
 	$(MAKE) check-placed-slice
@@ -610,11 +640,16 @@ ci-early-slice: $(SLICE_BUILD)/place.odb
 ci-early-top: $(TOP_BUILD)/synth.v
 	signoff run signoff/spray_top.toml -j $(CI_SIGNOFF_JOBS) --early $(TOP_BUILD)/synth.v --out $(CI_OUT)/top_early
 
-.PHONY: model ci ci-lane-top ci-lane-slice ci-lane-build ci-function ci-function-slice ci-function-top \
+.PHONY: model ci ci-lane-top ci-lane-change-top ci-lane-slice ci-function ci-function-slice ci-function-top \
+	ci-function-change ci-function-change-slice ci-function-change-top ci-change-source \
 	ci-slice ci-early ci-early-slice ci-early-top
 
-# Hand-off views of both levels
+# Hand-off views of both levels, from release 1.4's changed layouts that make signoff leaves in
+# build/eco/<change>/. views-top stays release 1.3's.
 HANDOFF = build/handoff
+HANDOFF_SLICE = $(RELEASE_ECO_BUILD)/spray_slice
+HANDOFF_TOP = $(RELEASE_ECO_BUILD)/spray_top
+HANDOFF_TOP_VIEWS = $(HANDOFF_TOP)/views
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
 HANDOFF_LEVELS = slice top
@@ -622,8 +657,11 @@ HANDOFF_LEVELS = slice top
 # two at a time, since each takes about 6.5 GB.
 HANDOFF_JOBS = 4
 HANDOFF_FLAT_JOBS = 2
-handoff_session = $(OPENROAD) -exit -no_splash -threads 1 $(1)
-handoff_timer = $(STA) -exit -no_splash -threads 1 $(1)
+# The sessions find the layouts through SLICE_BUILD and TOP_BUILD, and the flat ones the slice's
+# netlist through SLICE_NETLIST, which the Makefile exports as the release's.
+handoff_layouts = SLICE_BUILD=$(HANDOFF_SLICE) TOP_BUILD=$(HANDOFF_TOP) SLICE_NETLIST=$(HANDOFF_SLICE)/final.v
+handoff_session = $(handoff_layouts) $(OPENROAD) -exit -no_splash -threads 1 $(1)
+handoff_timer = $(handoff_layouts) $(STA) -exit -no_splash -threads 1 $(1)
 TOP_VIEWS = $(TOP_BUILD)/views
 export SLICE_TYPICAL_LIB ?= $(SLICE_VIEWS)/spray_slice_typical.lib
 
@@ -642,7 +680,7 @@ $(TOP_VIEWS)/spray_top.lef: $(TOP_BUILD)/final.gds $(SLICE_BUILD)/views/spray_sl
 
 # Standalone constraints: for every level, mode and corner the project's SDC is read on the final
 # layout and written again with the clock arrival in each port delay.
-HANDOFF_FINALS = $(SLICE_BUILD)/final.gds $(SLICE_VIEWS)/spray_slice.lef $(TOP_BUILD)/final.gds
+HANDOFF_FINALS = $(HANDOFF_SLICE)/final.gds $(HANDOFF_SLICE)/views/compare.txt $(HANDOFF_TOP)/final.gds
 HANDOFF_CASES = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(level).$(mode).$(corner))))
 HANDOFF_SDCS = $(foreach case,$(HANDOFF_CASES),$(HANDOFF)/spray_$(firstword $(subst ., ,$(case)))/spray_$(case).sdc)
 
@@ -702,7 +740,7 @@ $(HANDOFF)/flat_summary.txt: $(HANDOFF_FINALS) $(TOP_SDCS) scripts/flat_timing.t
 # tolerance (ps).
 PORT_ARC_TOLERANCE = shift=1.0
 
-$(HANDOFF)/port_arcs.txt: $(TOP_VIEWS)/spray_top.lef $(HANDOFF_FINALS) scripts/port_arcs.tcl scripts/port_arcs_table.py
+$(HANDOFF)/port_arcs.txt: $(HANDOFF_TOP_VIEWS)/spray_top.lef $(HANDOFF_FINALS) scripts/port_arcs.tcl scripts/port_arcs_table.py
 	rm -rf $(HANDOFF)/port_arcs
 	mkdir -p $(HANDOFF)/port_arcs
 	start=$$(date +%s); \
@@ -711,7 +749,7 @@ $(HANDOFF)/port_arcs.txt: $(TOP_VIEWS)/spray_top.lef $(HANDOFF_FINALS) scripts/p
 	done; done; done | \
 	xargs -P $(HANDOFF_FLAT_JOBS) -L 1 sh -c 'stem=$(HANDOFF)/port_arcs/$$0.$$1.$$2; model=spray_top_$$2; \
 	    [ $$1 = func ] || model=spray_top_$$1_$$2; \
-	    TOP_MODEL=$(TOP_VIEWS)/$$model.lib VIEW=$$0 MODE=$$1 CORNER=$$2 ARCS_OUT=$$stem.txt \
+	    TOP_MODEL=$(HANDOFF_TOP_VIEWS)/$$model.lib VIEW=$$0 MODE=$$1 CORNER=$$2 ARCS_OUT=$$stem.txt \
 	    $(call handoff_timer,scripts/port_arcs.tcl) > $$stem.log 2>&1 || { tail -5 $$stem.log; exit 1; }'; \
 	status=$$?; \
 	$(call python_check,scripts/port_arcs_table.py) $(HANDOFF)/port_arcs --modes $(HANDOFF_MODES) \
@@ -727,46 +765,76 @@ $(HANDOFF)/port_arcs.txt: $(TOP_VIEWS)/spray_top.lef $(HANDOFF_FINALS) scripts/p
 handoff: handoff-files handoff-sdc handoff-check handoff-flat handoff-arcs
 	cat $(HANDOFF)/times.txt
 
-handoff-files: views-slice views-top finish-top
-	mkdir -p $(HANDOFF)/spray_slice $(HANDOFF)/spray_top
-	cp $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/final.v $(SLICE_BUILD)/final_slow.spef $(SLICE_BUILD)/final_fast.spef \
-	    $(SLICE_VIEWS)/spray_slice.lef $(SLICE_VIEWS)/spray_slice_slow.lib $(SLICE_VIEWS)/spray_slice_typical.lib \
-	    $(SLICE_VIEWS)/spray_slice_fast.lib constraints/spray_slice.func.sdc constraints/spray_slice.shift.sdc \
+# The change's own records go in change/, a folder for each level.
+handoff-files: $(HANDOFF_FINALS) $(HANDOFF_TOP_VIEWS)/spray_top.lef
+	mkdir -p $(HANDOFF)/spray_slice $(HANDOFF)/spray_top $(HANDOFF)/change/spray_slice $(HANDOFF)/change/spray_top
+	cp $(HANDOFF_SLICE)/final.gds $(HANDOFF_SLICE)/final.v $(HANDOFF_SLICE)/final_slow.spef $(HANDOFF_SLICE)/final_fast.spef \
+	    $(addprefix $(HANDOFF_SLICE)/views/,spray_slice.lef spray_slice_slow.lib spray_slice_typical.lib spray_slice_fast.lib) \
+	    constraints/spray_slice.func.sdc constraints/spray_slice.shift.sdc \
 	    $(HANDOFF)/spray_slice/
-	cp $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/final_slow.spef $(TOP_BUILD)/final_fast.spef \
-	    $(TOP_VIEWS)/spray_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/spray_top_$(corner).lib \
-	    $(TOP_VIEWS)/spray_top_shift_$(corner).lib) constraints/spray_top.func.sdc constraints/spray_top.shift.sdc \
+	cp $(HANDOFF_TOP)/final.gds $(HANDOFF_TOP)/final.v $(HANDOFF_TOP)/final_slow.spef $(HANDOFF_TOP)/final_fast.spef \
+	    $(HANDOFF_TOP_VIEWS)/spray_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_VIEWS)/spray_top_$(corner).lib \
+	    $(HANDOFF_TOP_VIEWS)/spray_top_shift_$(corner).lib) constraints/spray_top.func.sdc constraints/spray_top.shift.sdc \
 	    $(HANDOFF)/spray_top/
+	for design in spray_slice spray_top; do \
+	    cp $(RELEASE_ECO)/$$design.changes $(addprefix $(RELEASE_ECO_BUILD)/$$design/,$(ECO_RECORDS)) \
+	        $(HANDOFF)/change/$$design/ || exit 1; \
+	done
 
-# Release sign-off of every level from its sources, slice first since the top's levels check reads
-# its report, then the own checks. A release compares its figures with runs/signoff.csv, so the
-# record is renewed by a run of its own. make handoff writes the views from the same build.
+# Release sign-off of every level: release 1.3 built from its sources, the release's change made on
+# it, and the change's configurations run, slice first since the top's levels check reads its
+# report. Then the own checks: those of the layouts and netlists on the changed ones, and those of
+# the placement on release 1.3's, which the change leaves as it is. A release compares its figures
+# with runs/signoff.csv, so the record is renewed by a run of its own. make handoff writes the
+# views from the same build.
 SIGNOFF_SLICE_JOBS = 8
 SIGNOFF_TOP_JOBS = 12
+SIGNOFF_OWN_CHECKS = flat-timing clock-insertion spine-tracks slvt-share scan-flush xcheck shift-traffic
 
 signoff: finish-top views-slice
+	$(MAKE) --no-print-directory eco-change ECO=$(RELEASE_ECO)
+	signoff run $(RELEASE_SLICE_CONFIG) --release -j $(SIGNOFF_SLICE_JOBS)
+	signoff run $(RELEASE_TOP_CONFIG) --release -j $(SIGNOFF_TOP_JOBS)
+	status=0; \
+	$(MAKE) -k check-floorplan check-placed-slice equiv-slice || status=1; \
+	$(MAKE) -k $(SIGNOFF_OWN_CHECKS) $(call eco_checks,$(RELEASE_ECO_BUILD)) || status=1; \
+	exit $$status
+
+# Release 1.3's sign-off, of the base alone
+signoff-base: finish-top views-slice
 	signoff run signoff/spray_slice.toml --release -j $(SIGNOFF_SLICE_JOBS)
 	signoff run signoff/spray_top.toml --release -j $(SIGNOFF_TOP_JOBS)
-	$(MAKE) -k check-floorplan check-placed-slice equiv-slice flat-timing clock-insertion spine-tracks \
-	    slvt-share scan-flush xcheck shift-traffic
+	$(MAKE) -k check-floorplan check-placed-slice equiv-slice $(SIGNOFF_OWN_CHECKS)
 
-.PHONY: handoff handoff-files signoff views-top handoff-sdc handoff-check handoff-flat handoff-arcs
+.PHONY: handoff handoff-files signoff signoff-base views-top handoff-sdc handoff-check handoff-flat handoff-arcs
 
 # Metal-only ECO of a level's final layout: the change list ECO/<design>.changes applied, only the
 # changed nets routed, results in build/eco/<name>/<design>/
 ECO ?=
 ECO_BUILD = build/eco/$(notdir $(patsubst %/,%,$(ECO)))
-ECO_METAL_FLOW = flow/eco_metal.tcl flow/eco_metal_finish.tcl flow/routing.tcl scripts/splice_def.py
+ECO_METAL_FLOW = flow/eco_metal.tcl flow/eco_changes.tcl flow/eco_metal_finish.tcl flow/routing.tcl scripts/splice_def.py
 
-# $(call eco_metal,LEVEL,DESIGN,RELEASE BUILD)
+# Changed slice of the top's change
+# The top's sessions and GDS merge take these in their own commands. Given as SLICE_LEF or
+# SLICE_GDS they would become inputs of the released top's layout, and make would build release
+# 1.3's top again around changed slices. The top waits for the changed slice's views to be written
+# and compared (eco-views-slice).
+ECO_SLICE = $(ECO_BUILD)/spray_slice
+ECO_SLICE_LEF ?= $(ECO_SLICE)/views/spray_slice.lef
+ECO_SLICE_GDS ?= $(ECO_SLICE)/final.gds
+ECO_SLICE_SLOW_LIB ?= $(ECO_SLICE)/views/spray_slice_slow.lib
+ECO_SLICE_FAST_LIB ?= $(ECO_SLICE)/views/spray_slice_fast.lib
+eco_slice_sessions = SLICE_LEF=$(ECO_SLICE_LEF) SLICE_SLOW_LIB=$(ECO_SLICE_SLOW_LIB) SLICE_FAST_LIB=$(ECO_SLICE_FAST_LIB)
+
+# $(call eco_metal,LEVEL,DESIGN,RELEASE BUILD,SESSION ENVIRONMENT)
 define eco_metal
 	rm -rf $(ECO_BUILD)/$(2)
 	mkdir -p $(ECO_BUILD)/$(2)
-	FLOW_LEVEL=$(1) ECO_LIST=$(ECO)/$(2).changes ECO_OUT=$(ECO_BUILD)/$(2) \
+	$(4) FLOW_LEVEL=$(1) ECO_LIST=$(ECO)/$(2).changes ECO_OUT=$(ECO_BUILD)/$(2) \
 	    $(call place_and_route,flow/eco_metal.tcl,$(ECO_BUILD)/$(2)/eco_metal.log)
 	$(call python_check,scripts/splice_def.py) --release $(3)/final.def --routed $(ECO_BUILD)/$(2)/routed.def \
 	    --nets $(ECO_BUILD)/$(2)/changed_nets.txt --out $(ECO_BUILD)/$(2)/final.def
-	FLOW_LEVEL=$(1) ECO_OUT=$(ECO_BUILD)/$(2) \
+	$(4) FLOW_LEVEL=$(1) ECO_LIST=$(ECO)/$(2).changes ECO_OUT=$(ECO_BUILD)/$(2) \
 	    $(call place_and_route,flow/eco_metal_finish.tcl,$(ECO_BUILD)/$(2)/finish.log)
 endef
 
@@ -774,28 +842,187 @@ eco-metal-slice: $(if $(ECO),$(ECO)/spray_slice.changes,eco-missing) $(SLICE_BUI
 	$(call eco_metal,slice,spray_slice,$(SLICE_BUILD))
 	$(call layout_merge,scripts/merge_gds.py,design=$(ECO_BUILD)/spray_slice/final.def out=$(ECO_BUILD)/spray_slice/final.gds,$(ECO_BUILD)/spray_slice/merge.log)
 
-eco-metal-top: $(if $(ECO),$(ECO)/spray_top.changes,eco-missing) $(TOP_BUILD)/final.gds $(ECO_METAL_FLOW) $(TOP_FLOW)
-	$(call eco_metal,top,spray_top,$(TOP_BUILD))
-	$(call layout_merge,scripts/merge_gds.py,design=$(ECO_BUILD)/spray_top/final.def out=$(ECO_BUILD)/spray_top/final.gds lefs=$(SLICE_LEF) gds=$(SLICE_GDS),$(ECO_BUILD)/spray_top/merge.log)
+eco-metal-top: $(if $(ECO),$(ECO)/spray_top.changes $(ECO_SLICE)/views/compare.txt $(ECO_SLICE_GDS),eco-missing) $(TOP_BUILD)/final.gds \
+	    $(ECO_METAL_FLOW) $(TOP_FLOW)
+	$(call eco_metal,top,spray_top,$(TOP_BUILD),$(eco_slice_sessions))
+	$(call layout_merge,scripts/merge_gds.py,design=$(ECO_BUILD)/spray_top/final.def out=$(ECO_BUILD)/spray_top/final.gds lefs=$(ECO_SLICE_LEF) gds=$(ECO_SLICE_GDS),$(ECO_BUILD)/spray_top/merge.log)
+
+# A change's layouts come from eco-metal-slice and eco-metal-top alone. Make would take them for
+# files of its own making, to be deleted once used, if they were not precious.
+build/eco/%/final.def build/eco/%/final.gds:
+	@echo "no $@: make eco-change ECO=eco/NAME writes it"; exit 1
+
+.PRECIOUS: build/eco/%/final.def build/eco/%/final.gds build/eco/%/views/compare.txt
+
+# Views of a changed slice
+# Written as views-slice writes the release's, one corner a session, but with no rule back to flow
+# stages, which the change's folder does not have. The abstract must be the release's, since the
+# top's change is routed around it. Liberty is compared corner by corner; its values may move with
+# the change, but a pin or arc in one model only stops the target as well.
+eco-views-slice: $(if $(ECO),$(ECO_SLICE)/views/compare.txt,eco-missing)
+
+build/eco/%/spray_slice/views/compare.txt: build/eco/%/spray_slice/final.def flow/slice/views.tcl $(SLICE_FLOW) $(SLICE_SDC) \
+	    $(addprefix $(SLICE_VIEWS)/,spray_slice.lef spray_slice_slow.lib spray_slice_typical.lib spray_slice_fast.lib) \
+	    scripts/lef_equal.py scripts/liberty_delta.py
+	rm -f $@
+	mkdir -p build/eco/$*/spray_slice/logs
+	VIEW_CORNER=fast SLICE_BUILD=build/eco/$*/spray_slice \
+	    $(call place_and_route,flow/slice/views.tcl,build/eco/$*/spray_slice/logs/views_fast.log)
+	VIEW_CORNER=typical SLICE_BUILD=build/eco/$*/spray_slice \
+	    $(call place_and_route,flow/slice/views.tcl,build/eco/$*/spray_slice/logs/views_typical.log)
+	VIEW_CORNER=slow SLICE_BUILD=build/eco/$*/spray_slice \
+	    $(call place_and_route,flow/slice/views.tcl,build/eco/$*/spray_slice/logs/views_slow.log)
+	$(call python_check,scripts/lef_equal.py) $(SLICE_VIEWS)/spray_slice.lef $(@D)/spray_slice.lef > $(@D)/abstract.txt; \
+	status=$$?; cat $(@D)/abstract.txt; \
+	[ $$status = 0 ] || { echo "eco-views-slice: the abstract is not the release's"; exit 1; }
+	status=0; \
+	{ echo "views of build/eco/$*/spray_slice against $(SLICE_VIEWS)"; \
+	  echo "abstract: $$(head -1 $(@D)/abstract.txt)"; \
+	  for corner in fast typical slow; do \
+	      $(call python_check,scripts/liberty_delta.py) $(SLICE_VIEWS)/spray_slice_$$corner.lib \
+	          $(@D)/spray_slice_$$corner.lib > $(@D)/liberty_$$corner.txt 2>&1 || status=1; \
+	      grep -E '^(largest|pins and arcs|FAIL|liberty delta)' $(@D)/liberty_$$corner.txt | sed "s/^/$$corner: /"; \
+	  done; } > $(@D)/compare.part; \
+	cat $(@D)/compare.part; \
+	[ $$status = 0 ] || { echo "eco-views-slice: the Liberty comparison failed, see $(@D)/liberty_*.txt"; exit 1; }; \
+	mv $(@D)/compare.part $@
+
+# Views of a changed top, as views-top writes the release's, with the changed slice's views in
+# place of those that the Makefile exports
+eco_slice_views = SLICE_BUILD=$(1) SLICE_LEF=$(1)/views/spray_slice.lef SLICE_SLOW_LIB=$(1)/views/spray_slice_slow.lib \
+	SLICE_TYPICAL_LIB=$(1)/views/spray_slice_typical.lib SLICE_FAST_LIB=$(1)/views/spray_slice_fast.lib
+
+eco-views-top: $(if $(ECO),$(ECO_BUILD)/spray_top/views/spray_top.lef,eco-missing)
+
+eco_top_views = VIEW_MODE=$(1) VIEW_CORNER=$(2) TOP_BUILD=build/eco/$*/spray_top \
+	$(call eco_slice_views,build/eco/$*/spray_slice) \
+	$(call place_and_route,flow/top/views.tcl,build/eco/$*/spray_top/logs/views_$(if $(filter shift,$(1)),shift_)$(2).log)
+
+build/eco/%/spray_top/views/spray_top.lef: build/eco/%/spray_top/final.gds build/eco/%/spray_slice/views/compare.txt \
+	    flow/top/views.tcl $(TOP_FLOW) $(TOP_SDCS)
+	mkdir -p build/eco/$*/spray_top/logs
+	$(call eco_top_views,shift,fast)
+	$(call eco_top_views,shift,typical)
+	$(call eco_top_views,shift,slow)
+	$(call eco_top_views,func,fast)
+	$(call eco_top_views,func,typical)
+	$(call eco_top_views,func,slow)
+
+# Records of a change
+# For each level: the cells whose pins the change list connects or disconnects, the layers whose
+# shapes differ from the release's, and how near the changed nets run to the clock wires. Both
+# levels are written before a failed check stops the target.
+ECO_RECORDS = changed_cells.txt mask_layers.txt clock_spacing.txt
+
+eco-records: $(if $(ECO),$(ECO)/spray_slice.changes $(ECO)/spray_top.changes \
+	    $(ECO_BUILD)/spray_slice/final.def $(ECO_BUILD)/spray_top/final.def,eco-missing)
+	status=0; \
+	for design in spray_slice spray_top; do \
+	    folder=$(ECO_BUILD)/$$design; \
+	    case $$design in spray_slice) release=$(SLICE_BUILD); slice_lef=;; spray_top) release=$(TOP_BUILD); slice_lef=$(ECO_SLICE_LEF);; esac; \
+	    sed 's/#.*//' $(ECO)/$$design.changes | awk '$$1 == "connect" || $$1 == "disconnect" { print $$2 }' \
+	        | LC_ALL=C sort -u > $$folder/changed_cells.txt; \
+	    if [ -s $$folder/changed_cells.txt ]; then echo "$$design: $$(wc -l < $$folder/changed_cells.txt) cells with changed connections"; \
+	    else echo "$$design: $(ECO)/$$design.changes connects and disconnects no cell"; status=1; fi; \
+	    $(call python_check,scripts/mask_layers.py) --release $$release/final.def --changed $$folder/final.def \
+	        --nets $$folder/changed_nets.txt > $$folder/mask_layers.txt 2>&1 || status=1; \
+	    grep -E '^(changed layers|highest changed layer|changed nets list|components|PINS|SPECIALNETS|mask layers|FAIL)' \
+	        $$folder/mask_layers.txt | sed "s/^/$$design: mask: /"; \
+	    DEF=$$folder/final.def NETS=$$folder/changed_nets.txt SLICE_LEF=$$slice_lef \
+	        $(call open_check,scripts/clock_spacing.tcl) > $$folder/clock_spacing.txt 2>&1 || status=1; \
+	    sed -n '/^clock nets:/,$$p' $$folder/clock_spacing.txt | sed "s/^/$$design: clock: /"; \
+	    grep -q '^clock nets:' $$folder/clock_spacing.txt || tail -5 $$folder/clock_spacing.txt; \
+	done; \
+	exit $$status
+
+# A change of function made in metal on release 1.3: the base checked, the change's netlists
+# synthesised from its patched sources, the slice changed and its views written, the top changed
+# around them, the base checked again, and the change's records written
+eco-change: $(if $(ECO),,eco-missing)
+	$(MAKE) --no-print-directory eco-base
+	$(MAKE) --no-print-directory eco-rtl ECO=$(ECO)
+	$(MAKE) --no-print-directory eco-metal-slice ECO=$(ECO)
+	$(MAKE) --no-print-directory eco-views-slice ECO=$(ECO)
+	$(MAKE) --no-print-directory eco-metal-top ECO=$(ECO)
+	$(MAKE) --no-print-directory eco-base
+	$(MAKE) --no-print-directory eco-records ECO=$(ECO)
+
+# Make variables of the own checks on a change's layouts and netlists in FOLDER and its patched
+# sources: $(call eco_checks,FOLDER), for a sub-make. The slice's views and netlist are named too,
+# since a sub-make would keep the release's from the environment that this Makefile exports.
+eco_checks = TOP_BUILD=$(1)/spray_top $(call eco_slice_views,$(1)/spray_slice) \
+	SLICE_NETLIST=$(1)/spray_slice/final.v SLICE_GDS=$(1)/spray_slice/final.gds \
+	FINAL_SLICE_NETLIST=$(1)/spray_slice/final.v FINAL_TOP_NETLIST=$(1)/spray_top/final.v \
+	SCAN_BUILD=$(1)/scan_flush XCHECK_BUILD=$(1)/xcheck SHIFT_BUILD=$(1)/shift_traffic \
+	PACKAGE=$(1)/source/$(PACKAGE) MACRO_MODEL=$(1)/source/$(MACRO_MODEL) \
+	XCHECK_RTL="$(call eco_rtl,$(1)/source) $$(ls $(1)/source/rtl/models/*.sv | LC_ALL=C sort | tr '\n' ' ')" \
+	XCHECK_BENCH=$(1)/source/$(XCHECK_BENCH) SHIFT_BENCH=$(1)/source/$(SHIFT_BENCH) \
+	SHIFT_BENCH_FILES="$(addprefix $(1)/source/,$(SHIFT_BENCH_FILES))" TRACE_MODULE=$(1)/source/$(TRACE_MODULE)
+
+# The base of every change: the release 1.3 layouts that eco/release_1_3.sha256 lists, read from
+# ECO_BASE_BUILD in place of build
+ECO_BASE_SUMS = eco/release_1_3.sha256
+ECO_BASE_BUILD ?= build
+
+eco-base: $(ECO_BASE_SUMS)
+	@grep -Ev '^(#|$$)' $(ECO_BASE_SUMS) | { \
+	    checked=0; failed=0; \
+	    while read -r sum path; do \
+	        file=$(ECO_BASE_BUILD)/$${path#build/}; checked=$$((checked + 1)); \
+	        if [ ! -f "$$file" ]; then echo "eco-base: $$file is missing"; failed=$$((failed + 1)); \
+	        elif [ "$$(sha256sum < "$$file" | cut -d ' ' -f 1)" != "$$sum" ]; then \
+	            echo "eco-base: $$file differs from release 1.3"; failed=$$((failed + 1)); fi; \
+	    done; \
+	    if [ $$checked = 0 ]; then echo "eco-base FAIL: $(ECO_BASE_SUMS) lists no file"; exit 1; \
+	    elif [ $$failed = 0 ]; then echo "eco-base: $$checked files are release 1.3's"; \
+	    else echo "eco-base FAIL: $$failed of $$checked files are not release 1.3's"; exit 1; fi; }
+
+# The base check seen to fail: the slice built again into a scratch folder with one flow setting
+# changed, the post-route hold margin at the earlier stages' 10 ps (flow/eco.tcl reads
+# ECO_HOLD_MARGIN), beside a link to the released top. The check must stop on the slice's DEF and
+# GDS alone.
+BASE_PROBE_BUILD ?= build/base_probe
+BASE_PROBE_SETTING = ECO_HOLD_MARGIN=10
+
+eco-base-probe:
+	rm -rf $(BASE_PROBE_BUILD)
+	mkdir -p $(BASE_PROBE_BUILD)
+	ln -s $(abspath $(TOP_BUILD)) $(BASE_PROBE_BUILD)/spray_top
+	$(BASE_PROBE_SETTING) $(MAKE) --no-print-directory finish-slice SLICE_BUILD=$(BASE_PROBE_BUILD)/spray_slice \
+	    > $(BASE_PROBE_BUILD)/build.log 2>&1 || { tail -20 $(BASE_PROBE_BUILD)/build.log; exit 1; }
+	$(MAKE) --no-print-directory eco-base ECO_BASE_BUILD=$(BASE_PROBE_BUILD) > $(BASE_PROBE_BUILD)/check.log 2>&1; \
+	status=$$?; cat $(BASE_PROBE_BUILD)/check.log; \
+	if [ $$status = 0 ]; then echo "eco-base-probe FAIL: the base built with $(BASE_PROBE_SETTING) passed"; exit 1; \
+	elif grep -q 'spray_slice/final.def differs' $(BASE_PROBE_BUILD)/check.log && \
+	     grep -q 'spray_slice/final.gds differs' $(BASE_PROBE_BUILD)/check.log && \
+	     ! grep -q 'spray_top' $(BASE_PROBE_BUILD)/check.log; then \
+	    echo "eco-base-probe PASS: the check stopped on the slice's DEF and GDS"; \
+	else echo "eco-base-probe FAIL: the check stopped for another reason"; exit 1; fi
 
 # A change of function: ECO/rtl.patch (paths from the checkout's root, as git diff writes them)
-# applied to a copy of the sources in build/eco/<name>/source, and both levels synthesised from
-# that copy into build/eco/<name>/synth/<design>/synth.v, the files.synth of the change's own
-# sign-off configuration. The released sources and builds are left as they are, and a patch that
-# does not apply whole stops the target.
+# applied to a copy of the sources in build/eco/<name>/source (eco-source), and both levels
+# synthesised from that copy into build/eco/<name>/synth/<design>/synth.v, the files.synth of the
+# change's own sign-off configuration (eco-rtl). The released sources and builds are left as they
+# are, and a patch that does not apply whole stops the target.
 ECO_SOURCE = $(ECO_BUILD)/source
+# RTL of a copy, package first, for a recipe: $(call eco_rtl,COPY)
+eco_rtl = $(1)/$(PACKAGE) $$(ls $(1)/rtl/*.sv | grep -vx '$(1)/$(PACKAGE)' | LC_ALL=C sort | tr '\n' ' ')
 
-eco-rtl: $(if $(ECO),$(ECO)/rtl.patch,eco-missing)
-	rm -rf $(ECO_SOURCE) $(ECO_BUILD)/synth
+eco-source: $(if $(ECO),$(ECO)/rtl.patch,eco-missing)
+	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp -r rtl tb tests designs constraints $(ECO_SOURCE)/
 	patch -d $(ECO_SOURCE) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(ECO)/rtl.patch
+
+eco-rtl: eco-source
+	rm -rf $(ECO_BUILD)/synth
 	$(MAKE) --no-print-directory synth-slice synth-top \
 	    SLICE_BUILD=$(ECO_BUILD)/synth/spray_slice TOP_BUILD=$(ECO_BUILD)/synth/spray_top \
 	    SLICE_SDC=$(ECO_SOURCE)/$(SLICE_SDC) TOP_SDC=$(ECO_SOURCE)/$(TOP_SDC) PACKAGE=$(ECO_SOURCE)/$(PACKAGE) \
-	    RTL="$(ECO_SOURCE)/$(PACKAGE) $$(ls $(ECO_SOURCE)/rtl/*.sv | grep -vx '$(ECO_SOURCE)/$(PACKAGE)' | LC_ALL=C sort | tr '\n' ' ')"
+	    RTL="$(call eco_rtl,$(ECO_SOURCE))"
 
 eco-missing:
 	@echo "give the change's folder as ECO=eco/NAME"; exit 1
 
-.PHONY: eco-metal-slice eco-metal-top eco-rtl eco-missing
+.PHONY: eco-metal-slice eco-metal-top eco-views-slice eco-views-top eco-records eco-change eco-base eco-base-probe \
+	eco-source eco-rtl eco-missing
