@@ -131,7 +131,7 @@ max = 490.0
 start = "build/spray_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
-except = ["_12121_", "_12122_", "_12158_", "_12159_", "_12210_", "eco_ack_data0", "eco_ack_data1", "eco_id_read", "spare_g03_low"]
+except = ["_12121_", "_12158_", "_12210_", "eco_ack_data0_n", "eco_ack_data0_or", "eco_ack_data1_and", "eco_ack_data1_n", "eco_id_read", "spare_g03_low"]
 reason = "the change list wires spare cells of group 3 into the ID register's read data, so the nets it creates, connects to or disconnects from are routed again, the spare group's tie net among them"
 
 [[goal]]
