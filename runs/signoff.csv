@@ -13,6 +13,21 @@ spray_slice,setup_slack_ns,0.056321
 spray_slice,synth_cells,25505
 spray_slice,timed_endpoints,30449
 spray_slice,wire_length_um,230577
+spray_slice_trimmed_cut,bench_events_per_cycle,3.917
+spray_slice_trimmed_cut,bench_trimmed_flow_wide_cuts,12
+spray_slice_trimmed_cut,bench_tx_latency_max_cycles,9
+spray_slice_trimmed_cut,cell_area_um2,5102.3
+spray_slice_trimmed_cut,core_area_um2,12978.1
+spray_slice_trimmed_cut,die_area_um2,12978.1
+spray_slice_trimmed_cut,excepted_endpoints,0
+spray_slice_trimmed_cut,exceptions,2
+spray_slice_trimmed_cut,hold_slack_ns,0.009502
+spray_slice_trimmed_cut,period_ns,1.176
+spray_slice_trimmed_cut,power_mw,43.6275
+spray_slice_trimmed_cut,setup_slack_ns,0.017087
+spray_slice_trimmed_cut,synth_cells,25880
+spray_slice_trimmed_cut,timed_endpoints,30449
+spray_slice_trimmed_cut,wire_length_um,230757
 spray_top,bench_events_per_cycle,3.917
 spray_top,bench_tx_latency_max_cycles,9
 spray_top,cell_area_um2,4967.07
@@ -28,3 +43,19 @@ spray_top,setup_slack_ns,0.164834
 spray_top,synth_cells,19400
 spray_top,timed_endpoints,41493
 spray_top,wire_length_um,425309
+spray_top_trimmed_cut,bench_events_per_cycle,3.917
+spray_top_trimmed_cut,bench_trimmed_flow_wide_cuts,12
+spray_top_trimmed_cut,bench_tx_latency_max_cycles,9
+spray_top_trimmed_cut,cell_area_um2,4967.07
+spray_top_trimmed_cut,core_area_um2,17457.8
+spray_top_trimmed_cut,die_area_um2,139397
+spray_top_trimmed_cut,excepted_endpoints,1910
+spray_top_trimmed_cut,exceptions,16
+spray_top_trimmed_cut,hold_slack_ns,0.006972
+spray_top_trimmed_cut,max_delays_ns,11.176
+spray_top_trimmed_cut,period_ns,1.176
+spray_top_trimmed_cut,power_mw,356.181
+spray_top_trimmed_cut,setup_slack_ns,0.164834
+spray_top_trimmed_cut,synth_cells,19346
+spray_top_trimmed_cut,timed_endpoints,41493
+spray_top_trimmed_cut,wire_length_um,425369
