@@ -405,6 +405,10 @@ TRACE_REF ?= 02d7744
 TRACE_TREE ?= .
 TRACE_BUILD ?= build/port_trace
 TRACE_MODULE = tests/ports/port_trace.sv
+# The bench files of each side, and the runs where a change of function acts (empty: none)
+TRACE_REFERENCE_BENCH ?= .
+TRACE_BENCH_TREE ?= .
+TRACE_CHANGED ?=
 # A run of the simulator keeps two threads busy even at one simulation thread, so one run at a
 # time keeps within three threads. TRACE_JOBS can go up to 3 on a machine with cores to spare.
 TRACE_JOBS ?= 1
@@ -417,12 +421,13 @@ port-trace:
 	git archive -o $(TRACE_BUILD)/source.tar $(TRACE_REF) rtl designs
 	tar -xf $(TRACE_BUILD)/source.tar -C $(TRACE_BUILD)/source
 	$(call python_check,scripts/port_trace.py) prepare --reference $(TRACE_BUILD)/source --tree $(TRACE_TREE) \
-	    --module $(TRACE_MODULE) --build $(TRACE_BUILD)
+	    --module $(TRACE_MODULE) --build $(TRACE_BUILD) --reference-bench $(TRACE_REFERENCE_BENCH) --tree-bench $(TRACE_BENCH_TREE)
 	start=$$(date +%s); \
 	xargs -P $(TRACE_JOBS) -L 1 sh -c 'side=$$0 run=$$1; shift; \
 	    $(call simulate,$(TRACE_BUILD)/$$side.f,spray_tb,$(TRACE_BUILD)/$$side/$$run.log,$$* +trace=$(TRACE_BUILD)/$$side/$$run.txt); \
 	    echo $$? > $(TRACE_BUILD)/$$side/$$run.status' < $(TRACE_BUILD)/jobs.txt; \
-	$(call python_check,scripts/port_trace.py) compare --build $(TRACE_BUILD) --label $(TRACE_REF); status=$$?; \
+	$(call python_check,scripts/port_trace.py) compare --build $(TRACE_BUILD) --label $(TRACE_REF) \
+	    $(if $(TRACE_CHANGED),--changed $(TRACE_CHANGED)); status=$$?; \
 	echo "port-trace: $$(wc -l < $(TRACE_BUILD)/jobs.txt) runs in $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
@@ -790,6 +795,10 @@ handoff-files: $(HANDOFF_FINALS) $(HANDOFF_TOP_VIEWS)/spray_top.lef
 SIGNOFF_SLICE_JOBS = 8
 SIGNOFF_TOP_JOBS = 12
 SIGNOFF_OWN_CHECKS = flat-timing clock-insertion spine-tracks slvt-share scan-flush xcheck shift-traffic
+# On the change's layouts and sources also: the shift-traffic comparison seen to fail on the changed
+# netlists, and the port traces of the patched design and bench against release 1.0, which differ
+# only in the runs that the change's port_trace.txt lists
+SIGNOFF_CHANGE_CHECKS = shift-traffic-probe port-trace
 
 signoff: finish-top views-slice
 	$(MAKE) --no-print-directory eco-change ECO=$(RELEASE_ECO)
@@ -797,8 +806,13 @@ signoff: finish-top views-slice
 	signoff run $(RELEASE_TOP_CONFIG) --release -j $(SIGNOFF_TOP_JOBS)
 	status=0; \
 	$(MAKE) -k check-floorplan check-placed-slice equiv-slice || status=1; \
-	$(MAKE) -k $(SIGNOFF_OWN_CHECKS) $(call eco_checks,$(RELEASE_ECO_BUILD)) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks ECO=$(RELEASE_ECO) || status=1; \
 	exit $$status
+
+# The own checks on a change's layouts and patched sources, after make eco-change ECO=eco/NAME
+eco-own-checks: $(if $(ECO),,eco-missing)
+	$(MAKE) -k $(SIGNOFF_OWN_CHECKS) $(SIGNOFF_CHANGE_CHECKS) $(call eco_checks,$(ECO_BUILD)) \
+	    $(call eco_trace,$(ECO),$(ECO_BUILD))
 
 # Release 1.3's sign-off, of the base alone
 signoff-base: finish-top views-slice
@@ -806,7 +820,7 @@ signoff-base: finish-top views-slice
 	signoff run signoff/spray_top.toml --release -j $(SIGNOFF_TOP_JOBS)
 	$(MAKE) -k check-floorplan check-placed-slice equiv-slice $(SIGNOFF_OWN_CHECKS)
 
-.PHONY: handoff handoff-files signoff signoff-base views-top handoff-sdc handoff-check handoff-flat handoff-arcs
+.PHONY: handoff handoff-files signoff signoff-base eco-own-checks views-top handoff-sdc handoff-check handoff-flat handoff-arcs
 
 # Metal-only ECO of a level's final layout: the change list ECO/<design>.changes applied, only the
 # changed nets routed, results in build/eco/<name>/<design>/
@@ -957,7 +971,13 @@ eco_checks = TOP_BUILD=$(1)/spray_top $(call eco_slice_views,$(1)/spray_slice) \
 	PACKAGE=$(1)/source/$(PACKAGE) MACRO_MODEL=$(1)/source/$(MACRO_MODEL) \
 	XCHECK_RTL="$(call eco_rtl,$(1)/source) $$(ls $(1)/source/rtl/models/*.sv | LC_ALL=C sort | tr '\n' ' ')" \
 	XCHECK_BENCH=$(1)/source/$(XCHECK_BENCH) SHIFT_BENCH=$(1)/source/$(SHIFT_BENCH) \
-	SHIFT_BENCH_FILES="$(addprefix $(1)/source/,$(SHIFT_BENCH_FILES))" TRACE_MODULE=$(1)/source/$(TRACE_MODULE)
+	SHIFT_BENCH_FILES="$(addprefix $(1)/source/,$(SHIFT_BENCH_FILES))" TRACE_MODULE=$(1)/source/$(TRACE_MODULE) \
+	SHIFT_PROBE_BUILD=$(1)/shift_traffic_probe
+
+# $(call eco_trace,CHANGE FOLDER,CHANGE BUILD): port traces of the patched RTL with the patched bench,
+# against the reference commit's RTL with the same bench
+eco_trace = TRACE_TREE=$(2)/source TRACE_BENCH_TREE=$(2)/source TRACE_REFERENCE_BENCH=$(2)/source \
+	TRACE_CHANGED=$(1)/port_trace.txt TRACE_BUILD=$(2)/port_trace
 
 # The base of every change: the release 1.3 layouts that eco/release_1_3.sha256 lists, read from
 # ECO_BASE_BUILD in place of build
