@@ -54,6 +54,10 @@ Run  What                            Stage reached   Setup WNS  TNS   Hold WNS  
 13   Top, release 1.3                SIGNOFF PASS    +164.8     0     +7.0      0         0    4,967 um2
 13   Slice, trial metal-only change  frozen, slack   +56.3      0     +9.5                0    5,102 um2
 13   Top, trial metal-only change    frozen, slack   +164.8     0     +7.0                0    4,967 um2
+14   Slice, trimmed_cut record       SIGNOFF PASS    +17.1      0     +9.5                0    5,102 um2
+14   Top, trimmed_cut record         no drc, levels  +164.8     0     +7.0      0         0    4,967 um2
+14   Slice, release 1.4              SIGNOFF PASS    +17.1      0     +9.5                0    5,102 um2
+14   Top, release 1.4                SIGNOFF PASS    +164.8     0     +7.0      0         0    4,967 um2
 ===  ==============================  ==============  =========  ====  ========  ========  ===  ==============
 
 Run 06's first two rows are the tries that its record describes: the
