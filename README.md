@@ -10,6 +10,24 @@ acknowledgment bits. It is built in ASAP7 at 850 MHz, from RTL to GDS.
 
 <img src="runs/pictures/13_top.png" width="300" alt="spray_top layout: eight slices in two banks along the spine">
 
+**Release 1.4, commit 435cc4b.** Release 1.4 is release 1.3 with one
+change of function made in the metal and via layers alone with spare
+cells (`eco/trimmed_cut`): an acknowledgment with `trimmed` set cuts its
+own path's weight also under flow-wide congestion, and register `ID`
+reads version 2 (`0x5350_0602`). The RTL, bench, flow and settings of 1.3
+stay as they are; the change lives in `eco/trimmed_cut` (RTL and bench
+patch, change list of each level, port-trace list) and its own sign-off
+configurations `signoff/spray_slice_trimmed_cut.toml` and
+`signoff/spray_top_trimmed_cut.toml`. `make signoff` in a clean clone
+builds release 1.3, checks it against `eco/release_1_3.sha256`, applies
+the change at both levels, writes the changed slice's views and runs both
+change configurations whole with the release bars: `SIGNOFF PASS
+spray_slice_trimmed_cut` and `SIGNOFF PASS spray_top_trimmed_cut`, with
+`frozen` passing at both levels (no cell added, removed, resized or
+moved; `base_layers` and `clock_tree` kept), then the own checks on the
+changed layouts (run 14, `runs/14_release_1_4.rst`). `make signoff` does
+not run release 1.3's configurations; `make signoff-base` does.
+
 **Release 1.3, commit 7c2de92.** Release 1.3 is the base for later
 changes of function in the metal layers alone. Each slice carries 330
 spare cells and the top 297, in groups of eleven (NAND2, NOR2, inverters,
@@ -42,6 +60,18 @@ from their commits. What the checks leave out, and the weaknesses found,
 are listed below.
 
 ## Targets and results
+
+Release 1.4 against 1.3 (run 14, `make signoff` at 435cc4b): slice setup
+at SS +17.1 ps (1.3: +56.3 ps), flat func setup at SS +5.7 ps (1.3:
++45.0 ps); every other figure below is 1.3's to the digit on the changed
+layouts: top setup +164.8 ps, hold slice +9.5 / top +7.0 / flat +8.5 ps,
+clock insertion 350.6 / 276.7 / 243.9 ps and skew 32.6 / 28.6 / 35.7 ps
+(SS / TT / FF), power 43.63 mW a slice and 356.18 mW the block, SLVT
+7.3% flat, IR drop 0.491% slice and 0.561% top, 280,861 cells flat.
+Mutants slice 29/30 and 17/20, top 27/30 and 18/20; coverage 100% lines,
+99.0% branches. Spares used: 8 in the slice (322 left), 5 at the top (292
+left); changed masks M1 to M5 and V1 to V4 at both levels (M5 only where
+released wiring of a changed net was removed).
 
 Release 1.3 figures come from run 13: the release sign-off and the own
 checks of `make signoff` at commit 7c2de92, and `make handoff`, the drc
@@ -93,6 +123,21 @@ fails a check.
 | Traffic after scan shift and both resets, port trace against the run from X | equal | not run | not run | equal, 41,979 lines (at cea8c0d) | equal, 41,979 lines | `make shift-traffic` |
 
 ## Not checked, and weaknesses
+
+* Release 1.4: the slice's setup margin falls from +56.3 to +17.1 ps
+  (flat +45.0 to +5.7 ps), since the nearest spare groups lie about
+  12.5 um from the flow-wide logic and the metal-only mode repairs
+  nothing; the committed structure was the best of those tried (run 14).
+* Release 1.4: `make handoff` on the changed layouts and CI with the
+  change's function lanes were not run to the end in run 14's session, so
+  no CI time is given for 1.4; the change package of `make handoff` and
+  the CI lanes are in the Makefile but unproven on this release. A table
+  of each changed path's slack after the change was not written; only the
+  worst (+17.1 ps at sign-off) and the 1.3 slacks of the rewired gates
+  are recorded.
+* Release 1.4: the drc seeds at the slice were chosen by looking at the
+  windows each draw writes at its start (run 14); every window a changed
+  net crosses was drawn and clean at both levels.
 
 * Power is an estimate of a particular kind. The register file's model
   charges a fixed energy to every edge of its clock pins, with no
