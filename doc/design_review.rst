@@ -383,3 +383,67 @@ after reset.
        reset after each return from shift, as was already so in release
        1.1.
      - Not covered by a test: no run takes traffic after shift
+
+Review of release 1.4
+---------------------
+
+Release 1.4 adds one change of function in metal only,
+``eco/trimmed_cut``: a trimmed acknowledgment cuts its path's weight also
+under flow-wide congestion, and ``ID`` reads version 2. The change, its
+change lists and its checks were read against the specification's path
+updater and drain rule and the requirements' ECO rule. The cases below
+were found in that reading; each names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Case
+     - Severity
+     - Answer
+     - Covered by
+   * - 1
+     - The bench keeps twelve runs under 40 seconds, so the change's
+       directed cases can't take a run of their own.
+     - minor
+     - They go into ``paths``, which already drives flow-wide congestion
+       and the four-path floor; only that run prints the
+       ``trimmed_flow_wide_cuts`` figure.
+     - ``bench`` of both change configurations (12 runs, figure 12);
+       run 14
+   * - 2
+     - On a flow with four active paths a trimmed cut under flow-wide
+       congestion must stop at ``weight_floor`` and leave the path
+       selected.
+     - major
+     - The model holds the floor as for any cut; the ``paths`` run sends
+       such cuts to a four-path flow and checks that the path is still
+       selected.
+     - ``bench`` run ``paths``; mutants of the patched RTL
+   * - 3
+     - A trimmed drain of a risen path changes the flow's ``congested``
+       flag on its next decisions and can end flow-wide congestion for its
+       next acknowledgments.
+     - major
+     - The model applies 1.3's rule to the new weights; the port traces
+       of ``paths`` and ``random.1`` first differ at such a decision.
+     - ``bench`` runs ``paths`` and ``random``; ``make port-trace`` in
+       ``make signoff`` (run 14)
+   * - 4
+     - The spare groups' tie nets are rerouted when a spare's input moves
+       off them, so ``nets_rerouted`` must count them.
+     - minor
+     - The ``frozen`` except lists and the goals include
+       ``spare_g17_low``, ``spare_g22_low`` and ``spare_g03_low``
+       (slice 18, top 9).
+     - ``frozen`` and ``goals`` of both change configurations (run 14)
+   * - 5
+     - Giving the changed slice's GDS or views to the top as its
+       ``SLICE_*`` inputs would rebuild release 1.3's top with changed
+       slices inside.
+     - major
+     - The top's change takes them through ``ECO_SLICE_*`` variables of
+       its own commands, and ``make eco-change`` checks the released DEFs
+       and GDS against ``eco/release_1_3.sha256`` after both changes.
+     - ``make eco-change`` in ``make signoff`` (run 14)

@@ -411,6 +411,19 @@ by more than ``rise_threshold``. The count uses the new ``srtt[p]`` and the
 new ``base_rtt``. When more than ``PATHS/2`` paths have risen, the
 congestion is flow-wide: the rate is cut to
 ``max(rate_min, rate - (rate >> rate_cut_shift))`` and no weight changes.
+From release 1.4 (commit 435cc4b, change ``eco/trimmed_cut``) an
+acknowledgment with ``trimmed`` set also cuts the weight of its own path
+``p`` under flow-wide congestion, as a cut does without it: to
+``weight - (weight >> weight_cut_shift)``, held at ``weight_floor`` where
+the flow would keep fewer than four active paths, and the path drains
+when the cut leaves it below the floor (the drain rule below, reroute
+included). The rate is cut once. An ``ecn`` mark or a rise alone still
+changes no weight under flow-wide congestion, and a clean acknowledgment
+raises nothing. Releases 1.0 to 1.3 change no weight under flow-wide
+congestion. The ``congested`` flag of a decision follows the same rule as
+in 1.3, on the new weights, so a trimmed cut that drains a risen path can
+clear ``congested`` on the flow's next decisions and end flow-wide
+congestion for its next acknowledgments.
 
 Otherwise ``ecn``, ``trimmed`` or a rise of path ``p`` cuts its weight to
 ``weight - (weight >> weight_cut_shift)``, and a clean acknowledgment
