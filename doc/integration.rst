@@ -8,7 +8,15 @@ spine, with 64 register files (``fakeregfile_128x64``, eight a slice) and
 280,861 cells in all, spare cells included. Requests enter on the west
 edge and results leave on the east edge, while the register and scan
 ports sit on the south edge. Signals are routed up to M7, and M8 and M9
-carry the power mesh over the whole block. Release 1.3 (commit 7c2de92)
+carry the power mesh over the whole block. Release 1.4 (commit 435cc4b,
+run 14) is release 1.3 with the change ``eco/trimmed_cut`` made in metal
+only: its ports, pins, abstracts, clock tree and every figure below are
+1.3's except the slice's setup margin (+17.1 ps at SS, flat +5.7 ps), the
+slice Liberty arcs that the change moves (largest: the minimum period,
+1,131.7 to 1,175.2 ps at SS; every other arc within 0.52 ps) and the
+``ID`` version (2). The hand-off package of 1.4 adds each level's change
+list, the cells whose connections changed and the mask layers touched.
+Release 1.3 (commit 7c2de92)
 passed the sign-off of both levels whole with its release bars in run 13,
 and every figure below comes from that run unless a constraint or
 settings file is named instead. Releases 1.2 (commit a713936, run 10),
