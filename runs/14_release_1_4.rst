@@ -181,9 +181,22 @@ clean clone of the release run gives the same DEF and GDS at both levels
 and the base equals ``eco/release_1_3.sha256`` before and after the
 change in both.
 
+Hand-off
+--------
+
+``make handoff`` in the first clone on the changed layouts passed whole
+in 17.5 minutes (standalone SDCs 75 s, their check 67 s, flat timing and
+clock insertion 552 s, port arcs 346 s), with the change package
+(``build/handoff/change/``: each level's change list, the cells whose
+connections changed and the mask layers touched):
+
+.. code-block:: text
+
+   shift: widest gap 0.53 ps (typical, clock-to-out of scan_out[1]) of every port, tolerance 1.0 ps
+   port arcs PASS
+
 Not run in this session
 -----------------------
 
-``make handoff`` on the changed layouts, CI (``bash .ci/run``) with the
-change's function lanes and its time, and a per-path slack table after
-the change. They stay open in the README.
+CI (``bash .ci/run``) with the change's function lanes and its time, and
+a per-path slack table after the change. They stay open in the README.
