@@ -400,8 +400,10 @@ flow-rows-probe:
 	exit $$failed
 
 # The bench's runs with a trace of every port, on a reference commit's RTL and on this tree's,
-# both with this tree's bench, compared line by line
-TRACE_REF ?= 02d7744
+# both with this tree's bench, compared line by line. The reference is release 1.4: release 1.3's
+# commit with the change's patch applied, which this tree's RTL takes in.
+TRACE_REF ?= 435cc4b
+TRACE_REF_PATCH ?= eco/trimmed_cut/rtl.patch
 TRACE_TREE ?= .
 TRACE_BUILD ?= build/port_trace
 TRACE_MODULE = tests/ports/port_trace.sv
@@ -418,15 +420,16 @@ port-trace port-trace-probe: SIM_THREADS = 1
 port-trace:
 	rm -rf $(TRACE_BUILD)
 	mkdir -p $(TRACE_BUILD)/source
-	git archive -o $(TRACE_BUILD)/source.tar $(TRACE_REF) rtl designs
+	git archive -o $(TRACE_BUILD)/source.tar $(TRACE_REF) rtl designs tb
 	tar -xf $(TRACE_BUILD)/source.tar -C $(TRACE_BUILD)/source
+	$(if $(TRACE_REF_PATCH),patch -d $(TRACE_BUILD)/source -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(TRACE_REF_PATCH))
 	$(call python_check,scripts/port_trace.py) prepare --reference $(TRACE_BUILD)/source --tree $(TRACE_TREE) \
 	    --module $(TRACE_MODULE) --build $(TRACE_BUILD) --reference-bench $(TRACE_REFERENCE_BENCH) --tree-bench $(TRACE_BENCH_TREE)
 	start=$$(date +%s); \
 	xargs -P $(TRACE_JOBS) -L 1 sh -c 'side=$$0 run=$$1; shift; \
 	    $(call simulate,$(TRACE_BUILD)/$$side.f,spray_tb,$(TRACE_BUILD)/$$side/$$run.log,$$* +trace=$(TRACE_BUILD)/$$side/$$run.txt); \
 	    echo $$? > $(TRACE_BUILD)/$$side/$$run.status' < $(TRACE_BUILD)/jobs.txt; \
-	$(call python_check,scripts/port_trace.py) compare --build $(TRACE_BUILD) --label $(TRACE_REF) \
+	$(call python_check,scripts/port_trace.py) compare --build $(TRACE_BUILD) --label "$(TRACE_REF)$(if $(TRACE_REF_PATCH), with $(TRACE_REF_PATCH))" \
 	    $(if $(TRACE_CHANGED),--changed $(TRACE_CHANGED)); status=$$?; \
 	echo "port-trace: $$(wc -l < $(TRACE_BUILD)/jobs.txt) runs in $$(( $$(date +%s) - start )) s"; \
 	exit $$status
@@ -544,24 +547,15 @@ count:
 model:
 	$(MAKE) -C model
 
-# Release 1.4: release 1.3's layouts with this change of function, made in metal only
-RELEASE_ECO = eco/trimmed_cut
-RELEASE_ECO_BUILD = build/eco/$(notdir $(RELEASE_ECO))
-RELEASE_SLICE_CONFIG = signoff/spray_slice_$(notdir $(RELEASE_ECO)).toml
-RELEASE_TOP_CONFIG = signoff/spray_top_$(notdir $(RELEASE_ECO)).toml
-
-# Continuous integration: the bench with its mutants at both levels, released and
-# with the release's change, the slice through placement with its own checks and
-# the equivalence proof, and the early sign-off of both levels
+# Continuous integration: the bench with its mutants at both levels, the slice through placement
+# with its own checks and the equivalence proof, and the early sign-off of both levels
 CI_OUT = build/ci
 CI_LOGS = $(CI_OUT)/logs
 
 # Threads of each part, at most 12 at a time
-CI_TOP_FUNCTION_JOBS = 4
-CI_CHANGE_TOP_FUNCTION_JOBS = 4
-CI_SLICE_FUNCTION_JOBS = 2
-CI_CHANGE_SLICE_FUNCTION_JOBS = 2
-CI_SLICE_BUILD_THREADS = 3
+CI_TOP_FUNCTION_JOBS = 6
+CI_SLICE_FUNCTION_JOBS = 6
+CI_SLICE_BUILD_THREADS = 4
 CI_SLICE_EARLY_JOBS = 2
 CI_CHECK_THREADS = 1
 
@@ -575,25 +569,17 @@ ci_part = start=$$(date +%s); \
 	echo "ci: $(1) $$verdict in $$(( $$(date +%s) - start )) s, log in $(CI_LOGS)/$(1).log"; \
 	[ $$status = 0 ] || { tail -40 $(CI_LOGS)/$(1).log; false; }
 
-# The change's function runs read its patched copy of the sources, which is written once before
-# the lanes start, since a copy written again under a running lane would pull its files away.
 ci:
 	rm -rf $(CI_LOGS)
 	mkdir -p $(CI_LOGS)
-	@$(call ci_part,change_source,eco-source ECO=$(RELEASE_ECO),1)
-	$(MAKE) --no-print-directory -k -j 3 ci-lane-top ci-lane-change-top ci-lane-slice
+	$(MAKE) --no-print-directory -k -j 2 ci-lane-top ci-lane-slice
 
-# Three lanes of four threads. The four function runs take the longest: each
-# top run has a lane, and the two slice runs share the third, side by side,
-# once it has built the placed slice and run the slice's early sign-off beside
-# its own checks and the top's synthesis and early sign-off, because the early
-# audits leave little for more threads to do. A failed placement skips only the
-# parts that need it.
+# Two lanes of six threads. The top's function run has one; the other builds the placed slice,
+# runs the slice's early sign-off beside its own checks and the top's synthesis and early
+# sign-off, whose audits leave little for more threads to do, and then the slice's function run.
+# A failed placement skips only the parts that need it.
 ci-lane-top:
 	@$(call ci_part,top_function,ci-function-top,$(CI_TOP_FUNCTION_JOBS))
-
-ci-lane-change-top:
-	@$(call ci_part,change_top_function,ci-function-change-top,$(CI_CHANGE_TOP_FUNCTION_JOBS))
 
 ci-lane-slice:
 	@failed=0; \
@@ -603,9 +589,7 @@ ci-lane-slice:
 	    { $(call ci_part,top_early,ci-early-top,$(CI_CHECK_THREADS)); } || failed=1; \
 	    wait $$early || failed=1; \
 	else failed=1; fi; \
-	{ $(call ci_part,slice_function,ci-function-slice,$(CI_SLICE_FUNCTION_JOBS)); } & function=$$!; \
-	{ $(call ci_part,change_slice_function,ci-function-change-slice,$(CI_CHANGE_SLICE_FUNCTION_JOBS)); } || failed=1; \
-	wait $$function || failed=1; \
+	{ $(call ci_part,slice_function,ci-function-slice,$(CI_SLICE_FUNCTION_JOBS)); } || failed=1; \
 	exit $$failed
 
 # Parts, also run alone
@@ -618,19 +602,6 @@ ci-function-slice:
 
 ci-function-top:
 	signoff run signoff/spray_top.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
-
-# The change's function runs, on the copy that make eco-source ECO=$(RELEASE_ECO) writes
-ci-function-change: ci-function-change-slice ci-function-change-top
-
-ci-function-change-slice: ci-change-source
-	signoff run $(RELEASE_SLICE_CONFIG) -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/change_slice_function
-
-ci-function-change-top: ci-change-source
-	signoff run $(RELEASE_TOP_CONFIG) -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/change_top_function
-
-ci-change-source:
-	@[ -d $(RELEASE_ECO_BUILD)/source/rtl ] || \
-	    { echo "no patched sources in $(RELEASE_ECO_BUILD)/source: make eco-source ECO=$(RELEASE_ECO) writes them"; exit 1; }
 
 ci-slice: $(SLICE_BUILD)/place.odb
 	$(MAKE) check-placed-slice
@@ -645,15 +616,13 @@ ci-early-slice: $(SLICE_BUILD)/place.odb
 ci-early-top: $(TOP_BUILD)/synth.v
 	signoff run signoff/spray_top.toml -j $(CI_SIGNOFF_JOBS) --early $(TOP_BUILD)/synth.v --out $(CI_OUT)/top_early
 
-.PHONY: model ci ci-lane-top ci-lane-change-top ci-lane-slice ci-function ci-function-slice ci-function-top \
-	ci-function-change ci-function-change-slice ci-function-change-top ci-change-source \
+.PHONY: model ci ci-lane-top ci-lane-slice ci-function ci-function-slice ci-function-top \
 	ci-slice ci-early ci-early-slice ci-early-top
 
-# Hand-off views of both levels, from release 1.4's changed layouts that make signoff leaves in
-# build/eco/<change>/. views-top stays release 1.3's.
+# Hand-off views of both levels, from the layouts that make signoff leaves in build/
 HANDOFF = build/handoff
-HANDOFF_SLICE = $(RELEASE_ECO_BUILD)/spray_slice
-HANDOFF_TOP = $(RELEASE_ECO_BUILD)/spray_top
+HANDOFF_SLICE = $(SLICE_BUILD)
+HANDOFF_TOP = $(TOP_BUILD)
 HANDOFF_TOP_VIEWS = $(HANDOFF_TOP)/views
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
@@ -685,7 +654,7 @@ $(TOP_VIEWS)/spray_top.lef: $(TOP_BUILD)/final.gds $(SLICE_BUILD)/views/spray_sl
 
 # Standalone constraints: for every level, mode and corner the project's SDC is read on the final
 # layout and written again with the clock arrival in each port delay.
-HANDOFF_FINALS = $(HANDOFF_SLICE)/final.gds $(HANDOFF_SLICE)/views/compare.txt $(HANDOFF_TOP)/final.gds
+HANDOFF_FINALS = $(HANDOFF_SLICE)/final.gds $(HANDOFF_SLICE)/views/spray_slice.lef $(HANDOFF_TOP)/final.gds
 HANDOFF_CASES = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(level).$(mode).$(corner))))
 HANDOFF_SDCS = $(foreach case,$(HANDOFF_CASES),$(HANDOFF)/spray_$(firstword $(subst ., ,$(case)))/spray_$(case).sdc)
 
@@ -770,9 +739,8 @@ $(HANDOFF)/port_arcs.txt: $(HANDOFF_TOP_VIEWS)/spray_top.lef $(HANDOFF_FINALS) s
 handoff: handoff-files handoff-sdc handoff-check handoff-flat handoff-arcs
 	cat $(HANDOFF)/times.txt
 
-# The change's own records go in change/, a folder for each level.
 handoff-files: $(HANDOFF_FINALS) $(HANDOFF_TOP_VIEWS)/spray_top.lef
-	mkdir -p $(HANDOFF)/spray_slice $(HANDOFF)/spray_top $(HANDOFF)/change/spray_slice $(HANDOFF)/change/spray_top
+	mkdir -p $(HANDOFF)/spray_slice $(HANDOFF)/spray_top
 	cp $(HANDOFF_SLICE)/final.gds $(HANDOFF_SLICE)/final.v $(HANDOFF_SLICE)/final_slow.spef $(HANDOFF_SLICE)/final_fast.spef \
 	    $(addprefix $(HANDOFF_SLICE)/views/,spray_slice.lef spray_slice_slow.lib spray_slice_typical.lib spray_slice_fast.lib) \
 	    constraints/spray_slice.func.sdc constraints/spray_slice.shift.sdc \
@@ -781,46 +749,31 @@ handoff-files: $(HANDOFF_FINALS) $(HANDOFF_TOP_VIEWS)/spray_top.lef
 	    $(HANDOFF_TOP_VIEWS)/spray_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_VIEWS)/spray_top_$(corner).lib \
 	    $(HANDOFF_TOP_VIEWS)/spray_top_shift_$(corner).lib) constraints/spray_top.func.sdc constraints/spray_top.shift.sdc \
 	    $(HANDOFF)/spray_top/
-	for design in spray_slice spray_top; do \
-	    cp $(RELEASE_ECO)/$$design.changes $(addprefix $(RELEASE_ECO_BUILD)/$$design/,$(ECO_RECORDS)) \
-	        $(HANDOFF)/change/$$design/ || exit 1; \
-	done
 
-# Release sign-off of every level: release 1.3 built from its sources, the release's change made on
-# it, and the change's configurations run, slice first since the top's levels check reads its
-# report. Then the own checks: those of the layouts and netlists on the changed ones, and those of
-# the placement on release 1.3's, which the change leaves as it is. A release compares its figures
-# with runs/signoff.csv, so the record is renewed by a run of its own. make handoff writes the
-# views from the same build.
+# Release sign-off of every level: both levels built from their sources and their configurations
+# run, slice first since the top's levels check reads its report, then the own checks of the
+# placement, the layouts and netlists, and the port traces against release 1.4. A release compares
+# its figures with runs/signoff.csv, so the record is renewed by a run of its own. make handoff
+# writes the views from the same build.
 SIGNOFF_SLICE_JOBS = 8
 SIGNOFF_TOP_JOBS = 12
 SIGNOFF_OWN_CHECKS = flat-timing clock-insertion spine-tracks slvt-share scan-flush xcheck shift-traffic
-# On the change's layouts and sources also: the shift-traffic comparison seen to fail on the changed
-# netlists, and the port traces of the patched design and bench against release 1.0, which differ
+# On a change's layouts and sources also: the shift-traffic comparison seen to fail on the changed
+# netlists, and the port traces of the patched design and bench against the reference, which differ
 # only in the runs that the change's port_trace.txt lists
 SIGNOFF_CHANGE_CHECKS = shift-traffic-probe port-trace
 
 signoff: finish-top views-slice
-	$(MAKE) --no-print-directory eco-change ECO=$(RELEASE_ECO)
-	signoff run $(RELEASE_SLICE_CONFIG) --release -j $(SIGNOFF_SLICE_JOBS)
-	signoff run $(RELEASE_TOP_CONFIG) --release -j $(SIGNOFF_TOP_JOBS)
-	status=0; \
-	$(MAKE) -k check-floorplan check-placed-slice equiv-slice || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks ECO=$(RELEASE_ECO) || status=1; \
-	exit $$status
+	signoff run signoff/spray_slice.toml --release -j $(SIGNOFF_SLICE_JOBS)
+	signoff run signoff/spray_top.toml --release -j $(SIGNOFF_TOP_JOBS)
+	$(MAKE) -k check-floorplan check-placed-slice equiv-slice $(SIGNOFF_OWN_CHECKS) shift-traffic-probe port-trace
 
 # The own checks on a change's layouts and patched sources, after make eco-change ECO=eco/NAME
 eco-own-checks: $(if $(ECO),,eco-missing)
 	$(MAKE) -k $(SIGNOFF_OWN_CHECKS) $(SIGNOFF_CHANGE_CHECKS) $(call eco_checks,$(ECO_BUILD)) \
 	    $(call eco_trace,$(ECO),$(ECO_BUILD))
 
-# Release 1.3's sign-off, of the base alone
-signoff-base: finish-top views-slice
-	signoff run signoff/spray_slice.toml --release -j $(SIGNOFF_SLICE_JOBS)
-	signoff run signoff/spray_top.toml --release -j $(SIGNOFF_TOP_JOBS)
-	$(MAKE) -k check-floorplan check-placed-slice equiv-slice $(SIGNOFF_OWN_CHECKS)
-
-.PHONY: handoff handoff-files signoff signoff-base eco-own-checks views-top handoff-sdc handoff-check handoff-flat handoff-arcs
+.PHONY: handoff handoff-files signoff eco-own-checks views-top handoff-sdc handoff-check handoff-flat handoff-arcs
 
 # Metal-only ECO of a level's final layout: the change list ECO/<design>.changes applied, only the
 # changed nets routed, results in build/eco/<name>/<design>/

@@ -125,6 +125,7 @@ module spray_path_update
   logic [7:0] srtt_new;
   logic risen;
   logic flow_wide;
+  logic weight_held;
   logic cut;
   logic [11:0] weight_cut;
   logic cut_below_floor;
@@ -311,6 +312,9 @@ module spray_path_update
   assign flow_wide = run & (risen_above_half | (risen_half & risen));
   assign cut = update_event.ecn | update_event.trimmed | risen;
 
+  // A trimmed acknowledgment cuts its path's weight also under flow-wide congestion
+  assign weight_held = flow_wide & ~update_event.trimmed;
+
   assign weight_cut = weight - (weight >> cfg.weight_cut_shift);
   assign cut_below_floor = weight_cut < cfg.weight_floor;
   assign weight_cut_held = (cut_below_floor & few_active) ? cfg.weight_floor : weight_cut;
@@ -318,7 +322,7 @@ module spray_path_update
   assign weight_raised = weight_sum[12] ? 12'hFFF : weight_sum[11:0];
 
   always_comb begin
-    if (!run || flow_wide) begin
+    if (!run || weight_held) begin
       weight_new = weight;
     end else if (cut) begin
       weight_new = weight_cut_held;
@@ -328,7 +332,7 @@ module spray_path_update
   end
 
   // A raise never takes an active path below the floor, so only an unheld cut drains it
-  assign draining_after = run ? (~flow_wide & cut & cut_below_floor & ~few_active) : ~active;
+  assign draining_after = run ? (~weight_held & cut & cut_below_floor & ~few_active) : ~active;
 
   // Rate
   assign rate_cut = rate - (rate >> cfg.rate_cut_shift);

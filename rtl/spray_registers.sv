@@ -35,7 +35,7 @@ module spray_registers
   localparam int COUNTERS = 9;
   localparam int FIRST_GATED = 6;
 
-  localparam logic [31:0] ID_VALUE = {16'h5350, 8'(PATHS), 8'h01};
+  localparam logic [31:0] ID_VALUE = {16'h5350, 8'(PATHS), 8'h02};
 
   config_t config_word;
   logic [3:0] rtt_shift_value;

@@ -42,7 +42,7 @@ package spray_model_pkg;
   localparam bit [31:0] RESET_REORDER = 32'h0000_0020;
   localparam bit [31:0] RESET_ENTROPY = 32'h0000_0000;
 
-  localparam bit [31:0] ID_VALUE = {16'h5350, 8'(PATHS), 8'h01};
+  localparam bit [31:0] ID_VALUE = {16'h5350, 8'(PATHS), 8'h02};
 
   function automatic bit [31:0] register_mask(bit [15:0] addr);
     case (addr)
@@ -253,6 +253,7 @@ package spray_model_pkg;
     longint offsets_learned;
     longint flow_cuts;
     longint weight_cuts;
+    longint trimmed_flow_wide_cuts;
     longint holes;
     longint trims;
     longint stale_acks;
@@ -285,6 +286,7 @@ package spray_model_pkg;
       offsets_learned = 0;
       flow_cuts = 0;
       weight_cuts = 0;
+      trimmed_flow_wide_cuts = 0;
       holes = 0;
       trims = 0;
       stale_acks = 0;
@@ -658,19 +660,25 @@ package spray_model_pkg;
     function void update_path(flow_state s, spray_event e, int r);
       int p = e.path;
       settings_t cfg = e.cfg;
+      bit flow_wide;
       if (s.srtt[p] == 0) s.srtt[p] = r;
       else s.srtt[p] = s.srtt[p] + ((r - s.srtt[p]) >>> cfg.srtt_shift);
 
-      if (s.risen_count(cfg) > PATHS / 2) begin
+      flow_wide = s.risen_count(cfg) > PATHS / 2;
+      if (flow_wide) begin
         int cut = s.rate - (s.rate >> cfg.rate_cut_shift);
         s.rate = cut > cfg.rate_min ? cut : cfg.rate_min;
         flow_cuts++;
-      end else if (e.ecn || e.trimmed || s.risen(p, cfg)) begin
+      end
+
+      // Under flow-wide congestion only a trimmed acknowledgment changes a weight
+      if (e.trimmed || (!flow_wide && (e.ecn || s.risen(p, cfg)))) begin
         int cut = s.weight[p] - (s.weight[p] >> cfg.weight_cut_shift);
         if (cut < cfg.weight_floor && s.active_count(cfg) <= 4) cut = cfg.weight_floor;
+        if (flow_wide) trimmed_flow_wide_cuts++;
         s.weight[p] = cut;
         weight_cuts++;
-      end else begin
+      end else if (!flow_wide) begin
         s.weight[p] = s.weight[p] + cfg.weight_step > 4095 ? 4095 : s.weight[p] + cfg.weight_step;
         s.rate = s.rate + cfg.rate_step > 255 ? 255 : s.rate + cfg.rate_step;
       end

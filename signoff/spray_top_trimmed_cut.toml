@@ -1,161 +1,0 @@
-include = ["signoff/spray_top.limits.toml", "signoff/spray_top.sources.toml"]
-design = "eco/trimmed_cut/spray_top.json"
-patience = 4
-
-[files]
-synth = "build/eco/trimmed_cut/synth/spray_top/synth.v"
-def = "build/eco/trimmed_cut/spray_top/final.def"
-gds = "build/eco/trimmed_cut/spray_top/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/spray_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/spray_top.shift.sdc"]
-
-# The kit's register-file model has other ports than its LEF
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["rtl/models/fakeregfile_128x64.sv"]
-
-# The changed slice, with the report of its own configuration's run
-[[macro]]
-name = "spray_slice"
-lef = "build/eco/trimmed_cut/spray_slice/views/spray_slice.lef"
-gds = "build/eco/trimmed_cut/spray_slice/final.gds"
-lib = { slow = "build/eco/trimmed_cut/spray_slice/views/spray_slice_slow.lib", typical = "build/eco/trimmed_cut/spray_slice/views/spray_slice_typical.lib", fast = "build/eco/trimmed_cut/spray_slice/views/spray_slice_fast.lib" }
-report = "build/signoff/spray_slice_trimmed_cut/report.json"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "outside resets, each taken through a two-stage synchroniser of its own clock"
-
-# Budgets that the constraints also set in the other mode, at the same values
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "ack*"
-modes = ["shift"]
-input_ns = [0.0, 0.470]
-output_ns = [0.0, 0.470]
-
-[[timing.port]]
-name = "txreq*"
-modes = ["shift"]
-input_ns = [0.0, 0.530]
-output_ns = [0.0, 0.530]
-
-[[timing.port]]
-name = "dec*"
-modes = ["shift"]
-input_ns = [0.0, 0.590]
-output_ns = [0.0, 0.590]
-
-[[timing.port]]
-name = "rtx*"
-modes = ["shift"]
-input_ns = [0.0, 0.590]
-output_ns = [0.0, 0.590]
-
-[[timing.port]]
-name = "reg_*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-# scan_en is held by case analysis in mode func only
-[[timing.port]]
-name = "scan_en"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-
-[[allow]]
-what = "unread_input"
-names = ["txreq0_data[40]", "txreq0_data[41]", "txreq0_data[42]", "txreq0_data[43]", "txreq0_data[44]", "txreq0_data[45]", "txreq0_data[46]", "txreq0_data[47]", "txreq0_data[48]", "txreq0_data[49]", "txreq0_data[50]", "txreq0_data[51]", "txreq0_data[52]", "txreq0_data[53]", "txreq0_data[54]", "txreq0_data[55]", "txreq0_data[56]", "txreq0_data[57]", "txreq0_data[58]", "txreq0_data[59]", "txreq0_data[60]", "txreq0_data[61]", "txreq0_data[62]", "txreq0_data[63]", "txreq1_data[40]", "txreq1_data[41]", "txreq1_data[42]", "txreq1_data[43]", "txreq1_data[44]", "txreq1_data[45]", "txreq1_data[46]", "txreq1_data[47]", "txreq1_data[48]", "txreq1_data[49]", "txreq1_data[50]", "txreq1_data[51]", "txreq1_data[52]", "txreq1_data[53]", "txreq1_data[54]", "txreq1_data[55]", "txreq1_data[56]", "txreq1_data[57]", "txreq1_data[58]", "txreq1_data[59]", "txreq1_data[60]", "txreq1_data[61]", "txreq1_data[62]", "txreq1_data[63]"]
-reason = "reserved bits of the transmit-request word, ignored on input"
-
-[[allow]]
-what = "unread_input"
-names = ["ack0_data[46]", "ack0_data[47]", "ack0_data[48]", "ack0_data[49]", "ack0_data[50]", "ack0_data[51]", "ack0_data[52]", "ack0_data[53]", "ack0_data[54]", "ack0_data[55]", "ack0_data[56]", "ack0_data[57]", "ack1_data[46]", "ack1_data[47]", "ack1_data[48]", "ack1_data[49]", "ack1_data[50]", "ack1_data[51]", "ack1_data[52]", "ack1_data[53]", "ack1_data[54]", "ack1_data[55]", "ack1_data[56]", "ack1_data[57]"]
-reason = "upper 12 bits of cum_psn: the controller keeps PSN positions modulo 4096, and the usage rules keep every PSN within 2,048 of the flow's floor"
-
-# Register port handshake between reg_clk and clk
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_register_access.ack", "u_register_port.request"]
-reason = "four-phase request and acknowledge, each taken through a two-stage synchroniser of the other clock"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_register_port.request_data", "u_register_port.request_write", "u_register_port.request_address"]
-reason = "the access fields stand in reg_clk registers while the request is up, and the core takes them only once it sees the synchronised request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_register_access.ack_data"]
-reason = "the read data stands in a core register while the acknowledge is up, and the reg_clk side takes it only once it sees the synchronised acknowledge"
-
-[[crossing]]
-scheme = "static"
-from = ["scan_in"]
-modes = ["func"]
-reason = "scan inputs reach only the scan flops' SI pins, which functional mode does not select"
-
-# Workload power of the block, eight slices and the top's own, about 20% below release 1.1's 613 mW
-[[goal]]
-figure = "power_mw"
-max = 490.0
-
-# Metal only on release 1.3
-# Every wire outside the changed nets stays as released, on every metal and cut layer. The except
-# list is build/eco/trimmed_cut/spray_top/changed_nets.txt.
-[frozen]
-start = "build/spray_top/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
-except = ["_12121_", "_12158_", "_12210_", "eco_ack_data0_n", "eco_ack_data0_or", "eco_ack_data1_and", "eco_ack_data1_n", "eco_id_read", "spare_g03_low"]
-reason = "the change list wires spare cells of group 3 into the ID register's read data, so the nets it creates, connects to or disconnects from are routed again, the spare group's tie net among them"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# The nets of the except list
-[[goal]]
-figure = "nets_rerouted"
-max = 9
-
-# A trimmed acknowledgment under flow-wide congestion cuts its path's weight in the paths run
-[[goal]]
-figure = "bench_trimmed_flow_wide_cuts"
-min = 1

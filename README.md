@@ -10,6 +10,20 @@ acknowledgment bits. It is built in ASAP7 at 850 MHz, from RTL to GDS.
 
 <img src="runs/pictures/13_top.png" width="300" alt="spray_top layout: eight slices in two banks along the spine">
 
+**This tree, after release 1.4.** The change of release 1.4 is folded
+into the RTL and the bench (`eco/trimmed_cut/rtl.patch` applied to `rtl/`
+and `tb/`, so that `tb/` equals the specification's locked bench of 1.4),
+and `ID` keeps version 2 (`0x5350_0602`). `make signoff`, `make handoff`,
+`make port-trace` and CI build and judge this tree's RTL with
+`signoff/spray_slice.toml` and `signoff/spray_top.toml` at 850 MHz; the
+port traces take release 1.4 (commit 435cc4b with its patch applied) as
+their reference. Each earlier release builds and signs off from its own
+commit, and its sign-off compares with the locked bench of its own day:
+1.4 with `make signoff` at 435cc4b, 1.3 at 7c2de92, 1.2 at a713936, 1.1 at
+eb6ecff, 1.0 at 02d7744. `eco/trimmed_cut` and `eco/release_1_3.sha256`
+stay as the record of 1.4; its change configurations are left at 435cc4b,
+since the change's patch no longer applies to this tree's sources.
+
 **Release 1.4, commit 435cc4b.** Release 1.4 is release 1.3 with one
 change of function made in the metal and via layers alone with spare
 cells (`eco/trimmed_cut`): an acknowledgment with `trimmed` set cuts its
