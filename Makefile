@@ -29,8 +29,9 @@ RTL = $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
 # Slice
 export SLICE_BUILD ?= build/spray_slice
 SLICE_RTL ?= $(RTL)
-SLICE_SDC = constraints/spray_slice.func.sdc
-SLICE_FLOW = flow/slice/settings.tcl flow/slice/load.tcl
+# The flow closes the 1 GHz grade; the 850 MHz grade is judged on the same layouts
+SLICE_SDC = constraints/spray_slice_1ghz.func.sdc
+SLICE_FLOW = flow/slice/settings.tcl flow/slice/load.tcl flow/path_classes.tcl
 
 synth-slice: $(SLICE_BUILD)/synth.v
 floorplan-slice: $(SLICE_BUILD)/floorplan.odb
@@ -96,7 +97,7 @@ equiv-slice: $(SLICE_PLACED_NETLIST) $(SLICE_BUILD)/synth.v
 
 # Top, with the slice as a black box
 export TOP_BUILD ?= build/spray_top
-TOP_SDC = constraints/spray_top.func.sdc
+TOP_SDC = constraints/spray_top_1ghz.func.sdc
 
 synth-top: $(TOP_BUILD)/synth.v
 
@@ -105,8 +106,8 @@ $(TOP_BUILD)/synth.v: $(RTL) $(TOP_SDC) tools/synth.tcl
 	$(call synthesize,spray_top,$(TOP_BUILD),$(TOP_SDC),$(RTL),spray_slice)
 
 # Top layout, around the slice's views
-TOP_FLOW = flow/top/settings.tcl flow/top/load.tcl
-TOP_SDCS = constraints/spray_top.func.sdc constraints/spray_top.shift.sdc
+TOP_FLOW = flow/top/settings.tcl flow/top/load.tcl flow/path_classes.tcl
+TOP_SDCS = $(TOP_SDC) constraints/spray_top.shift.sdc
 SLICE_VIEWS = $(SLICE_BUILD)/views
 export SLICE_LEF ?= $(SLICE_VIEWS)/spray_slice.lef
 export SLICE_SLOW_LIB ?= $(SLICE_VIEWS)/spray_slice_slow.lib
@@ -151,17 +152,22 @@ check-floorplan:
 	CHECK_LEVEL=slice $(call open_check,scripts/check_floorplan.tcl)
 	CHECK_LEVEL=top $(call open_check,scripts/check_floorplan.tcl)
 
+# Flat timing of both grades in mode func and of mode shift, which has one SDC for both grades
+FLAT_CASES = 1ghz.func 850mhz.func 850mhz.shift
+
 flat-timing:
 	mkdir -p $(TOP_BUILD)/reports
 	status=0; \
 	for corner in slow fast; do \
 	    pids=; \
-	    for mode in func shift; do \
-	        MODE=$$mode CORNER=$$corner $(call timing_check,scripts/flat_timing.tcl) \
-	            > $(TOP_BUILD)/reports/flat_timing_$${mode}_$$corner.txt 2>&1 & pids="$$pids $$!"; \
+	    for case in $(FLAT_CASES); do \
+	        GRADE=$${case%.*} MODE=$${case#*.} CORNER=$$corner $(call timing_check,scripts/flat_timing.tcl) \
+	            > $(TOP_BUILD)/reports/flat_timing_$${case%.*}_$${case#*.}_$$corner.txt 2>&1 & pids="$$pids $$!"; \
 	    done; \
 	    for pid in $$pids; do wait $$pid || status=1; done; \
-	    for mode in func shift; do sed -n '/^flat timing/,$$p' $(TOP_BUILD)/reports/flat_timing_$${mode}_$$corner.txt; done; \
+	    for case in $(FLAT_CASES); do \
+	        sed -n '/^flat timing/,$$p' $(TOP_BUILD)/reports/flat_timing_$${case%.*}_$${case#*.}_$$corner.txt; \
+	    done; \
 	done; \
 	exit $$status
 
@@ -547,8 +553,9 @@ count:
 model:
 	$(MAKE) -C model
 
-# Continuous integration: the bench with its mutants at both levels, the slice through placement
-# with its own checks and the equivalence proof, and the early sign-off of both levels
+# Continuous integration: the bench with its mutants and coverage at both levels at 1 GHz, the
+# lock and design checks of the 850 MHz grade, the slice through placement with its own checks and
+# the equivalence proof, and the early sign-off of both levels
 CI_OUT = build/ci
 CI_LOGS = $(CI_OUT)/logs
 
@@ -558,6 +565,7 @@ CI_SLICE_FUNCTION_JOBS = 6
 CI_SLICE_BUILD_THREADS = 4
 CI_SLICE_EARLY_JOBS = 2
 CI_CHECK_THREADS = 1
+CI_GRADE_JOBS = 2
 
 # $(call ci_part,PART,TARGETS,THREADS) makes the targets on that many threads
 # into the part's own log, prints its verdict and time, and the log's tail if
@@ -574,12 +582,15 @@ ci:
 	mkdir -p $(CI_LOGS)
 	$(MAKE) --no-print-directory -k -j 2 ci-lane-top ci-lane-slice
 
-# Two lanes of six threads. The top's function run has one; the other builds the placed slice,
-# runs the slice's early sign-off beside its own checks and the top's synthesis and early
-# sign-off, whose audits leave little for more threads to do, and then the slice's function run.
-# A failed placement skips only the parts that need it.
+# Two lanes of six threads. The top's function run has one, followed by the checks of the 850 MHz
+# grade; the other builds the placed slice, runs the slice's early sign-off beside its own checks
+# and the top's synthesis and early sign-off, whose audits leave little for more threads to do,
+# and then the slice's function run. A failed placement skips only the parts that need it.
 ci-lane-top:
-	@$(call ci_part,top_function,ci-function-top,$(CI_TOP_FUNCTION_JOBS))
+	@failed=0; \
+	{ $(call ci_part,top_function,ci-function-top,$(CI_TOP_FUNCTION_JOBS)); } || failed=1; \
+	{ $(call ci_part,grade_850mhz,ci-grade,$(CI_GRADE_JOBS)); } || failed=1; \
+	exit $$failed
 
 ci-lane-slice:
 	@failed=0; \
@@ -598,10 +609,15 @@ CI_SIGNOFF_JOBS = 4
 ci-function: ci-function-slice ci-function-top
 
 ci-function-slice:
-	signoff run signoff/spray_slice.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_function
+	signoff run signoff/spray_slice_1ghz.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_function
 
 ci-function-top:
-	signoff run signoff/spray_top.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
+	signoff run signoff/spray_top_1ghz.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
+
+# The 850 MHz grade's configurations, which judge the same RTL
+ci-grade:
+	signoff run signoff/spray_slice.toml -j $(CI_SIGNOFF_JOBS) --only lock,design --out $(CI_OUT)/slice_850mhz
+	signoff run signoff/spray_top.toml -j $(CI_SIGNOFF_JOBS) --only lock,design --out $(CI_OUT)/top_850mhz
 
 ci-slice: $(SLICE_BUILD)/place.odb
 	$(MAKE) check-placed-slice
@@ -611,12 +627,12 @@ ci-slice: $(SLICE_BUILD)/place.odb
 ci-early: ci-early-slice ci-early-top
 
 ci-early-slice: $(SLICE_BUILD)/place.odb
-	signoff run signoff/spray_slice.toml -j $(CI_SIGNOFF_JOBS) --early $(SLICE_BUILD)/place.def --out $(CI_OUT)/slice_early
+	signoff run signoff/spray_slice_1ghz.toml -j $(CI_SIGNOFF_JOBS) --early $(SLICE_BUILD)/place.def --out $(CI_OUT)/slice_early
 
 ci-early-top: $(TOP_BUILD)/synth.v
-	signoff run signoff/spray_top.toml -j $(CI_SIGNOFF_JOBS) --early $(TOP_BUILD)/synth.v --out $(CI_OUT)/top_early
+	signoff run signoff/spray_top_1ghz.toml -j $(CI_SIGNOFF_JOBS) --early $(TOP_BUILD)/synth.v --out $(CI_OUT)/top_early
 
-.PHONY: model ci ci-lane-top ci-lane-slice ci-function ci-function-slice ci-function-top \
+.PHONY: model ci ci-lane-top ci-lane-slice ci-function ci-function-slice ci-function-top ci-grade \
 	ci-slice ci-early ci-early-slice ci-early-top
 
 # Hand-off views of both levels, from the layouts that make signoff leaves in build/
@@ -625,7 +641,9 @@ HANDOFF_SLICE = $(SLICE_BUILD)
 HANDOFF_TOP = $(TOP_BUILD)
 HANDOFF_TOP_VIEWS = $(HANDOFF_TOP)/views
 HANDOFF_CORNERS = slow typical fast
-HANDOFF_MODES = func shift
+# func_1ghz is mode func at the 1 GHz grade, with constraints/spray_<level>_1ghz.func.sdc
+HANDOFF_MODES = func func_1ghz shift
+handoff_sdc = constraints/spray_$$0.$$1.sdc; [ $$1 = func_1ghz ] && sdc=constraints/spray_$$0_1ghz.func.sdc
 HANDOFF_LEVELS = slice top
 # Timing sessions of the hand-off run four at a time, one thread each, and those of the whole die
 # two at a time, since each takes about 6.5 GB.
@@ -663,11 +681,13 @@ handoff-check: $(HANDOFF)/sdc_check.txt
 handoff-flat: $(HANDOFF)/flat_summary.txt
 handoff-arcs: $(HANDOFF)/port_arcs.txt
 
-$(HANDOFF)/check/sdc.done: $(HANDOFF_FINALS) $(SLICE_SDCS) $(TOP_SDCS) scripts/handoff_timing.tcl
+$(HANDOFF)/check/sdc.done: $(HANDOFF_FINALS) $(SLICE_SDCS) $(TOP_SDCS) constraints/spray_slice.func.sdc constraints/spray_top.func.sdc \
+	    scripts/handoff_timing.tcl
 	mkdir -p $(HANDOFF)/spray_slice $(HANDOFF)/spray_top $(HANDOFF)/check
 	start=$$(date +%s); \
 	printf '%s\n' $(HANDOFF_CASES) | tr . ' ' | xargs -P $(HANDOFF_JOBS) -L 1 sh -c 'stem=$(HANDOFF)/check/$$0.$$1.$$2; \
-	    LEVEL=$$0 MODE=$$1 CORNER=$$2 SDC=constraints/spray_$$0.$$1.sdc SLACKS_OUT=$$stem.project.txt \
+	    sdc=$(handoff_sdc); \
+	    LEVEL=$$0 MODE=$$1 CORNER=$$2 SDC=$$sdc SLACKS_OUT=$$stem.project.txt \
 	    STANDALONE_OUT=$(HANDOFF)/spray_$$0/spray_$$0.$$1.$$2.sdc \
 	    $(call handoff_session,scripts/handoff_timing.tcl) > $$stem.project.log 2>&1 || { tail -5 $$stem.project.log; exit 1; }' \
 	    || exit 1; \
@@ -690,17 +710,18 @@ $(HANDOFF)/sdc_check.txt: $(HANDOFF)/check/sdc.done $(HANDOFF_SDCS) scripts/hand
 	echo "standalone SDC check $$(( $$(date +%s) - start )) s" >> $(HANDOFF)/times.txt; \
 	[ $$status = 0 ] && cp $(HANDOFF)/check/compare.txt $@
 
-# Flat timing of the die in both modes, clock insertion at every corner, and a summary of both
+# Flat timing of the die in both grades and modes, clock insertion at every corner, and a summary
 $(HANDOFF)/flat_summary.txt: $(HANDOFF_FINALS) $(TOP_SDCS) scripts/flat_timing.tcl scripts/clock_insertion.tcl
 	mkdir -p $(HANDOFF)/flat_timing
 	start=$$(date +%s); \
-	{ for corner in slow fast; do for mode in func shift; do echo flat_timing $$mode $$corner; done; done; \
+	{ for corner in slow fast; do for case in $(FLAT_CASES); do echo flat_timing $$case $$corner; done; done; \
 	  for corner in slow typical fast; do echo clock_insertion - $$corner; done; } | \
-	xargs -P $(HANDOFF_FLAT_JOBS) -L 1 sh -c 'out=$(HANDOFF)/flat_timing/$$0_$$2.txt; [ $$1 = - ] || out=$(HANDOFF)/flat_timing/$$0_$$1_$$2.txt; \
-	    REPORTS=$(HANDOFF)/flat_timing MODE=$$1 CORNER=$$2 $(call handoff_timer,scripts/$$0.tcl) > $$out 2>&1'; \
+	xargs -P $(HANDOFF_FLAT_JOBS) -L 1 sh -c 'out=$(HANDOFF)/flat_timing/$$0_$$2.txt; grade=$${1%.*} mode=$${1#*.}; \
+	    [ $$1 = - ] || out=$(HANDOFF)/flat_timing/$$0_$${grade}_$${mode}_$$2.txt; \
+	    REPORTS=$(HANDOFF)/flat_timing GRADE=$$grade MODE=$$mode CORNER=$$2 $(call handoff_timer,scripts/$$0.tcl) > $$out 2>&1'; \
 	status=$$?; \
-	{ for corner in slow fast; do for mode in func shift; do \
-	      sed -n '/^flat timing/,$$p' $(HANDOFF)/flat_timing/flat_timing_$${mode}_$$corner.txt; echo; \
+	{ for corner in slow fast; do for case in $(FLAT_CASES); do \
+	      sed -n '/^flat timing/,$$p' $(HANDOFF)/flat_timing/flat_timing_$${case%.*}_$${case#*.}_$$corner.txt; echo; \
 	  done; done; \
 	  for corner in slow typical fast; do \
 	      sed -n '/^clock insertion/,/^skew/p;/^PASS/p;/^FAIL/p' $(HANDOFF)/flat_timing/clock_insertion_$$corner.txt; echo; \
@@ -713,12 +734,14 @@ $(HANDOFF)/flat_summary.txt: $(HANDOFF_FINALS) $(TOP_SDCS) scripts/flat_timing.t
 # every corner. In mode shift every scan port must be timed in both views and agree within the
 # tolerance (ps).
 PORT_ARC_TOLERANCE = shift=1.0
+# The top's views are written once, and their arcs do not depend on the period
+PORT_ARC_MODES = func shift
 
 $(HANDOFF)/port_arcs.txt: $(HANDOFF_TOP_VIEWS)/spray_top.lef $(HANDOFF_FINALS) scripts/port_arcs.tcl scripts/port_arcs_table.py
 	rm -rf $(HANDOFF)/port_arcs
 	mkdir -p $(HANDOFF)/port_arcs
 	start=$$(date +%s); \
-	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do for view in flat model; do \
+	for mode in $(PORT_ARC_MODES); do for corner in $(HANDOFF_CORNERS); do for view in flat model; do \
 	    echo $$view $$mode $$corner; \
 	done; done; done | \
 	xargs -P $(HANDOFF_FLAT_JOBS) -L 1 sh -c 'stem=$(HANDOFF)/port_arcs/$$0.$$1.$$2; model=spray_top_$$2; \
@@ -726,7 +749,7 @@ $(HANDOFF)/port_arcs.txt: $(HANDOFF_TOP_VIEWS)/spray_top.lef $(HANDOFF_FINALS) s
 	    TOP_MODEL=$(HANDOFF_TOP_VIEWS)/$$model.lib VIEW=$$0 MODE=$$1 CORNER=$$2 ARCS_OUT=$$stem.txt \
 	    $(call handoff_timer,scripts/port_arcs.tcl) > $$stem.log 2>&1 || { tail -5 $$stem.log; exit 1; }'; \
 	status=$$?; \
-	$(call python_check,scripts/port_arcs_table.py) $(HANDOFF)/port_arcs --modes $(HANDOFF_MODES) \
+	$(call python_check,scripts/port_arcs_table.py) $(HANDOFF)/port_arcs --modes $(PORT_ARC_MODES) \
 	    --corners $(HANDOFF_CORNERS) $(foreach limit,$(PORT_ARC_TOLERANCE),--tolerance $(limit)) \
 	    > $(HANDOFF)/port_arcs/table.txt || status=1; \
 	cat $(HANDOFF)/port_arcs/table.txt; \
@@ -743,18 +766,19 @@ handoff-files: $(HANDOFF_FINALS) $(HANDOFF_TOP_VIEWS)/spray_top.lef
 	mkdir -p $(HANDOFF)/spray_slice $(HANDOFF)/spray_top
 	cp $(HANDOFF_SLICE)/final.gds $(HANDOFF_SLICE)/final.v $(HANDOFF_SLICE)/final_slow.spef $(HANDOFF_SLICE)/final_fast.spef \
 	    $(addprefix $(HANDOFF_SLICE)/views/,spray_slice.lef spray_slice_slow.lib spray_slice_typical.lib spray_slice_fast.lib) \
-	    constraints/spray_slice.func.sdc constraints/spray_slice.shift.sdc \
+	    constraints/spray_slice.func.sdc constraints/spray_slice_1ghz.func.sdc constraints/spray_slice.shift.sdc \
 	    $(HANDOFF)/spray_slice/
 	cp $(HANDOFF_TOP)/final.gds $(HANDOFF_TOP)/final.v $(HANDOFF_TOP)/final_slow.spef $(HANDOFF_TOP)/final_fast.spef \
 	    $(HANDOFF_TOP_VIEWS)/spray_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_VIEWS)/spray_top_$(corner).lib \
-	    $(HANDOFF_TOP_VIEWS)/spray_top_shift_$(corner).lib) constraints/spray_top.func.sdc constraints/spray_top.shift.sdc \
+	    $(HANDOFF_TOP_VIEWS)/spray_top_shift_$(corner).lib) constraints/spray_top.func.sdc constraints/spray_top_1ghz.func.sdc \
+	    constraints/spray_top.shift.sdc \
 	    $(HANDOFF)/spray_top/
 
-# Release sign-off of every level: both levels built from their sources and their configurations
-# run, slice first since the top's levels check reads its report, then the own checks of the
-# placement, the layouts and netlists, and the port traces against release 1.4. A release compares
-# its figures with runs/signoff.csv, so the record is renewed by a run of its own. make handoff
-# writes the views from the same build.
+# Release sign-off of both grades: both levels built from their sources, the 1 GHz configurations
+# run and then the 850 MHz ones on the same layouts, slice first since the top's levels check reads
+# its grade's slice report, then the own checks of the placement, the layouts and netlists, and the
+# port traces against release 1.4. A release compares its figures with runs/signoff.csv, so the
+# record is renewed by a run of its own. make handoff writes the views from the same build.
 SIGNOFF_SLICE_JOBS = 8
 SIGNOFF_TOP_JOBS = 12
 SIGNOFF_OWN_CHECKS = flat-timing clock-insertion spine-tracks slvt-share scan-flush xcheck shift-traffic
@@ -764,6 +788,8 @@ SIGNOFF_OWN_CHECKS = flat-timing clock-insertion spine-tracks slvt-share scan-fl
 SIGNOFF_CHANGE_CHECKS = shift-traffic-probe port-trace
 
 signoff: finish-top views-slice
+	signoff run signoff/spray_slice_1ghz.toml --release -j $(SIGNOFF_SLICE_JOBS)
+	signoff run signoff/spray_top_1ghz.toml --release -j $(SIGNOFF_TOP_JOBS)
 	signoff run signoff/spray_slice.toml --release -j $(SIGNOFF_SLICE_JOBS)
 	signoff run signoff/spray_top.toml --release -j $(SIGNOFF_TOP_JOBS)
 	$(MAKE) -k check-floorplan check-placed-slice equiv-slice $(SIGNOFF_OWN_CHECKS) shift-traffic-probe port-trace

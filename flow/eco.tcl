@@ -6,6 +6,7 @@ source flow/$level/load.tcl
 source flow/$level/reports.tcl
 source flow/routing.tcl
 source flow/spares.tcl
+source flow/path_classes.tcl
 
 foreach {name variable} {ECO_SETUP_MARGIN eco_setup_margin ECO_HOLD_MARGIN eco_hold_margin} {
     if {[info exists ::env($name)]} { set $variable $::env($name) }
@@ -193,6 +194,8 @@ foreach corner {slow fast} {
 }
 read_spef -name routed $build/eco.spef
 set after [eco_figures after]
+set_mode func
+report_path_classes $reports/eco_classes.txt $path_classes slow
 puts $after
 set file [open $reports/eco_figures.txt w]
 puts $file $before

@@ -14,13 +14,22 @@ if {[info exists ::env(SLICE_NETLIST)]} { set slice_netlist $::env(SLICE_NETLIST
 set reports $top_build/reports
 if {[info exists ::env(REPORTS)]} { set reports $::env(REPORTS) }
 set slices 8
-set period 1176.0
+
+# Speed grade (GRADE): 1ghz or 850mhz. Mode shift has one SDC for both.
+set grade 850mhz
+if {[info exists ::env(GRADE)]} { set grade $::env(GRADE) }
+if {![dict exists {850mhz 1176.0 1ghz 1000.0} $grade]} {
+    puts "flat timing: no speed grade $grade"
+    exit 2
+}
+set period [dict get {850mhz 1176.0 1ghz 1000.0} $grade]
 # The slice's constraints give the top these shares of the period before an input and after an output.
 set input_share 0.7
 set output_share 0.8
 
 set libraries [dict get {slow SLOW_LIBS fast FAST_LIBS typical TYPICAL_LIBS} $corner]
 set sdc constraints/spray_top.$mode.sdc
+if {$mode eq "func" && $grade eq "1ghz"} { set sdc constraints/spray_top_1ghz.func.sdc }
 set inputs [list $top_build/final.v $slice_netlist $top_build/final_$corner.spef $slice_build/final_$corner.spef $sdc]
 foreach path $inputs {
     if {![file readable $path]} {
@@ -50,8 +59,8 @@ set hold_tns [ps [sta::total_negative_slack_cmd min]]
 with_output_to_variable annotation report_parasitic_annotation
 set unannotated [expr {[regexp {Found (\d+) unannotated drivers} $annotation -> count] ? $count : -1}]
 
-report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/flat_paths_${mode}_$corner.txt
-report_checks -path_delay min -group_path_count 5 -digits 1 >> $reports/flat_paths_${mode}_$corner.txt
+report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/flat_paths_${grade}_${mode}_$corner.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $reports/flat_paths_${grade}_${mode}_$corner.txt
 
 # Worst paths, one a side
 proc checks {arguments} {
@@ -142,7 +151,7 @@ if {$mode eq "func"} {
 
 # Results
 set failed [expr {$setup_wns < 0 || $hold_wns < 0}]
-puts "flat timing $mode $corner"
+puts "flat timing $grade $mode $corner"
 puts [format "setup wns %8.1f ps  tns %10.1f ps" $setup_wns $setup_tns]
 puts [format "hold  wns %8.1f ps  tns %10.1f ps" $hold_wns $hold_tns]
 # The JSON report holds four digits, so the slack printed is the timer's own worst slack.

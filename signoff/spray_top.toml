@@ -20,11 +20,13 @@ sdc = ["constraints/spray_top.shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
+# The slice, with the report of its own grade's run, since both grades judge the same GDS
 [[macro]]
 name = "spray_slice"
 lef = "build/spray_slice/views/spray_slice.lef"
 gds = "build/spray_slice/final.gds"
 lib = { slow = "build/spray_slice/views/spray_slice_slow.lib", typical = "build/spray_slice/views/spray_slice_typical.lib", fast = "build/spray_slice/views/spray_slice_fast.lib" }
+report = "build/signoff/spray_slice/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }

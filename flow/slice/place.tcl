@@ -4,6 +4,7 @@ source flow/slice/settings.tcl
 source flow/slice/load.tcl
 source flow/slice/scan.tcl
 source flow/spares.tcl
+source flow/path_classes.tcl
 
 read_db $build/floorplan.odb
 read_sdc $func_sdc
@@ -52,6 +53,7 @@ report_checks -path_delay max -corner slow -group_path_count 10 -format end >> $
 report_checks -path_delay min -corner fast -group_path_count 10 -format end >> $reports/place_timing.txt
 report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $reports/place_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_limits.txt
+report_path_classes $reports/place_classes.txt $path_classes slow
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -5,7 +5,8 @@ set design spray_slice
 set build $::env(SLICE_BUILD)
 set reports $build/reports
 set package rtl/spray_pkg.sv
-set func_sdc constraints/spray_slice.func.sdc
+# The 1 GHz grade, which the flow closes
+set func_sdc constraints/spray_slice_1ghz.func.sdc
 set shift_sdc constraints/spray_slice.shift.sdc
 
 # Kit
@@ -137,6 +138,19 @@ set reroute_reach 1.0
 # slice for 3 ps. ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps) override them for a trial.
 set eco_setup_margin 45
 set eco_hold_margin 5
+
+# Path classes of the stage reports, by endpoint, first match
+set path_classes {
+    "read register, bypass"   {^u_scoreboard\.read_}
+    "selection, score stage"  {^u_selector\.choose_}
+    "selection, choose stage" {^u_selector\.(commit|update|from_pointer)}
+    "update"                  {^u_scoreboard\.(wb|last)_}
+    "scanner"                 {^u_(scanner|path_update)\.}
+    "result fifo"             {^(u_(dec|rtx)_fifo\.|(dec|rtx)_)}
+    "held stages"             {^u_scoreboard\.(carry|held)_}
+    "macro inputs"            {^u_scoreboard\.(g_|u_flow_state)}
+    "queue and issue"         {^(u_(queue|issue|cursor_registers|lfsr)\.|u_selector\.score_)}
+}
 
 # Results
 set physical_cells {TAPCELL* FILLER*}

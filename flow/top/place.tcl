@@ -6,6 +6,7 @@ source flow/top/scan.tcl
 source flow/top/bumps.tcl
 source flow/top/reports.tcl
 source flow/spares.tcl
+source flow/path_classes.tcl
 
 read_db $build/floorplan.odb
 read_sdc $func_sdc
@@ -58,6 +59,7 @@ report_checks -path_delay max -corner slow -group_path_count 10 -format end >> $
 report_checks -path_delay min -corner fast -group_path_count 10 -format end >> $reports/place_timing.txt
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $reports/place_paths.txt
 report_checks -path_delay min -corner fast -group_path_count 3 -digits 1 >> $reports/place_paths.txt
+report_path_classes $reports/place_classes.txt $path_classes slow
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_limits.txt
 
 # Congestion and timing on global routes

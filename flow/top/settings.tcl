@@ -4,7 +4,8 @@
 set design spray_top
 set build $::env(TOP_BUILD)
 set reports $build/reports
-set func_sdc constraints/spray_top.func.sdc
+# The 1 GHz grade, which the flow closes
+set func_sdc constraints/spray_top_1ghz.func.sdc
 set shift_sdc constraints/spray_top.shift.sdc
 set slice_build $::env(SLICE_BUILD)
 set slice_lef $slice_build/views/spray_slice.lef
@@ -135,6 +136,17 @@ set route_setup_margin 10
 set rc_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set reroute_rounds 3
 set reroute_reach 1.0
+
+# Path classes of the stage reports, by endpoint, first match
+set path_classes {
+    "ingress into dispatch"   {^u_dispatch\.}
+    "spine to the slices"     {^u_slice\d+/}
+    "column merges"           {^g_column}
+    "east merge"              {^u_east_merge\.}
+    "result ports"            {^(u_port_(dec|rtx)\d\.|(dec|rtx)\d_)}
+    "ingress"                 {^(u_ingress_|(ack|txreq)\d_ready)}
+    "register block"          {^u_regist}
+}
 
 # Post-route ECO
 # Margins on the extracted wires in every scene, which the sign-off reads within a picosecond.
