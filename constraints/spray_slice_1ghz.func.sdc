@@ -26,13 +26,14 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # Boundary budgets
-# The top takes 70% of the period before a slice input and 80% after a slice output, as the
-# flat timing of the assembled die needs, so inputs see 700 ps and outputs 800 ps outside,
-# counted from the mean clock arrival.
+# The top takes 70% of the period before a slice input and 76.5% after a slice output, as the
+# flat timing of the assembled die needs at this grade, so inputs see 700 ps and outputs 765 ps
+# outside, counted from the mean clock arrival. The slice keeps the 235 ps after its outputs that
+# the 850 MHz grade gives it, so that the grades cannot part on an output path.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set input_budget [expr {0.7 * $period}]
-set output_budget [expr {0.8 * $period}]
+set output_budget [expr {0.765 * $period}]
 set inputs [delete_from_list [all_inputs] [get_ports clk]]
 
 set_input_delay {*}$outside -max $input_budget $inputs

@@ -6,6 +6,8 @@
 // by thermometer codes and searched by its own tree, and holes in the upper
 // part come first. Stage 2 drops the first hole when the event one ahead on the
 // same flow has just requested it, and sets the request and the new cursor.
+// The flow compares of stage 1 are made a cycle early on the address that
+// enters it next (s0_addr), since they select the cursor ahead of the search.
 module spray_scanner
   import spray_pkg::*;
 #(
@@ -13,6 +15,8 @@ module spray_scanner
 ) (
   input  logic                   clk,
   input  logic                   rst,
+
+  input  logic [ADDR_BITS-1:0]   s0_addr,
 
   input  logic                   s1_valid,
   input  logic [ADDR_BITS-1:0]   s1_addr,
@@ -130,6 +134,8 @@ module spray_scanner
   // its floor, which is already in the stage 2 register, so we use it here.
   // Any other cursor write one ahead only moves the cursor past holes that
   // this search also finds, and stage 2 corrects for it.
+  logic same_one_ahead_q;
+  logic same_two_ahead_q;
   logic open_one_ahead;
   logic write_two_ahead;
   seq_t read_offset;
@@ -138,8 +144,8 @@ module spray_scanner
   seq_t cursor;
   seq_t cursor_offset;
 
-  assign open_one_ahead = s2_valid_q && s2_open_q && s2_addr_q == s1_addr;
-  assign write_two_ahead = out_valid && out_cursor_write_q && out_addr == s1_addr;
+  assign open_one_ahead = s2_valid_q && s2_open_q && same_one_ahead_q;
+  assign write_two_ahead = out_valid && out_cursor_write_q && same_two_ahead_q;
   assign read_offset = s1_cursor - s1_floor;
   assign opened_offset = s2_floor_q - s1_floor;
   assign written_offset = out_cursor_value_q - s1_floor;
@@ -210,6 +216,12 @@ module spray_scanner
     end else begin
       s2_valid_q <= s1_valid;
     end
+  end
+
+  // Next cycle s1_addr moves to s2_addr_q and s2_addr_q to out_addr, while s0_addr enters stage 1.
+  always_ff @(posedge clk) begin
+    same_one_ahead_q <= s0_addr == s1_addr;
+    same_two_ahead_q <= s0_addr == s2_addr_q;
   end
 
   always_ff @(posedge clk) begin
@@ -314,6 +326,10 @@ module spray_scanner
     .rst(rst),
     .seen(reset_seen)
   );
+
+  // The early flow compares agree with the addresses they stand for
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1) s1_valid && s2_valid_q |-> same_one_ahead_q == (s2_addr_q == s1_addr));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1) s1_valid && out_valid |-> same_two_ahead_q == (out_addr == s1_addr));
 
   // Event kinds are exclusive, and a hole requested one ahead is never passed
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1) s1_valid |-> $onehot0({s1_open, s1_scan, s1_trimmed}));

@@ -310,6 +310,7 @@ module spray_slice
   ) u_scanner (
     .clk(clk),
     .rst(reset),
+    .s0_addr(update_event.addr),
     .s1_valid(scan_valid),
     .s1_addr(scan_addr),
     .s1_write_cursor(scan_write_cursor),

@@ -54,8 +54,10 @@ module spray_update_source
   logic [11:0] limit_from_cum;
   logic [11:0] reorder_from_floor;
   logic [11:0] reorder_from_cum;
-  logic signed [11:0] limit_distance;
-  logic signed [11:0] reorder_distance;
+  logic reorder_later_cum;
+  logic reorder_later_floor;
+  logic below_floor_cum;
+  logic below_floor_floor;
   logic reorder_later;
   logic below_floor;
   logic unused_bits;
@@ -136,10 +138,15 @@ module spray_update_source
   assign limit_from_cum = limit - cum_psn;
   assign reorder_from_floor = reorder_point - floor;
   assign reorder_from_cum = reorder_point - cum_psn;
-  assign limit_distance = cum_later ? limit_from_cum : limit_from_floor;
-  assign reorder_distance = cum_later ? reorder_from_cum : reorder_from_floor;
-  assign reorder_later = ~stale & (reorder_distance > limit_distance);
-  assign below_floor = reorder_later ? reorder_distance[11] : limit_distance[11];
+
+  // Both choices of the new floor are judged at once, and cum_later picks one, so that the compare
+  // does not wait for the floor subtraction.
+  assign reorder_later_cum = ~psn_from_cum[11] & ($signed(reorder_from_cum) > $signed(limit_from_cum));
+  assign reorder_later_floor = ~psn_from_floor[11] & ($signed(reorder_from_floor) > $signed(limit_from_floor));
+  assign below_floor_cum = reorder_later_cum ? reorder_from_cum[11] : limit_from_cum[11];
+  assign below_floor_floor = reorder_later_floor ? reorder_from_floor[11] : limit_from_floor[11];
+  assign reorder_later = cum_later ? reorder_later_cum : reorder_later_floor;
+  assign below_floor = cum_later ? below_floor_cum : below_floor_floor;
 
   always_comb begin
     if (!is_ack) begin

@@ -25,7 +25,7 @@ if {![dict exists {850mhz 1176.0 1ghz 1000.0} $grade]} {
 set period [dict get {850mhz 1176.0 1ghz 1000.0} $grade]
 # The slice's constraints give the top these shares of the period before an input and after an output.
 set input_share 0.7
-set output_share 0.8
+set output_share [dict get {850mhz 0.8 1ghz 0.765} $grade]
 
 set libraries [dict get {slow SLOW_LIBS fast FAST_LIBS typical TYPICAL_LIBS} $corner]
 set sdc constraints/spray_top.$mode.sdc

@@ -26,7 +26,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
 
-# Port budgets at 1 GHz: the top's 70% before an input and 80% after an output, as in the constraints
+# Port budgets at 1 GHz: the top's 70% before an input and 76.5% after an output, as in the constraints
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
@@ -36,7 +36,7 @@ load_ff = 10
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.700]
-output_ns = [0.0, 0.800]
+output_ns = [0.0, 0.765]
 
 [[timing.port]]
 name = "*"
