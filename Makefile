@@ -553,19 +553,18 @@ count:
 model:
 	$(MAKE) -C model
 
-# Continuous integration: the bench with its mutants and coverage at both levels at 1 GHz, the
-# lock and design checks of the 850 MHz grade, the slice through placement with its own checks and
-# the equivalence proof, and the early sign-off of both levels
+# Continuous integration: the bench with its coverage and mutants at both levels in both grades,
+# the slice through placement with its own checks and the equivalence proof, and the early sign-off
+# of both levels. The 850 MHz grade runs the whole function set too, since the locked bench fails
+# one run at 1 GHz (tb/pending), and the coverage and mutant bars are measured there meanwhile.
 CI_OUT = build/ci
 CI_LOGS = $(CI_OUT)/logs
 
 # Threads of each part, at most 12 at a time
-CI_TOP_FUNCTION_JOBS = 6
-CI_SLICE_FUNCTION_JOBS = 6
+CI_FUNCTION_JOBS = 4
 CI_SLICE_BUILD_THREADS = 4
 CI_SLICE_EARLY_JOBS = 2
 CI_CHECK_THREADS = 1
-CI_GRADE_JOBS = 2
 
 # $(call ci_part,PART,TARGETS,THREADS) makes the targets on that many threads
 # into the part's own log, prints its verdict and time, and the log's tail if
@@ -580,17 +579,17 @@ ci_part = start=$$(date +%s); \
 ci:
 	rm -rf $(CI_LOGS)
 	mkdir -p $(CI_LOGS)
-	$(MAKE) --no-print-directory -k -j 2 ci-lane-top ci-lane-slice
+	$(MAKE) --no-print-directory -k -j 3 ci-lane-top ci-lane-grade ci-lane-slice
 
-# Two lanes of six threads. The top's function run has one, followed by the checks of the 850 MHz
-# grade; the other builds the placed slice, runs the slice's early sign-off beside its own checks
-# and the top's synthesis and early sign-off, whose audits leave little for more threads to do,
-# and then the slice's function run. A failed placement skips only the parts that need it.
+# Three lanes of four threads. Each top function run has a lane; the third builds the placed slice,
+# runs the slice's early sign-off beside its own checks and the top's synthesis and early sign-off,
+# whose audits leave little for more threads to do, and then both slice function runs. A failed
+# placement skips only the parts that need it.
 ci-lane-top:
-	@failed=0; \
-	{ $(call ci_part,top_function,ci-function-top,$(CI_TOP_FUNCTION_JOBS)); } || failed=1; \
-	{ $(call ci_part,grade_850mhz,ci-grade,$(CI_GRADE_JOBS)); } || failed=1; \
-	exit $$failed
+	@$(call ci_part,top_function,ci-function-top,$(CI_FUNCTION_JOBS))
+
+ci-lane-grade:
+	@$(call ci_part,top_function_850mhz,ci-grade-top,$(CI_FUNCTION_JOBS))
 
 ci-lane-slice:
 	@failed=0; \
@@ -600,24 +599,30 @@ ci-lane-slice:
 	    { $(call ci_part,top_early,ci-early-top,$(CI_CHECK_THREADS)); } || failed=1; \
 	    wait $$early || failed=1; \
 	else failed=1; fi; \
-	{ $(call ci_part,slice_function,ci-function-slice,$(CI_SLICE_FUNCTION_JOBS)); } || failed=1; \
+	{ $(call ci_part,slice_function,ci-function-slice,$(CI_FUNCTION_JOBS)); } || failed=1; \
+	{ $(call ci_part,slice_function_850mhz,ci-grade-slice,$(CI_FUNCTION_JOBS)); } || failed=1; \
 	exit $$failed
 
 # Parts, also run alone
 CI_SIGNOFF_JOBS = 4
+CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
 ci-function: ci-function-slice ci-function-top
 
 ci-function-slice:
-	signoff run signoff/spray_slice_1ghz.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_function
+	signoff run signoff/spray_slice_1ghz.toml -j $(CI_SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/slice_function
 
 ci-function-top:
-	signoff run signoff/spray_top_1ghz.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
+	signoff run signoff/spray_top_1ghz.toml -j $(CI_SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/top_function
 
 # The 850 MHz grade's configurations, which judge the same RTL
-ci-grade:
-	signoff run signoff/spray_slice.toml -j $(CI_SIGNOFF_JOBS) --only lock,design --out $(CI_OUT)/slice_850mhz
-	signoff run signoff/spray_top.toml -j $(CI_SIGNOFF_JOBS) --only lock,design --out $(CI_OUT)/top_850mhz
+ci-grade: ci-grade-slice ci-grade-top
+
+ci-grade-slice:
+	signoff run signoff/spray_slice.toml -j $(CI_SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/slice_850mhz
+
+ci-grade-top:
+	signoff run signoff/spray_top.toml -j $(CI_SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/top_850mhz
 
 ci-slice: $(SLICE_BUILD)/place.odb
 	$(MAKE) check-placed-slice
@@ -632,7 +637,8 @@ ci-early-slice: $(SLICE_BUILD)/place.odb
 ci-early-top: $(TOP_BUILD)/synth.v
 	signoff run signoff/spray_top_1ghz.toml -j $(CI_SIGNOFF_JOBS) --early $(TOP_BUILD)/synth.v --out $(CI_OUT)/top_early
 
-.PHONY: model ci ci-lane-top ci-lane-slice ci-function ci-function-slice ci-function-top ci-grade \
+.PHONY: model ci ci-lane-top ci-lane-grade ci-lane-slice ci-function ci-function-slice ci-function-top \
+	ci-grade ci-grade-slice ci-grade-top \
 	ci-slice ci-early ci-early-slice ci-early-top
 
 # Hand-off views of both levels, from the layouts that make signoff leaves in build/
