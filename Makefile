@@ -793,12 +793,22 @@ SIGNOFF_OWN_CHECKS = flat-timing clock-insertion spine-tracks slvt-share scan-fl
 # only in the runs that the change's port_trace.txt lists
 SIGNOFF_CHANGE_CHECKS = shift-traffic-probe port-trace
 
+# Every configuration runs even when one before it fails, and the target fails if any did. Under
+# the release bars an open item fails, so the 1 GHz grade fails while tb/pending lists its bench run.
+SIGNOFF_RUNS = spray_slice_1ghz:$(SIGNOFF_SLICE_JOBS) spray_top_1ghz:$(SIGNOFF_TOP_JOBS) \
+	spray_slice:$(SIGNOFF_SLICE_JOBS) spray_top:$(SIGNOFF_TOP_JOBS)
+SIGNOFF_FLAGS = --release
+SIGNOFF_FAILED = build/signoff/failed.txt
+
 signoff: finish-top views-slice
-	signoff run signoff/spray_slice_1ghz.toml --release -j $(SIGNOFF_SLICE_JOBS)
-	signoff run signoff/spray_top_1ghz.toml --release -j $(SIGNOFF_TOP_JOBS)
-	signoff run signoff/spray_slice.toml --release -j $(SIGNOFF_SLICE_JOBS)
-	signoff run signoff/spray_top.toml --release -j $(SIGNOFF_TOP_JOBS)
-	$(MAKE) -k check-floorplan check-placed-slice equiv-slice $(SIGNOFF_OWN_CHECKS) shift-traffic-probe port-trace
+	mkdir -p $(dir $(SIGNOFF_FAILED))
+	rm -f $(SIGNOFF_FAILED)
+	for run in $(SIGNOFF_RUNS); do \
+	    signoff run signoff/$${run%:*}.toml $(SIGNOFF_FLAGS) -j $${run#*:} || echo $${run%:*} >> $(SIGNOFF_FAILED); \
+	done
+	$(MAKE) -k check-floorplan check-placed-slice equiv-slice $(SIGNOFF_OWN_CHECKS) shift-traffic-probe port-trace \
+	    || echo "own checks" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed: $$(paste -sd, $(SIGNOFF_FAILED))"; exit 1; fi
 
 # The own checks on a change's layouts and patched sources, after make eco-change ECO=eco/NAME
 eco-own-checks: $(if $(ECO),,eco-missing)

@@ -87,9 +87,10 @@ set macro_gate_earliness 70
 set scan_enable_delay 0
 
 # Spare cells
-# About 1% of the placed cells, in groups of eleven with their tie cell. The update stage, the
-# path updater and the scanner are the likeliest to change, so their cells keep a group within
-# half the reach. Planning keeps a margin for the step to a legal row.
+# About 1% of the placed cells, in groups of eleven with their tie cell. The update stage (the
+# logic into u_scoreboard.wb_* and u_selector.update_*), the path updater and the scanner are the
+# likeliest to change, so their registers and the fan-in cones of those registers keep a group
+# within the focus reach. Both reaches keep a margin for the step to a legal row.
 set spare_kinds {
     nand2 NAND2x1_ASAP7_75t_L 2
     nor2  NOR2x1_ASAP7_75t_L  2
@@ -104,10 +105,15 @@ set spare_alternate {aoi22 oai22}
 set spare_tie_cell TIELOx1_ASAP7_75t_L
 set spare_groups 30
 set spare_reach 20.0
-set spare_focus_reach 10.0
+# The cones hold 12,272 cells over half the row area. Keeping them within 9 um took 84 groups, and
+# timing-driven placement still moved 19 of them out to 9.9 um, so 30 groups plan 15 um and the
+# finish holds the cones to 17 um.
+set spare_focus_reach 17.0
 set spare_margin 2.0
 set spare_bin 2.0
-set spare_focus {u_selector.update_* u_path_update.* u_scanner.*}
+set spare_focus {u_scoreboard.wb_* u_selector.update_* u_path_update.* u_scanner.*}
+set spare_focus_cones $spare_focus
+set spare_focus_levels 0
 
 # Clock tree
 # SLVT clock buffers and a root no larger than BUFx16f keep insertion under 220 ps at the slow

@@ -93,8 +93,9 @@ set hold_margin 10
 
 # Spare cells
 # About 1% of the placed cells, in groups of eleven with their tie cell. The register block (both
-# clock sides) and the return merge are the likeliest to change, so their cells keep a group within
-# half the reach. Planning keeps a margin for the step to a legal row.
+# clock sides), the column merges and the east merge are the likeliest to change, so their
+# registers and the fan-in cones of those registers keep a group within the focus reach. Both
+# reaches keep a margin for the step to a legal row.
 set spare_kinds {
     nand2 NAND2x1_ASAP7_75t_L 2
     nor2  NOR2x1_ASAP7_75t_L  2
@@ -109,10 +110,15 @@ set spare_alternate {aoi22 oai22}
 set spare_tie_cell TIELOx1_ASAP7_75t_L
 set spare_groups 27
 set spare_reach 40.0
-set spare_focus_reach 20.0
+# The cones hold 14,299 cells over half the spine. Keeping them within 18 um took 40 groups, and
+# timing-driven placement still moved rows of the east merge's FIFOs out to 21.2 um, so 27 groups
+# plan 20 um and the finish holds the cones to 24 um.
+set spare_focus_reach 24.0
 set spare_margin 4.0
 set spare_bin 4.0
 set spare_focus {u_registers.* u_register_port.* u_register_access.* g_column*.u_column_merge.* u_east_merge.*}
+set spare_focus_cones $spare_focus
+set spare_focus_levels 0
 
 # Clock tree
 # The trunk and the top's leaves share the slice's SLVT clock buffers.
