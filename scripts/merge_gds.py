@@ -17,9 +17,17 @@ sources = environ["CELL_GDS"].split() + [path for path in given.get("gds", "").s
 # The register files have no layout in the kit.
 allowed_empty = re.compile(r"fakeregfile_.*")
 
+
+# The layout viewer ends a script that calls sys.exit with a message with status 0, so a stop
+# prints its reason and exits with a status of its own.
+def stop(message):
+    print(f"merge: {message}", file=sys.stderr)
+    sys.exit(2)
+
+
 for path in [design] + lef_files + sources:
     if not os.path.isfile(path):
-        sys.exit(f"merge: no file {path}")
+        stop(f"no file {path}")
 
 # DEF with the kit's layer map
 technology = pya.Technology()
@@ -69,7 +77,7 @@ result.create_cell(top.name).copy_tree(top)
 empty = sorted(cell.name for cell in result.each_cell()
                if cell.is_empty() and not allowed_empty.fullmatch(cell.name))
 if empty:
-    sys.exit(f"merge: {len(empty)} cells have no layout, such as {', '.join(empty[:10])}")
+    stop(f"{len(empty)} cells have no layout, such as {', '.join(empty[:10])}")
 # Without time stamps, so that a rebuild gives the same bytes
 saving = pya.SaveLayoutOptions()
 saving.gds2_write_timestamps = False
