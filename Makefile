@@ -181,6 +181,20 @@ clock-insertion:
 	done; \
 	exit $$status
 
+# Pictures of each level with its worst 1 GHz setup path drawn over the layout and its ends named
+path-pictures:
+	LEVEL=slice SDC=$(SLICE_SDC) POINTS_OUT=$(SLICE_BUILD)/reports/worst_path_points.txt \
+	    $(call open_check,scripts/worst_path_points.tcl) > $(SLICE_BUILD)/logs/worst_path_points.log 2>&1 \
+	    || { tail -5 $(SLICE_BUILD)/logs/worst_path_points.log; exit 1; }
+	$(call layout_merge,scripts/path_picture.py,gds=$(SLICE_BUILD)/final.gds points=$(SLICE_BUILD)/reports/worst_path_points.txt \
+	    out=$(SLICE_BUILD)/reports/slice_path.png width=600,$(SLICE_BUILD)/logs/path_picture.log)
+	LEVEL=top SDC=$(TOP_SDC) POINTS_OUT=$(TOP_BUILD)/reports/worst_path_points.txt \
+	    $(call open_check,scripts/worst_path_points.tcl) > $(TOP_BUILD)/logs/worst_path_points.log 2>&1 \
+	    || { tail -5 $(TOP_BUILD)/logs/worst_path_points.log; exit 1; }
+	$(call layout_merge,scripts/path_picture.py,gds=$(TOP_BUILD)/final.gds points=$(TOP_BUILD)/reports/worst_path_points.txt \
+	    out=$(TOP_BUILD)/reports/top_path.png width=600,$(TOP_BUILD)/logs/path_picture.log)
+	head -1 $(SLICE_BUILD)/reports/worst_path_points.txt $(TOP_BUILD)/reports/worst_path_points.txt
+
 spine-tracks:
 	$(call python_check,scripts/spine_tracks.py) $(TOP_BUILD)/final.def $(SLICE_LEF)
 
@@ -188,7 +202,7 @@ slvt-share:
 	$(call open_check,scripts/slvt_share.tcl)
 
 .PHONY: floorplan-top place-top cts-top route-top eco-top finish-top bump-sources \
-	check-floorplan flat-timing clock-insertion spine-tracks slvt-share
+	check-floorplan flat-timing clock-insertion spine-tracks slvt-share path-pictures
 
 # Own checks on the final netlists
 KIT_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
