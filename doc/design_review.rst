@@ -447,3 +447,102 @@ were found in that reading; each names the test or run that covers it.
        its own commands, and ``make eco-change`` checks the released DEFs
        and GDS against ``eco/release_1_3.sha256`` after both changes.
      - ``make eco-change`` in ``make signoff`` (run 14)
+
+Review of release 1.5
+---------------------
+
+Release 1.5 folds release 1.4's change into the RTL and the bench, so
+``tb/`` is the locked bench of 1.4 and ``ID`` keeps version 2, and adds a
+1 GHz grade beside the 850 MHz one. Both grades come from one netlist and
+one pair of layouts: the flow closes the 1 GHz constraints, and the
+850 MHz constraints are judged on the same layouts. Two changes of the
+RTL shorten slice paths without changing a cycle (*Multipath spray
+controller: specification*, section "Bitmap and scanner"). The release's
+configurations, constraints and make targets were read against the same
+document's section "Sizes and margins" and against *Multipath spray
+controller: integration*. The cases below were found in that reading,
+and each names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Case
+     - Severity
+     - Answer
+     - Covered by
+   * - 1
+     - The two 1 GHz limits files are new in the lock. A first commit
+       of 1.5 that copies the lock without them must not pass the lock
+       check.
+     - major
+     - The lock check compares every locked file. With the whole lock
+       copied but the two 1 GHz limits files left out, it printed
+       ``fail files: 2 of 8 locked files are missing or changed:
+       signoff/spray_slice_1ghz.limits.toml,
+       signoff/spray_top_1ghz.limits.toml`` and ``LOCK FAIL``. The
+       first commit of 1.5 copies the whole lock and passes.
+     - ``lock`` of all four configurations in CI and ``make signoff``,
+       seen to fail as described
+   * - 2
+     - Both grades judge the same slice layout, so the 1 GHz top could
+       take the slices' power and levels verdict from the 850 MHz slice
+       run.
+     - major
+     - Each top configuration names its own grade's slice report
+       (``report`` under the slice macro), so its power and levels
+       checks read the slice run of the same grade.
+     - Run 15 (each top read its own grade's report)
+   * - 3
+     - A change of the RTL under a locked bench can leave a mutant that
+       no run catches, and the bench cannot take a new case.
+     - major
+     - Every RTL change of 1.5 was checked against both mutant bars of
+       both levels before it went in: slice 28 of 30 over all modules
+       and 16 of 20 in control logic, top 27 of 30 and 18 of 20, against
+       bars of 85% and 70%, with the 850 MHz configurations. A survivor
+       that only a new bench case would catch is written up as a
+       proposed bench change outside ``tb/`` and listed in
+       ``tb/pending``.
+     - ``mutants`` of the 850 MHz configurations in CI; run 15 (each
+       survivor's argument)
+   * - 4
+     - The layouts are closed at 1 GHz, so a regression of the 850 MHz
+       grade on them could go unseen.
+     - major
+     - ``make signoff`` runs the 850 MHz configurations whole on the same
+       layouts. Every 850 MHz budget is looser than or equal to its
+       1 GHz one: the period of the internal paths (1,176 against
+       1,000 ps), the time left inside the block on the request and
+       result ports (706, 646 and 586 against 600, 549 and 498 ps) and
+       the slice's side of an input (352.8 against 300 ps). The slice's
+       side of an output is 235 ps in both grades. Flat timing runs
+       both grades.
+     - ``make signoff``, ``make flat-timing`` and ``make handoff``
+       (run 15)
+   * - 5
+     - CI could run the function checks of one grade only and leave the
+       other's coverage unseen.
+     - moderate
+     - CI runs lock, design, bench, coverage and mutants of both grades'
+       configurations (``CI_FUNCTION_CHECKS`` in the Makefile), each top
+       and each slice in a part of its own.
+     - ``make ci`` (run 15)
+
+The review also found that the locked bench fails run ``resets`` at a
+1.000 ns clock, on release 1.4's RTL as on 1.5's. A request that the
+random traffic leaves on a transmit-request port through the core reset
+is taken in the first ready cycle after it, when the bench has already
+written off its flow. The bench then stops on its own usage rule 2, and
+the RTL's window assertion fires a cycle later. At 1.176 ns the traffic
+happens to leave no generated word on a port at that edge, so the
+850 MHz configurations pass the run. The fault lies in the bench, which
+is locked, so ``tb/pending`` lists ``spray_*_1ghz:bench:run/test=resets``
+with the 1 GHz coverage and mutant checks that need every run to pass.
+The proposed bench change
+(``tests/proposed/bench_reset_withdraws_traffic.patch``) takes the
+generated words off the ports on the first reset edge, and with it all
+twelve runs pass at both periods. Until it is taken in, the
+coverage and mutant bars are measured with the 850 MHz configurations on
+the same RTL and bench.

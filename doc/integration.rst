@@ -1,14 +1,28 @@
 Multipath spray controller: integration
 =======================================
 
-``spray_top`` is a hard block of 364.6 by 382.3 um in ASAP7, clocked at
-850 MHz (1,176 ps). It contains eight hardened ``spray_slice`` partitions
-of 80.51 by 161.19 um, placed in two banks of four along a horizontal
-spine, with 64 register files (``fakeregfile_128x64``, eight a slice) and
-280,861 cells in all, spare cells included. Requests enter on the west
-edge and results leave on the east edge, while the register and scan
-ports sit on the south edge. Signals are routed up to M7, and M8 and M9
-carry the power mesh over the whole block. Release 1.4 (commit 435cc4b,
+``spray_top`` is a hard block in ASAP7 with two speed grades, 1 GHz
+(``clk`` at 1,000 ps) and 850 MHz (1,176 ps), which share one netlist and
+one pair of layouts. It contains eight hardened ``spray_slice``
+partitions, placed in two banks of four along a horizontal spine, with 64
+register files (``fakeregfile_128x64``, eight a slice). Requests enter on
+the west edge and results leave on the east edge, while the register and
+scan ports sit on the south edge. Signals are routed up to M7, and M8 and
+M9 carry the power mesh over the whole block.
+
+Release 1.5 (run 15) builds the function of release 1.4 from its RTL and
+adds the 1 GHz grade. The flow closes the 1 GHz constraints, and the
+850 MHz constraints are judged on the same layouts. Ports, pin edges and
+layers, modes, the ``ID`` value and the cycle behaviour are those of
+release 1.4, and only the budgets that follow from the period differ
+between the grades. The layouts are built anew, so the outline, cell
+count, slacks, clock insertion, power and IR drop of release 1.5 are those
+of run 15, for each grade. The figures from a layout in this note are
+release 1.3's, on a die of 364.6 by 382.3 um with slices of 80.51 by
+161.19 um and 280,861 cells in all, spare cells included. The section
+"Release 1.5 against release 1.4" lists what changed for the chip team.
+
+Release 1.4 (commit 435cc4b,
 run 14) is release 1.3 with the change ``eco/trimmed_cut`` made in metal
 only: its ports, pins, abstracts, clock tree and every figure below are
 1.3's except the slice's setup margin (+17.1 ps at SS, flat +5.7 ps), the
@@ -69,23 +83,30 @@ so a failing check leaves the package in place.
        on serve both modes of the slice. Each mode and corner is written
        in a session of its own with that corner's libraries alone,
        without the driving cell of the constraints. The top's arcs time
-       the slices through their Liberty of the same corner. See Derates
-       for what each file holds of the derates.
+       the slices through their Liberty of the same corner. The func
+       files are written once, with the 1 GHz constraints, and serve
+       both grades, since their arcs do not depend on the period. See
+       Derates for what each file holds of the derates.
      - both
    * - SDC, project
-     - ``spray_top.func.sdc``, ``spray_top.shift.sdc`` and the slice's.
-       These source the sign-off's SDC procedures for ``at_mean_arrival``.
+     - ``spray_top_1ghz.func.sdc`` (1 GHz), ``spray_top.func.sdc``
+       (850 MHz), ``spray_top.shift.sdc`` (both grades) and the slice's
+       three. These source the sign-off's SDC procedures for
+       ``at_mean_arrival``.
      - both
    * - SDC, standalone
      - ``spray_top.func.slow.sdc`` and so on, one for each level, mode
-       and corner. They need no other file. Every port delay is a number
-       with the clock arrival of the routed design folded in, and a
-       comment gives the budget, the arrival and the reference pin.
+       and corner. The modes are ``func`` (850 MHz), ``func_1ghz`` and
+       ``shift``, as in ``spray_top.func_1ghz.slow.sdc``. They need no
+       other file. Every port delay is a number with the clock arrival
+       of the routed design folded in, and a comment gives the budget,
+       the arrival and the reference pin.
      - both
    * - Timing reports
      - ``flat_timing/`` and ``flat_summary.txt`` (flat timing of the die
-       in both modes at SS and FF, each slice's worst boundary paths
-       against its budget, clock insertion and skew at every corner),
+       in mode ``func`` of both grades and in mode ``shift``, at SS and
+       FF, each slice's worst boundary paths against its budget, clock
+       insertion and skew at every corner),
        ``port_arcs.txt`` (the top's Liberty of both modes beside flat
        timing),
        ``sdc_check.txt`` (standalone against project SDC)
@@ -94,11 +115,12 @@ so a failing check leaves the package in place.
 The clock arrival that the port budgets count from moves with the corner,
 so one number cannot be exact at every corner, and each standalone SDC
 serves one corner. ``make handoff-check`` times every level, mode and
-corner once with the project's SDC and once with the standalone one, and
-fails unless the worst setup and hold slacks and every port's slacks
-agree within 1 ps. The standalone files keep the constraints' Tcl
-variables and ``delete_from_list``, so they are written for OpenSTA and
-may need a small edit for another timer.
+corner, ``func_1ghz`` included, once with the project's SDC and once with
+the standalone one, and fails unless the worst setup and hold slacks and
+every port's slacks agree within 1 ps. The standalone files keep the
+constraints' Tcl variables and ``delete_from_list``, so they are written
+for the open static timer that the project uses and may need a small edit
+for another timer.
 
 ========  =================  ====================  ==================
 Corner    Cells              Parasitics            Used for
@@ -111,7 +133,9 @@ fast      FF                 same values as slow   hold
 ========  =================  ====================  ==================
 
 ASAP7 has one set of extraction rules, so the slow and fast SPEF files
-hold the same values.
+hold the same values. Both grades are checked at these corners: setup at
+SS with 5% OCV and 35 ps of uncertainty, and hold at FF and SS with
+10 ps, in modes ``func`` and ``shift``, at both levels and flat.
 
 The register file has a typical Liberty only, and the kit has no layout
 for it. Every corner times it with that view, derated by 10% either way,
@@ -132,7 +156,7 @@ Derates
 
 The project's constraints derate every cell and net by 5% early and
 late, and the register file by 10% either way, at every corner
-(``set_timing_derate`` in each of the four SDCs). The views hold these
+(``set_timing_derate`` in each of the six SDCs). The views hold these
 derates in different ways, and the chip team should add its own where
 the table says so.
 
@@ -171,8 +195,8 @@ slice's views are written by the same steps from their own constraints,
 so the same is expected of them, which was not compared.
 
 The own checks apply the derates as follows. Flat timing reads the
-project's SDC of each mode on both levels, so it uses 5% on cells and
-nets and 10% on the register file. Clock insertion and the port-arc
+project's SDC of each grade and mode on both levels, so it uses 5% on
+cells and nets and 10% on the register file. Clock insertion and the port-arc
 check use 5% on every cell and net, the register file included. The
 port-arc check applies that 5% to the Liberty as the level above would,
 with ``set_timing_derate -early 0.95`` and ``-late 1.05``, which derate
@@ -184,8 +208,13 @@ Pins and port budgets
 Every ``valid`` and ``ready`` that the block drives comes from a register.
 The budgets below are the share of the period left to the outside
 logic, counted from the mean clock arrival at the port registers
-(``constraints/spray_top.func.sdc``, and the same figures in
-``signoff/spray_top.limits.toml``). The minimum delay is 0 on every port,
+(``constraints/spray_top_1ghz.func.sdc`` and
+``constraints/spray_top.func.sdc``, and the same figures in
+``signoff/spray_top_1ghz.limits.toml`` and
+``signoff/spray_top.limits.toml``). At 1 GHz each request and result
+port keeps its share of the 850 MHz period, rounded up to the
+picosecond. In mode ``shift``, which has one SDC for both grades, these
+ports keep the 850 MHz budgets. The minimum delay is 0 on every port,
 so hold is checked with no outside delay. The constraints drive every
 input with ``BUFx4_ASAP7_75t_L`` and load every output with 10 fF.
 
@@ -211,21 +240,24 @@ input with ``BUFx4_ASAP7_75t_L`` and load every output with 10 fF.
      - 260
      - M4, M6
      - ``clk``
-     - 470 ps in and out
+     - 400 ps at 1 GHz, 470 ps at
+       850 MHz, in and out
    * - West
      - ``txreq0_*``, ``txreq1_*`` (``valid`` and 64-bit ``data`` in,
        ``ready`` out)
      - 132
      - M4, M6
      - ``clk``
-     - 530 ps in and out
+     - 451 ps at 1 GHz, 530 ps at
+       850 MHz, in and out
    * - East
      - ``dec0_*``, ``dec1_*``, ``rtx0_*``, ``rtx1_*`` (``valid`` and
        64-bit ``data`` out, ``ready`` in)
      - 264
      - M4, M6
      - ``clk``
-     - 590 ps in and out
+     - 502 ps at 1 GHz, 590 ps at
+       850 MHz, in and out
    * - South
      - ``reg_clk``, ``reg_rst_n``
      - 2
@@ -255,12 +287,13 @@ input with ``BUFx4_ASAP7_75t_L`` and load every output with 10 fF.
 The west and east pins lie at the height of the spine. The south pins come
 up through the channel between the second and third columns of slices
 (``south_channel`` in ``flow/top/settings.tcl``). Inside the block a
-request path has 706 ps (``ack*``) or 646 ps (``txreq*``) left, and a
-result path 586 ps. With these budgets the top sign-off closed at
-+164.8 ps setup and +7.0 ps hold, and the flat timing of both levels at
-+45.0 ps and +8.5 ps (run 13). The worst flat setup path lies inside a
-slice, from the scoreboard's write-back floor to the scanner's hole
-search.
+request path has 600 ps (``ack*``) or 549 ps (``txreq*``) left at 1 GHz,
+and a result path 498 ps. At 850 MHz these are 706, 646 and 586 ps. With
+the 850 MHz budgets the top sign-off of release 1.3 closed at +164.8 ps
+setup and +7.0 ps hold, and the flat timing of both levels at +45.0 ps
+and +8.5 ps (run 13). The worst flat setup path of release 1.3 lies
+inside a slice, from the scoreboard's write-back floor to the scanner's
+hole search. Run 15 gives release 1.5's slacks for each grade.
 
 The standalone SDCs in ``build/handoff`` give every port delay against
 the clock port. At SS the ``clk`` ports count from a late arrival of
@@ -268,17 +301,21 @@ the clock port. At SS the ``clk`` ports count from a late arrival of
 117.9 ps on ``reg_clk``. At FF the ``clk`` ports count from 226.3 ps.
 The mean arrival of ``clk`` at all registers of both levels, midway
 between early and late, is 316.3 ps at SS and 216.9 ps at FF (flat
-timing, run 13).
+timing, run 13). These arrivals are release 1.3's. On release 1.5's
+layouts they come from run 15, and they are the same for both grades,
+since the grades share the clock tree.
 
 Slice port budgets
 ------------------
 
 Each slice is timed on its own, with budgets at its pins that the top's
 paths must fit. The budgets count from the mean clock arrival at the
-slice's registers (``constraints/spray_slice.func.sdc`` and
+slice's registers (``constraints/spray_slice_1ghz.func.sdc``,
+``constraints/spray_slice.func.sdc`` and
 ``constraints/spray_slice.shift.sdc``, the same in
-``signoff/spray_slice.toml``). Every slice port is registered next to its
-pin, so the top takes most of each crossing path.
+``signoff/spray_slice_1ghz.toml`` and ``signoff/spray_slice.toml``).
+Every slice port is registered next to its pin, so the top takes most of
+each crossing path.
 
 .. list-table::
    :header-rows: 1
@@ -288,28 +325,42 @@ pin, so the top takes most of each crossing path.
      - Top's share
      - Outside
      - Slice part
-     - Used, run 13
+     - Used
      - Set by
-   * - Inputs, ``func``
+   * - Inputs, ``func``, 1 GHz
+     - 70%
+     - 700.0 ps
+     - 300.0 ps
+     - top at most 627.5 ps (62.8%), flat timing of the 1 GHz trial
+     - The 850 MHz grade's share, which leaves 72.5 ps.
+   * - Inputs, ``func``, 850 MHz
      - 70%
      - 823.2 ps
      - 352.8 ps
-     - top 679.1 ps (57.7%)
+     - top 679.1 ps (57.7%), run 13
      - The request lanes from the dispatch register to the east column's
        slices (``u_slice6`` and ``u_slice7``). The configuration words
        into ``u_slice0`` follow at 592.8 ps (50.4%). In run 10, 708.7 ps
        (60.3%), in run 09, 707.0 ps (60.1%), and in run 08 the
        configuration words to the east column set the figure at 685.9 ps
        (58.3%).
-   * - Outputs, ``func``
+   * - Outputs, ``func``, 1 GHz
+     - 76.5%
+     - 765.0 ps
+     - 235.0 ps
+     - top about 665 ps after the pin, flat timing of the 1 GHz trial
+     - The slice keeps the 235 ps of the 850 MHz grade after its
+       outputs, so the two grades cannot part on a slice output path.
+       The top then has about 100 ps to spare.
+   * - Outputs, ``func``, 850 MHz
      - 80%
      - 940.8 ps
      - 235.2 ps
-     - slices 120.2 ps (10.2%)
+     - slices 120.2 ps (10.2%), run 13
      - A result FIFO's ``valid`` into its column merge (``u_slice7``).
        In run 10, 117.6 ps (10.0%), in run 09, 143.2 ps (12.2%), and in
        run 08, 150.3 ps (12.8%).
-   * - Both, ``shift``
+   * - Both, ``shift``, both grades
      - 60%
      - 6,000 ps
      - 4,000 ps
@@ -318,7 +369,9 @@ pin, so the top takes most of each crossing path.
 
 The "used" figures are the time from the mean clock arrival to where the
 worst path crosses the slice edge (flat timing at SS, in
-``flat_summary.txt`` of ``make handoff``). The part
+``flat_summary.txt`` of ``make handoff``), except for the outputs at
+1 GHz, where the trial measured the top's side after the pin. The
+figures of release 1.5's layouts are in run 15. The part
 of an input inside the slice covers the hold buffer at the pin and the
 setup of the register behind it.
 
@@ -362,16 +415,19 @@ at SS, and the top's flip-flops (318.1 to 350.6 ps) set the skew around
 them. At FF the top's flip-flops start 11.5 ps before the slices'. The
 top sign-off, with the slices as their Liberty, gives a clock latency of
 325 ps at SS, the registers on port paths within 13.2 ps of their mean
-arrival, and a clock slew of 37.3 ps against 60 ps (run 13). The clock uncertainty in every SDC is 35 ps for
-setup and 10 ps for hold.
+arrival, and a clock slew of 37.3 ps against 60 ps (run 13). Release
+1.5 has one clock tree for both grades, built against the 1 GHz
+constraints, with the same limits, and run 15 gives its insertion and
+skew. The clock uncertainty in every SDC is 35 ps for setup and 10 ps
+for hold, in both grades.
 
 Resets
 ------
 
 Both resets are active low and asynchronous, and each enters only
 two-stage synchronisers, so its clocks must run while it is low. The
-constraints bound each from its port to the first stage at 1,176 ps
-with no hold check.
+constraints bound each from its port to the first stage at one ``clk``
+period, 1,000 ps at 1 GHz and 1,176 ps at 850 MHz, with no hold check.
 
 .. list-table::
    :header-rows: 1
@@ -384,12 +440,13 @@ with no hold check.
      - ``clk``
      - Every request and result inside is dropped, and the flow state,
        configuration and counters return to their reset values. The core
-       stretches a shorter pulse to four cycles. After release each slice
-       writes the initial state of its 128 flows, and ``ready`` of the
-       request ports rises about 132 ``clk`` cycles after ``rst_n`` rises
-       (STATUS bit 0 shows it). A register access already acknowledged
-       completes. A new one waits without ``reg_ack`` until the core
-       leaves reset.
+       stretches a shorter pulse to four cycles (4.0 ns at 1 GHz, 4.7 ns
+       at 850 MHz). After release each slice writes the initial state of
+       its 128 flows, and ``ready`` of the request ports rises about 132
+       ``clk`` cycles after ``rst_n`` rises, about 132 ns at 1 GHz and
+       155 ns at 850 MHz (STATUS bit 0 shows it). A register access
+       already acknowledged completes. A new one waits without
+       ``reg_ack`` until the core leaves reset.
    * - ``reg_rst_n``
      - ``reg_clk`` and ``clk``
      - The register port returns to idle with ``reg_ack`` low and
@@ -446,14 +503,15 @@ The register port runs on ``reg_clk`` at 100 MHz, asynchronous to
 ``clk``. An access is a four-phase handshake. The master holds
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` with ``reg_req`` until
 ``reg_ack`` rises, and ``reg_rdata`` is valid while ``reg_ack`` is high.
-With ``clk`` at 850 MHz, ``reg_ack`` rises by the fourth rising edge of
-``reg_clk`` after the edge on which ``reg_req`` rises, with the exceptions
-after a reset that the interface document gives (section "Register
+With ``clk`` at either grade, ``reg_ack`` rises by the fourth rising edge
+of ``reg_clk`` after the edge on which ``reg_req`` rises, with the
+exceptions after a reset that the interface document gives (section "Register
 access"). The ports have 4,000 ps of
 the 10 ns period outside, counted from the mean ``reg_clk`` arrival. Inside,
 every crossing to and from ``clk`` is a synchronised request or
 acknowledge, or a word held still while its request is synchronised, and
-each such path is bounded to 1,176 ps. The register map is in the
+each such path is bounded to one ``clk`` period, 1,000 ps at 1 GHz and
+1,176 ps at 850 MHz. The register map is in the
 interface document, section "Registers".
 
 Scan
@@ -470,7 +528,8 @@ first stage of a synchroniser.
 Item                        Value
 ==========================  ======================================
 Shift                       ``scan_en`` at 1, both clocks at 10 ns
-                            (100 MHz), mode ``shift``
+                            (100 MHz), mode ``shift``, in both
+                            grades
 Port budget                 4,000 ps in and out
 Clock gates                 test enable on ``scan_en``
 Flat shift setup, SS        +3,561.9 ps (run 13)
@@ -484,23 +543,27 @@ Shift cycles a pattern      4,137, which is 41.4 us at 100 MHz (4,133
                             in release 1.1, 6,816 in release 1.0)
 ==========================  ======================================
 
+The figures in the table are release 1.3's. Release 1.5 adds two
+registers to each slice's scanner (the early flow compares of scan stage
+1), and run 15 gives its chain lengths and shift slacks.
+
 A pattern shifts for as many cycles as the longest chain holds flops, and
 the next pattern's load overlaps the last one's unload. The chains of
 ``clk`` differ by one flop at most. Chain 16 is short because the
 ``reg_clk`` domain holds only the register port's 87 flops, and no chain
 mixes clocks.
 
-Capture runs with ``scan_en`` at 0, which mode ``func`` times at the full
-clock rate. Every clock gate passes the clock while ``scan_en`` is high,
-so the chains shift through the gated flip-flops. Mode ``shift`` holds
-the scan flip-flops' SE pins at 1 rather than the ``scan_en`` port, since
-a timer passes no clock through a gate whose test enable is held at 1,
-and gives ``scan_en`` the scan ports' 4,000 ps budget on ``clk``, so its
-paths into the gates and the slices are timed in that mode. It should
-still change only with the clocks stopped. While ``scan_en`` is high the
-register files are written wherever the shifted state points their
-enables, so both resets must follow each return from shift before
-traffic (see Resets).
+Capture runs with ``scan_en`` at 0, which mode ``func`` times at the
+grade's full clock rate. Every clock gate passes the clock while
+``scan_en`` is high, so the chains shift through the gated flip-flops.
+Mode ``shift`` holds the scan flip-flops' SE pins at 1 rather than the
+``scan_en`` port, since a timer passes no clock through a gate whose test
+enable is held at 1, and gives ``scan_en`` the scan ports' 4,000 ps budget
+on ``clk``, so its paths into the gates and the slices are timed in that
+mode. It should still change only with the clocks stopped. While
+``scan_en`` is high the register files are written wherever the shifted
+state points their enables, so both resets must follow each return from
+shift before traffic (see Resets).
 
 The chip times shift with the top's shift views
 (``spray_top_shift_slow.lib`` and so on). They hold ``scan_en`` at 1 and
@@ -548,7 +611,8 @@ stage, the path updater and the scanner. At the top they stand in the
 spine, closer around the register block and the return merge. No logic
 cell is more than 17.5 um from a group in the slice or 34.3 um at the
 top, and no cell of those units more than 13.4 um or 25.5 um (release
-1.3, ``reports/spares.txt`` of each level's build).
+1.3, ``reports/spares.txt`` of each level's build). Run 15 gives the
+same figures for release 1.5's layouts.
 
 ==============================  ==========================================
 Item                            Value
@@ -641,34 +705,43 @@ within the 3% of the block. The drop is static and the power leaves out
 glitches. The current on each rail is the block's power over the supply,
 and the segment currents come from the sign-off's static analysis.
 
+The table gives release 1.3's figures at 850 MHz. Release 1.5 is judged
+for power in each grade at its own period, both against the goals of
+59.0 mW a slice and 490 mW for the block, and run 15 gives its power,
+currents and drop for each grade.
+
 What the power figure counts. The sign-off's power check runs the bench's
 workload on the routed netlists with their parasitics, at the typical
-corner and the signed-off period, and takes each cell's internal,
-switching and leakage power from its typical Liberty. Glitches are left
-out, since the activity comes from a run without cell delays. Each
-register file counts twice. Its model charges a fixed internal energy to
-every rising and falling edge of ``rclk`` and ``wclk``, with no condition
-on ``ren_in`` or ``wen_in``, so an edge that neither reads nor writes costs
-as much as one that does. On top of that the slice's limits add 3.0 mW to
-each instance, whatever it does. Since release 1.2 each port's clock is
-gated by its accesses, and most of the saving of that release comes from
-edges that the model charged although nothing was read or written. A real
-register file spends less on an idle edge than this model, and may spend
-differently on reads and writes, so both the figure and its saving are
-estimates of this kind. The 3.0 mW a macro (24 mW a slice, 192 mW for the
-block) is an assumption of the limits and does not move with activity.
+corner and the period of the configuration's grade, and takes each cell's
+internal, switching and leakage power from its typical Liberty. Glitches
+are left out, since the activity comes from a run without cell delays.
+Each register file counts twice. Its model charges a fixed internal energy
+to every rising and falling edge of ``rclk`` and ``wclk``, with no
+condition on ``ren_in`` or ``wen_in``, so an edge that neither reads nor
+writes costs as much as one that does. On top of that the slice's limits
+add 3.0 mW to each instance, whatever it does. Since release 1.2 each
+port's clock is gated by its accesses, and most of the saving of that
+release comes from edges that the model charged although nothing was read
+or written. A real register file spends less on an idle edge than this
+model, and may spend differently on reads and writes, so both the figure
+and its saving are estimates of this kind. The 3.0 mW a macro (24 mW a
+slice, 192 mW for the block) is an assumption of the limits and does not
+move with activity.
 
 Decision latency
 ----------------
 
 A transmit request on an idle controller leaves as a decision exactly 9
-``clk`` cycles after it is accepted (10.6 ns), against the limit of 12
-cycles (bench run ``latency``, which fails on any other count). The spare three
-cycles are kept for repeater stages. By the pipeline of the specification, a
-retransmit request on an idle controller is valid 12 cycles after its
-acknowledgment is accepted, and it has no limit of its own. With
-requests spread evenly over the flows, the block sustained 3.917 events
-a cycle (run 13, target 3.6), as in releases 1.0 to 1.2.
+``clk`` cycles after it is accepted, 9 ns at 1 GHz and 10.6 ns at
+850 MHz, against the limit of 12 cycles (bench run ``latency``, which
+fails on any other count). The spare three cycles are kept for repeater
+stages. By the pipeline of the specification, a retransmit request on
+an idle controller is valid 12 cycles after its acknowledgment is
+accepted (12 ns at 1 GHz, 14.1 ns at 850 MHz), and it has no limit of its
+own. With requests spread evenly over the flows, the block sustained
+3.917 events a cycle (run 13, target 3.6), as in releases 1.0 to 1.2.
+Release 1.5 keeps the cycles of every stage, so these counts and the
+3.917 events a cycle hold in both grades.
 
 Usage rules
 -----------
@@ -705,15 +778,21 @@ Metal-only changes
 ------------------
 
 A change of function after release is made in the metal layers of the
-released layout, with the spare cells that release 1.3 places at both
-levels (``spare_*``, their inputs held by the tie cells ``spare_*tie*``).
-Every cell keeps its place, fill included, no cell is added or removed,
+released layout, with the spare cells that releases 1.3 to 1.5 place
+at both levels (``spare_*``, their inputs held by the tie cells
+``spare_*tie*``). Every cell keeps its place, fill included, no cell is added or removed,
 and only the nets whose connections change are routed again. The wires of
 every other net, clock nets included, stay exactly as released, so the
 change reaches only the layers on which those few nets run, before or
 after it. The released RTL
 and flow scripts are not edited, so ``make`` still rebuilds the released
 databases, and the change is a script on the final layout of a level.
+
+The one change made so far, ``eco/trimmed_cut`` of release 1.4, is part
+of release 1.5's RTL. Its folder, its sign-off configurations and the
+release 1.3 checksums stay as the record of 1.4 at commit 435cc4b, where
+its patch applies, and ``make eco-change`` still takes release 1.3's
+layouts as its base.
 
 Each change has a folder of its own under ``eco/``, with a change list
 for each level that it touches (``spray_slice.changes``,
@@ -855,6 +934,67 @@ level, passed the same checks with ``nets_rerouted = 2``, and with
 still changed where one of the nets lost its released M5 wires (run 10's
 layouts).
 
+Release 1.5 against release 1.4
+-------------------------------
+
+Release 1.5 builds release 1.4's function from the RTL and adds the
+1 GHz grade on one netlist and one pair of layouts. For the chip team
+the ports, the pin edges and layers, the modes, the register map and the
+cycles stay as they were, and the budgets and files below change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - Item
+     - Release 1.4 (commit 435cc4b, run 14)
+     - Release 1.5 (run 15)
+   * - Function and ``ID``
+     - Release 1.3's RTL with ``eco/trimmed_cut`` made in metal,
+       0x5350_0602
+     - The same function in the RTL and the bench, 0x5350_0602
+   * - Core clock
+     - 850 MHz (1,176 ps)
+     - 1 GHz (1,000 ps) and 850 MHz (1,176 ps)
+   * - Layouts
+     - Release 1.3's, with the change's nets routed again
+     - Built anew, the flow closing the 1 GHz constraints
+   * - Top port budgets, ``ack*`` / ``txreq*`` / ``dec*`` and ``rtx*``
+     - 470 / 530 / 590 ps
+     - 400 / 451 / 502 ps at 1 GHz, 470 / 530 / 590 ps at 850 MHz and
+       in mode ``shift``
+   * - Slice budgets, top's share before an input / after an output
+     - 70% / 80%
+     - 70% / 76.5% at 1 GHz, 70% / 80% at 850 MHz
+   * - Changes of timing in the RTL
+     - None
+     - The scanner's stage 1 flow compares registered a cycle early, and
+       the update source's limit compares made for both choices of the
+       new floor
+   * - Project SDCs
+     - ``func`` and ``shift`` for each level
+     - ``func`` of each grade and one ``shift`` for each level
+   * - Sign-off configurations
+     - The change's two
+     - ``spray_slice_1ghz``, ``spray_top_1ghz``, ``spray_slice`` and
+       ``spray_top``, each with the locked limits file of its name
+   * - Standalone SDC modes in the hand-off
+     - ``func``, ``shift``
+     - ``func``, ``func_1ghz``, ``shift``
+   * - Port traces of the bench's twelve runs
+     - Differ from release 1.0's in the four runs where the change acts
+     - Equal to release 1.4's (435cc4b with its patch) in all twelve
+
+``make signoff`` builds both levels once and runs ``spray_slice_1ghz``,
+``spray_top_1ghz``, ``spray_slice`` and ``spray_top`` whole with the
+release bars on the same layouts, then the own checks. Each top
+configuration names the slice report of its own grade, so the top's
+power and levels checks read the slice run of the same grade. ``make
+handoff`` writes a standalone SDC for each grade, checks each against
+the project's, and runs flat timing and clock insertion for both grades.
+Run 15 holds the figures of release 1.5 that the table of the next
+section gives for earlier releases.
+
 Release 1.3 against earlier releases
 ------------------------------------
 
@@ -891,8 +1031,20 @@ Shift cycles a pattern              6,816            4,133            4,137     
 Not checked
 -----------
 
-The sign-off and the checks of run 13 leave these open.
+The sign-off and the checks leave these open. Figures in this list are
+release 1.3's (run 13), and run 15 gives release 1.5's.
 
+* The locked bench fails run ``resets`` at a 1.000 ns clock, on release
+  1.4's RTL as on 1.5's, because it takes a request of its own traffic
+  after the core reset has written off the flow (*Design review*,
+  section "Review of release 1.5"). ``tb/pending`` lists that run for the
+  1 GHz configurations with the checks that depend on it, among them
+  coverage and mutants. The release bars allow no open item, so the 1 GHz
+  configurations cannot pass them whole while these rows stand. The
+  coverage and mutant bars are measured with the 850 MHz configurations
+  on the same RTL and bench meanwhile.
+* The flow closes only the 1 GHz constraints. The 850 MHz grade is
+  judged on the same layouts, and nothing in the flow is tuned for it.
 * The drc runs the kit deck on a fifth of the windows in each draw. Run 13
   ran the release's draw and two further seeds, all clean, which cover 543
   of the top's 1,443 windows and 74 of the slice's 153. LVS traces metal
@@ -914,7 +1066,8 @@ The sign-off and the checks of run 13 leave these open.
   shift views to 1 ps and the func views to no tolerance. The top's
   abstract was read back but not routed against.
 * The standalone SDCs keep the constraints' Tcl variables and
-  ``delete_from_list``, so they are written for OpenSTA.
+  ``delete_from_list``, so they are written for the project's open
+  static timer.
 * With four events of one flow in a row the RTL sustains 3.45 events a
   cycle. The 3.6 target holds for flows spread evenly.
 * The cursor and limit rules rely on usage rule 4 (PSNs within 2,048 of

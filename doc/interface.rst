@@ -14,7 +14,8 @@ Ports
 =================  =====  ===========  =========================================
 Port               Width  Direction    Notes
 =================  =====  ===========  =========================================
-``clk``            1      in           Core clock, 850 MHz
+``clk``            1      in           Core clock, 1 GHz or 850 MHz by
+                                       speed grade
 ``rst_n``          1      in           Core reset, active low, asynchronous
                                        to ``clk``
 ``reg_clk``        1      in           Register clock, 100 MHz, asynchronous to
@@ -48,21 +49,27 @@ Port               Width  Direction    Notes
 ``scan_out``       17     out          Scan chain outputs
 =================  =====  ===========  =========================================
 
-Timing at the ports, as budgets of the outside logic from the clock's mean
-arrival at the port registers:
+The block comes in two speed grades, 1 GHz (``clk`` at 1.000 ns) and
+850 MHz (1.176 ns), which behave the same cycle for cycle. Timing at the
+ports is given as budgets of the outside logic, in and out, from the
+clock's mean arrival at the port registers:
 
-=================================  ========  ==============================
-Ports                              Clock     Outside delay, in and out
-=================================  ========  ==============================
-``ack*``                           ``clk``   470 ps
-``txreq*``                         ``clk``   530 ps
-``dec*``, ``rtx*``                 ``clk``   590 ps
-``reg_*``                          reg_clk   4 ns
-``scan_in``, ``scan_out``          10 ns     4 ns (shift mode)
-=================================  ========  ==============================
+=========================  ========  ==============  ==============
+Ports                      Clock     1 GHz           850 MHz
+=========================  ========  ==============  ==============
+``ack*``                   ``clk``   400 ps          470 ps
+``txreq*``                 ``clk``   451 ps          530 ps
+``dec*``, ``rtx*``         ``clk``   502 ps          590 ps
+``reg_*``                  reg_clk   4 ns            4 ns
+``scan_in``, ``scan_out``  10 ns     4 ns (shift)    4 ns (shift)
+=========================  ========  ==============  ==============
 
-The budget of an interface applies in both directions, so the ``ready`` of
-a request port has the same budget as its data.
+At 1 GHz each request and result port keeps its share of the 850 MHz
+period, rounded up to the picosecond. For example, 470 ps of 1,176 ps is
+399.7 ps of 1,000 ps, which gives 400 ps. In shift mode, where both clocks
+run at 10 ns, the request and result ports keep the 850 MHz budgets in
+both grades. The budget of an interface applies in both directions, so
+the ``ready`` of a request port has the same budget as its data.
 
 Request and result handshake
 ----------------------------
@@ -205,7 +212,8 @@ Address   Name             Access  Reset        Fields
 ========  ===============  ======  ===========  ==========================================
 0x0000    ID               RO      0x5350_0602  [31:16] 0x5350, [15:8] ``PATHS``, [7:0]
                                                 version: 1 in releases 1.0 to 1.3
-                                                (0x5350_0601), 2 from release 1.4
+                                                (0x5350_0601), 2 in releases 1.4
+                                                and 1.5
 0x0004    STATUS           RO      0            [0] every slice has finished its
                                                 initialisation
 0x0010    WEIGHT           RW      0x0100_0800  [11:0] ``weight_init``, [27:16]
@@ -231,6 +239,10 @@ Address   Name             Access  Reset        Fields
 0x0060    CONGESTED_COUNT  RO/C    0            Decisions sent with ``congested`` set
 ========  ===============  ======  ===========  ==========================================
 
+The version in ``ID`` follows the function, so a release that changes no
+function keeps it. Release 1.5 has the function of release 1.4 and reads
+0x5350_0602 in both speed grades.
+
 The counters count transfers at the ports, wrap at 2^32, and are cleared by
 a write of any value (RO/C). A transfer in the cycle of the clear may or
 may not be counted.
@@ -245,8 +257,8 @@ when the access is done, with the read data on ``reg_rdata``. The master
 then lowers ``reg_req``, and the controller lowers ``reg_ack``. A new access
 may start once ``reg_ack`` is low.
 
-An access crosses two synchronisers each way. With ``clk`` at 850 MHz and
-``reg_clk`` at 100 MHz, ``reg_ack`` rises by the fourth rising edge of
+An access crosses two synchronisers each way. With ``reg_clk`` at 100 MHz
+and ``clk`` at either grade, ``reg_ack`` rises by the fourth rising edge of
 ``reg_clk`` after the edge on which ``reg_req`` rises. In the first four
 ``reg_clk`` cycles after ``reg_rst_n`` rises an access can take one cycle
 more. An access that arrives during a core reset waits for it, and

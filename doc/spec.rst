@@ -29,8 +29,8 @@ Item               Name               Notes
 Top level          ``spray_top``      Ingress, dispatch, return merge, registers
 Partition          ``spray_slice``    Hardened once, placed as ``u_slice0`` to
                                       ``u_slice7``
-Core clock         ``clk``            1.176 ns (850 MHz) in ``func``, 10 ns in
-                                      ``shift``
+Core clock         ``clk``            1.000 ns (1 GHz) or 1.176 ns (850 MHz)
+                                      in ``func``, 10 ns in ``shift``
 Register clock     ``reg_clk``        10 ns, asynchronous to ``clk``
 Core reset         ``rst_n``          Asynchronous assertion, synchronised to
                                       ``clk``, used as a synchronous reset
@@ -38,6 +38,10 @@ Register reset     ``reg_rst_n``      The same for ``reg_clk``
 Modes              ``func``,          ``shift`` holds ``scan_en`` at 1 and runs both
                    ``shift``          clocks at 100 MHz
 =================  =================  ===============================================
+
+From release 1.5 the block comes in two speed grades, 1 GHz and 850 MHz,
+built as one netlist and one pair of layouts. Only the constraints differ
+between them, and every cycle count in this document holds for both.
 
 ASAP7 scan flip-flops have no asynchronous reset, so every register is
 reset synchronously behind its domain's two-stage reset synchroniser.
@@ -420,8 +424,9 @@ when the cut leaves it below the floor (the drain rule below, reroute
 included). The rate is cut once. An ``ecn`` mark or a rise alone still
 changes no weight under flow-wide congestion, and a clean acknowledgment
 raises nothing. Releases 1.0 to 1.3 change no weight under flow-wide
-congestion. The ``congested`` flag of a decision follows the same rule as
-in 1.3, on the new weights, so a trimmed cut that drains a risen path can
+congestion, and release 1.5 has the rule in its RTL rather than in metal.
+The ``congested`` flag of a decision follows the same rule as in 1.3, on
+the new weights, so a trimmed cut that drains a risen path can
 clear ``congested`` on the flow's next decisions and end flow-wide
 congestion for its next acknowledgments.
 
@@ -515,6 +520,24 @@ makes up for each:
 * An acknowledgment that requests no hole (stale, trimmed, or none found)
   writes the later of its own scan start and the cursor that the same-flow
   acknowledgment one ahead has written, so the cursor never moves back.
+
+The two flow compares of scan stage 1 (same flow one ahead, same flow two
+ahead) select the cursor that the hole search starts from, so they lie
+ahead of the search in the same cycle. From release 1.5 they are made a
+cycle early on the address that enters stage 1 next, which is the update
+stage's address (the scanner's input ``s0_addr``), and registered. That
+address is compared with the one in stage 1 and the one in stage 2,
+which are one and two ahead of it once it has moved in. Two assertions
+check in every bench run that the registered compares equal the address
+compares they replace, so only the timing changes.
+
+The limit rule measures the reorder point (``P - reorder_threshold``) and
+the old ``limit`` from the new ``floor``, which is either the old
+``floor`` or ``cum_psn``. In release 1.5 the update source makes both
+sets of compares at once and picks one with ``cum_later``, the choice of
+the new floor, so the compares no longer wait for the floor's
+subtraction. A SAT miter on the module proved the new logic equal to
+release 1.4's.
 
 Reset and open
 ~~~~~~~~~~~~~~
@@ -904,7 +927,8 @@ Farthest focus cell, at the finish    13.4 um         25.5 um
 
 The figures are those of ``reports/spares.txt`` in the build of release
 1.3 (run 13). The outlines are those of release 1.2, and the spares
-count in the cell figures and the utilisation of every stage.
+count in the cell figures and the utilisation of every stage. Release
+1.5 places its groups on new layouts, and run 15 gives its figures.
 
 Timing closes at both levels. The placement around the locked groups
 differs from that of release 1.2 throughout, and the worst paths were not
@@ -963,15 +987,24 @@ Sizes and margins
 -----------------
 
 The figures below come from the runs named with them (see ``runs/``).
-This specification describes release 1.3 (commit 7c2de92, run 13),
-which adds the spare cells to both levels and builds the top's tree and
+This specification describes release 1.5 (run 15). It builds the
+function of release 1.4 from the RTL, with the two timing changes of the
+scanner and the update source described under Bitmap and scanner, and
+offers it in two speed grades from one netlist and one pair of layouts.
+The flow closes the 1 GHz constraints, and the 850 MHz constraints are
+judged on the same layouts. The layouts are built anew, so release 1.5's
+cell counts, outlines, slacks and power are those of run 15. Release 1.4
+(commit 435cc4b, run 14) is release 1.3 with one change of function made
+in metal only (see Path updater). Release 1.3 (commit 7c2de92, run 13)
+adds the spare cells to both levels and builds the top's tree and
 hold repair as described under Hold at the merge FIFO rows, with the RTL
 of release 1.2. Release 1.2 (commit a713936, run 10) gates the register
 files' clocks by their accesses and the idle flip-flops of both levels.
 Release 1.1 (commit eb6ecff, run 09) moved the flow state into a register
 file and cut the slice queue. Release 1.0 (commit 02d7744, run 08) had the
-flow state in flip-flops and a queue of 20 events. All four behave the
-same at the ports.
+flow state in flip-flops and a queue of 20 events. Releases 1.0 to 1.3
+behave the same at the ports. Release 1.5 behaves as 1.4: the port
+traces of the bench's twelve runs equal release 1.4's line for line.
 
 Cells. The plan estimated 24,000 cells a slice and 16,000 at the top.
 Trial synthesis of release 1.0 (run 01) gave 37,940 a slice at
@@ -1024,7 +1057,7 @@ against 371.5 by 391.0 um in release 1.1 and 419.9 by 436.3 um in release
 
 Latency. A transmit request on an idle controller is decided in 9
 cycles, against the limit of 12 (table above), which leaves three cycles
-for repeater stages.
+for repeater stages. That is 9 ns at 1 GHz and 10.6 ns at 850 MHz.
 
 Clock insertion. The 595 ps from ``clk`` to any clock pin are split as at
 most 300 ps to a slice's clock pin and at most 220 ps inside the slice,
@@ -1045,6 +1078,17 @@ its outputs (flat timing of run 10, against 707.0 and 143.2 ps in run 09),
 so the shares stay at 70% and 80%, with 114 ps left on the input side and
 118 ps on the output side. In release 1.3 the figures are 679.1 ps
 (57.7%) and 120.2 ps (10.2%) (run 13).
+
+The 1 GHz grade of release 1.5 keeps 70% before a slice input (700 ps)
+and gives the top 76.5% after a slice output (765 ps). In flat timing of
+the 1 GHz trial build the top took at most 627.5 ps (62.8%) before a
+slice input, which leaves 72.5 ps of the share, and about 665 ps after a
+slice output, which leaves about 100 ps. With 765 ps the slice keeps the
+235 ps after its outputs that the 850 MHz grade gives it (235 ps of
+1,000 ps against 235.2 ps of 1,176 ps), so the two grades cannot part on a
+slice output path. The slice's side of an input is 300 ps at 1 GHz and
+352.8 ps at 850 MHz. Flat timing of the assembled die checks both grades
+(``make flat-timing``).
 
 IR drop. The 3% limit is split as 2.3% for the top's mesh, which carries
 the whole die's current from the bumps, and 0.7% inside a slice.
