@@ -6,23 +6,44 @@ It holds 1,024 flows in eight identical slices (`spray_slice`) around a
 crossbar in the top (`spray_top`), sprays each flow over six paths, cuts a
 path's weight on marks and RTT rises, cuts the flow's rate when most paths
 rise, and requests retransmissions from a 256-packet window of
-acknowledgment bits. It is built in ASAP7 at 850 MHz, from RTL to GDS.
+acknowledgment bits. It is built in ASAP7 at 1 GHz and 850 MHz, from RTL to GDS.
 
-<img src="runs/pictures/13_top.png" width="300" alt="spray_top layout: eight slices in two banks along the spine">
+<img src="runs/pictures/15_top.png" width="300" alt="spray_top layout: eight slices in two banks along the spine, with its worst 1 GHz setup path">
 
-**This tree, after release 1.4.** The change of release 1.4 is folded
-into the RTL and the bench (`eco/trimmed_cut/rtl.patch` applied to `rtl/`
-and `tb/`, so that `tb/` equals the specification's locked bench of 1.4),
-and `ID` keeps version 2 (`0x5350_0602`). `make signoff`, `make handoff`,
-`make port-trace` and CI build and judge this tree's RTL with
-`signoff/spray_slice.toml` and `signoff/spray_top.toml` at 850 MHz; the
-port traces take release 1.4 (commit 435cc4b with its patch applied) as
-their reference. Each earlier release builds and signs off from its own
-commit, and its sign-off compares with the locked bench of its own day:
-1.4 with `make signoff` at 435cc4b, 1.3 at 7c2de92, 1.2 at a713936, 1.1 at
-eb6ecff, 1.0 at 02d7744. `eco/trimmed_cut` and `eco/release_1_3.sha256`
-stay as the record of 1.4; its change configurations are left at 435cc4b,
-since the change's patch no longer applies to this tree's sources.
+**Release 1.5 (run 15).** Release 1.5 takes release 1.4's change of
+function into the RTL and the bench and closes the block at two speed
+grades from one netlist and one pair of layouts: 1 GHz (`clk` 1.000 ns)
+and 850 MHz (1.176 ns), both at SS 0.63 V 100 C with 5% OCV and 35 ps
+uncertainty. `tb/` equals the specification's locked bench of 1.4, `ID`
+keeps version 2 (`0x5350_0602`), and the port traces of the bench's twelve
+runs equal release 1.4's line for line (`make port-trace`, reference
+435cc4b with `eco/trimmed_cut/rtl.patch`). The flow closes the 1 GHz
+constraints (`constraints/spray_*_1ghz.func.sdc`), and
+`signoff/spray_slice_1ghz.toml` and `signoff/spray_top_1ghz.toml` judge
+that grade, `signoff/spray_slice.toml` and `signoff/spray_top.toml` the
+850 MHz one. Two RTL changes shorten the slice's scanner and update paths
+without changing a cycle, and the slice's 1 GHz output budget keeps the
+235 ps that the 850 MHz grade gives it (run 15).
+
+The 1 GHz grade is not signed off. The locked bench fails its run `resets`
+at a 1.000 ns clock on release 1.4's RTL as on 1.5's (a request left on a
+port through the core reset breaks the bench's own usage rule 2), so both
+1 GHz configurations end `SIGNOFF OPEN` with only that run and the checks
+that need it open (`tb/pending`), and under the release bars an open item
+fails. Every other check of both levels passes at 1 GHz: setup +46.3 ps in
+the slice and +118.3 ps at the top, flat +42.8 ps, hold +9.8, +6.6 and
++7.0 ps, power 47.16 mW a slice and 385.8 mW for the block.
+`tests/proposed/bench_reset_withdraws_traffic.patch` is the proposed
+bench change, with which the twelve runs pass at both periods. The
+850 MHz grade's release runs are recorded in run 15.
+
+Each release builds and signs off from its own commit, and its sign-off
+compares with the locked bench of its own day: 1.4 with `make signoff` at
+435cc4b, 1.3 at 7c2de92, 1.2 at a713936, 1.1 at eb6ecff, 1.0 at 02d7744.
+`eco/trimmed_cut` and `eco/release_1_3.sha256` stay as the record of 1.4,
+whose change configurations are left at 435cc4b, since the change's patch
+no longer applies to this tree's sources. `eco/release_1_5.sha256` holds
+the checksums of 1.5's final DEFs and GDS for later changes.
 
 **Release 1.4, commit 435cc4b.** Release 1.4 is release 1.3 with one
 change of function made in the metal and via layers alone with spare
@@ -74,6 +95,34 @@ from their commits. What the checks leave out, and the weaknesses found,
 are listed below.
 
 ## Targets and results
+
+Release 1.5 against 1.4 (run 15; 1.5's layouts built at 58029a4, and
+the sign-off figures from whole runs there). "Flat" means both levels
+with extracted parasitics, all eight slices in place.
+
+| Target | Limit | 1.4 (run 14, 850 MHz) | 1.5 at 1 GHz | 1.5 at 850 MHz |
+|---|---|---|---|---|
+| Setup at SS, sign-off | 0 ps | slice +17.1, top +164.8 ps | slice +46.3, top +118.3 ps | slice @SLICE850@, top @TOP850@ ps |
+| Setup at SS, flat | 0 ps | +5.7 ps | +42.8 ps | +218.8 ps |
+| Hold at FF (and SS), sign-off | 0 ps | slice +9.5, top +7.0 ps | slice +9.8, top +6.6 ps | the same netlist and hold |
+| Hold, flat, SS / FF | 0 ps | +8.6 / +8.5 ps | +7.0 / +7.3 ps | +7.0 / +7.3 ps |
+| Clock insertion, flat, SS / TT / FF | 595 ps | 350.6 / 276.7 / 243.9 ps | 360.0 / 284.2 / 249.5 ps | the same |
+| Clock skew, flat, SS / TT / FF | 100 ps | 32.6 / 28.6 / 35.7 ps | 33.0 / 31.9 / 39.5 ps | the same |
+| Workload power, slice / block | 59.0 / 490 mW | 43.63 / 356.18 mW | 47.16 / 385.8 mW | 44.05 / @BLOCK850@ mW |
+| SLVT share, slice / top / flat | 25% | 7.6 / 4.5 / 7.3% | 15.9 / 5.9 / 15.0% | one netlist |
+| Static IR drop, slice / top | 0.7 / 2.3% | 0.491 / 0.561% | 0.607 / 0.617% | lower with the power |
+| Outline, slice / top | 17,700 / 184,100 um2 | 12,978 / 139,397 um2 | 13,311 / 143,644 um2 (slice 81.49 by 163.35 um, top 371.5 by 386.6 um) | one layout |
+| Slice utilisation, routed | 54% (plan) | 57.0% | 57.0% | one layout |
+| Top port budgets (ack, txreq, dec and rtx) | specification | 470, 530, 590 ps | 400, 451, 502 ps | 470, 530, 590 ps |
+| Slice budgets outside, before inputs / after outputs | top's share | 70 / 80% | 70 / 76.5% (top uses at most 62.0% before inputs; slice 12.2% before outputs, flat) | 70 / 80% |
+| Cells placed, flat | about 208,000 | 280,861 | 296,312 | one netlist |
+| Hold and delay cells at the top | 2,092 | 1,424 (928 and 496) | 1,063 (841 hold, 222 lane delay) | one netlist |
+| Spare cells, focus units and their logic within | slice 9, top 18 um (plan) | registers only: 13.4 / 25.5 um | logic included: 14.3 / 21.5 um (held to 17 / 24 um) | one layout |
+| Mutants, all / control | 85% / 70% | slice 29/30, 17/20; top 27/30, 18/20 | not run (bench run `resets` open) | slice 28/30, 16/20; top 27/30, 18/20 |
+| Line and branch coverage | 90% | 100% / 99.0% | not run (bench run `resets` open) | 100% / 99.0% at both levels |
+| Bench runs | 12 pass | 12 pass | 11 pass, `resets` fails (locked bench) | 12 pass |
+| Port traces against release 1.4 | equal | (reference) | 12 of 12 equal | one RTL |
+| CI (`bash .ci/run`), idle machine | about 20 minutes | not run | @CI@ | |
 
 Release 1.4 against 1.3 (run 14, `make signoff` at 435cc4b): slice setup
 at SS +17.1 ps (1.3: +56.3 ps), flat func setup at SS +5.7 ps (1.3:
@@ -138,20 +187,36 @@ fails a check.
 
 ## Not checked, and weaknesses
 
-* Release 1.4: the slice's setup margin falls from +56.3 to +17.1 ps
-  (flat +45.0 to +5.7 ps), since the nearest spare groups lie about
-  12.5 um from the flow-wide logic and the metal-only mode repairs
-  nothing; the committed structure was the best of those tried (run 14).
-* Release 1.4: CI with the change's function lanes was not run in run
-  14's session, so no CI time is given for 1.4 and the lanes are
-  unproven on this release. `make handoff` passed whole on the changed
-  layouts with the change package (run 14). A table
-  of each changed path's slack after the change was not written; only the
-  worst (+17.1 ps at sign-off) and the 1.3 slacks of the rewired gates
-  are recorded.
-* Release 1.4: the drc seeds at the slice were chosen by looking at the
-  windows each draw writes at its start (run 14); every window a changed
-  net crosses was drawn and clean at both levels.
+* Release 1.5: the 1 GHz grade is not signed off. The locked bench fails
+  run `resets` at 1.000 ns (on 1.4's RTL too), which leaves the 1 GHz
+  bench, coverage, mutant and gate-level checks open and the top's levels
+  check with them (`tb/pending`); under the release bars the 1 GHz
+  configurations fail. The proposed bench change is in `tests/proposed/`.
+  The coverage and mutant bars are measured at 850 MHz on the same RTL.
+* Release 1.5: seven mutant survivors are real faults that the locked
+  runs miss (slice 6, 104 and 106; top 7, 10, 93 and 99); the
+  proposed runs that catch them are in
+  `tests/proposed/bench_survivor_cases.patch` and listed in `tb/pending`.
+  Four more are argued invisible at the ports, not proved (run 15).
+* Release 1.5: the spare groups hold the likeliest units' logic within 17
+  um in the slice and 24 um at the top, not the planned 9 and 18 um, which
+  took 84 and 40 groups (2.8% and 1.7% of the cells) and still lost cells
+  to timing-driven placement. The trial metal-only change passed `frozen`
+  in the slice; at the top its router left three end-of-line markers on
+  M2 at the spare inverter's pins, so it stopped (run 15).
+* Release 1.5: the slice's SLVT share is 15.9% (1.3: 7.6%), within the
+  25% limit; the 1 GHz period needs the faster cells on the scanner,
+  update and bypass cones. Flat clock skew at FF rose from 35.7 to 39.5
+  ps, and the slice's IR drop at 1 GHz is 0.607% of its 0.7% share.
+* Release 1.5: the `make signoff` run in the clean clone at 58029a4 was
+  given `--release --record`, which the command refuses; its own checks
+  passed, and the sign-off runs were made again, the 1 GHz ones whole with
+  `--record` and the 850 MHz ones whole with `--release` (run 15). The
+  1 GHz configurations were not run under the release bars, which their
+  open items fail by construction.
+* Release 1.4: no CI time was recorded (run 14).
+* The drc runs the kit's deck on a fifth of the windows in each draw; run
+  15 ran the release draw at both levels and no further seed.
 
 * Power is an estimate of a particular kind. The register file's model
   charges a fixed energy to every edge of its clock pins, with no
@@ -178,11 +243,8 @@ fails a check.
   flat skew at SS is 32.6 ps, near 1.1's 33.5 ps, but at FF it rose from
   33.3 to 35.7 ps, since the top's tree is balanced at SS and its
   flip-flops run ahead of the slices' at FF.
-* Spare cells: the groups meet the reach over every row (17.5 of 20 um in
-  the slice, 34.3 of 40 um at the top), but the cells of the units where a
-  change is likeliest end up to 13.4 and 25.5 um from a group, beyond the
-  9 and 18 um asked for them at placement (specification, Spare cells).
-  The spare flops are held by their `LOCKED` placement and the flow's own
+* Spare cells: the groups meet the reach over every row (16.2 of 20 um in
+  the slice, 30.6 of 40 um at the top, run 15). The spare flops are held by their `LOCKED` placement and the flow's own
   count, not by `dont_touch`, which would stop the tree builder. Their
   clock pins are tied low, so a change that uses one adds a clock wire
   from a leaf net and must check that leaf's skew.
@@ -315,20 +377,22 @@ and how a change is judged are described in the integration notes
 `eco/example` holds a function-neutral example for each level.
 
 `make finish-top` builds both levels from RTL to GDS, with the slice's
-views, in about 4 minutes on 4 threads (run 13). `make signoff` is the
+views, in about 8 minutes on 8 threads (run 15). `make signoff` is the
 release run: it builds both levels, runs the sign-off command whole with
-its release bars on the slice (`-j 8`) and then on the top (`-j 12`),
-then the own checks. A release compares its figures with
-`runs/signoff.csv`, which a run with `--record` renews. In run 13 the
-whole target took 59 minutes, 13 of them in the slice's run and 25 in
-the top's (at `-j 11`), beside the drc draws of further seeds and the
-hand-off. `make eco-rtl` came in commit 46a77a7, after the release
-commit, and changes nothing that the release builds.
+its release bars on `spray_slice_1ghz`, `spray_top_1ghz`, `spray_slice`
+and `spray_top` (slice `-j 8`, top `-j 12`), each even when one before it
+fails, then the own checks, and fails if any of them did. A release
+compares its figures with `runs/signoff.csv`, which a run of its own with
+`--record` renews. In run 15 a whole slice run took about 30 minutes and
+a whole top run about 55, most of it in the top's drc, and the own
+checks about 50 minutes. `make path-pictures` draws each level's worst 1 GHz
+setup path over its layout.
 
 `make handoff` fills `build/handoff/` from the final layouts of both
 levels: the GDS, netlists, parasitics, abstracts and Liberty (slow,
 typical and fast, and for the top also of mode `shift`) of both levels,
-the project SDCs, a standalone SDC for each level, mode and corner with
+the project SDCs of both grades, a standalone SDC for each level, mode
+(`func`, `func_1ghz`, `shift`) and corner with
 the clock arrival folded into every port delay, the flat timing reports with a summary of each slice's boundary
 paths against its budget, and a table of the top's Liberty beside flat
 timing. `handoff-check` fails unless the standalone SDCs give the same
@@ -342,34 +406,25 @@ whole-die timing sessions take about 6.5 GB each and run two at a time.
 ## Continuous integration
 
 The test command is `bash .ci/run`, which installs what it needs and runs
-`make ci`: the bench with its coverage and mutants at both levels, the
-slice through placement with its own checks and the equivalence proof, and
-the early sign-off of both levels. The parts run side by side in three
-lanes on 12 threads, each part at a fixed thread count:
+`make ci`: the bench with its coverage and mutants at both levels in both
+grades, the slice through placement with its own checks and the
+equivalence proof, and the early sign-off of both levels. The 850 MHz
+function runs are there because the locked bench fails one run at 1 GHz
+(`tb/pending`), so the coverage and mutant bars are measured at 850 MHz
+meanwhile. The parts run in three lanes of four threads:
 
 | Lane | Parts, in order | Threads |
 |---|---|---|
-| 1 | top bench, coverage and mutants | 6 |
-| 2 | slice bench, coverage and mutants | 3 |
-| 3 | slice synthesis and placement | 3 |
-| 3 | then the slice's early sign-off, beside the slice's own checks and proof followed by the top's synthesis and early sign-off | 2 and 1 |
+| 1 | top bench, coverage and mutants, 1 GHz | 4 |
+| 2 | top bench, coverage and mutants, 850 MHz | 4 |
+| 3 | slice synthesis and placement, then the slice's early sign-off beside the slice's own checks and proof and the top's synthesis and early sign-off, then the slice's function runs of both grades | 4, then 2 and 1, then 4 |
 
 Each part writes its log to `build/ci/logs/` and prints one line with its
-verdict and time, and the tail of its log when it fails. A failed part
-fails the run once the other lanes have finished (seen with the top's
-shift uncertainty lowered to 5 ps in a clone of 7f906bc: exit status 2).
-The placed slice and the top's netlist are the same at CI's thread counts
-as at the default 4, so CI judges what `make` builds.
+verdict and time, and the tail of its log when it fails. The 1 GHz function
+parts end `SIGNOFF OPEN` (exit 0) while their only failures are the
+pending bench run and what follows from it.
 
-The last clean-clone run, at commit 46a77a7 (release 1.3 and the
-`make eco-rtl` target) with `bash .ci/run` and an empty HOME, passed in
-10.4 minutes on an otherwise idle machine (lanes 621 s top function run,
-461 s slice function run, 53 s slice placement, then the slice's early
-sign-off of 148 s beside the own checks of 99 s and the top's early
-sign-off of 115 s). Release 1.2's took 9.3 minutes at 7f2300a and 1.1's
-9.7 minutes at b2f678a, both idle, and release 1.0's 16.0 minutes idle
-and 26.5 to 32.5 minutes with other jobs beside it (run 08), so the time
-follows the load.
+@CITEXT@
 
 ## Tools
 
