@@ -840,7 +840,7 @@ ECO_METAL_FLOW = flow/eco_metal.tcl flow/eco_changes.tcl flow/eco_metal_finish.t
 # Changed slice of the top's change
 # The top's sessions and GDS merge take these in their own commands. Given as SLICE_LEF or
 # SLICE_GDS they would become inputs of the released top's layout, and make would build release
-# 1.3's top again around changed slices. The top waits for the changed slice's views to be written
+# the released top again around changed slices. The top waits for the changed slice's views to be written
 # and compared (eco-views-slice).
 ECO_SLICE = $(ECO_BUILD)/spray_slice
 ECO_SLICE_LEF ?= $(ECO_SLICE)/views/spray_slice.lef
@@ -958,7 +958,7 @@ eco-records: $(if $(ECO),$(ECO)/spray_slice.changes $(ECO)/spray_top.changes \
 	done; \
 	exit $$status
 
-# A change of function made in metal on release 1.3: the base checked, the change's netlists
+# A change of function made in metal on the released base: the base checked, the change's netlists
 # synthesised from its patched sources, the slice changed and its views written, the top changed
 # around them, the base checked again, and the change's records written
 eco-change: $(if $(ECO),,eco-missing)
@@ -988,9 +988,10 @@ eco_checks = TOP_BUILD=$(1)/spray_top $(call eco_slice_views,$(1)/spray_slice) \
 eco_trace = TRACE_TREE=$(2)/source TRACE_BENCH_TREE=$(2)/source TRACE_REFERENCE_BENCH=$(2)/source \
 	TRACE_CHANGED=$(1)/port_trace.txt TRACE_BUILD=$(2)/port_trace
 
-# The base of every change: the release 1.3 layouts that eco/release_1_3.sha256 lists, read from
+# The base of every change: the release 1.5 layouts that eco/release_1_5.sha256 lists (release
+# 1.4's base, 1.3, is eco/release_1_3.sha256 at 435cc4b), read from
 # ECO_BASE_BUILD in place of build
-ECO_BASE_SUMS = eco/release_1_3.sha256
+ECO_BASE_SUMS = eco/release_1_5.sha256
 ECO_BASE_BUILD ?= build
 
 eco-base: $(ECO_BASE_SUMS)
@@ -1000,11 +1001,11 @@ eco-base: $(ECO_BASE_SUMS)
 	        file=$(ECO_BASE_BUILD)/$${path#build/}; checked=$$((checked + 1)); \
 	        if [ ! -f "$$file" ]; then echo "eco-base: $$file is missing"; failed=$$((failed + 1)); \
 	        elif [ "$$(sha256sum < "$$file" | cut -d ' ' -f 1)" != "$$sum" ]; then \
-	            echo "eco-base: $$file differs from release 1.3"; failed=$$((failed + 1)); fi; \
+	            echo "eco-base: $$file differs from the released base"; failed=$$((failed + 1)); fi; \
 	    done; \
 	    if [ $$checked = 0 ]; then echo "eco-base FAIL: $(ECO_BASE_SUMS) lists no file"; exit 1; \
-	    elif [ $$failed = 0 ]; then echo "eco-base: $$checked files are release 1.3's"; \
-	    else echo "eco-base FAIL: $$failed of $$checked files are not release 1.3's"; exit 1; fi; }
+	    elif [ $$failed = 0 ]; then echo "eco-base: $$checked files are the released base's"; \
+	    else echo "eco-base FAIL: $$failed of $$checked files are not the released base's"; exit 1; fi; }
 
 # The base check seen to fail: the slice built again into a scratch folder with one flow setting
 # changed, the post-route hold margin at the earlier stages' 10 ps (flow/eco.tcl reads
