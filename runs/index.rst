@@ -58,6 +58,14 @@ Run  What                            Stage reached   Setup WNS  TNS   Hold WNS  
 14   Top, trimmed_cut record         no drc, levels  +164.8     0     +7.0      0         0    4,967 um2
 14   Slice, release 1.4              SIGNOFF PASS    +17.1      0     +9.5                0    5,102 um2
 14   Top, release 1.4                SIGNOFF PASS    +164.8     0     +7.0      0         0    4,967 um2
+15   Slice trial, 1 GHz (flow)       ECO             +15.7      0     +9.9                0    5,258 um2
+15   Top trial, 1 GHz (flow)         ECO             +107.2     0     +7.1      0         0    5,045 um2
+15   Slice, scanner and budget       ECO             +37.2      0     +9.8                0    not kept
+15   Slice, update source            ECO             +34.7      0     +9.9                0    not kept
+15   Slice, 1 GHz record             SIGNOFF OPEN    +46.3      0     +9.8                0    5,291 um2
+15   Top, 1 GHz record               SIGNOFF OPEN    +118.3     0     +6.6      0         0    5,006 um2
+15   Slice, 850 MHz release          SIGNOFF PASS    +62.1      0     +9.8                0    5,291 um2
+15   Top, 850 MHz release            SIGNOFF PASS    +227.7     0     +6.6      0         0    5,006 um2
 ===  ==============================  ==============  =========  ====  ========  ========  ===  ==============
 
 Run 06's first two rows are the tries that its record describes: the
@@ -116,3 +124,11 @@ metal-only change of ``eco/example`` on those layouts, judged by the
 sign-off's ``frozen``, ``routing``, ``equiv`` and ``slack`` checks in a
 configuration that is not committed. The slice's routing stage writes no
 global-route overflow figure, so that column is empty for the slice.
+
+Run 15's first four rows are the flow's own figures after the ECO of the
+1 GHz trial and of each fix that its record describes (the slice's hold at
+FF, the top's setup at SS); the later rows are the sign-off of release
+1.5's layouts, the 1 GHz configurations whole with ``--record``, whose only
+open items are the locked bench's run ``resets`` and the checks that
+follow from it, and the 850 MHz configurations whole with the release bars.
+

@@ -35,7 +35,10 @@ the slice and +118.3 ps at the top, flat +42.8 ps, hold +9.8, +6.6 and
 +7.0 ps, power 47.16 mW a slice and 385.8 mW for the block.
 `tests/proposed/bench_reset_withdraws_traffic.patch` is the proposed
 bench change, with which the twelve runs pass at both periods. The
-850 MHz grade's release runs are recorded in run 15.
+850 MHz grade is signed off: `SIGNOFF PASS spray_slice` (setup +62.1 ps,
+hold +9.8 ps, 44.05 mW) and `SIGNOFF PASS spray_top` (+227.7 ps, +6.6 ps,
+359.69 mW for the block) with the release bars, on the same layouts
+(run 15).
 
 Each release builds and signs off from its own commit, and its sign-off
 compares with the locked bench of its own day: 1.4 with `make signoff` at
@@ -102,15 +105,15 @@ with extracted parasitics, all eight slices in place.
 
 | Target | Limit | 1.4 (run 14, 850 MHz) | 1.5 at 1 GHz | 1.5 at 850 MHz |
 |---|---|---|---|---|
-| Setup at SS, sign-off | 0 ps | slice +17.1, top +164.8 ps | slice +46.3, top +118.3 ps | slice @SLICE850@, top @TOP850@ ps |
+| Setup at SS, sign-off | 0 ps | slice +17.1, top +164.8 ps | slice +46.3, top +118.3 ps | slice +62.1, top +227.7 ps |
 | Setup at SS, flat | 0 ps | +5.7 ps | +42.8 ps | +218.8 ps |
 | Hold at FF (and SS), sign-off | 0 ps | slice +9.5, top +7.0 ps | slice +9.8, top +6.6 ps | the same netlist and hold |
 | Hold, flat, SS / FF | 0 ps | +8.6 / +8.5 ps | +7.0 / +7.3 ps | +7.0 / +7.3 ps |
 | Clock insertion, flat, SS / TT / FF | 595 ps | 350.6 / 276.7 / 243.9 ps | 360.0 / 284.2 / 249.5 ps | the same |
 | Clock skew, flat, SS / TT / FF | 100 ps | 32.6 / 28.6 / 35.7 ps | 33.0 / 31.9 / 39.5 ps | the same |
-| Workload power, slice / block | 59.0 / 490 mW | 43.63 / 356.18 mW | 47.16 / 385.8 mW | 44.05 / @BLOCK850@ mW |
+| Workload power, slice / block | 59.0 / 490 mW | 43.63 / 356.18 mW | 47.16 / 385.8 mW | 44.05 / 359.69 mW |
 | SLVT share, slice / top / flat | 25% | 7.6 / 4.5 / 7.3% | 15.9 / 5.9 / 15.0% | one netlist |
-| Static IR drop, slice / top | 0.7 / 2.3% | 0.491 / 0.561% | 0.607 / 0.617% | lower with the power |
+| Static IR drop, slice / top | 0.7 / 2.3% | 0.491 / 0.561% | 0.607 / 0.617% | slice 0.579%, top 0.576% |
 | Outline, slice / top | 17,700 / 184,100 um2 | 12,978 / 139,397 um2 | 13,311 / 143,644 um2 (slice 81.49 by 163.35 um, top 371.5 by 386.6 um) | one layout |
 | Slice utilisation, routed | 54% (plan) | 57.0% | 57.0% | one layout |
 | Top port budgets (ack, txreq, dec and rtx) | specification | 470, 530, 590 ps | 400, 451, 502 ps | 470, 530, 590 ps |
@@ -122,7 +125,7 @@ with extracted parasitics, all eight slices in place.
 | Line and branch coverage | 90% | 100% / 99.0% | not run (bench run `resets` open) | 100% / 99.0% at both levels |
 | Bench runs | 12 pass | 12 pass | 11 pass, `resets` fails (locked bench) | 12 pass |
 | Port traces against release 1.4 | equal | (reference) | 12 of 12 equal | one RTL |
-| CI (`bash .ci/run`), idle machine | about 20 minutes | not run | @CI@ | |
+| CI (`bash .ci/run`) | about 20 minutes, idle machine | not run | passed in 77.4 minutes beside the sign-off and hand-off, at lowest priority | (both grades in one run) |
 
 Release 1.4 against 1.3 (run 14, `make signoff` at 435cc4b): slice setup
 at SS +17.1 ps (1.3: +56.3 ps), flat func setup at SS +5.7 ps (1.3:
@@ -424,7 +427,16 @@ verdict and time, and the tail of its log when it fails. The 1 GHz function
 parts end `SIGNOFF OPEN` (exit 0) while their only failures are the
 pending bench run and what follows from it.
 
-@CITEXT@
+The clean-clone run at commit 6a02ee4 (release 1.5's tree but for its
+record) with `bash .ci/run` and an empty HOME passed in 4,641 s (77.4
+minutes), run at the lowest priority beside the 850 MHz release sign-off
+and the hand-off, so that time is the load's and not CI's (lanes: top
+1 GHz 1,279 s, top 850 MHz 4,116 s, slice placement 876 s, then the
+slice's early sign-off 479 s beside its checks 292 s and the top's early
+sign-off 269 s, then the slice function runs 814 s and 2,390 s). No idle
+time is recorded for release 1.5 yet. Release 1.3's took 10.4 minutes
+idle at 46a77a7 with one grade, and the first commit of 1.5 (edc4adc, one
+grade, 850 MHz) passed in 872 s with other runs beside it.
 
 ## Tools
 
