@@ -542,7 +542,7 @@ Release 1.5 against 1.4
    * - CI (``bash .ci/run``)
      - about 20 minutes, idle machine
      - not run
-     - passed in 77.4 minutes beside the sign-off and hand-off, at lowest priority
+     - passed in 24.0 minutes on an idle machine (c018930)
      - (both grades in one run)
 
 CI
@@ -555,8 +555,15 @@ function at 1 GHz 1,279 s (``SIGNOFF PARTIAL`` with bench, coverage and
 mutants open on the pending run), top function at 850 MHz 4,116 s, slice
 placement 876 s, the slice's early sign-off 479 s beside its own checks
 292 s and the top's early sign-off 269 s, then the slice's function runs
-at 1 GHz 814 s and at 850 MHz 2,390 s. A run on an idle machine was not
-finished when this record was written.
+at 1 GHz 814 s and at 850 MHz 2,390 s.
+
+Again at c018930 (the same code) on an otherwise idle machine it passed
+in 1,437 s (24.0 minutes): top 1 GHz 411 s, top 850 MHz 1,050 s, slice
+placement 132 s, the slice's early sign-off 306 s beside its checks
+136 s and the top's early sign-off 268 s, the slice function runs 310 s
+and 591 s. That is above the 20 minutes aimed at, because both grades run
+the whole function set while the 1 GHz bench run is open; once the lock
+takes the bench change, the 850 MHz lane can go back to lock and design.
 
 Not checked
 -----------

@@ -125,7 +125,7 @@ with extracted parasitics, all eight slices in place.
 | Line and branch coverage | 90% | 100% / 99.0% | not run (bench run `resets` open) | 100% / 99.0% at both levels |
 | Bench runs | 12 pass | 12 pass | 11 pass, `resets` fails (locked bench) | 12 pass |
 | Port traces against release 1.4 | equal | (reference) | 12 of 12 equal | one RTL |
-| CI (`bash .ci/run`) | about 20 minutes, idle machine | not run | passed in 77.4 minutes beside the sign-off and hand-off, at lowest priority | (both grades in one run) |
+| CI (`bash .ci/run`) | about 20 minutes, idle machine | not run | passed in 24.0 minutes on an idle machine (c018930) | (both grades in one run) |
 
 Release 1.4 against 1.3 (run 14, `make signoff` at 435cc4b): slice setup
 at SS +17.1 ps (1.3: +56.3 ps), flat func setup at SS +5.7 ps (1.3:
@@ -427,16 +427,16 @@ verdict and time, and the tail of its log when it fails. The 1 GHz function
 parts end `SIGNOFF OPEN` (exit 0) while their only failures are the
 pending bench run and what follows from it.
 
-The clean-clone run at commit 6a02ee4 (release 1.5's tree but for its
-record) with `bash .ci/run` and an empty HOME passed in 4,641 s (77.4
-minutes), run at the lowest priority beside the 850 MHz release sign-off
-and the hand-off, so that time is the load's and not CI's (lanes: top
-1 GHz 1,279 s, top 850 MHz 4,116 s, slice placement 876 s, then the
-slice's early sign-off 479 s beside its checks 292 s and the top's early
-sign-off 269 s, then the slice function runs 814 s and 2,390 s). No idle
-time is recorded for release 1.5 yet. Release 1.3's took 10.4 minutes
-idle at 46a77a7 with one grade, and the first commit of 1.5 (edc4adc, one
-grade, 850 MHz) passed in 872 s with other runs beside it.
+The last clean-clone run, at commit c018930 (release 1.5's layouts and
+checks) with `bash .ci/run` and an empty HOME, passed in 24.0 minutes
+(1,437 s) on an otherwise idle machine, above the 20 minutes aimed at,
+since both grades run the whole function set while the 1 GHz bench run is
+open (lanes: top 1 GHz 411 s, top 850 MHz 1,050 s, slice placement 132 s,
+then the slice's early sign-off 306 s beside its checks 136 s and the
+top's early sign-off 268 s, then the slice function runs 310 s and
+591 s). An earlier run at 6a02ee4 beside the release sign-off passed in
+77.4 minutes. Release 1.3's took 10.4 minutes idle at 46a77a7 with one
+grade.
 
 ## Tools
 
