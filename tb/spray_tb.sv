@@ -323,7 +323,15 @@ module spray_tb;
     if (rst_n !== 1'b1) begin
       last_core_reset = $realtime;
       reset_edges++;
-      if (reset_edges == 1) core_reset_seen();
+      if (reset_edges == 1) begin
+        core_reset_seen();
+        // The traffic of the written-off flows leaves the ports too
+        for (int i = 0; i < REQUEST_PORTS; i++)
+          if (current_generated[i]) begin
+            req_valid[i] <= 1'b0;
+            current_generated[i] = 0;
+          end
+      end
       waiting_init = 1;
       init_edges = 0;
     end else begin
@@ -2330,7 +2338,9 @@ module spray_tb;
     max_cycles = 40000;
     start_traffic(seed + 600);
     traffic.use_flows(0, FLOWS, 0);
-    traffic.round_robin = 1;
+    // Each request takes a flow drawn at random from all flows, so that the slices share the
+    // load evenly on average but not cycle by cycle
+    traffic.round_robin = 0;
     traffic.loss_per_mille = 0;
     traffic.slow_per_mille = 0;
     traffic.trim_per_mille = 4;
@@ -2351,6 +2361,7 @@ module spray_tb;
 
     // Four packets a flow in a row, some of them slow, so that acknowledgments meet packets
     // still in flight
+    traffic.round_robin = 1;
     traffic.burst = 4;
     traffic.slow_per_mille = 400;
     tick(2200);
