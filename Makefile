@@ -372,7 +372,7 @@ read-hold-probe:
 	cp $(READ_HOLD_RTL) $(READ_HOLD_PROBE_BUILD)/rtl/
 	$(call python_check,-c) "import sys; \
 	    path = '$(READ_HOLD_PROBE_BUILD)/rtl/spray_register_access.sv'; text = open(path).read(); \
-	    cut = text.replace('.enable(rst | access),', '.enable(rst | 1), '); \
+	    cut = text.replace('.enable(access),', '.enable(access | 1),'); \
 	    sys.exit('no read-data gate enable found') if cut == text else open(path, 'w').write(cut)"
 	$(MAKE) --no-print-directory read-hold READ_HOLD_BUILD=$(READ_HOLD_PROBE_BUILD) \
 	    READ_HOLD_RTL="$(addprefix $(READ_HOLD_PROBE_BUILD)/rtl/,$(notdir $(READ_HOLD_RTL)))"; status=$$?; \

@@ -19,10 +19,18 @@ module spray_ingress
 );
 
   logic [DATA_BITS-1:0] held;
+  logic lane_rst;
 
   // Input register
+  // Its reset lags the core reset by one edge. The registered ready is still high on the first
+  // reset edge, so a request taken there lands here live, and the dispatch register's reset drops
+  // it on the next edge.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    lane_rst <= rst;
+  end
+
+  always_ff @(posedge clk) begin
+    if (lane_rst) begin
       lane_valid <= 1'b0;
     end else begin
       lane_valid <= in_valid & ready;

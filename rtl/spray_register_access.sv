@@ -39,22 +39,22 @@ module spray_register_access (
     end
   end
 
-  // Read data, clocked on a reset or an access
+  // Read data, clocked on an access
+  // It has no reset. reg_rst_n acts here two clk edges after it falls but on the
+  // reg_clk side only two reg_clk edges after, and until then that side can still
+  // take this word behind an acknowledge already in its synchroniser. The reg_clk
+  // side clears reg_rdata itself.
   logic data_clk;
 
   spray_clock_gate u_data_gate (
     .clk(clk),
-    .enable(rst | access),
+    .enable(access),
     .scan_en(scan_en),
     .gated_clk(data_clk)
   );
 
   always_ff @(posedge data_clk) begin
-    if (rst) begin
-      ack_data <= '0;
-    end else begin
-      ack_data <= read_data;
-    end
+    ack_data <= read_data;
   end
 
 endmodule

@@ -52,6 +52,7 @@ module spray_selector
   logic [PATHS-1:0] from_pointer;
   logic [PATHS-1:0] beats [PATHS];
   logic [PATHS-1:0] excluded;
+  logic [PATHS-1:0] avoided;
   logic [PATHS-1:0] preferred;
   logic [PATHS-1:0] candidates;
   logic [PATHS-1:0] winner;
@@ -111,11 +112,13 @@ module spray_selector
                        & update_path == PATH_BITS'(path);
     assign by_commit = commit_valid & commit_addr == choose_event.addr & commit_path == PATH_BITS'(path);
     assign excluded[path] = ~choose_open & (by_update | by_commit);
+    assign avoided[path] = choose_event.retx & choose_event.path == PATH_BITS'(path);
   end
 
-  // If the exclusions leave nothing we drop them, and then the other rules too.
+  // If the exclusions leave nothing we drop them, and then the active rule too. A retransmission
+  // still never takes its avoid_path.
   assign preferred = choose_allowed & ~excluded;
-  assign candidates = (preferred != '0) ? preferred : (choose_allowed != '0) ? choose_allowed : '1;
+  assign candidates = (preferred != '0) ? preferred : (choose_allowed != '0) ? choose_allowed : ~avoided;
 
   for (genvar first = 0; first < PATHS; first++) begin : g_beats
     assign beats[first][first] = 1'b1;

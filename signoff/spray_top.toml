@@ -38,7 +38,7 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "outside resets, each taken through a two-stage synchroniser of its own clock"
+reason = "outside resets, rst_n taken through a two-stage synchroniser of clk, and reg_rst_n through one of reg_clk for the register port and one of clk for the core side of its handshake"
 
 # Budgets that the constraints also set in the other mode, at the same values
 [[timing.port]]
@@ -111,7 +111,7 @@ reason = "the access fields stand in reg_clk registers while the request is up, 
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_access.ack_data"]
-reason = "the read data stands in a core register while the acknowledge is up, and the reg_clk side takes it only once it sees the synchronised acknowledge"
+reason = "the read data stands in a core register that only an access loads and no reset clears, and the reg_clk side takes it only once it sees the synchronised acknowledge. The core starts no other access until the request falls or reg_rst_n resets its side, so only a reg_rst_n pulse over fewer than two rising edges of reg_clk can reload it under the reg_clk side"
 
 [[crossing]]
 scheme = "static"
