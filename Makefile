@@ -550,6 +550,72 @@ spares-probe: $(SLICE_BUILD)/eco.odb
 	[ $$failed = 0 ] && echo "spares-probe PASS" || echo "spares-probe FAIL"; \
 	exit $$failed
 
+# Directed tests of release 1.5's faults on spray_top, one target each and faults for all
+# five. Each fails on an RTL with its fault and passes on one without it. FAULT_RTL_DIR runs them
+# on the rtl/ folder of another tree.
+FAULT_RTL_DIR ?= rtl
+FAULT_RTL = $(FAULT_RTL_DIR)/spray_pkg.sv $(filter-out %/spray_pkg.sv,$(sort $(wildcard $(FAULT_RTL_DIR)/*.sv))) \
+	$(sort $(wildcard $(FAULT_RTL_DIR)/models/*.sv))
+FAULT_BUILD ?= build/faults
+FAULT_TESTS = read-reset spread-rate retx-route fallback reset-take
+# The clk edges after the fall of rst_n from which ready, and every result valid, must be low
+FAULT_READY_EDGE ?= 4
+FAULT_VALID_EDGE ?= 4
+
+fault-read-reset: FAULT_BENCH = read_reset_tb
+fault-read-reset: FAULT_TAG = READ RESET
+fault-spread-rate: FAULT_BENCH = spread_rate_tb
+fault-spread-rate: FAULT_TAG = SPREAD RATE
+fault-retx-route: FAULT_BENCH = retx_route_tb
+fault-retx-route: FAULT_TAG = RETX ROUTE
+fault-fallback: FAULT_BENCH = fallback_tb
+fault-fallback: FAULT_TAG = FALLBACK
+fault-reset-take: FAULT_BENCH = reset_take_tb
+fault-reset-take: FAULT_TAG = RESET TAKE
+fault-reset-take: FAULT_OPTIONS = +ready_edge=$(FAULT_READY_EDGE) +valid_edge=$(FAULT_VALID_EDGE)
+
+$(addprefix fault-,$(FAULT_TESTS)): SIM_THREADS = 1
+
+$(addprefix fault-,$(FAULT_TESTS)): fault-%:
+	mkdir -p $(FAULT_BUILD)/$*
+	printf '%s\n' +incdir+tests/faults $(FAULT_RTL) tests/faults/$(FAULT_BENCH).sv > $(FAULT_BUILD)/$*/run.f
+	start=$$(date +%s); \
+	$(call simulate,$(FAULT_BUILD)/$*/run.f,$(FAULT_BENCH),$(FAULT_BUILD)/$*/simulation.log,$(FAULT_OPTIONS)); status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	grep -E '^$(FAULT_BENCH:_tb=):|ERROR|FATAL' $(FAULT_BUILD)/$*/simulation.log | head -40; \
+	grep -q '^$(FAULT_TAG) PASS' $(FAULT_BUILD)/$*/simulation.log || status=1; \
+	[ $$status = 0 ] && echo "fault-$* PASS ($$seconds s, $(FAULT_RTL_DIR))" || echo "fault-$* FAIL ($$seconds s, $(FAULT_RTL_DIR))"; \
+	exit $$status
+
+faults:
+	mkdir -p $(FAULT_BUILD)
+	failed=0; \
+	for test in $(FAULT_TESTS); do \
+	    $(MAKE) --no-print-directory fault-$$test FAULT_RTL_DIR=$(FAULT_RTL_DIR) FAULT_BUILD=$(FAULT_BUILD) \
+	        > $(FAULT_BUILD)/$$test.make.log 2>&1 || failed=1; \
+	    grep -E '^fault-[a-z-]+ (PASS|FAIL)' $(FAULT_BUILD)/$$test.make.log || tail -3 $(FAULT_BUILD)/$$test.make.log; \
+	done; \
+	exit $$failed
+
+# The tests seen to fail: every one of them on release 1.5's RTL (commit 476ea5f), which has
+# all five faults
+FAULT_PROBE_BUILD ?= build/faults_probe
+FAULT_PROBE_REF = 476ea5f
+
+faults-probe:
+	rm -rf $(FAULT_PROBE_BUILD)
+	mkdir -p $(FAULT_PROBE_BUILD)/source
+	git archive $(FAULT_PROBE_REF) rtl | tar -x -C $(FAULT_PROBE_BUILD)/source
+	$(MAKE) --no-print-directory faults FAULT_RTL_DIR=$(FAULT_PROBE_BUILD)/source/rtl FAULT_BUILD=$(FAULT_PROBE_BUILD)/runs \
+	    > $(FAULT_PROBE_BUILD)/make.log 2>&1; \
+	grep -E '^fault-[a-z-]+ (PASS|FAIL)' $(FAULT_PROBE_BUILD)/make.log; \
+	passed=$$(grep -c '^fault-[a-z-]* PASS' $(FAULT_PROBE_BUILD)/make.log); \
+	failed=$$(grep -c '^fault-[a-z-]* FAIL' $(FAULT_PROBE_BUILD)/make.log); \
+	if [ $$passed = 0 ] && [ $$failed = $(words $(FAULT_TESTS)) ]; then echo "faults-probe PASS: all $$failed tests failed on $(FAULT_PROBE_REF)"; \
+	else echo "faults-probe FAIL: $$passed of $(words $(FAULT_TESTS)) tests passed on $(FAULT_PROBE_REF)"; exit 1; fi
+
+.PHONY: faults faults-probe $(addprefix fault-,$(FAULT_TESTS))
+
 .PHONY: spares-probe scan-flush xcheck bypass-probe access-probe queue-full queue-full-probe flow-rows flow-rows-probe \
 	read-hold read-hold-probe \
 	port-trace port-trace-probe shift-traffic shift-traffic-probe
