@@ -1,11 +1,11 @@
 // Return merge at the east end of the spine
 //
-// Every column and lane has a FIFO here, sized to the column merge's
-// credits, and each entry that leaves returns one credit. A result goes to
-// the port that its port bit names within its lane, and each port takes
-// one result a cycle by round-robin over the four columns. An empty FIFO
-// falls through, so an uncontended result reaches the port register in the
-// cycle it arrives.
+// We keep a FIFO for every column, lane and port, so a result never waits
+// behind one for the other port. Each FIFO is sized to the column merge's
+// credits for its port, and every entry that leaves returns one credit on
+// that port's wire. Each port takes one result a cycle by round-robin over
+// its four column FIFOs. An empty FIFO falls through, so an uncontended result
+// reaches the port register in the cycle it arrives.
 module spray_east_merge
   import spray_pkg::*;
 #(
@@ -17,10 +17,10 @@ module spray_east_merge
 
   input  logic [COLUMNS-1:0]             column_dec_valid,
   input  logic [COLUMNS*RESULT_BITS-1:0] column_dec_result,
-  output logic [COLUMNS-1:0]             column_dec_credit,
+  output logic [2*COLUMNS-1:0]           column_dec_credit,
   input  logic [COLUMNS-1:0]             column_rtx_valid,
   input  logic [COLUMNS*RESULT_BITS-1:0] column_rtx_result,
-  output logic [COLUMNS-1:0]             column_rtx_credit,
+  output logic [2*COLUMNS-1:0]           column_rtx_credit,
 
   output logic [1:0]                     dec_valid,
   output logic [127:0]                   dec_data,
@@ -34,7 +34,7 @@ module spray_east_merge
 
   logic [COLUMNS-1:0] in_valid [2];
   logic [COLUMNS*RESULT_BITS-1:0] in_result [2];
-  logic [COLUMNS-1:0] credit [2];
+  logic [2*COLUMNS-1:0] credit [2];
   logic [1:0] port_valid [2];
   logic [127:0] port_data [2];
   logic [1:0] port_space [2];
@@ -55,44 +55,43 @@ module spray_east_merge
   assign rtx_data = port_data[1];
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    logic [COLUMNS-1:0] head_valid;
-    result_t head [COLUMNS];
+    result_t arrival [COLUMNS];
     logic [COLUMNS-1:0] grant [2];
-    logic [COLUMNS-1:0] pop;
 
-    // Column FIFOs
-    for (genvar column = 0; column < COLUMNS; column++) begin : g_column
-      spray_merge_fifo #(
-        .DEPTH(RESULT_CREDITS),
-        .WIDTH(RESULT_BITS)
-      ) u_fifo (
-        .clk(clk),
-        .rst(rst),
-        .scan_en(scan_en),
-        .push(in_valid[lane][column]),
-        .push_data(in_result[lane][column*RESULT_BITS+:RESULT_BITS]),
-        .pop(pop[column]),
-        .head_valid(head_valid[column]),
-        .head_data(head[column])
-      );
+    for (genvar column = 0; column < COLUMNS; column++) begin : g_arrival
+      assign arrival[column] = in_result[lane][column*RESULT_BITS+:RESULT_BITS];
     end
 
-    // Round-robin per port
     for (genvar port = 0; port < 2; port++) begin : g_port
-      logic [COLUMNS-1:0] wanted;
+      logic [COLUMNS-1:0] head_valid;
+      logic [63:0] head_data [COLUMNS];
       logic [POINTER_BITS-1:0] pointer;
       logic [POINTER_BITS-1:0] chosen;
       logic found;
 
-      for (genvar column = 0; column < COLUMNS; column++) begin : g_want
-        assign wanted[column] = head_valid[column] & (head[column].port == 1'(port));
+      // Column FIFOs of this port
+      for (genvar column = 0; column < COLUMNS; column++) begin : g_column
+        spray_merge_fifo #(
+          .DEPTH(RESULT_CREDITS),
+          .WIDTH(64)
+        ) u_fifo (
+          .clk(clk),
+          .rst(rst),
+          .scan_en(scan_en),
+          .push(in_valid[lane][column] && arrival[column].port == 1'(port)),
+          .push_data(arrival[column].data),
+          .pop(grant[port][column]),
+          .head_valid(head_valid[column]),
+          .head_data(head_data[column])
+        );
       end
 
+      // Round-robin over the columns
       always_comb begin
         found = 1'b0;
         chosen = pointer;
         for (int step = 0; step < COLUMNS; step++) begin
-          if (!found && wanted[POINTER_BITS'(pointer + POINTER_BITS'(step))]) begin
+          if (!found && head_valid[POINTER_BITS'(pointer + POINTER_BITS'(step))]) begin
             found = 1'b1;
             chosen = POINTER_BITS'(pointer + POINTER_BITS'(step));
           end
@@ -108,7 +107,7 @@ module spray_east_merge
         port_data[lane][64*port+:64] = '0;
         for (int column = 0; column < COLUMNS; column++) begin
           if (grant[port][column]) begin
-            port_data[lane][64*port+:64] = head[column].data;
+            port_data[lane][64*port+:64] = head_data[column];
           end
         end
       end
@@ -124,13 +123,15 @@ module spray_east_merge
       end
     end
 
-    assign pop = grant[0] | grant[1];
-
+    // Credits back to the columns, two wires each
     always_ff @(posedge clk) begin
       if (rst) begin
         credit[lane] <= '0;
       end else begin
-        credit[lane] <= pop;
+        for (int column = 0; column < COLUMNS; column++) begin
+          credit[lane][2*column] <= grant[0][column];
+          credit[lane][2*column+1] <= grant[1][column];
+        end
       end
     end
   end

@@ -361,10 +361,10 @@ module spray_top
   // Column merges
   logic [COLUMNS-1:0] column_dec_valid;
   logic [COLUMNS*RESULT_BITS-1:0] column_dec_result;
-  logic [COLUMNS-1:0] column_dec_credit;
+  logic [2*COLUMNS-1:0] column_dec_credit;
   logic [COLUMNS-1:0] column_rtx_valid;
   logic [COLUMNS*RESULT_BITS-1:0] column_rtx_result;
-  logic [COLUMNS-1:0] column_rtx_credit;
+  logic [2*COLUMNS-1:0] column_rtx_credit;
 
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
     spray_column_merge u_column_merge (
@@ -379,10 +379,10 @@ module spray_top
       .slice_rtx_credit(slice_rtx_credit[2*c+:2]),
       .dec_valid(column_dec_valid[c]),
       .dec_result(column_dec_result[c*RESULT_BITS+:RESULT_BITS]),
-      .dec_credit(column_dec_credit[c]),
+      .dec_credit(column_dec_credit[2*c+:2]),
       .rtx_valid(column_rtx_valid[c]),
       .rtx_result(column_rtx_result[c*RESULT_BITS+:RESULT_BITS]),
-      .rtx_credit(column_rtx_credit[c])
+      .rtx_credit(column_rtx_credit[2*c+:2])
     );
   end
 
