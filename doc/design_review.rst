@@ -333,9 +333,11 @@ after reset.
      - moderate
      - The 0.44 is an average over the whole workload run from
        ``init_done`` to the end of its drain, not the sustained rate. The
-       bench's measuring window gives 3.917 events a cycle. The
-       specification now says so.
-     - Bench ``workload`` (3.917, sign-off ``bench``)
+       block sustains 3.998 events a cycle with every request
+       port offered on every cycle, each request's flow drawn at random
+       from all flows, and every result port ready. The specification
+       says so.
+     - Bench ``workload`` (3.998, sign-off ``bench``)
    * - 2
      - The top's flat timing and block power were stated with release
        1.1's slices, while the same release changes the slices.

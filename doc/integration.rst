@@ -425,9 +425,11 @@ Resets
 ------
 
 Both resets are active low and asynchronous, and each enters only
-two-stage synchronisers, so its clocks must run while it is low. The
-constraints bound each from its port to the first stage at one ``clk``
-period, 1,000 ps at 1 GHz and 1,176 ps at 850 MHz, with no hold check.
+two-stage synchronisers, so its clocks must run while it is low. Each
+reset must stay low over at least two rising edges of its own clock
+(``reg_clk`` for ``reg_rst_n``). The constraints bound each from its port
+to the first stage at one ``clk`` period, 1,000 ps at 1 GHz and 1,176 ps
+at 850 MHz, with no hold check.
 
 .. list-table::
    :header-rows: 1
@@ -738,10 +740,10 @@ fails on any other count). The spare three cycles are kept for repeater
 stages. By the pipeline of the specification, a retransmit request on
 an idle controller is valid 12 cycles after its acknowledgment is
 accepted (12 ns at 1 GHz, 14.1 ns at 850 MHz), and it has no limit of its
-own. With requests spread evenly over the flows, the block sustained
-3.917 events a cycle (run 13, target 3.6), as in releases 1.0 to 1.2.
-Release 1.5 keeps the cycles of every stage, so these counts and the
-3.917 events a cycle hold in both grades.
+own. With every request port offered on every cycle, each request's flow
+drawn at random from all flows, and every result port ready, the block
+sustains 3.998 events a cycle, against the target of 3.6. These
+counts are in cycles, so they hold in both grades.
 
 Usage rules
 -----------
@@ -750,9 +752,9 @@ The port pipelines and the packet builder must keep the rules of the
 interface document, which are summarised here.
 
 * Every request and result port is valid/ready. A source holds ``valid``
-  and its data until the transfer and does not make ``valid`` depend on
-  ``ready``. The four request ports share one ``ready`` (section "Request
-  and result handshake").
+  and its data until the transfer or a core reset and does not make
+  ``valid`` depend on ``ready``. The four request ports share one
+  ``ready`` (section "Request and result handshake").
 * Each result port must be drained without waiting for a request port to
   accept or for another result port. A port pipeline that holds back
   transmit requests until a retransmit request is taken can deadlock the
@@ -760,11 +762,13 @@ interface document, which are summarised here.
   (section "Request and result handshake").
 * A flow is opened by a transmit request with ``open``. New PSNs are
   consecutive and stay below the highest ``cum_psn`` plus 256. An
-  acknowledgment follows the transmit request of its PSN, and every PSN
+  acknowledgment comes only after the transmit request of its PSN has
+  been taken, which may be before that request's decision, and every PSN
   presented lies less than 2,048 below the highest ``cum_psn``. A
-  retransmission carries ``retx`` and the path of the original. The port
-  pipeline recovers a retransmission lost again, and a loss at the tail
-  of a flow, with its retransmission timer (section "Usage rules").
+  retransmission carries ``retx`` and the path of the transmission that it
+  repeats. The port pipeline recovers a retransmission lost again, and a
+  loss at the tail of a flow, with its retransmission timer (section
+  "Usage rules").
 * Results of one flow on one result port leave in request order, and the
   order between flows and between ports is free (section "Order of
   results").
@@ -1068,8 +1072,8 @@ release 1.3's (run 13), and run 15 gives release 1.5's.
 * The standalone SDCs keep the constraints' Tcl variables and
   ``delete_from_list``, so they are written for the project's open
   static timer.
-* With four events of one flow in a row the RTL sustains 3.45 events a
-  cycle. The 3.6 target holds for flows spread evenly.
+* The sustained rate is measured only with the workload of Decision
+  latency. No run gives it for events of one flow in a row.
 * The cursor and limit rules rely on usage rule 4 (PSNs within 2,048 of
   the floor).
 * The cell count is about 1.35 times the estimate of the plan as placed,

@@ -86,6 +86,9 @@ whenever a slice might not have room for the requests that can still
 arrive. A request presented while ``ready`` is low is not taken and stays
 presented.
 
+A core reset releases the port pipelines from holding ``valid`` and the
+data, and a request presented when ``rst_n`` falls may be withdrawn.
+
 The controller never waits for a request port to move a result. The
 packet builder and the port pipelines must do the same. Each result port
 must be drained without waiting for any request port to accept, and
@@ -120,7 +123,8 @@ Bits       Field        Meaning
 9:0        flow         Flow number
 33:10      psn          PSN of the packet
 34         retx         The packet is a retransmission
-38:35      avoid_path   Path of the original, with ``retx``
+38:35      avoid_path   Path of the transmission that it repeats, with
+                        ``retx``
 39         open         First packet of a new flow, which reinitialises it
 63:40      reserved     Ignored
 =========  ===========  ======================================================
@@ -187,13 +191,13 @@ its ports.
    transmit request without ``retx`` never carries a PSN at or above the
    highest ``cum_psn`` presented for the flow so far, plus 256.
 #. An acknowledgment is presented only after the transmit request of its
-   PSN.
+   PSN has been taken, which may be before that request's decision.
 #. The ``psn`` and ``cum_psn`` of an acknowledgment, and the ``psn`` of a
    retransmission, lie less than 2,048 below the highest ``cum_psn``
    presented for the flow. In practice this bounds how late an
    acknowledgment can be at seven windows of the flow.
-#. A retransmission carries ``retx`` and, in ``avoid_path``, the path that
-   the original took.
+#. A retransmission carries ``retx`` and, in ``avoid_path``, the path of
+   the transmission that it repeats.
 #. A retransmission that is lost again, and a loss at the tail of a flow,
    are the port pipeline's to recover by its retransmission timer, with a
    transmit request with ``retx`` for the oldest unacknowledged PSN. The
@@ -217,7 +221,8 @@ Address   Name             Access  Reset        Fields
 0x0004    STATUS           RO      0            [0] every slice has finished its
                                                 initialisation
 0x0010    WEIGHT           RW      0x0100_0800  [11:0] ``weight_init``, [27:16]
-                                                ``weight_floor``
+                                                ``weight_floor``, which must not
+                                                exceed ``weight_init``
 0x0014    WEIGHT_STEP      RW      0x0501_0010  [11:0] ``weight_step``, [18:16]
                                                 ``weight_cut_shift``, [26:24]
                                                 ``inflight_shift``
@@ -282,10 +287,13 @@ Reset                  Effect
                        not valid from the first ``clk`` edge of the reset
                        until the initialisation after it has ended. Flow
                        state, configuration and counters return to their
-                       reset values. A register access already acknowledged
-                       completes with its data. A new access waits, without
-                       acknowledge, until the core has left reset, and is
-                       then performed.
+                       reset values. After the reset every flow is opened
+                       again before any other request on it. A register
+                       access already acknowledged completes with its data.
+                       A write whose ``reg_ack`` has not risen when ``rst_n``
+                       falls may or may not take effect. An access requested
+                       during the reset waits, without acknowledge, until the
+                       core has left reset, and is then performed.
 ``reg_rst_n`` alone    The register port returns to idle with ``reg_ack`` low
                        and ``reg_rdata`` 0, and acknowledges nothing while the
                        reset lasts. A write whose request was seen before the
@@ -294,11 +302,12 @@ Reset                  Effect
 =====================  =====================================================
 
 Each reset is taken through a two-stage synchroniser of its own clock,
-so it acts two cycles after it falls and needs its clock running. No port
-accepts a transfer while the logic behind it is in reset. The
-first request after the initialisation is accepted in the first cycle in
-which ``ready`` is high, and the first register access after
-``reg_rst_n`` rises is taken like any other.
+so it acts two cycles after it falls and needs its clock running. Each
+reset must stay low over at least two rising edges of its own clock
+(``reg_clk`` for ``reg_rst_n``). No port accepts a transfer while the
+logic behind it is in reset. The first request after the initialisation
+is accepted in the first cycle in which ``ready`` is high, and the first
+register access after ``reg_rst_n`` rises is taken like any other.
 
 After ``rst_n`` rises, ``ready`` rises about 132 ``clk`` cycles later. The
 STATUS register shows when the initialisation has ended.

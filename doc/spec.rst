@@ -237,10 +237,12 @@ Idle or waiting head    None                   None                None
 The read gates open on ``macro_read``, which is ``issue`` for every event
 but an open request. A head that waits for result space is therefore not
 read. Over the whole workload run, from ``init_done`` to the end of its
-drain (8,210 cycles, so below the sustained 3.917 events a cycle of the
-bench's measuring window), a slice issues in 0.44 of the cycles while its
+drain (8,210 cycles), a slice issues in 0.44 of the cycles while its
 queue head is valid in 0.44 to 0.70 of them, so gating on the issue
-decision saves more than gating on the head. The retransmission scan
+decision saves more than gating on the head. That average lies below the
+sustained rate of the block, 3.998 events a cycle with every
+request port offered on every cycle, each request's flow drawn at random
+from all flows, and every result port ready. The retransmission scan
 works from the write-back register and reads no register file, and the
 configuration registers live at the top.
 
@@ -351,9 +353,16 @@ events that are in the two selection stages ahead. For a transmit request
 
 The score of a path is ``weight - (inflight << inflight_shift)``, a signed
 number. The selector takes the eligible path with the highest score. Ties
-go to the first tied path at or after a rotating pointer, which advances
-after every decision of the slice. If no path is eligible, which the
-active-path rule below prevents, the last two exclusions are dropped.
+go to the first tied path at or after a rotating pointer. The pointer is at
+path 0 after a core reset and moves on by one path, modulo ``PATHS``, with
+every decision of the slice.
+
+A cut never leaves a flow with fewer than four active paths (see Path
+updater), so some path is eligible unless ``weight_floor`` has been raised
+above weights that were already cut. If no path is eligible, the paths
+chosen one or two stages ahead are no longer excluded, and if still none
+is, draining paths are allowed too. A retransmission never takes
+``avoid_path``.
 
 For an ``open`` request the selection state is the initial state of the
 flow (all paths active, equal weights, no packets in flight), and only the
@@ -490,9 +499,9 @@ For an acknowledgment that is not stale:
    still missing when ``limit`` passes it, the scanner requests it once
    more.
 #. Without ``trimmed``, the scanner requests the first 0 bit from the scan
-   start up to ``limit`` (reason ``hole``), at most one a acknowledgment, and
-   moves ``cursor`` just past it. Holes are therefore requested in PSN
-   order, each once.
+   start up to, but not including, ``limit`` (reason ``hole``), at most one per
+   an acknowledgment, and moves ``cursor`` just past it. Holes are
+   therefore requested in PSN order, each once.
 
 The retransmit request carries the flow, the full PSN of the hole (the
 hole lies within 256 of ``P``, which gives its upper bits) and the ``path``

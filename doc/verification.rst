@@ -682,8 +682,8 @@ Not covered
   with ``scan_en`` at 0 between shifts.
 * ``PATHS`` other than the package value. The model and the bench follow
   the package, but no run builds with 8 or 10.
-* The rotating tie-break outside runs of opens, which the specification
-  leaves to the design.
+* The rotating tie-break outside runs of opens. The model leaves those
+  ties free and does not follow the pointer.
 * A rerouted offset while generated traffic runs or within 100 cycles of
   a held result port, where the bench cannot tell the cycle of the update
   stage. It is only checked to be new there (the random and register
