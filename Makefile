@@ -633,10 +633,10 @@ count:
 model:
 	$(MAKE) -C model
 
-# Continuous integration: the bench with its coverage and mutants at both levels in both grades,
-# the slice through placement with its own checks and the equivalence proof, and the early sign-off
-# of both levels. The 850 MHz grade runs the whole function set too, since the locked bench fails
-# one run at 1 GHz (tb/pending), and the coverage and mutant bars are measured there meanwhile.
+# Continuous integration: the bench with its coverage and mutants at both levels at 1 GHz, the bench
+# alone at 850 MHz (the same RTL, whose runs count cycles), the directed fault tests, the slice
+# through placement with its own checks and the equivalence proof, and the early sign-off of both
+# levels.
 CI_OUT = build/ci
 CI_LOGS = $(CI_OUT)/logs
 
@@ -661,15 +661,20 @@ ci:
 	mkdir -p $(CI_LOGS)
 	$(MAKE) --no-print-directory -k -j 3 ci-lane-top ci-lane-grade ci-lane-slice
 
-# Three lanes of four threads. Each top function run has a lane; the third builds the placed slice,
-# runs the slice's early sign-off beside its own checks and the top's synthesis and early sign-off,
-# whose audits leave little for more threads to do, and then both slice function runs. A failed
-# placement skips only the parts that need it.
+# Three lanes of four threads. The top's function run has a lane; the second runs the 850 MHz
+# benches and the fault tests; the third builds the placed slice, runs the slice's early sign-off
+# beside its own checks and the top's synthesis and early sign-off, whose audits leave little for
+# more threads to do, and then the slice's function run. A failed placement skips only the parts
+# that need it.
 ci-lane-top:
 	@$(call ci_part,top_function,ci-function-top,$(CI_FUNCTION_JOBS))
 
 ci-lane-grade:
-	@$(call ci_part,top_function_850mhz,ci-grade-top,$(CI_FUNCTION_JOBS))
+	@failed=0; \
+	{ $(call ci_part,top_bench_850mhz,ci-grade-top,$(CI_FUNCTION_JOBS)); } || failed=1; \
+	{ $(call ci_part,slice_bench_850mhz,ci-grade-slice,$(CI_FUNCTION_JOBS)); } || failed=1; \
+	{ $(call ci_part,faults,faults,1); } || failed=1; \
+	exit $$failed
 
 ci-lane-slice:
 	@failed=0; \
@@ -680,12 +685,12 @@ ci-lane-slice:
 	    wait $$early || failed=1; \
 	else failed=1; fi; \
 	{ $(call ci_part,slice_function,ci-function-slice,$(CI_FUNCTION_JOBS)); } || failed=1; \
-	{ $(call ci_part,slice_function_850mhz,ci-grade-slice,$(CI_FUNCTION_JOBS)); } || failed=1; \
 	exit $$failed
 
 # Parts, also run alone
 CI_SIGNOFF_JOBS = 4
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
+CI_GRADE_CHECKS = lock,design,bench
 
 ci-function: ci-function-slice ci-function-top
 
@@ -699,10 +704,10 @@ ci-function-top:
 ci-grade: ci-grade-slice ci-grade-top
 
 ci-grade-slice:
-	signoff run signoff/spray_slice.toml -j $(CI_SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/slice_850mhz
+	signoff run signoff/spray_slice.toml -j $(CI_SIGNOFF_JOBS) --only $(CI_GRADE_CHECKS) --out $(CI_OUT)/slice_850mhz
 
 ci-grade-top:
-	signoff run signoff/spray_top.toml -j $(CI_SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/top_850mhz
+	signoff run signoff/spray_top.toml -j $(CI_SIGNOFF_JOBS) --only $(CI_GRADE_CHECKS) --out $(CI_OUT)/top_850mhz
 
 ci-slice: $(SLICE_BUILD)/place.odb
 	$(MAKE) check-placed-slice
