@@ -89,7 +89,7 @@ First review
      - Slice queues of 20 events and ready only when every slice has 12
        free slots.
      - Run ``blocking`` with the queue and slot-count assertions; run
-       ``workload`` (3.907 events a cycle)
+       ``workload`` (3.907 events a cycle, with the flows taken in turn)
    * - 8
      - The core acknowledges a register read and then ``rst_n`` falls. The
        acknowledge is already in the synchroniser, so ``reg_ack`` rises after
@@ -333,11 +333,10 @@ after reset.
      - moderate
      - The 0.44 is an average over the whole workload run from
        ``init_done`` to the end of its drain, not the sustained rate. The
-       block sustains 3.998 events a cycle with every request
-       port offered on every cycle, each request's flow drawn at random
-       from all flows, and every result port ready. The specification
-       says so.
-     - Bench ``workload`` (3.998, sign-off ``bench``)
+       bench's measuring window, with the flows taken in turn, gave
+       3.917 events a cycle. The specification states the 0.44 as that
+       average.
+     - Bench ``workload`` (3.917, sign-off ``bench``)
    * - 2
      - The top's flat timing and block power were stated with release
        1.1's slices, while the same release changes the slices.
@@ -548,3 +547,97 @@ generated words off the ports on the first reset edge, and with it all
 twelve runs pass at both periods. Until it is taken in, the
 coverage and mutant bars are measured with the 850 MHz configurations on
 the same RTL and bench.
+
+Review of release 1.6
+---------------------
+
+Five faults of release 1.5 show at the ports of ``spray_top``. Each has a
+directed test that fails on release 1.5's RTL, commit 476ea5f
+(*Verification*, section "Directed fault tests"). The locked bench shows
+only the second, since on that RTL it fails run ``workload`` and passes
+the other eleven. The fixes are
+part of *Multipath spray controller: specification* and *Multipath spray
+controller: interface*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A read is in flight when ``reg_rst_n`` falls. The reset clears the
+       core's read-data register two ``clk`` edges later, while the
+       acknowledge is still on its way through the ``reg_clk``
+       synchroniser, so ``reg_ack`` rises with ``reg_rdata`` 0 (52 edges
+       in 46 of 64 reads).
+     - major
+     - The read-data register has no reset, and the ``reg_clk`` side clears
+       ``reg_rdata`` itself. An acknowledge already in the synchroniser
+       rises with the register's data on the first two ``reg_clk`` edges
+       after ``reg_rst_n`` falls (interface document, section "Resets").
+     - ``make fault-read-reset``; run ``resets``, which passes on both
+       RTLs
+   * - 2
+     - With every request port offered on every cycle, each request's flow
+       drawn at random from all 1,024 flows and every result port ready,
+       the block sustains 3.514 events a cycle against the 3.6 required. A
+       result port idles while results for it wait behind heads for the
+       other port in the east merge's FIFOs, one for each column and lane.
+     - major
+     - The east merge keeps a FIFO for each column, lane and port, and the
+       column merge counts its credits by port (specification, section
+       "Return merge").
+     - ``make fault-spread-rate``; run ``workload`` (3.998 at both grades,
+       run 16)
+   * - 3
+     - A packet X is still unacknowledged on path ``a`` when a later
+       packet on ``a`` lowers its in-flight count twice, once by its
+       retransmission and once by its acknowledgment. ``a`` drains and is
+       rerouted, another path is rerouted to ``a``'s old offset, and X's
+       retransmission avoids ``a`` but takes that path, so it leaves on
+       X's original route.
+     - major
+     - The drain rule's reroute guard (specification, see section "Drain
+       rule").
+     - ``make fault-retx-route``, which still fails at commit cc203ad;
+       runs ``paths`` and ``random``, which pass on both RTLs
+   * - 4
+     - ``weight_floor`` is raised above every weight of a flow but one
+       path's, and a packet in flight on that path is retransmitted. No
+       path is eligible, the last fallback allowed every path, and the
+       retransmission took ``avoid_path``.
+     - moderate
+     - The last fallback allows every path but ``avoid_path`` of a
+       retransmission (specification, section "Selection").
+     - ``make fault-fallback``; the locked bench passes on both RTLs
+   * - 5
+     - ``rst_n`` falls while requests are offered. The registered
+       ``ready`` is still high on the third ``clk`` edge after the fall,
+       when the input registers are already in reset, so the requests
+       transferred on that edge are not taken into them. At the ports
+       they are dropped like the others.
+     - minor
+     - The input registers enter and leave reset one edge after the rest
+       of the core, and the dispatch register's reset drops such a request
+       (specification, section "Ingress"). The interface document states
+       that a request taken on the first three ``clk`` edges after
+       ``rst_n`` falls is dropped.
+     - ``make fault-reset-take``; run ``resets``, which passes on both
+       RTLs
+
+Case 1 of the review of release 1.2 was closed on the bench's workload as
+it then was, with the flows taken in turn (3.917 events a cycle). Taken in
+turn, the flows spread the requests evenly over the slices in every
+cycle, and that workload could not show the return merge's loss. The
+locked bench's run ``workload`` now draws each request's flow at random.
+
+The locked bench also takes its generated requests off the ports on the
+first core-reset edge, the change proposed in the review of release 1.5,
+and passes run ``resets`` at both periods. CI now measures coverage and
+mutants with the 1 GHz configurations and runs the 850 MHz benches alone,
+beside ``make faults`` (*Verification*, section "Continuous
+integration").

@@ -451,10 +451,12 @@ at 850 MHz, with no hold check.
        ``reg_ack`` until the core leaves reset.
    * - ``reg_rst_n``
      - ``reg_clk`` and ``clk``
-     - The register port returns to idle with ``reg_ack`` low and
-       ``reg_rdata`` 0. A write seen just before may or may not have taken
-       effect. Traffic, flow state, configuration and counters are
-       untouched.
+     - The register port is idle with ``reg_ack`` low and ``reg_rdata``
+       0 from the third ``reg_clk`` edge after ``reg_rst_n`` falls. An
+       acknowledge already on its way can rise before that, with the read
+       data (interface document, section "Resets"). A write seen just
+       before may or may not have taken effect. Traffic, flow state,
+       configuration and counters are untouched.
 
 The two resets need no release order. At power-up both are asserted with both
 clocks running and can be released in either order. Until ``rst_n`` has
@@ -741,9 +743,13 @@ stages. By the pipeline of the specification, a retransmit request on
 an idle controller is valid 12 cycles after its acknowledgment is
 accepted (12 ns at 1 GHz, 14.1 ns at 850 MHz), and it has no limit of its
 own. With every request port offered on every cycle, each request's flow
-drawn at random from all flows, and every result port ready, the block
-sustains 3.998 events a cycle, against the target of 3.6. These
-counts are in cycles, so they hold in both grades.
+drawn at random from all flows, and every result port ready, the RTL of
+release 1.6 sustains 3.998 events a cycle against the target of 3.6, on
+the locked bench's run workload at both grades (run 16). Release 1.5's
+RTL, whose east merge holds one FIFO for both ports of a lane, sustains
+3.514 events a cycle on that workload (*Design review*, section "Review
+of release 1.6"). These counts are in cycles, so they hold in both
+grades.
 
 Usage rules
 -----------
@@ -1038,15 +1044,16 @@ Not checked
 The sign-off and the checks leave these open. Figures in this list are
 release 1.3's (run 13), and run 15 gives release 1.5's.
 
-* The locked bench fails run ``resets`` at a 1.000 ns clock, on release
-  1.4's RTL as on 1.5's, because it takes a request of its own traffic
-  after the core reset has written off the flow (*Design review*,
-  section "Review of release 1.5"). ``tb/pending`` lists that run for the
-  1 GHz configurations with the checks that depend on it, among them
-  coverage and mutants. The release bars allow no open item, so the 1 GHz
-  configurations cannot pass them whole while these rows stand. The
-  coverage and mutant bars are measured with the 850 MHz configurations
-  on the same RTL and bench meanwhile.
+* Run 15 left the 1 GHz configurations open on the locked bench's run
+  ``resets``, a fault of the bench that took a request of its own
+  traffic after the core reset had written off the flow. The locked
+  bench now withdraws those requests and passes the run at both periods,
+  on release 1.5's RTL as on release 1.6's (*Design review*, section
+  "Review of release 1.6").
+* Release 1.5's RTL has the five faults of *Design review*, section
+  "Review of release 1.6", among them 3.514 events a cycle on the locked
+  bench's run workload. The release's layouts and figures are of that
+  RTL.
 * The flow closes only the 1 GHz constraints. The 850 MHz grade is
   judged on the same layouts, and nothing in the flow is tuned for it.
 * The drc runs the kit deck on a fifth of the windows in each draw. Run 13
@@ -1073,7 +1080,9 @@ release 1.3's (run 13), and run 15 gives release 1.5's.
   ``delete_from_list``, so they are written for the project's open
   static timer.
 * The sustained rate is measured only with the workload of Decision
-  latency. No run gives it for events of one flow in a row.
+  latency and with that of the directed test ``make fault-spread-rate``
+  (*Verification*, section "Directed fault tests"). No run gives it for
+  events of one flow in a row.
 * The cursor and limit rules rely on usage rule 4 (PSNs within 2,048 of
   the floor).
 * The cell count is about 1.35 times the estimate of the plan as placed,

@@ -284,8 +284,10 @@ Reset                  Effect
 =====================  =====================================================
 ``rst_n`` alone        Every request and result in the controller is dropped.
                        The request ports are not ready and the result ports
-                       not valid from the first ``clk`` edge of the reset
-                       until the initialisation after it has ended. Flow
+                       not valid from the fourth rising edge of ``clk`` after
+                       ``rst_n`` falls until the initialisation after the
+                       reset has ended. A request taken on one of the three
+                       edges before is dropped with the rest. Flow
                        state, configuration and counters return to their
                        reset values. After the reset every flow is opened
                        again before any other request on it. A register
@@ -294,15 +296,21 @@ Reset                  Effect
                        falls may or may not take effect. An access requested
                        during the reset waits, without acknowledge, until the
                        core has left reset, and is then performed.
-``reg_rst_n`` alone    The register port returns to idle with ``reg_ack`` low
-                       and ``reg_rdata`` 0, and acknowledges nothing while the
-                       reset lasts. A write whose request was seen before the
-                       reset may or may not have taken effect. Traffic,
-                       flow state, configuration and counters are untouched.
+``reg_rst_n`` alone    An acknowledge already in its synchroniser can still
+                       rise, with the register's data, on the first two
+                       rising edges of ``reg_clk`` after ``reg_rst_n`` falls.
+                       From the third edge the register port is idle with
+                       ``reg_ack`` low and ``reg_rdata`` 0, and it
+                       acknowledges nothing until the reset has ended. A
+                       write whose request was seen before the reset may or
+                       may not have taken effect. Traffic, flow state,
+                       configuration and counters are untouched.
 =====================  =====================================================
 
-Each reset is taken through a two-stage synchroniser of its own clock,
-so it acts two cycles after it falls and needs its clock running. Each
+``rst_n`` is taken through a two-stage synchroniser of ``clk``.
+``reg_rst_n`` is taken through one of ``reg_clk`` for the register port
+and through one of ``clk`` for the core side of its handshake. Each acts
+two cycles of its clock after it falls and needs that clock running. Each
 reset must stay low over at least two rising edges of its own clock
 (``reg_clk`` for ``reg_rst_n``). No port accepts a transfer while the
 logic behind it is in reset. The first request after the initialisation

@@ -34,7 +34,9 @@ Core clock         ``clk``            1.000 ns (1 GHz) or 1.176 ns (850 MHz)
 Register clock     ``reg_clk``        10 ns, asynchronous to ``clk``
 Core reset         ``rst_n``          Asynchronous assertion, synchronised to
                                       ``clk``, used as a synchronous reset
-Register reset     ``reg_rst_n``      The same for ``reg_clk``
+Register reset     ``reg_rst_n``      The same for ``reg_clk``, and synchronised
+                                      to ``clk`` for the core side of the
+                                      register handshake
 Modes              ``func``,          ``shift`` holds ``scan_en`` at 1 and runs both
                    ``shift``          clocks at 100 MHz
 =================  =================  ===============================================
@@ -236,13 +238,15 @@ Idle or waiting head    None                   None                None
 
 The read gates open on ``macro_read``, which is ``issue`` for every event
 but an open request. A head that waits for result space is therefore not
-read. Over the whole workload run, from ``init_done`` to the end of its
-drain (8,210 cycles), a slice issues in 0.44 of the cycles while its
-queue head is valid in 0.44 to 0.70 of them, so gating on the issue
-decision saves more than gating on the head. That average lies below the
-sustained rate of the block, 3.998 events a cycle with every
-request port offered on every cycle, each request's flow drawn at random
-from all flows, and every result port ready. The retransmission scan
+read. Over the whole workload run of run 10, from ``init_done`` to the
+end of its drain (8,210 cycles, with the flows taken in turn), a slice
+issues in 0.44 of the cycles while its queue head is valid in 0.44 to
+0.70 of them, so gating on the issue decision saves more than gating on
+the head. That average lies below the sustained rate of the block,
+3.998 events a cycle on the locked bench's run workload at both grades
+(run 16), with every request port offered on every cycle, each request's
+flow drawn at random from all flows, and every result port ready. The
+retransmission scan
 works from the write-back register and reads no register file, and the
 configuration registers live at the top.
 
@@ -499,8 +503,8 @@ For an acknowledgment that is not stale:
    still missing when ``limit`` passes it, the scanner requests it once
    more.
 #. Without ``trimmed``, the scanner requests the first 0 bit from the scan
-   start up to, but not including, ``limit`` (reason ``hole``), at most one per
-   an acknowledgment, and moves ``cursor`` just past it. Holes are
+   start up to, but not including, ``limit`` (reason ``hole``), at most one
+   per acknowledgment, and moves ``cursor`` just past it. Holes are
    therefore requested in PSN order, each once.
 
 The retransmit request carries the flow, the full PSN of the hole (the
@@ -590,6 +594,11 @@ for an acknowledgment the two timestamps become one RTT sample,
 ``min(255, (ack_ts - send_ts) >> rtt_shift)``, with a 32-bit modular
 difference. Reserved input bits are dropped.
 
+The input registers enter and leave reset one edge after the rest of the
+core. The registered ``ready`` is still high on the first edge of the core
+reset, so a request taken there lands in a live input register, and the
+dispatch register, which is in reset on the next edge, drops it.
+
 Dispatch and ready
 ~~~~~~~~~~~~~~~~~~
 
@@ -608,17 +617,34 @@ is low during the core reset and until every slice has raised
 Return merge
 ~~~~~~~~~~~~
 
-Each column of two slices has a column merge unit in the spine. It holds,
-for each slice and lane, a FIFO of four results that returns credits to
-the slice, and it puts the two slices onto one decision lane and one
-retransmit lane through a lane register. When both slices have a result
-waiting for the same lane they take turns, so a waiting result lets at
-most one result of the other slice pass. The east merge holds a FIFO of
-four results for each column and lane and sends each result to the port
-that its port bit names, round-robin over the columns. Each result port
-has an output register and a skid register, so that its ``ready`` input
-only reaches a flip-flop. Every FIFO falls through when empty, so an
-uncontended result takes one cycle a stage.
+Each column of two slices has a column merge unit in the spine. It holds a
+FIFO of four results for each slice and lane, and puts the two slices onto
+one decision lane and one retransmit lane through a lane register. The
+east merge holds a FIFO of four results for each column, lane and port, 16
+in all, and writes each arriving result into the FIFO of the port that its
+port bit names. Each port takes one result a cycle, round-robin over its
+four column FIFOs, so a result at the east end never waits behind one for
+the other port. Each result port has an output register and a skid
+register, so that its ``ready`` input only reaches a flip-flop. Every FIFO
+falls through when empty, and an uncontended result takes one cycle a
+stage. Results of one flow stay in order on each port, because the flow
+belongs to one slice and every FIFO on the way is first in, first out.
+
+A stage sends a result only against a credit for the place it will take in
+the next stage. A slice has four credits for each lane, and the column
+merge returns one when the result leaves the slice's FIFO there. The
+column merge keeps four credits for each lane and port, one for each place
+in the matching east merge FIFO, and the east merge returns each credit on
+a wire of that port when the entry leaves. The lane register takes a
+slice's head only while the head's port has a credit left. When both
+slices have such a head they take turns, so a waiting result lets at most
+one result of the other slice pass.
+
+A head whose port has run out of credits also holds back the results
+behind it in the same FIFO, those for the other port included. With every
+result port ready this wait is rare, so the column merge keeps one FIFO a
+slice rather than twice the rows. While one port stalls, though, results
+for the other port can wait behind heads for the stalled one.
 
 Registers
 ~~~~~~~~~
@@ -632,13 +658,20 @@ through a four-phase request and acknowledge handshake with two-stage
 synchronisers. Address, write flag and write data are taken into
 ``reg_clk`` registers with the request and stay stable while the
 synchronised request is high, and the core takes them only then. The read
-data is held stable in a core register while the acknowledge is high.
+data is taken into a core register by the access and stays there until the
+next access. The core starts no new access until it sees the request fall
+or ``reg_rst_n`` resets its side of the handshake.
 
-An acknowledge already inside a synchroniser cannot be withdrawn. The core
-side of the handshake (request synchroniser, acknowledge and read-data
-register) is therefore reset by ``reg_rst_n`` through its own ``clk``
-synchroniser, not by ``rst_n``. A core reset only stops a new access from
-starting, and an access already acknowledged completes with its data.
+An acknowledge already inside a synchroniser cannot be withdrawn. The
+request synchroniser and the acknowledge on the core side are therefore
+reset by ``reg_rst_n`` through their own ``clk`` synchroniser, not by
+``rst_n``. A core reset only stops a new access from starting, and an
+access already acknowledged completes with its data. The read-data
+register has no reset. ``reg_rst_n`` reaches the core side two ``clk``
+edges after it falls, but the ``reg_clk`` side only two ``reg_clk`` edges
+after, and until then the ``reg_clk`` side can still take the read data
+behind an acknowledge already in its synchroniser. The ``reg_clk`` side
+clears ``reg_rdata`` itself.
 
 Floorplan
 ---------
@@ -697,11 +730,11 @@ as before. The merge FIFO rows take no reset, as before.
 =====================  ==========  =====  ==============================
 Registers              Flip-flops  Gates  Enable
 =====================  ==========  =====  ==============================
-Merge FIFO rows        6,240       96     A push to the row
+Merge FIFO rows        8,256       128    A push to the row
 Column lane registers  520         8      A launch on the lane
 Configuration          108         1      Core reset or a register write
 Counters 6 to 8        96          3      Core reset, a clear or a step
-Read-data register     32          1      Its reset or an access
+Read-data register     32          1      An access
 =====================  ==========  =====  ==============================
 
 Every gate takes ``scan_en`` as its test enable, so the chains shift
@@ -752,6 +785,10 @@ FIFO pointers and counts  168         0.20  0.20   Not gated. A register holds t
                                                    what it saves.
 ``reg_clk`` flip-flops    87          0.01  0.01   Not gated, at 100 MHz
 ========================  ==========  ====  =====  ============================================
+
+The power figures are those of release 1.2's return merge, whose FIFO rows
+held 6,240 flip-flops behind 96 gates. The power of the 8,256 rows behind
+128 gates was not measured.
 
 With the gates the top's own power in the workload run falls from 17.0 to
 7.3 mW, and the hold multiplexers are gone (run 10, with the gated slices
@@ -996,8 +1033,11 @@ Sizes and margins
 -----------------
 
 The figures below come from the runs named with them (see ``runs/``).
-This specification describes release 1.5 (run 15). It builds the
-function of release 1.4 from the RTL, with the two timing changes of the
+This specification describes the RTL of release 1.6. Where no other run
+is named, the layout figures are those of release 1.5 (run 15), whose
+return merge held fewer flip-flops (see Cells below and Queues and
+FIFOs). Release 1.5 builds the function
+of release 1.4 from the RTL, with the two timing changes of the
 scanner and the update source described under Bitmap and scanner, and
 offers it in two speed grades from one netlist and one pair of layouts.
 The flow closes the 1 GHz constraints, and the 850 MHz constraints are
@@ -1019,7 +1059,7 @@ Cells. The plan estimated 24,000 cells a slice and 16,000 at the top.
 Trial synthesis of release 1.0 (run 01) gave 37,940 a slice at
 ``PATHS = 6`` and 29,649 at the top, about 333,000 in all. Flip-flops
 dominated: each slice held 12,556, of which 6,656 were the flow registers
-(52 bits for each of 128 flows), and the top holds 8,693, most of them in
+(52 bits for each of 128 flows), and the top held 8,693, most of them in
 the merge FIFOs. Release 1.1 keeps only the cursor in flip-flops (1,536
 bits a slice) and moves the rest of the flow state into the flow-state
 macro. Trial synthesis of 1.1 with the flow state moved (run 09) gives:
@@ -1040,6 +1080,9 @@ all (run 09). Release 1.2 replaces the hold multiplexers of the gated
 flip-flops by clock gates and adds eight write marks, which gives 25,513
 cells, 7,198 flip-flops and 181 clock gates a slice and 19,408 cells,
 8,693 flip-flops and 109 clock gates at the top, 223,512 in all (run 10).
+With a return merge FIFO for each port, synthesis of the top with the
+1 GHz constraints (``make synth-top`` at commit cc203ad) gives 22,786
+cells, 10,801 flip-flops and 141 clock gates.
 
 Slice outline. The floorplan takes the synthesised cell area with every
 flip-flop counted as its scan twin, one delay cell for each live input of
@@ -1056,10 +1099,13 @@ outline. At ``PATHS = 8`` the west column of five macros would stand
 Spine. Every long wire along the spine is counted at once: four request
 lanes of 65 bits (valid, slice number and a 61-bit event), 104
 configuration bits, reset and scan enable, four columns of two 66-bit
-result lanes and two credits, and each slice's queue credit and
-``init_done``, 918 wires in all. At half the M4 and M6 tracks, 18.2 wires
-fit in a micron of spine height, so the spine needs 50.4 um and is 52.1 um
-after snapping to the row grid (51.3 um in run 09). The channels between
+result lanes and four credits (one for each lane and port), and each
+slice's queue credit and ``init_done``, 926 wires in all. At half the M4
+and M6 tracks, 18.2 wires fit in a micron of spine height, so the spine
+needs 50.8 um. The floorplan script counts two credits a column, the
+slice's own credit pins, and sizes the spine for 918 wires (50.4 um),
+which gives 52.1 um after snapping to the row grid (51.3 um in run 09).
+The 926 wires fit in that height. The channels between
 slices are 11.07 um. The die is 364.6 by 382.3 um (139,397 um2, run 10),
 against 371.5 by 391.0 um in release 1.1 and 419.9 by 436.3 um in release
 1.0.
@@ -1159,8 +1205,10 @@ FIFO                             acknowledgment stages
 Column merge FIFOs  4 a slice    Slice's 4 result credits,       4 (``blocking``,    Kept
                     and lane     4-cycle return                  ``random``,
                                                                  ``workload``)
-East merge FIFOs    4 a column   Column merge's 4 credits,       4 (``blocking``,    Kept
-                    and lane     3-cycle return                  ``random``)
+East merge FIFOs    4 a column,  Column merge's 4 credits a      4 (``blocking``,    Kept, one
+                    lane and     port, 3-cycle return            ``random``), one    a port
+                    port                                         FIFO for both
+                                                                 ports
 Output and skid     2 a port     ``ready`` reaches only load     2 (``blocking``,    Kept
 registers                        enables                         ``random``)
 ==================  ===========  ==============================  ==================  =========
@@ -1170,9 +1218,11 @@ kept fills to its depth in the runs named, so no slot is idle. The
 retransmit FIFO needs all 8 places to issue an acknowledgment every cycle,
 since seven can be in flight. The slice's 4 result credits cover their
 4-cycle return exactly. The east merge's credits return in three cycles,
-so three would still carry one result a cycle, but its FIFOs fill to 4
-behind a stalled port. With fewer credits a stall would back up into the
-slices one result sooner, and from there into the queues and ``ready``.
+so three would still carry one result a cycle, but its FIFOs filled to 4
+behind a stalled port in these runs, when one FIFO served both ports. The
+fill of the FIFOs of each port was not measured. With fewer credits a
+stall would back up into the slices one result sooner, and from there
+into the queues and ``ready``.
 That variant was not simulated.
 
 Trial synthesis of each module alone and of both levels, at ``eed0719`` and
@@ -1192,4 +1242,10 @@ Top without slices         8,693               29,435 to 29,416    4,667.5 to 4,
 =========================  ==================  ==================  ==================
 
 The cut saves 246 flip-flops and 1,214 cells in each slice, about 1,970
-flip-flops and 9,700 cells over the die.
+flip-flops and 9,700 cells over the die. The merge and top rows of the
+table are those of a return merge with one east merge FIFO for both
+ports. With a FIFO for each port, synthesis of the top (``make
+synth-top`` at commit cc203ad) gives the east merge 4,232 flip-flops
+behind 64 clock gates and each column merge 1,218 flip-flops, and the
+top's own figures are given under Cells above. The cells and area of the
+merges alone were not measured.

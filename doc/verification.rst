@@ -106,8 +106,9 @@ Runs
 ----
 
 The sign-off command passes ``+period_ns`` last, and ``clk`` uses it.
-``reg_clk`` runs at 10 ns. Cycles are ``clk`` cycles from time 0, and
-times are for single runs of the Verilator build on this machine, about
+``reg_clk`` runs at 10 ns. Cycles are ``clk`` cycles from time 0 in the
+sign-off's 1 GHz runs at commit cc203ad, rounded to 100. Times are for
+single runs of the Verilator build on this machine, about
 31.5 s for the twelve runs together (the sign-off's build at commit
 65abbb4, the mean of four passes). The bench of commit d08ee88 took 28.6 s
 in the same passes, each run timed next to its new counterpart, so the
@@ -116,7 +117,9 @@ cases added for the mutants cost about 3 s, most of it in ``resets`` and
 still stays under the limit of 40 s. The sign-off itself measured 41.2 s
 in the slice's run and 32.5 s in the top's at commit 65abbb4, with 30 to
 40 jobs' load on 15 cores, so the limit is not kept on a crowded
-machine.
+machine. At commit cc203ad the sign-off's 1 GHz bench reported 17.1 s of
+simulation for the twelve runs, four at a time. The Seconds column keeps
+the times of 65abbb4.
 
 .. list-table::
    :header-rows: 1
@@ -161,7 +164,7 @@ machine.
        on the scanner's second hole. A ``cum_psn`` 2,100 past a cursor that
        stood still is case A7 of the ``cases`` run.
    * - ``+test=paths``
-     - 5,600
+     - 7,300
      - 1.7
      - One flow in every slice, with base RTTs of 10 and 100 under one
        configuration, an RTT rise on one path (weight cut) and then on
@@ -194,10 +197,11 @@ machine.
        then retransmit requests on ``rtx0``. Once the port is released, at
        most 8 results of slice 0 may leave before the first of slice 1.
        That is what the buffers behind the column merge hold (four in the
-       east merge's FIFO, the lane register, and the port's output and
-       skid registers) and one more, so a fixed priority fails with 16.
+       east merge's FIFO of the column and port, the lane register, and
+       the port's output and skid registers) and one more, so a fixed
+       priority fails with 16.
    * - ``+test=registers``
-     - 7,900
+     - 9,000
      - 2.8
      - Reset values, ID and STATUS, writes to read-only and unmapped
        addresses (including one that is not a multiple of 4), four
@@ -205,7 +209,7 @@ machine.
        count, their clear, all-ones and zero in every field register, and
        traffic under new settings.
    * - ``+test=resets``
-     - 12,700
+     - 13,900
      - 4.4
      - ``rst_n`` alone in mid-traffic, with requests waiting on both
        transmit ports, which must be taken in the first ready cycle, and
@@ -218,17 +222,19 @@ machine.
        with ``rst_n`` rising at sixteen phases 1.25 ns apart, which must be
        acknowledged by the fifth ``reg_clk`` edge after ``rst_n`` rises.
    * - ``+test=workload``
-     - 8,300
+     - 8,400
      - 3.6
-     - All four ports offered every cycle over all 1,024 flows in turn, the
-       results always ready. Prints ``FIGURE events_per_cycle`` over 4,000
-       cycles after the opens and fails below 3.6. This run gives the
-       activity for power. Afterwards each flow in turn gets four packets
-       in a row, two in five of them delivered late, so that its
+     - All four request ports offered every cycle, each request's flow
+       drawn at random from all 1,024 flows, and the results always ready.
+       Prints ``FIGURE events_per_cycle`` over 4,000 cycles after the
+       first 1,200 and fails below 3.6. The figure is 3.998 at both grades
+       (run 16). This run gives the activity for power. Afterwards each
+       flow in turn gets four packets in a row, two in five of them
+       delivered late, so that its
        acknowledgments meet packets still in flight. This shows a wrong
        ``limit`` or cursor in any flow's registers.
    * - ``+test=cases``
-     - 5,100
+     - 5,200
      - 1.9
      - The cases A1 to A9 and P1 to P7 of the protocol models (models
        document, "Faults and testbench cases"), at the reset
@@ -238,7 +244,7 @@ machine.
        Case A7, with 2,100 packets acknowledged in order, runs alongside
        the others on the second port of each kind.
    * - ``+test=flows``
-     - 8,200
+     - 8,300
      - 2.8
      - Every flow in turn: an open at a PSN whose position is 0, two
        packets, a trimmed acknowledgment and a clean one, which must give
@@ -261,7 +267,7 @@ machine.
        threshold of 17 or less. Last, a weight step of 1,024, whose raise
        must show in the next selections.
    * - ``+test=random +seed=1``, ``+seed=2``
-     - 8,200 and 8,300
+     - 8,300 and 8,400
      - 2.6 and 2.6
      - Random traffic on all flows, then on 24 of them so that holes and
        reroutes pile up, with random back-pressure and stalls on every
@@ -287,6 +293,122 @@ weight and in-flight count of every path.
 The bench also runs in the four-state simulator, where it checks as well
 that no valid or ready output is unknown after the reset has acted. At
 commit 65abbb4 all twelve runs pass there, in about 70 s together.
+
+Directed fault tests
+--------------------
+
+Five faults of release 1.5 show at the ports of ``spray_top``, and the
+locked bench fails on one of them only, the sustained rate (*Design
+review*, section "Review of release 1.6"). Each has a directed test of
+its own in ``tests/faults``, built on a shared harness that drives
+``spray_top`` on the bench's clocks and records the ports. The tests run
+in the four-state simulator with ``clk`` at 1.176 ns, one thread each.
+``make fault-NAME`` runs one test and ``make faults`` runs all five. Each
+prints a PASS or FAIL line, and a test passes only when its simulation
+prints its own PASS verdict.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Target
+     - Drives
+     - Checks
+   * - ``fault-read-reset``
+     - RTT written with 0x0029_0506, then 64 reads of it, each with
+       ``reg_rst_n`` falling 0.3 to 9.7 ns after one of the four
+       ``reg_clk`` edges that follow the one raising ``reg_req`` (40 reads
+       after the second, 8 after each other) and low over three edges.
+     - Every ``reg_clk`` edge with ``reg_ack`` high carries 0x0029_0506 on
+       ``reg_rdata``, every read is acknowledged within 40 edges, and RTT
+       still reads its value after the resets. A ``reg_rst_n`` pulse over
+       fewer than two edges stops the test.
+   * - ``fault-spread-rate``
+     - Every request port offered on every cycle and every result port
+       ready. Each acknowledgment takes the oldest decided packet of a flow
+       drawn at random (2% marked, 0.4% trimmed), and each transmit request
+       a new packet of a flow drawn at random, or the retransmission of a
+       trimmed one. 12,000 cycles are measured on 64 flows, eight a slice,
+       and then on all 1,024 after a core reset.
+     - At least 3.6 events a cycle in both, printed as ``FIGURE
+       events_per_cycle_64_flows`` and ``events_per_cycle_1024_flows``, and
+       every transmit request decided.
+   * - ``fault-retx-route``
+     - Flows 746 and 747 with 13 packets each, a weight cut shift of 0
+       and an in-flight shift of 7, so that one path ``a`` carries three
+       packets. The second packet on ``a`` is retransmitted and then
+       acknowledged with a mark (746), or acknowledged trimmed and then
+       retransmitted (747), which drains and reroutes ``a`` while X, the
+       first, is still unacknowledged. A second path ``b`` is then
+       rerouted on an edge whose first free LFSR candidate is ``a``'s old
+       offset, and X is retransmitted avoiding ``a``.
+     - Every retransmission leaves with another entropy than the decision
+       it repeats.
+   * - ``fault-fallback``
+     - Flow 300 with two packets on each path, every packet marked but one
+       on path 5, whose other packet stays in flight. ``weight_floor`` and
+       ``weight_init`` are then raised to 1,088, so that path 5 alone is
+       active, and that packet is retransmitted avoiding path 5.
+     - The retransmission takes a path other than path 5 with the best
+       score of the others, from the test's own copy of the weights.
+   * - ``fault-reset-take``
+     - Eight core resets in mid-traffic over 64 flows, with all four
+       result ports busy and held for four cycles before the fall, and
+       ``rst_n`` falling at eight phases over a ``clk`` period after an
+       edge that takes a transmit request.
+     - ``ready`` and every result ``valid`` are low from the fourth
+       ``clk`` edge after the fall, every transfer lands in its port's
+       input register with its word, and a request is decided after the
+       last reset. The input registers are read inside the design, since
+       at the ports a request dropped by the reset looks the same.
+
+``make faults-probe`` runs the five tests on the RTL of release 1.5
+(commit 476ea5f, taken with ``git archive``) and passes only when all five
+fail there. Results at commit cc203ad:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Target
+     - Release 1.5 (476ea5f)
+     - cc203ad
+   * - ``fault-read-reset``
+     - Fails with 52 edges of ``reg_ack`` high and ``reg_rdata`` 0, in 46
+       of 64 reads, all with the fall after the second or third edge
+     - Passes, with 88 acknowledged edges checked
+   * - ``fault-spread-rate``
+     - Fails with 3.536 events a cycle on 64 flows and 3.533 on 1,024,
+       ``ready`` low in 11.6% and 11.7% of the cycles
+     - Passes with 3.996 and 3.993
+   * - ``fault-retx-route``
+     - Fails, as X leaves with its original's entropy in both flows
+     - Fails as on 476ea5f. The reroute guard of the drain rule is not in
+       the RTL at cc203ad.
+   * - ``fault-fallback``
+     - Fails, as the retransmission takes path 5
+     - Passes with path 0, at the best score of the others (993)
+   * - ``fault-reset-take``
+     - Fails, as the 16 transfers on the third edge after the fall (both
+       transmit ports in every reset) are not in the input registers
+     - Passes, with 4,729 transfers checked, 48 of them after a fall
+   * - ``make faults-probe``
+     - Passes, since all five fail
+     - Not applicable
+
+``make faults`` took 11.5 s, and so did the probe. The figures of
+``fault-spread-rate`` come from its own workload and are not the bench's
+throughput figure, which is that of run ``workload``.
+
+Continuous integration
+----------------------
+
+CI runs the sign-off's lock, design, bench, coverage and mutant checks of
+both levels in the 1 GHz configurations only. Both grades judge the same
+RTL and the bench counts cycles, so the 850 MHz configurations run lock,
+design and bench alone. ``make faults`` runs beside them, in the lane of
+the 850 MHz benches. At cc203ad ``make faults`` fails on
+``fault-retx-route``, and with it that part of CI.
 
 Slice queue test
 ----------------
