@@ -399,7 +399,7 @@ flow-rows:
 
 # The rows test seen to fail on a copy of the RTL for each mutant, and pass only if it fails on all
 ROWS_PROBE_BUILD ?= build/flow_rows_probe
-ROWS_MUTANTS = state_bit row_address row_enable row_clock stored_bit wb_valid
+ROWS_MUTANTS = state_bit guard_bit guard_leg row_address row_enable row_clock stored_bit wb_valid
 
 flow-rows-probe:
 	rm -rf $(ROWS_PROBE_BUILD)

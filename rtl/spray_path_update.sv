@@ -23,6 +23,7 @@ module spray_path_update
   input  logic [7:0]                 held_base_rtt,
   input  logic [11:0]                held_floor,
   input  logic [11:0]                held_limit,
+  input  reroute_guard_t             held_guard,
 
   input  logic                       wb_valid,
   input  logic [6:0]                 wb_addr,
@@ -32,6 +33,7 @@ module spray_path_update
   input  logic [7:0]                 wb_base_rtt,
   input  logic [11:0]                wb_floor,
   input  logic [11:0]                wb_limit,
+  input  reroute_guard_t             wb_guard,
 
   input  logic                       last_valid,
   input  logic [6:0]                 last_addr,
@@ -41,6 +43,7 @@ module spray_path_update
   input  logic [7:0]                 last_base_rtt,
   input  logic [11:0]                last_floor,
   input  logic [11:0]                last_limit,
+  input  reroute_guard_t             last_guard,
 
   input  logic [11:0]                cursor_read,
 
@@ -50,6 +53,7 @@ module spray_path_update
   output logic [7:0]                 new_base_rtt,
   output logic [11:0]                new_floor,
   output logic [11:0]                new_limit,
+  output reroute_guard_t             new_guard,
   output logic [MACROS-1:0]          new_words,
 
   output logic                       dec_push,
@@ -83,11 +87,15 @@ module spray_path_update
   logic [7:0] source_base_rtt [SOURCES];
   logic [11:0] source_floor [SOURCES];
   logic [11:0] source_limit [SOURCES];
+  reroute_guard_t source_guard [SOURCES];
   logic [SOURCES-1:0] source_risen_above_half;
   logic [SOURCES-1:0] source_risen_half;
   logic [SOURCES-1:0] source_few_active;
   logic [5:0] source_reroute_offset [SOURCES];
   logic [SOURCES-1:0] source_reroute_found;
+  logic [15:0] source_touched_group [SOURCES];
+  logic [15:0] source_quarantine_kept [SOURCES];
+  logic [6:0] source_quarantine_base_new [SOURCES];
   logic [11:0] source_floor_new [SOURCES];
   logic [11:0] source_limit_new [SOURCES];
   logic [SOURCES-1:0] source_stale;
@@ -111,6 +119,10 @@ module spray_path_update
   logic few_active;
   logic [5:0] reroute_offset;
   logic reroute_found;
+  reroute_guard_t guard;
+  logic [15:0] touched_group;
+  logic [15:0] quarantine_kept;
+  logic [6:0] quarantine_base_new;
   logic stale;
   logic psn_current;
 
@@ -139,13 +151,19 @@ module spray_path_update
   logic [8:0] rate_sum;
   logic [7:0] rate_raised;
 
+  logic [PATHS-1:0] lowered;
+  logic [PATHS-1:0] held_at_top;
+  logic [PATHS-1:0] rerouted;
+  logic doubt_new;
+  logic quarantine_set;
+
   logic set_bit;
   logic clear_bit;
   logic [FLOW_BITS-1:0] flow;
   logic [5:0] chosen_offset;
   decision_word_t decision;
 
-  assign unused_bits = ^{cfg.inflight_shift, srtt_step[8]};
+  assign unused_bits = ^{cfg.inflight_shift, srtt_step[8], guard.quarantine};
 
   assign is_ack = update_event.is_ack;
   assign open_request = ~update_event.is_ack & update_event.open;
@@ -159,14 +177,17 @@ module spray_path_update
   assign source_base_rtt[0] = held_base_rtt;
   assign source_floor[0] = held_floor;
   assign source_limit[0] = held_limit;
+  assign source_guard[0] = held_guard;
   assign source_entries[1] = last_entries;
   assign source_base_rtt[1] = last_base_rtt;
   assign source_floor[1] = last_floor;
   assign source_limit[1] = last_limit;
+  assign source_guard[1] = last_guard;
   assign source_entries[2] = wb_entries;
   assign source_base_rtt[2] = wb_base_rtt;
   assign source_floor[2] = wb_floor;
   assign source_limit[2] = wb_limit;
+  assign source_guard[2] = wb_guard;
 
   for (genvar source = 0; source < SOURCES; source++) begin : g_source
     spray_update_source u_source (
@@ -183,11 +204,15 @@ module spray_path_update
       .base_rtt(source_base_rtt[source]),
       .floor(source_floor[source]),
       .limit(source_limit[source]),
+      .guard(source_guard[source]),
       .risen_above_half(source_risen_above_half[source]),
       .risen_half(source_risen_half[source]),
       .few_active(source_few_active[source]),
       .reroute_offset(source_reroute_offset[source]),
       .reroute_found(source_reroute_found[source]),
+      .touched_group(source_touched_group[source]),
+      .quarantine_kept(source_quarantine_kept[source]),
+      .quarantine_base_new(source_quarantine_base_new[source]),
       .floor_new(source_floor_new[source]),
       .limit_new(source_limit_new[source]),
       .stale(source_stale[source]),
@@ -234,6 +259,10 @@ module spray_path_update
       few_active = 1'b0;
       reroute_offset = init_reroute_offset;
       reroute_found = init_reroute_found;
+      guard = '0;
+      touched_group = '0;
+      quarantine_kept = '0;
+      quarantine_base_new = '0;
       new_floor = psn;
       new_limit = psn;
       stale = 1'b0;
@@ -248,6 +277,10 @@ module spray_path_update
       few_active = source_few_active[2];
       reroute_offset = source_reroute_offset[2];
       reroute_found = source_reroute_found[2];
+      guard = source_guard[2];
+      touched_group = source_touched_group[2];
+      quarantine_kept = source_quarantine_kept[2];
+      quarantine_base_new = source_quarantine_base_new[2];
       new_floor = source_floor_new[2];
       new_limit = source_limit_new[2];
       stale = source_stale[2];
@@ -262,6 +295,10 @@ module spray_path_update
       few_active = source_few_active[1];
       reroute_offset = source_reroute_offset[1];
       reroute_found = source_reroute_found[1];
+      guard = source_guard[1];
+      touched_group = source_touched_group[1];
+      quarantine_kept = source_quarantine_kept[1];
+      quarantine_base_new = source_quarantine_base_new[1];
       new_floor = source_floor_new[1];
       new_limit = source_limit_new[1];
       stale = source_stale[1];
@@ -276,6 +313,10 @@ module spray_path_update
       few_active = source_few_active[0];
       reroute_offset = source_reroute_offset[0];
       reroute_found = source_reroute_found[0];
+      guard = source_guard[0];
+      touched_group = source_touched_group[0];
+      quarantine_kept = source_quarantine_kept[0];
+      quarantine_base_new = source_quarantine_base_new[0];
       new_floor = source_floor_new[0];
       new_limit = source_limit_new[0];
       stale = source_stale[0];
@@ -374,6 +415,10 @@ module spray_path_update
     assign draining = updated ? draining_after : entries[other].weight < cfg.weight_floor;
     assign reroute = touched & draining & inflight_new == '0;
 
+    assign lowered[other] = ~is_ack & decrement & entries[other].inflight != '0;
+    assign held_at_top[other] = increment & inflight_down == '1;
+    assign rerouted[other] = reroute;
+
     assign new_entries[other].inflight = inflight_new;
     assign new_entries[other].entropy_offset = (reroute && reroute_found) ? reroute_offset
                                                                           : entries[other].entropy_offset;
@@ -381,6 +426,18 @@ module spray_path_update
     assign new_entries[other].weight = reroute ? cfg.weight_init : updated ? weight_new : entries[other].weight;
     assign new_entries[other].srtt = reroute ? '0 : updated ? srtt_new : entries[other].srtt;
   end
+
+  // Reroute guard
+  // A retransmission that lowers a count, or a count held at 63, can leave a count below the
+  // packets still out, so every later reroute of the flow quarantines the group of the offset it
+  // releases. Doubt stays until the flow is opened again, because a count that is too low carries
+  // its error into the path's next route.
+  assign doubt_new = guard.doubt | (lowered != '0) | (held_at_top != '0);
+  assign quarantine_set = doubt_new & (rerouted != '0);
+
+  assign new_guard.doubt = doubt_new;
+  assign new_guard.quarantine = quarantine_kept | (quarantine_set ? touched_group : '0);
+  assign new_guard.quarantine_base = quarantine_set ? quarantine_base_new : guard.quarantine_base;
 
   // Bitmap
   assign set_bit = is_ack & ~stale & ~update_event.trimmed;
@@ -395,8 +452,9 @@ module spray_path_update
 
   // Words to write back
   // An event changes the entries of its acknowledged or avoided path and of the path that it
-  // takes, and one bitmap bit. Only an acknowledgment changes the flow state. An open request
-  // writes every word.
+  // takes, and one bitmap bit. Only an acknowledgment changes rate, base_rtt, floor and limit, and a
+  // transmit request writes the flow state only when it raises doubt or quarantines an offset. An
+  // open request writes every word.
   for (genvar macro = 0; macro < SCOREBOARD_MACROS; macro++) begin : g_entry_words
     assign new_words[macro] = open_request | path[PATH_BITS-1:1] == (PATH_BITS - 1)'(macro)
                               | (~is_ack & update_path[PATH_BITS-1:1] == (PATH_BITS - 1)'(macro));
@@ -406,7 +464,7 @@ module spray_path_update
     assign new_words[SCOREBOARD_MACROS + macro] = open_request | psn[7:6] == 2'(macro);
   end
 
-  assign new_words[MACROS-1] = open_request | is_ack;
+  assign new_words[MACROS-1] = open_request | is_ack | (doubt_new & ~guard.doubt) | quarantine_set;
 
   // Decision
   assign flow = {update_event.addr, slice_id};

@@ -97,6 +97,13 @@ package spray_pkg;
     logic [5:0]  entropy_offset;
   } path_entry_t;
 
+  // Reroute guard, bits 63:40 of the flow-state word
+  typedef struct packed {
+    logic [6:0]  quarantine_base;
+    logic [15:0] quarantine;
+    logic        doubt;
+  } reroute_guard_t;
+
   // Static configuration, broadcast from the register block
   typedef struct packed {
     logic [11:0] weight_init;

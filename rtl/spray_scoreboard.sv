@@ -37,6 +37,7 @@ module spray_scoreboard
   input  logic [7:0]                 update_base_rtt,
   input  logic [11:0]                update_floor,
   input  logic [11:0]                update_limit,
+  input  reroute_guard_t             update_guard,
 
   output path_entry_t [PATHS-1:0]    read_entries,
 
@@ -46,6 +47,7 @@ module spray_scoreboard
   output logic [7:0]                 held_base_rtt,
   output logic [11:0]                held_floor,
   output logic [11:0]                held_limit,
+  output reroute_guard_t             held_guard,
 
   output logic                       wb_valid,
   output logic [6:0]                 wb_addr,
@@ -55,6 +57,7 @@ module spray_scoreboard
   output logic [7:0]                 wb_base_rtt,
   output logic [11:0]                wb_floor,
   output logic [11:0]                wb_limit,
+  output reroute_guard_t             wb_guard,
 
   output logic                       last_valid,
   output logic [6:0]                 last_addr,
@@ -63,12 +66,12 @@ module spray_scoreboard
   output logic [7:0]                 last_rate,
   output logic [7:0]                 last_base_rtt,
   output logic [11:0]                last_floor,
-  output logic [11:0]                last_limit
+  output logic [11:0]                last_limit,
+  output reroute_guard_t             last_guard
 );
 
   localparam int WORD_BITS = 64;
   localparam int ENTRY_BITS = $bits(path_entry_t);
-  localparam int STATE_BITS = 40;
 
   path_entry_t [PATHS-1:0] macro_entries;
   logic [BITMAP_BITS-1:0] macro_bitmap;
@@ -76,7 +79,7 @@ module spray_scoreboard
   path_entry_t [PATHS-1:0] init_entries;
   path_entry_t [PATHS-1:0] write_entries;
   logic [BITMAP_BITS-1:0] write_bitmap;
-  logic [STATE_BITS-1:0] write_state;
+  logic [WORD_BITS-1:0] write_state;
   logic [MACROS-1:0] wb_words;
   logic [MACROS-1:0] write_enable;
   logic [6:0] write_addr;
@@ -90,6 +93,7 @@ module spray_scoreboard
   logic [7:0] read_base_rtt;
   logic [11:0] read_floor;
   logic [11:0] read_limit;
+  reroute_guard_t read_guard;
 
   path_entry_t [PATHS-1:0] carry_entries;
   logic [BITMAP_BITS-1:0] carry_bitmap;
@@ -97,6 +101,7 @@ module spray_scoreboard
   logic [7:0] carry_base_rtt;
   logic [11:0] carry_floor;
   logic [11:0] carry_limit;
+  reroute_guard_t carry_guard;
 
   // Write port, from the write-back register or the sweep
   for (genvar path = 0; path < PATHS; path++) begin : g_init
@@ -110,7 +115,8 @@ module spray_scoreboard
   assign write_addr = sweep_write ? sweep_addr : wb_addr;
   assign write_entries = sweep_write ? init_entries : wb_entries;
   assign write_bitmap = sweep_write ? '1 : wb_bitmap;
-  assign write_state = sweep_write ? {rate_init, 8'hFF, 24'h000000} : {wb_rate, wb_base_rtt, wb_floor, wb_limit};
+  assign write_state = sweep_write ? {24'h000000, rate_init, 8'hFF, 24'h000000}
+                                   : {wb_guard, wb_rate, wb_base_rtt, wb_floor, wb_limit};
 
   // Macros
   for (genvar macro = 0; macro < SCOREBOARD_MACROS; macro++) begin : g_scoreboard
@@ -154,7 +160,7 @@ module spray_scoreboard
     .read_data(macro_state),
     .write_enable(write_enable[MACROS-1]),
     .write_addr(write_addr),
-    .write_data({{(WORD_BITS - STATE_BITS){1'b0}}, write_state})
+    .write_data(write_state)
   );
 
   // Read bypass
@@ -216,6 +222,7 @@ module spray_scoreboard
       read_base_rtt <= update_base_rtt;
       read_floor <= update_floor;
       read_limit <= update_limit;
+      read_guard <= update_guard;
     end else if (wb_hit) begin
       read_entries <= wb_entries;
       read_bitmap <= wb_bitmap;
@@ -223,6 +230,7 @@ module spray_scoreboard
       read_base_rtt <= wb_base_rtt;
       read_floor <= wb_floor;
       read_limit <= wb_limit;
+      read_guard <= wb_guard;
     end else if (last_hit) begin
       read_entries <= last_entries;
       read_bitmap <= last_bitmap;
@@ -230,10 +238,11 @@ module spray_scoreboard
       read_base_rtt <= last_base_rtt;
       read_floor <= last_floor;
       read_limit <= last_limit;
+      read_guard <= last_guard;
     end else begin
       read_entries <= macro_entries;
       read_bitmap <= macro_bitmap;
-      {read_rate, read_base_rtt, read_floor, read_limit} <= macro_state[STATE_BITS-1:0];
+      {read_guard, read_rate, read_base_rtt, read_floor, read_limit} <= macro_state;
     end
   end
 
@@ -245,6 +254,7 @@ module spray_scoreboard
     carry_base_rtt <= read_base_rtt;
     carry_floor <= read_floor;
     carry_limit <= read_limit;
+    carry_guard <= read_guard;
   end
 
   always_ff @(posedge held_clk) begin
@@ -254,6 +264,7 @@ module spray_scoreboard
     held_base_rtt <= carry_base_rtt;
     held_floor <= carry_floor;
     held_limit <= carry_limit;
+    held_guard <= carry_guard;
   end
 
   // Write-back and last write
@@ -276,6 +287,7 @@ module spray_scoreboard
     wb_base_rtt <= update_base_rtt;
     wb_floor <= update_floor;
     wb_limit <= update_limit;
+    wb_guard <= update_guard;
   end
 
   always_ff @(posedge last_clk) begin
@@ -286,13 +298,14 @@ module spray_scoreboard
     last_base_rtt <= wb_base_rtt;
     last_floor <= wb_floor;
     last_limit <= wb_limit;
+    last_guard <= wb_guard;
   end
 
 `ifndef SYNTHESIS
   // Flow state as flip-flop rows would hold it, written on the same edges as the macro and read
   // combinationally in the read cycle. The macro read with its bypass must give the same word.
-  logic [STATE_BITS-1:0] state_rows [FLOWS_PER_SLICE];
-  logic [STATE_BITS-1:0] state_expected;
+  logic [WORD_BITS-1:0] state_rows [FLOWS_PER_SLICE];
+  logic [WORD_BITS-1:0] state_expected;
   logic state_check;
   logic reset_seen;
 
@@ -304,25 +317,25 @@ module spray_scoreboard
 
   always_ff @(posedge clk) begin
     if (sweep_write) begin
-      state_rows[sweep_addr] <= {rate_init, 8'hFF, 24'h000000};
+      state_rows[sweep_addr] <= {24'h000000, rate_init, 8'hFF, 24'h000000};
     end else if (wb_valid) begin
-      state_rows[wb_addr] <= {wb_rate, wb_base_rtt, wb_floor, wb_limit};
+      state_rows[wb_addr] <= {wb_guard, wb_rate, wb_base_rtt, wb_floor, wb_limit};
     end
   end
 
   always_ff @(posedge clk) begin
     state_check <= read_valid & ~read_stage_open;
     if (update_valid && update_addr == read_stage_addr) begin
-      state_expected <= {update_rate, update_base_rtt, update_floor, update_limit};
+      state_expected <= {update_guard, update_rate, update_base_rtt, update_floor, update_limit};
     end else if (wb_valid && wb_addr == read_stage_addr) begin
-      state_expected <= {wb_rate, wb_base_rtt, wb_floor, wb_limit};
+      state_expected <= {wb_guard, wb_rate, wb_base_rtt, wb_floor, wb_limit};
     end else begin
       state_expected <= state_rows[read_stage_addr];
     end
   end
 
   flow_state_read : assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
-    state_check |-> {read_rate, read_base_rtt, read_floor, read_limit} == state_expected);
+    state_check |-> {read_guard, read_rate, read_base_rtt, read_floor, read_limit} == state_expected);
 
   // Clocked accesses
   // Every word as the macros would hold it if each were written on every write-back. A read edge
@@ -350,7 +363,7 @@ module spray_scoreboard
     assign write_clocked_addr[SCOREBOARD_MACROS + macro] = g_bitmap[macro].u_sram.write_clocked_addr;
   end
 
-  assign write_word[MACROS-1] = {{(WORD_BITS - STATE_BITS){1'b0}}, write_state};
+  assign write_word[MACROS-1] = write_state;
   assign read_clocked[MACROS-1] = u_flow_state.read_clocked;
   assign read_clocked_addr[MACROS-1] = u_flow_state.read_clocked_addr;
   assign write_clocked[MACROS-1] = u_flow_state.write_clocked;

@@ -60,6 +60,7 @@ module spray_slice
   logic [7:0] held_base_rtt;
   logic [11:0] held_floor;
   logic [11:0] held_limit;
+  reroute_guard_t held_guard;
   logic wb_valid;
   logic [6:0] wb_addr;
   path_entry_t [PATHS-1:0] wb_entries;
@@ -68,6 +69,7 @@ module spray_slice
   logic [7:0] wb_base_rtt;
   logic [11:0] wb_floor;
   logic [11:0] wb_limit;
+  reroute_guard_t wb_guard;
   logic last_valid;
   logic [6:0] last_addr;
   path_entry_t [PATHS-1:0] last_entries;
@@ -76,6 +78,7 @@ module spray_slice
   logic [7:0] last_base_rtt;
   logic [11:0] last_floor;
   logic [11:0] last_limit;
+  reroute_guard_t last_guard;
 
   logic update_valid;
   event_t update_event;
@@ -86,6 +89,7 @@ module spray_slice
   logic [7:0] new_base_rtt;
   logic [11:0] new_floor;
   logic [11:0] new_limit;
+  reroute_guard_t new_guard;
   logic [MACROS-1:0] new_words;
   logic dec_push;
   result_t dec_push_result;
@@ -208,6 +212,7 @@ module spray_slice
     .update_base_rtt(new_base_rtt),
     .update_floor(new_floor),
     .update_limit(new_limit),
+    .update_guard(new_guard),
     .read_entries(read_entries),
     .held_entries(held_entries),
     .held_bitmap(held_bitmap),
@@ -215,6 +220,7 @@ module spray_slice
     .held_base_rtt(held_base_rtt),
     .held_floor(held_floor),
     .held_limit(held_limit),
+    .held_guard(held_guard),
     .wb_valid(wb_valid),
     .wb_addr(wb_addr),
     .wb_entries(wb_entries),
@@ -223,6 +229,7 @@ module spray_slice
     .wb_base_rtt(wb_base_rtt),
     .wb_floor(wb_floor),
     .wb_limit(wb_limit),
+    .wb_guard(wb_guard),
     .last_valid(last_valid),
     .last_addr(last_addr),
     .last_entries(last_entries),
@@ -230,7 +237,8 @@ module spray_slice
     .last_rate(last_rate),
     .last_base_rtt(last_base_rtt),
     .last_floor(last_floor),
-    .last_limit(last_limit)
+    .last_limit(last_limit),
+    .last_guard(last_guard)
   );
 
   // Selection and update
@@ -265,6 +273,7 @@ module spray_slice
     .held_base_rtt(held_base_rtt),
     .held_floor(held_floor),
     .held_limit(held_limit),
+    .held_guard(held_guard),
     .wb_valid(wb_valid),
     .wb_addr(wb_addr),
     .wb_entries(wb_entries),
@@ -273,6 +282,7 @@ module spray_slice
     .wb_base_rtt(wb_base_rtt),
     .wb_floor(wb_floor),
     .wb_limit(wb_limit),
+    .wb_guard(wb_guard),
     .last_valid(last_valid),
     .last_addr(last_addr),
     .last_entries(last_entries),
@@ -281,6 +291,7 @@ module spray_slice
     .last_base_rtt(last_base_rtt),
     .last_floor(last_floor),
     .last_limit(last_limit),
+    .last_guard(last_guard),
     .cursor_read(cursor_read),
     .new_entries(new_entries),
     .new_bitmap(new_bitmap),
@@ -288,6 +299,7 @@ module spray_slice
     .new_base_rtt(new_base_rtt),
     .new_floor(new_floor),
     .new_limit(new_limit),
+    .new_guard(new_guard),
     .new_words(new_words),
     .dec_push(dec_push),
     .dec_result(dec_push_result),

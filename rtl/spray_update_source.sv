@@ -21,12 +21,16 @@ module spray_update_source
   input  logic [7:0]              base_rtt,
   input  logic [11:0]             floor,
   input  logic [11:0]             limit,
+  input  reroute_guard_t          guard,
 
   output logic                    risen_above_half,
   output logic                    risen_half,
   output logic                    few_active,
   output logic [5:0]              reroute_offset,
   output logic                    reroute_found,
+  output logic [15:0]             touched_group,
+  output logic [15:0]             quarantine_kept,
+  output logic [6:0]              quarantine_base_new,
   output logic [11:0]             floor_new,
   output logic [11:0]             limit_new,
   output logic                    stale,
@@ -44,6 +48,19 @@ module spray_update_source
   logic [COUNT_BITS-1:0] active_count;
   logic [5:0] offset [CANDIDATES];
   logic [CANDIDATES-1:0] in_use;
+  logic [3:0] touched_offset_group;
+  logic [CANDIDATES-1:0] held;
+  logic [5:0] plain_offset;
+  logic plain_found;
+  logic [15:0] held_groups;
+  logic [15:0] spare_groups;
+  logic [5:0] spare_offset;
+  logic spare_found;
+  logic [6:0] base_from_floor;
+  logic [6:0] base_from_cum;
+  logic released_floor;
+  logic released_cum;
+  logic released;
 
   logic [11:0] cum_from_floor;
   logic cum_later;
@@ -94,8 +111,12 @@ module spray_update_source
   assign few_active = active_count <= COUNT_BITS'(4);
 
   // Reroute candidates
+  // A candidate whose group of four offsets is quarantined counts as in use, so an offset that the
+  // flow may still have packets on is not handed to another of its paths. The check takes the
+  // quarantine as the event found it, before any release by the event's own floor.
   for (genvar candidate = 0; candidate < CANDIDATES; candidate++) begin : g_candidate
     logic [PATHS-1:0] match;
+    logic quarantined;
 
     assign offset[candidate] = lfsr_state[candidate +: 6];
 
@@ -103,12 +124,48 @@ module spray_update_source
       assign match[other] = entries[other].entropy_offset == offset[candidate];
     end
 
-    assign in_use[candidate] = match != '0;
+    assign quarantined = guard.quarantine[offset[candidate][5:2]];
+    assign held[candidate] = match != '0;
+    assign in_use[candidate] = held[candidate] | quarantined;
+  end
+
+  // Spare offset
+  // When the quarantine blocks all eight candidates we take the first offset of the lowest group
+  // that is neither quarantined nor holds a path's offset, because a rerouted path must show a new
+  // offset. Failing that, the first candidate that no path holds is taken even if it is quarantined.
+  always_comb begin
+    plain_offset = offset[0];
+    plain_found = 1'b0;
+    for (int candidate = CANDIDATES - 1; candidate >= 0; candidate--) begin
+      if (!held[candidate]) begin
+        plain_offset = offset[candidate];
+        plain_found = 1'b1;
+      end
+    end
   end
 
   always_comb begin
-    reroute_offset = offset[0];
-    reroute_found = 1'b0;
+    held_groups = '0;
+    for (int other = 0; other < PATHS; other++) begin
+      held_groups = held_groups | (16'(1) << entries[other].entropy_offset[5:2]);
+    end
+  end
+
+  assign spare_groups = ~guard.quarantine & ~held_groups;
+  assign spare_found = (guard.quarantine != '0) & (spare_groups != '0);
+
+  always_comb begin
+    spare_offset = plain_offset;
+    for (int group = 15; group >= 0; group--) begin
+      if (spare_groups[group]) begin
+        spare_offset = {4'(group), 2'b00};
+      end
+    end
+  end
+
+  always_comb begin
+    reroute_offset = spare_offset;
+    reroute_found = spare_found | plain_found;
     for (int candidate = CANDIDATES - 1; candidate >= 0; candidate--) begin
       if (!in_use[candidate]) begin
         reroute_offset = offset[candidate];
@@ -116,6 +173,18 @@ module spray_update_source
       end
     end
   end
+
+  // Group of the touched path's offset
+  always_comb begin
+    touched_offset_group = entries[0].entropy_offset[5:2];
+    for (int other = 1; other < PATHS; other++) begin
+      if (path == PATH_BITS'(other)) begin
+        touched_offset_group = entries[other].entropy_offset[5:2];
+      end
+    end
+  end
+
+  assign touched_group = 16'(1) << touched_offset_group;
 
   // Floor and stale check
   // Distances are taken from both the old floor and cum_psn, so the choice of the new floor does not
@@ -128,7 +197,22 @@ module spray_update_source
   assign psn_from_cum = psn - cum_psn;
   assign stale = cum_later ? psn_from_cum[11] : psn_from_floor[11];
   assign psn_current = ~psn_from_floor[11];
-  assign unused_bits = ^{cum_from_floor[10:0], psn_from_floor[10:0], psn_from_cum[10:0], lfsr_state[15:13]};
+  assign unused_bits = ^{cum_from_floor[10:0], psn_from_floor[10:0], psn_from_cum[10:0], lfsr_state[15:13],
+                       guard.doubt, base_from_floor[3:0], base_from_cum[3:0]};
+
+  // Quarantine release
+  // Distances are in units of 32 from quarantine_base, which lies 9 units above the floor when it
+  // is set. The mask is released at a distance of 64 to 111 units, that is once the floor is at
+  // least 2,048 above the base. The floor rises by at most 8 units an event, so it cannot step over
+  // the window, and the start at -9 (119) lies outside it. Both choices of the new floor are judged
+  // at once, as for the limit.
+  assign base_from_floor = floor[11:5] - guard.quarantine_base;
+  assign base_from_cum = cum_psn[11:5] - guard.quarantine_base;
+  assign released_floor = base_from_floor[6] & ~(base_from_floor[5] & base_from_floor[4]);
+  assign released_cum = base_from_cum[6] & ~(base_from_cum[5] & base_from_cum[4]);
+  assign released = is_ack & (cum_later ? released_cum : released_floor);
+  assign quarantine_kept = released ? '0 : guard.quarantine;
+  assign quarantine_base_new = cum_later ? cum_psn[11:5] + 7'd9 : floor[11:5] + 7'd9;
 
   // Limit
   // A stale acknowledgment leaves the limit alone unless the floor has passed it, and then the

@@ -10,8 +10,20 @@ MUTANTS = {
     # the macro's wdata_in
     "state_bit": (
         "spray_scoreboard.sv",
-        ".write_data({{(WORD_BITS - STATE_BITS){1'b0}}, write_state})",
-        ".write_data({{(WORD_BITS - STATE_BITS){1'b0}}, write_state} & ~64'h4)",
+        ".write_data(write_state)",
+        ".write_data(write_state & ~64'h4)",
+    ),
+    # Bit 50 of the same word, inside the reroute guard's quarantine mask
+    "guard_bit": (
+        "spray_scoreboard.sv",
+        ".write_data(write_state)",
+        ".write_data(write_state & ~(64'h1 << 50))",
+    ),
+    # The update leg of the read bypass carries the write-back register's guard
+    "guard_leg": (
+        "spray_scoreboard.sv",
+        "read_guard <= update_guard;",
+        "read_guard <= wb_guard;",
     ),
     "row_address": (
         "spray_cursor_registers.sv",

@@ -5,7 +5,7 @@ module flow_rows_tb;
 
   localparam int RESET_CYCLES = 12;
   localparam int FLOWS = FLOWS_PER_SLICE;
-  localparam int STATE_BITS = 40;
+  localparam int STATE_BITS = 64;
   localparam logic [11:0] WEIGHT_INIT = 12'h321;
   localparam logic [7:0] FIRST_RATE_INIT = 8'hA5;
   localparam int WATCHDOG_CYCLES = 60000;
@@ -51,6 +51,7 @@ module flow_rows_tb;
   logic [7:0] held_base_rtt;
   logic [11:0] held_floor;
   logic [11:0] held_limit;
+  reroute_guard_t held_guard;
   logic wb_valid;
   logic [6:0] wb_addr;
   path_entry_t [PATHS-1:0] wb_entries;
@@ -59,6 +60,7 @@ module flow_rows_tb;
   logic [7:0] wb_base_rtt;
   logic [11:0] wb_floor;
   logic [11:0] wb_limit;
+  reroute_guard_t wb_guard;
   logic last_valid;
   logic [6:0] last_addr;
   path_entry_t [PATHS-1:0] last_entries;
@@ -67,6 +69,7 @@ module flow_rows_tb;
   logic [7:0] last_base_rtt;
   logic [11:0] last_floor;
   logic [11:0] last_limit;
+  reroute_guard_t last_guard;
   logic [11:0] cursor_read;
 
   spray_scoreboard u_scoreboard (
@@ -93,6 +96,7 @@ module flow_rows_tb;
     .update_base_rtt(update_state[31:24]),
     .update_floor(update_state[23:12]),
     .update_limit(update_state[11:0]),
+    .update_guard(update_state[63:40]),
     .read_entries(read_entries),
     .held_entries(held_entries),
     .held_bitmap(held_bitmap),
@@ -100,6 +104,7 @@ module flow_rows_tb;
     .held_base_rtt(held_base_rtt),
     .held_floor(held_floor),
     .held_limit(held_limit),
+    .held_guard(held_guard),
     .wb_valid(wb_valid),
     .wb_addr(wb_addr),
     .wb_entries(wb_entries),
@@ -108,6 +113,7 @@ module flow_rows_tb;
     .wb_base_rtt(wb_base_rtt),
     .wb_floor(wb_floor),
     .wb_limit(wb_limit),
+    .wb_guard(wb_guard),
     .last_valid(last_valid),
     .last_addr(last_addr),
     .last_entries(last_entries),
@@ -115,7 +121,8 @@ module flow_rows_tb;
     .last_rate(last_rate),
     .last_base_rtt(last_base_rtt),
     .last_floor(last_floor),
-    .last_limit(last_limit)
+    .last_limit(last_limit),
+    .last_guard(last_guard)
   );
 
   spray_cursor_registers u_cursor_registers (
@@ -163,7 +170,7 @@ module flow_rows_tb;
     int leg;
 
     cycle++;
-    held_state = {held_rate, held_base_rtt, held_floor, held_limit};
+    held_state = {held_guard, held_rate, held_base_rtt, held_floor, held_limit};
 
     // Read register, three cycles after the read stage
     if (expected_valid[2]) begin
@@ -190,7 +197,7 @@ module flow_rows_tb;
 
     // Writes of this cycle
     if (sweep_write) begin
-      state_model[sweep_addr] = {rate_init, 8'hFF, 24'h000000};
+      state_model[sweep_addr] = {24'h000000, rate_init, 8'hFF, 24'h000000};
       cursor_model[sweep_addr] = '0;
       cursor_known[sweep_addr] = 1'b1;
     end else if (cursor_write) begin
@@ -241,7 +248,7 @@ module flow_rows_tb;
 
   function automatic logic [STATE_BITS-1:0] pattern(int addr);
     logic [6:0] a = 7'(addr);
-    return {a, 1'b1, ~a, 1'b0, a[3:0], ~a, a[0], a, ~a[4:0]};
+    return {a[2:0], ~a, 1'b1, a, ~a[5:0], a, 1'b1, ~a, 1'b0, a[3:0], ~a, a[0], a, ~a[4:0]};
   endfunction
 
   function automatic logic [11:0] cursor_pattern(int addr);
@@ -292,8 +299,8 @@ module flow_rows_tb;
   // Three updates of one flow on successive cycles, read on each of six cycles from the first, so
   // that the read stage finds the flow on up to three legs at once and must take the youngest.
   task automatic youngest(int addr);
-    logic [STATE_BITS-1:0] first = state_model[addr] ^ 40'h55_5555_5555;
-    logic [STATE_BITS-1:0] second = state_model[addr] ^ 40'hAA_AAAA_AAAA;
+    logic [STATE_BITS-1:0] first = state_model[addr] ^ 64'h5555_5555_5555_5555;
+    logic [STATE_BITS-1:0] second = state_model[addr] ^ 64'hAAAA_AAAA_AAAA_AAAA;
     logic [STATE_BITS-1:0] third = ~state_model[addr];
     step();
     update(addr, first);
