@@ -103,11 +103,12 @@ set spare_kinds {
 }
 set spare_alternate {aoi22 oai22}
 set spare_tie_cell TIELOx1_ASAP7_75t_L
-set spare_groups 30
+set spare_groups 33
 set spare_reach 20.0
-# The cones hold 12,272 cells over half the row area. Keeping them within 9 um took 84 groups, and
-# timing-driven placement still moved 19 of them out to 9.9 um, so 30 groups plan 15 um and the
-# finish holds the cones to 17 um.
+# The cones hold about 15,000 cells over half the row area. Keeping them within 9 um took 84 groups,
+# and timing-driven placement still moved 19 of them out to 9.9 um, so 33 groups plan 15 um and the
+# finish holds the cones to 17 um. Thirty no longer covered the cones once the reroute guard joined
+# the update stage.
 set spare_focus_reach 17.0
 set spare_margin 2.0
 set spare_bin 2.0
