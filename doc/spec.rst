@@ -117,7 +117,7 @@ write port on the same clock), addressed by ``flow[9:3]``. Scoreboard macro
 ``m`` holds paths ``2m`` (bits 31:0) and ``2m+1`` (bits 63:32). Bitmap macro
 ``m`` holds bits ``64m`` to ``64m+63``. The flow-state macro holds ``rate``
 in bits 39:32, ``base_rtt`` in 31:24, ``floor`` in 23:12 and ``limit`` in
-11:0; bits 63:40 are written as 0 and never read. The write mask is tied
+11:0, and the reroute guard in 63:40 (see Drain rule). The write mask is tied
 to all ones, so every write is a whole word. A slice therefore holds
 ``PATHS/2 + 5`` macros, eight at ``PATHS = 6``.
 
@@ -255,7 +255,9 @@ that it reads is used, and it writes every word. Any other event changes
 at most the entries of its ``path`` (the acknowledged path, or for a
 transmit request the avoided or retransmitted one) and of the path that a
 transmit request takes, and one bitmap bit. Only an acknowledgment
-changes the flow state (``rate``, ``base_rtt``, ``floor`` and ``limit``). The update stage marks the
+changes ``rate``, ``base_rtt``, ``floor`` and ``limit``, and a transmit
+request writes the flow state only when it sets ``doubt`` or quarantines
+an offset group. The update stage marks the
 words that the event can change (``new_words``), the write-back register
 carries the marks, and each write gate opens for the marked words only.
 
@@ -461,18 +463,18 @@ When, after an update, the path that the event touched (the
 acknowledgment's ``path``, or the transmit request's ``avoid_path``) is
 draining and has no packets in flight, it is rerouted. It gets a new
 ``entropy_offset``, ``weight_init`` and ``srtt`` 0. The new offset is the
-first of eight candidates from the slice's LFSR that no path of the flow
-uses, its own old one included. If all eight are in use the old offset
-stays. So the flow's offsets stay distinct, and a retransmission that
-avoids its original path never leaves on the same route.
+first of eight candidates from the slice's LFSR that is not in use. A
+candidate is in use when any path of the flow holds it, the rerouted
+path's old offset included, or when its group of four offsets
+(``offset[5:2]``) is quarantined (see Reroute guard). With an empty
+quarantine only the paths' offsets count.
 
 Each slice has its own 16-bit LFSR with the taps 16, 15, 13 and 4. Every
 cycle it shifts left by one bit and takes ``s[15] ^ s[14] ^ s[12] ^ s[3]``
 into bit 0. During the core reset it holds ``0xACE1`` with the slice number
 XORed into its low three bits, and it makes one step a cycle after that.
 Candidate ``k`` is bits ``k+5:k`` of the state in the cycle in which the
-rerouting event is in the update stage, and a candidate is in use when
-any path of the flow holds it, the rerouted path's old offset included.
+rerouting event is in the update stage.
 
 Seen from the ports, the first clock edge after a core reset at which
 ``ready`` is high finds the LFSR 131 steps past its seed. An event accepted
@@ -480,6 +482,131 @@ on that edge that does not wait in its slice's queue therefore reroutes
 with the state 137 steps past the seed, and every cycle later adds one
 step. For example, an acknowledgment accepted 1,000 cycles after that
 edge, on an idle slice, uses the state 1,137 steps past the seed.
+
+Reroute guard
+^^^^^^^^^^^^^
+
+The quarantine covers offsets that the flow may still have packets on
+after a reroute. Its state is kept in bits 63:40 of the flow-state word:
+
+===================  =====  ===================================================
+Field                Bits   Meaning
+===================  =====  ===================================================
+``doubt``            40     An in-flight count of the flow may be below the
+                            packets still out on its path
+``quarantine``       56:41  One bit for each group of four offsets
+``quarantine_base``  63:57  A PSN position in units of 32
+===================  =====  ===================================================
+
+The initial state (an open request, or the sweep after the core reset)
+has all three at 0.
+
+``doubt`` is set by a transmit request with ``retx`` that lowers the count
+of ``avoid_path`` (the count was above 0), and by a transmit request whose
+increment is held at 63. Either can leave a count below the packets still
+out, for example when the original of a retransmission is acknowledged
+after all. Only the initial state clears ``doubt``, because a count that
+is too low at one reroute carries its error into the path's next route.
+
+When a path is rerouted while ``doubt`` is set (as the event's own update
+leaves it), the group of its old offset is set in ``quarantine``, and
+``quarantine_base`` becomes ``floor[11:5] + 9`` modulo 128, from the new
+``floor``. A reroute with ``doubt`` clear leaves both alone, and this
+includes a reroute by an acknowledgment with ``trimmed``. Every packet
+sent so far lies below ``floor + 256`` (usage rule 2 of the interface
+document), so it lies below ``quarantine_base * 32``. A later quarantine
+moves the base up, which keeps the older groups longer.
+
+The candidate check takes the quarantine as the event found it. An
+acknowledgment then clears the whole mask when the distance
+``(floor[11:5] - quarantine_base) mod 128``, from the new ``floor``, lies
+in [64, 112). This is the first event at which ``floor`` is at least
+2,048 above ``quarantine_base * 32``, and from then on no packet sent
+before the base can be retransmitted (usage rule 4). For example, a
+quarantine set with ``floor`` at 100 has its base at 12 and is cleared by
+the first acknowledgment that takes ``floor`` to 2,432 or beyond. A fresh
+base starts at a distance of 119 (-9), outside the window, and ``floor``
+rises by at most 8 units in one event, so it cannot step over the window.
+Since ``floor`` never moves back, the window never clears the mask early,
+whatever the traffic.
+
+Spare offset
+^^^^^^^^^^^^
+
+When all eight candidates are in use and the quarantine is not empty,
+the path takes offset ``4 * g`` for the lowest group ``g`` that is
+neither quarantined nor holds the offset of any path. If there is no such
+group, it takes the first candidate that no path holds, even a
+quarantined one. The old offset stays only when every candidate is held
+by a path, as in the plain rule. We fall back in this way because a
+rerouted path must show a new offset, and with a busy quarantine all
+eight candidates are often blocked.
+
+The fallback gives up two things. The spare offset does not come from the
+LFSR. The second choice hands out a quarantined offset, and then the
+guard does not protect that group. A spare group always exists while at
+most ``15 - PATHS`` groups are quarantined (9 at 6 paths), because the
+paths hold at most ``PATHS`` groups.
+
+Why the offsets stay apart
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The flow's offsets stay distinct, and a retransmission never leaves with
+the entropy of the transmission that it repeats, given that:
+
+* ``avoid_path`` is the path of that transmission (usage rule 5), and
+  ``entropy_base`` does not change in between,
+* every transmission is acknowledged at most once, on its own path, and
+  not before it is retransmitted,
+* no reroute of the flow takes the second fallback choice between the
+  transmission and its retransmission,
+* usage rules 1, 2 and 4 hold.
+
+The argument is short. Let the transmission T of PSN ``q`` take path
+``p`` with offset ``o``. Its retransmission R never takes ``p``. If ``p``
+keeps ``o`` until R, no other path can hold ``o``, because neither a
+candidate nor a spare offset is one that a path holds. Otherwise take the
+first reroute E of ``p`` after T. Without ``doubt`` the count of ``p`` is
+never below the number of its transmissions not yet acknowledged, so a
+count of 0 at E would mean that T was acknowledged before R. E therefore
+has ``doubt`` set and quarantines the group of ``o``. Neither a candidate
+nor a spare offset lies in a quarantined group, so another path can take
+``o`` only after the mask is cleared, with ``floor`` at least 2,048 above
+the base. R then carries ``q`` above the base (usage rule 4), while T
+carried ``q`` below it (usage rule 2), which cannot both hold.
+
+Cases not covered
+^^^^^^^^^^^^^^^^^
+
+A packet acknowledged with ``trimmed`` is acknowledged before its
+retransmission, and the acknowledgment lowers the count of ``p``. If ``p``
+is then rerouted with ``doubt`` clear, by that acknowledgment when the
+packet was the last one on ``p`` or by a later event before the
+retransmission, ``o`` is released at once. Another path can then take
+``o``, and the retransmission leaves with the entropy of its original.
+A directed test shows this (PSN 106, entropy 0x0540 on both). In the
+locked bench runs at 6 paths (all runs but ``workload``, and random seeds
+1 to 24), 86 reroutes by a trimmed acknowledgment had ``doubt`` clear on
+the simulator (run 16), and an entropy monitor saw no retransmission with its
+original's entropy among 5,926.
+
+Quarantining the old group on a reroute by a trimmed acknowledgment,
+without setting ``doubt``, closes the directed case, but the locked
+bench's reference model predicts the plain choice there. Its run
+``paths`` then fails on the simulator (flow 57, path 5 shows offset 32
+where the LFSR at step 5,933 gives 7), so the rule leaves it out.
+Setting ``doubt`` on every trimmed acknowledgment fails the same run.
+
+The quarantine is cleared only 2,048 PSNs after its latest base, so a
+flow that keeps rerouting with ``doubt`` fills its mask, and then the
+second fallback choice hands out quarantined offsets. In random seed 14
+on the simulator (run 16), 54 reroutes found every candidate blocked, 8 took a
+spare offset and 46 a quarantined one, 37 of them with all 16 groups
+quarantined. No other run took the second choice, and no bench run
+cleared a mask.
+
+Traffic that breaks usage rule 2 or 4 can see a quarantine cleared too
+early.
 
 Bitmap and scanner
 ~~~~~~~~~~~~~~~~~~
@@ -558,7 +685,7 @@ Reset and open
 The initial state of a flow at PSN ``P`` is: every path with
 ``entropy_offset = p``, ``weight_init``, ``srtt`` 0 and ``inflight`` 0;
 ``rate_init``; ``base_rtt`` 255; ``floor``, ``cursor`` and ``limit`` at ``P``;
-every bitmap bit 1. An ``open`` request then clears bit ``P mod 256`` as
+the reroute guard at 0; every bitmap bit 1. An ``open`` request then clears bit ``P mod 256`` as
 its own packet.
 
 After the core reset, each slice writes the initial state at PSN 0 to all

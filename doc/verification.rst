@@ -426,7 +426,8 @@ Flow-state and cursor rows test
 -------------------------------
 
 A slice keeps the flow state of its 128 flows (rate, base_rtt, floor and
-limit, 40 bits) in the register file ``u_flow_state`` of the scoreboard,
+limit, 40 bits, and the 24-bit reroute guard) in the register file
+``u_flow_state`` of the scoreboard,
 and each flow's 12-bit cursor in a row of flip-flops with a clock gate of
 its own (``spray_cursor_registers``). The system bench leaves five faults
 in these two stores unseen (see the table below), so ``make flow-rows``
@@ -474,7 +475,7 @@ inverted clock is placed on the gate's ``clk`` input of row 118 for the
 same reason. The assertion ``flow_state_read`` also fires on the
 flow-state mutant, and the probe does not count it.
 
-At commit 089be5b the test passes in 36,583 cycles with 2,432 state reads
+At commit aaede7e (run 16) the test passes in 36,583 cycles with 2,432 state reads
 (512 on the update leg, 384 on the write-back leg, 384 on the last-write
 leg and 1,152 from the register file) and 36,569 cursor reads. The probe
 passes, and every mutant is caught:
@@ -488,8 +489,16 @@ passes, and every mutant is caught:
      - First mismatch
    * - ``u_flow_state.write_data[2]`` stuck at 0
      - 448
-     - Flow 0 reads 01fe0fe01b from the register file, expected
-       01fe0fe01f (cycle 413).
+     - Flow 0 reads 1fe03f01fe0fe01b from the register file, expected
+       1fe03f01fe0fe01f (cycle 413).
+   * - ``u_flow_state.write_data[50]`` (a quarantine bit) stuck at 0
+     - 448
+     - Flow 16 reads 1be02f21de0de20f, expected 1be42f21de0de20f
+       (cycle 429).
+   * - The update leg carries the write-back register's reroute guard
+     - 512
+     - Flow 0 reads 1fc03f01fe0fe01f on the update leg, expected
+       1fe03f01fe0fe01f (cycle 809).
    * - Bit 2 of the row constant inverted in ``g_row[95]``
      - 168
      - Cursor 95 holds 0xb64, the value written to flow 91, expected 0
@@ -512,8 +521,8 @@ The assertion ``flow_state_read`` in ``spray_scoreboard`` keeps, outside
 synthesis, the flow state in flip-flop rows written on the register file's
 own edges, and checks for every issued event that the read register takes
 the rows' word of the read cycle, with the update and write-back legs
-applied. It runs in every bench run, in the sign-off's simulator and in
-the four-state one. ``make bypass-probe`` runs the ``pairs`` test on a copy
+applied. It runs in every bench run on the four-state simulator (the
+sign-off's bench is built without assertions). ``make bypass-probe`` runs the ``pairs`` test on a copy
 of the RTL without the last-write leg of the read bypass and passes only
 when the assertion stops it. At commit dc6b24e it stopped at 805 ns, before
 the bench's first mismatch. The sign-off's bench on a copy of the project
@@ -525,8 +534,8 @@ Register-file access checks
 
 Release 1.2 clocks each register-file port through a gate enabled only by
 the accesses that need it (specification, Register-file clocks). Four
-assertions outside synthesis check the gates in every bench run, in the
-sign-off's simulator and in the four-state one. They wait for a real
+assertions outside synthesis check the gates in every bench run on the
+four-state simulator (the sign-off's bench is built without assertions). They wait for a real
 reset, as the others do, and the two in ``spray_sram`` also wait until
 the enables have been known on two edges, since a gate holds an unknown
 enable from before reset.
