@@ -420,17 +420,17 @@ flow-rows-probe:
 	exit $$failed
 
 # The bench's runs with a trace of every port, on a reference commit's RTL and on this tree's,
-# both with this tree's bench, compared line by line. The reference is release 1.4: release 1.3's
-# commit with the change's patch applied, which this tree's RTL takes in.
-TRACE_REF ?= 435cc4b
-TRACE_REF_PATCH ?= eco/trimmed_cut/rtl.patch
+# both with this tree's bench, compared line by line. The reference is release 1.5, and
+# tests/ports/release_1_6.txt lists the runs in which release 1.6's mends act.
+TRACE_REF ?= 476ea5f
+TRACE_REF_PATCH ?=
 TRACE_TREE ?= .
 TRACE_BUILD ?= build/port_trace
 TRACE_MODULE = tests/ports/port_trace.sv
 # The bench files of each side, and the runs where a change of function acts (empty: none)
 TRACE_REFERENCE_BENCH ?= .
 TRACE_BENCH_TREE ?= .
-TRACE_CHANGED ?=
+TRACE_CHANGED ?= tests/ports/release_1_6.txt
 # A run of the simulator keeps two threads busy even at one simulation thread, so one run at a
 # time keeps within three threads. TRACE_JOBS can go up to 3 on a machine with cores to spare.
 TRACE_JOBS ?= 1
