@@ -1,34 +1,34 @@
 name,figure,value
-spray_slice,bench_events_per_cycle,3.917
+spray_slice,bench_events_per_cycle,3.998
 spray_slice,bench_trimmed_flow_wide_cuts,12
 spray_slice,bench_tx_latency_max_cycles,9
-spray_slice,cell_area_um2,5290.89
-spray_slice,core_area_um2,13310.7
-spray_slice,die_area_um2,13310.7
+spray_slice,cell_area_um2,5596.59
+spray_slice,core_area_um2,13862.6
+spray_slice,die_area_um2,13862.6
 spray_slice,excepted_endpoints,0
 spray_slice,exceptions,2
-spray_slice,hold_slack_ns,0.009797
+spray_slice,hold_slack_ns,0.009081
 spray_slice,period_ns,1.176
-spray_slice,power_mw,44.0489
-spray_slice,setup_slack_ns,0.062053
-spray_slice,synth_cells,27068
-spray_slice,timed_endpoints,30457
-spray_slice,wire_length_um,240885
-spray_slice_1ghz,bench_events_per_cycle,3.917
+spray_slice,power_mw,44.7073
+spray_slice,setup_slack_ns,0.057226
+spray_slice,synth_cells,29618
+spray_slice,timed_endpoints,30985
+spray_slice,wire_length_um,257865
+spray_slice_1ghz,bench_events_per_cycle,3.998
 spray_slice_1ghz,bench_trimmed_flow_wide_cuts,12
 spray_slice_1ghz,bench_tx_latency_max_cycles,9
-spray_slice_1ghz,cell_area_um2,5290.89
-spray_slice_1ghz,core_area_um2,13310.7
-spray_slice_1ghz,die_area_um2,13310.7
+spray_slice_1ghz,cell_area_um2,5596.59
+spray_slice_1ghz,core_area_um2,13862.6
+spray_slice_1ghz,die_area_um2,13862.6
 spray_slice_1ghz,excepted_endpoints,0
 spray_slice_1ghz,exceptions,2
-spray_slice_1ghz,hold_slack_ns,0.009797
+spray_slice_1ghz,hold_slack_ns,0.009081
 spray_slice_1ghz,period_ns,1
-spray_slice_1ghz,power_mw,47.1624
-spray_slice_1ghz,setup_slack_ns,0.04625
-spray_slice_1ghz,synth_cells,27068
-spray_slice_1ghz,timed_endpoints,30457
-spray_slice_1ghz,wire_length_um,240885
+spray_slice_1ghz,power_mw,47.9269
+spray_slice_1ghz,setup_slack_ns,0.041437
+spray_slice_1ghz,synth_cells,29618
+spray_slice_1ghz,timed_endpoints,30985
+spray_slice_1ghz,wire_length_um,257865
 spray_slice_trimmed_cut,bench_events_per_cycle,3.917
 spray_slice_trimmed_cut,bench_trimmed_flow_wide_cuts,12
 spray_slice_trimmed_cut,bench_tx_latency_max_cycles,9
@@ -44,38 +44,38 @@ spray_slice_trimmed_cut,setup_slack_ns,0.017087
 spray_slice_trimmed_cut,synth_cells,25880
 spray_slice_trimmed_cut,timed_endpoints,30449
 spray_slice_trimmed_cut,wire_length_um,230757
-spray_top,bench_events_per_cycle,3.917
+spray_top,bench_events_per_cycle,3.998
 spray_top,bench_trimmed_flow_wide_cuts,12
 spray_top,bench_tx_latency_max_cycles,9
-spray_top,cell_area_um2,5005.9
-spray_top,core_area_um2,17760.3
-spray_top,die_area_um2,143644
+spray_top,cell_area_um2,6057.13
+spray_top,core_area_um2,18497.7
+spray_top,die_area_um2,148769
 spray_top,excepted_endpoints,1910
 spray_top,exceptions,16
-spray_top,hold_slack_ns,0.006556
+spray_top,hold_slack_ns,0.007519
 spray_top,max_delays_ns,11.176
 spray_top,period_ns,1.176
-spray_top,power_mw,356.176
-spray_top,setup_slack_ns,0.227674
-spray_top,synth_cells,19421
-spray_top,timed_endpoints,41493
-spray_top,wire_length_um,436247
-spray_top_1ghz,bench_events_per_cycle,3.917
+spray_top,power_mw,8.41882
+spray_top,setup_slack_ns,0.188888
+spray_top,synth_cells,22778
+spray_top,timed_endpoints,50021
+spray_top,wire_length_um,508533
+spray_top_1ghz,bench_events_per_cycle,3.998
 spray_top_1ghz,bench_trimmed_flow_wide_cuts,12
 spray_top_1ghz,bench_tx_latency_max_cycles,9
-spray_top_1ghz,cell_area_um2,5005.9
-spray_top_1ghz,core_area_um2,17760.3
-spray_top_1ghz,die_area_um2,143644
+spray_top_1ghz,cell_area_um2,6057.13
+spray_top_1ghz,core_area_um2,18497.7
+spray_top_1ghz,die_area_um2,148769
 spray_top_1ghz,excepted_endpoints,1910
 spray_top_1ghz,exceptions,16
-spray_top_1ghz,hold_slack_ns,0.006556
+spray_top_1ghz,hold_slack_ns,0.007519
 spray_top_1ghz,max_delays_ns,11
 spray_top_1ghz,period_ns,1
-spray_top_1ghz,power_mw,385.798
-spray_top_1ghz,setup_slack_ns,0.118261
-spray_top_1ghz,synth_cells,19421
-spray_top_1ghz,timed_endpoints,41493
-spray_top_1ghz,wire_length_um,436247
+spray_top_1ghz,power_mw,9.79315
+spray_top_1ghz,setup_slack_ns,0.091888
+spray_top_1ghz,synth_cells,22778
+spray_top_1ghz,timed_endpoints,50021
+spray_top_1ghz,wire_length_um,508533
 spray_top_trimmed_cut,bench_events_per_cycle,3.917
 spray_top_trimmed_cut,bench_trimmed_flow_wide_cuts,12
 spray_top_trimmed_cut,bench_tx_latency_max_cycles,9
