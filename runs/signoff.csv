@@ -71,7 +71,7 @@ spray_top_1ghz,exceptions,16
 spray_top_1ghz,hold_slack_ns,0.007519
 spray_top_1ghz,max_delays_ns,11
 spray_top_1ghz,period_ns,1
-spray_top_1ghz,power_mw,9.79315
+spray_top_1ghz,power_mw,393.208
 spray_top_1ghz,setup_slack_ns,0.091888
 spray_top_1ghz,synth_cells,22778
 spray_top_1ghz,timed_endpoints,50021
