@@ -216,8 +216,8 @@ Address   Name             Access  Reset        Fields
 ========  ===============  ======  ===========  ==========================================
 0x0000    ID               RO      0x5350_0602  [31:16] 0x5350, [15:8] ``PATHS``, [7:0]
                                                 version: 1 in releases 1.0 to 1.3
-                                                (0x5350_0601), 2 in releases 1.4
-                                                and 1.5
+                                                (0x5350_0601), 2 from release 1.4
+                                                on
 0x0004    STATUS           RO      0            [0] every slice has finished its
                                                 initialisation
 0x0010    WEIGHT           RW      0x0100_0800  [11:0] ``weight_init``, [27:16]
