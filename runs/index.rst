@@ -132,3 +132,5 @@ FF, the top's setup at SS); the later rows are the sign-off of release
 open items are the locked bench's run ``resets`` and the checks that
 follow from it, and the 850 MHz configurations whole with the release bars.
 
+
+Run 16 is release 1.6: the five RTL mends in a new layout (aaede7e RTL, af3185f flow), the slice signed off at 1 GHz, the top failing mutants at 25 of 30 (``runs/16_release_1_6.rst``).

@@ -84,6 +84,8 @@ from `make flat-timing` on the same layouts.
 | Cells at synthesis, slice / top | 48,000 / 32,000 | not recorded here | 29,618 / 22,778 | one netlist |
 | Mutants, all / control | 26 / 14 of 30 / 20 | not run | slice 26, 16; top 25, 20 | not run |
 | Line and branch coverage | 90% | not run | slice 100 / 99.1%, top 100 / 99.1% | not run |
+| Setup / hold, flat, 1 GHz at SS, hold at FF | 0 ps | +42.8 / +7.0, +7.3 ps | +35.4 / +10.6, +7.9 ps | (`make flat-timing`) |
+| SLVT share, flat | 25% | 15.0% | 16.0% | one netlist |
 | Bench runs | 12 pass | 11 | 12 | 12 |
 | Spare cells, slice / top | about 1% | 330 / 297 | 363 (1.01%) / 297 (0.95%) | one layout |
 
@@ -126,9 +128,8 @@ from `make flat-timing` on the same layouts.
   `tests/proposed/bench_survivor_cases.patch`.
 * `make spine-tracks` fails: the spine's busiest cross-section uses 54.6%
   of its M4 and M6 tracks against the plan's 50%. It routed clean.
-* `make handoff`, flat timing, CI and the 850 MHz whole runs were not run
-  on release 1.6's layouts within run 16, so the README gives no figure of
-  theirs.
+* `make handoff`, CI and the 850 MHz whole runs were not run on release
+  1.6's layouts within run 16, so the README gives no figure of theirs.
 * Spare cells: the groups hold the likeliest units' logic within 14.6 um
   in the slice and 21.8 um at the top (held to 17 and 24 um), not the
   planned 9 and 18 um, and the top's repair adds cells up to 27.9 um away
@@ -157,8 +158,8 @@ from `make flat-timing` on the same layouts.
   pattern; it does not shift the RTL or capture between shifts.
 * The cursor and limit rules, and the quarantine's release, rely on
   interface usage rules 2 and 4.
-* The cell count is above the plan's estimate of 208,000 (not
-  counted flat in run 16). `PATHS` stays 6, the lowest setting and the nearest to it.
+* The cell count is above the plan's estimate of 208,000 (321,107
+  placed flat, run 16). `PATHS` stays 6, the lowest setting and the nearest to it.
   The locked `cells` limits (48,000 slice, 32,000 top) are twice the
   requirements' estimates; nothing fails on them.
 * `ID` reads version 2, as in releases 1.4 and 1.5, although the mends
