@@ -241,7 +241,13 @@ Both grades judge one RTL and the bench counts cycles, so coverage and
 mutants run at 1 GHz alone. Each part writes its log to `build/ci/logs/`
 and prints one line with its verdict and time.
 
-CI was not run on release 1.6's commit within run 16; release 1.5's took 24.0 minutes idle with both grades' full function sets.
+A clean clone of c153896 ran `bash .ci/run` under `env -i` with only
+`PATH` kept, which also dropped the machine's `FLOW_HOME`: its top
+function lane, the 850 MHz benches (49 s and 50 s), `make faults` (12 s)
+and the slice's function run (342 s) passed, and the slice placement lane
+failed at once on the missing kit path, so CI is not shown passing on
+release 1.6 (run 16). A run with the machine's environment and an empty
+HOME was started at the end of run 16 and its result is not recorded.
 
 ## Tools
 
