@@ -246,8 +246,11 @@ A clean clone of c153896 ran `bash .ci/run` under `env -i` with only
 function lane, the 850 MHz benches (49 s and 50 s), `make faults` (12 s)
 and the slice's function run (342 s) passed, and the slice placement lane
 failed at once on the missing kit path, so CI is not shown passing on
-release 1.6 (run 16). A run with the machine's environment and an empty
-HOME was started at the end of run 16 and its result is not recorded.
+release 1.6 (run 16). Run again with the machine's environment and an empty
+HOME, every part of the slice and 850 MHz lanes passed (slice placement
+42 s, checks 66 s, early sign-offs 131 s and 104 s, slice function 353 s,
+benches 50 s and 59 s, faults 13 s); the top's 1 GHz function lane had not
+ended when run 16 closed, so the run's verdict is not recorded.
 
 ## Tools
 
