@@ -65,7 +65,7 @@
       "+test=cases",
       "+test=flows",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=rows"
     ]
   },
   "spec": "doc/spec.rst",

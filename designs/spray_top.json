@@ -76,7 +76,7 @@
       "+test=cases",
       "+test=flows",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=rows"
     ]
   },
   "spec": "doc/spec.rst",

@@ -34,6 +34,31 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
 
+# The locked bench's runs beyond the twelve that the design's bench may hold: a second random
+# seed, a stale acknowledgment far below the floor, a core reset on a flow used without an open,
+# and register reads around a core reset. They count for coverage and mutants, but not at a release.
+[[extra_bench]]
+top = "spray_tb"
+timescale = "1ns/1ps"
+files = [
+    "rtl/spray_top.sv",
+    "rtl/spray_reset_sync.sv",
+    "rtl/spray_sync.sv",
+    "rtl/spray_ingress.sv",
+    "rtl/spray_dispatch.sv",
+    "rtl/spray_column_merge.sv",
+    "rtl/spray_merge_fifo.sv",
+    "rtl/spray_east_merge.sv",
+    "rtl/spray_result_port.sv",
+    "rtl/spray_registers.sv",
+    "rtl/spray_register_access.sv",
+    "rtl/spray_register_port.sv",
+    "tb/spray_model.sv",
+    "tb/spray_traffic.sv",
+    "tb/spray_tb.sv",
+]
+plusargs = ["+test=random +seed=2", "+test=stale_far", "+test=reset_unopened", "+test=reset_reads"]
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]

@@ -162,6 +162,8 @@ package spray_model_pkg;
     bit offset_known[PATHS];
     longint offset_step[PATHS];
     int offset_banned[PATHS][$];
+    bit [15:0] released_groups;
+    bit [31:0] sent_entropy[longint];
     int weight[PATHS];
     int srtt[PATHS];
     int inflight[PATHS];
@@ -196,6 +198,8 @@ package spray_model_pkg;
         srtt[p] = 0;
         inflight[p] = 0;
       end
+      released_groups = '0;
+      sent_entropy.delete();
       rate = cfg.rate_init;
       base_rtt = 255;
       floor_position = start;
@@ -484,33 +488,42 @@ package spray_model_pkg;
 
     // Drain rule
     // With the event's LFSR step known, the new offset is the first of the eight candidates that no
-    // path uses. Without it, or with an offset still unknown, the next decision on the path shows it.
+    // path uses. A candidate in a group of four offsets (offset[5:2]) that the flow has left by an
+    // earlier reroute since its initial state may be quarantined, and with no free candidate the
+    // path may take a spare offset instead of keeping its own. In those cases, without the step,
+    // or with an offset still unknown, the next decision on the path shows the offset, which no
+    // other path may hold.
     function void drain(flow_state s, int p, spray_event e);
       settings_t cfg = e.cfg;
       bit all_known = 1;
+      int chosen = -1;
+      bit [15:0] left_group;
       if (p >= PATHS) return;
       if (s.weight[p] >= cfg.weight_floor || s.inflight[p] != 0) return;
       for (int q = 0; q < PATHS; q++) if (!s.offset_known[q]) all_known = 0;
+      left_group = s.offset_known[p] ? 16'(1) << (s.offset[p] >> 2) : '1;
       s.weight[p] = cfg.weight_init;
       s.srtt[p] = 0;
       reroutes++;
       if (e.lfsr_step >= 0 && all_known) begin
         int state = lfsr_state(e.flow % SLICES, e.lfsr_step);
-        for (int k = 0; k < CANDIDATES; k++) begin
+        for (int k = 0; k < CANDIDATES && chosen < 0; k++) begin
           int candidate = (state >> k) & 63;
           bit used = 0;
           for (int q = 0; q < PATHS; q++) if (s.offset[q] == candidate) used = 1;
-          if (!used) begin
-            s.offset[p] = candidate;
-            break;
-          end
+          if (!used) chosen = candidate;
         end
+      end
+      if (e.lfsr_step >= 0 && all_known &&
+          (chosen >= 0 ? !s.released_groups[chosen >> 2] : s.released_groups == '0)) begin
+        if (chosen >= 0) s.offset[p] = chosen;
         s.offset_step[p] = e.lfsr_step;
         offsets_predicted++;
+        s.released_groups |= left_group;
         return;
       end
+      s.released_groups |= left_group;
       s.offset_banned[p].delete();
-      if (s.offset_known[p]) s.offset_banned[p].push_back(s.offset[p]);
       for (int q = 0; q < PATHS; q++)
         if (q != p && s.offset_known[q]) s.offset_banned[p].push_back(s.offset[q]);
       s.offset_known[p] = 0;
@@ -588,6 +601,18 @@ package spray_model_pkg;
                        where, chosen, offset_seen, seen.entropy, s.offset_step[chosen],
                        lfsr_state(e.flow % SLICES, s.offset_step[chosen]), s.offset[chosen], offsets_text(s)));
       s.offset_step[chosen] = -1;
+
+      // A retransmission never leaves with the entropy of the transmission that it repeats, the
+      // last one on avoid_path, while entropy_base stays the same
+      if (e.retx && e.avoid_path < PATHS && e.other_bases.size() == 0 &&
+          s.sent_entropy.exists(longint'(e.psn) * PATHS + e.avoid_path)) begin
+        bit [31:0] earlier = s.sent_entropy[longint'(e.psn) * PATHS + e.avoid_path];
+        if (earlier[31:16] == 16'(e.cfg.entropy_base) && earlier[15:0] == seen.entropy)
+          fail($sformatf("%s: the retransmission on path %0d left with the entropy %h of the transmission on path %0d that it repeats",
+                         where, chosen, seen.entropy, e.avoid_path));
+      end
+      if (e.other_bases.size() == 0)
+        s.sent_entropy[longint'(e.psn) * PATHS + chosen] = {16'(e.cfg.entropy_base), seen.entropy};
 
       if (seen.flow != e.flow[9:0] || seen.psn != e.psn || seen.retx != e.retx || !entropy_ok ||
           int'(seen.rate) != s.rate || seen.congested != congested)

@@ -1756,6 +1756,8 @@ module spray_tb;
   endtask
 
   // An access on reg_clk with rst_n falling a given number of reg_clk cycles after the request
+  bit strict_reads = 0;
+
   task automatic core_reset_in_access(bit write, int step);
     bit [31:0] previous = reg_shadow[ADDR_REORDER];
     bit [31:0] written = 32'h0000_0055 + step;
@@ -1819,6 +1821,11 @@ module spray_tb;
         fail($sformatf("read around a core reset (step %0d) returned %h", step, value));
       if (ack_rise < reset_fall && value !== previous)
         fail($sformatf("read acknowledged before the core reset (step %0d) returned %h", step, value));
+      if (strict_reads) begin
+        $display("read around a core reset, step %0d: %h, old value %h", step, value, previous);
+        if (step >= 2 && value !== previous)
+          fail($sformatf("read taken by the core before the core reset (step %0d) returned %h", step, value));
+      end
     end
     reg_access(1'b0, ADDR_REORDER, 32'd0, value);
     if (write) begin
@@ -2372,6 +2379,8 @@ module spray_tb;
     check_counters("after the workload");
   endtask
 
+`include "cases.sv"
+
   // Random traffic over all flows with back-pressure
   task automatic run_random();
     max_cycles = 60000;
@@ -2482,6 +2491,10 @@ module spray_tb;
       "cases": run_cases();
       "flows": run_flows();
       "random": run_random();
+      "rows": run_rows();
+      "stale_far": run_stale_far();
+      "reset_unopened": run_reset_unopened();
+      "reset_reads": run_reset_reads();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish();
