@@ -550,14 +550,16 @@ spares-probe: $(SLICE_BUILD)/eco.odb
 	[ $$failed = 0 ] && echo "spares-probe PASS" || echo "spares-probe FAIL"; \
 	exit $$failed
 
-# Directed tests of release 1.5's faults on spray_top, one target each and faults for all
-# five. Each fails on an RTL with its fault and passes on one without it. FAULT_RTL_DIR runs them
-# on the rtl/ folder of another tree.
+# Directed tests of faults on spray_top, one target each and faults for all seven: five of
+# release 1.5 and two of release 1.6. Each fails on an RTL with its fault and passes on one
+# without it. FAULT_RTL_DIR runs them on the rtl/ folder of another tree.
 FAULT_RTL_DIR ?= rtl
 FAULT_RTL = $(FAULT_RTL_DIR)/spray_pkg.sv $(filter-out %/spray_pkg.sv,$(sort $(wildcard $(FAULT_RTL_DIR)/*.sv))) \
 	$(sort $(wildcard $(FAULT_RTL_DIR)/models/*.sv))
 FAULT_BUILD ?= build/faults
-FAULT_TESTS = read-reset spread-rate retx-route fallback reset-take
+FAULT_TESTS_1_5 = read-reset spread-rate retx-route fallback reset-take
+FAULT_TESTS_1_6 = trim-route full-quarantine
+FAULT_TESTS = $(FAULT_TESTS_1_5) $(FAULT_TESTS_1_6)
 # The clk edges after the fall of rst_n from which ready, and every result valid, must be low
 FAULT_READY_EDGE ?= 4
 FAULT_VALID_EDGE ?= 4
@@ -573,6 +575,10 @@ fault-fallback: FAULT_TAG = FALLBACK
 fault-reset-take: FAULT_BENCH = reset_take_tb
 fault-reset-take: FAULT_TAG = RESET TAKE
 fault-reset-take: FAULT_OPTIONS = +ready_edge=$(FAULT_READY_EDGE) +valid_edge=$(FAULT_VALID_EDGE)
+fault-trim-route: FAULT_BENCH = trim_route_tb
+fault-trim-route: FAULT_TAG = TRIM ROUTE
+fault-full-quarantine: FAULT_BENCH = full_quarantine_tb
+fault-full-quarantine: FAULT_TAG = FULL QUARANTINE
 
 $(addprefix fault-,$(FAULT_TESTS)): SIM_THREADS = 1
 
@@ -587,32 +593,40 @@ $(addprefix fault-,$(FAULT_TESTS)): fault-%:
 	[ $$status = 0 ] && echo "fault-$* PASS ($$seconds s, $(FAULT_RTL_DIR))" || echo "fault-$* FAIL ($$seconds s, $(FAULT_RTL_DIR))"; \
 	exit $$status
 
+FAULT_LIST ?= $(FAULT_TESTS)
+
 faults:
 	mkdir -p $(FAULT_BUILD)
 	failed=0; \
-	for test in $(FAULT_TESTS); do \
+	for test in $(FAULT_LIST); do \
 	    $(MAKE) --no-print-directory fault-$$test FAULT_RTL_DIR=$(FAULT_RTL_DIR) FAULT_BUILD=$(FAULT_BUILD) \
 	        > $(FAULT_BUILD)/$$test.make.log 2>&1 || failed=1; \
 	    grep -E '^fault-[a-z-]+ (PASS|FAIL)' $(FAULT_BUILD)/$$test.make.log || tail -3 $(FAULT_BUILD)/$$test.make.log; \
 	done; \
 	exit $$failed
 
-# The tests seen to fail: every one of them on release 1.5's RTL (commit 476ea5f), which has
-# all five faults
+# The tests seen to fail: each of them on the RTL of the release with its fault, release 1.5
+# (476ea5f) for the first five and release 1.6 (3b9a78b) for the last two
 FAULT_PROBE_BUILD ?= build/faults_probe
-FAULT_PROBE_REF = 476ea5f
+FAULT_PROBE_REFS = 476ea5f:$(subst $(space),+,$(FAULT_TESTS_1_5)) 3b9a78b:$(subst $(space),+,$(FAULT_TESTS_1_6))
+space := $(subst ,, )
 
 faults-probe:
 	rm -rf $(FAULT_PROBE_BUILD)
-	mkdir -p $(FAULT_PROBE_BUILD)/source
-	git archive $(FAULT_PROBE_REF) rtl | tar -x -C $(FAULT_PROBE_BUILD)/source
-	$(MAKE) --no-print-directory faults FAULT_RTL_DIR=$(FAULT_PROBE_BUILD)/source/rtl FAULT_BUILD=$(FAULT_PROBE_BUILD)/runs \
-	    > $(FAULT_PROBE_BUILD)/make.log 2>&1; \
-	grep -E '^fault-[a-z-]+ (PASS|FAIL)' $(FAULT_PROBE_BUILD)/make.log; \
-	passed=$$(grep -c '^fault-[a-z-]* PASS' $(FAULT_PROBE_BUILD)/make.log); \
-	failed=$$(grep -c '^fault-[a-z-]* FAIL' $(FAULT_PROBE_BUILD)/make.log); \
-	if [ $$passed = 0 ] && [ $$failed = $(words $(FAULT_TESTS)) ]; then echo "faults-probe PASS: all $$failed tests failed on $(FAULT_PROBE_REF)"; \
-	else echo "faults-probe FAIL: $$passed of $(words $(FAULT_TESTS)) tests passed on $(FAULT_PROBE_REF)"; exit 1; fi
+	failed=0; \
+	for entry in $(FAULT_PROBE_REFS); do \
+	    ref=$${entry%%:*}; tests=$$(echo $${entry#*:} | tr + ' '); \
+	    mkdir -p $(FAULT_PROBE_BUILD)/$$ref/source; \
+	    git archive $$ref rtl | tar -x -C $(FAULT_PROBE_BUILD)/$$ref/source; \
+	    $(MAKE) --no-print-directory faults FAULT_RTL_DIR=$(FAULT_PROBE_BUILD)/$$ref/source/rtl \
+	        FAULT_BUILD=$(FAULT_PROBE_BUILD)/$$ref/runs FAULT_LIST="$$tests" > $(FAULT_PROBE_BUILD)/$$ref.make.log 2>&1; \
+	    grep -E '^fault-[a-z-]+ (PASS|FAIL)' $(FAULT_PROBE_BUILD)/$$ref.make.log; \
+	    for test in $$tests; do \
+	        grep -q "^fault-$$test FAIL" $(FAULT_PROBE_BUILD)/$$ref.make.log || { echo "fault-$$test did not fail on $$ref"; failed=1; }; \
+	    done; \
+	done; \
+	if [ $$failed = 0 ]; then echo "faults-probe PASS: all $(words $(FAULT_TESTS)) tests failed on the RTL with their fault"; \
+	else echo "faults-probe FAIL"; exit 1; fi
 
 .PHONY: faults faults-probe $(addprefix fault-,$(FAULT_TESTS))
 

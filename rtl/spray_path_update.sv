@@ -429,10 +429,12 @@ module spray_path_update
 
   // Reroute guard
   // A retransmission that lowers a count, or a count held at 63, can leave a count below the
-  // packets still out, so every later reroute of the flow quarantines the group of the offset it
-  // releases. Doubt stays until the flow is opened again, because a count that is too low carries
-  // its error into the path's next route.
-  assign doubt_new = guard.doubt | (lowered != '0) | (held_at_top != '0);
+  // packets still out, and a trimmed acknowledgment takes its packet out of the count while the
+  // packet's retransmission is still to come. After any of them, every reroute of the flow, the
+  // event's own included, quarantines the group of the offset it releases. Doubt stays until the
+  // flow is opened again, because a count that is too low carries its error into the path's next
+  // route.
+  assign doubt_new = guard.doubt | (lowered != '0) | (held_at_top != '0) | (is_ack & update_event.trimmed);
   assign quarantine_set = doubt_new & (rerouted != '0);
 
   assign new_guard.doubt = doubt_new;

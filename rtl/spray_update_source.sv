@@ -50,8 +50,6 @@ module spray_update_source
   logic [CANDIDATES-1:0] in_use;
   logic [3:0] touched_offset_group;
   logic [CANDIDATES-1:0] held;
-  logic [5:0] plain_offset;
-  logic plain_found;
   logic [15:0] held_groups;
   logic [15:0] spare_groups;
   logic [5:0] spare_offset;
@@ -131,19 +129,9 @@ module spray_update_source
 
   // Spare offset
   // When the quarantine blocks all eight candidates we take the first offset of the lowest group
-  // that is neither quarantined nor holds a path's offset, because a rerouted path must show a new
-  // offset. Failing that, the first candidate that no path holds is taken even if it is quarantined.
-  always_comb begin
-    plain_offset = offset[0];
-    plain_found = 1'b0;
-    for (int candidate = CANDIDATES - 1; candidate >= 0; candidate--) begin
-      if (!held[candidate]) begin
-        plain_offset = offset[candidate];
-        plain_found = 1'b1;
-      end
-    end
-  end
-
+  // that is neither quarantined nor holds a path's offset, because a rerouted path should show a
+  // new offset. With no such group the path keeps its own offset, as it does when all eight
+  // candidates are held, since any other offset may be one that a retransmission still repeats.
   always_comb begin
     held_groups = '0;
     for (int other = 0; other < PATHS; other++) begin
@@ -155,7 +143,7 @@ module spray_update_source
   assign spare_found = (guard.quarantine != '0) & (spare_groups != '0);
 
   always_comb begin
-    spare_offset = plain_offset;
+    spare_offset = offset[0];
     for (int group = 15; group >= 0; group--) begin
       if (spare_groups[group]) begin
         spare_offset = {4'(group), 2'b00};
@@ -165,7 +153,7 @@ module spray_update_source
 
   always_comb begin
     reroute_offset = spare_offset;
-    reroute_found = spare_found | plain_found;
+    reroute_found = spare_found;
     for (int candidate = CANDIDATES - 1; candidate >= 0; candidate--) begin
       if (!in_use[candidate]) begin
         reroute_offset = offset[candidate];
