@@ -51,10 +51,11 @@ proc slice_pins {patterns} {
 # We size the spine for every long wire that runs along it at once, which no single cross-section
 # reaches: the broadcast lanes with configuration, reset and scan enable, every column's merged
 # decision and retransmit lanes, the east merge's credits back to each column (one for each lane
-# and result port), and each slice's queue credit and init_done. These may take half of the M4 and
-# M6 tracks; the other half is left to the spine's own logic and its power straps. With the planned
-# slice this is 308 + 104 + 2 + 4 x 132 + 4 x 4 + 8 x 2 = 974 wires over
-# 0.5 x (1/0.048 + 1/0.064) = 18.2 tracks per um, or 53.4 um.
+# and result port), and each slice's queue credit and init_done. All the wires at the busiest
+# cross-section must stay on half of the M4 and M6 tracks, and the spine's own logic added about
+# 100 wires there, so the long wires get 40% of the tracks.
+# With the planned slice this is 366 + 4 x (132 + 4) + 8 x 2 = 926 wires over
+# 0.4 x (1/0.048 + 1/0.064) = 14.6 tracks per um, or 63.5 um.
 set broadcast [slice_pins {req_valid* req_slice* req_event* cfg* rst scan_en}]
 set lanes [slice_pins {dec_valid dec_result* rtx_valid rtx_result*}]
 set credits [expr {2 * [slice_pins {dec_credit rtx_credit}]}]

@@ -36,7 +36,7 @@ set edge_margin 4.0
 # Rows keep this far from the slices' pin edges, to leave the pins' vias room.
 set spine_halo 0.54
 set spine_layers {M4 M6}
-set spine_share 0.5
+set spine_share 0.40
 set tap_distance 25
 
 # Pins
@@ -108,11 +108,11 @@ set spare_kinds {
 }
 set spare_alternate {aoi22 oai22}
 set spare_tie_cell TIELOx1_ASAP7_75t_L
-set spare_groups 27
+set spare_groups 36
 set spare_reach 40.0
-# The cones hold 14,299 cells over half the spine. Keeping them within 18 um took 40 groups, and
-# timing-driven placement still moved rows of the east merge's FIFOs out to 21.2 um, so 27 groups
-# plan 20 um and the finish holds the cones to 24 um.
+# The cones hold about 16,800 cells over half the spine. Timing-driven placement moves rows of the
+# east merge's FIFOs up to 8 um beyond the plan, so 36 groups plan 17.5 um and the finish holds
+# the cones to 24 um.
 set spare_focus_reach 24.0
 set spare_margin 4.0
 set spare_bin 4.0
