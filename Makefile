@@ -420,9 +420,9 @@ flow-rows-probe:
 	exit $$failed
 
 # The bench's runs with a trace of every port, on a reference commit's RTL and on this tree's,
-# both with this tree's bench, compared line by line. The reference is release 1.5, and
-# tests/ports/release_1_6.txt lists the runs in which release 1.6's mends act.
-TRACE_REF ?= 476ea5f
+# both with this tree's bench, compared line by line. The reference is release 1.6, and
+# tests/ports/release_1_7.txt lists the runs in which release 1.7's mends act.
+TRACE_REF ?= 3b9a78b
 TRACE_REF_PATCH ?=
 TRACE_TREE ?= .
 TRACE_BUILD ?= build/port_trace
@@ -430,7 +430,7 @@ TRACE_MODULE = tests/ports/port_trace.sv
 # The bench files of each side, and the runs where a change of function acts (empty: none)
 TRACE_REFERENCE_BENCH ?= .
 TRACE_BENCH_TREE ?= .
-TRACE_CHANGED ?= tests/ports/release_1_6.txt
+TRACE_CHANGED ?= tests/ports/release_1_7.txt
 # A run of the simulator keeps two threads busy even at one simulation thread, so one run at a
 # time keeps within three threads. TRACE_JOBS can go up to 3 on a machine with cores to spare.
 TRACE_JOBS ?= 1
