@@ -603,8 +603,8 @@ controller: interface*.
      - major
      - The drain rule's reroute guard (specification, see section "Drain
        rule").
-     - ``make fault-retx-route``, which still fails at commit cc203ad;
-       runs ``paths`` and ``random``, which pass on both RTLs
+     - ``make fault-retx-route``, which passes since the guard is in
+       the RTL; runs ``paths`` and ``random``, which pass on both RTLs
    * - 4
      - ``weight_floor`` is raised above every weight of a flow but one
        path's, and a packet in flight on that path is retransmitted. No
@@ -641,3 +641,70 @@ and passes run ``resets`` at both periods. CI now measures coverage and
 mutants with the 1 GHz configurations and runs the 850 MHz benches alone,
 beside ``make faults`` (*Verification*, section "Continuous
 integration").
+
+Review of release 1.7
+---------------------
+
+Two faults of release 1.6 show at the ports of ``spray_top``. In both,
+an offset that a retransmission may still repeat goes to another path of
+the flow, so the retransmission avoids its original's path and still
+leaves with its original's entropy. Each has a directed test that fails
+on release 1.6's RTL, commit 3b9a78b (*Verification*, section "Directed
+fault tests"). The fixes are part of *Multipath spray controller:
+specification*, sections "Reroute guard" and "Spare offset".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A packet X on path ``a`` is acknowledged with ``trimmed``, which
+       takes it out of ``a``'s in-flight count while its retransmission is
+       still to come. With the flow's ``doubt`` clear, ``a`` drains and is
+       rerouted, by that acknowledgment or by a later event before the
+       retransmission, and its old offset is released unguarded. Another
+       path ``b`` is rerouted to that offset, and X's retransmission
+       avoids ``a``, takes ``b`` and leaves with X's entropy (6940 in the
+       directed test).
+     - major
+     - Every acknowledgment with ``trimmed`` sets the flow's ``doubt``, so
+       the reroute that releases X's offset quarantines its group, and
+       neither a candidate nor a spare offset is taken from that group
+       until the mask is cleared.
+     - ``make fault-trim-route``; the locked bench's entropy check in
+       every run
+   * - 2
+     - A flow keeps rerouting with ``doubt`` set until every group of
+       four offsets is quarantined or held by a path. A reroute of ``b``
+       then finds all eight candidates held or quarantined and no spare
+       group, and the last fallback gives it the first candidate that no
+       path holds, a quarantined offset whose packet X is still to be
+       retransmitted. X's retransmission takes ``b`` and leaves with X's
+       entropy (9940 in the directed test).
+     - major
+     - With no spare group the path keeps its own offset, as it does when
+       every candidate is held, and still takes ``weight_init`` and
+       ``srtt`` 0. A flow with a fuller mask reroutes in place until the
+       mask is cleared.
+     - ``make fault-full-quarantine``; the locked bench's entropy check
+       in every run
+
+The locked bench checks at every decision that a retransmission never
+leaves with the entropy of the transmission that it repeats. Its model
+predicts a reroute's candidate only where no quarantine of a group that
+the flow has left can change it, and lets a rerouted path keep its offset
+(*Verification*, section "Checking"). All sixteen locked runs pass on the
+mended RTL in the four-state simulator with assertions.
+
+The four runs proposed for release 1.5's mutant survivors (answer 3 of
+the review of release 1.5) are now locked: ``rows``, ``stale_far``,
+``reset_unopened`` and ``reset_reads``. The sign-off's bench holds at
+most twelve runs, so ``rows`` takes the place of random seed 2 in the
+design's bench, and random seed 2 and the other three run as an extra
+bench of every sign-off configuration, which counts for coverage and
+mutants but not at a release (*Verification*, section "Runs").

@@ -602,8 +602,8 @@ Spare cells
 -----------
 
 Both levels carry spare cells for a change of function in the metal
-layers alone: 30 groups in each slice and 27 at the top, 11 cells a
-group, about 1% of each level's cells. A group holds two NAND2, two NOR2,
+layers alone: 33 groups in each slice and 36 at the top, 11 cells a
+group, 1.03% and 1.25% of each level's logic cells. A group holds two NAND2, two NOR2,
 two inverters, an AOI22 or an OAI22, an XOR2, a BUFx6f, one SDFHx1 and
 the TIELOx1 that holds all its inputs low. Every cell is LVT. The
 specification's section on spare cells lists the kinds and what a group
@@ -613,10 +613,9 @@ In the slice the groups cover the standard-cell area between the macro
 columns and along the south edge, and stand closer around the update
 stage, the path updater and the scanner. At the top they stand in the
 spine, closer around the register block and the return merge. No logic
-cell is more than 17.5 um from a group in the slice or 34.3 um at the
-top, and no cell of those units more than 13.4 um or 25.5 um (release
-1.3, ``reports/spares.txt`` of each level's build). Run 15 gives the
-same figures for release 1.5's layouts.
+cell is more than 17.2 um from a group in the slice or 32.2 um at the
+top, and no cell of those units more than 15.0 um or 23.6 um (run 17,
+``reports/spares.txt`` of each level's build).
 
 ==============================  ==========================================
 Item                            Value
@@ -788,8 +787,8 @@ Metal-only changes
 ------------------
 
 A change of function after release is made in the metal layers of the
-released layout, with the spare cells that releases 1.3 to 1.5 place
-at both levels (``spare_*``, their inputs held by the tie cells
+released layout, with the spare cells that every release since 1.3
+places at both levels (``spare_*``, their inputs held by the tie cells
 ``spare_*tie*``). Every cell keeps its place, fill included, no cell is added or removed,
 and only the nets whose connections change are routed again. The wires of
 every other net, clock nets included, stay exactly as released, so the
@@ -1041,21 +1040,24 @@ Shift cycles a pattern              6,816            4,133            4,137     
 Not checked
 -----------
 
-The sign-off and the checks leave these open. Figures in this list are
-release 1.3's (run 13), and run 15 gives release 1.5's.
+The sign-off and the checks leave these open for release 1.7. Each item
+that gives a figure names its run.
 
-* Run 15 left the 1 GHz configurations open on the locked bench's run
-  ``resets``, a fault of the bench that took a request of its own
-  traffic after the core reset had written off the flow. The locked
-  bench now withdraws those requests and passes the run at both periods,
-  on release 1.5's RTL as on release 1.6's (*Design review*, section
-  "Review of release 1.6").
-* Release 1.5's RTL has the five faults of *Design review*, section
-  "Review of release 1.6", among them 3.514 events a cycle on the locked
-  bench's run workload. The release's layouts and figures are of that
-  RTL.
 * The flow closes only the 1 GHz constraints. The 850 MHz grade is
   judged on the same layouts, and nothing in the flow is tuned for it.
+* The top floorplan sizes the spine so that its 926 long wires take 40%
+  of the M4 and M6 tracks, which leaves room at the busiest cross-section
+  for about 100 wires of the spine's own logic under the 50% that ``make
+  spine-tracks`` allows for all wires there. The router spreads into the
+  tracks that it finds, so the margin is thin: the busiest cross-section
+  uses 1,157 of 2,370 tracks (48.8%, run 17).
+* The package sets ``PATHS`` to 6. At 10, on a copy of the RTL, the
+  directed tests ``fault-trim-route`` and ``fault-full-quarantine``,
+  random seeds 1 to 24 and runs ``cases``, ``flows`` and ``rows`` pass,
+  but run ``paths`` of the locked bench
+  fails at a check that counts four risen paths as more than half, an
+  assumption of six paths in the bench. No run builds with 8
+  (*Verification*, section "Not covered").
 * The drc runs the kit deck on a fifth of the windows in each draw. Run 13
   ran the release's draw and two further seeds, all clean, which cover 543
   of the top's 1,443 windows and 74 of the slice's 153. LVS traces metal
@@ -1065,8 +1067,8 @@ release 1.3's (run 13), and run 15 gives release 1.5's.
   levels is the own check of ``make handoff`` and ``make flat-timing``,
   which the sign-off does not run.
 * Hold is +7.0 ps (top) and +9.5 ps (slice) at FF in the sign-off, and
-  +8.5 ps flat. The top's hold repair stops at the flow's margins and no
-  longer pads the lane paths into the merge FIFO rows.
+  +8.5 ps flat (run 13). The top's hold repair stops at the flow's
+  margins and does not pad the lane paths into the merge FIFO rows.
 * The register file is timed from a typical view and has no layout, and
   the slow and fast parasitics are the same extraction (see Views and
   corners). Its power sets most of the slice's and is charged to every
@@ -1084,10 +1086,13 @@ release 1.3's (run 13), and run 15 gives release 1.5's.
   (*Verification*, section "Directed fault tests"). No run gives it for
   events of one flow in a row.
 * The cursor and limit rules rely on usage rule 4 (PSNs within 2,048 of
-  the floor).
-* The cell count is about 1.35 times the estimate of the plan as placed,
-  and the locked ``cells`` limits (48,000 slice, 32,000 top) are twice
-  the estimates of the requirements. Nothing fails on them.
+  the floor). The reroute guard keeps a retransmission off its
+  original's entropy only under the conditions of *Multipath spray
+  controller: specification*, section "Why the offsets stay apart",
+  which include usage rules 1, 2, 4 and 5.
+* The cell count is about 1.35 times the estimate of the plan as placed
+  (run 13), and the locked ``cells`` limits (48,000 slice, 32,000 top)
+  are twice the estimates of the requirements. Nothing fails on them.
 * No test patterns were generated. ``make shift-traffic`` takes traffic
   after one shift pattern with both resets, on the final netlists.
 * One metal-only change has been made on the release layouts, the

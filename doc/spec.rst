@@ -502,17 +502,20 @@ The initial state (an open request, or the sweep after the core reset)
 has all three at 0.
 
 ``doubt`` is set by a transmit request with ``retx`` that lowers the count
-of ``avoid_path`` (the count was above 0), and by a transmit request whose
-increment is held at 63. Either can leave a count below the packets still
-out, for example when the original of a retransmission is acknowledged
-after all. Only the initial state clears ``doubt``, because a count that
-is too low at one reroute carries its error into the path's next route.
+of ``avoid_path`` (the count was above 0), by a transmit request whose
+increment is held at 63, and by every acknowledgment with ``trimmed``.
+The first two can leave a count below the packets still out, for example
+when the original of a retransmission is acknowledged after all. A trimmed
+acknowledgment takes its packet out of the count while the packet's
+retransmission is still to come. Only the initial state clears ``doubt``,
+because a count that is too low at one reroute carries its error into the
+path's next route.
 
 When a path is rerouted while ``doubt`` is set (as the event's own update
 leaves it), the group of its old offset is set in ``quarantine``, and
 ``quarantine_base`` becomes ``floor[11:5] + 9`` modulo 128, from the new
-``floor``. A reroute with ``doubt`` clear leaves both alone, and this
-includes a reroute by an acknowledgment with ``trimmed``. Every packet
+``floor``. A reroute by an acknowledgment with ``trimmed`` is always such a
+reroute. A reroute with ``doubt`` clear leaves both alone. Every packet
 sent so far lies below ``floor + 256`` (usage rule 2 of the interface
 document), so it lies below ``quarantine_base * 32``. A later quarantine
 moves the base up, which keeps the older groups longer.
@@ -535,18 +538,17 @@ Spare offset
 
 When all eight candidates are in use and the quarantine is not empty,
 the path takes offset ``4 * g`` for the lowest group ``g`` that is
-neither quarantined nor holds the offset of any path. If there is no such
-group, it takes the first candidate that no path holds, even a
-quarantined one. The old offset stays only when every candidate is held
-by a path, as in the plain rule. We fall back in this way because a
-rerouted path must show a new offset, and with a busy quarantine all
-eight candidates are often blocked.
+neither quarantined nor holds the offset of any path. With a busy
+quarantine all eight candidates are often blocked, and the spare offset
+still gives the rerouted path a new route. If there is no such group, the
+path keeps its old offset, as it does when every candidate is held by a
+path. It still takes ``weight_init`` and ``srtt`` 0.
 
-The fallback gives up two things. The spare offset does not come from the
-LFSR. The second choice hands out a quarantined offset, and then the
-guard does not protect that group. A spare group always exists while at
-most ``15 - PATHS`` groups are quarantined (9 at 6 paths), because the
-paths hold at most ``PATHS`` groups.
+The spare offset does not come from the LFSR. A spare group always exists
+while at most ``15 - PATHS`` groups are quarantined (9 at 6 paths),
+because the paths hold at most ``PATHS`` groups. A flow whose mask is
+fuller reroutes in place until the mask is cleared, at most 2,048 PSNs
+after its latest base.
 
 Why the offsets stay apart
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -557,56 +559,27 @@ the entropy of the transmission that it repeats, given that:
 * ``avoid_path`` is the path of that transmission (usage rule 5), and
   ``entropy_base`` does not change in between,
 * every transmission is acknowledged at most once, on its own path, and
-  not before it is retransmitted,
-* no reroute of the flow takes the second fallback choice between the
-  transmission and its retransmission,
+  only an acknowledgment with ``trimmed`` comes before its retransmission,
 * usage rules 1, 2 and 4 hold.
 
 The argument is short. Let the transmission T of PSN ``q`` take path
 ``p`` with offset ``o``. Its retransmission R never takes ``p``. If ``p``
 keeps ``o`` until R, no other path can hold ``o``, because neither a
 candidate nor a spare offset is one that a path holds. Otherwise take the
-first reroute E of ``p`` after T. Without ``doubt`` the count of ``p`` is
-never below the number of its transmissions not yet acknowledged, so a
-count of 0 at E would mean that T was acknowledged before R. E therefore
-has ``doubt`` set and quarantines the group of ``o``. Neither a candidate
-nor a spare offset lies in a quarantined group, so another path can take
+first reroute E after T that gives ``p`` another offset. Before any
+retransmission has lowered a count and before any trimmed acknowledgment,
+the count of ``p`` is never below the number of its transmissions not yet
+acknowledged, and T is one of them until it is acknowledged. So at E
+either ``doubt`` is set already or T was acknowledged with ``trimmed``,
+which sets it. E therefore quarantines the group of ``o``. Neither a
+candidate nor a spare offset lies in a quarantined group, and a path that
+keeps its offset keeps one other than ``o``, so another path can take
 ``o`` only after the mask is cleared, with ``floor`` at least 2,048 above
 the base. R then carries ``q`` above the base (usage rule 4), while T
 carried ``q`` below it (usage rule 2), which cannot both hold.
 
-Cases not covered
-^^^^^^^^^^^^^^^^^
-
-A packet acknowledged with ``trimmed`` is acknowledged before its
-retransmission, and the acknowledgment lowers the count of ``p``. If ``p``
-is then rerouted with ``doubt`` clear, by that acknowledgment when the
-packet was the last one on ``p`` or by a later event before the
-retransmission, ``o`` is released at once. Another path can then take
-``o``, and the retransmission leaves with the entropy of its original.
-A directed test shows this (PSN 106, entropy 0x0540 on both). In the
-locked bench runs at 6 paths (all runs but ``workload``, and random seeds
-1 to 24), 86 reroutes by a trimmed acknowledgment had ``doubt`` clear on
-the simulator (run 16), and an entropy monitor saw no retransmission with its
-original's entropy among 5,926.
-
-Quarantining the old group on a reroute by a trimmed acknowledgment,
-without setting ``doubt``, closes the directed case, but the locked
-bench's reference model predicts the plain choice there. Its run
-``paths`` then fails on the simulator (flow 57, path 5 shows offset 32
-where the LFSR at step 5,933 gives 7), so the rule leaves it out.
-Setting ``doubt`` on every trimmed acknowledgment fails the same run.
-
-The quarantine is cleared only 2,048 PSNs after its latest base, so a
-flow that keeps rerouting with ``doubt`` fills its mask, and then the
-second fallback choice hands out quarantined offsets. In random seed 14
-on the simulator (run 16), 54 reroutes found every candidate blocked, 8 took a
-spare offset and 46 a quarantined one, 37 of them with all 16 groups
-quarantined. No other run took the second choice, and no bench run
-cleared a mask.
-
-Traffic that breaks usage rule 2 or 4 can see a quarantine cleared too
-early.
+Traffic that breaks these rules is not covered. For example, with usage
+rule 2 or 4 broken a quarantine can be cleared too early.
 
 Bitmap and scanner
 ~~~~~~~~~~~~~~~~~~
@@ -1227,15 +1200,15 @@ Spine. Every long wire along the spine is counted at once: four request
 lanes of 65 bits (valid, slice number and a 61-bit event), 104
 configuration bits, reset and scan enable, four columns of two 66-bit
 result lanes and four credits (one for each lane and port), and each
-slice's queue credit and ``init_done``, 926 wires in all. At half the M4
-and M6 tracks, 18.2 wires fit in a micron of spine height, so the spine
-needs 50.8 um. The floorplan script counts two credits a column, the
-slice's own credit pins, and sizes the spine for 918 wires (50.4 um),
-which gives 52.1 um after snapping to the row grid (51.3 um in run 09).
-The 926 wires fit in that height. The channels between
-slices are 11.07 um. The die is 364.6 by 382.3 um (139,397 um2, run 10),
-against 371.5 by 391.0 um in release 1.1 and 419.9 by 436.3 um in release
-1.0.
+slice's queue credit and ``init_done``, 926 wires in all. The floorplan
+script counts the same 926 from the slice's pins. All the wires at the
+busiest cross-section, the spine's own logic included, must stay on half
+of the M4 and M6 tracks, and the own logic adds about 100 wires there, so
+the long wires are given 40% of the tracks. Then 14.6 wires fit in a
+micron of spine height, the spine needs 63.5 um, and it is 65.07 um after
+snapping to the row grid. In run 17 the busiest cross-section uses 1,157
+of its 2,370 tracks (48.8%). The channels between slices are 10.31 um,
+and the die is 373.2 by 406.1 um (151,569 um2, run 17).
 
 Latency. A transmit request on an idle controller is decided in 9
 cycles, against the limit of 12 (table above), which leaves three cycles

@@ -41,16 +41,29 @@ that wait for each decision before the next request therefore have their
 selection checked against the exact state.
 
 The model steps each slice's LFSR as the specification gives it, from
-the first edge after a core reset at which ``ready`` is high. Where the
-bench knows the cycle in which a rerouting event is in the update stage,
-the new offset is predicted exactly, including the case where all eight
-candidates are taken. That holds while no generated traffic runs and
-every result port has been ready for 100 cycles: an event then reaches
-the update stage six cycles after it was accepted, or one cycle after the
-event before it in its slice, whichever is later. In the other runs the
-new offset is learned from the next decision on the path, and it must
-differ from the path's old offset and from every offset that the flow's
+the first edge after a core reset at which ``ready`` is high. The bench
+knows the cycle in which a rerouting event is in the update stage while
+no generated traffic runs and every result port has been ready for 100
+cycles: an event then reaches the update stage six cycles after it was
+accepted, or one cycle after the event before it in its slice, whichever
+is later. The model does not keep the flow's quarantine. Instead it
+notes every group of four offsets that the flow has left by a reroute
+since its initial state, since only those can be quarantined. With the
+cycle and every offset of the flow known, the new offset is predicted
+exactly when the first candidate that no path holds lies outside those
+groups, and when every candidate is held and the flow has left no group
+yet, so that the path keeps its offset. Otherwise the quarantine or a spare offset can change the choice,
+and the new offset is learned from the next decision on the path, as it
+is in the runs where the cycle is not known. A learned offset may be the
+path's old one, and it must differ from every offset that the flow's
 other paths hold.
+
+The model also keeps the entropy of every decision by PSN and path. A
+retransmission must not leave with the entropy of the last transmission
+of its PSN on ``avoid_path`` while ``entropy_base`` is the same. Requests
+accepted while an ENTROPY write was in flight are left out. This checks
+at the ports what *Multipath spray controller: specification*, section
+"Why the offsets stay apart", states.
 
 The bench also checks, every cycle:
 
@@ -105,21 +118,35 @@ the bench is not taken for one of the design.
 Runs
 ----
 
+The locked bench has sixteen runs. The sign-off's design check allows at
+most twelve runs in a design's bench, so the bench of every design
+(``designs/*.json``) holds twelve: ``latency``, ``pairs``, ``recovery``,
+``paths``, ``blocking``, ``registers``, ``resets``, ``workload``,
+``cases``, ``flows``, random seed 1 and ``rows``. Every sign-off
+configuration runs the other four (random seed 2, ``stale_far``,
+``reset_unopened`` and ``reset_reads``) as an extra bench of the same top
+(``[[extra_bench]]`` in ``signoff/*.toml``). The extra bench counts for
+coverage and mutants, but a release run judges the design's bench alone.
+
 The sign-off command passes ``+period_ns`` last, and ``clk`` uses it.
 ``reg_clk`` runs at 10 ns. Cycles are ``clk`` cycles from time 0 in the
-sign-off's 1 GHz runs at commit cc203ad, rounded to 100. Times are for
-single runs of the Verilator build on this machine, about
-31.5 s for the twelve runs together (the sign-off's build at commit
-65abbb4, the mean of four passes). The bench of commit d08ee88 took 28.6 s
-in the same passes, each run timed next to its new counterpart, so the
-cases added for the mutants cost about 3 s, most of it in ``resets`` and
-``flows``. Other jobs on the machine can add a fifth to that, which
-still stays under the limit of 40 s. The sign-off itself measured 41.2 s
-in the slice's run and 32.5 s in the top's at commit 65abbb4, with 30 to
-40 jobs' load on 15 cores, so the limit is not kept on a crowded
-machine. At commit cc203ad the sign-off's 1 GHz bench reported 17.1 s of
-simulation for the twelve runs, four at a time. The Seconds column keeps
-the times of 65abbb4.
+sign-off's 1 GHz runs, rounded to 100, at commit cc203ad and, for the
+four runs added in release 1.7, at commit 0778dc3. Times are for single
+runs of the Verilator build on this machine. The Seconds column keeps
+the times of the sign-off's build at commit 65abbb4 (the mean of four
+passes), where the twelve runs of that bench, with random seed 2 in place
+of ``rows``, took about 31.5 s together. The bench of commit d08ee88 took
+28.6 s in the same passes, each run timed next to its new counterpart, so
+the cases added for the mutants cost about 3 s, most of it in ``resets``
+and ``flows``. The four runs added in release 1.7 have the times of a
+build of commit 0778dc3 with other jobs on the machine, in which the
+twelve runs of the design's bench took 29.3 s together and the extra
+bench 5.9 s. Other jobs can add a fifth to these times, which still stays
+under the limit of 40 s. The sign-off itself measured 41.2 s in the
+slice's run and 32.5 s in the top's at commit 65abbb4, with 30 to 40
+jobs' load on 15 cores, so the limit is not kept on a crowded machine.
+At commit cc203ad the sign-off's 1 GHz bench reported 17.1 s of
+simulation for its twelve runs, four at a time.
 
 .. list-table::
    :header-rows: 1
@@ -180,8 +207,9 @@ the times of 65abbb4.
        again. Acknowledgments from a drained path's old route after the
        reroute. A reroute that takes its state from the same-flow event two
        ahead, with another flow's event between, timed by the LFSR so that
-       candidates 0 and 1 are taken and candidate 2 is free. Every reroute
-       of this run has its offset predicted.
+       candidates 0 and 1 are taken and candidate 2 is free. At commit
+       0778dc3 the model predicts the offset of 21 of its 55 reroutes, and
+       the others are learned from the next decision where one follows.
    * - ``+test=blocking``
      - 4,100
      - 1.3
@@ -266,7 +294,7 @@ the times of 65abbb4.
        acknowledgment of 234/235 only stays inside the window with a
        threshold of 17 or less. Last, a weight step of 1,024, whose raise
        must show in the next selections.
-   * - ``+test=random +seed=1``, ``+seed=2``
+   * - ``+test=random +seed=1``, ``+seed=2`` (extra bench)
      - 8,300 and 8,400
      - 2.6 and 2.6
      - Random traffic on all flows, then on 24 of them so that holes and
@@ -274,6 +302,38 @@ the times of 65abbb4.
        result port. Odd seeds use a window of 64 packets, a reorder
        threshold of at most 6 and every other field away from its reset
        value. Even seeds randomise the whole configuration.
+   * - ``+test=rows``
+     - 24,100
+     - 5.8
+     - Every flow opened at a position of its own with 20 packets, so
+       that the cursor rows and flow-state words of each slice hold
+       distinct values. Acknowledgments up to a hole at +4 and then on to
+       +12, one at +18 under a reorder threshold of 4, which raises the
+       limit to +14 and requests +4, and one at +14, which must request
+       +13. That second hole is found only from the stored cursor and
+       limit, so a fault on one cursor row or one flow-state bit shows as
+       a lost or an extra request.
+   * - ``+test=stale_far`` (extra bench)
+     - 13,400
+     - 3.0
+     - In three flows, 2,100 packets acknowledged in order, and then an
+       acknowledgment 2,040 below the floor, right behind another
+       acknowledgment of its flow or with one or two events of another
+       flow between. It is stale, so its limit only follows the floor,
+       and the flow's next acknowledgment must request nothing.
+   * - ``+test=reset_unopened`` (extra bench)
+     - 400
+     - 0.2
+     - A flow of slice 6 with two packets and an acknowledgment, a core
+       reset, and the same flow used again without an open, at the
+       address of the slice's last event before the reset. Its requests
+       must see the initial state that the sweep wrote.
+   * - ``+test=reset_reads`` (extra bench)
+     - 1,200
+     - 0.3
+     - Reads of REORDER with ``rst_n`` falling 1, 2 and 3 ``reg_clk``
+       cycles after the request. From step 2 on the core has taken the
+       read before the reset, so it must return the old value.
 
 Running the bench
 -----------------
@@ -291,21 +351,27 @@ For a path that is not accepted it lists, for each ``k`` tried, the
 weight and in-flight count of every path.
 
 The bench also runs in the four-state simulator, where it checks as well
-that no valid or ready output is unknown after the reset has acted. At
-commit 65abbb4 all twelve runs pass there, in about 70 s together.
+that no valid or ready output is unknown after the reset has acted. The
+sign-off's bench is built without assertions, and the RTL's assertions
+run on the four-state simulator. At commit 0778dc3 all sixteen runs pass there with
+assertions, and so do random seeds 1 to 24.
 
 Directed fault tests
 --------------------
 
-Five faults of release 1.5 show at the ports of ``spray_top``, and the
-locked bench fails on one of them only, the sustained rate (*Design
-review*, section "Review of release 1.6"). Each has a directed test of
+Seven faults show at the ports of ``spray_top``, five in release 1.5's
+RTL and two in release 1.6's (*Design review*, sections "Review of
+release 1.6" and "Review of release 1.7"). Each has a directed test of
 its own in ``tests/faults``, built on a shared harness that drives
 ``spray_top`` on the bench's clocks and records the ports. The tests run
 in the four-state simulator with ``clk`` at 1.176 ns, one thread each.
-``make fault-NAME`` runs one test and ``make faults`` runs all five. Each
+``make fault-NAME`` runs one test and ``make faults`` runs all seven. Each
 prints a PASS or FAIL line, and a test passes only when its simulation
-prints its own PASS verdict.
+prints its own PASS verdict. The two tests of release 1.6's faults follow
+the LFSR from the seed and the reroute rules of the specification, and
+fail with an error of their own when the case is not reached, for
+example when the retransmission does not take the rerouted path. They
+also pass with ``PATHS`` at 10, on a copy of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -361,44 +427,81 @@ prints its own PASS verdict.
        input register with its word, and a request is decided after the
        last reset. The input registers are read inside the design, since
        at the ports a request dropped by the reset looks the same.
+   * - ``fault-trim-route``
+     - Flow 421 with 13 packets, so that one path ``a`` carries three and
+       the others two. Every packet of ``a`` but X, and of a second path
+       ``b`` but Z, is acknowledged clean, and X is then acknowledged
+       trimmed, which drains and reroutes ``a`` while X's retransmission
+       is still to come. Z is acknowledged with a mark on an edge whose
+       first LFSR candidate that no path holds is X's old offset, which
+       reroutes ``b``, and X is retransmitted avoiding ``a``.
+     - The retransmission, which takes ``b``, leaves with another entropy
+       than X's original, and a new packet on ``a`` shows the offset of
+       its reroute by the trim.
+   * - ``fault-full-quarantine``
+     - Flow 613 with 13 packets as above. A retransmission on ``a`` sets
+       the flow's ``doubt``, and the original's marked acknowledgment
+       reroutes ``a`` while X is still out. One packet and a marked
+       acknowledgment at a time then reroute paths until every group of
+       offsets is quarantined or held (17 reroutes at 6 paths). With a
+       packet in flight on every path but ``b``, Z is acknowledged with a
+       mark on an edge where all eight candidates are held or quarantined
+       and the first that no path holds is X's old offset, and X is
+       retransmitted avoiding ``a``.
+     - The retransmission, which takes ``b``, leaves with another entropy
+       than X's original. Every new packet shows the offset that the
+       test's own copy of the reroute rules gives its path.
 
-``make faults-probe`` runs the five tests on the RTL of release 1.5
-(commit 476ea5f, taken with ``git archive``) and passes only when all five
-fail there. Results at commit cc203ad:
+``make faults-probe`` runs each test on the RTL of the release with its
+fault, taken with ``git archive``: the first five on release 1.5 (commit
+476ea5f) and the last two on release 1.6 (commit 3b9a78b). It passes only
+when all seven fail there. Results at commit 0778dc3:
 
 .. list-table::
    :header-rows: 1
    :widths: 18 41 41
 
    * - Target
-     - Release 1.5 (476ea5f)
-     - cc203ad
+     - RTL with the fault
+     - 0778dc3
    * - ``fault-read-reset``
-     - Fails with 52 edges of ``reg_ack`` high and ``reg_rdata`` 0, in 46
-       of 64 reads, all with the fall after the second or third edge
+     - Fails on 476ea5f with 52 edges of ``reg_ack`` high and
+       ``reg_rdata`` 0, in 46 of 64 reads, all with the fall after the
+       second or third edge
      - Passes, with 88 acknowledged edges checked
    * - ``fault-spread-rate``
-     - Fails with 3.536 events a cycle on 64 flows and 3.533 on 1,024,
-       ``ready`` low in 11.6% and 11.7% of the cycles
+     - Fails on 476ea5f with 3.536 events a cycle on 64 flows and 3.533 on
+       1,024, ``ready`` low in 11.6% and 11.7% of the cycles
      - Passes with 3.996 and 3.993
    * - ``fault-retx-route``
-     - Fails, as X leaves with its original's entropy in both flows
-     - Fails as on 476ea5f. The reroute guard of the drain rule is not in
-       the RTL at cc203ad.
+     - Fails on 476ea5f, as X leaves with its original's entropy in both
+       flows
+     - Passes, with 4 retransmissions checked
    * - ``fault-fallback``
-     - Fails, as the retransmission takes path 5
+     - Fails on 476ea5f, as the retransmission takes path 5
      - Passes with path 0, at the best score of the others (993)
    * - ``fault-reset-take``
-     - Fails, as the 16 transfers on the third edge after the fall (both
-       transmit ports in every reset) are not in the input registers
+     - Fails on 476ea5f, as the 16 transfers on the third edge after the
+       fall (both transmit ports in every reset) are not in the input
+       registers
      - Passes, with 4,729 transfers checked, 48 of them after a fall
+   * - ``fault-trim-route``
+     - Fails on 3b9a78b. The trim reroutes ``a`` from offset 0 to 47 with
+       ``doubt`` clear, ``b`` then takes offset 0, and X leaves on ``b``
+       with its original's entropy 6940.
+     - Passes. ``b`` takes offset 32, since the trim quarantined the
+       group of offset 0, and X leaves with entropy 6960.
+   * - ``fault-full-quarantine``
+     - Fails on 3b9a78b. The last fallback gives ``b`` the quarantined
+       offset 0, and X leaves on ``b`` with its original's entropy 9940.
+     - Passes. ``b`` keeps its offset 1, and X leaves with entropy 9941.
    * - ``make faults-probe``
-     - Passes, since all five fail
+     - Passes, since all seven fail
      - Not applicable
 
-``make faults`` took 11.5 s, and so did the probe. The figures of
-``fault-spread-rate`` come from its own workload and are not the bench's
-throughput figure, which is that of run ``workload``.
+``make faults`` took about 17 s. The figures of ``fault-spread-rate`` come
+from its own workload and are not the bench's throughput figure, which is
+that of run ``workload``.
 
 Continuous integration
 ----------------------
@@ -407,8 +510,8 @@ CI runs the sign-off's lock, design, bench, coverage and mutant checks of
 both levels in the 1 GHz configurations only. Both grades judge the same
 RTL and the bench counts cycles, so the 850 MHz configurations run lock,
 design and bench alone. ``make faults`` runs beside them, in the lane of
-the 850 MHz benches. At cc203ad ``make faults`` fails on
-``fault-retx-route``, and with it that part of CI.
+the 850 MHz benches. The coverage and mutant checks count the extra
+bench of each configuration as well (see Runs).
 
 Slice queue test
 ----------------
@@ -429,9 +532,10 @@ A slice keeps the flow state of its 128 flows (rate, base_rtt, floor and
 limit, 40 bits, and the 24-bit reroute guard) in the register file
 ``u_flow_state`` of the scoreboard,
 and each flow's 12-bit cursor in a row of flip-flops with a clock gate of
-its own (``spray_cursor_registers``). The system bench leaves five faults
-in these two stores unseen (see the table below), so ``make flow-rows``
-tests them on their own. ``tests/rows/flow_rows_tb.sv`` joins
+its own (``spray_cursor_registers``). The system bench's run ``rows``
+finds a hole in every flow from the stored cursor and limit, and ``make
+flow-rows`` tests both stores on their own, every bit both ways and every
+leg of the bypass. ``tests/rows/flow_rows_tb.sv`` joins
 ``spray_scoreboard`` and ``spray_cursor_registers`` as ``spray_slice``
 does, with the read stage one cycle after the read and the write-back
 one cycle after the update, and drives their ports on the rising edge.
@@ -568,15 +672,14 @@ and a read gate that is always enabled (``read_port_enabled``). All three
 stopped their runs at commit dc3fa5c. ``flow_state_read`` now checks the
 events that read the flow state, which excludes open requests.
 
-Port traces against release 1.0
--------------------------------
+Port traces against the last release
+------------------------------------
 
-Release 1.1 cut the slice queue from 20 entries with a ready reserve of
-12 to 16 entries with a reserve of 8, and must still show every cycle at
-the ports exactly as release 1.0 (commit 02d7744) does. ``make
-port-trace`` checks this. It exports ``rtl/`` and ``designs/`` of the
-reference commit (``TRACE_REF``) into ``build/port_trace/source`` with
-``git archive`` and runs the twelve bench runs of
+A change of the RTL must show every cycle at the ports as the last
+release does, except in the runs where a mend acts. ``make port-trace``
+checks this. It exports ``rtl/`` and ``designs/`` of the reference commit
+(``TRACE_REF``, release 1.6 at 3b9a78b) into ``build/port_trace/source``
+with ``git archive`` and runs the twelve bench runs of
 ``designs/spray_top.json`` in the four-state simulator, once on the
 reference's RTL and once on the working tree's. Both builds take this
 tree's ``tb/`` and ``tests/ports/port_trace.sv``, which is bound into
@@ -606,12 +709,14 @@ by ``clk`` cycle:
 A run passes when both of its simulations end with ``BENCH PASS`` and
 exit 0, report the test and seed that were asked for, and leave a
 non-empty trace, and when the design's trace equals the reference's line
-for line. The target prints a line for every run and a PASS or FAIL line.
-One simulation runs at a time (``TRACE_JOBS``), since each keeps two
-threads busy.
+for line. ``tests/ports/release_1_7.txt`` names the runs in which a mend
+acts, with the reason. Such a run passes only when its traces differ. The
+target prints a line for every run and a PASS or FAIL line. One
+simulation runs at a time by default (``TRACE_JOBS``), since each keeps
+two threads busy.
 
-At commit ccad635 all twelve traces equal those of 02d7744. The 24
-simulations took 47 s.
+At commit e28d8c3 eleven traces equal those of 3b9a78b, and ``paths``
+differs as listed. The 24 simulations took 28 s at three jobs.
 
 .. list-table::
    :header-rows: 1
@@ -630,42 +735,41 @@ simulations took 47 s.
      - 23,595
      - equal
    * - ``paths``
-     - 6,191
-     - equal
+     - 6,607
+     - differs from line 6,405 (cycle 6,025), where a decision on
+       ``dec1`` carries another entropy, since a trimmed
+       acknowledgment's reroute quarantined its group
    * - ``blocking``
-     - 12,411
+     - 12,891
      - equal
    * - ``registers``
-     - 17,894
+     - 19,175
      - equal
    * - ``resets``
-     - 10,382
+     - 10,997
      - equal
    * - ``workload``
-     - 44,196
+     - 44,712
      - equal
    * - ``cases``
      - 12,045
      - equal
    * - ``flows``
-     - 39,389
+     - 39,388
      - equal
    * - ``random`` seed 1
-     - 24,178
+     - 28,644
      - equal
-   * - ``random`` seed 2
-     - 22,695
+   * - ``rows``
+     - 69,819
      - equal
 
 ``make port-trace-probe`` runs the comparison on a copy of ``rtl/`` and
-``designs/`` in which the reserve is left at 12 with the depth at 16, so
-ready falls once a slice owes four events instead of eight. It passes
-only when ``make port-trace`` fails there on a trace that differs. At
-commit ccad635 eleven traces differ and only ``latency``, which never
-fills a queue, stays equal. All twelve runs still pass the bench on the
-copy. In ``pairs``, for example, the first difference is at cycle 197,
-where release 1.0 takes a request on ``txreq0`` and the copy has dropped
-``txreq0_ready`` and ``txreq1_ready``.
+``designs/`` in which the slice queue's ready reserve is 12 at a depth of
+16, so ready falls once a slice owes four events instead of eight. It
+passes only when ``make port-trace`` fails there on a trace that differs.
+At commit e28d8c3 eleven traces differ, and all twelve runs still pass
+the bench on the copy.
 
 Note that the traces are only compared within one simulator. Earlier
 traces of the same runs from the sign-off's simulator, kept outside the
@@ -811,14 +915,20 @@ Not covered
   run uses one shift pattern (seed 1, with seeds 2 to 5 run once by
   hand), shifts only on the netlists, not on the RTL, and never captures
   with ``scan_en`` at 0 between shifts.
-* ``PATHS`` other than the package value. The model and the bench follow
-  the package, but no run builds with 8 or 10.
+* ``PATHS`` other than the package value (6). The model and the bench
+  follow the package. At 10, on a copy of the RTL in the four-state
+  simulator, random seeds 1 to 24 and runs ``cases``, ``flows`` and
+  ``rows`` pass, and run ``paths`` fails at a check that counts four
+  risen paths as more than half, an assumption of six paths in the bench.
+  No run builds with 8.
 * The rotating tie-break outside runs of opens. The model leaves those
   ties free and does not follow the pointer.
 * A rerouted offset while generated traffic runs or within 100 cycles of
   a held result port, where the bench cannot tell the cycle of the update
-  stage. It is only checked to be new there (the random and register
-  runs).
+  stage (the random and register runs), and any reroute whose choice a
+  quarantine can change. It is only checked to differ from the offsets of
+  the flow's other paths there. The retransmission's entropy is checked
+  in every run.
 * Configuration writes other than ENTROPY while requests are in flight.
   The specification lets those requests see either value.
 * Traffic that breaks the usage rules.
@@ -848,19 +958,29 @@ the same mutants and left the same survivors at both levels.
    * - slice
      - ``u_scoreboard.wb_valid`` stuck at 1
      - ``make flow-rows``: after its second sweep, flow 127 reads the
-       words of the last write-back from before it
+       words of the last write-back from before it. Run
+       ``reset_unopened``.
    * - top
      - Read-data gate of the register port always enabled (the reset
        term of its enable stuck at 1)
      - ``make read-hold``: ``ack_data`` follows a counter that steps while
-       the acknowledge is up
+       the acknowledge is up. Run ``reset_reads``.
    * - top
      - Clock of slice 4's retransmit FIFO entry 2 inverted at its gate
      - Survives, argued below.
    * - slice, top
      - Release 1.1's survivors: stored bit 7 of cursor row 46, a
        flow-state data bit, cursor rows 95 and 69
-     - ``make flow-rows``, as in release 1.1
+     - ``make flow-rows``, as in release 1.1. Run ``rows``.
+
+The locked bench holds runs for every line of the table but the FIFO
+entry's clock, and the sign-off's mutant check counts them: ``rows`` in the design's bench, ``reset_unopened`` and
+``reset_reads`` in the extra bench (see Runs). Each of them passed on
+release 1.5's RTL and failed on its mutant in the simulator (run 15).
+``stale_far`` answers a survivor of release 1.5's draw, the stale term of
+``reorder_later_floor`` stuck at 1 in the update source's write-back
+branch, which only an acknowledgment 2,017 to 2,047 below the floor right
+behind its flow's previous event shows.
 
 The stage registers are gated since 1.2, so a write-back register that
 is always valid holds the last event that passed, whose words are
@@ -910,10 +1030,10 @@ reach because it samples flows:
      - ``make flow-rows``
 
 ``make flow-rows-probe`` applies each of the five to a copy of the RTL
-and passes only when the unit test fails on every one. The sign-off's
-mutant check runs the system bench alone, so it still counts them as
-survivors. The other slice survivors are release 1.0's three, argued
-below.
+and passes only when the unit test fails on every one. The locked run
+``rows`` catches the cursor rows 46, 95 and 69 and the flow-state bit as
+well (run 15), which did not try it on the row clocked on the falling
+edge. The other slice survivors are release 1.0's three, argued below.
 
 On release 1.0 the bench caught 29 of 30 and 18 of 20 at the slice, and
 30 of 30 and 20 of 20 at the top. These figures come from
