@@ -2,33 +2,33 @@ name,figure,value
 spray_slice,bench_events_per_cycle,3.998
 spray_slice,bench_trimmed_flow_wide_cuts,12
 spray_slice,bench_tx_latency_max_cycles,9
-spray_slice,cell_area_um2,5596.59
-spray_slice,core_area_um2,13862.6
-spray_slice,die_area_um2,13862.6
+spray_slice,cell_area_um2,5572.45
+spray_slice,core_area_um2,13781.8
+spray_slice,die_area_um2,13781.8
 spray_slice,excepted_endpoints,0
 spray_slice,exceptions,2
-spray_slice,hold_slack_ns,0.009081
+spray_slice,hold_slack_ns,0.009449
 spray_slice,period_ns,1.176
-spray_slice,power_mw,44.7073
-spray_slice,setup_slack_ns,0.057226
-spray_slice,synth_cells,29618
+spray_slice,power_mw,44.6288
+spray_slice,setup_slack_ns,0.058647
+spray_slice,synth_cells,29006
 spray_slice,timed_endpoints,30985
-spray_slice,wire_length_um,257865
+spray_slice,wire_length_um,261773
 spray_slice_1ghz,bench_events_per_cycle,3.998
 spray_slice_1ghz,bench_trimmed_flow_wide_cuts,12
 spray_slice_1ghz,bench_tx_latency_max_cycles,9
-spray_slice_1ghz,cell_area_um2,5596.59
-spray_slice_1ghz,core_area_um2,13862.6
-spray_slice_1ghz,die_area_um2,13862.6
+spray_slice_1ghz,cell_area_um2,5572.45
+spray_slice_1ghz,core_area_um2,13781.8
+spray_slice_1ghz,die_area_um2,13781.8
 spray_slice_1ghz,excepted_endpoints,0
 spray_slice_1ghz,exceptions,2
-spray_slice_1ghz,hold_slack_ns,0.009081
+spray_slice_1ghz,hold_slack_ns,0.009449
 spray_slice_1ghz,period_ns,1
-spray_slice_1ghz,power_mw,47.9269
-spray_slice_1ghz,setup_slack_ns,0.041437
-spray_slice_1ghz,synth_cells,29618
+spray_slice_1ghz,power_mw,47.8323
+spray_slice_1ghz,setup_slack_ns,0.032993
+spray_slice_1ghz,synth_cells,29006
 spray_slice_1ghz,timed_endpoints,30985
-spray_slice_1ghz,wire_length_um,257865
+spray_slice_1ghz,wire_length_um,261773
 spray_slice_trimmed_cut,bench_events_per_cycle,3.917
 spray_slice_trimmed_cut,bench_trimmed_flow_wide_cuts,12
 spray_slice_trimmed_cut,bench_tx_latency_max_cycles,9
@@ -47,35 +47,35 @@ spray_slice_trimmed_cut,wire_length_um,230757
 spray_top,bench_events_per_cycle,3.998
 spray_top,bench_trimmed_flow_wide_cuts,12
 spray_top,bench_tx_latency_max_cycles,9
-spray_top,cell_area_um2,6057.13
-spray_top,core_area_um2,18497.7
-spray_top,die_area_um2,148769
+spray_top,cell_area_um2,6094.45
+spray_top,core_area_um2,23126.2
+spray_top,die_area_um2,151569
 spray_top,excepted_endpoints,1910
 spray_top,exceptions,16
-spray_top,hold_slack_ns,0.007519
+spray_top,hold_slack_ns,0.00663
 spray_top,max_delays_ns,11.176
 spray_top,period_ns,1.176
-spray_top,power_mw,8.41882
-spray_top,setup_slack_ns,0.188888
+spray_top,power_mw,365.474
+spray_top,setup_slack_ns,0.202961
 spray_top,synth_cells,22778
 spray_top,timed_endpoints,50021
-spray_top,wire_length_um,508533
+spray_top,wire_length_um,551972
 spray_top_1ghz,bench_events_per_cycle,3.998
 spray_top_1ghz,bench_trimmed_flow_wide_cuts,12
 spray_top_1ghz,bench_tx_latency_max_cycles,9
-spray_top_1ghz,cell_area_um2,6057.13
-spray_top_1ghz,core_area_um2,18497.7
-spray_top_1ghz,die_area_um2,148769
+spray_top_1ghz,cell_area_um2,6094.45
+spray_top_1ghz,core_area_um2,23126.2
+spray_top_1ghz,die_area_um2,151569
 spray_top_1ghz,excepted_endpoints,1910
 spray_top_1ghz,exceptions,16
-spray_top_1ghz,hold_slack_ns,0.007519
+spray_top_1ghz,hold_slack_ns,0.00663
 spray_top_1ghz,max_delays_ns,11
 spray_top_1ghz,period_ns,1
-spray_top_1ghz,power_mw,393.208
-spray_top_1ghz,setup_slack_ns,0.091888
+spray_top_1ghz,power_mw,392.481
+spray_top_1ghz,setup_slack_ns,0.114961
 spray_top_1ghz,synth_cells,22778
 spray_top_1ghz,timed_endpoints,50021
-spray_top_1ghz,wire_length_um,508533
+spray_top_1ghz,wire_length_um,551972
 spray_top_trimmed_cut,bench_events_per_cycle,3.917
 spray_top_trimmed_cut,bench_trimmed_flow_wide_cuts,12
 spray_top_trimmed_cut,bench_tx_latency_max_cycles,9
