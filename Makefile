@@ -630,6 +630,62 @@ faults-probe:
 
 .PHONY: faults faults-probe $(addprefix fault-,$(FAULT_TESTS))
 
+# Directed tests of two mutants that the bench leaves alive: the count held at 63 that raises doubt
+# in the path updater, and stage 1 of the decision reservation at issue. They run on FAULT_RTL_DIR.
+MUTANT_BUILD ?= build/mutants
+MUTANT_TESTS = held-top transmit-pending
+
+mutant-held-top: MUTANT_BENCH = held_top_tb
+mutant-held-top: MUTANT_TAG = HELD TOP
+mutant-transmit-pending: MUTANT_BENCH = transmit_pending_tb
+mutant-transmit-pending: MUTANT_TAG = TRANSMIT PENDING
+
+$(addprefix mutant-,$(MUTANT_TESTS)): SIM_THREADS = 1
+
+$(addprefix mutant-,$(MUTANT_TESTS)): mutant-%:
+	mkdir -p $(MUTANT_BUILD)/$*
+	printf '%s\n' +incdir+tests/faults $(FAULT_RTL) tests/mutants/$(MUTANT_BENCH).sv > $(MUTANT_BUILD)/$*/run.f
+	start=$$(date +%s); \
+	$(call simulate,$(MUTANT_BUILD)/$*/run.f,$(MUTANT_BENCH),$(MUTANT_BUILD)/$*/simulation.log); status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	grep -E '^$(MUTANT_BENCH:_tb=):|ERROR|FATAL' $(MUTANT_BUILD)/$*/simulation.log | head -40; \
+	grep -q '^$(MUTANT_TAG) PASS' $(MUTANT_BUILD)/$*/simulation.log || status=1; \
+	[ $$status = 0 ] && echo "mutant-$* PASS ($$seconds s, $(FAULT_RTL_DIR))" || echo "mutant-$* FAIL ($$seconds s, $(FAULT_RTL_DIR))"; \
+	exit $$status
+
+# Each test must print its own FAIL on a copy of rtl/ with its mutant. A copy whose edit did not
+# apply, or a test that stops before its verdict, fails the probe.
+MUTANT_PROBE_BUILD ?= build/mutants_probe
+
+mutants-probe:
+	rm -rf $(MUTANT_PROBE_BUILD)
+	mkdir -p $(MUTANT_PROBE_BUILD)/held-top $(MUTANT_PROBE_BUILD)/transmit-pending
+	cp -r rtl $(MUTANT_PROBE_BUILD)/held-top/rtl
+	cp -r rtl $(MUTANT_PROBE_BUILD)/transmit-pending/rtl
+	sed -i -e "s/assign held_at_top\[other\] = increment & inflight_down == '1;/assign held_at_top[other] = 1'b0;/" \
+	    $(MUTANT_PROBE_BUILD)/held-top/rtl/spray_path_update.sv
+	sed -i -e "s/transmit_pending + 4'(transmit_stages\[stage\]);/transmit_pending + 4'(stage == 1 ? !transmit_stages[stage] : transmit_stages[stage]);/" \
+	    $(MUTANT_PROBE_BUILD)/transmit-pending/rtl/spray_issue.sv
+	[ $$(diff rtl/spray_path_update.sv $(MUTANT_PROBE_BUILD)/held-top/rtl/spray_path_update.sv | grep -c "^>") = 1 ] && \
+	    grep -q "assign held_at_top\[other\] = 1'b0;" $(MUTANT_PROBE_BUILD)/held-top/rtl/spray_path_update.sv || \
+	    { echo "mutants-probe FAIL: the held-top mutant was not applied"; exit 1; }
+	[ $$(diff rtl/spray_issue.sv $(MUTANT_PROBE_BUILD)/transmit-pending/rtl/spray_issue.sv | grep -c "^>") = 1 ] && \
+	    grep -q "stage == 1 ? !transmit_stages\[stage\]" $(MUTANT_PROBE_BUILD)/transmit-pending/rtl/spray_issue.sv || \
+	    { echo "mutants-probe FAIL: the transmit-pending mutant was not applied"; exit 1; }
+	failed=0; \
+	for test in $(MUTANT_TESTS); do \
+	    $(MAKE) --no-print-directory mutant-$$test FAULT_RTL_DIR=$(MUTANT_PROBE_BUILD)/$$test/rtl \
+	        MUTANT_BUILD=$(MUTANT_PROBE_BUILD)/$$test/runs > $(MUTANT_PROBE_BUILD)/$$test.make.log 2>&1; \
+	    grep -E '^mutant-[a-z-]+ (PASS|FAIL)' $(MUTANT_PROBE_BUILD)/$$test.make.log || tail -3 $(MUTANT_PROBE_BUILD)/$$test.make.log; \
+	    grep -q "^mutant-$$test FAIL" $(MUTANT_PROBE_BUILD)/$$test.make.log && \
+	        grep -qE "^[A-Z ]+ FAIL$$" $(MUTANT_PROBE_BUILD)/$$test/runs/$$test/simulation.log || \
+	        { echo "mutant-$$test did not reach its own FAIL on its mutant"; failed=1; }; \
+	done; \
+	if [ $$failed = 0 ]; then echo "mutants-probe PASS: both tests failed on their mutant"; \
+	else echo "mutants-probe FAIL"; exit 1; fi
+
+.PHONY: mutants-probe $(addprefix mutant-,$(MUTANT_TESTS))
+
 .PHONY: spares-probe scan-flush xcheck bypass-probe access-probe queue-full queue-full-probe flow-rows flow-rows-probe \
 	read-hold read-hold-probe \
 	port-trace port-trace-probe shift-traffic shift-traffic-probe
@@ -676,7 +732,7 @@ ci:
 	$(MAKE) --no-print-directory -k -j 3 ci-lane-top ci-lane-grade ci-lane-slice
 
 # Three lanes of four threads. The top's function run has a lane; the second runs the 850 MHz
-# benches and the fault tests; the third builds the placed slice, runs the slice's early sign-off
+# benches, the fault tests and the mutant tests; the third builds the placed slice, runs the slice's early sign-off
 # beside its own checks and the top's synthesis and early sign-off, whose audits leave little for
 # more threads to do, and then the slice's function run. A failed placement skips only the parts
 # that need it.
@@ -687,7 +743,7 @@ ci-lane-grade:
 	@failed=0; \
 	{ $(call ci_part,top_bench_850mhz,ci-grade-top,$(CI_FUNCTION_JOBS)); } || failed=1; \
 	{ $(call ci_part,slice_bench_850mhz,ci-grade-slice,$(CI_FUNCTION_JOBS)); } || failed=1; \
-	{ $(call ci_part,faults,faults,1); } || failed=1; \
+	{ $(call ci_part,faults,faults $(addprefix mutant-,$(MUTANT_TESTS)),1); } || failed=1; \
 	exit $$failed
 
 ci-lane-slice:
