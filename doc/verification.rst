@@ -942,7 +942,40 @@ Mutants
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 in
 control logic at each level, with its fixed default seed, so the draws
-follow the RTL. On release 1.2 (run 10) the bench catches 28 of 30 and 17
+follow the RTL. On release 1.7 (run 17) the design's bench catches 26 of
+30 and 16 of 20 at the slice at 1 GHz, 28 and 16 at 850 MHz, and 26 of
+30 and 20 of 20 at the top. Of the survivors, slice 104 and 106 are
+caught by the extra bench's ``stale_far`` and ``reset_unopened``, and
+the guard's survivors slice 13 and 21 and top 28 by the directed fault
+tests, each run on a copy of the RTL with the mutant in every instance.
+Two more tests answer top survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Test
+   * - ``held_at_top`` stuck at 0 in the path updater, so a count held
+       at 63 raises no ``doubt``
+     - ``make mutant-held-top``: 66 packets on one path hold its count
+       at 63, and after the path is rerouted with three of them still
+       out, another path is rerouted on an edge whose first free
+       candidate is the old offset. The retransmission of one of the
+       three must not leave with its original's entropy.
+   * - Stage 1 of ``transmit_pending`` inverted at issue, so the slice
+       reserves one decision too few
+     - ``make mutant-transmit-pending``: both decision ports stall for
+       300 cycles while both transmit ports push 48 packets of one flow.
+       Every PSN must get exactly one decision, in order on its port.
+       The mutant overflows the decision FIFO and loses 32.
+
+``make mutants-probe`` applies both mutants to copies of the RTL and
+passes only when each test prints its own FAIL there. The remaining top
+survivor, an inverted clock at a FIFO entry's gate, is argued below.
+Neither the extra bench nor the project's own tests count at a release.
+
+Earlier releases drew other mutants. On release 1.2 (run 10) the bench catches 28 of 30 and 17
 of 20 at the slice, and 27 of 30 and 18 of 20 at the top. Four survivors
 are new, and each has a test of its own or an argument below. Release 1.3
 (run 13) has the same RTL and bench, and its record and release runs drew
