@@ -942,13 +942,16 @@ Mutants
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 in
 control logic at each level, with its fixed default seed, so the draws
-follow the RTL. On release 1.7 (run 17) the design's bench catches 26 of
-30 and 16 of 20 at the slice at 1 GHz, 28 and 16 at 850 MHz, and 26 of
-30 and 20 of 20 at the top. Of the survivors, slice 104 and 106 are
-caught by the extra bench's ``stale_far`` and ``reset_unopened``, and
-the guard's survivors slice 13 and 21 and top 28 by the directed fault
-tests, each run on a copy of the RTL with the mutant in every instance.
-Two more tests answer top survivors:
+follow the RTL and the grade. On release 1.7 (run 17) the design's bench
+catches 26 of 30 and 16 of 20 at the slice at 1 GHz, 28 and 16 at
+850 MHz, and 26 of 30 and 20 of 20 at the top at both grades. Of the
+survivors, slice 104 and 106 are caught by the extra bench's
+``stale_far`` and ``reset_unopened``. The guard's survivors slice 13 and
+21 and top 28 are caught by the directed fault tests, and top 29 at
+850 MHz (a path's match of candidate 1 inverted) by
+``fault-full-quarantine`` and ``mutant-held-top``, each run on a copy of
+the RTL with the mutant in every instance. Two more tests answer top
+survivors:
 
 .. list-table::
    :header-rows: 1
