@@ -743,8 +743,8 @@ an idle controller is valid 12 cycles after its acknowledgment is
 accepted (12 ns at 1 GHz, 14.1 ns at 850 MHz), and it has no limit of its
 own. With every request port offered on every cycle, each request's flow
 drawn at random from all flows, and every result port ready, the RTL of
-release 1.6 sustains 3.998 events a cycle against the target of 3.6, on
-the locked bench's run workload at both grades (run 16). Release 1.5's
+release 1.7 sustains 3.998 events a cycle against the target of 3.6, on
+the locked bench's run workload at both grades (run 17). Release 1.5's
 RTL, whose east merge holds one FIFO for both ports of a lane, sustains
 3.514 events a cycle on that workload (*Design review*, section "Review
 of release 1.6"). These counts are in cycles, so they hold in both

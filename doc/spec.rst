@@ -244,7 +244,7 @@ issues in 0.44 of the cycles while its queue head is valid in 0.44 to
 0.70 of them, so gating on the issue decision saves more than gating on
 the head. That average lies below the sustained rate of the block,
 3.998 events a cycle on the locked bench's run workload at both grades
-(run 16), with every request port offered on every cycle, each request's
+(run 17), with every request port offered on every cycle, each request's
 flow drawn at random from all flows, and every result port ready. The
 retransmission scan
 works from the write-back register and reads no register file, and the
@@ -1053,28 +1053,29 @@ one. Each group then takes the nearest free run of sites and is placed
 The reach is measured again at the finish, from each logic cell's centre
 to the outline of the nearest group. The focus units are met on the first
 placement by the bins of the units' cells. At the finish, after the
-timing-driven placement and the repairs, their farthest cells lie 4.4 um
-(slice) and 7.5 um (top) beyond the half reach asked for them, though
-still nearer a group than the rest of the level. Which of the later steps
-moved them was not traced.
+timing-driven placement and the repairs, their farthest cells lie 0.5 um
+(slice) and 6.1 um (top) beyond the reach planned for them, within the
+focus limits of 17 and 24 um that the finish holds. At the top the
+timing-driven placement moves them out most (``reports/spares.txt``
+traces each cell's distance after every stage).
 
 ====================================  ==============  ==============
 Figure                                Slice           Top
 ====================================  ==============  ==============
-Groups                                30              27
-Spare cells, ties included            330             297
-Share of the level's logic cells      1.05%           1.12%
-Planned reach, all rows               18 um           36 um
-Farthest logic cell, at the finish    17.5 um         34.3 um
+Groups                                33              36
+Spare cells, ties included            363             396
+Share of the level's logic cells      1.03%           1.25%
+Planned reach, all rows               17.4 um         31.5 um
+Farthest logic cell, at the finish    17.2 um         32.2 um
 Limit                                 20 um           40 um
-Planned reach, focus units            9 um            18 um
-Farthest focus cell, at the finish    13.4 um         25.5 um
+Planned reach, focus units            14.5 um         17.5 um
+Farthest focus cell, at the finish    15.0 um         23.6 um
+Limit, focus units                    17 um           24 um
 ====================================  ==============  ==============
 
-The figures are those of ``reports/spares.txt`` in the build of release
-1.3 (run 13). The outlines are those of release 1.2, and the spares
-count in the cell figures and the utilisation of every stage. Release
-1.5 places its groups on new layouts, and run 15 gives its figures.
+The figures are those of the placement log and ``reports/spares.txt`` in
+the build of release 1.7 (run 17), and the spares count in the cell
+figures and the utilisation of every stage.
 
 Timing closes at both levels. The placement around the locked groups
 differs from that of release 1.2 throughout, and the worst paths were not

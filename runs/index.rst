@@ -66,6 +66,11 @@ Run  What                            Stage reached   Setup WNS  TNS   Hold WNS  
 15   Top, 1 GHz record               SIGNOFF OPEN    +118.3     0     +6.6      0         0    5,006 um2
 15   Slice, 850 MHz release          SIGNOFF PASS    +62.1      0     +9.8                0    5,291 um2
 15   Top, 850 MHz release            SIGNOFF PASS    +227.7     0     +6.6      0         0    5,006 um2
+17   Slice, release 1.7, 1 GHz       SIGNOFF PASS    +33.0      0     +9.4                0    5,572 um2
+17   Top, 1 GHz, mutant row left     SIGNOFF FAIL    +115.0     0     +6.6      0         0    6,094 um2
+17   Slice, release 1.7, 850 MHz     SIGNOFF PASS    +58.6      0     +9.4                0    5,572 um2
+17   Top, release 1.7, 850 MHz       SIGNOFF PASS    +203.0     0     +6.6      0         0    6,094 um2
+17   Top, release 1.7, 1 GHz         SIGNOFF PASS    +115.0     0     +6.6      0         0    6,094 um2
 ===  ==============================  ==============  =========  ====  ========  ========  ===  ==============
 
 Run 06's first two rows are the tries that its record describes: the
@@ -134,3 +139,5 @@ follow from it, and the 850 MHz configurations whole with the release bars.
 
 
 Run 16 is release 1.6: the five RTL mends in a new layout (aaede7e RTL, af3185f flow), the slice signed off at 1 GHz, the top failing mutants at 25 of 30 (``runs/16_release_1_6.rst``).
+
+Run 17 is release 1.7: the reroute guard's two open cases mended, the spine resized and the top's spares regrouped, in a new layout (0778dc3 RTL, 3c021b8 flow), with every level signed off at both grades (``runs/17_release_1_7.rst``). Its second top row is the 1 GHz release run with run 16's pending mutant row still in place, which failed ``mutants`` on that row alone.

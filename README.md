@@ -8,161 +8,172 @@ path's weight on marks and RTT rises, cuts the flow's rate when most paths
 rise, and requests retransmissions from a 256-packet window of
 acknowledgment bits. It is built in ASAP7 at 1 GHz and 850 MHz, from RTL to GDS.
 
-<img src="runs/pictures/16_top.png" width="300" alt="spray_top layout: eight slices in two banks along the spine, with its worst 1 GHz setup path">
+<img src="runs/pictures/17_top.png" width="300" alt="spray_top layout: eight slices in two banks along the spine, with its worst 1 GHz setup path">
 
 ## Status
 
-This is release 1.6 (run 16, `runs/16_release_1_6.rst`). One netlist and
+This is release 1.7 (run 17, `runs/17_release_1_7.rst`). One netlist and
 one pair of layouts serve both speed grades: 1 GHz (`clk` 1.000 ns) and
 850 MHz (1.176 ns), both at SS 0.63 V 100 C with 5% OCV and 35 ps
 uncertainty. The flow closes the 1 GHz constraints
 (`constraints/spray_*_1ghz.func.sdc`); `signoff/spray_slice_1ghz.toml` and
 `signoff/spray_top_1ghz.toml` judge that grade, `signoff/spray_slice.toml`
 and `signoff/spray_top.toml` the 850 MHz one. `tb/` equals the
-specification's locked bench, whose run `workload` draws each request's
-flow at random from all 1,024 flows.
+specification's locked bench.
 
-Run 16 signed off the slice at 1 GHz with the release bars: `SIGNOFF PASS
-spray_slice_1ghz` (setup +41.4 ps, hold +9.1 ps, 47.93 mW, mutants 26 of
-30 and 16 of 20, coverage 100% of lines and 99.1% of branches). The top at
-1 GHz passes every check but one, `mutants`, which catches 25 of 30 against
-26 (`SIGNOFF FAIL spray_top_1ghz`, setup +91.9 ps, hold +7.5 ps, 393.2 mW
-for the block); the miss is listed in `tb/pending`. The 850 MHz
-configurations were not run whole on release 1.6's layouts; their record
-runs of bench, size, placement, routing, power, slack, constrained and
-exceptions passed (slice setup +57.2 ps, 44.71 mW; top +188.9 ps). The
-block is therefore not signed off in release 1.6. The own check `make
-spine-tracks` fails (54.6% of the spine's tracks against 50%); the other
-own checks that run 16 ran passed.
+Run 17 signed off every level at both grades with the release bars:
+`SIGNOFF PASS` for `spray_slice_1ghz`, `spray_top_1ghz`, `spray_slice` and
+`spray_top`. At 1 GHz the slice has setup +33.0 ps and hold +9.4 ps, and
+the top +115.0 ps and +6.6 ps; at 850 MHz setup is +58.6 ps and
++203.0 ps. The block draws 392.5 mW in the workload at 1 GHz and
+365.5 mW at 850 MHz. Every own check that `make signoff` runs passed on
+the same layouts (run 17), `make spine-tracks` included (48.8% of the
+spine's tracks against 50%), so the block is signed off in release 1.7.
+The runs were started one at a time in the target's order, not through
+`make signoff` itself, and `make handoff` was not run.
 
-Release 1.6 mends five faults of release 1.5's RTL, each with a directed
-test of its own in `tests/faults/` (`make faults`; `make faults-probe`
-sees all five fail on release 1.5's RTL, commit 476ea5f):
+Release 1.7 mends the reroute guard of the drain rule, so that no offset
+that a retransmission may still repeat goes to another path of the flow
+(specification, Drain rule). Each case has a directed test of its own in
+`tests/faults/` that fails on release 1.6's RTL (3b9a78b) and passes now:
 
-| Fault in release 1.5 | Mend | Test |
+| Fault in release 1.6 | Mend | Test |
 |---|---|---|
-| A register read acknowledged with `reg_rdata` 0 while `reg_rst_n` takes effect | The core's read-data register keeps no reset, so an acknowledge already in the `reg_clk` synchroniser carries the register's value | `fault-read-reset` |
-| 3.514 events a cycle with each request's flow drawn at random (3.6 required) | The east merge keeps a FIFO and credits for each column, lane and result port, so a port never waits behind results for the other: 3.998 events a cycle | `fault-spread-rate`, bench `workload` |
-| A retransmission leaving with its original's entropy after a reroute freed the offset | The drain rule's reroute guard quarantines the offsets that a flow may still have packets on (specification, Drain rule) | `fault-retx-route` |
-| With only `avoid_path` active, a retransmission taking `avoid_path` | The selector's last fallback stage is every path but `avoid_path` | `fault-fallback` |
-| A request taken on the clock edge where its input register is reset | The input registers leave service one edge after `ready` falls; `ready` and the result valids are low from the fourth `clk` edge after `rst_n` falls | `fault-reset-take` |
+| A trimmed packet's path rerouted with the flow's `doubt` clear released its offset unguarded, and the retransmission could leave with its original's entropy | Every acknowledgment with `trimmed` sets `doubt`, so the reroute quarantines the group of the offset it leaves | `fault-trim-route` |
+| With every group quarantined or held, the last fallback handed a quarantined offset to another path | With all eight candidates blocked and no spare group, the path keeps its own offset | `fault-full-quarantine` |
 
-The ports keep their cycle timing: a transmit request on an idle
-controller is decided in exactly 9 cycles, the shared `ready` is one
-registered signal, and results of one flow on one port stay in request
-order. `make port-trace` runs the bench's twelve runs on this RTL and on
-release 1.5's: five give equal port traces line for line, and the seven
-that `tests/ports/release_1_6.txt` lists differ where a mend acts.
-`ID` still reads version 2 (`0x5350_0602`), which the locked bench
-checks.
+`make faults` runs all seven directed tests, five for release 1.5's faults
+and these two, and `make faults-probe` sees each fail on the RTL of the
+release with its fault (476ea5f and 3b9a78b). The ports keep their cycle
+timing: a transmit request on an idle controller is decided in exactly 9
+cycles, the shared `ready` is one registered signal, and results of one
+flow on one port stay in request order. `make port-trace` runs the
+bench's twelve runs on this RTL and on release 1.6's: eleven give equal
+port traces line for line, and `paths`, which
+`tests/ports/release_1_7.txt` lists, differs where a trimmed
+acknowledgment's reroute now quarantines its group. `ID` still reads
+version 2 (`0x5350_0602`), which the locked bench checks.
 
-Each release builds and signs off from its own commit: 1.5 at 476ea5f
-(run 15), 1.4 at 435cc4b, 1.3 at 7c2de92, 1.2 at a713936, 1.1 at eb6ecff,
-1.0 at 02d7744. The metal-only changes `eco/example` (release 1.3 and 1.5
-layouts) and `eco/trimmed_cut` (release 1.4's change, on 1.3) and the
-base checksums `eco/release_1_3.sha256` and `eco/release_1_5.sha256` stay
-in the tree for those releases: the `eco-*` targets run at 476ea5f
-(`eco/example`, `make eco-base`) and 435cc4b (`eco/trimmed_cut`). Release
-1.6 is a new layout run, since its RTL changes the return merge and the
-slice's update stage, and needs no ECO.
+The locked bench has sixteen runs, and the sign-off's bench holds at most
+twelve. Each design's bench (`designs/*.json`) holds latency, pairs,
+recovery, paths, blocking, registers, resets, workload, cases, flows,
+random seed 1 and rows. Random seed 2, stale_far, reset_unopened and
+reset_reads run in every sign-off configuration as an extra bench of the
+same top, which counts for coverage and mutants but not at a release.
+
+Each release builds and signs off from its own commit: 1.6 at 3b9a78b
+(run 16), 1.5 at 476ea5f (run 15), 1.4 at 435cc4b, 1.3 at 7c2de92, 1.2
+at a713936, 1.1 at eb6ecff, 1.0 at 02d7744. The metal-only changes
+`eco/example` (release 1.3 and 1.5 layouts) and `eco/trimmed_cut`
+(release 1.4's change, on 1.3) and the base checksums
+`eco/release_1_3.sha256` and `eco/release_1_5.sha256` stay in the tree
+for those releases: the `eco-*` targets run at 476ea5f (`eco/example`,
+`make eco-base`) and 435cc4b (`eco/trimmed_cut`). Release 1.7 is a new
+layout run, since the slice's update stage and the top's floorplan
+changed, and needs no ECO.
 
 ## Targets and results
 
-Release 1.6 at both grades beside release 1.5 (run 15). Sign-off figures
-come from run 16's sign-off runs on the layouts of commit af3185f; flat
-figures (both levels with extracted parasitics, all eight slices in place)
-from `make flat-timing` on the same layouts.
+Release 1.7 at both grades beside release 1.6 (run 16). Sign-off figures
+come from run 17's sign-off runs on the layouts of commit 3c021b8 (RTL of
+0778dc3); flat figures (both levels with extracted parasitics, all eight
+slices in place) from `make flat-timing` on the same layouts.
 
-| Target | Limit | 1.5 at 1 GHz (run 15) | 1.6 at 1 GHz | 1.6 at 850 MHz |
+| Target | Limit | 1.6 at 1 GHz (run 16) | 1.7 at 1 GHz | 1.7 at 850 MHz |
 |---|---|---|---|---|
-| Setup at SS, sign-off | 0 ps | slice +46.3, top +118.3 ps | slice +41.4, top +91.9 ps | slice +57.2, top +188.9 ps (record runs) |
-| Hold, sign-off | 0 ps | slice +9.8, top +6.6 ps | slice +9.1, top +7.5 ps | the same netlist |
-| Sustained events a cycle, every request port offered on every cycle, each request's flow drawn at random from all flows, every result port ready | 3.6 | 3.514 (locked bench of today) | 3.998 | 3.998 |
+| Sign-off verdict, slice / top | SIGNOFF PASS | PASS / FAIL (mutants) | PASS / PASS | PASS / PASS |
+| Setup at SS, sign-off | 0 ps | slice +41.4, top +91.9 ps | slice +33.0, top +115.0 ps | slice +58.6, top +203.0 ps |
+| Hold, sign-off | 0 ps | slice +9.1, top +7.5 ps | slice +9.4, top +6.6 ps | slice +9.4, top +6.6 ps |
+| Sustained events a cycle, every request port offered on every cycle, each request's flow drawn at random from all flows, every result port ready | 3.6 | 3.998 | 3.998 | 3.998 |
 | Transmit request to decision, idle controller | 12 cycles | exactly 9 | exactly 9 | exactly 9 |
-| Workload power, slice / block | 59.0 / 490 mW | 47.16 / 385.8 mW | 47.93 / 393.2 mW | 44.71 mW / not run whole |
-| Outline, slice / top | 17,700 / 184,100 um2 | 13,311 / 143,644 um2 | 13,863 / 148,770 um2 | one layout |
-| Cells at synthesis, slice / top | 48,000 / 32,000 | not recorded here | 29,618 / 22,778 | one netlist |
-| Mutants, all / control | 26 / 14 of 30 / 20 | not run | slice 26, 16; top 25, 20 | not run |
-| Line and branch coverage | 90% | not run | slice 100 / 99.1%, top 100 / 99.1% | not run |
-| Setup / hold, flat, 1 GHz at SS, hold at FF | 0 ps | +42.8 / +7.0, +7.3 ps | +35.4 / +10.6, +7.9 ps | (`make flat-timing`) |
-| SLVT share, flat | 25% | 15.0% | 16.0% | one netlist |
-| Bench runs | 12 pass | 11 | 12 | 12 |
-| Spare cells, slice / top | about 1% | 330 / 297 | 363 (1.01%) / 297 (0.95%) | one layout |
+| Workload power, slice / block | 59.0 / 490 mW | 47.93 / 393.2 mW | 47.83 / 392.5 mW | 44.63 / 365.5 mW |
+| Static IR drop, slice / top | 0.7 / 2.3% | not recorded here | 0.42 / 0.69% | 0.38 / 0.65% |
+| Outline, slice / top | 17,700 / 184,100 um2 | 13,863 / 148,770 um2 | 13,782 / 151,569 um2 | one layout |
+| Cells at synthesis, slice / top | 48,000 / 32,000 | 29,618 / 22,778 | 29,006 / 22,778 | one netlist |
+| Mutants, all / control | 26 / 14 of 30 / 20 | slice 26, 16; top 25, 20 | slice 26, 16; top 26, 20 | slice 28, 16; top 26, 20 |
+| Line and branch coverage | 90% | slice 100 / 99.1%, top 100 / 99.1% | slice 100 / 99.1%, top 100 / 99.0% | the same |
+| Setup / hold, flat, at SS, hold at FF | 0 ps | +35.4 / +10.6, +7.9 ps | +32.9 / +15.6, +7.3 ps | +196.5 / +15.6, +7.3 ps |
+| Clock insertion / skew, flat at SS | 595 / 100 ps | not recorded here | 358.1 / 41.6 ps (skew 44.9 ps at FF) | one tree |
+| SLVT share, flat | 25% | 16.0% | 17.7% | one netlist |
+| Spine tracks at the busiest cross-section | 50% | 54.6% | 48.8% | one layout |
+| Bench runs | 12 pass | 12 | 12, and 4 in the extra bench | 12, and 4 in the extra bench |
+| Spare cells, slice / top | about 1% | 363 (1.01%) / 297 (0.95%) | 363 (1.03%) / 396 (1.25%) | one layout |
 
 ## Not checked, and weaknesses
 
-* The drain rule's reroute guard keeps a retransmission off its
-  original's offset only under the assumptions that the specification
-  states (Drain rule, Why the offsets stay apart). Two cases stay open
-  (`tb/pending`): a trimmed acknowledgment that reroutes its own path
-  while the flow's `doubt` is clear releases the offset at once, and a
-  flow that keeps rerouting with `doubt` fills its quarantine, after which
-  the last fallback hands out a quarantined offset (46 times in one random
-  run on the simulator). Closing either changes the reroute choice where
-  the locked bench's reference model predicts the plain candidate, and its
-  run `paths` then fails. The spare offset of the fallback does not come
-  from the LFSR. No bench run releases a quarantine; only the directed
-  runs of run 16 reached the release, which no committed test repeats.
+* The reroute guard keeps a retransmission off its original's entropy
+  under the conditions that the specification states (Drain rule, Why the
+  offsets stay apart), which include interface usage rules 1, 2, 4 and 5.
+  Traffic that breaks them is not covered. When the quarantine leaves
+  no spare group and all eight candidates are blocked, a rerouted path
+  keeps its offset, so the flow reroutes in place until the mask clears,
+  at most 2,048 PSNs after its latest base. Every trimmed acknowledgment
+  leaves the flow's `doubt` set until the flow is opened again, so such
+  flows quarantine at every later reroute.
+* Mutant survivors within the bars (run 17): at 1 GHz slice 8, 13, 21
+  and 26, and in control logic 90, 104, 106 and 108, top 6, 17, 19 and
+  28; at 850 MHz slice 8 and 13 with the same four in control logic, top
+  6, 17, 28 and 29.
+  Slice 104 and 106 are caught by the extra bench's runs. Applied in
+  every instance on copies of the RTL, 13, 21 and 28 are caught by `make
+  fault-retx-route`, `fault-trim-route` or `fault-full-quarantine`,
+  29 by `fault-full-quarantine` and `mutant-held-top`, and top 6 and 19
+  by `make mutant-held-top` and `mutant-transmit-pending`
+  (`make mutants-probe`). Neither the extra bench nor the project's own
+  tests count at a release. Top 17, an inverted clock at a FIFO entry's
+  gate, shows no change in a simulation without delays.
 * Under back-pressure on a result port, the column merge's shared slice
   FIFOs still hold a result for the other port behind a blocked head (on
-  about 45% of column-lane cycles in the `random` runs). Splitting them
-  per port raised the decisions passed in those runs by 4 to 8% for about
-  4,300 flip-flops and was not taken, since no requirement covers
-  back-pressure (run 16).
-* At `PATHS` = 10 the locked bench's run `paths` fails on release 1.5's
+  about 45% of column-lane cycles in the `random` runs, run 16). Splitting
+  them per port raised the decisions passed in those runs by 4 to 8% for
+  about 4,300 flip-flops and was not taken, since no requirement covers
+  back-pressure.
+* At `PATHS` = 10 the locked bench's run `paths` fails on release 1.6's
   RTL and on this one alike: its check takes four risen paths for more
-  than half. Every other run passes there, `workload` at 3.998.
+  than half. Every other run passes there.
 * The sign-off's bench is built without assertions, so the RTL's
   assertions run only on the four-state simulator (`make port-trace`, the
   unit tests and probes).
 * A `reg_rst_n` pulse over fewer than two rising `reg_clk` edges, which
-  the interface now forbids, can make the core repeat an access and reload
+  the interface forbids, can make the core repeat an access and reload
   the read data while the `reg_clk` side takes it.
-* Mutants at the top: 25 of 30 (`tb/pending`). Survivors 6 and 28 are
-  in the reroute guard (a count held at 63, a candidate's quarantine test)
-  and no locked run reaches them. In the slice, survivors 13 and 21 (the
-  flow-state write on a rise of `doubt`, the release window) are caught by
-  `make fault-retx-route`, run on copies of the RTL with each mutant (run
-  16), but own tests do not count at a release. The proposed bench runs
-  for the survivors of release 1.5 are in
-  `tests/proposed/bench_survivor_cases.patch`.
-* `make spine-tracks` fails: the spine's busiest cross-section uses 54.6%
-  of its M4 and M6 tracks against the plan's 50%. It routed clean.
-* `make handoff`, CI and the 850 MHz whole runs were not run on release
-  1.6's layouts within run 16, so the README gives no figure of theirs.
-* Spare cells: the groups hold the likeliest units' logic within 14.6 um
-  in the slice and 21.8 um at the top (held to 17 and 24 um), not the
-  planned 9 and 18 um, and the top's repair adds cells up to 27.9 um away
-  that are not held (`tb/pending`). Every logic cell lies within 16.6 um
-  (slice) and 35.8 um (top) of a group. The trial metal-only change was
+* The spine meets its share with a thin margin: the busiest cross-section
+  uses 48.8% of its M4 and M6 tracks against 50% (run 17).
+* `make handoff` was not run on release 1.7's layouts.
+* Spare cells: the groups hold the likeliest units' logic within 15.0 um
+  in the slice and 23.6 um at the top (held to 17 and 24 um), not the
+  planned 9 and 18 um, and the top's repair adds cells up to 29.7 um away
+  that are not held (`tb/pending`). Every logic cell lies within 17.2 um
+  (slice) and 32.2 um (top) of a group. The trial metal-only change was
   last made on release 1.5's layouts, where it stopped at the top on three
-  router markers; it was not tried on release 1.6's.
+  router markers; it was not tried on later layouts.
 * Power is an estimate of a particular kind. The register file's model
   charges a fixed energy to every edge of its clock pins, with no
   condition on its enables, and the limits add 3 mW to each instance. The
   activity comes from a run without cell delays, so glitches are left out.
 * The drc runs the kit's deck on a fifth of the windows in each draw, and
-  run 16 ran the release draw alone. LVS traces metal and vias to the
+  run 17 ran the release draw alone. LVS traces metal and vias to the
   cells' pins and extracts no devices, since the kit has no LVS deck.
 * The top is signed off with the slices' Liberty views. Flat timing is the
   own check of `make flat-timing` and `make handoff`, which the command
   does not run. The Liberty views hold no derate on their delay arcs, so
   the level above applies its own OCV (integration notes, Derates).
 * Rerouted offsets are predicted only where the bench knows when the
-  event reached the update stage, which leaves out the random and
-  register runs. The LFSR's 131 steps from reset to the first ready edge
-  were fitted to the simulation, not traced through the reset chain.
+  event reached the update stage and no quarantine can change the choice,
+  which leaves out the random and register runs. The LFSR's 131 steps from
+  reset to the first ready edge were fitted to the simulation, not traced
+  through the reset chain.
 * Both resets must follow every return from scan shift, and `reg_rst_n`
   must have acted before `rst_n` rises (integration notes, Resets). `make
   shift-traffic` runs traffic on the final netlists after one shift
   pattern; it does not shift the RTL or capture between shifts.
 * The cursor and limit rules, and the quarantine's release, rely on
   interface usage rules 2 and 4.
-* The cell count is above the plan's estimate of 208,000 (321,107
-  placed flat, run 16). `PATHS` stays 6, the lowest setting and the nearest to it.
-  The locked `cells` limits (48,000 slice, 32,000 top) are twice the
+* The cell count is above the plan's estimate of 208,000 (317,633 placed
+  flat, run 17). `PATHS` stays 6, the lowest setting and the nearest to
+  it. The locked `cells` limits (48,000 slice, 32,000 top) are twice the
   requirements' estimates; nothing fails on them.
-* `ID` reads version 2, as in releases 1.4 and 1.5, although the mends
+* `ID` reads version 2, as in releases 1.4 to 1.6, although the mends
   change the function at the ports, since the locked bench checks that
   value.
 * One earlier commit message (29eb154) names the equivalence tool, which
@@ -175,8 +186,8 @@ from `make flat-timing` on the same layouts.
 The RTL of release 1.0 was frozen at commit 6b1596a. After it, an RTL
 change needs a reason from a report, a review or a failing test, written
 in its commit message, and is reviewed against the plan
-(`doc/design_review.rst`). Release 1.6 changes the RTL for the five faults
-above (087fc8f, 3609168, 7718561), reviewed in "Review of release 1.6".
+(`doc/design_review.rst`). Release 1.7 changes the RTL for the two faults
+above (0778dc3), reviewed in "Review of release 1.7".
 
 ## Building
 
@@ -189,14 +200,15 @@ stage's database in `build/`:
   finish-top views-top` (needs the slice's views)
 * own checks: `check-placed-slice equiv-slice check-floorplan flat-timing
   clock-insertion spine-tracks slvt-share scan-flush xcheck shift-traffic`
-* unit tests and probes: `faults` and `faults-probe` (the five directed
-  fault tests), `bypass-probe` and `access-probe` (the flow-state read and
+* unit tests and probes: `faults` and `faults-probe` (the seven directed
+  fault tests), `mutant-held-top`, `mutant-transmit-pending` and
+  `mutants-probe` (two mutants that the bench leaves alive), `bypass-probe` and `access-probe` (the flow-state read and
   register-file access assertions seen to fail), `queue-full` and
   `queue-full-probe` (a full slice queue), `flow-rows` and
   `flow-rows-probe` (every address and bit of the flow-state word and the
   cursor), `read-hold` and `read-hold-probe` (register read data held
   through the acknowledge), `port-trace` and `port-trace-probe` (port
-  traces of the bench's runs against release 1.5, `TRACE_REF`),
+  traces of the bench's runs against release 1.6, `TRACE_REF`),
   `shift-traffic-probe`, `spares-probe`
 * hand-off: `handoff`, and its parts `handoff-files handoff-sdc
   handoff-check handoff-flat handoff-arcs`
@@ -212,7 +224,8 @@ in `reports/eco_figures.txt`. The metal-only mode and its change lists are
 described in the integration notes (section Metal-only changes).
 
 `make finish-top views-slice views-top` builds both levels from RTL to
-GDS with their views, in about 20 minutes on 8 threads (run 16). `make
+GDS with their views on 8 threads, in about 5 minutes in run 17 (slice 2,
+top 3) and 20 in run 16. `make
 signoff` is the release run: it builds both levels, runs the sign-off
 command whole with its release bars on `spray_slice_1ghz`,
 `spray_top_1ghz`, `spray_slice` and `spray_top`, each even when one before
@@ -234,23 +247,19 @@ The test command is `bash .ci/run`, which installs what it needs and runs
 | Lane | Parts, in order | Threads |
 |---|---|---|
 | 1 | top bench, coverage and mutants, 1 GHz | 4 |
-| 2 | top and slice benches at 850 MHz, then `make faults` | 4, then 1 |
+| 2 | top and slice benches at 850 MHz, then `make faults`, `mutant-held-top` and `mutant-transmit-pending` | 4, then 1 |
 | 3 | slice synthesis and placement, then the slice's early sign-off beside the slice's own checks and proof and the top's synthesis and early sign-off, then the slice's bench, coverage and mutants at 1 GHz | 4, then 2 and 1, then 4 |
 
 Both grades judge one RTL and the bench counts cycles, so coverage and
 mutants run at 1 GHz alone. Each part writes its log to `build/ci/logs/`
 and prints one line with its verdict and time.
 
-A clean clone of c153896 ran `bash .ci/run` under `env -i` with only
-`PATH` kept, which also dropped the machine's `FLOW_HOME`: its top
-function lane, the 850 MHz benches (49 s and 50 s), `make faults` (12 s)
-and the slice's function run (342 s) passed, and the slice placement lane
-failed at once on the missing kit path, so CI is not shown passing on
-release 1.6 (run 16). Run again with the machine's environment and an empty
-HOME, every part of the slice and 850 MHz lanes passed (slice placement
-42 s, checks 66 s, early sign-offs 131 s and 104 s, slice function 353 s,
-benches 50 s and 59 s, faults 13 s); the top's 1 GHz function lane had not
-ended when run 16 closed, so the run's verdict is not recorded.
+A clean clone of 14340d8 passed `bash .ci/run` with the machine's
+environment and an empty HOME in 830 s (13.8 minutes) on an otherwise
+idle machine (run 17). The top's function lane took the whole 830 s; the
+slice placement took 54 s, its checks 91 s, the early sign-offs 170 s
+(slice) and 127 s (top), the slice's function run 491 s, the 850 MHz
+benches 69 s and 81 s, and the fault and mutant tests 16 s.
 
 ## Tools
 
