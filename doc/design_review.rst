@@ -544,9 +544,8 @@ with the 1 GHz coverage and mutant checks that need every run to pass.
 The proposed bench change
 (``tests/proposed/bench_reset_withdraws_traffic.patch``) takes the
 generated words off the ports on the first reset edge, and with it all
-twelve runs pass at both periods. Until it is taken in, the
-coverage and mutant bars are measured with the 850 MHz configurations on
-the same RTL and bench.
+twelve runs pass at both periods. The locked bench took the change in
+for release 1.6 (64b369e), and the patch left the tree.
 
 Review of release 1.6
 ---------------------
