@@ -148,8 +148,31 @@ A clean clone of 14340d8 passed ``bash .ci/run`` (machine environment,
 empty HOME) in 830 s, the top's function lane setting the time; the
 slice's function run took 491 s.
 
+Hand-off
+--------
+
+``make handoff`` on the same layouts took 2,657 s (standalone SDCs 221 s,
+their check 150 s, flat timing and clock insertion 1,523 s, port arcs
+762 s) and failed in its last part:
+
+.. code-block:: text
+
+   standalone SDC check PASS (slacks within 1 ps)
+   shift  slow     scan  setup  scan_in[1]   234.3  232.1  2.2 FAIL: beyond 1.0 ps
+   shift  slow     scan  hold   scan_in[11]  123.0  120.5  2.5 FAIL: beyond 1.0 ps
+   shift  typical  scan  setup  scan_in[1]   131.0  127.9  3.1 FAIL: beyond 1.0 ps
+   shift  fast     scan  setup  scan_in[1]    73.7   71.5  2.2 FAIL: beyond 1.0 ps
+   shift  fast     scan  hold   scan_in[9]    57.0   55.2  1.8 FAIL: beyond 1.0 ps
+   port arcs FAIL
+
+The top's shift views are pessimistic at three scan inputs, by up to
+3.1 ps. Release 1.5's hand-off passed this check (run 15), so the
+taller spine may have lengthened those inputs' wires, but the cause was
+not traced. ``tb/pending``
+lists the miss.
+
 Not run
 -------
 
-``make handoff`` and the drc beyond the release draw (the top's deck
-ran on 312 of 1,558 windows, the slice's on 36 of 153).
+The drc beyond the release draw (the top's deck ran on 312 of 1,558
+windows, the slice's on 36 of 153).

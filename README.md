@@ -28,9 +28,13 @@ the top +115.0 ps and +6.6 ps; at 850 MHz setup is +58.6 ps and
 +203.0 ps. The block draws 392.5 mW in the workload at 1 GHz and
 365.5 mW at 850 MHz. Every own check that `make signoff` runs passed on
 the same layouts (run 17), `make spine-tracks` included (48.8% of the
-spine's tracks against 50%), so the block is signed off in release 1.7.
-The runs were started one at a time in the target's order, not through
-`make signoff` itself, and `make handoff` was not run.
+spine's tracks against 50%), so the block is signed off in release 1.7
+by the sign-off command and the checks of `make signoff`. The runs were
+started one at a time in the target's order, not through `make signoff`
+itself. `make handoff` fails one check of its own: the
+top's shift views put the setup and hold of three scan inputs 1.8 to
+3.1 ps above flat timing, on the pessimistic side, against a tolerance of
+1 ps (`tb/pending`).
 
 Release 1.7 mends the reroute guard of the drain rule, so that no offset
 that a retransmission may still repeat goes to another path of the flow
@@ -139,7 +143,14 @@ slices in place) from `make flat-timing` on the same layouts.
   the read data while the `reg_clk` side takes it.
 * The spine meets its share with a thin margin: the busiest cross-section
   uses 48.8% of its M4 and M6 tracks against 50% (run 17).
-* `make handoff` was not run on release 1.7's layouts.
+* `make handoff` ran on release 1.7's layouts in 44 minutes (run 17).
+  Its standalone SDCs agree with the project SDCs within 1 ps, and flat
+  timing and clock insertion pass, but its port-arc check fails on the
+  top's shift views: the Liberty's setup of `scan_in[1]` and hold of
+  `scan_in[9]` and `scan_in[11]` lie 1.8 to 3.1 ps above flat timing
+  against the 1 ps tolerance. The views are pessimistic there, and the
+  cause was not traced. Release 1.3 met a similar gap at the slices' scan
+  inputs and mended it with a buffer beside each pin.
 * Spare cells: the groups hold the likeliest units' logic within 15.0 um
   in the slice and 23.6 um at the top (held to 17 and 24 um), not the
   planned 9 and 18 um, and the top's repair adds cells up to 29.7 um away
