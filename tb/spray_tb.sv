@@ -1385,8 +1385,8 @@ module spray_tb;
     set_config(ADDR_RTT, RESET_RTT);
   endtask
 
-  // Four active paths, all risen. Each trimmed cut of one path stops at weight_floor, one a cycle,
-  // and the path is still chosen.
+  // Four active paths, all risen, which is flow-wide congestion at PATHS 6 and 7. Each trimmed cut
+  // of one path stops at weight_floor, one a cycle, and the path is still chosen.
   task automatic trimmed_at_floor(int flow);
     longint start = 24000;
     longint psn = start + 5 * PATHS;
@@ -1429,8 +1429,10 @@ module spray_tb;
     for (int j = 0; j < 4 && !chosen; j++) begin
       tx_and_wait(j % 2, flow, psn);
       word = decision_of(flow, psn);
-      if (!word.congested)
-        fail($sformatf("flow %0d psn %0d not congested with four paths risen", flow, psn));
+      // Four risen paths are flow-wide congestion only while they are more than half of PATHS
+      if (word.congested != (4 > PATHS / 2))
+        fail($sformatf("flow %0d psn %0d: congested %0d with four of %0d paths risen", flow, psn,
+                       word.congested, PATHS));
       sent.push_back(psn);
       psn++;
       chosen = word.path == target;
