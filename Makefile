@@ -420,9 +420,9 @@ flow-rows-probe:
 	exit $$failed
 
 # The bench's runs with a trace of every port, on a reference commit's RTL and on this tree's,
-# both with this tree's bench, compared line by line. The reference is release 1.6, and
-# tests/ports/release_1_7.txt lists the runs in which release 1.7's mends act.
-TRACE_REF ?= 3b9a78b
+# both with this tree's bench, compared line by line. The reference is release 1.7, and
+# tests/ports/release_1_8.txt lists the runs in which release 1.8's mend acts.
+TRACE_REF ?= d9e8fbb
 TRACE_REF_PATCH ?=
 TRACE_TREE ?= .
 TRACE_BUILD ?= build/port_trace
@@ -430,7 +430,7 @@ TRACE_MODULE = tests/ports/port_trace.sv
 # The bench files of each side, and the runs where a change of function acts (empty: none)
 TRACE_REFERENCE_BENCH ?= .
 TRACE_BENCH_TREE ?= .
-TRACE_CHANGED ?= tests/ports/release_1_7.txt
+TRACE_CHANGED ?= tests/ports/release_1_8.txt
 # A run of the simulator keeps two threads busy even at one simulation thread, so one run at a
 # time keeps within three threads. TRACE_JOBS can go up to 3 on a machine with cores to spare.
 TRACE_JOBS ?= 1
@@ -550,16 +550,17 @@ spares-probe: $(SLICE_BUILD)/eco.odb
 	[ $$failed = 0 ] && echo "spares-probe PASS" || echo "spares-probe FAIL"; \
 	exit $$failed
 
-# Directed tests of faults on spray_top, one target each and faults for all seven: five of
-# release 1.5 and two of release 1.6. Each fails on an RTL with its fault and passes on one
-# without it. FAULT_RTL_DIR runs them on the rtl/ folder of another tree.
+# Directed tests of faults on spray_top, one target each and faults for all eight: five of
+# release 1.5, two of release 1.6 and one of release 1.7 (d9e8fbb). Each fails on an RTL with its
+# fault and passes on one without it. FAULT_RTL_DIR runs them on the rtl/ folder of another tree.
 FAULT_RTL_DIR ?= rtl
 FAULT_RTL = $(FAULT_RTL_DIR)/spray_pkg.sv $(filter-out %/spray_pkg.sv,$(sort $(wildcard $(FAULT_RTL_DIR)/*.sv))) \
 	$(sort $(wildcard $(FAULT_RTL_DIR)/models/*.sv))
 FAULT_BUILD ?= build/faults
 FAULT_TESTS_1_5 = read-reset spread-rate retx-route fallback reset-take
 FAULT_TESTS_1_6 = trim-route full-quarantine
-FAULT_TESTS = $(FAULT_TESTS_1_5) $(FAULT_TESTS_1_6)
+FAULT_TESTS_1_7 = late-original
+FAULT_TESTS = $(FAULT_TESTS_1_5) $(FAULT_TESTS_1_6) $(FAULT_TESTS_1_7)
 # The clk edges after the fall of rst_n from which ready, and every result valid, must be low
 FAULT_READY_EDGE ?= 4
 FAULT_VALID_EDGE ?= 4
@@ -579,6 +580,8 @@ fault-trim-route: FAULT_BENCH = trim_route_tb
 fault-trim-route: FAULT_TAG = TRIM ROUTE
 fault-full-quarantine: FAULT_BENCH = full_quarantine_tb
 fault-full-quarantine: FAULT_TAG = FULL QUARANTINE
+fault-late-original: FAULT_BENCH = late_original_tb
+fault-late-original: FAULT_TAG = LATE ORIGINAL
 
 $(addprefix fault-,$(FAULT_TESTS)): SIM_THREADS = 1
 
@@ -606,9 +609,11 @@ faults:
 	exit $$failed
 
 # The tests seen to fail: each of them on the RTL of the release with its fault, release 1.5
-# (476ea5f) for the first five and release 1.6 (3b9a78b) for the last two
+# (476ea5f) for the first five, release 1.6 (3b9a78b) for the next two and release 1.7 (d9e8fbb)
+# for the last
 FAULT_PROBE_BUILD ?= build/faults_probe
-FAULT_PROBE_REFS = 476ea5f:$(subst $(space),+,$(FAULT_TESTS_1_5)) 3b9a78b:$(subst $(space),+,$(FAULT_TESTS_1_6))
+FAULT_PROBE_REFS = 476ea5f:$(subst $(space),+,$(FAULT_TESTS_1_5)) 3b9a78b:$(subst $(space),+,$(FAULT_TESTS_1_6)) \
+	d9e8fbb:$(subst $(space),+,$(FAULT_TESTS_1_7))
 space := $(subst ,, )
 
 faults-probe:
@@ -630,8 +635,9 @@ faults-probe:
 
 .PHONY: faults faults-probe $(addprefix fault-,$(FAULT_TESTS))
 
-# Directed tests of two mutants that the bench leaves alive: the count held at 63 that raises doubt
-# in the path updater, and stage 1 of the decision reservation at issue. They run on FAULT_RTL_DIR.
+# Directed tests of two mutants that the bench left alive: the count held at 63 that raised doubt in
+# release 1.7's path updater, and stage 1 of the decision reservation at issue. They run on
+# FAULT_RTL_DIR.
 MUTANT_BUILD ?= build/mutants
 MUTANT_TESTS = held-top transmit-pending
 
@@ -653,20 +659,23 @@ $(addprefix mutant-,$(MUTANT_TESTS)): mutant-%:
 	[ $$status = 0 ] && echo "mutant-$* PASS ($$seconds s, $(FAULT_RTL_DIR))" || echo "mutant-$* FAIL ($$seconds s, $(FAULT_RTL_DIR))"; \
 	exit $$status
 
-# Each test must print its own FAIL on a copy of rtl/ with its mutant. A copy whose edit did not
-# apply, or a test that stops before its verdict, fails the probe.
+# Each test must print its own FAIL on a copy of the RTL with its mutant: release 1.7's (d9e8fbb)
+# for held-top, since doubt left the path updater after it, and rtl/ for transmit-pending. A copy
+# whose edit did not apply, or a test that stops before its verdict, fails the probe.
 MUTANT_PROBE_BUILD ?= build/mutants_probe
+MUTANT_HELD_TOP_REF = d9e8fbb
 
 mutants-probe:
 	rm -rf $(MUTANT_PROBE_BUILD)
-	mkdir -p $(MUTANT_PROBE_BUILD)/held-top $(MUTANT_PROBE_BUILD)/transmit-pending
-	cp -r rtl $(MUTANT_PROBE_BUILD)/held-top/rtl
+	mkdir -p $(MUTANT_PROBE_BUILD)/held-top/base $(MUTANT_PROBE_BUILD)/transmit-pending
+	git archive $(MUTANT_HELD_TOP_REF) rtl | tar -x -C $(MUTANT_PROBE_BUILD)/held-top/base
+	cp -r $(MUTANT_PROBE_BUILD)/held-top/base/rtl $(MUTANT_PROBE_BUILD)/held-top/rtl
 	cp -r rtl $(MUTANT_PROBE_BUILD)/transmit-pending/rtl
 	sed -i -e "s/assign held_at_top\[other\] = increment & inflight_down == '1;/assign held_at_top[other] = 1'b0;/" \
 	    $(MUTANT_PROBE_BUILD)/held-top/rtl/spray_path_update.sv
 	sed -i -e "s/transmit_pending + 4'(transmit_stages\[stage\]);/transmit_pending + 4'(stage == 1 ? !transmit_stages[stage] : transmit_stages[stage]);/" \
 	    $(MUTANT_PROBE_BUILD)/transmit-pending/rtl/spray_issue.sv
-	[ $$(diff rtl/spray_path_update.sv $(MUTANT_PROBE_BUILD)/held-top/rtl/spray_path_update.sv | grep -c "^>") = 1 ] && \
+	[ $$(diff $(MUTANT_PROBE_BUILD)/held-top/base/rtl/spray_path_update.sv $(MUTANT_PROBE_BUILD)/held-top/rtl/spray_path_update.sv | grep -c "^>") = 1 ] && \
 	    grep -q "assign held_at_top\[other\] = 1'b0;" $(MUTANT_PROBE_BUILD)/held-top/rtl/spray_path_update.sv || \
 	    { echo "mutants-probe FAIL: the held-top mutant was not applied"; exit 1; }
 	[ $$(diff rtl/spray_issue.sv $(MUTANT_PROBE_BUILD)/transmit-pending/rtl/spray_issue.sv | grep -c "^>") = 1 ] && \

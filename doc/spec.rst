@@ -256,10 +256,10 @@ at most the entries of its ``path`` (the acknowledged path, or for a
 transmit request the avoided or retransmitted one) and of the path that a
 transmit request takes, and one bitmap bit. Only an acknowledgment
 changes ``rate``, ``base_rtt``, ``floor`` and ``limit``, and a transmit
-request writes the flow state only when it sets ``doubt`` or quarantines
-an offset group. The update stage marks the
-words that the event can change (``new_words``), the write-back register
-carries the marks, and each write gate opens for the marked words only.
+request writes the flow state only when it quarantines an offset group.
+The update stage marks the words that the event can change
+(``new_words``), the write-back register carries the marks, and each
+write gate opens for the marked words only.
 
 The read bypass and the read-modify-write stay right for three reasons.
 A word that an event does not write back is one that it did not change,
@@ -486,36 +486,29 @@ edge, on an idle slice, uses the state 1,137 steps past the seed.
 Reroute guard
 ^^^^^^^^^^^^^
 
-The quarantine covers offsets that the flow may still have packets on
-after a reroute. Its state is kept in bits 63:40 of the flow-state word:
+The quarantine covers offsets that a retransmission of the flow may
+still repeat after a reroute. Its state is kept in bits 63:40 of the flow-state word:
 
 ===================  =====  ===================================================
 Field                Bits   Meaning
 ===================  =====  ===================================================
-``doubt``            40     An in-flight count of the flow may be below the
-                            packets still out on its path
 ``quarantine``       56:41  One bit for each group of four offsets
 ``quarantine_base``  63:57  A PSN position in units of 32
 ===================  =====  ===================================================
 
-The initial state (an open request, or the sweep after the core reset)
-has all three at 0.
+Bit 40 is reserved and written 0. The initial state (an open request, or
+the sweep after the core reset) has both fields at 0.
 
-``doubt`` is set by a transmit request with ``retx`` that lowers the count
-of ``avoid_path`` (the count was above 0), by a transmit request whose
-increment is held at 63, and by every acknowledgment with ``trimmed``.
-The first two can leave a count below the packets still out, for example
-when the original of a retransmission is acknowledged after all. A trimmed
-acknowledgment takes its packet out of the count while the packet's
-retransmission is still to come. Only the initial state clears ``doubt``,
-because a count that is too low at one reroute carries its error into the
-path's next route.
-
-When a path is rerouted while ``doubt`` is set (as the event's own update
-leaves it), the group of its old offset is set in ``quarantine``, and
-``quarantine_base`` becomes ``floor[11:5] + 9`` modulo 128, from the new
-``floor``. A reroute by an acknowledgment with ``trimmed`` is always such a
-reroute. A reroute with ``doubt`` clear leaves both alone. Every packet
+Every reroute sets the group of the path's old offset in ``quarantine``,
+and ``quarantine_base`` becomes ``floor[11:5] + 9`` modulo 128, from the
+new ``floor``. This holds for the event's own reroute and for one in
+which the path keeps its offset (see Spare offset). A count of 0 shows
+only that the path has no packet in flight that the controller knows of.
+It does not show that no retransmission will repeat a packet sent on the
+old offset, since the usage rules let a retransmission follow the
+acknowledgment of its original. A hole that the scan requested and whose
+original then arrives late is the ordinary case, and a timer
+retransmission that crosses the acknowledgment is another. Every packet
 sent so far lies below ``floor + 256`` (usage rule 2 of the interface
 document), so it lies below ``quarantine_base * 32``. A later quarantine
 moves the base up, which keeps the older groups longer.
@@ -546,32 +539,27 @@ path. It still takes ``weight_init`` and ``srtt`` 0.
 
 The spare offset does not come from the LFSR. A spare group always exists
 while at most ``15 - PATHS`` groups are quarantined (9 at 6 paths),
-because the paths hold at most ``PATHS`` groups. A flow whose mask is
-fuller reroutes in place until the mask is cleared, at most 2,048 PSNs
+because the paths hold at most ``PATHS`` groups. Each reroute adds at
+most one group, so a flow needs at least ``16 - PATHS`` reroutes (10 at 6
+paths) after its mask was last cleared to run out of spare groups. Such a
+flow reroutes in place until the mask is cleared, at most 2,048 PSNs
 after its latest base.
 
 Why the offsets stay apart
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The flow's offsets stay distinct, and a retransmission never leaves with
-the entropy of the transmission that it repeats, given that:
-
-* ``avoid_path`` is the path of that transmission (usage rule 5), and
-  ``entropy_base`` does not change in between,
-* every transmission is acknowledged at most once, on its own path, and
-  only an acknowledgment with ``trimmed`` comes before its retransmission,
-* usage rules 1, 2 and 4 hold.
+the entropy of the transmission that it repeats, given that
+``entropy_base`` does not change in between and that usage rules 1, 2, 4
+and 5 hold.
 
 The argument is short. Let the transmission T of PSN ``q`` take path
-``p`` with offset ``o``. Its retransmission R never takes ``p``. If ``p``
-keeps ``o`` until R, no other path can hold ``o``, because neither a
-candidate nor a spare offset is one that a path holds. Otherwise take the
-first reroute E after T that gives ``p`` another offset. Before any
-retransmission has lowered a count and before any trimmed acknowledgment,
-the count of ``p`` is never below the number of its transmissions not yet
-acknowledged, and T is one of them until it is acknowledged. So at E
-either ``doubt`` is set already or T was acknowledged with ``trimmed``,
-which sets it. E therefore quarantines the group of ``o``. Neither a
+``p`` with offset ``o``. Its retransmission R never takes ``p``, because
+``avoid_path`` names ``p`` (usage rule 5). If ``p`` keeps ``o`` until R,
+no other path can hold ``o``, because neither a candidate nor a spare
+offset is one that a path holds. Otherwise take the first reroute E after
+T that gives ``p`` another offset. E quarantines the group of ``o``, as
+every reroute does, whether or not T has been acknowledged. Neither a
 candidate nor a spare offset lies in a quarantined group, and a path that
 keeps its offset keeps one other than ``o``, so another path can take
 ``o`` only after the mask is cleared, with ``floor`` at least 2,048 above

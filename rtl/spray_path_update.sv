@@ -151,10 +151,7 @@ module spray_path_update
   logic [8:0] rate_sum;
   logic [7:0] rate_raised;
 
-  logic [PATHS-1:0] lowered;
-  logic [PATHS-1:0] held_at_top;
   logic [PATHS-1:0] rerouted;
-  logic doubt_new;
   logic quarantine_set;
 
   logic set_bit;
@@ -415,8 +412,6 @@ module spray_path_update
     assign draining = updated ? draining_after : entries[other].weight < cfg.weight_floor;
     assign reroute = touched & draining & inflight_new == '0;
 
-    assign lowered[other] = ~is_ack & decrement & entries[other].inflight != '0;
-    assign held_at_top[other] = increment & inflight_down == '1;
     assign rerouted[other] = reroute;
 
     assign new_entries[other].inflight = inflight_new;
@@ -428,16 +423,12 @@ module spray_path_update
   end
 
   // Reroute guard
-  // A retransmission that lowers a count, or a count held at 63, can leave a count below the
-  // packets still out, and a trimmed acknowledgment takes its packet out of the count while the
-  // packet's retransmission is still to come. After any of them, every reroute of the flow, the
-  // event's own included, quarantines the group of the offset it releases. Doubt stays until the
-  // flow is opened again, because a count that is too low carries its error into the path's next
-  // route.
-  assign doubt_new = guard.doubt | (lowered != '0) | (held_at_top != '0) | (is_ack & update_event.trimmed);
-  assign quarantine_set = doubt_new & (rerouted != '0);
+  // Every reroute of the flow, the event's own included, quarantines the group of the offset that
+  // it releases. A count of 0 does not show that no retransmission will repeat a packet sent on
+  // that offset, since the usage rules let a retransmission follow its original's acknowledgment.
+  assign quarantine_set = rerouted != '0;
 
-  assign new_guard.doubt = doubt_new;
+  assign new_guard.reserved = 1'b0;
   assign new_guard.quarantine = quarantine_kept | (quarantine_set ? touched_group : '0);
   assign new_guard.quarantine_base = quarantine_set ? quarantine_base_new : guard.quarantine_base;
 
@@ -455,7 +446,7 @@ module spray_path_update
   // Words to write back
   // An event changes the entries of its acknowledged or avoided path and of the path that it
   // takes, and one bitmap bit. Only an acknowledgment changes rate, base_rtt, floor and limit, and a
-  // transmit request writes the flow state only when it raises doubt or quarantines an offset. An
+  // transmit request writes the flow state only when it quarantines an offset group. An
   // open request writes every word.
   for (genvar macro = 0; macro < SCOREBOARD_MACROS; macro++) begin : g_entry_words
     assign new_words[macro] = open_request | path[PATH_BITS-1:1] == (PATH_BITS - 1)'(macro)
@@ -466,7 +457,7 @@ module spray_path_update
     assign new_words[SCOREBOARD_MACROS + macro] = open_request | psn[7:6] == 2'(macro);
   end
 
-  assign new_words[MACROS-1] = open_request | is_ack | (doubt_new & ~guard.doubt) | quarantine_set;
+  assign new_words[MACROS-1] = open_request | is_ack | quarantine_set;
 
   // Decision
   assign flow = {update_event.addr, slice_id};

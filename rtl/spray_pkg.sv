@@ -97,11 +97,11 @@ package spray_pkg;
     logic [5:0]  entropy_offset;
   } path_entry_t;
 
-  // Reroute guard, bits 63:40 of the flow-state word
+  // Reroute guard, bits 63:40 of the flow-state word, with bit 40 reserved and written 0
   typedef struct packed {
     logic [6:0]  quarantine_base;
     logic [15:0] quarantine;
-    logic        doubt;
+    logic        reserved;
   } reroute_guard_t;
 
   // Static configuration, broadcast from the register block

@@ -186,7 +186,7 @@ module spray_update_source
   assign stale = cum_later ? psn_from_cum[11] : psn_from_floor[11];
   assign psn_current = ~psn_from_floor[11];
   assign unused_bits = ^{cum_from_floor[10:0], psn_from_floor[10:0], psn_from_cum[10:0], lfsr_state[15:13],
-                       guard.doubt, base_from_floor[3:0], base_from_cum[3:0]};
+                       guard.reserved, base_from_floor[3:0], base_from_cum[3:0]};
 
   // Quarantine release
   // Distances are in units of 32 from quarantine_base, which lies 9 units above the floor when it

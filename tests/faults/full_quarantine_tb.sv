@@ -136,7 +136,7 @@ module full_quarantine_tb;
     idle(SETTLE);
   endtask
 
-  // An ecn acknowledgment that drains its path under doubt, which the model then reroutes
+  // An ecn acknowledgment that drains its path, which the model then reroutes
   task automatic reroute_ack(int port, longint psn, int path);
     longint at;
     int state;
@@ -208,7 +208,7 @@ module full_quarantine_tb;
     $display("%s: flow %0d: path a %0d carries X %0d (offset %0d, entropy %h), Y %0d and %0d, path b %0d carries Z %0d and %0d",
              TEST, FLOW, a, on_a[0], o, entropy_of(original[on_a[0] - START]), on_a[1], on_a[2], b, on_b[0], on_b[1]);
 
-    // a's third packet clean, Y retransmitted, which sets doubt, then Y's original with ecn reroutes a
+    // a's third packet clean, Y retransmitted, then Y's original with ecn reroutes a
     ack(0, on_a[2], a, 1'b0, at);
     tx_decided(0, FLOW, on_a[1], 1'b1, a, 1'b0, word);
     idle(SETTLE);
