@@ -137,11 +137,26 @@ proc spare_bins {bin focus} {
             }
         }
     }
+
+    # A focus cell that global placement left over a block or off the rows counts in the nearest
+    # row bin, since legalisation moves it there.
     foreach inst [spare_logic_cells] {
         if {![dict exists $focus [spare_cell_name $inst]]} continue
         lassign [spare_centre $inst] x y
         set key [list [expr {$x / $step}] [expr {$y / $step}]]
-        if {[dict exists $bins $key]} { dict set bins $key 1 }
+        if {![dict exists $bins $key]} {
+            lassign $key ci cj
+            set best ""
+            dict for {candidate value} $bins {
+                lassign $candidate i j
+                set distance [expr {($i - $ci) * ($i - $ci) + ($j - $cj) * ($j - $cj)}]
+                if {$best eq "" || $distance < $best} {
+                    set best $distance
+                    set key $candidate
+                }
+            }
+        }
+        dict set bins $key 1
     }
     return $bins
 }
