@@ -635,16 +635,22 @@ faults-probe:
 
 .PHONY: faults faults-probe $(addprefix fault-,$(FAULT_TESTS))
 
-# Directed tests of two mutants that the bench left alive: the count held at 63 that raised doubt in
-# release 1.7's path updater, and stage 1 of the decision reservation at issue. They run on
+# Directed tests of mutants that the bench left alive: the count held at 63 that raised doubt in
+# release 1.7's path updater, stage 1 of the decision reservation at issue, and two in the update
+# stage's write-back source: the quarantine release from cum_psn with its bit 5 and 4 term inverted,
+# and bit 1 of the reorder point stuck at 1 in its distance from the old floor. They run on
 # FAULT_RTL_DIR.
 MUTANT_BUILD ?= build/mutants
-MUTANT_TESTS = held-top transmit-pending
+MUTANT_TESTS = held-top transmit-pending released-cum reorder-floor
 
 mutant-held-top: MUTANT_BENCH = held_top_tb
 mutant-held-top: MUTANT_TAG = HELD TOP
 mutant-transmit-pending: MUTANT_BENCH = transmit_pending_tb
 mutant-transmit-pending: MUTANT_TAG = TRANSMIT PENDING
+mutant-released-cum: MUTANT_BENCH = released_cum_tb
+mutant-released-cum: MUTANT_TAG = RELEASED CUM
+mutant-reorder-floor: MUTANT_BENCH = reorder_floor_tb
+mutant-reorder-floor: MUTANT_TAG = REORDER FLOOR
 
 $(addprefix mutant-,$(MUTANT_TESTS)): SIM_THREADS = 1
 
@@ -660,10 +666,13 @@ $(addprefix mutant-,$(MUTANT_TESTS)): mutant-%:
 	exit $$status
 
 # Each test must print its own FAIL on a copy of the RTL with its mutant: release 1.7's (d9e8fbb)
-# for held-top, since doubt left the path updater after it, and rtl/ for transmit-pending. A copy
-# whose edit did not apply, or a test that stops before its verdict, fails the probe.
+# for held-top, since doubt left the path updater after it, and rtl/ for the others. The two update
+# source mutants act only in the write-back source (g_source[2]), so their copies give the module a
+# parameter MUTATE that only that instance sets. A copy whose edit did not apply, or a test that
+# stops before its verdict, fails the probe.
 MUTANT_PROBE_BUILD ?= build/mutants_probe
 MUTANT_HELD_TOP_REF = d9e8fbb
+MUTANT_SOURCE_TESTS = released-cum reorder-floor
 
 mutants-probe:
 	rm -rf $(MUTANT_PROBE_BUILD)
@@ -681,6 +690,28 @@ mutants-probe:
 	[ $$(diff rtl/spray_issue.sv $(MUTANT_PROBE_BUILD)/transmit-pending/rtl/spray_issue.sv | grep -c "^>") = 1 ] && \
 	    grep -q "stage == 1 ? !transmit_stages\[stage\]" $(MUTANT_PROBE_BUILD)/transmit-pending/rtl/spray_issue.sv || \
 	    { echo "mutants-probe FAIL: the transmit-pending mutant was not applied"; exit 1; }
+	for test in $(MUTANT_SOURCE_TESTS); do \
+	    mkdir -p $(MUTANT_PROBE_BUILD)/$$test; \
+	    cp -r rtl $(MUTANT_PROBE_BUILD)/$$test/rtl; \
+	    sed -i -e "s/^($$/#(parameter bit MUTATE = 0) (/" $(MUTANT_PROBE_BUILD)/$$test/rtl/spray_update_source.sv; \
+	    sed -i -e "s/spray_update_source u_source (/spray_update_source #(.MUTATE(source == 2)) u_source (/" \
+	        $(MUTANT_PROBE_BUILD)/$$test/rtl/spray_path_update.sv; \
+	    [ $$(diff rtl/spray_path_update.sv $(MUTANT_PROBE_BUILD)/$$test/rtl/spray_path_update.sv | grep -c "^>") = 1 ] && \
+	        grep -q "#(.MUTATE(source == 2)) u_source (" $(MUTANT_PROBE_BUILD)/$$test/rtl/spray_path_update.sv || \
+	        { echo "mutants-probe FAIL: the $$test instance parameter was not applied"; exit 1; }; \
+	done
+	sed -i -e "s/assign released_cum = base_from_cum\[6\] & ~(base_from_cum\[5\] & base_from_cum\[4\]);/assign released_cum = base_from_cum[6] \& (MUTATE ^ ~(base_from_cum[5] \& base_from_cum[4]));/" \
+	    $(MUTANT_PROBE_BUILD)/released-cum/rtl/spray_update_source.sv
+	sed -i -e "s/assign reorder_from_floor = reorder_point - floor;/assign reorder_from_floor = (MUTATE ? reorder_point | 12'd2 : reorder_point) - floor;/" \
+	    $(MUTANT_PROBE_BUILD)/reorder-floor/rtl/spray_update_source.sv
+	[ $$(diff rtl/spray_update_source.sv $(MUTANT_PROBE_BUILD)/released-cum/rtl/spray_update_source.sv | grep -c "^>") = 2 ] && \
+	    grep -q "^#(parameter bit MUTATE = 0) ($$" $(MUTANT_PROBE_BUILD)/released-cum/rtl/spray_update_source.sv && \
+	    grep -q "(MUTATE ^ ~(base_from_cum\[5\] & base_from_cum\[4\]));" $(MUTANT_PROBE_BUILD)/released-cum/rtl/spray_update_source.sv || \
+	    { echo "mutants-probe FAIL: the released-cum mutant was not applied"; exit 1; }
+	[ $$(diff rtl/spray_update_source.sv $(MUTANT_PROBE_BUILD)/reorder-floor/rtl/spray_update_source.sv | grep -c "^>") = 2 ] && \
+	    grep -q "^#(parameter bit MUTATE = 0) ($$" $(MUTANT_PROBE_BUILD)/reorder-floor/rtl/spray_update_source.sv && \
+	    grep -q "(MUTATE ? reorder_point | 12'd2 : reorder_point) - floor;" $(MUTANT_PROBE_BUILD)/reorder-floor/rtl/spray_update_source.sv || \
+	    { echo "mutants-probe FAIL: the reorder-floor mutant was not applied"; exit 1; }
 	failed=0; \
 	for test in $(MUTANT_TESTS); do \
 	    $(MAKE) --no-print-directory mutant-$$test FAULT_RTL_DIR=$(MUTANT_PROBE_BUILD)/$$test/rtl \
@@ -690,7 +721,7 @@ mutants-probe:
 	        grep -qE "^[A-Z ]+ FAIL$$" $(MUTANT_PROBE_BUILD)/$$test/runs/$$test/simulation.log || \
 	        { echo "mutant-$$test did not reach its own FAIL on its mutant"; failed=1; }; \
 	done; \
-	if [ $$failed = 0 ]; then echo "mutants-probe PASS: both tests failed on their mutant"; \
+	if [ $$failed = 0 ]; then echo "mutants-probe PASS: all $(words $(MUTANT_TESTS)) tests failed on their mutant"; \
 	else echo "mutants-probe FAIL"; exit 1; fi
 
 .PHONY: mutants-probe $(addprefix mutant-,$(MUTANT_TESTS))
