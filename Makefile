@@ -636,12 +636,12 @@ faults-probe:
 .PHONY: faults faults-probe $(addprefix fault-,$(FAULT_TESTS))
 
 # Directed tests of mutants that the bench left alive: the count held at 63 that raised doubt in
-# release 1.7's path updater, stage 1 of the decision reservation at issue, and two in the update
-# stage's write-back source: the quarantine release from cum_psn with its bit 5 and 4 term inverted,
-# and bit 1 of the reorder point stuck at 1 in its distance from the old floor. They run on
-# FAULT_RTL_DIR.
+# release 1.7's path updater, stage 1 of the decision reservation at issue in slice 0, and three in
+# the update stage's write-back source: the quarantine release from cum_psn with its bit 5 and 4
+# term inverted, bit 1 of the reorder point stuck at 1 in its distance from the old floor, and the
+# quarantine check of reroute candidate 6 inverted in slice 7. They run on FAULT_RTL_DIR.
 MUTANT_BUILD ?= build/mutants
-MUTANT_TESTS = held-top transmit-pending released-cum reorder-floor
+MUTANT_TESTS = held-top transmit-pending released-cum reorder-floor candidate-quarantine
 
 mutant-held-top: MUTANT_BENCH = held_top_tb
 mutant-held-top: MUTANT_TAG = HELD TOP
@@ -651,6 +651,8 @@ mutant-released-cum: MUTANT_BENCH = released_cum_tb
 mutant-released-cum: MUTANT_TAG = RELEASED CUM
 mutant-reorder-floor: MUTANT_BENCH = reorder_floor_tb
 mutant-reorder-floor: MUTANT_TAG = REORDER FLOOR
+mutant-candidate-quarantine: MUTANT_BENCH = candidate_quarantine_tb
+mutant-candidate-quarantine: MUTANT_TAG = CANDIDATE QUARANTINE
 
 $(addprefix mutant-,$(MUTANT_TESTS)): SIM_THREADS = 1
 
@@ -666,52 +668,75 @@ $(addprefix mutant-,$(MUTANT_TESTS)): mutant-%:
 	exit $$status
 
 # Each test must print its own FAIL on a copy of the RTL with its mutant: release 1.7's (d9e8fbb)
-# for held-top, since doubt left the path updater after it, and rtl/ for the others. The two update
-# source mutants act only in the write-back source (g_source[2]), so their copies give the module a
-# parameter MUTATE that only that instance sets. A copy whose edit did not apply, or a test that
-# stops before its verdict, fails the probe.
+# for held-top, since doubt left the path updater after it, and rtl/ for the others. A mutant that
+# acts in only some instances gets a parameter MUTATE in the copy, passed down the hierarchy and set
+# on those instances alone. The update source mutants act in the write-back source (g_source[2]).
+# The transmit-pending and candidate-quarantine mutants act in one slice each, whose number follows
+# the test in MUTANT_SLICE_TESTS, and because spray_slice takes its number on a port, spray_top sets
+# MUTATE on that slice's instance. A copy whose edit did not apply, or a test that stops before its
+# verdict, fails the probe.
 MUTANT_PROBE_BUILD ?= build/mutants_probe
 MUTANT_HELD_TOP_REF = d9e8fbb
 MUTANT_SOURCE_TESTS = released-cum reorder-floor
+MUTANT_SLICE_TESTS = transmit-pending:0 candidate-quarantine:7
+
+# $(call mutant_applied,TEST,FILE,LINES,TEXT) fails unless the copy's FILE differs from rtl/ in
+# LINES lines and contains TEXT
+mutant_applied = [ $$(diff rtl/$(2) $(MUTANT_PROBE_BUILD)/$(1)/rtl/$(2) | grep -c "^>") = $(3) ] && \
+	grep -qF "$(4)" $(MUTANT_PROBE_BUILD)/$(1)/rtl/$(2) || \
+	{ echo "mutants-probe FAIL: the $(1) mutant was not applied to $(2)"; exit 1; }
 
 mutants-probe:
 	rm -rf $(MUTANT_PROBE_BUILD)
-	mkdir -p $(MUTANT_PROBE_BUILD)/held-top/base $(MUTANT_PROBE_BUILD)/transmit-pending
+	mkdir -p $(MUTANT_PROBE_BUILD)/held-top/base
 	git archive $(MUTANT_HELD_TOP_REF) rtl | tar -x -C $(MUTANT_PROBE_BUILD)/held-top/base
 	cp -r $(MUTANT_PROBE_BUILD)/held-top/base/rtl $(MUTANT_PROBE_BUILD)/held-top/rtl
-	cp -r rtl $(MUTANT_PROBE_BUILD)/transmit-pending/rtl
 	sed -i -e "s/assign held_at_top\[other\] = increment & inflight_down == '1;/assign held_at_top[other] = 1'b0;/" \
 	    $(MUTANT_PROBE_BUILD)/held-top/rtl/spray_path_update.sv
-	sed -i -e "s/transmit_pending + 4'(transmit_stages\[stage\]);/transmit_pending + 4'(stage == 1 ? !transmit_stages[stage] : transmit_stages[stage]);/" \
-	    $(MUTANT_PROBE_BUILD)/transmit-pending/rtl/spray_issue.sv
 	[ $$(diff $(MUTANT_PROBE_BUILD)/held-top/base/rtl/spray_path_update.sv $(MUTANT_PROBE_BUILD)/held-top/rtl/spray_path_update.sv | grep -c "^>") = 1 ] && \
 	    grep -q "assign held_at_top\[other\] = 1'b0;" $(MUTANT_PROBE_BUILD)/held-top/rtl/spray_path_update.sv || \
 	    { echo "mutants-probe FAIL: the held-top mutant was not applied"; exit 1; }
-	[ $$(diff rtl/spray_issue.sv $(MUTANT_PROBE_BUILD)/transmit-pending/rtl/spray_issue.sv | grep -c "^>") = 1 ] && \
-	    grep -q "stage == 1 ? !transmit_stages\[stage\]" $(MUTANT_PROBE_BUILD)/transmit-pending/rtl/spray_issue.sv || \
-	    { echo "mutants-probe FAIL: the transmit-pending mutant was not applied"; exit 1; }
+	for entry in $(MUTANT_SLICE_TESTS); do \
+	    test=$${entry%:*}; slice=$${entry#*:}; \
+	    mkdir -p $(MUTANT_PROBE_BUILD)/$$test; \
+	    cp -r rtl $(MUTANT_PROBE_BUILD)/$$test/rtl; \
+	    sed -i -e "s/^  spray_slice u_slice$$slice ($$/  spray_slice #(.MUTATE(1)) u_slice$$slice (/" \
+	        $(MUTANT_PROBE_BUILD)/$$test/rtl/spray_top.sv; \
+	    sed -i -e "s/^($$/#(parameter bit MUTATE = 0) (/" $(MUTANT_PROBE_BUILD)/$$test/rtl/spray_slice.sv; \
+	    $(call mutant_applied,$$test,spray_top.sv,1,spray_slice #(.MUTATE(1)) u_slice$$slice); \
+	done
+	sed -i -e "s/^  spray_issue u_issue ($$/  spray_issue #(.MUTATE(MUTATE)) u_issue (/" \
+	    $(MUTANT_PROBE_BUILD)/transmit-pending/rtl/spray_slice.sv
+	sed -i -e "s/^($$/#(parameter bit MUTATE = 0) (/" \
+	    -e "s/transmit_pending + 4'(transmit_stages\[stage\]);/transmit_pending + 4'(MUTATE \&\& stage == 1 ? !transmit_stages[stage] : transmit_stages[stage]);/" \
+	    $(MUTANT_PROBE_BUILD)/transmit-pending/rtl/spray_issue.sv
+	$(call mutant_applied,transmit-pending,spray_slice.sv,2,spray_issue #(.MUTATE(MUTATE)) u_issue)
+	$(call mutant_applied,transmit-pending,spray_issue.sv,2,4'(MUTATE && stage == 1 ? !transmit_stages[stage] : transmit_stages[stage]);)
+	sed -i -e "s/^  spray_path_update u_path_update ($$/  spray_path_update #(.MUTATE(MUTATE)) u_path_update (/" \
+	    $(MUTANT_PROBE_BUILD)/candidate-quarantine/rtl/spray_slice.sv
+	sed -i -e "s/^($$/#(parameter bit MUTATE = 0) (/" \
+	    -e "s/spray_update_source u_source (/spray_update_source #(.MUTATE(MUTATE \&\& source == 2)) u_source (/" \
+	    $(MUTANT_PROBE_BUILD)/candidate-quarantine/rtl/spray_path_update.sv
+	sed -i -e "s/^($$/#(parameter bit MUTATE = 0) (/" \
+	    -e "s/assign quarantined = guard.quarantine\[offset\[candidate\]\[5:2\]\];/assign quarantined = guard.quarantine[offset[candidate][5:2]] ^ (MUTATE \&\& candidate == 6);/" \
+	    $(MUTANT_PROBE_BUILD)/candidate-quarantine/rtl/spray_update_source.sv
+	$(call mutant_applied,candidate-quarantine,spray_slice.sv,2,spray_path_update #(.MUTATE(MUTATE)) u_path_update)
+	$(call mutant_applied,candidate-quarantine,spray_path_update.sv,2,spray_update_source #(.MUTATE(MUTATE && source == 2)) u_source)
+	$(call mutant_applied,candidate-quarantine,spray_update_source.sv,2,guard.quarantine[offset[candidate][5:2]] ^ (MUTATE && candidate == 6);)
 	for test in $(MUTANT_SOURCE_TESTS); do \
 	    mkdir -p $(MUTANT_PROBE_BUILD)/$$test; \
 	    cp -r rtl $(MUTANT_PROBE_BUILD)/$$test/rtl; \
 	    sed -i -e "s/^($$/#(parameter bit MUTATE = 0) (/" $(MUTANT_PROBE_BUILD)/$$test/rtl/spray_update_source.sv; \
 	    sed -i -e "s/spray_update_source u_source (/spray_update_source #(.MUTATE(source == 2)) u_source (/" \
 	        $(MUTANT_PROBE_BUILD)/$$test/rtl/spray_path_update.sv; \
-	    [ $$(diff rtl/spray_path_update.sv $(MUTANT_PROBE_BUILD)/$$test/rtl/spray_path_update.sv | grep -c "^>") = 1 ] && \
-	        grep -q "#(.MUTATE(source == 2)) u_source (" $(MUTANT_PROBE_BUILD)/$$test/rtl/spray_path_update.sv || \
-	        { echo "mutants-probe FAIL: the $$test instance parameter was not applied"; exit 1; }; \
+	    $(call mutant_applied,$$test,spray_path_update.sv,1,spray_update_source #(.MUTATE(source == 2)) u_source); \
 	done
 	sed -i -e "s/assign released_cum = base_from_cum\[6\] & ~(base_from_cum\[5\] & base_from_cum\[4\]);/assign released_cum = base_from_cum[6] \& (MUTATE ^ ~(base_from_cum[5] \& base_from_cum[4]));/" \
 	    $(MUTANT_PROBE_BUILD)/released-cum/rtl/spray_update_source.sv
 	sed -i -e "s/assign reorder_from_floor = reorder_point - floor;/assign reorder_from_floor = (MUTATE ? reorder_point | 12'd2 : reorder_point) - floor;/" \
 	    $(MUTANT_PROBE_BUILD)/reorder-floor/rtl/spray_update_source.sv
-	[ $$(diff rtl/spray_update_source.sv $(MUTANT_PROBE_BUILD)/released-cum/rtl/spray_update_source.sv | grep -c "^>") = 2 ] && \
-	    grep -q "^#(parameter bit MUTATE = 0) ($$" $(MUTANT_PROBE_BUILD)/released-cum/rtl/spray_update_source.sv && \
-	    grep -q "(MUTATE ^ ~(base_from_cum\[5\] & base_from_cum\[4\]));" $(MUTANT_PROBE_BUILD)/released-cum/rtl/spray_update_source.sv || \
-	    { echo "mutants-probe FAIL: the released-cum mutant was not applied"; exit 1; }
-	[ $$(diff rtl/spray_update_source.sv $(MUTANT_PROBE_BUILD)/reorder-floor/rtl/spray_update_source.sv | grep -c "^>") = 2 ] && \
-	    grep -q "^#(parameter bit MUTATE = 0) ($$" $(MUTANT_PROBE_BUILD)/reorder-floor/rtl/spray_update_source.sv && \
-	    grep -q "(MUTATE ? reorder_point | 12'd2 : reorder_point) - floor;" $(MUTANT_PROBE_BUILD)/reorder-floor/rtl/spray_update_source.sv || \
-	    { echo "mutants-probe FAIL: the reorder-floor mutant was not applied"; exit 1; }
+	$(call mutant_applied,released-cum,spray_update_source.sv,2,(MUTATE ^ ~(base_from_cum[5] & base_from_cum[4]));)
+	$(call mutant_applied,reorder-floor,spray_update_source.sv,2,(MUTATE ? reorder_point | 12'd2 : reorder_point) - floor;)
 	failed=0; \
 	for test in $(MUTANT_TESTS); do \
 	    $(MAKE) --no-print-directory mutant-$$test FAULT_RTL_DIR=$(MUTANT_PROBE_BUILD)/$$test/rtl \
