@@ -636,12 +636,13 @@ faults-probe:
 .PHONY: faults faults-probe $(addprefix fault-,$(FAULT_TESTS))
 
 # Directed tests of mutants that the bench left alive: the count held at 63 that raised doubt in
-# release 1.7's path updater, stage 1 of the decision reservation at issue in slice 0, and three in
-# the update stage's write-back source: the quarantine release from cum_psn with its bit 5 and 4
-# term inverted, bit 1 of the reorder point stuck at 1 in its distance from the old floor, and the
-# quarantine check of reroute candidate 6 inverted in slice 7. They run on FAULT_RTL_DIR.
+# release 1.7's path updater, stage 1 of the decision reservation at issue in slice 0, three in the
+# update stage's write-back source (the quarantine release from cum_psn with its bit 5 and 4 term
+# inverted, bit 1 of the reorder point stuck at 1 in its distance from the old floor, and the
+# quarantine check of reroute candidate 6 inverted in slice 7), and path 0's match of reroute
+# candidate 1 inverted in the held read data's source of slice 3. They run on FAULT_RTL_DIR.
 MUTANT_BUILD ?= build/mutants
-MUTANT_TESTS = held-top transmit-pending released-cum reorder-floor candidate-quarantine
+MUTANT_TESTS = held-top transmit-pending released-cum reorder-floor candidate-quarantine held-candidate
 
 mutant-held-top: MUTANT_BENCH = held_top_tb
 mutant-held-top: MUTANT_TAG = HELD TOP
@@ -653,6 +654,8 @@ mutant-reorder-floor: MUTANT_BENCH = reorder_floor_tb
 mutant-reorder-floor: MUTANT_TAG = REORDER FLOOR
 mutant-candidate-quarantine: MUTANT_BENCH = candidate_quarantine_tb
 mutant-candidate-quarantine: MUTANT_TAG = CANDIDATE QUARANTINE
+mutant-held-candidate: MUTANT_BENCH = held_candidate_tb
+mutant-held-candidate: MUTANT_TAG = HELD CANDIDATE
 
 $(addprefix mutant-,$(MUTANT_TESTS)): SIM_THREADS = 1
 
@@ -670,15 +673,16 @@ $(addprefix mutant-,$(MUTANT_TESTS)): mutant-%:
 # Each test must print its own FAIL on a copy of the RTL with its mutant: release 1.7's (d9e8fbb)
 # for held-top, since doubt left the path updater after it, and rtl/ for the others. A mutant that
 # acts in only some instances gets a parameter MUTATE in the copy, passed down the hierarchy and set
-# on those instances alone. The update source mutants act in the write-back source (g_source[2]).
-# The transmit-pending and candidate-quarantine mutants act in one slice each, whose number follows
-# the test in MUTANT_SLICE_TESTS, and because spray_slice takes its number on a port, spray_top sets
+# on those instances alone. The update source mutants act in the write-back source (g_source[2]),
+# but held-candidate's acts in the held read data's source (g_source[0]). The transmit-pending,
+# candidate-quarantine and held-candidate mutants act in one slice each, whose number follows the
+# test in MUTANT_SLICE_TESTS, and because spray_slice takes its number on a port, spray_top sets
 # MUTATE on that slice's instance. A copy whose edit did not apply, or a test that stops before its
 # verdict, fails the probe.
 MUTANT_PROBE_BUILD ?= build/mutants_probe
 MUTANT_HELD_TOP_REF = d9e8fbb
 MUTANT_SOURCE_TESTS = released-cum reorder-floor
-MUTANT_SLICE_TESTS = transmit-pending:0 candidate-quarantine:7
+MUTANT_SLICE_TESTS = transmit-pending:0 candidate-quarantine:7 held-candidate:3
 
 # $(call mutant_applied,TEST,FILE,LINES,TEXT) fails unless the copy's FILE differs from rtl/ in
 # LINES lines and contains TEXT
@@ -723,6 +727,17 @@ mutants-probe:
 	$(call mutant_applied,candidate-quarantine,spray_slice.sv,2,spray_path_update #(.MUTATE(MUTATE)) u_path_update)
 	$(call mutant_applied,candidate-quarantine,spray_path_update.sv,2,spray_update_source #(.MUTATE(MUTATE && source == 2)) u_source)
 	$(call mutant_applied,candidate-quarantine,spray_update_source.sv,2,guard.quarantine[offset[candidate][5:2]] ^ (MUTATE && candidate == 6);)
+	sed -i -e "s/^  spray_path_update u_path_update ($$/  spray_path_update #(.MUTATE(MUTATE)) u_path_update (/" \
+	    $(MUTANT_PROBE_BUILD)/held-candidate/rtl/spray_slice.sv
+	sed -i -e "s/^($$/#(parameter bit MUTATE = 0) (/" \
+	    -e "s/spray_update_source u_source (/spray_update_source #(.MUTATE(MUTATE \&\& source == 0)) u_source (/" \
+	    $(MUTANT_PROBE_BUILD)/held-candidate/rtl/spray_path_update.sv
+	sed -i -e "s/^($$/#(parameter bit MUTATE = 0) (/" \
+	    -e "s/assign held\[candidate\] = match != '0;/assign held[candidate] = (match ^ PATHS'(MUTATE \&\& candidate == 1)) != '0;/" \
+	    $(MUTANT_PROBE_BUILD)/held-candidate/rtl/spray_update_source.sv
+	$(call mutant_applied,held-candidate,spray_slice.sv,2,spray_path_update #(.MUTATE(MUTATE)) u_path_update)
+	$(call mutant_applied,held-candidate,spray_path_update.sv,2,spray_update_source #(.MUTATE(MUTATE && source == 0)) u_source)
+	$(call mutant_applied,held-candidate,spray_update_source.sv,2,(match ^ PATHS'(MUTATE && candidate == 1)) != '0;)
 	for test in $(MUTANT_SOURCE_TESTS); do \
 	    mkdir -p $(MUTANT_PROBE_BUILD)/$$test; \
 	    cp -r rtl $(MUTANT_PROBE_BUILD)/$$test/rtl; \
