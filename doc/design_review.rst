@@ -707,3 +707,52 @@ most twelve runs, so ``rows`` takes the place of random seed 2 in the
 design's bench, and random seed 2 and the other three run as an extra
 bench of every sign-off configuration, which counts for coverage and
 mutants but not at a release (*Verification*, section "Runs").
+
+Review of release 1.8
+---------------------
+
+One fault of release 1.7 shows at the ports of ``spray_top``, with the
+cause of the two before it. The reroute guard took a count of 0 to mean
+that no retransmission would repeat the drained path's offset, and
+quarantined the old group only when the flow's ``doubt`` said otherwise.
+The usage rules let a retransmission follow its original's
+acknowledgment, so the guard could release an offset unguarded. The
+directed test fails on release 1.7's RTL, commit d9e8fbb (*Verification*,
+section "Directed fault tests"), and the fix is part of *Multipath spray
+controller: specification*, section "Reroute guard".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The scan requests packet X of path ``a`` as a hole, and X's
+       original then arrives after all and is acknowledged with a mark.
+       The mark drains ``a``, whose count falls to 0, and ``a`` is
+       rerouted with ``doubt`` clear, so its old offset is released
+       unguarded. Another path ``b`` is rerouted to that offset, and X's
+       retransmission, the answer to the hole request, avoids ``a``,
+       takes ``b`` and leaves with X's entropy (b7c0 in the directed
+       test). A timer retransmission that crosses its original's
+       acknowledgment meets the same case.
+     - major
+     - Every reroute quarantines the group of the offset that it leaves,
+       so ``doubt`` and the terms that raised it are removed and bit 40
+       of the flow-state word is reserved. The argument of "Why the
+       offsets stay apart" now rests on usage rules 1, 2, 4 and 5 and an
+       unchanged ``entropy_base`` alone.
+     - ``make fault-late-original``; the locked bench's entropy check in
+       every run
+
+A flow now fills its quarantine after at least ten reroutes within
+2,048 PSNs at 6 paths, and then reroutes in place until the mask is
+cleared. Throughput does not depend on the offsets, and the locked
+workload still runs at 3.998 events a cycle. The locked bench's run
+``paths`` now expects flow-wide congestion from four risen paths only
+while four is more than half of ``PATHS``, and the whole locked bench
+passes on copies of the RTL at ``PATHS`` 8 and 10.

@@ -613,8 +613,8 @@ In the slice the groups cover the standard-cell area between the macro
 columns and along the south edge, and stand closer around the update
 stage, the path updater and the scanner. At the top they stand in the
 spine, closer around the register block and the return merge. No logic
-cell is more than 17.2 um from a group in the slice or 32.2 um at the
-top, and no cell of those units more than 15.0 um or 23.6 um (run 17,
+cell is more than 16.6 um from a group in the slice or 31.6 um at the
+top, and no cell of those units more than 14.8 um or 23.1 um (run 18,
 ``reports/spares.txt`` of each level's build).
 
 ==============================  ==========================================
@@ -743,8 +743,8 @@ an idle controller is valid 12 cycles after its acknowledgment is
 accepted (12 ns at 1 GHz, 14.1 ns at 850 MHz), and it has no limit of its
 own. With every request port offered on every cycle, each request's flow
 drawn at random from all flows, and every result port ready, the RTL of
-release 1.7 sustains 3.998 events a cycle against the target of 3.6, on
-the locked bench's run workload at both grades (run 17). Release 1.5's
+release 1.8 sustains 3.998 events a cycle against the target of 3.6, on
+the locked bench's run workload at both grades (run 18). Release 1.5's
 RTL, whose east merge holds one FIFO for both ports of a lane, sustains
 3.514 events a cycle on that workload (*Design review*, section "Review
 of release 1.6"). These counts are in cycles, so they hold in both
@@ -1040,7 +1040,7 @@ Shift cycles a pattern              6,816            4,133            4,137     
 Not checked
 -----------
 
-The sign-off and the checks leave these open for release 1.7. Each item
+The sign-off and the checks leave these open for release 1.8. Each item
 that gives a figure names its run.
 
 * The flow closes only the 1 GHz constraints. The 850 MHz grade is
@@ -1049,14 +1049,12 @@ that gives a figure names its run.
   of the M4 and M6 tracks, which leaves room at the busiest cross-section
   for about 100 wires of the spine's own logic under the 50% that ``make
   spine-tracks`` allows for all wires there. The router spreads into the
-  tracks that it finds, so the margin is thin: the busiest cross-section
-  uses 1,157 of 2,370 tracks (48.8%, run 17).
-* The package sets ``PATHS`` to 6. At 10, on a copy of the RTL, the
-  directed tests ``fault-trim-route`` and ``fault-full-quarantine``,
-  random seeds 1 to 24 and runs ``cases``, ``flows`` and ``rows`` pass,
-  but run ``paths`` of the locked bench
-  fails at a check that counts four risen paths as more than half, an
-  assumption of six paths in the bench. No run builds with 8
+  tracks that it finds, so the margin moves from layout to layout: the
+  busiest cross-section uses 1,068 of 2,370 tracks (45.1%) in run 18
+  and 1,157 (48.8%) in run 17.
+* The package sets ``PATHS`` to 6. At 8 and 10, on copies of the RTL,
+  the whole locked bench passes at both periods, and the directed tests
+  of the reroute guard pass at 10, but no layout is built at either
   (*Verification*, section "Not covered").
 * The drc runs the kit deck on a fifth of the windows in each draw. Run 13
   ran the release's draw and two further seeds, all clean, which cover 543
@@ -1087,9 +1085,9 @@ that gives a figure names its run.
   events of one flow in a row.
 * The cursor and limit rules rely on usage rule 4 (PSNs within 2,048 of
   the floor). The reroute guard keeps a retransmission off its
-  original's entropy only under the conditions of *Multipath spray
-  controller: specification*, section "Why the offsets stay apart",
-  which include usage rules 1, 2, 4 and 5.
+  original's entropy under usage rules 1, 2, 4 and 5 while
+  ``entropy_base`` does not change (*Multipath spray controller:
+  specification*, section "Why the offsets stay apart").
 * The cell count is about 1.35 times the estimate of the plan as placed
   (run 13), and the locked ``cells`` limits (48,000 slice, 32,000 top)
   are twice the estimates of the requirements. Nothing fails on them.

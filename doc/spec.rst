@@ -244,7 +244,7 @@ issues in 0.44 of the cycles while its queue head is valid in 0.44 to
 0.70 of them, so gating on the issue decision saves more than gating on
 the head. That average lies below the sustained rate of the block,
 3.998 events a cycle on the locked bench's run workload at both grades
-(run 17), with every request port offered on every cycle, each request's
+(run 18), with every request port offered on every cycle, each request's
 flow drawn at random from all flows, and every result port ready. The
 retransmission scan
 works from the write-back register and reads no register file, and the
@@ -1034,15 +1034,16 @@ in the slice (cells ``u_selector.update_*``, ``u_path_update.*`` and
 ``u_scanner.*``), and at the top the register block on both clock sides
 and the return merge (``u_registers.*``, ``u_register_port.*``,
 ``u_register_access.*``, ``g_column*.u_column_merge.*`` and
-``u_east_merge.*``). Groups left over go where the rows are farthest from
-one. Each group then takes the nearest free run of sites and is placed
-``LOCKED``.
+``u_east_merge.*``). A focus cell that the first placement leaves over a
+block or off the rows counts in the nearest row bin, where legalisation
+takes it. Groups left over go where the rows are farthest from one. Each
+group then takes the nearest free run of sites and is placed ``LOCKED``.
 
 The reach is measured again at the finish, from each logic cell's centre
 to the outline of the nearest group. The focus units are met on the first
 placement by the bins of the units' cells. At the finish, after the
-timing-driven placement and the repairs, their farthest cells lie 0.5 um
-(slice) and 6.1 um (top) beyond the reach planned for them, within the
+timing-driven placement and the repairs, their farthest cells lie 0.3 um
+(slice) and 6.9 um (top) beyond the reach planned for them, within the
 focus limits of 17 and 24 um that the finish holds. At the top the
 timing-driven placement moves them out most (``reports/spares.txt``
 traces each cell's distance after every stage).
@@ -1052,17 +1053,17 @@ Figure                                Slice           Top
 ====================================  ==============  ==============
 Groups                                33              36
 Spare cells, ties included            363             396
-Share of the level's logic cells      1.03%           1.25%
-Planned reach, all rows               17.4 um         31.5 um
-Farthest logic cell, at the finish    17.2 um         32.2 um
+Share of the level's logic cells      1.02%           1.23%
+Planned reach, all rows               17.4 um         29.2 um
+Farthest logic cell, at the finish    16.6 um         31.6 um
 Limit                                 20 um           40 um
-Planned reach, focus units            14.5 um         17.5 um
-Farthest focus cell, at the finish    15.0 um         23.6 um
+Planned reach, focus units            14.5 um         16.2 um
+Farthest focus cell, at the finish    14.8 um         23.1 um
 Limit, focus units                    17 um           24 um
 ====================================  ==============  ==============
 
 The figures are those of the placement log and ``reports/spares.txt`` in
-the build of release 1.7 (run 17), and the spares count in the cell
+the build of release 1.8 (run 18), and the spares count in the cell
 figures and the utilisation of every stage.
 
 Timing closes at both levels. The placement around the locked groups
@@ -1195,9 +1196,9 @@ busiest cross-section, the spine's own logic included, must stay on half
 of the M4 and M6 tracks, and the own logic adds about 100 wires there, so
 the long wires are given 40% of the tracks. Then 14.6 wires fit in a
 micron of spine height, the spine needs 63.5 um, and it is 65.07 um after
-snapping to the row grid. In run 17 the busiest cross-section uses 1,157
-of its 2,370 tracks (48.8%). The channels between slices are 10.31 um,
-and the die is 373.2 by 406.1 um (151,569 um2, run 17).
+snapping to the row grid. In run 18 the busiest cross-section uses 1,068
+of its 2,370 tracks (45.1%). The channels between slices are 10.48 um,
+and the die is 373.2 by 406.1 um (151,569 um2, run 18).
 
 Latency. A transmit request on an idle controller is decided in 9
 cycles, against the limit of 12 (table above), which leaves three cycles

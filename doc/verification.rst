@@ -353,25 +353,26 @@ weight and in-flight count of every path.
 The bench also runs in the four-state simulator, where it checks as well
 that no valid or ready output is unknown after the reset has acted. The
 sign-off's bench is built without assertions, and the RTL's assertions
-run on the four-state simulator. At commit 0778dc3 all sixteen runs pass there with
-assertions, and so do random seeds 1 to 24.
+run on the four-state simulator. At commit 96ccba6 all sixteen runs pass
+there with assertions at both periods, and so do random seeds 1 to 24.
 
 Directed fault tests
 --------------------
 
-Seven faults show at the ports of ``spray_top``, five in release 1.5's
-RTL and two in release 1.6's (*Design review*, sections "Review of
-release 1.6" and "Review of release 1.7"). Each has a directed test of
+Eight faults show at the ports of ``spray_top``, five in release 1.5's
+RTL, two in release 1.6's and one in release 1.7's (*Design review*,
+sections "Review of release 1.6", "Review of release 1.7" and "Review of
+release 1.8"). Each has a directed test of
 its own in ``tests/faults``, built on a shared harness that drives
 ``spray_top`` on the bench's clocks and records the ports. The tests run
 in the four-state simulator with ``clk`` at 1.176 ns, one thread each.
-``make fault-NAME`` runs one test and ``make faults`` runs all seven. Each
+``make fault-NAME`` runs one test and ``make faults`` runs all eight. Each
 prints a PASS or FAIL line, and a test passes only when its simulation
-prints its own PASS verdict. The two tests of release 1.6's faults follow
-the LFSR from the seed and the reroute rules of the specification, and
-fail with an error of their own when the case is not reached, for
-example when the retransmission does not take the rerouted path. They
-also pass with ``PATHS`` at 10, on a copy of the RTL.
+prints its own PASS verdict. The three tests of release 1.6's and 1.7's
+faults follow the LFSR from the seed and the reroute rules of the
+specification, and fail with an error of their own when the case is not
+reached, for example when the retransmission does not take the rerouted
+path. They also pass with ``PATHS`` at 10, on a copy of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -439,8 +440,8 @@ also pass with ``PATHS`` at 10, on a copy of the RTL.
        than X's original, and a new packet on ``a`` shows the offset of
        its reroute by the trim.
    * - ``fault-full-quarantine``
-     - Flow 613 with 13 packets as above. A retransmission on ``a`` sets
-       the flow's ``doubt``, and the original's marked acknowledgment
+     - Flow 613 with 13 packets as above. A packet Y of ``a`` is
+       retransmitted, and its original's marked acknowledgment then
        reroutes ``a`` while X is still out. One packet and a marked
        acknowledgment at a time then reroute paths until every group of
        offsets is quarantined or held (17 reroutes at 6 paths). With a
@@ -451,11 +452,27 @@ also pass with ``PATHS`` at 10, on a copy of the RTL.
      - The retransmission, which takes ``b``, leaves with another entropy
        than X's original. Every new packet shows the offset that the
        test's own copy of the reroute rules gives its path.
+   * - ``fault-late-original``
+     - Flow 735 from PSN 0x410CA0 with 13 packets, ``reorder_threshold``
+       0, and the weights of ``fault-trim-route``. X, the open's packet,
+       takes path ``a``. Every packet of ``a`` but X, and of a second path
+       ``b`` but Z, is acknowledged clean, and the first of these
+       acknowledgments requests X as a hole. X's original then arrives
+       after all and is acknowledged with a mark, which drains and
+       reroutes ``a`` with nothing trimmed and no retransmission yet. Z
+       is acknowledged with a mark on an edge whose first LFSR candidate
+       that no path holds is X's old offset, which reroutes ``b``, and X
+       is retransmitted for its hole request, avoiding ``a``.
+     - Exactly one retransmit request for X, with reason ``hole``. The
+       retransmission, which takes ``b``, leaves with another entropy
+       than X's original, and a new packet on ``a`` shows the offset of
+       its reroute by X's acknowledgment.
 
 ``make faults-probe`` runs each test on the RTL of the release with its
 fault, taken with ``git archive``: the first five on release 1.5 (commit
-476ea5f) and the last two on release 1.6 (commit 3b9a78b). It passes only
-when all seven fail there. Results at commit 0778dc3:
+476ea5f), the next two on release 1.6 (commit 3b9a78b) and the last on
+release 1.7 (commit d9e8fbb). It passes only when all eight fail there.
+Results at commit 96ccba6:
 
 .. list-table::
    :header-rows: 1
@@ -463,7 +480,7 @@ when all seven fail there. Results at commit 0778dc3:
 
    * - Target
      - RTL with the fault
-     - 0778dc3
+     - 96ccba6
    * - ``fault-read-reset``
      - Fails on 476ea5f with 52 edges of ``reg_ack`` high and
        ``reg_rdata`` 0, in 46 of 64 reads, all with the fall after the
@@ -495,11 +512,18 @@ when all seven fail there. Results at commit 0778dc3:
      - Fails on 3b9a78b. The last fallback gives ``b`` the quarantined
        offset 0, and X leaves on ``b`` with its original's entropy 9940.
      - Passes. ``b`` keeps its offset 1, and X leaves with entropy 9941.
+   * - ``fault-late-original``
+     - Fails on d9e8fbb. X's acknowledgment reroutes ``a`` from offset 0
+       to 45 with ``doubt`` clear, ``b`` then takes offset 0, and X leaves
+       on ``b`` with its original's entropy b7c0.
+     - Passes. ``b`` takes offset 32, since the reroute by X's
+       acknowledgment quarantined the group of offset 0, and X leaves
+       with entropy b7e0.
    * - ``make faults-probe``
-     - Passes, since all seven fail
+     - Passes, since all eight fail
      - Not applicable
 
-``make faults`` took about 17 s. The figures of ``fault-spread-rate`` come
+``make faults`` took about 17 s at commit 96ccba6. The figures of ``fault-spread-rate`` come
 from its own workload and are not the bench's throughput figure, which is
 that of run ``workload``.
 
@@ -916,11 +940,10 @@ Not covered
   hand), shifts only on the netlists, not on the RTL, and never captures
   with ``scan_en`` at 0 between shifts.
 * ``PATHS`` other than the package value (6). The model and the bench
-  follow the package. At 10, on a copy of the RTL in the four-state
-  simulator, random seeds 1 to 24 and runs ``cases``, ``flows`` and
-  ``rows`` pass, and run ``paths`` fails at a check that counts four
-  risen paths as more than half, an assumption of six paths in the bench.
-  No run builds with 8.
+  follow the package. At 8 and 10, on copies of the RTL at commit
+  96ccba6, all sixteen runs pass at both periods in the sign-off's
+  two-state build, and the three directed tests of the reroute guard pass
+  at 10. No layout is built at either.
 * The rotating tie-break outside runs of opens. The model leaves those
   ties free and does not follow the pointer.
 * A rerouted offset while generated traffic runs or within 100 cycles of
@@ -942,16 +965,14 @@ Mutants
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 in
 control logic at each level, with its fixed default seed, so the draws
-follow the RTL and the grade. On release 1.7 (run 17) the design's bench
-catches 26 of 30 and 16 of 20 at the slice at 1 GHz, 28 and 16 at
-850 MHz, and 26 of 30 and 20 of 20 at the top at both grades. Of the
-survivors, slice 104 and 106 are caught by the extra bench's
-``stale_far`` and ``reset_unopened``. The guard's survivors slice 13 and
-21 and top 28 are caught by the directed fault tests, and top 29 at
-850 MHz (a path's match of candidate 1 inverted) by
-``fault-full-quarantine`` and ``mutant-held-top``, each run on a copy of
-the RTL with the mutant in every instance. Two more tests answer top
-survivors:
+follow the RTL and the grade. A mutant acts in one instance. On release
+1.8 (run 18) the design's bench catches 27 of 30 and 16 of 20 at the
+slice at 1 GHz, 29 and 16 at 850 MHz, and 27 of 30 and 20 of 20 at the
+top at both grades. Of the survivors, slice 104 and 106 are caught by the
+extra bench's ``stale_far`` and ``reset_unopened``, and slice 8, 90 and
+108 (release 1.0's three) and top 17 are argued below. Five tests of the
+project's own answer the others, and one answers a survivor of release
+1.7's draw:
 
 .. list-table::
    :header-rows: 1
@@ -959,24 +980,61 @@ survivors:
 
    * - Mutant
      - Test
-   * - ``held_at_top`` stuck at 0 in the path updater, so a count held
-       at 63 raises no ``doubt``
+   * - Slice 20: in the write-back source (``g_source[2]``), the
+       quarantine release from ``cum_psn`` with its bit 5 and 4 term
+       inverted
+     - ``make mutant-released-cum``: after a reroute quarantines group 0,
+       two clean acknowledgments of the flow are taken on one edge, the
+       second reading the write-back register with ``cum_psn`` 9 units
+       below the base. The mutant clears the mask, a later reroute takes
+       offset 0 and a retransmission leaves with its original's entropy.
+   * - Slice 25: in the write-back source, bit 1 of the reorder point
+       stuck at 1 in its distance from the old floor
+     - ``make mutant-reorder-floor``: an acknowledgment with ``cum_psn``
+       below the floor, right behind another of its flow, with its
+       reorder point one below the limit. The mutant moves the limit back
+       and the hole at 1008 is never requested.
+   * - Top 19: stage 1 of ``transmit_pending`` inverted at issue in slice
+       0, so the slice reserves one decision too few
+     - ``make mutant-transmit-pending``: both decision ports stall for
+       300 cycles while both transmit ports push 48 packets of flow 264.
+       Every PSN must get exactly one decision, in order on its port.
+       The mutant overflows the decision FIFO and 16 of 48 decisions
+       leave.
+   * - Top 28: candidate 6's quarantine test inverted in slice 7's
+       write-back source
+     - ``make mutant-candidate-quarantine``: a clean acknowledgment and the
+       marked one that drains path ``b`` are taken on one edge, so that
+       ``b``'s reroute reads the write-back register on an edge whose
+       first free candidate is 6. The mutant takes offset 48 instead of
+       32.
+   * - Top 29 (850 MHz): path 0's match of candidate 1 inverted in slice
+       3's held-register source
+     - ``make mutant-held-candidate``: path ``b`` of flow 627 is rerouted
+       by a lone marked acknowledgment, which reads the held register,
+       on an edge whose candidates 0 and 1 are held by paths 1 and 0 and
+       candidate 2 is offset 32. The mutant takes offset 0, which path 0
+       holds, and a new packet on ``b`` shows entropy 9cc0 instead of
+       9ce0.
+   * - Release 1.7's ``held_at_top`` stuck at 0, so a count held at 63
+       raised no ``doubt``. The signal left the RTL with release 1.8.
      - ``make mutant-held-top``: 66 packets on one path hold its count
        at 63, and after the path is rerouted with three of them still
        out, another path is rerouted on an edge whose first free
        candidate is the old offset. The retransmission of one of the
-       three must not leave with its original's entropy.
-   * - Stage 1 of ``transmit_pending`` inverted at issue, so the slice
-       reserves one decision too few
-     - ``make mutant-transmit-pending``: both decision ports stall for
-       300 cycles while both transmit ports push 48 packets of one flow.
-       Every PSN must get exactly one decision, in order on its port.
-       The mutant overflows the decision FIFO and loses 32.
+       three must not leave with its original's entropy. It still runs
+       on the current RTL as a port-level check.
 
-``make mutants-probe`` applies both mutants to copies of the RTL and
-passes only when each test prints its own FAIL there. The remaining top
-survivor, an inverted clock at a FIFO entry's gate, is argued below.
-Neither the extra bench nor the project's own tests count at a release.
+``make mutants-probe`` applies the ``held_at_top`` mutant to release
+1.7's RTL (commit d9e8fbb) and each other one to a copy of the current
+RTL. A mutant that acts in one instance gets a parameter in the copy,
+passed down the hierarchy and set on that instance alone, so the copy
+holds exactly the sign-off's mutant. The probe passes only when each test
+prints its own FAIL on its copy. No directed fault test failed on the
+single-instance copies of slice 20 and 25 and top 28 and 29, while slice 20 in
+every instance fails ``fault-retx-route`` and ``fault-full-quarantine``,
+so the tests above were added for them. Neither the extra bench nor the
+project's own tests count at a release.
 
 Earlier releases drew other mutants. On release 1.2 (run 10) the bench catches 28 of 30 and 17
 of 20 at the slice, and 27 of 30 and 18 of 20 at the top. Four survivors

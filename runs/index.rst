@@ -71,6 +71,11 @@ Run  What                            Stage reached   Setup WNS  TNS   Hold WNS  
 17   Slice, release 1.7, 850 MHz     SIGNOFF PASS    +58.6      0     +9.4                0    5,572 um2
 17   Top, release 1.7, 850 MHz       SIGNOFF PASS    +203.0     0     +6.6      0         0    6,094 um2
 17   Top, release 1.7, 1 GHz         SIGNOFF PASS    +115.0     0     +6.6      0         0    6,094 um2
+18   Top, spares off the row bins    placement                                                 not kept
+18   Slice, release 1.8, 1 GHz       SIGNOFF PASS    +39.3      0     +9.6                0    5,574 um2
+18   Slice, release 1.8, 850 MHz     SIGNOFF PASS    +66.4      0     +9.6                0    5,574 um2
+18   Top, release 1.8, 1 GHz         SIGNOFF PASS    +124.0     0     +7.3      0         0    6,139 um2
+18   Top, release 1.8, 850 MHz       SIGNOFF PASS    +219.4     0     +7.3      0         0    6,139 um2
 ===  ==============================  ==============  =========  ====  ========  ========  ===  ==============
 
 Run 06's first two rows are the tries that its record describes: the
@@ -141,3 +146,5 @@ follow from it, and the 850 MHz configurations whole with the release bars.
 Run 16 is release 1.6: the five RTL mends in a new layout (aaede7e RTL, af3185f flow), the slice signed off at 1 GHz, the top failing mutants at 25 of 30 (``runs/16_release_1_6.rst``).
 
 Run 17 is release 1.7: the reroute guard's two open cases mended, the spine resized and the top's spares regrouped, in a new layout (0778dc3 RTL, 3c021b8 flow), with every level signed off at both grades (``runs/17_release_1_7.rst``). Its second top row is the 1 GHz release run with run 16's pending mutant row still in place, which failed ``mutants`` on that row alone.
+
+Run 18 is release 1.8: the reroute guard quarantines at every reroute, in a new layout (96ccba6 RTL, 2e80a05 flow), with every level signed off at both grades (``runs/18_release_1_8.rst``). Its first row is the top's placement before the spare planner counted focus cells off the row bins, which stopped at the spare check with one cell 24.3 um from a group.
