@@ -159,7 +159,10 @@ this release does not make.
 CI
 --
 
-@@CI@@
+A clean clone of eb0dc7f passed ``bash .ci/run`` (machine environment,
+empty HOME) in 864 s on an idle machine, the top's function lane taking
+802 s and the slice's function run 611 s. The fault part ran the eight
+fault tests and the six mutant tests in 19 s.
 
 Not run
 -------

@@ -270,12 +270,12 @@ Both grades judge one RTL and the bench counts cycles, so coverage and
 mutants run at 1 GHz alone. Each part writes its log to `build/ci/logs/`
 and prints one line with its verdict and time.
 
-A clean clone of 14340d8 passed `bash .ci/run` with the machine's
-environment and an empty HOME in 830 s (13.8 minutes) on an otherwise
-idle machine (run 17). The top's function lane took the whole 830 s; the
-slice placement took 54 s, its checks 91 s, the early sign-offs 170 s
-(slice) and 127 s (top), the slice's function run 491 s, the 850 MHz
-benches 69 s and 81 s, and the fault and mutant tests 16 s.
+A clean clone of eb0dc7f passed `bash .ci/run` with the machine's
+environment and an empty HOME in 864 s (14.4 minutes) on an otherwise
+idle machine (run 18). The top's function lane took 802 s; the slice
+placement took 44 s, its checks 81 s, the early sign-offs 162 s (slice)
+and 128 s (top), the slice's function run 611 s, the 850 MHz benches
+57 s (top) and 76 s (slice), and the fault and mutant tests 19 s.
 
 ## Tools
 
