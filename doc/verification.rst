@@ -353,7 +353,7 @@ weight and in-flight count of every path.
 The bench also runs in the four-state simulator, where it checks as well
 that no valid or ready output is unknown after the reset has acted. The
 sign-off's bench is built without assertions, and the RTL's assertions
-run on the four-state simulator. At commit 96ccba6 all sixteen runs pass
+run on the four-state simulator. At commit 9eebc60 all sixteen runs pass
 there with assertions at both periods, and so do random seeds 1 to 24.
 
 Directed fault tests
@@ -472,7 +472,7 @@ path. They also pass with ``PATHS`` at 10, on a copy of the RTL.
 fault, taken with ``git archive``: the first five on release 1.5 (commit
 476ea5f), the next two on release 1.6 (commit 3b9a78b) and the last on
 release 1.7 (commit d9e8fbb). It passes only when all eight fail there.
-Results at commit 96ccba6:
+Results at commit 9eebc60:
 
 .. list-table::
    :header-rows: 1
@@ -480,7 +480,7 @@ Results at commit 96ccba6:
 
    * - Target
      - RTL with the fault
-     - 96ccba6
+     - 9eebc60
    * - ``fault-read-reset``
      - Fails on 476ea5f with 52 edges of ``reg_ack`` high and
        ``reg_rdata`` 0, in 46 of 64 reads, all with the fall after the
@@ -523,7 +523,7 @@ Results at commit 96ccba6:
      - Passes, since all eight fail
      - Not applicable
 
-``make faults`` took about 17 s at commit 96ccba6. The figures of ``fault-spread-rate`` come
+``make faults`` took about 17 s at commit 9eebc60. The figures of ``fault-spread-rate`` come
 from its own workload and are not the bench's throughput figure, which is
 that of run ``workload``.
 
@@ -941,7 +941,7 @@ Not covered
   with ``scan_en`` at 0 between shifts.
 * ``PATHS`` other than the package value (6). The model and the bench
   follow the package. At 8 and 10, on copies of the RTL at commit
-  96ccba6, all sixteen runs pass at both periods in the sign-off's
+  9eebc60, all sixteen runs pass at both periods in the sign-off's
   two-state build, and the three directed tests of the reroute guard pass
   at 10. No layout is built at either.
 * The rotating tie-break outside runs of opens. The model leaves those

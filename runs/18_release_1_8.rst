@@ -13,7 +13,7 @@ was the guard's premise that a count of 0 means no retransmission of
 the path's packets is still to come. The usage rules let a retransmission
 follow its original's acknowledgment, so that premise does not hold.
 
-The fix (96ccba6) quarantines the group of the released offset at every
+The fix (9eebc60) quarantines the group of the released offset at every
 reroute, with or without ``doubt``. ``doubt``, the lowered and held-at-63
 terms that raised it and its write of the flow state were removed, and
 bit 40 of the flow-state word is reserved. The directed test

@@ -147,4 +147,4 @@ Run 16 is release 1.6: the five RTL mends in a new layout (aaede7e RTL, af3185f 
 
 Run 17 is release 1.7: the reroute guard's two open cases mended, the spine resized and the top's spares regrouped, in a new layout (0778dc3 RTL, 3c021b8 flow), with every level signed off at both grades (``runs/17_release_1_7.rst``). Its second top row is the 1 GHz release run with run 16's pending mutant row still in place, which failed ``mutants`` on that row alone.
 
-Run 18 is release 1.8: the reroute guard quarantines at every reroute, in a new layout (96ccba6 RTL, 2e80a05 flow), with every level signed off at both grades (``runs/18_release_1_8.rst``). Its first row is the top's placement before the spare planner counted focus cells off the row bins, which stopped at the spare check with one cell 24.3 um from a group.
+Run 18 is release 1.8: the reroute guard quarantines at every reroute, in a new layout (9eebc60 RTL, 2e80a05 flow), with every level signed off at both grades (``runs/18_release_1_8.rst``). Its first row is the top's placement before the spare planner counted focus cells off the row bins, which stopped at the spare check with one cell 24.3 um from a group.

@@ -79,7 +79,7 @@ layout run, since the slice's update stage changed, and needs no ECO.
 
 Release 1.8 at both grades beside release 1.7 (run 17). Sign-off figures
 come from run 18's sign-off runs on the layouts of commit 2e80a05 (RTL of
-96ccba6); flat figures (both levels with extracted parasitics, all eight
+9eebc60); flat figures (both levels with extracted parasitics, all eight
 slices in place) from `make flat-timing` on the same layouts.
 
 | Target | Limit | 1.7 at 1 GHz (run 17) | 1.8 at 1 GHz | 1.8 at 850 MHz |
@@ -201,7 +201,7 @@ The RTL of release 1.0 was frozen at commit 6b1596a. After it, an RTL
 change needs a reason from a report, a review or a failing test, written
 in its commit message, and is reviewed against the plan
 (`doc/design_review.rst`). Release 1.8 changes the RTL for the fault
-above (96ccba6), reviewed in "Review of release 1.8".
+above (9eebc60), reviewed in "Review of release 1.8".
 
 ## Building
 
