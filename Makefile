@@ -46,7 +46,7 @@ $(SLICE_BUILD)/synth.v: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl
 	mkdir -p $(SLICE_BUILD)
 	$(call synthesize,spray_slice,$(SLICE_BUILD),$(SLICE_SDC),$(SLICE_RTL),,$(SLICE_BUILD)/stages)
 
-$(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/synth.v flow/slice/floorplan.tcl flow/slice/scan.tcl $(SLICE_FLOW) $(SLICE_SDC) $(PACKAGE)
+$(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/synth.v flow/slice/floorplan.tcl flow/slice/scan.tcl flow/grid_pads.tcl $(SLICE_FLOW) $(SLICE_SDC) $(PACKAGE)
 	mkdir -p $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports
 	$(call place_and_route,flow/slice/floorplan.tcl,$(SLICE_BUILD)/logs/floorplan.log)
 
@@ -123,7 +123,7 @@ route-top: $(TOP_BUILD)/route.odb
 eco-top: $(TOP_BUILD)/eco.odb
 finish-top: $(TOP_BUILD)/final.gds
 
-$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v flow/top/floorplan.tcl flow/top/pdn.tcl flow/slice/scan.tcl $(TOP_FLOW) $(TOP_SDC) $(SLICE_VIEW_FILES)
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v flow/top/floorplan.tcl flow/top/pdn.tcl flow/slice/scan.tcl flow/grid_pads.tcl $(TOP_FLOW) $(TOP_SDC) $(SLICE_VIEW_FILES)
 	mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	$(call place_and_route,flow/top/floorplan.tcl,$(TOP_BUILD)/logs/floorplan.log)
 

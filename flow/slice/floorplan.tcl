@@ -3,6 +3,7 @@
 source flow/slice/settings.tcl
 source flow/slice/load.tcl
 source flow/slice/scan.tcl
+source flow/grid_pads.tcl
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEF)] { read_lef $lef }
@@ -176,6 +177,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 define_pdn_grid -name macros -macro -cells $macro_master -halo $macro_halo
 add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
+puts "Grid pad obstructions: [clear_grid_pad_ends $grid_pad_layers $grid_pad_spacing $grid_pad_short_edge]"
 
 # The rails end on the die edge, where the grid also pins them; only the M6 straps are to be pins.
 set supply_layer [[$db getTech] findLayer M6]

@@ -57,6 +57,10 @@ set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 5.4
 set m6_offset 0.513
+# The grid's M3 via pads: the spacing that the rules give their short edges (flow/grid_pads.tcl)
+set grid_pad_layers {M3}
+set grid_pad_spacing 0.025
+set grid_pad_short_edge 0.036
 
 # Scan
 set scan_chains 2

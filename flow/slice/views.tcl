@@ -48,9 +48,11 @@ proc rect_minus {a b} {
 
 if {$corner eq "slow"} {
     # Abstract
-    # Layers up to M5 are closed beyond 1 um from the edge. Obstructions keep inside the outline
-    # and a spacing clear of every pin, so that the top's wires reach the pins without touching
-    # them. The M6 straps stay bare pins, since the top's supply vias land on them.
+    # Layers up to M5 are closed beyond 1 um from the edge. Obstructions keep a spacing clear of
+    # every pin, so that the top's wires reach the pins without touching them. They reach past the
+    # outline where the layout's metal does (the rails on the row edges and the grid's vias on
+    # them), so that the top's wires keep their spacing from that metal too. The M6 straps stay
+    # bare pins, since the top's supply vias land on them.
     write_abstract_lef -edge_detail $abstract_edge $views/spray_slice.lef
     set file [open $views/spray_slice.lef]
     set lines [split [read $file] \n]
@@ -106,8 +108,7 @@ if {$corner eq "slow"} {
         }
         if {$in_obstruction && [regexp $rect_pattern $line -> indent x1 y1 x2 y2]} {
             if {$layer in $abstract_open_layers} continue
-            lassign $outline left bottom right top
-            set pieces [list [list [expr {max($x1, $left)}] [expr {max($y1, $bottom)}] [expr {min($x2, $right)}] [expr {min($y2, $top)}]]]
+            set pieces [list [list $x1 $y1 $x2 $y2]]
             if {[dict exists $holes $layer]} {
                 foreach hole [dict get $holes $layer] {
                     set pieces [concat {*}[lmap piece $pieces { rect_minus $piece $hole }]]

@@ -3,6 +3,7 @@
 source flow/top/settings.tcl
 source flow/top/load.tcl
 source flow/slice/scan.tcl
+source flow/grid_pads.tcl
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEF) $slice_lef] { read_lef $lef }

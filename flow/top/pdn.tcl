@@ -30,3 +30,4 @@ define_pdn_grid -name slices -macro -cells $slice_master -halo $spine_halo
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $m67_cut_pitch
 
 pdngen
+puts "Grid pad obstructions: [clear_grid_pad_ends $grid_pad_layers $grid_pad_spacing $grid_pad_short_edge]"

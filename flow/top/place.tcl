@@ -25,10 +25,6 @@ unset_case_analysis [get_ports $scan_enable]
 global_placement -density $place_density
 puts "Scan chains: [scan_stitch]"
 
-# Spare cells
-# Placed once here, on the first placement, and LOCKED from now on
-puts "Spare cells: [spares_insert]"
-
 # Port buffers
 # Every port gets its own buffer, so that a port's load and slew are the buffer's and not those
 # of the flops and gates behind it. They come after the chains, which move the scan outputs and
@@ -44,6 +40,13 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+detailed_placement
+
+# Spare cells
+# Placed once here, on the repaired and legal placement, since the timing-driven placement and the
+# repair move focus cells far from where they stood before; LOCKED from now on. The legalizer then
+# moves the cells that the groups cover.
+puts "Spare cells: [spares_insert]"
 detailed_placement
 global_connect
 check_placement

@@ -70,6 +70,10 @@ set mesh_pitch 6.4
 set mesh_offset 0.8
 set m67_cut_pitch 0.078
 set m89_cut_pitch 0.114
+# The grid's M3 via pads: the spacing that the rules give their short edges (flow/grid_pads.tcl)
+set grid_pad_layers {M3}
+set grid_pad_spacing 0.025
+set grid_pad_short_edge 0.036
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 set bump_pitch 50.0
@@ -110,9 +114,8 @@ set spare_alternate {aoi22 oai22}
 set spare_tie_cell TIELOx1_ASAP7_75t_L
 set spare_groups 36
 set spare_reach 40.0
-# The cones hold about 16,800 cells over half the spine. Timing-driven placement moves rows of the
-# east merge's FIFOs up to 8 um beyond the plan, so 36 groups plan 17.5 um and the finish holds
-# the cones to 24 um.
+# The cones hold about 17,800 cells over half the spine. The groups go in after the placement's
+# repair (flow/top/place.tcl), where 36 groups plan 17.5 um; the finish holds the cones to 24 um.
 set spare_focus_reach 24.0
 set spare_margin 4.0
 set spare_bin 4.0

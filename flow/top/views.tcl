@@ -62,7 +62,8 @@ proc rect_minus {a b} {
 # Abstract
 # Routing layers up to M7 are closed beyond 1 um from the edge. Obstructions keep a spacing clear
 # of every signal pin and an end-of-line reach beyond its inner end, as in the slice's abstract,
-# so that a wire of the level above reaches a pin without touching them. The top's own grid on M8
+# so that a wire of the level above reaches a pin without touching them, and reach past the
+# outline wherever the layout's metal does. The top's own grid on M8
 # and M9 becomes the supply pins, since the level above lands its vias on the mesh anywhere.
 set abstract_edge 1.0
 set abstract_pin_reach 0.048
@@ -141,7 +142,7 @@ foreach line $lines {
     }
     if {$section eq "obstruction" && [regexp $rect_pattern $line -> indent x1 y1 x2 y2]} {
         if {$layer ni $abstract_layers} continue
-        set pieces [list [list [expr {max($x1, $left)}] [expr {max($y1, $bottom)}] [expr {min($x2, $right)}] [expr {min($y2, $top)}]]]
+        set pieces [list [list $x1 $y1 $x2 $y2]]
         if {[dict exists $holes $layer]} {
             foreach hole [dict get $holes $layer] {
                 set pieces [concat {*}[lmap piece $pieces { rect_minus $piece $hole }]]
