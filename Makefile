@@ -201,8 +201,27 @@ spine-tracks:
 slvt-share:
 	$(call open_check,scripts/slvt_share.tcl)
 
+# M1 to M3 spacing on the whole die of both levels at every edge length, which the sign-off's drc
+# leaves out at short edges, and the probe that sees the check fail on a drawn layout
+metal-spacing:
+	mkdir -p $(SLICE_BUILD)/reports $(TOP_BUILD)/reports
+	status=0; \
+	$(call python_check,scripts/metal_spacing.py) $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/reports/metal_spacing.txt \
+	    > $(SLICE_BUILD)/logs/metal_spacing.log 2>&1 & slice=$$!; \
+	$(call python_check,scripts/metal_spacing.py) $(TOP_BUILD)/final.gds $(TOP_BUILD)/reports/metal_spacing.txt \
+	    > $(TOP_BUILD)/logs/metal_spacing.log 2>&1 & top=$$!; \
+	wait $$slice || status=1; wait $$top || status=1; \
+	for level in $(SLICE_BUILD) $(TOP_BUILD); do \
+	    if [ -s $$level/reports/metal_spacing.txt ]; then sed -n '1p;/^rule/,$$p' $$level/reports/metal_spacing.txt; \
+	    else tail -5 $$level/logs/metal_spacing.log; fi; \
+	done; \
+	exit $$status
+
+metal-spacing-probe:
+	$(call python_check,scripts/metal_spacing_probe.py) build/metal_spacing_probe
+
 .PHONY: floorplan-top place-top cts-top route-top eco-top finish-top bump-sources \
-	check-floorplan flat-timing clock-insertion spine-tracks slvt-share path-pictures
+	check-floorplan flat-timing clock-insertion spine-tracks slvt-share path-pictures metal-spacing metal-spacing-probe
 
 # Own checks on the final netlists
 KIT_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
@@ -861,6 +880,7 @@ ci-grade-top:
 
 ci-slice: $(SLICE_BUILD)/place.odb
 	$(MAKE) check-placed-slice
+	$(MAKE) metal-spacing-probe
 	$(MAKE) equiv-slice
 	CHECK_LEVEL=slice CHECK_DEF=$(SLICE_BUILD)/place.def $(call open_check,scripts/check_floorplan.tcl)
 
@@ -1022,7 +1042,7 @@ handoff-files: $(HANDOFF_FINALS) $(HANDOFF_TOP_VIEWS)/spray_top.lef
 # record is renewed by a run of its own. make handoff writes the views from the same build.
 SIGNOFF_SLICE_JOBS = 8
 SIGNOFF_TOP_JOBS = 12
-SIGNOFF_OWN_CHECKS = flat-timing clock-insertion spine-tracks slvt-share scan-flush xcheck shift-traffic
+SIGNOFF_OWN_CHECKS = flat-timing clock-insertion spine-tracks slvt-share metal-spacing scan-flush xcheck shift-traffic
 # On a change's layouts and sources also: the shift-traffic comparison seen to fail on the changed
 # netlists, and the port traces of the patched design and bench against the reference, which differ
 # only in the runs that the change's port_trace.txt lists
