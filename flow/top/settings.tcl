@@ -37,6 +37,8 @@ set edge_margin 4.0
 set spine_halo 0.54
 set spine_layers {M4 M6}
 set spine_share 0.40
+# The share of the spine's M4 and M6 tracks that all wires at a cross-section may take
+set spine_track_limit 0.5
 set tap_distance 25
 
 # Pins
