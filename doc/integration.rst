@@ -39,6 +39,10 @@ same ports, pins and cycle behaviour, 1.1 and 1.0 in larger dies, and
 their figures stand beside 1.3's under Release 1.3 against earlier
 releases.
 
+Release 1.9 (run 19) has release 1.8's RTL and netlists of the same
+synthesis, on new layouts of both levels: the section "Release 1.9
+against release 1.8" lists what the chip team sees change.
+
 What the controller does is in the specification (*Multipath spray
 controller: specification*), and what is seen at its ports is in the
 interface document (*Multipath spray controller: interface*). This note
@@ -74,7 +78,12 @@ so a failing check leaves the package in place.
      - ``spray_top.lef``: the outline, the signal pins on the west, east
        and south edges as placed, obstructions on M1 to M7, and the M8 and
        M9 mesh as ``VDD`` and ``VSS`` pins. ``spray_slice.lef`` for the
-       slice, with its M6 straps as supply pins.
+       slice, with its M6 straps as supply pins. Obstructions reach past
+       the outline where the layout's metal does: the slice's rails and
+       the grid's vias on them stand up to 9 nm (M1, M2), 17 nm (M3),
+       12 nm (M4) and 23 nm (M5) beyond its south and north edges, and
+       the cells' own layers at those row edges up to 22 nm (gate cut).
+       The top's layout stays inside its outline.
      - both
    * - Liberty
      - ``spray_top_slow.lib``, ``_typical.lib``, ``_fast.lib`` for mode
@@ -603,7 +612,7 @@ Spare cells
 
 Both levels carry spare cells for a change of function in the metal
 layers alone: 33 groups in each slice and 36 at the top, 11 cells a
-group, 1.03% and 1.25% of each level's logic cells. A group holds two NAND2, two NOR2,
+group, 1.02% and 1.23% of each level's logic cells. A group holds two NAND2, two NOR2,
 two inverters, an AOI22 or an OAI22, an XOR2, a BUFx6f, one SDFHx1 and
 the TIELOx1 that holds all its inputs low. Every cell is LVT. The
 specification's section on spare cells lists the kinds and what a group
@@ -613,8 +622,8 @@ In the slice the groups cover the standard-cell area between the macro
 columns and along the south edge, and stand closer around the update
 stage, the path updater and the scanner. At the top they stand in the
 spine, closer around the register block and the return merge. No logic
-cell is more than 16.6 um from a group in the slice or 31.6 um at the
-top, and no cell of those units more than 14.8 um or 23.1 um (run 18,
+cell is more than 16.6 um from a group in the slice or 32.4 um at the
+top, and no cell of those units more than 14.8 um or 19.1 um (run 19,
 ``reports/spares.txt`` of each level's build).
 
 ==============================  ==========================================
@@ -943,6 +952,28 @@ level, passed the same checks with ``nets_rerouted = 2``, and with
 still changed where one of the nets lost its released M5 wires (run 10's
 layouts).
 
+Release 1.9 against release 1.8
+-------------------------------
+
+Release 1.9 keeps release 1.8's RTL, ports, pin positions of both levels
+(the ``PINS`` of both DEFs and the pin shapes of both abstracts are the
+same), modes, constraints and budgets. Its layouts are new:
+
+* The slice's abstract carries the metal that reaches past its outline,
+  at its south and north edges (Views and corners, LEF abstract). A
+  level that places the slice must read the obstructions there as it
+  reads those inside.
+* The supply grids of both levels have a routing obstruction over each
+  M3 via pad of their M2-to-M5 stacks, widened by 7 nm across its short
+  sides, so that no wire passes a pad's short side closer than 25 nm
+  (the design rule manual's M3.S.2). These obstructions stand in the
+  DEF and the databases, not in the GDS.
+* The top's spare groups stand in other places, and its global router is
+  given half of the spine's M4 and M6 tracks. The spare names, kinds and
+  counts are release 1.8's.
+
+The timing, power and drop figures of release 1.9 are run 19's (README).
+
 Release 1.5 against release 1.4
 -------------------------------
 
@@ -1040,7 +1071,7 @@ Shift cycles a pattern              6,816            4,133            4,137     
 Not checked
 -----------
 
-The sign-off and the checks leave these open for release 1.8. Each item
+The sign-off and the checks leave these open for release 1.9. Each item
 that gives a figure names its run.
 
 * The flow closes only the 1 GHz constraints. The 850 MHz grade is
@@ -1048,19 +1079,24 @@ that gives a figure names its run.
 * The top floorplan sizes the spine so that its 926 long wires take 40%
   of the M4 and M6 tracks, which leaves room at the busiest cross-section
   for about 100 wires of the spine's own logic under the 50% that ``make
-  spine-tracks`` allows for all wires there. The router spreads into the
-  tracks that it finds, so the margin moves from layout to layout: the
-  busiest cross-section uses 1,068 of 2,370 tracks (45.1%) in run 18
-  and 1,157 (48.8%) in run 17.
+  spine-tracks`` allows for all wires there. The detailed router spreads
+  into the tracks that it finds, so the margin moves from layout to
+  layout, and since release 1.9 the global router is given only half of
+  those tracks in the spine: the busiest cross-section uses 1,155 of
+  2,370 tracks (48.7%) in run 19 and 1,068 (45.1%) in run 18.
 * The package sets ``PATHS`` to 6. At 8 and 10, on copies of the RTL,
   the whole locked bench passes at both periods, and the directed tests
   of the reroute guard pass at 10, but no layout is built at either
   (*Verification*, section "Not covered").
-* The drc runs the kit deck on a fifth of the windows in each draw. Run 13
-  ran the release's draw and two further seeds, all clean, which cover 543
-  of the top's 1,443 windows and 74 of the slice's 153. LVS traces metal
-  and vias to the cells' pins and extracts no devices, since the kit has
-  no LVS deck.
+* The drc runs the kit deck on a fifth of the windows in each draw, and
+  the deck's M1 to M3 spacing rules drop every marker that touches an
+  edge of the other length class, so gaps beside line ends and short pad
+  sides go unseen (``tb/pending``, ``project:drc:short_edges``). ``make
+  metal-spacing`` measures the M1 to M3 spacing of the design rule manual
+  at every edge length on the whole die of both levels, and found no gap
+  below it in run 19. The rules of other layers are judged only by the
+  deck in its windows. LVS traces metal and vias to the cells' pins and
+  extracts no devices, since the kit has no LVS deck.
 * The top was signed off with the slice Liberty. Flat timing of both
   levels is the own check of ``make handoff`` and ``make flat-timing``,
   which the sign-off does not run.

@@ -244,7 +244,7 @@ issues in 0.44 of the cycles while its queue head is valid in 0.44 to
 0.70 of them, so gating on the issue decision saves more than gating on
 the head. That average lies below the sustained rate of the block,
 3.998 events a cycle on the locked bench's run workload at both grades
-(run 18), with every request port offered on every cycle, each request's
+(run 19), with every request port offered on every cycle, each request's
 flow drawn at random from all flows, and every result port ready. The
 retransmission scan
 works from the write-back register and reads no register file, and the
@@ -1023,10 +1023,14 @@ can carry a result to a unit some distance away.
 Placement
 ~~~~~~~~~
 
-The groups are placed once, on the first global placement, before the
-timing-driven placement and any repair. They cover the level's whole row
-area rather than the cells placed so far, so that cells moved later stay
-within reach. The flow looks for the smallest reach (in steps of 2 um in
+The groups are placed once and stay ``LOCKED``. In the slice they go in
+on the first global placement, before the timing-driven placement and any
+repair. At the top they go in on the repaired, legal placement, and the
+legaliser then runs once more to clear the sites that they take, since
+there the timing-driven placement and the repair move the focus units'
+cells by more than the margin between the planned reach and the focus
+limit. They cover the level's whole row area rather than the cells placed
+so far, so that cells moved later stay within reach. The flow looks for the smallest reach (in steps of 2 um in
 the slice and 4 um at the top) that the planned count of groups covers,
 and asks the bins of the units where a change is likeliest to be within
 half of it. Those are the update stage, the path updater and the scanner
@@ -1034,19 +1038,18 @@ in the slice (cells ``u_selector.update_*``, ``u_path_update.*`` and
 ``u_scanner.*``), and at the top the register block on both clock sides
 and the return merge (``u_registers.*``, ``u_register_port.*``,
 ``u_register_access.*``, ``g_column*.u_column_merge.*`` and
-``u_east_merge.*``). A focus cell that the first placement leaves over a
+``u_east_merge.*``). A focus cell that the placement leaves over a
 block or off the rows counts in the nearest row bin, where legalisation
 takes it. Groups left over go where the rows are farthest from one. Each
-group then takes the nearest free run of sites and is placed ``LOCKED``.
+group then takes the nearest free run of sites.
 
 The reach is measured again at the finish, from each logic cell's centre
-to the outline of the nearest group. The focus units are met on the first
-placement by the bins of the units' cells. At the finish, after the
-timing-driven placement and the repairs, their farthest cells lie 0.3 um
-(slice) and 6.9 um (top) beyond the reach planned for them, within the
-focus limits of 17 and 24 um that the finish holds. At the top the
-timing-driven placement moves them out most (``reports/spares.txt``
-traces each cell's distance after every stage).
+to the outline of the nearest group. The focus units are met where the
+groups go in, by the bins of the units' cells. At the finish their
+farthest cells lie 0.3 um (slice) and 1.6 um (top) beyond the reach
+planned for them, within the focus limits of 17 and 24 um that the
+finish holds (``reports/spares.txt`` traces each cell's distance after
+every stage).
 
 ====================================  ==============  ==============
 Figure                                Slice           Top
@@ -1054,16 +1057,16 @@ Figure                                Slice           Top
 Groups                                33              36
 Spare cells, ties included            363             396
 Share of the level's logic cells      1.02%           1.23%
-Planned reach, all rows               17.4 um         29.2 um
-Farthest logic cell, at the finish    16.6 um         31.6 um
+Planned reach, all rows               17.4 um         31.5 um
+Farthest logic cell, at the finish    16.6 um         32.4 um
 Limit                                 20 um           40 um
-Planned reach, focus units            14.5 um         16.2 um
-Farthest focus cell, at the finish    14.8 um         23.1 um
+Planned reach, focus units            14.5 um         17.5 um
+Farthest focus cell, at the finish    14.8 um         19.1 um
 Limit, focus units                    17 um           24 um
 ====================================  ==============  ==============
 
 The figures are those of the placement log and ``reports/spares.txt`` in
-the build of release 1.8 (run 18), and the spares count in the cell
+the build of release 1.9 (run 19), and the spares count in the cell
 figures and the utilisation of every stage.
 
 Timing closes at both levels. The placement around the locked groups
@@ -1196,9 +1199,11 @@ busiest cross-section, the spine's own logic included, must stay on half
 of the M4 and M6 tracks, and the own logic adds about 100 wires there, so
 the long wires are given 40% of the tracks. Then 14.6 wires fit in a
 micron of spine height, the spine needs 63.5 um, and it is 65.07 um after
-snapping to the row grid. In run 18 the busiest cross-section uses 1,068
-of its 2,370 tracks (45.1%). The channels between slices are 10.48 um,
-and the die is 373.2 by 406.1 um (151,569 um2, run 18).
+snapping to the row grid. The global router is given only half of the
+spine's M4 and M6 tracks, and in run 19 the busiest cross-section of the
+detailed routes uses 1,155 of its 2,370 tracks (48.7%). The channels
+between slices are 10.48 um, and the die is 373.2 by 406.1 um
+(151,569 um2, run 19).
 
 Latency. A transmit request on an idle controller is decided in 9
 cycles, against the limit of 12 (table above), which leaves three cycles

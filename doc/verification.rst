@@ -966,9 +966,10 @@ Mutants
 The sign-off's mutant check draws 30 mutants over all modules and 20 in
 control logic at each level, with its fixed default seed, so the draws
 follow the RTL and the grade. A mutant acts in one instance. On release
-1.8 (run 18) the design's bench catches 27 of 30 and 16 of 20 at the
-slice at 1 GHz, 29 and 16 at 850 MHz, and 27 of 30 and 20 of 20 at the
-top at both grades. Of the survivors, slice 104 and 106 are caught by the
+1.9 (run 19), as on release 1.8 with the same RTL (run 18), the design's
+bench catches 27 of 30 and 16 of 20 at the slice at 1 GHz, 29 and 16 at
+850 MHz, and 27 of 30 and 20 of 20 at the top at both grades, with the
+same survivors. Of the survivors, slice 104 and 106 are caught by the
 extra bench's ``stale_far`` and ``reset_unopened``, and slice 8, 90 and
 108 (release 1.0's three) and top 17 are argued below. Five tests of the
 project's own answer the others, and one answers a survivor of release

@@ -76,6 +76,13 @@ Run  What                            Stage reached   Setup WNS  TNS   Hold WNS  
 18   Slice, release 1.8, 850 MHz     SIGNOFF PASS    +66.4      0     +9.6                0    5,574 um2
 18   Top, release 1.8, 1 GHz         SIGNOFF PASS    +124.0     0     +7.3      0         0    6,139 um2
 18   Top, release 1.8, 850 MHz       SIGNOFF PASS    +219.4     0     +7.3      0         0    6,139 um2
+19   Top, spares on 1st placement    finish, spares                                            not kept
+19   Top, spares after TD placement  finish, spares                                            not kept
+19   Top, spares after repair        GDS, spine      +27.1      0     +6.7      0         0    not kept
+19   Slice, release 1.9, 1 GHz       SIGNOFF PASS    +30.0      0     +9.1                0    5,582 um2
+19   Slice, release 1.9, 850 MHz     SIGNOFF PASS    +56.7      0     +9.1                0    5,582 um2
+19   Top, release 1.9, 1 GHz         SIGNOFF PASS    +110.5     0     +7.9      0         0    6,212 um2
+19   Top, release 1.9, 850 MHz       SIGNOFF PASS    +210.9     0     +7.9      0         0    6,212 um2
 ===  ==============================  ==============  =========  ====  ========  ========  ===  ==============
 
 Run 06's first two rows are the tries that its record describes: the
@@ -148,3 +155,5 @@ Run 16 is release 1.6: the five RTL mends in a new layout (aaede7e RTL, af3185f 
 Run 17 is release 1.7: the reroute guard's two open cases mended, the spine resized and the top's spares regrouped, in a new layout (0778dc3 RTL, 3c021b8 flow), with every level signed off at both grades (``runs/17_release_1_7.rst``). Its second top row is the 1 GHz release run with run 16's pending mutant row still in place, which failed ``mutants`` on that row alone.
 
 Run 18 is release 1.8: the reroute guard quarantines at every reroute, in a new layout (9eebc60 RTL, 2e80a05 flow), with every level signed off at both grades (``runs/18_release_1_8.rst``). Its first row is the top's placement before the spare planner counted focus cells off the row bins, which stopped at the spare check with one cell 24.3 um from a group.
+
+Run 19 is release 1.9: release 1.8's RTL in new layouts that keep the design rule manual's M2 and M3 spacing at short edges, which the sign-off's deck does not check (abc1fa1 and 1b95efd flow), with every level signed off at both grades (``runs/19_release_1_9.rst``). Its first three rows are the top with the abstract and pad mends: the first two, with the spare groups on the first and on the timing-driven placement, stopped at the finish's spare check (focus cells 26.3 and 27.0 um from a group, 24 um held), and the third (abc1fa1), whose figures are the flow's after the ECO, took 50.2% of the spine's tracks against 50%.

@@ -8,11 +8,11 @@ path's weight on marks and RTT rises, cuts the flow's rate when most paths
 rise, and requests retransmissions from a 256-packet window of
 acknowledgment bits. It is built in ASAP7 at 1 GHz and 850 MHz, from RTL to GDS.
 
-<img src="runs/pictures/18_top.png" width="300" alt="spray_top layout: eight slices in two banks along the spine, with its worst 1 GHz setup path">
+<img src="runs/pictures/19_top.png" width="300" alt="spray_top layout: eight slices in two banks along the spine, with its worst 1 GHz setup path">
 
 ## Status
 
-This is release 1.8 (run 18, `runs/18_release_1_8.rst`). One netlist and
+This is release 1.9 (run 19, `runs/19_release_1_9.rst`). One netlist and
 one pair of layouts serve both speed grades: 1 GHz (`clk` 1.000 ns) and
 850 MHz (1.176 ns), both at SS 0.63 V 100 C with 5% OCV and 35 ps
 uncertainty. The flow closes the 1 GHz constraints
@@ -21,42 +21,50 @@ uncertainty. The flow closes the 1 GHz constraints
 and `signoff/spray_top.toml` the 850 MHz one. `tb/` equals the
 specification's locked bench.
 
-Run 18 signed off every level at both grades with the release bars:
+Run 19 signed off every level at both grades with the release bars:
 `SIGNOFF PASS` for `spray_slice_1ghz`, `spray_top_1ghz`, `spray_slice` and
-`spray_top`. At 1 GHz the slice has setup +39.3 ps and hold +9.6 ps, and
-the top +124.0 ps and +7.3 ps; at 850 MHz setup is +66.4 ps and
-+219.4 ps, with the same hold. The block draws 391.7 mW in the workload at 1 GHz and
-364.8 mW at 850 MHz. Every own check that `make signoff` runs passed on
-the same layouts (run 18), `make spine-tracks` included (45.1% of the
-spine's tracks against 50%), so the block is signed off in release 1.8
-by the sign-off command and the checks of `make signoff`. The runs were
-started one at a time in the target's order, not through `make signoff`
-itself. `make handoff` fails one check of its own: the
-top's shift views put the setup and hold of five scan inputs 1.6 to
-7.3 ps above flat timing, on the pessimistic side, against a tolerance of
-1 ps (`tb/pending`).
+`spray_top`. At 1 GHz the slice has setup +30.0 ps and hold +9.1 ps, and
+the top +110.5 ps and +7.9 ps; at 850 MHz setup is +56.7 ps and
++210.9 ps, with the same hold. The block draws 392.2 mW in the workload at
+1 GHz and 365.2 mW at 850 MHz. Every own check that `make signoff` runs
+passed on the same layouts (run 19), `make metal-spacing` and `make
+spine-tracks` (48.7% of the spine's tracks against 50%) included, so the
+block is signed off in release 1.9 by the sign-off command and the checks
+of `make signoff`. The runs were started one at a time in the target's
+order, not through `make signoff` itself. `make handoff` was not run on
+release 1.9's layouts; on release 1.8's it failed one check of its own,
+the top's shift views putting the setup and hold of five scan inputs 1.6
+to 7.3 ps above flat timing, on the pessimistic side, against a tolerance
+of 1 ps (run 18, `tb/pending`).
 
-Release 1.8 mends the reroute guard of the drain rule once more, so that
-no offset that a retransmission allowed by the usage rules may still
-repeat goes to another path of the flow (specification, Reroute guard).
-The case has a directed test in `tests/faults/` that fails on release
-1.7's RTL (d9e8fbb) and passes now:
+Release 1.9 keeps release 1.8's RTL and mends its layouts, which broke the
+design rule manual's M2 and M3 spacing:
 
-| Fault in release 1.7 | Mend | Test |
+| Fault in release 1.8 | Mend | Check |
 |---|---|---|
-| A hole's retransmission that follows its original's late acknowledgment could leave with the original's entropy: the acknowledgment drained and rerouted the path with the flow's `doubt` clear, so its offset was released unguarded and another path took it | Every reroute quarantines the group of the offset that it leaves; `doubt` is gone and bit 40 of the flow-state word is reserved | `fault-late-original` |
+| 13 M2 gaps of 17 nm at the top between each south-bank slice's VSS rail, which reaches 9 nm past the slice's outline, and the top's wires in the spine (the first at 110.025, 170.434 um), against 18 nm (M2.S.1): the slice's abstract clipped its obstructions to the outline | The abstracts of both levels keep their obstructions where the metal is, past the outline too | `make metal-spacing` |
+| 18,818 M3 gaps of 21 nm in the top's GDS, 1,704 of them in each slice and 5,186 in the top's own grid, between the 34 nm side of a supply-grid via pad and a wire's long side, against 25 nm (M3.S.2) | A routing obstruction over each such pad, 7 nm wider across its short sides | `make metal-spacing` |
 
-`make faults` runs all eight directed fault tests, and `make
-faults-probe` sees each fail on the RTL of the release with its fault
-(476ea5f, 3b9a78b and d9e8fbb). The ports keep their cycle timing: a
-transmit request on an idle controller is decided in exactly 9 cycles,
-the shared `ready` is one registered signal, results of one flow on one
-port stay in request order, and the locked workload runs at 3.998 events
-a cycle. `make port-trace` runs the bench's twelve runs on this RTL and on
-release 1.7's: ten give equal port traces line for line, and `paths` and
-`random.1`, which `tests/ports/release_1_8.txt` lists, differ where a
-reroute now avoids a quarantined group. `ID` still reads version 2
-(`0x5350_0602`), which the locked bench checks.
+The sign-off's drc found neither: its deck drops every M1 to M3 spacing
+marker that touches an edge of the other length class, and it reads a
+fifth of a large die's windows (`tb/pending`, a `tool:` row). `make
+metal-spacing` measures the M1 to M3 spacing rules of the design rule
+manual at every edge length on the whole die of both levels and stands
+in for them; it fails on release 1.8's layouts with the gaps above, and
+`make metal-spacing-probe` sees it fail on a drawn layout that breaks
+each rule once. The top's spare groups now go in after the placement's
+repair, and the top's global router gets half of the spine's M4 and M6
+tracks, so that the spare and spine checks hold on the new layouts. The
+ports, the pin positions of both levels and the cycle timing are release
+1.8's: a transmit request on an idle controller is decided in exactly 9
+cycles and the locked workload runs at 3.998 events a cycle. `make
+faults` runs all eight directed fault tests and `make faults-probe` sees
+each fail on the RTL of the release with its fault (476ea5f, 3b9a78b and
+d9e8fbb); both ran on this RTL in run 18. `make port-trace` runs the bench's twelve runs on this RTL and
+on release 1.7's: ten give equal port traces line for line, and `paths`
+and `random.1`, which `tests/ports/release_1_8.txt` lists, differ where a
+reroute avoids a quarantined group (release 1.8's mend). `ID` still reads
+version 2 (`0x5350_0602`), which the locked bench checks.
 
 The locked bench has sixteen runs, and the sign-off's bench holds at most
 twelve. Each design's bench (`designs/*.json`) holds latency, pairs,
@@ -65,42 +73,44 @@ random seed 1 and rows. Random seed 2, stale_far, reset_unopened and
 reset_reads run in every sign-off configuration as an extra bench of the
 same top, which counts for coverage and mutants but not at a release.
 
-Each release builds and signs off from its own commit: 1.7 at d9e8fbb
+Each release builds and signs off from its own commit: 1.8 at fcf32a2
+(run 18), 1.7 at d9e8fbb
 (run 17), 1.6 at 3b9a78b (run 16), 1.5 at 476ea5f (run 15), 1.4 at
 435cc4b, 1.3 at 7c2de92, 1.2 at a713936, 1.1 at eb6ecff, 1.0 at 02d7744.
 The metal-only changes `eco/example` (release 1.3 and 1.5 layouts) and
 `eco/trimmed_cut` (release 1.4's change, on 1.3) and the base checksums
 `eco/release_1_3.sha256` and `eco/release_1_5.sha256` stay in the tree
 for those releases: the `eco-*` targets run at 476ea5f (`eco/example`,
-`make eco-base`) and 435cc4b (`eco/trimmed_cut`). Release 1.8 is a new
-layout run, since the slice's update stage changed, and needs no ECO.
+`make eco-base`) and 435cc4b (`eco/trimmed_cut`). Release 1.9 builds new
+layouts of both levels and needs no ECO.
 
 ## Targets and results
 
-Release 1.8 at both grades beside release 1.7 (run 17). Sign-off figures
-come from run 18's sign-off runs on the layouts of commit 2e80a05 (RTL of
+Release 1.9 at both grades beside release 1.8 (run 18). Sign-off figures
+come from run 19's sign-off runs on the layouts of commit 1b95efd (RTL of
 9eebc60); flat figures (both levels with extracted parasitics, all eight
 slices in place) from `make flat-timing` on the same layouts.
 
-| Target | Limit | 1.7 at 1 GHz (run 17) | 1.8 at 1 GHz | 1.8 at 850 MHz |
+| Target | Limit | 1.8 at 1 GHz (run 18) | 1.9 at 1 GHz | 1.9 at 850 MHz |
 |---|---|---|---|---|
 | Sign-off verdict, slice / top | SIGNOFF PASS | PASS / PASS | PASS / PASS | PASS / PASS |
-| Setup at SS, sign-off | 0 ps | slice +33.0, top +115.0 ps | slice +39.3, top +124.0 ps | slice +66.4, top +219.4 ps |
-| Hold, sign-off | 0 ps | slice +9.4, top +6.6 ps | slice +9.6, top +7.3 ps | slice +9.6, top +7.3 ps |
+| Setup at SS, sign-off | 0 ps | slice +39.3, top +124.0 ps | slice +30.0, top +110.5 ps | slice +56.7, top +210.9 ps |
+| Hold, sign-off | 0 ps | slice +9.6, top +7.3 ps | slice +9.1, top +7.9 ps | slice +9.1, top +7.9 ps |
 | Sustained events a cycle, every request port offered on every cycle, each request's flow drawn at random from all flows, every result port ready | 3.6 | 3.998 | 3.998 | 3.998 |
 | Transmit request to decision, idle controller | 12 cycles | exactly 9 | exactly 9 | exactly 9 |
-| Workload power, slice / block | 59.0 / 490 mW | 47.83 / 392.5 mW | 47.72 / 391.7 mW | 44.53 / 364.8 mW |
-| Static IR drop, slice / top | 0.7 / 2.3% | 0.42 / 0.69% | 0.40 / 0.68% | 0.38 / 0.64% |
-| Outline, slice / top | 17,700 / 184,100 um2 | 13,782 / 151,569 um2 | 13,755 / 151,569 um2 | one layout |
-| Cells at synthesis, slice / top | 48,000 / 32,000 | 29,006 / 22,778 | 28,932 / 22,778 | one netlist |
-| Mutants, all / control | 26 / 14 of 30 / 20 | slice 26, 16; top 26, 20 | slice 27, 16; top 27, 20 | slice 29, 16; top 27, 20 |
+| Workload power, slice / block | 59.0 / 490 mW | 47.72 / 391.7 mW | 47.75 / 392.2 mW | 44.56 / 365.2 mW |
+| Static IR drop, slice / top | 0.7 / 2.3% | 0.40 / 0.68% | 0.40 / 0.68% | 0.38 / 0.64% |
+| Outline, slice / top | 17,700 / 184,100 um2 | 13,755 / 151,569 um2 | 13,755 / 151,569 um2 | one layout |
+| Cells at synthesis, slice / top | 48,000 / 32,000 | 28,932 / 22,778 | 28,932 / 22,778 | one netlist |
+| Mutants, all / control | 26 / 14 of 30 / 20 | slice 27, 16; top 27, 20 | slice 27, 16; top 27, 20 | slice 29, 16; top 27, 20 |
 | Line and branch coverage | 90% | slice 100 / 99.1%, top 100 / 99.0% | slice 100 / 99.1%, top 100 / 99.0% | the same |
-| Setup / hold, flat, at SS, hold at FF | 0 ps | +32.9 / +15.6, +7.3 ps | +33.3 / +15.0, +7.2 ps | +209.3 / +15.0, +7.2 ps |
-| Clock insertion / skew, flat at SS | 595 / 100 ps | 358.1 / 41.6 ps | 357.6 / 50.2 ps (skew 46.7 ps at FF) | one tree |
-| SLVT share, flat | 25% | 17.7% | 19.2% | one netlist |
-| Spine tracks at the busiest cross-section | 50% | 48.8% | 45.1% | one layout |
+| Setup / hold, flat, at SS, hold at FF | 0 ps | +33.3 / +15.0, +7.2 ps | +24.1 / +9.3, +7.9 ps | +200.1 / +9.3, +7.9 ps |
+| Clock insertion / skew, flat at SS | 595 / 100 ps | 357.6 / 50.2 ps (skew 46.7 ps at FF) | 361.1 / 42.1 ps (skew 36.4 ps at FF) | one tree |
+| SLVT share, flat | 25% | 19.2% | 20.4% | one netlist |
+| Spine tracks at the busiest cross-section | 50% | 45.1% | 48.7% | one layout |
+| M1 to M3 gaps below the design rule manual's spacing, whole die (`make metal-spacing`) | none | top 13 (M2) and 18,818 (M3), slice 1,704 (M3); M1 not measured | none | one layout |
 | Bench runs | 12 pass | 12, and 4 in the extra bench | 12, and 4 in the extra bench | 12, and 4 in the extra bench |
-| Spare cells, slice / top | about 1% | 363 (1.03%) / 396 (1.25%) | 363 (1.02%) / 396 (1.23%) | one layout |
+| Spare cells, slice / top | about 1% | 363 (1.02%) / 396 (1.23%) | 363 (1.02%) / 396 (1.23%) | one layout |
 
 ## Not checked, and weaknesses
 
@@ -112,7 +122,7 @@ slices in place) from `make flat-timing` on the same layouts.
   groups. With all eight candidates blocked as well, a rerouted path then
   keeps its offset, and the flow reroutes in place until the mask clears,
   at most 2,048 PSNs after its latest base.
-* Mutant survivors within the bars (run 18): at 1 GHz slice 8, 20 and 25,
+* Mutant survivors within the bars (run 19): at 1 GHz slice 8, 20 and 25,
   and in control logic 90, 104, 106 and 108, top 17, 19 and 28; at
   850 MHz slice 8 with the same four in control logic, top 17, 28 and 29.
   Slice 104 and 106 are caught by the extra bench's runs, and slice 8, 90
@@ -139,9 +149,12 @@ slices in place) from `make flat-timing` on the same layouts.
   the interface forbids, can make the core repeat an access and reload
   the read data while the `reg_clk` side takes it.
 * The spine's margin moves with the router: the busiest cross-section
-  uses 45.1% of its M4 and M6 tracks against 50% (run 18), and used
-  48.8% in run 17.
-* `make handoff` ran on release 1.8's layouts in 50 minutes (run 18).
+  uses 48.7% of its M4 and M6 tracks against 50% (run 19), and 45.1% in
+  run 18. The global router is held to half of those tracks in the spine
+  and ends 1,393 gcell edges above that share (1,650 tracks, all free
+  ones); the detailed routes are what `make spine-tracks` judges.
+* `make handoff` was not run on release 1.9's layouts. It ran on release
+  1.8's in 50 minutes (run 18).
   Its standalone SDCs agree with the project SDCs within 1 ps, and flat
   timing and clock insertion pass, but its port-arc check fails on the
   top's shift views: the Liberty's setup and hold at `scan_in[1]`, `[3]`,
@@ -153,21 +166,31 @@ slices in place) from `make flat-timing` on the same layouts.
   there, 4.7 ps above the slice's own paths. Release 1.3 met a similar gap
   inside the slices and mended it with a buffer beside each pin; a strong
   driver beside each slice scan input at the top would be the like mend,
-  and was not made in this release.
+  and was not made in releases 1.8 or 1.9.
 * Spare cells: the groups hold the likeliest units' logic within 14.8 um
-  in the slice and 23.1 um at the top (held to 17 and 24 um), not the
-  planned 9 and 18 um, and the top's repair adds cells up to 30.7 um away
-  that are not held (`tb/pending`). Every logic cell lies within 16.6 um
-  (slice) and 31.6 um (top) of a group (run 18). The trial metal-only change was
+  in the slice and 19.1 um at the top (held to 17 and 24 um), not the
+  planned 9 and 18 um, and the slice's repair adds cells up to 14.3 um
+  and the top's after the groups go in up to 19.6 um away that are not
+  held (`tb/pending`). Every logic cell lies within 16.6 um (slice) and
+  32.4 um (top) of a group (run 19). The trial metal-only change was
   last made on release 1.5's layouts, where it stopped at the top on three
   router markers; it was not tried on later layouts.
 * Power is an estimate of a particular kind. The register file's model
   charges a fixed energy to every edge of its clock pins, with no
   condition on its enables, and the limits add 3 mW to each instance. The
   activity comes from a run without cell delays, so glitches are left out.
-* The drc runs the kit's deck on a fifth of the windows in each draw, and
-  run 18 ran the release draw alone. LVS traces metal and vias to the
-  cells' pins and extracts no devices, since the kit has no LVS deck.
+* The drc runs the kit's deck on a fifth of the windows in each draw (run
+  19 ran the release draw alone: 36 of the slice's 153 windows and 312 of
+  the top's 1,558), and the deck's M1 to M3 spacing rules drop every
+  marker that touches an edge of the other length class (`tb/pending`,
+  `tool:` row). `make metal-spacing` stands in for the M1 to M3 spacing on
+  the whole die; it does not judge M1.S.2, S.4, S.5 and S.6, which the
+  kit's cells break, and the rules of M4 and above, the cuts and the
+  device layers are judged only by the deck in its windows. The grid
+  pads' obstructions lie over the supply pads, and the router notes each
+  such overlap without counting it (76,134 at the top, 18,376 in the
+  slice). LVS traces metal and vias to the cells' pins and extracts no
+  devices, since the kit has no LVS deck.
 * The top is signed off with the slices' Liberty views. Flat timing is the
   own check of `make flat-timing` and `make handoff`, which the command
   does not run. The Liberty views hold no derate on their delay arcs, so
@@ -183,11 +206,11 @@ slices in place) from `make flat-timing` on the same layouts.
   pattern; it does not shift the RTL or capture between shifts.
 * The cursor and limit rules, and the quarantine's release, rely on
   interface usage rules 2 and 4.
-* The cell count is above the plan's estimate of 208,000 (319,901 placed
-  flat, run 18). `PATHS` stays 6, the lowest setting and the nearest to
+* The cell count is above the plan's estimate of 208,000 (321,448 placed
+  flat, run 19). `PATHS` stays 6, the lowest setting and the nearest to
   it. The locked `cells` limits (48,000 slice, 32,000 top) are twice the
   requirements' estimates; nothing fails on them.
-* `ID` reads version 2, as in releases 1.4 to 1.7, although the mends
+* `ID` reads version 2, as in releases 1.4 to 1.8, although the mends
   change the function at the ports, since the locked bench checks that
   value.
 * One earlier commit message (29eb154) names the equivalence tool, which
@@ -200,8 +223,9 @@ slices in place) from `make flat-timing` on the same layouts.
 The RTL of release 1.0 was frozen at commit 6b1596a. After it, an RTL
 change needs a reason from a report, a review or a failing test, written
 in its commit message, and is reviewed against the plan
-(`doc/design_review.rst`). Release 1.8 changes the RTL for the fault
-above (9eebc60), reviewed in "Review of release 1.8".
+(`doc/design_review.rst`). Release 1.8 changed the RTL for the reroute
+guard's fault (9eebc60), reviewed in "Review of release 1.8". Release 1.9
+changes no RTL.
 
 ## Building
 
@@ -213,7 +237,8 @@ stage's database in `build/`:
 * top: `synth-top floorplan-top place-top cts-top route-top eco-top
   finish-top views-top` (needs the slice's views)
 * own checks: `check-placed-slice equiv-slice check-floorplan flat-timing
-  clock-insertion spine-tracks slvt-share scan-flush xcheck shift-traffic`
+  clock-insertion spine-tracks slvt-share metal-spacing scan-flush xcheck
+  shift-traffic`
 * unit tests and probes: `faults` and `faults-probe` (the eight directed
   fault tests), `mutant-held-top`, `mutant-transmit-pending`,
   `mutant-released-cum`, `mutant-reorder-floor`, `mutant-candidate-quarantine`,
@@ -225,10 +250,12 @@ stage's database in `build/`:
   cursor), `read-hold` and `read-hold-probe` (register read data held
   through the acknowledge), `port-trace` and `port-trace-probe` (port
   traces of the bench's runs against release 1.7, `TRACE_REF`),
-  `shift-traffic-probe`, `spares-probe`
+  `shift-traffic-probe`, `spares-probe`, `metal-spacing-probe` (the
+  spacing check seen to fail on a drawn layout)
 * hand-off: `handoff`, and its parts `handoff-files handoff-sdc
   handoff-check handoff-flat handoff-arcs`
 * `path-pictures` draws each level's worst 1 GHz setup path over its layout
+  (`scripts/zoom_picture.py` draws a close-up window of a GDS)
 * `model` runs the protocol models (outside CI, needs the `rumur` package).
 
 The ECO stage (`flow/eco.tcl`) starts from the routed database of either
@@ -239,9 +266,12 @@ every change in `reports/eco_changes.txt` and the slacks before and after
 in `reports/eco_figures.txt`. The metal-only mode and its change lists are
 described in the integration notes (section Metal-only changes).
 
-`make finish-top views-slice views-top` builds both levels from RTL to
-GDS with their views on 8 threads, in about 5 minutes in runs 17 and 18
-(slice 2, top 3). `make
+`make finish-top views-slice views-top PNR_THREADS=8 SYNTH_THREADS=8`
+builds both levels from RTL to GDS with their views on 8 threads, in
+about 5 minutes in runs 17 to 19 (slice 2, top 3); the layouts of run 19
+were built so. The default is 4 threads, on which run 19's route, ECO and
+finish stages of the top gave the same final DEF; the earlier stages
+were not compared between thread counts. `make
 signoff` is the release run: it builds both levels, runs the sign-off
 command whole with its release bars on `spray_slice_1ghz`,
 `spray_top_1ghz`, `spray_slice` and `spray_top`, each even when one before
