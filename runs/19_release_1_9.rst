@@ -143,6 +143,15 @@ Own checks
 these layouts. The slice's own checks ran on the slice of abc1fa1, which
 1b95efd does not change.
 
+Build and CI
+------------
+
+A build from scratch on the default 4 threads gave the same final DEF
+and GDS of both levels as the 8-thread build signed off here. A clean
+clone of 1ea3b6e passed ``bash .ci/run`` (machine environment, empty
+HOME) in 801 s on an idle machine; the slice checks' part ran ``make
+metal-spacing-probe``.
+
 Not run
 -------
 

@@ -269,9 +269,8 @@ described in the integration notes (section Metal-only changes).
 `make finish-top views-slice views-top PNR_THREADS=8 SYNTH_THREADS=8`
 builds both levels from RTL to GDS with their views on 8 threads, in
 about 5 minutes in runs 17 to 19 (slice 2, top 3); the layouts of run 19
-were built so. The default is 4 threads, on which run 19's route, ECO and
-finish stages of the top gave the same final DEF; the earlier stages
-were not compared between thread counts. `make
+were built so. The default is 4 threads, on which a build from scratch
+gave the same final DEF of both levels as run 19's. `make
 signoff` is the release run: it builds both levels, runs the sign-off
 command whole with its release bars on `spray_slice_1ghz`,
 `spray_top_1ghz`, `spray_slice` and `spray_top`, each even when one before
@@ -300,12 +299,13 @@ Both grades judge one RTL and the bench counts cycles, so coverage and
 mutants run at 1 GHz alone. Each part writes its log to `build/ci/logs/`
 and prints one line with its verdict and time.
 
-A clean clone of eb0dc7f passed `bash .ci/run` with the machine's
-environment and an empty HOME in 864 s (14.4 minutes) on an otherwise
-idle machine (run 18). The top's function lane took 802 s; the slice
-placement took 44 s, its checks 81 s, the early sign-offs 162 s (slice)
-and 128 s (top), the slice's function run 611 s, the 850 MHz benches
-57 s (top) and 76 s (slice), and the fault and mutant tests 19 s.
+A clean clone of 1ea3b6e passed `bash .ci/run` with the machine's
+environment and an empty HOME in 801 s (13.4 minutes) on an otherwise
+idle machine (run 19). The top's function lane took 801 s; the slice
+placement took 49 s, its checks 83 s (the metal spacing probe among
+them), the early sign-offs 162 s (slice) and 123 s (top), the slice's
+function run 526 s, the 850 MHz benches 67 s (top) and 76 s (slice), and
+the fault and mutant tests 18 s.
 
 ## Tools
 
@@ -315,7 +315,8 @@ and 128 s (top), the slice's function run 611 s, the 850 MHz benches
   that `tools/README.rst` names, with their versions and the step each one
   runs. Only `tools/` names them.
 * Open tools: OpenROAD (`openroad`, `sta`) for the own checks and
-  pictures, KLayout for the GDS merge, Verilator for the bench, and rumur
+  pictures, KLayout for the GDS merge, the metal spacing check and the
+  close-ups, Verilator for the bench, and rumur
   for the models.
 
 ## Documents
